@@ -1,0 +1,554 @@
+Interface
+=========
+
+The multiplexer has an AXI4-Stream slave on the west edge that takes
+access units and configuration packets from the chip NoC, and an AXI4-Stream
+master on the east edge that sends 16 multiple-program transport streams and
+configuration replies to the IP encapsulator. This page gives what you see at
+those ports, fully enough to build a sender, a receiver or a testbench. Byte
+``k`` of a beat is always ``tdata[8k+7:8k]``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 12 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 
+     - 800 MHz clock from the chip PLL
+   * - ``clk_stc``
+     - in
+     - 
+     - 27 MHz system time clock from the genlocked VCXO, asynchronous
+   * - ``div_sync``
+     - in
+     - clk_core
+     - Divider alignment pulse from the chip clock controller
+   * - ``rst_core_n``, ``rst_pkt_n``, ``rst_eg_n``, ``rst_stc_n``
+     - in
+     - async
+     - Active-low reset of each clock domain
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects ``clk_core`` for every internal clock
+   * - ``scan_en``
+     - in
+     - clk_core
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - clk_core
+     - Scan chain inputs and outputs
+   * - ``ing_tdata[127:0]``
+     - in
+     - clk_core
+     - Ingress data
+   * - ``ing_tkeep[15:0]``
+     - in
+     - clk_core
+     - Ingress byte enables
+   * - ``ing_tdest[5:0]``
+     - in
+     - clk_core
+     - Program number of a data segment
+   * - ``ing_tuser[1:0]``
+     - in
+     - clk_core
+     - Bit 1 marks an access unit's first segment, bit 0 a configuration packet
+   * - ``ing_tlast``
+     - in
+     - clk_core
+     - Last beat of a segment or configuration packet
+   * - ``ing_tvalid``, ``ing_tready``
+     - in, out
+     - clk_core
+     - Ingress handshake
+   * - ``ing_space[63:0]``
+     - out
+     - clk_core
+     - Segment credit return, one toggle a credit, one bit a program
+   * - ``egr_tdata[127:0]``
+     - out
+     - clk_eg
+     - Egress data
+   * - ``egr_tkeep[15:0]``
+     - out
+     - clk_eg
+     - Egress byte enables
+   * - ``egr_tdest[3:0]``
+     - out
+     - clk_eg
+     - Stream of a transport packet, 0 for a reply
+   * - ``egr_tuser``
+     - out
+     - clk_eg
+     - Marks a configuration reply
+   * - ``egr_tlast``
+     - out
+     - clk_eg
+     - Last beat of a packet or reply
+   * - ``egr_tvalid``
+     - out
+     - clk_eg
+     - Egress valid. There is no ``egr_tready``.
+
+Every ingress input is registered at the port, and ``ing_tready`` and
+``ing_space`` come straight from registers. Every egress output is
+registered on ``clk_eg``, the on-block divide-by-4 of ``clk_core`` whose
+rising edges coincide with every fourth rising edge of ``clk_core``. The
+encapsulator divides the same PLL clock and aligns to the same
+``div_sync`` pulse, so it samples egress on the same edges.
+
+Power-up and resets
+-------------------
+
+Each of the four resets clears its own clock domain. A reset is taken on its
+own domain's clock through a two-flop synchronizer, so it asserts and
+releases three edges of that clock after the port changes. The port handshake
+signals of a domain (``ing_tready`` and ``ing_space`` for clk_core,
+``egr_tvalid`` for clk_eg) are forced low on the same edge at which the
+logic behind them enters reset and are released on the edge at which it
+leaves reset. They never change between clock edges.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Why
+   * - ``rst_core_n``
+     - 8 clk_core cycles (10 ns)
+     - synchronizer, one cycle of synchronous clear, and the packetizer and
+       egress seeing the reset
+   * - ``rst_pkt_n``
+     - 8 clk_pkt cycles (20 ns)
+     - the same, seen by the core so that it re-issues unreleased jobs
+   * - ``rst_eg_n``
+     - 8 clk_eg cycles (40 ns)
+     - the same, seen by the core and the configuration controller
+   * - ``rst_stc_n``
+     - 8 clk_stc cycles (296 ns)
+     - the same, and the valid bit beside the system time count falling
+       before the count clears
+
+At power-up, hold all four resets low with ``clk_core`` and ``clk_stc``
+running, and pulse ``div_sync`` high for one clk_core cycle at least 4
+clk_core cycles after ``rst_pkt_n`` and ``rst_eg_n`` are both low and at
+least 4 cycles before either is released. The divided clocks are undefined
+until that pulse. Then release the resets in any order.
+
+The common rising edge of ``clk_pkt`` and ``clk_eg`` is the ``clk_core``
+edge two cycles after the edge that samples ``div_sync`` high. A pulse that
+arrives at that phase outside reset changes nothing. A pulse at any other
+phase is ignored while either divided domain is out of reset and sets the
+sticky ``misaligned`` bit of the status reply, because a reload there would
+shorten a divided cycle.
+
+What a reset of one domain alone does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - Clears ingress, the ring pointers, the scheduler, the job queue and
+       the configuration controller. Every program is disabled until its
+       context is written again (the context SRAM keeps its contents, but
+       they are not used). ``ing_tready`` and all of ``ing_space`` are low
+       during the reset. After it, each program again has 4 credits, and
+       the sender must restart its own credit counts from 4. The packetizer
+       finishes the job that it has started and takes no other. Packets
+       already staged still leave, and the egress sends null packets for
+       due streams with nothing staged. Stream rates and the system time
+       offset are kept.
+   * - ``rst_pkt_n``
+     - Clears the packetizer, staging and the PCR stamper, including the
+       system time offset. Packets that were staged and not yet sent are
+       lost, and the programs' continuity counters then show a gap. The core
+       keeps every job that the packetizer has not released and issues each
+       of them again, once, after the reset. No ring space is lost. PCRs are
+       left out until ``STC_OFFSET`` is written again.
+   * - ``rst_eg_n``
+     - Clears the egress, including the stream rates, so no stream falls due
+       until ``RATE`` is written again. ``egr_tvalid`` is low during the
+       reset. A reply that the egress has not sent stays in the
+       configuration controller and is sent after the reset. Packets in
+       staging leave at their streams' next due slots. The underrun count
+       restarts at 0.
+   * - ``rst_stc_n``
+     - Restarts the system time count at 0. The time base is lost, so PCRs
+       are left out until ``STC_OFFSET`` is written again.
+
+No port accepts or offers a transfer while the logic behind it is in reset,
+and a transfer in the first cycle after a reset ends is taken normally.
+
+Ingress
+-------
+
+Data segments
+~~~~~~~~~~~~~
+
+An access unit reaches the block as one or more segments. A segment is one
+AXI4-Stream packet of at most 8 beats (128 bytes) with ``ing_tuser[0]`` low,
+for the program given by ``ing_tdest``. The beats of one segment are
+contiguous: a sender may interleave segments of different programs, but not
+their beats. ``ing_tdest`` and ``ing_tuser`` must hold the same value on
+every beat of a segment, and the block reads them on the first beat.
+
+The first segment of an access unit has ``ing_tuser[1]`` high, and its first
+beat is a descriptor. Every other beat carries payload.
+
+.. list-table:: Descriptor beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[32:0]``
+     - PTS, in 90 kHz units
+   * - ``[39:33]``
+     - 0
+   * - ``[72:40]``
+     - DTS, in 90 kHz units
+   * - ``[79:73]``
+     - 0
+   * - ``[103:80]``
+     - Length of the access unit in bytes, 1 to 16,777,215
+   * - ``[104]``
+     - PTS present
+   * - ``[105]``
+     - DTS present (only with PTS present)
+   * - ``[127:106]``
+     - 0
+
+Payload beats carry 16 bytes each, in byte order. Only the access unit's
+last beat may be partial, and it then carries the remaining ``length mod 16``
+bytes in its low byte lanes with ``ing_tkeep`` set for those lanes. Every
+other beat, and the descriptor, has ``ing_tkeep`` all ones. So a segment that
+is not the access unit's last must end on a full beat.
+
+The block takes the descriptor's length as the truth, and handles a sender
+that breaks these rules as follows. Each case adds one to the ingress error
+count of the status reply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``ing_tkeep`` differs from the rule above
+     - The beat is stored as the rule expects: a full beat counts as 16
+       bytes of payload and the last beat as the remaining bytes
+   * - Payload beats after the access unit's last byte
+     - They are dropped
+   * - A segment without ``ing_tuser[1]`` for a program with no access unit
+       open
+     - The segment is dropped
+   * - A first segment for a program whose access unit is not complete
+     - The segment is dropped, and the open access unit continues
+   * - A segment of more than 8 beats
+     - Beats after the eighth are dropped
+   * - A segment without a credit
+     - It is stored if the ring has room and dropped otherwise; its credit
+       is still returned
+
+A dropped segment still returns its credit.
+
+Segment credits
+~~~~~~~~~~~~~~~
+
+Each program has a ring of 512 bytes (32 words of 16 bytes). The sender keeps
+a credit count for each program, which is 4 after ``rst_core_n``. It spends
+one credit for each segment that it starts for the program, and may start a
+segment only while the count is above zero. Every change of ``ing_space[p]``
+returns one credit for program p. The block toggles the bit when the ring can
+take one more whole segment beyond all segments that it has stored or that
+the sender still holds credits for. A bit toggles at most once a clk_core
+cycle, so the sender must sample ``ing_space`` on every cycle.
+
+A credit stands for 8 ring words. When a segment arrives, the words it did
+not use go back to the free pool at once, and a descriptor takes one word.
+Because credits count whole segments, beats in flight in the NoC never
+overrun a ring, whatever the round trip. The round trip does limit a
+program's rate to 512 bytes per credit round trip. One program that carries
+a whole stream needs about 195 bytes a microsecond, so round trips up to
+about 2.6 us lose no throughput.
+
+Only ``ing_tready`` stops a beat at the port. It falls when a ring write
+meets a packetizer read on the same SRAM, while a configuration packet is
+decoded, and during reset. It never falls for a full ring, so a program
+with no credits never blocks another.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet has ``ing_tuser[0]`` high, up to 8 beats, and needs
+no credit. ``ing_tdest`` is ignored. Each beat is one command. The block
+sends one reply for each configuration packet, and you may have at most 4
+configuration packets outstanding (sent and not yet answered).
+
+.. list-table:: Command beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - Opcode
+   * - ``[15:8]``
+     - Tag, returned in the reply
+   * - ``[21:16]``
+     - Index: program, stream or lane, as the command says
+   * - ``[63:22]``
+     - 0
+   * - ``[127:64]``
+     - Data
+
+.. list-table:: Commands
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Command
+     - Opcode
+     - Effect
+   * - ``NOP``
+     - 0x00
+     - Nothing
+   * - ``LOAD``
+     - 0x01
+     - Copies the data into lane ``index[1:0]`` of the context staging
+       register, whose lane k is bits ``[64k+63:64k]`` of a context word
+   * - ``CTX_WRITE``
+     - 0x02
+     - Writes the staging register to the context of program ``index``, sets
+       the program's three bucket headrooms to the sizes in the word and
+       clears their remainders. The continuity counter and the ring are
+       kept.
+   * - ``CTX_READ``
+     - 0x03
+     - Returns lane ``data[1:0]`` of program ``index``'s stored context
+   * - ``RATE``
+     - 0x04
+     - Sets the rate of stream ``index[3:0]`` to ``data[15:0]``, in units of
+       1/65,536 of the link. Rejected with no change when the 16 rates would
+       then sum to more than 65,408.
+   * - ``STC_OFFSET``
+     - 0x05
+     - Sets the system time offset to ``data[63:0]`` ticks of 27 MHz, and
+       makes the time base valid
+   * - ``STATUS``
+     - 0x06
+     - Returns the status word and clears the ``misaligned`` bit
+
+An unknown opcode sets the reply's ``bad opcode`` bit, and a program index at
+or above ``NUM_PROGRAMS`` sets ``bad index``. Neither has any other effect.
+Commands of one packet take effect in order.
+
+.. list-table:: Context word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[12:0]``
+     - PID
+   * - ``[23:16]``
+     - PES stream_id
+   * - ``[27:24]``
+     - Stream that carries the program
+   * - ``[28]``
+     - Enable
+   * - ``[29]``
+     - PCR: the first packet of each access unit carries a PCR
+   * - ``[47:32]``
+     - Transport buffer leak, bytes per sweep, 8.8 fixed point
+   * - ``[63:48]``
+     - Multiplex buffer leak, bytes per sweep, 8.8 fixed point
+   * - ``[79:64]``
+     - Elementary buffer leak, bytes per sweep, 8.8 fixed point
+   * - ``[105:96]``
+     - Transport buffer size in bytes (at least 188)
+   * - ``[147:128]``
+     - Multiplex buffer size in bytes (at least 184)
+   * - ``[181:160]``
+     - Elementary buffer size in bytes (at least 184)
+   * - others
+     - 0
+
+A sweep is the 192 clk_core cycles (240 ns) in which every program's buckets
+leak once.
+
+.. list-table:: Status word, returned by ``STATUS``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - Ingress errors, saturating, cleared by ``rst_core_n``
+   * - ``[31:16]``
+     - Underruns, saturating, cleared by ``rst_eg_n``
+   * - ``[32]``
+     - ``misaligned``: a ``div_sync`` pulse was ignored
+   * - ``[33]``
+     - Time base valid
+   * - ``[63:34]``
+     - 0
+
+Egress
+------
+
+The egress link has a slot of 12 clk_eg cycles (60 ns). In each slot it
+sends exactly one of these, starting in the slot's first cycle:
+
+- a transport packet of a due stream: 12 beats with ``egr_tvalid`` high,
+  beats 0 to 10 with 16 bytes and beat 11 with 12 bytes
+  (``egr_tkeep`` = 0x0FFF) and ``egr_tlast``, ``egr_tdest`` the stream and
+  ``egr_tuser`` low. The packet is a program's packet or a null packet.
+- a configuration reply: one beat with ``egr_tuser``, ``egr_tlast`` and
+  ``egr_tkeep`` all high and ``egr_tdest`` 0, then 11 idle cycles
+- nothing, with ``egr_tvalid`` low for the whole slot
+
+Streams and slots
+~~~~~~~~~~~~~~~~~
+
+Each stream has a rate as a 16-bit fraction of the link. At each slot
+boundary every stream adds its rate to a 16-bit accumulator and falls due on
+the carry, so one stream falls due at most once a slot and all 16 can fall
+due in the same slot. Dues are served in the order in which they fall, and in
+stream order within a slot, one a slot, and a due of slot n is served in slot
+n + 3 at the earliest. A stream's due is served with its oldest staged packet
+if one is ready, and with a null packet otherwise. A null packet counts as an
+underrun when the scheduler had issued a job for that stream that has not
+been sent. A reply leaves only in a slot in which no due is served. Since the
+rates sum to at most 65,408/65,536, at least one slot in 512 is free.
+
+Transport packets
+~~~~~~~~~~~~~~~~~
+
+For each due stream the scheduler picks the most urgent eligible program
+that the stream carries. A program is eligible when it is enabled, its ring
+holds a full payload or the end of an access unit, and its buckets have room
+for the packet (``T-STD buckets`` in the specification). The packet is built
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bytes
+     - Content
+   * - 0 to 3
+     - 0x47, then ``PUSI`` (first packet of an access unit), priority 0 and
+       the PID, then scrambling 00, adaptation field control and the
+       continuity counter
+   * - adaptation field
+     - Present when the packet carries a PCR or when the payload is short of
+       filling the packet. Its length byte, then a flags byte (bit 7
+       discontinuity, bit 4 PCR), then the 6-byte PCR if flagged, then 0xFF
+       stuffing. A field of one byte is the length byte 0 alone.
+   * - PES header
+     - In the first packet of an access unit only: 00 00 01, stream_id,
+       PES_packet_length, 0x84, the PTS and DTS flags (0x80 or 0xC0 or
+       0x00), the header data length (5, 10 or 0), then PTS and DTS in the
+       standard 5-byte form
+   * - payload
+     - The access unit's bytes, in order
+
+PES_packet_length is 3 plus the header data length plus the access unit's
+length, or 0 when that exceeds 65,535. The first packet of an access unit
+takes ``min(length, 184 - H - P)`` payload bytes, where H is the PES header
+(9, 14 or 19 bytes) and P is 8 when the program carries a PCR. Later packets
+take ``min(remaining, 184)``. A packet never holds bytes of two access units.
+
+The continuity counter of each program starts at 0 after ``rst_core_n`` and
+counts every packet of the program, modulo 16. A null packet has the PID
+0x1FFF, adaptation field control 01, continuity counter 0 and 184 bytes of
+0xFF.
+
+PCR
+~~~
+
+A program with its PCR bit set carries a PCR in the first packet of every
+access unit. The PCR is the system time at the packet's departure: the
+clk_eg edge at which its first beat is taken from the port. The system time
+is the count of ``clk_stc`` ticks plus the offset, modulo 300 x 2^33, where
+the count is 0 while the stc domain is in reset and becomes 1 on the fourth
+rising edge of ``clk_stc`` at which ``rst_stc_n`` is high. A PCR is correct
+when it equals the system time at some instant within one clk_eg cycle (5 ns)
+of the departure edge.
+
+Until ``STC_OFFSET`` has been written after the last reset of clk_pkt or
+clk_stc, the time base is invalid. A packet that would carry a PCR then has
+its PCR flag clear and 0xFF in the six PCR bytes, and the length of its
+adaptation field is unchanged. The first PCR after the time base becomes
+valid has the discontinuity bit set.
+
+Replies
+~~~~~~~
+
+.. list-table:: Reply beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - Number of commands in the packet
+   * - ``[15:8]``
+     - Tag of the packet's last command
+   * - ``[23:16]``
+     - Status, the OR over the packet's commands: bit 0 bad opcode, bit 1
+       bad index, bit 2 rate sum exceeded
+   * - ``[63:24]``
+     - 0
+   * - ``[127:64]``
+     - Data of the packet's last ``CTX_READ`` or ``STATUS``, else 0
+
+Replies leave in the order in which their packets arrived.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - A ring write from ingress and a packetizer read on one ring SRAM in
+       one cycle
+     - The read goes first and the write waits a cycle. ``ing_tready`` may
+       fall for a cycle, and no data is lost or reordered.
+   * - A configuration write and a pick on one program's context
+     - The pick reads the context in the first cycle of a three-cycle frame
+       and the write happens in the last, so a pick in the same frame uses
+       the old entry and every later pick the new one.
+   * - A leak sweep and a pick update on one program's buckets in one cycle
+     - Both are applied: the headroom becomes ``min(size, headroom + leak) -
+       charge``.
+   * - ``CTX_WRITE`` and a pick update on one program in one cycle
+     - The write wins: the headroom becomes the new sizes and the charge is
+       not applied.
+   * - Several streams due in one slot
+     - They are picked and served in stream order, one a slot.
+   * - A reply and a due packet in one slot
+     - The due packet goes, and the reply waits for a slot with no due.
+   * - A stream due with both of its staging buffers busy
+     - The packetizer holds the job until the egress frees a buffer, and the
+       stream's packets keep their order. Dues of the stream that come first
+       are served with the buffered packets.
+   * - A pick for a program whose access-unit start is still in the
+       packetizer
+     - The program is not eligible until the packetizer has released that
+       job.
+   * - A release and a segment for one program in one cycle
+     - Both are counted.
+   * - A ``RATE`` command and a slot boundary in one cycle
+     - The new rate is added from the next slot boundary on.

@@ -1,0 +1,523 @@
+Specification
+=============
+
+The transport stream multiplexer (``tsmux``) takes access units for up to 64
+live programs from the encoder cores, holds them in per-program ring buffers,
+and combines them into 16 multiple-program transport streams of 188-byte
+packets for the IP encapsulator. It is one flat block in ASAP7 at 800 MHz,
+with 13 SRAM macros. What is seen at the ports is given in the interface
+document; this page gives how the block works inside, its clocks and
+timing, and its floorplan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``ingress``
+     - core
+     - Port registers and skid buffer, segment and descriptor parse, ring
+       writes, per-program credits, configuration beats to ``config_ctrl``
+   * - ``ring_buffer``
+     - core
+     - Eight 256x128 SRAMs, the packetizer's reads ahead of ingress writes
+   * - ``scheduler``
+     - core
+     - Program state, T-STD buckets in flops, context SRAM and its frame,
+       leak sweep, 64-entry pick, job queue
+   * - ``config_ctrl``
+     - core
+     - Command decode, context writes and reads, stream rates, system time
+       offset, replies, status
+   * - ``packetizer``
+     - pkt
+     - Ring reads, TS header, adaptation field, PES header, payload
+       alignment, staging writes, releases
+   * - ``staging``
+     - pkt
+     - Four 256x64 SRAMs as two 128-bit pairs, two packet buffers a stream,
+       the read pipeline toward egress with PCR insertion
+   * - ``pcr_stamper``
+     - pkt
+     - Gray count synchronizer, PCR mirror, departure prediction, time base
+       state
+   * - ``stc_counter``
+     - stc
+     - 64-bit count of 27 MHz ticks, Gray register, valid bit
+   * - ``egress``
+     - eg
+     - Slot timer, stream rate accumulators, due queue, job counts, null
+       packets, replies, port registers
+   * - ``clock_gen``
+     - core
+     - Divider, shadow phase counter, test muxes
+
+A segment enters ``ingress``, which writes it into the program's ring and
+tells the scheduler how many words it added and whether it ended an access
+unit. Once per slot the egress sends the scheduler the streams that fell due.
+For each due stream the scheduler picks a program and appends a job to the
+job queue. The packetizer takes jobs in order, reads the ring words, builds
+the 188-byte packet and writes it as 12 beats into a staging buffer of the
+stream, and then releases the job, which frees its ring words. When the due
+reaches the head of the egress queue, the egress has the staging buffer read
+out, the PCR stamper writes the PCR on the way, and the packet leaves.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+   * - clk_core
+     - port ``clk_core``
+     - 1.250 ns
+     - 38 ps
+   * - clk_pkt
+     - clk_core divided by 2
+     - 2.500 ns
+     - 75 ps, 38 ps from clk_core
+   * - clk_eg
+     - clk_core divided by 4
+     - 5.000 ns
+     - 150 ps, 38 ps from clk_core
+   * - clk_stc
+     - port ``clk_stc``
+     - 37.037 ns
+     - 1.111 ns
+
+Hold uncertainty is 8 ps on every clock. Insertion delay is at most 350 ps
+on clk_core and 420 ps on the divided clocks, both from the ``clk_core``
+port. Skew is at most 80 ps within each domain and between the launch and
+capture registers of every path between clk_core and a divided clock.
+
+Divider and phase
+~~~~~~~~~~~~~~~~~
+
+``clock_gen`` holds a two-bit counter whose registered outputs
+``div_pkt_q`` and ``div_eg_q`` drive clk_pkt and clk_eg. Both rise on the
+same clk_core edge, the common edge. Its registers are clocked from an early
+tap near the clk_core root, so that the divided trees fit inside 420 ps.
+
+A shadow counter ``phase_q`` on the normal clk_core tree counts the same
+way and is the only source of phase for clk_core logic. The phase is k in the
+k-th clk_core cycle after the common edge.
+
+.. list-table:: Phase enables
+   :header-rows: 1
+
+   * - Enable
+     - Phase
+     - Meaning
+   * - ``pkt_first``
+     - 0, 2
+     - this clk_core cycle begins at a clk_pkt edge
+   * - ``pkt_last``
+     - 1, 3
+     - this clk_core cycle ends at a clk_pkt edge
+   * - ``eg_first``
+     - 0
+     - this clk_core cycle begins at a clk_eg edge
+   * - ``eg_last``
+     - 3
+     - this clk_core cycle ends at a clk_eg edge
+
+``div_sync`` is registered at the port. The cycle after the register holds it
+high is phase 3, so the common edge is two edges after the sampling edge.
+Both counters reload only while ``rst_pkt_n`` and ``rst_eg_n`` are both low,
+as seen through a clk_core synchronizer. A pulse at any other time changes
+nothing if it is aligned (``phase_q`` is 2 while the register holds it) and
+otherwise sets the sticky ``misaligned`` bit. The counters have no reset;
+the first pulse defines them.
+
+Each divided clock, and the clk_stc branch, passes a ``clock_mux`` that
+selects clk_core when ``test_mode`` is 1. The generated clocks clk_pkt and
+clk_eg are created on the mux outputs.
+
+Paths between clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Every path between clk_core and a divided clock is timed as synchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Path
+     - Timing
+     - Rule
+   * - Ring read data, ring SRAM (clk_core) to packetizer (clk_pkt)
+     - single cycle, 1.25 ns
+     - The SRAM samples the read at the clk_core edge in the middle of a
+       clk_pkt cycle, and the packetizer captures the data at the next
+       clk_pkt edge.
+   * - Ring read request, packetizer to ring SRAM pins
+     - single cycle, 1.25 ns
+     - The request is held for a whole clk_pkt cycle, and the ring presents
+       it to the SRAM only in the ``pkt_first`` cycle.
+   * - Jobs, clk_core to clk_pkt
+     - multicycle 2
+     - Launch registers load only in ``pkt_last`` cycles
+   * - Configuration (system time offset), clk_core to clk_pkt
+     - multicycle 2
+     - Launch registers load only in ``pkt_last`` cycles
+   * - Issued streams, stream rates, replies, clk_core to clk_eg
+     - multicycle 4
+     - Launch registers load only in ``eg_last`` cycles
+   * - Releases, job accept, reset state, clk_pkt to clk_core
+     - single cycle, 1.25 ns
+     - clk_core logic takes a clk_pkt pulse only in a ``pkt_first`` cycle,
+       so it counts once
+   * - Dues, reply taken, underruns, reset state, clk_eg to clk_core
+     - single cycle, 1.25 ns
+     - clk_core logic takes a clk_eg pulse only in an ``eg_first`` cycle
+   * - Phase, clk_core to clk_pkt and clk_eg
+     - single cycle, 1.25 ns
+     - ``phase_q`` is read directly
+   * - Staging read data, staging SRAM (clk_pkt) to egress (clk_eg)
+     - single cycle, 2.5 ns
+     - The read is issued on the clk_pkt edge before a clk_eg edge
+   * - Staging read start and stream, clk_eg to clk_pkt
+     - single cycle, 2.5 ns
+     - 
+   * - Staging ready, clk_pkt to clk_eg
+     - single cycle, 2.5 ns
+     - 
+   * - Gray count and valid, clk_stc to clk_pkt
+     - asynchronous, at most 2.5 ns
+     - Two-flop synchronizers, ``set_max_delay -datapath_only`` 2.5 ns, no
+       hold check
+   * - Reset ports to their synchronizers
+     - asynchronous, at most 2.5 ns
+     - Two-flop synchronizers
+
+A register that launches a multicycle path holds its value between two loads,
+so the capturing domain sees it stable for a whole cycle of its own clock.
+Each multicycle path is listed in the SDC with its reason, and the testbench
+asserts that its launch registers change only on the clk_core edges that end
+a ``pkt_last`` or ``eg_last`` cycle.
+
+Resets
+------
+
+Each domain has a ``reset_sync``: a two-flop synchronizer of the reset port
+on the domain's clock, then a stage of equal registers, one for the logic and
+one for each port group. Assertion and release are both synchronous, because
+the clocks run during reset and an asynchronous clear would change port
+outputs between clock edges. No register has an asynchronous clear. Every
+register that needs a reset has a synchronous one from its domain's stage.
+The copy for a port group is placed beside the port registers and forces
+``ing_tready``, ``ing_space`` or ``egr_tvalid`` low in the same cycle that the
+logic enters reset.
+
+Each domain sees the others' reset stage as an ordinary synchronous input.
+Logic that talks to a domain in reset holds its requests and drops nothing
+that it has not handed over:
+
+- The scheduler keeps every job in the job queue until the packetizer
+  releases it. While clk_pkt is in reset it offers no job, and after the
+  reset it offers again every job that was not released, in order.
+- The packetizer offers no release and takes no job while clk_core is in
+  reset, and finishes the job that it has started.
+- ``config_ctrl`` keeps each reply until the egress reports it sent, and
+  offers it again after a reset of clk_eg. It clears its copy of the stream
+  rates while clk_eg is in reset.
+- The egress sends no due while clk_core is in reset.
+
+The minimum reset lengths are in the interface document.
+
+Ingress
+-------
+
+Every ingress input is registered at the port. ``ing_tready`` is a register,
+and a skid buffer of two beats behind the input registers holds the beats
+that arrive after it falls. Ingress takes one beat a cycle out of the skid
+buffer.
+
+For each program ingress keeps the open access unit's remaining length, the
+ring write pointer, the number of occupied ring words, the number of
+outstanding credits and the ``ing_space`` toggle. A beat is written to ring
+SRAM ``p mod 8`` at address ``(p div 8) x 32 + word``. A descriptor takes a
+word of its own, so the ring holds, for each access unit, its descriptor and
+then its payload packed 16 bytes a word, and the next access unit starts on a
+new word.
+
+Credits: after reset every program has 4 outstanding credits and no occupied
+words. When a segment ends, its credit is spent and the words that it wrote
+are occupied. When a release arrives, its words are freed. A credit is
+returned (the bit toggles) when ``32 - occupied - 8 x outstanding`` is at
+least 8, at most one a program a cycle.
+
+When a segment ends, ingress sends the scheduler a segment record: program,
+words written, access-unit start and access-unit end. Ingress counts each
+protocol error of the interface document in a saturating 16-bit counter.
+
+Configuration beats go to ``config_ctrl`` with their first and last flags.
+Ingress stalls its output, and so fills the skid buffer and drops
+``ing_tready``, while ``config_ctrl`` is not ready.
+
+Ring buffer
+-----------
+
+The eight ring SRAMs each hold eight programs. The packetizer's read has
+priority: the ring presents it to SRAM ``ring_sram`` in the ``pkt_first``
+cycle, and an ingress write to the same SRAM in that cycle waits. The read
+data of all eight SRAMs goes through one 8-to-1 mux, selected by a register
+that holds the SRAM number of the last read, to the packetizer. At most 13
+reads fall on one SRAM in a 48-cycle slot, so ingress keeps at least 35 write
+cycles in 48 on every SRAM, or 74 Gb/s against the 25 Gb/s needed.
+
+A macro's output changes after every enabled clock edge and is unknown after
+an idle one. So every read is captured at the next edge of the capturing
+clock, and no exception covers SRAM data. The kit's models merge a write into
+the old word and the 64x256 has no model, so the project's simulation models
+of all three macros overwrite and keep the kit's output behaviour.
+
+Scheduler
+---------
+
+Program state
+~~~~~~~~~~~~~
+
+For each program the scheduler keeps in flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Bits
+     - Meaning
+   * - stream, enable
+     - 5
+     - from the context word, written with it
+   * - ready words
+     - 6
+     - ring words written and not yet issued
+   * - ends ready
+     - 6
+     - access-unit ends among the ready words
+   * - read word, read byte
+     - 9
+     - where the next packet's payload starts
+   * - remaining length
+     - 24
+     - bytes of the open access unit not yet issued
+   * - open, busy
+     - 2
+     - an access unit is open; an access-unit start is in the packetizer
+   * - continuity counter
+     - 4
+     - 
+   * - TB, MB and EB headroom
+     - 10, 20, 22
+     - bucket size minus occupancy, in bytes
+   * - remainders
+     - 3 x 8
+     - fractional bytes of each bucket's leak
+
+T-STD buckets
+~~~~~~~~~~~~~
+
+Each program has a transport buffer (TB), a multiplex buffer (MB) and an
+elementary buffer (EB), each a leaky bucket held as headroom. A picked
+packet charges 188 bytes to TB, 184 bytes to MB and its payload to EB (184
+for an access unit's first packet, whose payload is not known at the pick).
+The charges are never smaller than the bytes delivered, so the model never
+lets a decoder buffer overflow. A leak adds ``rate x 1`` bytes a sweep, with
+the rate in 8.8 fixed point and the fraction kept in the remainder, and the
+headroom never exceeds the size.
+
+Eligibility
+~~~~~~~~~~~
+
+A program p is eligible for due stream s when all of these hold:
+
+- it is enabled and its stream is s
+- it is not busy
+- its ring holds a full payload or the end of an access unit: ready words at
+  least 13, or ends ready above 0
+- TB headroom at least 188, MB headroom at least 184, and EB headroom at
+  least 184
+- the job queue is not full
+
+Urgency key
+~~~~~~~~~~~
+
+The key is ``EB headroom [21:6]``, 16 bits. The program whose decoder buffer
+has most room is the most urgent. Among equal keys the lowest program number
+wins.
+
+Pick loop
+~~~~~~~~~
+
+The loop is aligned to a three-cycle frame and picks for one due stream a
+frame:
+
+1. Eligibility of all 64 programs, and the first radix-4 compare level (64 to
+   16). The context SRAM read for the previous winner is in this cycle.
+2. The second and third levels (16 to 4 to 1).
+3. The winner's update: bucket charges, ring position, remaining length,
+   continuity counter and busy, and the job's issue.
+
+The next pick starts in the cycle after the update, so a pick sees every
+earlier winner's update, and 16 picks fit in one 48-cycle slot. A due with no
+eligible program issues no job. Dues are served slot by slot, and in stream
+order within a slot.
+
+The context read gives the job's PID, stream_id and PCR bit one cycle after
+the update, and the job enters the queue then.
+
+Job contents
+~~~~~~~~~~~~
+
+For an open access unit (a continuation job) the scheduler knows the chunk:
+``min(remaining, 184)`` bytes from the read word and byte. It advances the
+read position by the chunk, and when the chunk ends the access unit it
+rounds the read word up to the next word, clears ``open`` and takes one from
+ends ready. Ready words fall by the words that the read position passes.
+
+For a program with no open access unit (a start job) the next ring word is a
+descriptor, and the chunk depends on it. The scheduler marks the program busy
+and leaves its position. The packetizer reads the descriptor and returns, in
+the job's release, the words it consumed, the byte where the next packet
+starts and the access unit's remaining length. The scheduler then updates the
+program and clears busy.
+
+A job holds the program, stream, PID, stream_id, continuity counter, start,
+PCR, ring SRAM and word address, first byte, chunk and access-unit end.
+
+Job queue
+~~~~~~~~~
+
+The queue holds 32 jobs between three pointers: issue, offer and release.
+The head at the offer pointer is offered to the packetizer through launch
+registers that load in ``pkt_last`` cycles. The packetizer accepts with a
+clk_pkt pulse, and the scheduler advances the offer pointer. A release
+advances the release pointer and frees the entry. After a reset of clk_pkt
+the offer pointer goes back to the release pointer.
+
+Context SRAM and sweep
+~~~~~~~~~~~~~~~~~~~~~~
+
+The context SRAM has one access a cycle, in a fixed three-cycle frame
+aligned to the pick loop: the pick's context read, a sweep read, and a
+configuration access. A sweep reads one program's leak rates and sizes in its
+slot and applies them in the next cycle, so a full sweep of 64 programs takes
+192 cycles. The remainders stay in flops and the sweep never writes the SRAM,
+so the configuration slot is configuration's alone. A configuration write is
+applied within 6 clk_core cycles of reaching the head of ``config_ctrl``.
+
+Configuration
+-------------
+
+``config_ctrl`` decodes one command a cycle, except that a context access
+waits for the frame's configuration slot. It holds the 256-bit staging
+register, a copy of the 16 stream rates for the sum check, the reply FIFO of
+4 entries and the status. Writes to the egress and the PCR stamper pass
+through launch registers that load in ``eg_last`` or ``pkt_last`` cycles.
+The reply FIFO's head is offered to the egress the same way.
+
+Packetizer
+----------
+
+The packetizer takes one job at a time from the job queue. It reads ring
+words one a clk_pkt cycle, at most 13 for a packet, and builds the packet in
+a byte stream from the header fields and the payload, shifted into place by
+``first byte - header length``. It writes 12 beats into the stream's free
+staging buffer, one a cycle in the three cycles of every four that the reader
+leaves, so the 12 beats take at most 16 clk_pkt cycles, and the ring reads
+run ahead of the writes. A packet fits in one slot of 24 clk_pkt cycles.
+
+A start job reads the descriptor first. With H the PES header length (9, 14
+or 19) and P the PCR field (8 or 0), the chunk is ``min(length, 184 - H -
+P)``. The release of a start job returns the words consumed (the descriptor,
+the words wholly used, and the last word when the access unit ends), the next
+byte and the remaining length. A continuation job consumes what its chunk
+says.
+
+The packetizer releases a job after its last ring read, so a packet that
+was released but not yet staged is lost in a reset of clk_pkt and shows as a
+continuity counter gap.
+
+If both staging buffers of the job's stream are full, the packetizer waits.
+
+Staging and egress
+------------------
+
+Beat i of a packet lies in pair ``i mod 2``, at address ``(2 x stream +
+buffer) x 8 + i div 2``, at most 253. Pair 0 is SRAMs 0 and 1 (low and high
+64 bits), pair 1 is SRAMs 2 and 3. For each stream, staging keeps two
+buffer-full bits, a write index, a read index and a PCR bit for each buffer.
+
+The reader takes beats 2k and 2k+1 from both pairs in one of every four
+clk_pkt cycles, issued on the clk_pkt edge before a clk_eg edge, and the
+egress holds the odd beat for one clk_eg cycle. So the six reads of a packet
+take 12 clk_eg cycles, one slot. The PCR stamper's PCR replaces bytes 6 to 11
+of beat 0, and the PCR and discontinuity flags of byte 5, on that read path.
+The packet's first beat leaves at most three clk_eg cycles after its read.
+
+The egress keeps a slot counter of 12 clk_eg cycles. At each slot boundary
+each stream adds its rate to its accumulator, the carries go into the due
+queue in stream order and to the scheduler, and the egress chooses what the
+next slot carries: the head due if it is at least 3 slots old, with its
+stream's packet if staging reports it ready and a null packet if not, else a
+reply if one is offered, else nothing. It counts a job for each stream from
+the scheduler's issued streams and one less for each packet sent.
+
+PCR stamper
+-----------
+
+The ``stc_counter`` counts clk_stc ticks in 64 bits and registers the count
+in Gray code. A valid bit beside it falls one clk_stc cycle before the count
+clears and rises one cycle after it restarts, so the stamper never takes a
+count while it jumps. The count never wraps in service.
+
+The stamper synchronizes the Gray count and the valid bit with two-flop
+synchronizers, converts the count to binary, and keeps the PCR base (33
+bits) and extension (0 to 299) as a mirror that advances by the change in the
+synchronized count. It loads the mirror from ``(count + offset) mod (300 x
+2^33)`` when the offset is written, by a sequential reduction that takes a
+few dozen cycles, and the time base becomes valid when it is done. A reset of
+clk_pkt, or the valid bit falling, makes the time base invalid.
+
+The PCR written into a packet predicts the system time at departure. It adds
+to the mirror the ticks expected between the moment the synchronized count
+last changed and the departure of beat 0, from the number of clk_pkt cycles
+since that change and the fixed latency from the staging read to the port.
+
+PCR error budget
+~~~~~~~~~~~~~~~~
+
+The stamper sees a tick between two and three clk_pkt cycles after it
+happens, so the time since the last tick is known to one clk_pkt cycle (2.5
+ns). The synchronizer and the Gray bits' arrival spread add at most 2.5 ns.
+Centring the prediction on that 5 ns window leaves each side within 2.5 ns,
+inside the 5 ns of one clk_eg cycle.
+
+Clock gates, scan and test
+--------------------------
+
+Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en``. Every SRAM, clock gate, clock mux and
+synchronizer stands behind a wrapper, and only the wrappers name kit cells.
+All flops except the synchronizers' first stages are scan flops, in 16
+chains stitched by placement. No chain crosses from one clock tree to another
+without a lockup latch, and no chain ends on a synchronizer's first stage.
+
+In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, every divided and
+stc branch takes clk_core through its test mux, and ``clk_core`` is the only
+clock, at 10 ns.
+
+Size
+----
+
+``NUM_PROGRAMS`` (48 to 64, default 64) sets the number of programs. The
+stream count, the link rate and the 13 macros do not change with it.

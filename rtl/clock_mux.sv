@@ -1,0 +1,26 @@
+// Test clock mux
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  // The select is static in each mode, so a plain AND-OR serves
+  AO22x2_ASAP7_75t_R u_ao (
+    .A1 (clk_func),
+    .A2 (test_mode_n),
+    .B1 (clk_test),
+    .B2 (test_mode),
+    .Y  (clk_out)
+  );
+
+endmodule

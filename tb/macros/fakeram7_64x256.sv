@@ -1,15 +1,15 @@
 // Overwrite model of fakeram7_64x256
 
 module fakeram7_64x256 (
-  output logic [256-1:0] rd_out,
-  input  logic [6-1:0] addr_in,
+  output logic [255:0] rd_out,
+  input  logic [5:0] addr_in,
   input  logic          we_in,
-  input  logic [256-1:0] wd_in,
+  input  logic [255:0] wd_in,
   input  logic          clk,
   input  logic          ce_in
 );
 
-  logic [256-1:0] mem [0:64-1];
+  logic [255:0] mem [0:63];
 
   // Write replaces the word; the output shows the old word after an enabled
   // edge and is unknown after an idle one, as the kit's model does.

@@ -1,15 +1,15 @@
 // Overwrite model of fakeram_256x128
 
 module fakeram_256x128 (
-  output logic [128-1:0] rd_out,
-  input  logic [8-1:0] addr_in,
+  output logic [127:0] rd_out,
+  input  logic [7:0] addr_in,
   input  logic          we_in,
-  input  logic [128-1:0] wd_in,
+  input  logic [127:0] wd_in,
   input  logic          clk,
   input  logic          ce_in
 );
 
-  logic [128-1:0] mem [0:256-1];
+  logic [127:0] mem [0:255];
 
   // Write replaces the word; the output shows the old word after an enabled
   // edge and is unknown after an idle one, as the kit's model does.

@@ -502,6 +502,75 @@ ns). The synchronizer and the Gray bits' arrival spread add at most 2.5 ns.
 Centring the prediction on that 5 ns window leaves each side within 2.5 ns,
 inside the 5 ns of one clk_eg cycle.
 
+Floorplan
+---------
+
+The outline is a rectangle sized so that the synthesized cells and the
+macros fill 56% of the core. The macros take 15,601 um2: eight 256x128 SRAMs
+of 16.72 x 84 um (11,236 um2), four 256x64 SRAMs of 16.72 x 42 um (2,809
+um2) and one 64x256 SRAM of 33.25 x 46.8 um (1,556 um2). With about 50,000
+cells the core comes to about 44,000 um2 (210 x 210 um), which leaves about
+0.18 um2 a cell.
+
+Data flows from west to east. The kit's SRAMs have all their pins on one
+edge, so the eight ring SRAMs stand in a row along the north edge as four
+facing pairs, the left one of each pair mirrored (MY) and the right one in
+R0, around a pin channel of at least 15 um. The row is 8 x 16.72 + 4 x 15 =
+193.8 um of the 210 um width, so the backs of adjacent pairs keep only a
+narrow halo. The ring port logic and the packetizer's capture registers sit
+in the band below the row. Ingress is at the west edge, the scheduler and the
+context SRAM in the centre and south centre, and the packetizer under the
+ring row toward the east. The four staging SRAMs stand along the south edge
+in the east half as two facing pairs, and the egress is at the east edge.
+The clock generator and the reset synchronizers are at the south centre,
+beside the clock pins, so that the three synchronous trees start from one
+point.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``ing_*``
+   * - east
+     - ``egr_*``
+   * - south
+     - ``clk_core``, ``clk_stc``, ``div_sync``, resets, ``test_mode``,
+       ``scan_*``
+
+Signals use M1 to M7. The power grid has rails on M1 and M2, straps on M5
+and M6 over the core and the macros, and a coarse mesh on M8 and M9 that
+carries the supply pins. A macro grid ties the SRAMs' M4 supply pins. The
+static drop is at most 3% on each rail with the SRAMs at their estimated
+power (3 mW for each 256x128, 1 mW for each 256x64 and 2 mW for the 64x256).
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Budget
+     - Use
+   * - Ring SRAM, one of eight
+     - 48 clk_core cycles a slot
+     - at most 13 packetizer reads, the rest for ingress writes
+   * - Staging pairs
+     - 24 clk_pkt cycles a slot
+     - 6 reads, and 12 writes in the 18 cycles that the reader leaves
+   * - Context SRAM
+     - one access a cycle
+     - pick read, sweep read and configuration access in a three-cycle frame
+   * - Egress link
+     - 12 clk_eg cycles a slot
+     - one 188-byte packet (1,504 bits in 60 ns, 25.07 Gb/s)
+
+With the rates at their largest accepted sum of 65,408/65,536, program
+packets leave at 25,066.7 x 65,408 / 65,536 = 25,017.7 Mb/s, above the
+25,000 Mb/s that the workload run must show.
+
 Clock gates, scan and test
 --------------------------
 

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second set of cases came later from
+a reading of the plan and the statement of work. Each fault below was shown
+by a failing case, and the design carries the fix. The last column names the
+test or run that covers the case. A run named there that has not yet passed
+is listed in the project's pending items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ring read on the clk_core edge aligned with clk_pkt was captured
+       2.5 ns later under a multicycle path, after a waiting write or an
+       idle cycle had already changed the SRAM output.
+     - high
+     - Every SRAM read is captured at the next edge of the capturing clock.
+       The ring read is issued in the clk_core cycle that ends at a clk_pkt
+       edge, and the staging read on the clk_pkt edge before a clk_eg edge.
+       No exception covers SRAM data. The project's SRAM models overwrite
+       and keep the kit's unknown output after an idle edge.
+     - bench run ``collide``, SRAM models, SDC with no SRAM exception
+   * - R2
+     - One access unit sent as one AXI packet filled its 512-byte ring,
+       dropped ``ing_tready`` and stopped every other program for about
+       90 us.
+     - high
+     - Access units arrive as segments of at most 128 bytes, interleaved by
+       ``ing_tdest``. ``ing_tready`` never falls for a full ring.
+     - bench run ``big_au``
+   * - R3
+     - A staging reader on every even clk_pkt cycle met the writer's
+       alternating pairs, so 12 beats took up to 24 of the slot's 24 cycles.
+     - high
+     - The reader takes both pairs in one of every four clk_pkt cycles, and
+       the writer has the other three, so 12 beats take at most 16.
+     - packetizer assertion, workload run with no underrun
+   * - R4
+     - With the divider as an ordinary clk_core leaf, divided insertion came
+       to about 530 ps against 420, and cross-domain skew to about 104 ps
+       against 80 with OCV.
+     - high
+     - The divider is clocked from an early tap, the clk_core phase enables
+       come from a shadow counter on the normal tree, and the registers on
+       both sides of every clk_core to divided-clock path form one skew
+       group.
+     - clock tree run and the project's skew report
+   * - R5
+     - ``ing_tready`` forced low from a synchronizer at the south centre
+       arrived about 60 ps after its 550 ps output budget.
+     - medium
+     - Each port group has its own copy of its domain's reset stage, placed
+       beside the port registers.
+     - placed timing of ``ing_tready`` and ``ing_space``
+   * - R6
+     - With the stream rates summing to one, no slot was ever free, so a
+       reply waited forever or displaced a due packet.
+     - medium
+     - Replies leave only in slots with no due. A rate set that sums to more
+       than 65,408/65,536 is rejected, so a free slot comes at least every
+       512 slots. Outstanding configuration packets are limited to the
+       reply depth.
+     - bench run ``config``
+   * - R7
+     - A 42-bit tick count wrapped at 2^42, which is no multiple of the PCR
+       modulus, so the PCR jumped back about 18.7 hours.
+     - medium
+     - The count is 64 bits, and the stamper keeps a PCR mirror that it
+       loads from the count modulo 300 x 2^33 only after a reset or an
+       offset write.
+     - bench run ``pcr`` with an offset near the modulus, stamper unit test
+   * - R8
+     - Leak-sweep write-backs shared the configuration slot of the context
+       SRAM and could starve configuration without bound.
+     - medium
+     - Leak remainders stay in flops and the sweep never writes the SRAM,
+       so the third slot is configuration's alone.
+     - bench run ``config``, context writes under full load
+   * - R9
+     - A binary six-level compare of long keys needed about 2,430 ps against
+       about 2,050 ps in the loop's two compare cycles.
+     - medium
+     - The key is 16 bits and the compare is a radix-4 tree of three
+       levels.
+     - placed timing of the pick loop
+   * - S1
+     - ``ing_space`` as a level cannot count segments still in the NoC, so a
+       sender several hops away could start a second segment into 128 free
+       bytes and overwrite unread data.
+     - high
+     - ``ing_space`` returns counted credits: each toggle of a bit returns
+       one segment credit, and a sender starts with 4 per program.
+     - bench runs with a delayed credit return
+   * - S2
+     - A lone reset of clk_pkt lost a job that the scheduler had handed
+       over, so its ring words were never released, and repeated resets
+       left a program that could never become eligible.
+     - high
+     - The core keeps each job until the packetizer releases it and offers
+       every unreleased job again after a reset of clk_pkt.
+     - bench reset run with repeated lone ``rst_pkt_n``
+   * - S3
+     - An asynchronous reset assertion changed ``egr_tvalid``,
+       ``ing_tready`` and synchronous-reset inputs between clock edges,
+       inside the setup window of logic that was still running.
+     - high
+     - Assertion and release are both synchronous. The port gating and each
+       domain's reset come from registered copies of one synchronizer
+       stage.
+     - bench reset runs, timing of every reset register as a normal path
+   * - S4
+     - Segments that end on a partial beat inside an access unit broke the
+       ring's packing, so a program could hold 100 bytes in 25 words and
+       never become eligible.
+     - medium
+     - Only an access unit's last beat may be partial. Ingress checks the
+       rule, counts a break as an error and stores such a beat as 16 bytes,
+       so the ring stays packed.
+     - bench error run
+   * - S5
+     - The PCR restarted near 0 after a lone reset of clk_stc while the
+       encoders' PTS went on, so decoders would stall every program.
+     - high
+     - A ``STC_OFFSET`` command sets the offset added to the count. After a
+       reset that loses the time base, no PCR is sent until the offset is
+       written, and the first PCR after it has the discontinuity bit set.
+     - bench run ``pcr``, stc reset case
+
+Checked with no fault
+---------------------
+
+The area at 56% utilization, the width of the north SRAM row with 15 um pin
+channels, the pin counts of each edge, the link rate of 25.07 Gb/s, the ring
+write bandwidth of 74 Gb/s, the staging addresses (at most 253), the egress
+output and ingress input slack, and the PCR error were worked through with
+no fault found.

@@ -60,7 +60,7 @@ package tsmux_pkg;
 
   // Job from the scheduler to the packetizer
   typedef struct packed {
-    logic [5:0]  program;
+    logic [5:0]  program_number;
     logic [3:0]  stream;
     logic [12:0] pid;
     logic [7:0]  stream_id;
@@ -76,7 +76,7 @@ package tsmux_pkg;
 
   // Release from the packetizer to the core
   typedef struct packed {
-    logic [5:0]  program;
+    logic [5:0]  program_number;
     logic [3:0]  words;
     logic        start;
     logic [23:0] au_left;
@@ -85,7 +85,7 @@ package tsmux_pkg;
 
   // Segment written by ingress
   typedef struct packed {
-    logic [5:0]  program;
+    logic [5:0]  program_number;
     logic [3:0]  words;
     logic        au_start;
     logic        au_end;

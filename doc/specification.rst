@@ -199,6 +199,15 @@ Every path between clk_core and a divided clock is timed as synchronous.
      - asynchronous, at most 2.5 ns
      - Two-flop synchronizers
 
+In simulation the divided clocks rise after the clk_core registers of the
+same edge have updated, because the divider is itself a register, while in
+silicon the divided registers take the old values. Every path from clk_core
+into a divided clock is therefore correct either way. Launch registers hold
+for a whole cycle of the capturing clock, pulses count once whichever value is
+taken, and divided-clock logic finds the half of the clk_eg cycle from
+``phase[1] ^ phase[0]``, which is steady across every clk_pkt edge. The
+SRAM models give their outputs a clock-to-output delay for the same reason.
+
 A register that launches a multicycle path holds its value between two loads,
 so the capturing domain sees it stable for a whole cycle of its own clock.
 Each multicycle path is listed in the SDC with its reason, and the testbench
@@ -472,6 +481,77 @@ stream's packet if staging reports it ready and a null packet if not, else a
 reply if one is offered, else nothing. It counts a job for each stream from
 the scheduler's issued streams and one less for each packet sent.
 
+Read and departure timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The egress numbers the clk_eg cycles of a slot 0 to 11, and cycle 0 begins
+at the slot boundary. The decision for a slot is made in the slot before it.
+
+.. list-table:: Slot cycles
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Event
+   * - 7
+     - The egress takes the lowest stream of the head due mask, if the queue
+       holds one.
+   * - 8
+     - At the end of the cycle the egress decides the next slot from
+       ``st_ready`` and ``pkt_in_reset``: packet, null packet, reply or
+       nothing.
+   * - 9
+     - ``st_rd_start`` is high. Staging takes it at the clk_pkt edge in the
+       middle of the cycle.
+   * - 10
+     - Staging reads beats 0 and 1 at the clk_pkt edge in the middle of the
+       cycle, and the egress captures them at its end.
+   * - 0, 2, 4, 6, 8
+     - The reads of beats 2 and 3 up to 10 and 11, captured the same way.
+   * - n
+     - Beat n is on the port, loaded at the edge that begins cycle n.
+
+A packet departs at the clk_eg edge that ends cycle 0 of its slot, where the
+encapsulator takes beat 0. That is 10 ns after beats 0 and 1 are captured
+and 12.5 ns after they are read.
+
+Staging frames its reads in pairs of clk_eg cycles. The first clk_pkt cycle
+of every other clk_eg cycle is a read slot, and ``wr_ready`` is low in it
+whether or not a packet is read, so the writer has the other three cycles of
+every four. A read command arrives in the clk_eg cycle before a read slot. The
+first command after a reset of either side sets the frame, which can cost the
+writer one cycle once. Staging finds the half of the clk_eg cycle from
+``phase[1] ^ phase[0]``, which is steady across every clk_pkt edge. Either
+bit alone changes on that edge, and simulation of the divider shows the new
+value where the silicon shows the old one.
+
+A stream is ready at the decision when the last beat of its oldest unsent
+packet was written before that edge. Staging clears a buffer's full bit and
+advances the read index at the sixth read, in the middle of cycle 8, so the
+decision at the end of cycle 8 already sees the stream's next buffer.
+
+The due queue holds the carry mask of each slot boundary that has a due. A
+mask enters at the second boundary after its own, so every entry may be
+served at the next decision and a due of slot n leaves in slot n + 3 at the
+earliest. Over any w boundaries a stream of rate r falls due fewer than
+r x w + 1 times, so with the rates summing to less than one, fewer than
+w + 16 dues arrive while w - 1 are served. At most 16 dues wait at a
+decision, and the queue has 16 entries.
+
+Each stream's job count has 6 bits and stops at 0 and 63. The counts are
+held at 0 while clk_core is in reset, because the core forgets its jobs
+then. An underrun is counted when a null packet is decided for a stream
+whose count is above 0.
+
+A reply decided in cycle 8 leaves in cycle 0 of the next slot, and
+``reply_taken`` is high in that cycle. If the offer has gone by then, the
+slot stays empty.
+
+A due decided while staging is in reset gets a null packet. If staging enters
+reset while a packet is being read, the rest of the packet is sent as 0xFF
+bytes from the first beat that may come from a lost read, so the link keeps
+its framing.
+
 PCR stamper
 -----------
 
@@ -492,6 +572,59 @@ The PCR written into a packet predicts the system time at departure. It adds
 to the mirror the ticks expected between the moment the synchronized count
 last changed and the departure of beat 0, from the number of clk_pkt cycles
 since that change and the fixed latency from the staging read to the port.
+
+Prediction
+~~~~~~~~~~
+
+The count's lowest bit toggles on every tick, so the stamper sees a tick as
+that bit changing in the binary count register. The mirror advances on the
+next edge and the tick age (clk_pkt cycles since that edge) restarts at 0.
+The output register then loads the mirror plus one tick when the tick age is
+at least 4, and the mirror alone below that. The staging mux uses the output
+register in the cycle after it loads.
+
+.. list-table:: Latency from the first synchronizer stage
+   :header-rows: 1
+   :widths: 22 78
+
+   * - clk_pkt edge
+     - Event
+   * - 0
+     - The first synchronizer stage takes the new Gray value.
+   * - 1, 2, 3
+     - Second stage, byte prefix register, binary count register
+   * - 4
+     - The mirror advances and the tick age is 0.
+   * - 5 + m
+     - The output register loads, with the tick age at m.
+   * - 6 + m
+     - The egress captures beat 0 at the end of the mux cycle.
+   * - 10 + m
+     - Beat 0 departs.
+
+The tick reaches edge 0 between 0 and 5 ns after its clk_stc edge, and the
+prediction takes the middle, 2.5 ns. The departure is then 11 + m clk_pkt
+cycles after the tick, and the next tick falls before it when (11 + m) x
+2.5 ns is at least the nominal clk_stc period of 37.037 ns, that is from
+m = 4. In RTL simulation, where the Gray count has no wire delay, every PCR
+is 0 to 2.5 ns ahead of the system time at departure.
+
+Reload
+~~~~~~
+
+A write of ``STC_OFFSET`` clears the time base and starts a reload. The
+stamper waits for the next tick, so that the count cannot move between the two
+halves of the 64-bit add, then divides the 65-bit sum by 300, two quotient
+bits a cycle for 33 cycles. The low 33 bits of the quotient are the base and
+the remainder is the extension, which is ``(count + offset) mod (300 x
+2^33)`` in the PCR's own form. The ticks that pass meanwhile are applied one
+a cycle. The time base becomes valid, with the discontinuity flag set, at
+most 60 clk_pkt cycles (150 ns) after the write. The flag is cleared when the
+first PCR with it passes the staging mux.
+
+An offset written while the stc domain is in reset is kept, and the reload
+runs when the count restarts. The valid bit falling cancels a reload that is
+under way.
 
 PCR error budget
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,477 @@
+// Egress slots and port
+
+module egress
+  import tsmux_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         port_rst,
+  input  logic         core_in_reset,
+  input  logic         pkt_in_reset,
+
+  // Scheduler
+  output logic         due_valid,
+  output logic [15:0]  due_streams,
+  input  logic         issued_valid,
+  input  logic [15:0]  issued_streams,
+
+  // Configuration
+  input  logic         rate_valid,
+  input  logic [3:0]   rate_stream,
+  input  logic [15:0]  rate_value,
+  input  logic         reply_valid,
+  input  logic [127:0] reply_data,
+  output logic         reply_taken,
+
+  // Staging
+  output logic         st_rd_start,
+  output logic [3:0]   st_rd_stream,
+  input  logic [15:0]  st_ready,
+  input  logic [255:0] st_rd_data,
+
+  // Port
+  output logic [127:0] egr_tdata,
+  output logic [15:0]  egr_tkeep,
+  output logic [3:0]   egr_tdest,
+  output logic         egr_tuser,
+  output logic         egr_tlast,
+  output logic         egr_tvalid,
+
+  // Status
+  output logic [15:0]  underruns
+);
+
+  // Slot cycles
+  // Staging takes the command in the first half of READ_START_CYCLE and reads
+  // beats 0 and 1 in the middle of the next cycle. They are captured at the
+  // end of cycle 10, and beat 0 is on the port in cycle 0 of the next slot.
+  localparam logic [3:0] LAST_CYCLE       = 4'(SLOT_CYCLES - 1);
+  localparam logic [3:0] READ_START_CYCLE = 4'(SLOT_CYCLES - 3);
+  localparam logic [3:0] DECIDE_CYCLE     = READ_START_CYCLE - 4'd1;
+  localparam logic [3:0] SERVE_CYCLE      = DECIDE_CYCLE - 4'd1;
+  localparam logic [3:0] FIRST_CAPTURE    = 4'(SLOT_CYCLES - 2);
+  localparam logic [3:0] LAST_BEAT        = 4'd11;
+
+  // The rates sum to less than one packet a slot, so at most 16 dues old
+  // enough to serve are waiting at any decision, and one mask each is enough.
+  localparam int QUEUE_DEPTH = 16;
+
+  localparam logic [5:0]   JOB_COUNT_LIMIT = 6'd63;
+  localparam logic [15:0]  UNDERRUN_LIMIT  = 16'hFFFF;
+  localparam logic [127:0] FILL_BEAT       = {128{1'b1}};
+  // Null packet header: PID 0x1FFF, payload only, continuity counter 0
+  localparam logic [127:0] NULL_BEAT       = {
+    {96{1'b1}},
+    8'h10,
+    NULL_PID[7:0],
+    {3'b000, NULL_PID[12:8]},
+    8'h47
+  };
+
+  typedef enum logic [1:0] {
+    SLOT_IDLE,
+    SLOT_PACKET,
+    SLOT_NULL,
+    SLOT_REPLY
+  } slot_kind_t;
+
+  logic [3:0]  slot_q;
+  logic        slot_end;
+
+  logic [15:0] rate_q        [NUM_STREAMS];
+  logic [15:0] accumulator_q [NUM_STREAMS];
+  logic [16:0] accumulator_sum [NUM_STREAMS];
+  logic [15:0] carries;
+  logic [15:0] waiting_q [DUE_LAG_SLOTS - 1];
+  logic        due_valid_q;
+
+  logic [15:0] queue_q [QUEUE_DEPTH];
+  logic [3:0]  head_q;
+  logic [3:0]  tail_q;
+  logic [4:0]  queue_count_q;
+  logic [15:0] head_mask;
+  logic [15:0] head_rest;
+  logic [3:0]  head_stream;
+  logic        push;
+  logic        serve;
+  logic        serve_valid_q;
+  logic [3:0]  serve_stream_q;
+
+  logic        decide;
+  logic        stream_ready;
+  logic        send_packet;
+  logic        reply_usable;
+  slot_kind_t  next_kind_q;
+  logic [3:0]  next_stream_q;
+  logic        next_lost_q;
+  slot_kind_t  slot_kind_q;
+  logic [3:0]  slot_stream_q;
+  logic        lost_q;
+  logic        st_rd_start_q;
+  logic        reply_taken_q;
+
+  logic        core_reset_q;
+  logic [15:0] issued;
+  logic [15:0] sent;
+  logic [5:0]  job_count_q [NUM_STREAMS];
+  logic [15:0] underruns_q;
+
+  logic         capture;
+  logic [255:0] capture_q;
+
+  logic [3:0]   upcoming_beat;
+  slot_kind_t   upcoming_kind;
+  logic [3:0]   upcoming_stream;
+  logic         upcoming_lost;
+  logic         upcoming_last;
+  logic         reply_beat;
+  logic [127:0] tdata_q;
+  logic [15:0]  tkeep_q;
+  logic [3:0]   tdest_q;
+  logic         tuser_q;
+  logic         tlast_q;
+  logic         tvalid_q;
+
+  // Slot counter
+  assign slot_end = (slot_q == LAST_CYCLE);
+
+  always_ff @(posedge clk) begin
+    if (rst || slot_end) begin
+      slot_q <= 4'd0;
+    end else begin
+      slot_q <= slot_q + 4'd1;
+    end
+  end
+
+  // Stream rates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+        rate_q[stream] <= 16'd0;
+      end
+    end else if (rate_valid) begin
+      rate_q[rate_stream] <= rate_value;
+    end
+  end
+
+  // Accumulators and carries
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      accumulator_sum[stream] = {1'b0, accumulator_q[stream]} + {1'b0, rate_q[stream]};
+      carries[stream]         = accumulator_sum[stream][16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+        accumulator_q[stream] <= 16'd0;
+      end
+    end else if (slot_end) begin
+      for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+        accumulator_q[stream] <= accumulator_sum[stream][15:0];
+      end
+    end
+  end
+
+  // Hold each boundary's dues until they may be served
+  // A mask enters the queue at the second boundary after its own, so it is
+  // decided in the slot after that and leaves DUE_LAG_SLOTS slots after it fell due.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int age = 0; age < DUE_LAG_SLOTS - 1; age++) begin
+        waiting_q[age] <= 16'd0;
+      end
+    end else if (slot_end) begin
+      waiting_q[0] <= carries;
+      for (int age = 1; age < DUE_LAG_SLOTS - 1; age++) begin
+        waiting_q[age] <= waiting_q[age-1];
+      end
+    end
+  end
+
+  // Dues to the scheduler
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      due_valid_q <= 1'b0;
+    end else begin
+      due_valid_q <= slot_end & ~core_in_reset;
+    end
+  end
+
+  assign due_valid   = due_valid_q;
+  assign due_streams = waiting_q[0];
+
+  // Due queue, served in order and in stream order within a mask
+  assign push  = slot_end & (waiting_q[DUE_LAG_SLOTS-2] != 16'd0);
+  assign serve = (slot_q == SERVE_CYCLE) & (queue_count_q != 5'd0);
+
+  assign head_mask = queue_q[head_q];
+  assign head_rest = head_mask & (head_mask - 16'd1);
+
+  always_comb begin
+    head_stream = 4'd0;
+    for (int stream = NUM_STREAMS - 1; stream >= 0; stream--) begin
+      if (head_mask[stream]) begin
+        head_stream = 4'(stream);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_q[tail_q] <= waiting_q[DUE_LAG_SLOTS-2];
+    end else if (serve) begin
+      queue_q[head_q] <= head_rest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_q        <= 4'd0;
+      tail_q        <= 4'd0;
+      queue_count_q <= 5'd0;
+    end else if (push) begin
+      tail_q        <= tail_q + 4'd1;
+      queue_count_q <= queue_count_q + 5'd1;
+    end else if (serve && head_rest == 16'd0) begin
+      head_q        <= head_q + 4'd1;
+      queue_count_q <= queue_count_q - 5'd1;
+    end
+  end
+
+  queue_room: assert property (@(posedge clk) disable iff (rst)
+    push |-> (queue_count_q != 5'(QUEUE_DEPTH)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serve_valid_q <= 1'b0;
+    end else if (slot_q == SERVE_CYCLE) begin
+      serve_valid_q <= serve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      serve_stream_q <= head_stream;
+    end
+  end
+
+  // Decide the next slot
+  assign decide       = (slot_q == DECIDE_CYCLE);
+  assign stream_ready = st_ready[serve_stream_q] & ~pkt_in_reset;
+  assign send_packet  = serve_valid_q & stream_ready;
+  assign reply_usable = reply_valid & ~reply_taken_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_kind_q <= SLOT_IDLE;
+    end else if (decide) begin
+      if (serve_valid_q) begin
+        next_kind_q <= stream_ready ? SLOT_PACKET : SLOT_NULL;
+      end else if (reply_usable) begin
+        next_kind_q <= SLOT_REPLY;
+      end else begin
+        next_kind_q <= SLOT_IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      next_stream_q <= serve_stream_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st_rd_start_q <= 1'b0;
+    end else begin
+      st_rd_start_q <= decide & send_packet;
+    end
+  end
+
+  assign st_rd_start  = st_rd_start_q;
+  assign st_rd_stream = next_stream_q;
+
+  // Current slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_kind_q <= SLOT_IDLE;
+    end else if (slot_end) begin
+      slot_kind_q <= next_kind_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_end) begin
+      slot_stream_q <= next_stream_q;
+    end
+  end
+
+  // Packet lost to a staging reset
+  // Beats read after staging entered reset are unknown, so the rest of the
+  // packet is sent as 0xFF bytes and the link keeps its framing.
+  always_ff @(posedge clk) begin
+    if (rst || decide) begin
+      next_lost_q <= 1'b0;
+    end else begin
+      next_lost_q <= next_lost_q | pkt_in_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_q <= 1'b0;
+    end else if (slot_end) begin
+      lost_q <= next_lost_q | pkt_in_reset;
+    end else begin
+      lost_q <= lost_q | pkt_in_reset;
+    end
+  end
+
+  // Job counts
+  // The core forgets its jobs in its own reset, so the counts restart with it.
+  // The reset is registered first because it arrives 1.25 ns before the edge.
+  always_ff @(posedge clk) begin
+    core_reset_q <= core_in_reset;
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      issued[stream] = issued_valid & issued_streams[stream];
+      sent[stream]   = decide & send_packet & (serve_stream_q == 4'(stream));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      if (rst || core_reset_q) begin
+        job_count_q[stream] <= 6'd0;
+      end else if (issued[stream] && !sent[stream] && job_count_q[stream] != JOB_COUNT_LIMIT) begin
+        job_count_q[stream] <= job_count_q[stream] + 6'd1;
+      end else if (sent[stream] && !issued[stream] && job_count_q[stream] != 6'd0) begin
+        job_count_q[stream] <= job_count_q[stream] - 6'd1;
+      end
+    end
+  end
+
+  // Underruns
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      underruns_q <= 16'd0;
+    end else if (decide && serve_valid_q && !stream_ready
+                 && job_count_q[serve_stream_q] != 6'd0
+                 && underruns_q != UNDERRUN_LIMIT) begin
+      underruns_q <= underruns_q + 16'd1;
+    end
+  end
+
+  assign underruns = underruns_q;
+
+  // Staging capture
+  // Each read is captured at the end of an even cycle and its odd beat stays
+  // in the register for the following cycle.
+  assign capture = ~slot_q[0] & ((slot_q == FIRST_CAPTURE) ? (next_kind_q == SLOT_PACKET)
+                                                           : (slot_kind_q == SLOT_PACKET));
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      capture_q <= st_rd_data;
+    end
+  end
+
+  // Beat of the next cycle
+  assign upcoming_beat   = slot_end ? 4'd0 : slot_q + 4'd1;
+  assign upcoming_kind   = slot_end ? next_kind_q : slot_kind_q;
+  assign upcoming_stream = slot_end ? next_stream_q : slot_stream_q;
+  assign upcoming_lost   = slot_end ? next_lost_q : lost_q;
+  assign upcoming_last   = (upcoming_beat == LAST_BEAT);
+  assign reply_beat      = (upcoming_beat == 4'd0) & reply_usable;
+
+  // Replies
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reply_taken_q <= 1'b0;
+    end else begin
+      reply_taken_q <= slot_end & (next_kind_q == SLOT_REPLY) & reply_usable;
+    end
+  end
+
+  assign reply_taken = reply_taken_q;
+
+  // Port registers
+  always_ff @(posedge clk) begin
+    case (upcoming_kind)
+      SLOT_PACKET: begin
+        if (upcoming_lost) begin
+          tdata_q <= FILL_BEAT;
+        end else begin
+          tdata_q <= upcoming_beat[0] ? capture_q[255:128] : capture_q[127:0];
+        end
+      end
+      SLOT_NULL: begin
+        tdata_q <= (upcoming_beat == 4'd0) ? NULL_BEAT : FILL_BEAT;
+      end
+      SLOT_REPLY: begin
+        if (upcoming_beat == 4'd0) begin
+          tdata_q <= reply_data;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tkeep_q <= 16'd0;
+      tdest_q <= 4'd0;
+      tuser_q <= 1'b0;
+      tlast_q <= 1'b0;
+    end else begin
+      case (upcoming_kind)
+        SLOT_PACKET,
+        SLOT_NULL: begin
+          tkeep_q <= upcoming_last ? 16'h0FFF : 16'hFFFF;
+          tdest_q <= upcoming_stream;
+          tuser_q <= 1'b0;
+          tlast_q <= upcoming_last;
+        end
+        SLOT_REPLY: begin
+          tkeep_q <= {16{reply_beat}};
+          tdest_q <= 4'd0;
+          tuser_q <= reply_beat;
+          tlast_q <= reply_beat;
+        end
+        default: begin
+          tkeep_q <= 16'd0;
+          tdest_q <= 4'd0;
+          tuser_q <= 1'b0;
+          tlast_q <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      tvalid_q <= 1'b0;
+    end else begin
+      case (upcoming_kind)
+        SLOT_PACKET,
+        SLOT_NULL:  tvalid_q <= 1'b1;
+        SLOT_REPLY: tvalid_q <= reply_beat;
+        default:    tvalid_q <= 1'b0;
+      endcase
+    end
+  end
+
+  assign egr_tdata  = tdata_q;
+  assign egr_tkeep  = tkeep_q;
+  assign egr_tdest  = tdest_q;
+  assign egr_tuser  = tuser_q;
+  assign egr_tlast  = tlast_q;
+  assign egr_tvalid = tvalid_q;
+
+endmodule

@@ -527,11 +527,14 @@ Requests that meet
      - The read goes first and the write waits a cycle. ``ing_tready`` may
        fall for a cycle, and no data is lost or reordered.
    * - A configuration write and a pick on one program's context
-     - The pick reads the context in the first cycle of a three-cycle frame
-       and the write happens in the last, so a pick in the same frame uses
-       the old entry and every later pick the new one.
-   * - A leak sweep and a pick update on one program's buckets in one cycle
-     - Both are applied: the headroom becomes ``min(size, headroom + leak) -
+     - A pick reads its context in the first cycle of the frame after its
+       update. A pick whose update falls in the write's cycle loses its
+       charge to the write and carries the new PID, stream_id and PCR bit.
+       The pick of the next frame is chosen from the state before the write
+       and charged after it.
+   * - A leak sweep and a pick update on one program's buckets in one frame
+     - Both are applied, the sweep in the frame's second cycle and the pick
+       in its third, so the headroom becomes ``min(size, headroom + leak) -
        charge``.
    * - ``CTX_WRITE`` and a pick update on one program in one cycle
      - The write wins: the headroom becomes the new sizes and the charge is

@@ -307,15 +307,19 @@ For each program the scheduler keeps in flops:
    * - stream, enable
      - 5
      - from the context word, written with it
-   * - ready words
-     - 6
-     - ring words written and not yet issued
-   * - ends ready
-     - 6
-     - access-unit ends among the ready words
-   * - read word, read byte
-     - 9
-     - where the next packet's payload starts
+   * - words written, ends written
+     - 6, 5
+     - ring words and access-unit ends counted from segment records
+   * - read word, ends issued
+     - 6, 5
+     - the read position with a wrap bit, and the ends already issued; ready
+       words are words written less the read word
+   * - read byte
+     - 4
+     - where the next packet's payload starts in the read word
+   * - room, fresh
+     - 2
+     - the bucket test result, and a context written since the last leak
    * - remaining length
      - 24
      - bytes of the open access unit not yet issued
@@ -381,8 +385,13 @@ earlier winner's update, and 16 picks fit in one 48-cycle slot. A due with no
 eligible program issues no job. Dues are served slot by slot, and in stream
 order within a slot.
 
-The context read gives the job's PID, stream_id and PCR bit one cycle after
-the update, and the job enters the queue then.
+Only one program's state is written a cycle, through one shared write path
+behind a clock gate for each program: a context write or a queued start
+release in the frame's first cycle, the leak sweep in its second, and the pick
+update in its third. The context read gives the job's PID, stream_id and PCR
+bit, and the job enters the queue at the end of the cycle after its context
+read. The queue counts a job as occupying an entry from its pick. Charges
+never take a headroom below zero.
 
 Job contents
 ~~~~~~~~~~~~
@@ -402,6 +411,11 @@ program and clears busy.
 
 A job holds the program, stream, PID, stream_id, continuity counter, start,
 PCR, ring SRAM and word address, first byte, chunk and access-unit end.
+``pcr`` is 1 only in a start job of a program with its PCR bit set, and a
+start job has chunk 0 and access-unit end 0. The core queues start releases
+(two entries) and applies each in the first cycle of a frame. It takes at
+most one release every two clk_pkt cycles, which the job handshake
+guarantees.
 
 Job queue
 ~~~~~~~~~
@@ -420,9 +434,21 @@ The context SRAM has one access a cycle, in a fixed three-cycle frame
 aligned to the pick loop: the pick's context read, a sweep read, and a
 configuration access. A sweep reads one program's leak rates and sizes in its
 slot and applies them in the next cycle, so a full sweep of 64 programs takes
-192 cycles. The remainders stay in flops and the sweep never writes the SRAM,
-so the configuration slot is configuration's alone. A configuration write is
-applied within 6 clk_core cycles of reaching the head of ``config_ctrl``.
+192 cycles for any program count, and only enabled programs leak. The
+remainders stay in a ring of flops that turns with the sweep, and the sweep
+never writes the SRAM, so the configuration slot is configuration's alone. A
+context write between a program's read and its update cancels that update,
+and the program's next leak starts from zero remainders.
+
+``config_ctrl`` holds ``ctx_req`` with ``ctx_we``, ``ctx_addr`` and
+``ctx_wdata`` until the cycle in which ``ctx_done`` is high. The scheduler
+performs the access in the next configuration slot and pulses ``ctx_done``
+in the following cycle, with ``ctx_rdata`` the SRAM output in that cycle. A
+write is granted only when no start release is waiting. A configuration
+write reaches the context SRAM in the configuration slot, and the program's
+buckets, stream and enable in the first cycle of the next frame, within 7
+clk_core cycles of reaching the head of ``config_ctrl`` (one frame more when
+a start release is waiting).
 
 Configuration
 -------------
@@ -432,7 +458,11 @@ waits for the frame's configuration slot. It holds the 256-bit staging
 register, a copy of the 16 stream rates for the sum check, the reply FIFO of
 4 entries and the status. Writes to the egress and the PCR stamper pass
 through launch registers that load in ``eg_last`` or ``pkt_last`` cycles.
-The reply FIFO's head is offered to the egress the same way.
+The reply FIFO's head is offered to the egress the same way. Rate updates go
+to the egress one changed stream a clk_eg cycle, lowest stream first, with
+the stream's latest value. A ``RATE`` taken while clk_eg is in reset is lost,
+and an offset not yet sent is dropped while clk_pkt is in reset, because each
+domain's configuration must be written again after its reset.
 
 Packetizer
 ----------
@@ -721,5 +751,9 @@ clock, at 10 ns.
 Size
 ----
 
-``NUM_PROGRAMS`` (48 to 64, default 64) sets the number of programs. The
-stream count, the link rate and the 13 macros do not change with it.
+``NUM_PROGRAMS`` (48 to 64) sets the number of programs. The stream count,
+the link rate and the 13 macros do not change with it. The first synthesis
+gave 61,285 cells with 64 programs and 48,713 with 48, about 790 cells a
+program, so the default is 48, which comes nearest to 50,000 placed cells.
+Program numbers at or above ``NUM_PROGRAMS`` are refused at ingress and by
+configuration, and their ``ing_space`` bits stay low.

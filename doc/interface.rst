@@ -259,10 +259,15 @@ count of the status reply.
    * - A segment of more than 8 beats
      - Beats after the eighth are dropped
    * - A segment without a credit
-     - It is stored if the ring has room and dropped otherwise; its credit
-       is still returned
+     - It is stored if the ring has room for a whole segment at its first
+       beat, and dropped otherwise
+   * - A descriptor with length 0
+     - The segment is dropped
 
-A dropped segment still returns its credit.
+A dropped segment still returns its credit. Each case counts once for each
+segment in which it occurs, so a segment that shows several cases adds one
+for each. A descriptor with the DTS bit but not the PTS bit counts as having
+neither, with no error.
 
 Segment credits
 ~~~~~~~~~~~~~~~
@@ -273,8 +278,11 @@ one credit for each segment that it starts for the program, and may start a
 segment only while the count is above zero. Every change of ``ing_space[p]``
 returns one credit for program p. The block toggles the bit when the ring can
 take one more whole segment beyond all segments that it has stored or that
-the sender still holds credits for. A bit toggles at most once a clk_core
-cycle, so the sender must sample ``ing_space`` on every cycle.
+the sender still holds credits for. A bit toggles at most once in two
+clk_core cycles, and the sender must sample ``ing_space`` on every cycle.
+Every segment spends one credit, also one sent without a credit. Such a
+segment leaves the sender's count negative, and the block then returns
+credits until the two counts agree.
 
 A credit stands for 8 ring words. When a segment arrives, the words it did
 not use go back to the free pool at once, and a descriptor takes one word.
@@ -293,7 +301,7 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet has ``ing_tuser[0]`` high, up to 8 beats, and needs
-no credit. ``ing_tdest`` is ignored. Each beat is one command. The block
+no credit. The block takes every beat of a longer packet as a command. ``ing_tdest`` is ignored. Each beat is one command. The block
 sends one reply for each configuration packet, and you may have at most 4
 configuration packets outstanding (sent and not yet answered).
 

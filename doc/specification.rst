@@ -480,7 +480,13 @@ or 19) and P the PCR field (8 or 0), the chunk is ``min(length, 184 - H -
 P)``. The release of a start job returns the words consumed (the descriptor,
 the words wholly used, and the last word when the access unit ends), the next
 byte and the remaining length. A continuation job consumes what its chunk
-says.
+says: ``(first byte + chunk) div 16`` words, plus one at the access-unit end
+unless the chunk ends on a word boundary, and the next byte is ``(first byte
++ chunk) mod 16``, or 0 at the end. The packetizer writes the adaptation
+field's flags byte as 0x00 and the PCR bytes as 0xFF, and staging sets the
+PCR and discontinuity bits on the read path. A job that saw clk_core in
+reset at any time before its release sends no release, because a release
+that lands after the reset would corrupt the new ring state.
 
 The packetizer releases a job after its last ring read, so a packet that
 was released but not yet staged is lost in a reset of clk_pkt and shows as a

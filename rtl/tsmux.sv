@@ -3,7 +3,7 @@
 module tsmux
   import tsmux_pkg::*;
 #(
-  parameter int NUM_PROGRAMS = 64
+  parameter int NUM_PROGRAMS = PROGRAMS_DEFAULT
 ) (
   // Clocks, resets and test
   input  logic         clk_core,
@@ -171,6 +171,7 @@ module tsmux
     .clk            (clk_core),
     .rst            (rst_core[0]),
     .port_rst       (rst_core[1]),
+    .test_enable    (scan_en),
     .phase          (phase),
     .ing_tdata      (ing_tdata),
     .ing_tkeep      (ing_tkeep),

@@ -3,6 +3,8 @@
 package tsmux_pkg;
 
   // Sizes
+  // Programs at the first synthesis: 48 came nearest to 50,000 cells
+  localparam int PROGRAMS_DEFAULT = 48;
   localparam int NUM_STREAMS     = 16;
   localparam int RING_SRAMS      = 8;
   localparam int RING_WORDS      = 32;

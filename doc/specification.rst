@@ -586,7 +586,7 @@ slot stays empty.
 A due decided while staging is in reset gets a null packet. If staging enters
 reset while a packet is being read, the rest of the packet is sent as 0xFF
 bytes from the first beat that may come from a lost read, so the link keeps
-its framing.
+its framing. A packet lost from its first beat goes out as a null packet.
 
 PCR stamper
 -----------

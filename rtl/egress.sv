@@ -311,7 +311,8 @@ module egress
 
   // Packet lost to a staging reset
   // Beats read after staging entered reset are unknown, so the rest of the
-  // packet is sent as 0xFF bytes and the link keeps its framing.
+  // packet is sent as 0xFF bytes and the link keeps its framing. A packet
+  // lost from its first beat goes out as a null packet.
   always_ff @(posedge clk) begin
     if (rst || decide) begin
       next_lost_q <= 1'b0;
@@ -405,7 +406,7 @@ module egress
     case (upcoming_kind)
       SLOT_PACKET: begin
         if (upcoming_lost) begin
-          tdata_q <= FILL_BEAT;
+          tdata_q <= (upcoming_beat == 4'd0) ? NULL_BEAT : FILL_BEAT;
         end else begin
           tdata_q <= upcoming_beat[0] ? capture_q[255:128] : capture_q[127:0];
         end

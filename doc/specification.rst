@@ -193,8 +193,8 @@ Every path between clk_core and a divided clock is timed as synchronous.
      - 
    * - Gray count and valid, clk_stc to clk_pkt
      - asynchronous, at most 2.5 ns
-     - Two-flop synchronizers, ``set_max_delay -datapath_only`` 2.5 ns, no
-       hold check
+     - Two-flop synchronizers, ``set_max_delay -ignore_clock_latency`` 2.5
+       ns with ``set_false_path -hold``
    * - Reset ports to their synchronizers
      - asynchronous, at most 2.5 ns
      - Two-flop synchronizers

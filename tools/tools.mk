@@ -1,0 +1,18 @@
+# Tool commands
+
+# Threads for every tool
+FLOW_THREADS := 6
+export FLOW_THREADS
+
+# Synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout
+LAYOUT = laypnr -exit
+
+# Equivalence check
+# The reference is the RTL in word-level cells, without the scan outputs.
+SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
+REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(FLOW_THREADS)
+EQUIVALENCE_JOB = tclsh tools/eqcheck/job.tcl
+EQUIVALENCE = eqcheck --config job.yaml

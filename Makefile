@@ -1,0 +1,109 @@
+# Transport stream multiplexer
+
+TOP := tsmux
+RESULTS := build/$(TOP)
+LOGS := $(RESULTS)/logs
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SETTINGS := flow/settings.tcl
+
+include tools/tools.mk
+
+export FLOW_RESULTS := $(RESULTS)
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan pdn scan place cts route eco gds views signoff \
+	function equivalence early floorplan-check floorplan-check-case image ci clean
+
+all: place
+
+# Synthesis
+synth: $(RESULTS)/synth.v
+
+$(RESULTS)/synth.v: $(RTL) $(FUNC_SDC) tools/synth.tcl $(SETTINGS)
+	@mkdir -p $(LOGS)
+	@echo "== synthesis"
+	$(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(RESULTS) $(RTL) 2>&1 | tee $(LOGS)/synth.log
+
+# Floorplan, power grid and scan
+floorplan: $(RESULTS)/grid.odb
+pdn: $(RESULTS)/grid.odb
+scan: $(RESULTS)/scan.odb
+
+$(RESULTS)/floorplan.odb: $(RESULTS)/synth.v flow/floorplan.tcl flow/scan_swap.tcl $(SETTINGS)
+	@echo "== floorplan"
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(RESULTS)/grid.odb: $(RESULTS)/floorplan.odb flow/pdn.tcl $(SETTINGS)
+	@echo "== power grid"
+	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
+
+$(RESULTS)/scan.odb: $(RESULTS)/grid.odb flow/scan_stitch.tcl flow/clock_trace.tcl $(SETTINGS)
+	@echo "== scan chains"
+	$(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/scan.log
+
+# Placement
+place: $(RESULTS)/place.odb
+
+$(RESULTS)/place.odb $(RESULTS)/place.def $(RESULTS)/place.v &: $(RESULTS)/scan.odb flow/place.tcl $(FUNC_SDC) $(SETTINGS)
+	@echo "== placement"
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+# Later stages
+cts route eco gds views signoff:
+	@echo "Error: the $@ stage is not written yet; the flow ends at placement"
+	@exit 1
+
+# Checks
+function:
+	@echo "== function: lock, design and bench"
+	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) --only lock,design,bench --out build/signoff/ci-function
+
+EQUIVALENCE_DIR := $(RESULTS)/equivalence
+equivalence: $(RESULTS)/place.v
+	@echo "== equivalence of the placed netlist with the RTL"
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/ref
+	$(REFERENCE) --findings $(EQUIVALENCE_DIR)/ref/findings.txt -o $(EQUIVALENCE_DIR)/ref/ref.v $(RTL) 2>&1 | tee $(LOGS)/reference.log
+	$(EQUIVALENCE_JOB) $(EQUIVALENCE_DIR) $(RESULTS)/place.v $(RESULTS)/synth_stages
+	logs="$$(realpath $(LOGS))" && cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) 2>&1 | tee "$$logs/equivalence.log"
+
+early: $(RESULTS)/place.def
+	@echo "== early sign-off of the placed design"
+	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) --early $(RESULTS)/place.def
+
+floorplan-check: $(RESULTS)/place.odb
+	@echo "== floorplan and scan targets"
+	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
+
+# Show the check failing on a layout with known faults
+floorplan-check-case: $(RESULTS)/place.odb
+	@echo "== floorplan check on tests/cases/floorplan_faults.tcl, which must fail"
+	@if FLOW_CHECK_CASE=tests/cases/floorplan_faults.tcl $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_case.log; then \
+	  echo "Error: the check passed a layout with known faults"; exit 1; \
+	else \
+	  echo "The check failed as it must"; \
+	fi
+
+image: $(RESULTS)/place.def
+	@echo "== layout picture"
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/draw_layout.tcl 2>&1 | tee $(LOGS)/image.log
+	python3 scripts/shrink_png.py $(RESULTS)/reports/place.png doc/images/$(TOP)_placed.png
+
+# Continuous integration
+CI_STEPS := function place equivalence early floorplan-check floorplan-check-case
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(RESULTS) build/signoff

@@ -1,0 +1,120 @@
+# Flow settings
+
+# Kit
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+
+# Threshold flavours, in the order the libraries are read
+set vt_tags {L R SL}
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Liberty groups of the standard cells and their release dates
+set cell_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+
+# SRAMs for the ring buffers, staging and program context
+set ring_master fakeram_256x128
+set staging_master fakeram_256x64
+set context_master fakeram7_64x256
+set macro_masters [list $ring_master $staging_master $context_master]
+set macro_pin_layer M4
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $lef_dir/$master.lef
+  lappend macro_libs $lib_dir/$master.lib
+}
+
+# Return the libraries of one corner (SS or FF), macros last
+proc corner_libs {corner} {
+  global lib_dir vt_tags cell_groups macro_libs
+  set files {}
+  foreach vt $vt_tags {
+    foreach {group date} $cell_groups {
+      set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.$suffix
+    }
+  }
+  return [concat $files $macro_libs]
+}
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+
+# Constraints
+set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
+set sdc_helper_dir /opt/signoff
+
+# Synthesis
+# Flops map to DFFHQN alone, because every other flop lacks a scan twin
+# (DFFHQx4), takes the falling edge, is a latch or has an asynchronous
+# reset. The xp cells stay out, as the kit's own flow keeps them out for
+# pin access.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* SDF*
+}
+set slvt_share_limit 0.28
+
+# Floorplan
+set start_utilization 0.56
+set core_margin 1.08
+set macro_halo 1.0
+set ring_channel_min 16.5
+set staging_channel 16.5
+set back_gap 2.0
+set clock_gap 20.0
+set clock_region_height 20.0
+set clock_region_cells {u_clock_gen.u_mux_* u_clock_gen.div_* u_clock_gen.u_reset_sync.* u_rst_*.u_sync.*}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Pins
+set side_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set south_pin_span 18.0
+set pin_corner_gap 1.0
+
+# Power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_offset 0.513
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 21.6
+set mesh_offset 5.4
+set upper_cut_pitch 0.114
+set sram_grid_halo 1.0
+
+# Scan
+set scan_chains 16
+set scan_bands 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded {*.meta_q*}
+set lockup_master DLLx1_ASAP7_75t_R
+
+# Placement
+# Repairs may size scan flops and the plain first stages, but add no
+# other kind of flop.
+set place_density 0.62
+set repair_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* SDFL*
+}

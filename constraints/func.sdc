@@ -6,18 +6,18 @@ set_clock_uncertainty -setup 38 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Packet clock
-# Create the divide-by-2 clock on the output of its test mux, because the tree builder fails on a
-# generated clock at a register output.
-create_generated_clock -name clk_pkt -source [get_ports clk_core] -divide_by 2 [get_pins u_clock_gen.u_mux_pkt.u_ao/Y]
+# The clock gate passes every second clk_core pulse, so clk_pkt rises on every
+# second clk_core edge and stays high for half a clk_core cycle.
+create_generated_clock -name clk_pkt -source [get_ports clk_core] -edges {1 2 5} [get_pins u_clock_gen.u_gate_pkt.u_icg/GCLK]
 set_clock_uncertainty -setup 75 [get_clocks clk_pkt]
 set_clock_uncertainty -hold 8 [get_clocks clk_pkt]
 set_clock_uncertainty -setup 38 -from [get_clocks clk_core] -to [get_clocks clk_pkt]
 set_clock_uncertainty -hold 8 -from [get_clocks clk_core] -to [get_clocks clk_pkt]
 
 # Egress clock
-# Create the divide-by-4 clock on the output of its test mux, because the tree builder fails on a
-# generated clock at a register output.
-create_generated_clock -name clk_eg -source [get_ports clk_core] -divide_by 4 [get_pins u_clock_gen.u_mux_eg.u_ao/Y]
+# The clock gate passes every fourth clk_core pulse, on the same edges as
+# clk_pkt's first.
+create_generated_clock -name clk_eg -source [get_ports clk_core] -edges {1 2 9} [get_pins u_clock_gen.u_gate_eg.u_icg/GCLK]
 set_clock_uncertainty -setup 150 [get_clocks clk_eg]
 set_clock_uncertainty -hold 8 [get_clocks clk_eg]
 set_clock_uncertainty -setup 38 -from [get_clocks clk_core] -to [get_clocks clk_eg]
@@ -29,7 +29,7 @@ set_clock_uncertainty -setup 1111 [get_clocks clk_stc]
 set_clock_uncertainty -hold 8 [get_clocks clk_stc]
 
 # Mode select
-# Hold test_mode low so that every test mux passes its functional clock, as in normal operation.
+# Hold test_mode low so that the divider gates and the system time mux pass their functional clocks.
 set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low, because the clock gates take it as their test enable and would otherwise pass
 # every edge.
@@ -76,6 +76,15 @@ set_input_delay {*}$core_edge -max 375 $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs
 set_output_delay {*}$core_edge -max 375 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# System time scan chain
+# Chain 15 holds only the clk_stc registers, which are asynchronous to the clk_core timing of
+# scan_in[15] and scan_out[15]. Bound those paths like the other crossings and check no hold,
+# because scan_en is 0 in this mode and they carry no data.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports {scan_in[15]}] -to [get_clocks clk_stc]
+set_false_path -hold -from [get_ports {scan_in[15]}] -to [get_clocks clk_stc]
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk_stc] -to [get_ports {scan_out[15]}]
+set_false_path -hold -from [get_clocks clk_stc] -to [get_ports {scan_out[15]}]
 
 # Core to packet clock
 # The job and system time offset registers load only in pkt_last cycles (phase 1 or 3), so they

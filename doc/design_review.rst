@@ -48,7 +48,8 @@ is listed in the project's pending items.
        to about 530 ps against 420, and cross-domain skew to about 104 ps
        against 80 with OCV.
      - high
-     - The divider is clocked from an early tap, the clk_core phase enables
+     - The divided clocks come from clock gates on the clk_core root
+       (R10), with no register in their path. The clk_core phase enables
        come from a shadow counter on the normal tree, and the registers on
        both sides of every clk_core to divided-clock path form one skew
        group.
@@ -133,6 +134,20 @@ is listed in the project's pending items.
        reset that loses the time base, no PCR is sent until the offset is
        written, and the first PCR after it has the discontinuity bit set.
      - bench run ``pcr``, stc reset case
+
+   * - R10
+     - With clk_pkt and clk_eg driven by divider registers, the divided
+       registers of a simulation took the values that clk_core registers
+       loaded on the same edge, where silicon takes the old ones. A ring
+       read was captured after the SRAM had already changed, and every
+       clk_core to divided-clock transfer arrived a divided cycle early,
+       so the simulated design was not the one that would be built.
+     - high
+     - The divided clocks are clk_core pulses through clock gates on the
+       clk_core root, opened by a divider counter. Their edges are clk_core
+       edges in simulation and in silicon, so no early tap is needed, and
+       the three trees are balanced as one (this also serves R4).
+     - every bench run, gate-level simulation, clock tree run
 
 Checked with no fault
 ---------------------

@@ -102,7 +102,7 @@ Ports
 
 Every ingress input is registered at the port, and ``ing_tready`` and
 ``ing_space`` come straight from registers. Every egress output is
-registered on ``clk_eg``, the on-block divide-by-4 of ``clk_core`` whose
+registered on ``clk_eg`` (``egr_tvalid`` also passes the reset gate), the on-block divide-by-4 of ``clk_core`` whose
 rising edges coincide with every fourth rising edge of ``clk_core``. The
 encapsulator divides the same PLL clock and aligns to the same
 ``div_sync`` pulse, so it samples egress on the same edges.
@@ -111,12 +111,14 @@ Power-up and resets
 -------------------
 
 Each of the four resets clears its own clock domain. A reset is taken on its
-own domain's clock through a two-flop synchronizer, so it asserts and
-releases three edges of that clock after the port changes. The port handshake
-signals of a domain (``ing_tready`` and ``ing_space`` for clk_core,
-``egr_tvalid`` for clk_eg) are forced low on the same edge at which the
-logic behind them enters reset and are released on the edge at which it
-leaves reset. They never change between clock edges.
+own domain's clock through a two-flop synchronizer and a register stage, so
+the domain enters reset at the third edge of its clock after the port falls,
+its registers are cleared at the fourth, and it leaves reset at the third
+edge after the port rises. The port handshake signals of a domain
+(``ing_tready`` and ``ing_space`` for clk_core, ``egr_tvalid`` for clk_eg)
+are the AND of their registers and the register stage, so they fall at the
+edge at which the domain enters reset and never change between clock
+edges.
 
 .. list-table:: Minimum reset length
    :header-rows: 1

@@ -102,10 +102,13 @@ capture registers of every path between clk_core and a divided clock.
 Divider and phase
 ~~~~~~~~~~~~~~~~~
 
-``clock_gen`` holds a two-bit counter whose registered outputs
-``div_pkt_q`` and ``div_eg_q`` drive clk_pkt and clk_eg. Both rise on the
-same clk_core edge, the common edge. Its registers are clocked from an early
-tap near the clk_core root, so that the divided trees fit inside 420 ps.
+``clock_gen`` holds a two-bit divider counter ``div_count_q`` beside two
+clock gates on the clk_core root. The gate of clk_pkt passes every second
+clk_core pulse and the gate of clk_eg every fourth, so clk_pkt and clk_eg
+are clk_core pulses of half a clk_core cycle that rise together on the
+common edge. Because the divided clocks are gated copies of clk_core rather
+than register outputs, their edges are clk_core edges, in simulation as in
+silicon, and the three trees are balanced as one.
 
 A shadow counter ``phase_q`` on the normal clk_core tree counts the same
 way and is the only source of phase for clk_core logic. The phase is k in the
@@ -138,9 +141,10 @@ nothing if it is aligned (``phase_q`` is 2 while the register holds it) and
 otherwise sets the sticky ``misaligned`` bit. The counters have no reset;
 the first pulse defines them.
 
-Each divided clock, and the clk_stc branch, passes a ``clock_mux`` that
-selects clk_core when ``test_mode`` is 1. The generated clocks clk_pkt and
-clk_eg are created on the mux outputs.
+``test_mode`` holds both gates open, so every divided register takes
+clk_core in test, and the clk_stc branch passes a ``clock_mux`` that selects
+clk_core then. The generated clocks clk_pkt and clk_eg are created on the
+gate outputs, with the edges of clk_core that they pass.
 
 Paths between clocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -199,14 +203,10 @@ Every path between clk_core and a divided clock is timed as synchronous.
      - asynchronous, at most 2.5 ns
      - Two-flop synchronizers
 
-In simulation the divided clocks rise after the clk_core registers of the
-same edge have updated, because the divider is itself a register, while in
-silicon the divided registers take the old values. Every path from clk_core
-into a divided clock is therefore correct either way. Launch registers hold
-for a whole cycle of the capturing clock, pulses count once whichever value is
-taken, and divided-clock logic finds the half of the clk_eg cycle from
+Launch registers hold for a whole cycle of the capturing clock, so pulses
+count once. Divided-clock logic finds the half of the clk_eg cycle from
 ``phase[1] ^ phase[0]``, which is steady across every clk_pkt edge. The
-SRAM models give their outputs a clock-to-output delay for the same reason.
+SRAM models give their outputs a clock-to-output delay, as the macros have.
 
 A register that launches a multicycle path holds its value between two loads,
 so the capturing domain sees it stable for a whole cycle of its own clock.

@@ -74,7 +74,7 @@ set staging_channel 16.5
 set back_gap 2.0
 set clock_gap 20.0
 set clock_region_height 20.0
-set clock_region_cells {u_clock_gen.u_mux_* u_clock_gen.div_* u_clock_gen.u_reset_sync.* u_rst_*.u_sync.*}
+set clock_region_cells {u_clock_gen.u_gate_* u_clock_gen.u_mux_* u_clock_gen.div_* u_clock_gen.u_reset_sync.* u_rst_*.u_sync.*}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 14.0

@@ -22,8 +22,8 @@ module clock_gen (
   logic       reload;
   logic [1:0] div_count_q;
   logic [1:0] div_count_next;
-  logic       div_pkt_q;
-  logic       div_eg_q;
+  logic       pkt_enable;
+  logic       eg_enable;
   logic [1:0] phase_q;
   logic       misaligned_q;
 
@@ -44,14 +44,16 @@ module clock_gen (
   // because a reload outside reset would shorten a divided cycle.
   assign reload = div_sync_q & divided_in_reset;
 
-  // Divider on the early clock tap
+  // Divider counter beside the clock gates
   assign div_count_next = reload ? 2'd3 : div_count_q + 2'd1;
 
   always_ff @(posedge clk_core) begin
     div_count_q <= div_count_next;
-    div_pkt_q   <= ~div_count_next[0];
-    div_eg_q    <= ~div_count_next[1];
   end
+
+  // Open each gate for the edges that begin a divided cycle
+  assign pkt_enable = ~div_count_next[0];
+  assign eg_enable  = (div_count_next == 2'd0);
 
   // Shadow phase counter on the core tree
   always_ff @(posedge clk_core) begin
@@ -74,21 +76,25 @@ module clock_gen (
   assign phase      = phase_q;
   assign misaligned = misaligned_q;
 
-  // Test muxes
-  clock_mux u_mux_pkt (
-    .clk_func  (div_pkt_q),
-    .clk_test  (clk_core),
-    .test_mode (test_mode),
-    .clk_out   (clk_pkt)
+  // Divided clocks
+  // The divided clocks are clk_core pulses through clock gates rather than
+  // register outputs, so their edges coincide with clk_core edges in
+  // simulation as in silicon. test_mode holds the gates open.
+  clock_gate u_gate_pkt (
+    .clk         (clk_core),
+    .enable      (pkt_enable),
+    .test_enable (test_mode),
+    .gclk        (clk_pkt)
   );
 
-  clock_mux u_mux_eg (
-    .clk_func  (div_eg_q),
-    .clk_test  (clk_core),
-    .test_mode (test_mode),
-    .clk_out   (clk_eg)
+  clock_gate u_gate_eg (
+    .clk         (clk_core),
+    .enable      (eg_enable),
+    .test_enable (test_mode),
+    .gclk        (clk_eg)
   );
 
+  // Test mux of the system time clock
   clock_mux u_mux_stc (
     .clk_func  (clk_stc_in),
     .clk_test  (clk_core),

@@ -473,6 +473,7 @@ module egress
   assign egr_tdest  = tdest_q;
   assign egr_tuser  = tuser_q;
   assign egr_tlast  = tlast_q;
-  assign egr_tvalid = tvalid_q;
+  // Drop valid in the cycle that the reset stage rises, not one cycle later
+  assign egr_tvalid = tvalid_q & ~port_rst;
 
 endmodule

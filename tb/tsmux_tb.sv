@@ -1,0 +1,1525 @@
+// Multiplexer testbench
+
+module tsmux_tb;
+
+  import tsmux_model_pkg::*;
+  import tsmux_tb_pkg::*;
+
+  // Clocks
+  real  period_ns;
+  real  stc_start_ns;
+  logic clk_core = 1'b0;
+  logic clk_stc  = 1'b0;
+
+  // Resets and test inputs
+  logic        rst_core_n = 1'b0;
+  logic        rst_pkt_n  = 1'b0;
+  logic        rst_eg_n   = 1'b0;
+  logic        rst_stc_n  = 1'b0;
+  logic        div_sync   = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [15:0] scan_in    = 16'd0;
+  logic [15:0] scan_out;
+
+  // Ingress
+  logic [127:0] ing_tdata;
+  logic [15:0]  ing_tkeep;
+  logic [5:0]   ing_tdest;
+  logic [1:0]   ing_tuser;
+  logic         ing_tlast;
+  logic         ing_tvalid;
+  logic         ing_tready;
+  logic [63:0]  ing_space;
+
+  // Egress
+  logic [127:0] egr_tdata;
+  logic [15:0]  egr_tkeep;
+  logic [3:0]   egr_tdest;
+  logic         egr_tuser;
+  logic         egr_tlast;
+  logic         egr_tvalid;
+
+  // Divider phase as the encapsulator derives it from div_sync
+  logic [1:0] phase       = 2'd0;
+  logic       phase_known = 1'b0;
+  logic       sync_q      = 1'b0;
+  logic       low_sync1   = 1'b0;
+  logic       low_sync2   = 1'b0;
+
+  int unsigned seed;
+  string       test;
+  real         watchdog_ns;
+
+  tsmux dut (
+    .clk_core   (clk_core),
+    .clk_stc    (clk_stc),
+    .div_sync   (div_sync),
+    .rst_core_n (rst_core_n),
+    .rst_pkt_n  (rst_pkt_n),
+    .rst_eg_n   (rst_eg_n),
+    .rst_stc_n  (rst_stc_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .ing_tdata  (ing_tdata),
+    .ing_tkeep  (ing_tkeep),
+    .ing_tdest  (ing_tdest),
+    .ing_tuser  (ing_tuser),
+    .ing_tlast  (ing_tlast),
+    .ing_tvalid (ing_tvalid),
+    .ing_tready (ing_tready),
+    .ing_space  (ing_space),
+    .egr_tdata  (egr_tdata),
+    .egr_tkeep  (egr_tkeep),
+    .egr_tdest  (egr_tdest),
+    .egr_tuser  (egr_tuser),
+    .egr_tlast  (egr_tlast),
+    .egr_tvalid (egr_tvalid)
+  );
+
+  ingress_sender sender (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .ing_tdata  (ing_tdata),
+    .ing_tkeep  (ing_tkeep),
+    .ing_tdest  (ing_tdest),
+    .ing_tuser  (ing_tuser),
+    .ing_tlast  (ing_tlast),
+    .ing_tvalid (ing_tvalid),
+    .ing_tready (ing_tready),
+    .ing_space  (ing_space)
+  );
+
+  egress_monitor monitor (
+    .clk_core    (clk_core),
+    .phase       (phase),
+    .phase_known (phase_known),
+    .rst_eg_n    (rst_eg_n),
+    .egr_tdata   (egr_tdata),
+    .egr_tkeep   (egr_tkeep),
+    .egr_tdest   (egr_tdest),
+    .egr_tuser   (egr_tuser),
+    .egr_tlast   (egr_tlast),
+    .egr_tvalid  (egr_tvalid)
+  );
+
+  // Phase follows the block's divider, reloaded only while both divided domains are in reset
+  always @(posedge clk_core) begin
+    sync_q    <= div_sync;
+    low_sync1 <= !rst_pkt_n && !rst_eg_n;
+    low_sync2 <= low_sync1;
+    if (sync_q && low_sync2) begin
+      phase       <= 2'd3;
+      phase_known <= 1'b1;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // System time count
+  always @(posedge clk_stc) begin
+    stc_edge(rst_stc_n);
+  end
+
+  //--------------------------------------------------------------------------
+  // Timing helpers
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ns(real length_ns);
+    #(length_ns);
+  endtask
+
+  // Stop just after the clk_core edge that starts a cycle of the given phase
+  task automatic to_phase(int target);
+    do begin
+      @(posedge clk_core);
+    end while (int'(phase) != (target + 3) % 4);
+    #0.3;
+  endtask
+
+  // Set a packet to start at the clk_core edge that releases a divided domain
+  task automatic at_divided_release(int ratio, config_packet packet);
+    int edges;
+    edges = 0;
+    forever begin
+      @(posedge clk_core);
+      if ((int'(phase) + 1) % ratio == 0) begin
+        edges++;
+      end
+      if (edges == 2 && (int'(phase) + 2) % ratio == 0) begin
+        packet.not_before = core_cycle + 1;
+        break;
+      end
+    end
+  endtask
+
+  // Wait for a run's condition with a limit
+  task automatic wait_idle_boards(real limit_ns, string what);
+    real start;
+    bit  busy;
+    start = $realtime;
+    do begin
+      core_cycles(16);
+      busy = 1'b0;
+      foreach (boards[p]) begin
+        if (boards[p] != null && !boards[p].idle() && boards[p].settings.enable) begin
+          busy = 1'b1;
+        end
+      end
+    end while (busy && $realtime - start < limit_ns);
+    if (busy) begin
+      foreach (boards[p]) begin
+        if (boards[p] != null && !boards[p].idle() && boards[p].settings.enable) begin
+          fail($sformatf("%s: program %0d still holds %0d access units (offset %0d)",
+                         what, p, boards[p].units.size(), boards[p].offset));
+        end
+      end
+    end
+  endtask
+
+  // Count packets over a whole number of slots
+  task automatic measure(int slots);
+    measure_done = 1'b0;
+    measure_request = slots;
+    while (!measure_done) begin
+      core_cycles(4);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Configuration
+
+  task automatic wait_reply(config_packet packet, real limit_ns = 100000.0);
+    real start;
+    start = $realtime;
+    while (!packet.answered) begin
+      core_cycles(4);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("no reply to configuration packet %0d after %0.0f ns", packet.number, limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_config_idle(real limit_ns = 200000.0);
+    real start;
+    start = $realtime;
+    while (config_queue.size() > 0 || config_waiting.size() > 0) begin
+      core_cycles(4);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%0d configuration packets unanswered after %0.0f ns",
+                       config_queue.size() + config_waiting.size(), limit_ns));
+        config_queue.delete();
+        config_waiting.delete();
+        return;
+      end
+    end
+  endtask
+
+  // Write the settings_list of several programs, loading only the lanes that differ
+  task automatic write_contexts(int programs[$], program_context settings_list[$]);
+    config_packet packet;
+    logic [255:0] word;
+    int needed;
+    packet = null;
+    foreach (programs[i]) begin
+      word = settings_list[i].word();
+      needed = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (staging_word[64 * lane +: 64] !== word[64 * lane +: 64]) begin
+          needed++;
+        end
+      end
+      if (packet != null && packet.beats.size() + needed > SEGMENT_BEATS) begin
+        queue_config(packet);
+        packet = null;
+      end
+      if (packet == null) begin
+        packet = new_config();
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (staging_word[64 * lane +: 64] !== word[64 * lane +: 64]) begin
+          add_command(packet, OP_LOAD, lane, word[64 * lane +: 64]);
+        end
+      end
+      add_command(packet, OP_CTX_WRITE, programs[i], 64'd0);
+    end
+    if (packet != null) begin
+      queue_config(packet);
+    end
+  endtask
+
+  task automatic write_context(int p, program_context settings);
+    int programs[$];
+    program_context settings_list[$];
+    programs.push_back(p);
+    settings_list.push_back(settings);
+    write_contexts(programs, settings_list);
+  endtask
+
+  // Full settings write followed by a read of lane 0
+  function automatic config_packet context_packet(int p, program_context settings);
+    config_packet packet;
+    packet = new_config();
+    for (int lane = 0; lane < 4; lane++) begin
+      add_command(packet, OP_LOAD, lane, settings.lane(lane));
+    end
+    add_command(packet, OP_CTX_WRITE, p, 64'd0);
+    add_command(packet, OP_CTX_READ, p, 64'd0);
+    return packet;
+  endfunction
+
+  function automatic config_packet offset_packet(longint unsigned offset);
+    config_packet packet;
+    packet = new_config();
+    add_command(packet, OP_STC_OFFSET, 0, offset);
+    return packet;
+  endfunction
+
+  task automatic set_offset(longint unsigned offset);
+    config_packet packet;
+    packet = offset_packet(offset);
+    queue_config(packet);
+    wait_reply(packet);
+  endtask
+
+  // Rates of all streams, eight commands a packet
+  task automatic set_rates(int rates[STREAMS], bit wait_all);
+    config_packet packets[2];
+    for (int half = 0; half < 2; half++) begin
+      packets[half] = new_config();
+      for (int s = 8 * half; s < 8 * half + 8; s++) begin
+        add_command(packets[half], OP_RATE, s, 64'(rates[s]));
+      end
+      queue_config(packets[half]);
+    end
+    packets[0].lifts_transport_ban = 1'b1;
+    if (wait_all) begin
+      wait_reply(packets[1]);
+    end
+  endtask
+
+  task automatic read_status(output logic [63:0] status);
+    config_packet packet;
+    packet = new_config();
+    add_command(packet, OP_STATUS, 0, 64'd0);
+    queue_config(packet);
+    wait_reply(packet);
+    status = packet.answer[127:64];
+    note($sformatf("status: ingress errors %0d, underruns %0d, misaligned %0d, time base valid %0d",
+                   status[15:0], status[31:16], status[STATUS_MISALIGNED], status[STATUS_TIME_VALID]));
+  endtask
+
+  // Programs and their boards
+  function automatic program_board start_program(int p, int stream, bit pcr);
+    program_context settings;
+    program_board board;
+    settings = make_context(p, stream, pcr, generation_count);
+    board = open_board(p, settings);
+    sending[p] = 1'b1;
+    return board;
+  endfunction
+
+  task automatic start_programs(int count, int pcr_count);
+    int programs[$];
+    program_context settings_list[$];
+    program_board board;
+    for (int p = 0; p < count; p++) begin
+      board = start_program(p, p % STREAMS, p < pcr_count);
+      programs.push_back(p);
+      settings_list.push_back(board.settings);
+    end
+    write_contexts(programs, settings_list);
+  endtask
+
+  function automatic void retire_boards();
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        boards[p].retired = 1'b1;
+        boards[p].leftovers = 0;
+        boards[p] = null;
+      end
+    end
+    generation_count++;
+    staging_word = 'x;
+  endfunction
+
+  task automatic uniform_rates(int rate, bit wait_all);
+    int rates[STREAMS];
+    foreach (rates[s]) begin
+      rates[s] = rate;
+    end
+    set_rates(rates, wait_all);
+  endtask
+
+  // Stop new access units, let every program empty its ring, and see every credit back
+  task automatic drain(real limit_ns);
+    real start;
+    bit  short;
+    note("draining: no new access units");
+    foreach (unit_budget[p]) begin
+      unit_budget[p] = 0;
+    end
+    wait_idle_boards(limit_ns, "drain");
+    start = $realtime;
+    do begin
+      core_cycles(16);
+      short = 1'b0;
+      foreach (boards[p]) begin
+        if (boards[p] != null && credits[p] != START_CREDITS) begin
+          short = 1'b1;
+        end
+      end
+    end while (short && $realtime - start < 3000.0);
+    foreach (boards[p]) begin
+      if (boards[p] != null && credits[p] != START_CREDITS) begin
+        fail($sformatf("program %0d: %0d credits after its ring emptied, expected %0d",
+                       p, credits[p], START_CREDITS));
+      end
+    end
+    note("drained, every credit returned");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_pkt_n  = 1'b0;
+    rst_eg_n   = 1'b0;
+    rst_stc_n  = 1'b0;
+    core_cycles(12);
+    #0.2;
+    div_sync = 1'b1;
+    core_cycles(1);
+    #0.2;
+    div_sync = 1'b0;
+    core_cycles(48);
+    while ($realtime < 340.0) begin
+      core_cycles(1);
+    end
+    #0.3;
+    rst_core_n = 1'b1;
+    rst_pkt_n  = 1'b1;
+    rst_eg_n   = 1'b1;
+    @(negedge clk_stc);
+    rst_stc_n = 1'b1;
+    core_cycles(16);
+    note("power-up done, divider aligned");
+  endtask
+
+  // Core reset alone, from the cycle of the given phase
+  task automatic core_reset(int length, int at_phase, bit thorough, int programs, int pcr_count);
+    config_packet first;
+    program_context settings;
+    program_board board;
+    int served[STREAMS];
+    int late;
+    int programs_list[$];
+    program_context settings_list[$];
+    logic [63:0] status;
+
+    wait_config_idle();
+    to_phase(at_phase);
+    rst_core_n = 1'b0;
+    note($sformatf("core reset for %0d cycles from phase %0d", length, at_phase));
+    retire_boards();
+
+    // First cycle after the reset: program 0's settings with a read-back
+    settings = make_context(0, 0, pcr_count > 0, generation_count);
+    board = open_board(0, settings);
+    first = context_packet(0, settings);
+    queue_config(first);
+    #(length * period_ns);
+    rst_core_n = 1'b1;
+    wait_reply(first);
+
+    // Streams keep their rates while every program is idle
+    if (thorough) begin
+      foreach (served[s]) begin
+        served[s] = stream_packets[s] + stream_nulls[s];
+      end
+      wait_ns(4000.0);
+      foreach (served[s]) begin
+        if (stream_packets[s] + stream_nulls[s] == served[s] && block_rates.rates[s] > 0) begin
+          fail($sformatf("stream %0d is not served after the core reset, its rate was lost", s));
+        end
+      end
+      read_status(status);
+      if (status[15:0] != 16'd0) begin
+        fail("the ingress error count survives the core reset");
+      end
+      if (status[STATUS_TIME_VALID] != base_now.valid) begin
+        fail("the time base changed with the core reset");
+      end
+    end
+
+    // Every other program, one kept disabled for a while
+    late = thorough ? programs - 1 : -1;
+    for (int p = 1; p < programs; p++) begin
+      board = start_program(p, p % STREAMS, p < pcr_count);
+      if (p == late) begin
+        board.quiet = 1'b1;
+      end else begin
+        programs_list.push_back(p);
+        settings_list.push_back(board.settings);
+      end
+    end
+    write_contexts(programs_list, settings_list);
+    if (late > 0) begin
+      wait_ns(3000.0);
+      boards[late].quiet = 1'b0;
+      write_context(late, boards[late].settings);
+    end
+    wait_config_idle();
+  endtask
+
+  // Packetizer reset alone; the system time offset is written in the first
+  // cycle after it, or once a PCR has been left out
+  task automatic pkt_reset(int length, int at_phase, bit hold_offset);
+    config_packet packet;
+    real start;
+    int left_out;
+    wait_config_idle();
+    to_phase(at_phase);
+    rst_pkt_n = 1'b0;
+    pkt_fall_ns = $realtime;
+    base_invalidate(40.0, 1'b0);
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        boards[p].gap_allowance = 4;
+      end
+    end
+    note($sformatf("packetizer reset for %0d cycles from phase %0d", length, at_phase));
+    #(length * period_ns);
+    rst_pkt_n = 1'b1;
+    packet = offset_packet({24'd0, $urandom, 8'(seed)});
+    if (!hold_offset) begin
+      packet.exclusive = 1'b1;
+      packet.not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+      queue_config(packet);
+      at_divided_release(2, packet);
+    end else begin
+
+      // Hold the offset back until a PCR has been left out, or for 20 us
+      start = $realtime;
+      left_out = pcr_invalid_seen;
+      while (pcr_invalid_seen == left_out && $realtime - start < 20000.0) begin
+        core_cycles(16);
+      end
+      queue_config(packet);
+    end
+    wait_reply(packet);
+  endtask
+
+  function automatic void clear_gap_allowances();
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        boards[p].gap_allowance = 0;
+      end
+    end
+  endfunction
+
+  // Egress reset alone; rates are written again in the first cycle after it
+  task automatic eg_reset(int length, int at_phase, int rate);
+    config_packet status_probe;
+    config_packet packets[2];
+    logic [63:0] status;
+    wait_config_idle();
+
+    // A reply that may still be in the block when the reset comes
+    status_probe = new_config();
+    add_command(status_probe, OP_STATUS, 0, 64'd0);
+    queue_config(status_probe);
+    core_cycles(random_range(0, 60));
+
+    to_phase(at_phase);
+    rst_eg_n = 1'b0;
+    note($sformatf("egress reset for %0d cycles from phase %0d", length, at_phase));
+
+    // The packet that the egress had begun to read from staging may be lost
+    // besides the one cut at the port
+    spare_losses = 1;
+    #(length * period_ns);
+    block_rates.clear();
+    for (int half = 0; half < 2; half++) begin
+      packets[half] = new_config();
+      for (int s = 8 * half; s < 8 * half + 8; s++) begin
+        add_command(packets[half], OP_RATE, s, 64'(rate));
+      end
+    end
+    packets[0].exclusive = 1'b1;
+    packets[0].not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    packets[0].lifts_transport_ban = 1'b1;
+    queue_config(packets[0]);
+    queue_config(packets[1]);
+    transport_forbidden = 1'b1;
+    rst_eg_n = 1'b1;
+    at_divided_release(4, packets[0]);
+    wait_reply(status_probe);
+    wait_reply(packets[1]);
+    wait_ns(2000.0);
+    spare_losses = 0;
+    read_status(status);
+    if (int'(status[31:16]) > null_since_eg_reset) begin
+      fail($sformatf("%0d underruns counted, but only %0d null packets left since the egress reset",
+                     status[31:16], null_since_eg_reset));
+    end
+  endtask
+
+  // System time reset alone; the offset is written in the first clk_core cycle after it.
+  // With align set, the offset continues the encoders' time base: the count
+  // becomes 1 on the fourth clk_stc edge after the release, three ticks behind.
+  task automatic stc_reset(int length, longint unsigned offset, bit align);
+    config_packet packet;
+    wait_config_idle();
+    @(negedge clk_stc);
+    rst_stc_n = 1'b0;
+    base_invalidate(6.0 * 37.037 + 30.0, 1'b1);
+    note($sformatf("system time reset for %0d clk_stc cycles", length));
+    repeat (length) @(negedge clk_stc);
+    rst_stc_n = 1'b1;
+    if (align) begin
+      offset = stc_total + 3 + encoder_base;
+    end
+    packet = offset_packet(offset);
+    packet.exclusive = 1'b1;
+    packet.not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    queue_config(packet);
+    repeat (3) @(posedge clk_stc);
+    packet.not_before = core_cycle;
+    wait_reply(packet);
+  endtask
+
+  // Every reset at its minimum length, all asserted together
+  task automatic all_resets(int programs, int pcr_count, int rate);
+    config_packet first;
+    program_context settings;
+    program_board board;
+    int programs_list[$];
+    program_context settings_list[$];
+    wait_config_idle();
+    @(negedge clk_stc);
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1'b0;
+    rst_pkt_n  = 1'b0;
+    rst_eg_n   = 1'b0;
+    rst_stc_n  = 1'b0;
+    pkt_fall_ns = $realtime;
+    note("all four resets at their minimum lengths");
+    retire_boards();
+    base_invalidate(40.0, 1'b1);
+    block_rates.clear();
+    settings = make_context(0, 0, pcr_count > 0, generation_count);
+    board = open_board(0, settings);
+    first = context_packet(0, settings);
+    queue_config(first);
+    fork
+      begin
+        #(8 * period_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(16 * period_ns);
+        rst_pkt_n = 1'b1;
+      end
+      begin
+        #(32 * period_ns);
+        transport_forbidden = 1'b1;
+        rst_eg_n = 1'b1;
+      end
+      begin
+        #(8.0 * 37.037);
+        rst_stc_n = 1'b1;
+      end
+    join
+    wait_reply(first);
+    for (int p = 1; p < programs; p++) begin
+      board = start_program(p, p % STREAMS, p < pcr_count);
+      programs_list.push_back(p);
+      settings_list.push_back(board.settings);
+    end
+    write_contexts(programs_list, settings_list);
+    uniform_rates(rate, 1'b1);
+    core_cycles(8);
+    set_offset({20'd0, $urandom, 12'(seed)});
+    wait_config_idle();
+  endtask
+
+  // div_sync pulses outside reset
+  task automatic div_sync_pulse(int sampled_phase);
+    do begin
+      @(posedge clk_core);
+    end while (int'(phase) != (sampled_phase + 2) % 4);
+    #0.2;
+    div_sync = 1'b1;
+    @(posedge clk_core);
+    #0.2;
+    div_sync = 1'b0;
+  endtask
+
+  task automatic div_sync_checks();
+    logic [63:0] status;
+    int misaligned;
+    note("aligned div_sync pulse outside reset");
+    div_sync_pulse(2);
+    wait_ns(2000.0);
+    read_status(status);
+    if (status[STATUS_MISALIGNED]) begin
+      fail("an aligned div_sync pulse set the misaligned bit");
+    end
+    misaligned = (3 + random_range(0, 2)) % 4;
+    note($sformatf("div_sync pulse sampled in phase %0d outside reset", misaligned));
+    div_sync_pulse(misaligned);
+    wait_ns(2000.0);
+    read_status(status);
+    if (!status[STATUS_MISALIGNED]) begin
+      fail("a misaligned div_sync pulse did not set the misaligned bit");
+    end
+    read_status(status);
+    if (status[STATUS_MISALIGNED]) begin
+      fail("the misaligned bit was not cleared by the status read");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Raw segments for the protocol cases
+
+  function automatic raw_segment raw(int p, bit first, bit spend_credit);
+    raw_segment segment;
+    segment = new();
+    segment.program_number = p;
+    segment.first = first;
+    segment.spend_credit = spend_credit;
+    return segment;
+  endfunction
+
+  // Payload beats from..to-1 of a unit into a segment
+  function automatic void add_payload(raw_segment segment, access_unit unit, int from, int to);
+    for (int k = from; k < to; k++) begin
+      segment.data.push_back(unit.payload_beat(k));
+      segment.keep.push_back(unit.payload_keep(k));
+    end
+  endfunction
+
+  function automatic access_unit directed_unit(program_board board, int length);
+    access_unit unit;
+    unit = new(board.program_number, board.units_made, length);
+    board.units_made++;
+    unit.pts_present = 1'b1;
+    unit.dts_present = board.program_number % 2;
+    unit.pts = 33'(90000 + 3003 * unit.number);
+    unit.dts = unit.pts - 33'd1501;
+    unit.fill(data_seed + 7);
+    board.units.push_back(unit);
+    return unit;
+  endfunction
+
+  function automatic void junk_beat(raw_segment segment);
+    segment.data.push_back({$urandom, $urandom, $urandom, $urandom});
+    segment.keep.push_back(16'hFFFF);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Runs
+
+  task automatic light_setup(int programs, int pcr_count, int rate);
+    start_programs(programs, pcr_count);
+    wait_config_idle();
+    uniform_rates(rate, 1'b1);
+    set_offset({24'd0, $urandom, 8'(seed)});
+    note($sformatf("%0d programs on 16 streams at %0d/65536, PCR on %0d", programs, rate, pcr_count));
+  endtask
+
+  task automatic run_workload();
+    config_packet probes[2];
+    int rates[STREAMS];
+    int packets;
+    int expected;
+    int served;
+    int mbps;
+    note($sformatf("workload: %0d programs, %0d a stream, all 16 streams saturated",
+                   PROGRAM_COUNT, PROGRAM_COUNT / STREAMS));
+    random_segments = 1'b0;
+    idle_percent = 0;
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 500;
+      unit_max[p] = 3000;
+      pts_mode[p] = p % 3;
+    end
+    start_programs(PROGRAM_COUNT, 0);
+    wait_config_idle();
+    foreach (rates[s]) begin
+      rates[s] = (s == STREAMS - 1) ? 3968 : 4096;
+    end
+    set_rates(rates, 1'b0);
+    note("rates 15 x 4096 and 3968, sum 65408; warming up for 640 slots");
+    wait_ns(640.0 * SLOT_NS);
+
+    // Two status reads must take the period's two free slots and no due slot
+    note("measuring 1024 slots with two status reads outstanding");
+    for (int i = 0; i < 2; i++) begin
+      probes[i] = new_config();
+      add_command(probes[i], OP_STATUS, 0, 64'd0);
+    end
+    measure_done = 1'b0;
+    measure_request = 1024;
+    while (!measure_active) begin
+      core_cycles(4);
+    end
+    queue_config(probes[0]);
+    queue_config(probes[1]);
+    while (!measure_done) begin
+      core_cycles(4);
+    end
+    packets = 0;
+    foreach (measure_program[s]) begin
+      packets += measure_program[s];
+      served = measure_program[s] + measure_null[s];
+      expected = (rates[s] * 1024) / RATE_ONE;
+      if (served < expected - 1 || served > expected + 1) begin
+        fail($sformatf("stream %0d: %0d packets in 1024 slots, its rate gives %0d", s, served, expected));
+      end
+      if (measure_null[s] > 0) begin
+        fail($sformatf("stream %0d: %0d null packets under full load", s, measure_null[s]));
+      end
+    end
+    mbps = int'((longint'(packets) * PACKET_BITS * 1000) / (1024 * SLOT_NS));
+    note($sformatf("%0d program packets and %0d replies in 1024 slots", packets, measure_replies));
+    foreach (probes[i]) begin
+      wait_reply(probes[i], 2.0 * 1024 * SLOT_NS);
+    end
+    $display("FIGURE egress_mbps %0d", mbps);
+    if (mbps < 25000) begin
+      fail($sformatf("egress throughput %0d Mb/s is below 25000", mbps));
+    end
+    wait_config_idle();
+  endtask
+
+  task automatic run_pcr();
+    longint unsigned offset;
+    logic [63:0] status;
+    int wraps_before;
+    note("PCR: a PCR program on every stream");
+    for (int p = 0; p < 32; p++) begin
+      unit_min[p] = 120;
+      unit_max[p] = 700;
+    end
+    start_programs(32, 16);
+    wait_config_idle();
+    uniform_rates(3072, 1'b1);
+
+    note("time base invalid until the first offset");
+    wait_ns(5000.0);
+    read_status(status);
+    if (status[STATUS_TIME_VALID]) begin
+      fail("time base valid before any STC_OFFSET");
+    end
+    if (pcr_invalid_seen == 0) begin
+      fail("no PCR packet left while the time base was invalid");
+    end
+
+    offset = {24'd0, $urandom, 8'(seed)};
+    note($sformatf("offset %0d", offset));
+    set_offset(offset);
+    wait_ns(8000.0);
+    read_status(status);
+    if (!status[STATUS_TIME_VALID]) begin
+      fail("time base not valid after STC_OFFSET");
+    end
+
+    // Review finding R7: the system time wraps at the modulus
+    wraps_before = pcr_wraps;
+    offset = PCR_MODULUS - stc_count - 64'd300;
+    note($sformatf("offset %0d, the system time wraps in about 11 us", offset));
+    set_offset(offset);
+    wait_ns(22000.0);
+    if (pcr_wraps == wraps_before) begin
+      fail("no PCR was seen on both sides of the modulus");
+    end
+
+    // A 64-bit offset many times the modulus
+    wraps_before = pcr_wraps;
+    offset = 64'd7158270 * PCR_MODULUS + (PCR_MODULUS - stc_count - 64'd300);
+    note($sformatf("offset %0d, a multiple of the modulus plus a wrap in 11 us", offset));
+    set_offset(offset);
+    wait_ns(22000.0);
+    if (pcr_wraps == wraps_before) begin
+      fail("no PCR was seen on both sides of the modulus with a 64-bit offset");
+    end
+    wait_config_idle();
+    wait_ns(100.0);
+    for (int s = 0; s < STREAMS; s++) begin
+      note($sformatf("stream %0d: %0d PCRs checked", s, pcr_checked[s]));
+      if (pcr_checked[s] == 0) begin
+        fail($sformatf("stream %0d: no PCR checked", s));
+      end
+    end
+  endtask
+
+  task automatic run_resets();
+    logic [63:0] status;
+    raw_segment orphan;
+    note("resets alone in mid-traffic");
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 40;
+      unit_max[p] = 700;
+    end
+    light_setup(32, 16, 3072);
+    wait_ns(4000.0);
+
+    // One protocol error so that the core reset has a count to clear
+    orphan = raw(40, 1'b0, 1'b1);
+    orphan.data.push_back(128'h1);
+    orphan.keep.push_back(16'hFFFF);
+    raw_queue.push_back(orphan);
+    wait_ns(1000.0);
+    read_status(status);
+    if (status[15:0] != 16'd1) begin
+      fail($sformatf("ingress error count %0d after one segment with no access unit open", status[15:0]));
+    end
+
+    core_reset(random_range(8, 20), random_range(0, 3), 1'b1, 32, 16);
+    wait_ns(4000.0);
+    pkt_reset(random_range(16, 40), random_range(0, 3), 1'b0);
+    wait_ns(6000.0);
+    clear_gap_allowances();
+    eg_reset(random_range(32, 80), random_range(0, 3), 3072);
+    wait_ns(4000.0);
+    stc_reset(random_range(8, 12), {24'd0, $urandom, 8'd0}, 1'b0);
+    wait_ns(5000.0);
+    read_status(status);
+    if (!status[STATUS_TIME_VALID]) begin
+      fail("time base not valid after the offset that followed the stc reset");
+    end
+    div_sync_checks();
+    wait_ns(2000.0);
+    drain(60000.0);
+  endtask
+
+  task automatic run_reset_sweep();
+    note("each reset at its minimum length from each phase, then all together");
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 20;
+      unit_max[p] = 600;
+    end
+    light_setup(32, 16, 3072);
+    wait_ns(real'(random_range(2000, 8000)));
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 4; k++) begin
+        wait_ns(real'(random_range(800, 2500)));
+        case (kind)
+          0: core_reset(8, k, 1'b0, 32, 16);
+          1: begin
+            pkt_reset(16, k, 1'b0);
+            wait_ns(5000.0);
+            clear_gap_allowances();
+          end
+          default: eg_reset(32, k, 3072);
+        endcase
+      end
+    end
+    wait_ns(2000.0);
+    stc_reset(8, {24'd0, $urandom, 8'd1}, 1'b0);
+    wait_ns(real'(random_range(1000, 4000)));
+    all_resets(32, 16, 3072);
+    wait_ns(5000.0);
+    clear_gap_allowances();
+    drain(60000.0);
+  endtask
+
+  task automatic run_pkt_resets();
+    int rates[STREAMS];
+    int invalid_before;
+    note("repeated packetizer resets in mid access unit, then every ring filled");
+    for (int p = 0; p < 16; p++) begin
+      unit_min[p] = 1200;
+      unit_max[p] = 2400;
+    end
+    light_setup(16, 16, 4088);
+    wait_ns(4000.0);
+    for (int i = 0; i < 5; i++) begin
+      invalid_before = pcr_invalid_seen;
+      pkt_reset(random_range(16, 48), random_range(0, 3), i == 0);
+      if (i == 0 && pcr_invalid_seen == invalid_before) begin
+        fail("no PCR left out while the time base was lost to the packetizer reset");
+      end
+      wait_ns(real'(random_range(2000, 4000)));
+    end
+    wait_ns(3000.0);
+    clear_gap_allowances();
+    drain(40000.0);
+
+    // Stop every stream and fill every ring
+    note("streams stopped, filling every ring");
+    foreach (rates[s]) begin
+      rates[s] = 0;
+    end
+    set_rates(rates, 1'b1);
+    wait_ns(2000.0);
+    for (int p = 0; p < 16; p++) begin
+      unit_min[p] = 600;
+      unit_max[p] = 600;
+      unit_budget[p] = 1;
+      credit_returns[p] = 0;
+    end
+    random_segments = 1'b0;
+    wait_ns(3000.0);
+    for (int p = 0; p < 16; p++) begin
+      if (credits[p] != 0 || credit_returns[p] != 0) begin
+        fail($sformatf("program %0d: %0d credits returned into a full ring", p, credit_returns[p]));
+      end
+    end
+    uniform_rates(4088, 1'b1);
+    drain(40000.0);
+  endtask
+
+  task automatic run_review_ring();
+    int sharing;
+    int rates[STREAMS];
+    int programs[$];
+    program_context settings_list[$];
+    program_board board;
+    note("R1: every program on ring SRAM 0, ingress writes meet packetizer reads");
+    random_segments = 1'b0;
+    idle_percent = 0;
+    sharing = PROGRAM_COUNT / RING_SRAMS;
+    for (int i = 0; i < sharing; i++) begin
+      int p;
+      p = RING_SRAMS * i;
+      unit_min[p] = 300;
+      unit_max[p] = 2500;
+      board = start_program(p, i, 1'b0);
+      programs.push_back(p);
+      settings_list.push_back(board.settings);
+    end
+    write_contexts(programs, settings_list);
+    wait_config_idle();
+    foreach (rates[s]) begin
+      rates[s] = (s < sharing) ? 8192 : 0;
+    end
+    set_rates(rates, 1'b1);
+    note($sformatf("programs 0 to %0d in steps of 8 on streams 0 to %0d at 8192/65536",
+                   RING_SRAMS * (sharing - 1), sharing - 1));
+    wait_ns(8000.0);
+    ingress_stalls = 0;
+    measure(512);
+    note($sformatf("%0d ingress stall cycles in 512 slots", ingress_stalls));
+    if (ingress_stalls == 0) begin
+      fail("no ingress write met a packetizer read");
+    end
+    for (int s = 0; s < sharing; s++) begin
+      if (measure_null[s] > 0) begin
+        fail($sformatf("stream %0d: %0d null packets while its ring SRAM is shared", s, measure_null[s]));
+      end
+    end
+    drain(30000.0);
+  endtask
+
+  task automatic run_review_au();
+    int rates[STREAMS];
+    int programs[$];
+    program_context settings_list[$];
+    program_board board;
+    program_board big;
+    int expected;
+    int served;
+    note("R2: one 20,000-byte access unit while the other streams stay saturated");
+    random_segments = 1'b0;
+    idle_percent = 0;
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      if (p % STREAMS == 5 && p != 5) begin
+        continue;
+      end
+      unit_min[p] = 200;
+      unit_max[p] = 800;
+      board = start_program(p, p % STREAMS, 1'b0);
+      programs.push_back(p);
+      settings_list.push_back(board.settings);
+    end
+    write_contexts(programs, settings_list);
+    wait_config_idle();
+    foreach (rates[s]) begin
+      rates[s] = (s == 5) ? 8192 : 3814;
+    end
+    set_rates(rates, 1'b0);
+    wait_ns(20000.0);
+
+    // The big unit follows program 5's current one
+    big = boards[5];
+    unit_min[5] = 20000;
+    unit_max[5] = 20000;
+    unit_budget[5] = 1;
+    while (big.sending_unit == null || big.sending_unit.length != 20000) begin
+      core_cycles(8);
+    end
+    note("program 5 starts its 20,000-byte access unit");
+    measure(800);
+    for (int s = 0; s < STREAMS; s++) begin
+      served = measure_program[s] + measure_null[s];
+      expected = (rates[s] * 800) / RATE_ONE;
+      if (served < expected - 2 || served > expected + 2) begin
+        fail($sformatf("stream %0d: %0d packets in 800 slots, its rate gives %0d", s, served, expected));
+      end
+      if (measure_null[s] > 0) begin
+        fail($sformatf("stream %0d: %0d null packets during the large access unit", s, measure_null[s]));
+      end
+    end
+    unit_budget[5] = 0;
+    begin
+      real start;
+      start = $realtime;
+      while (big.units_done < big.units_made && $realtime - start < 40000.0) begin
+        core_cycles(16);
+      end
+    end
+    if (big.units_done < big.units_made) begin
+      fail("the 20,000-byte access unit was not delivered");
+    end
+    note($sformatf("program 5 delivered %0d access units, the last of 20,000 bytes", big.units_done));
+    wait_config_idle();
+  endtask
+
+  task automatic run_review_config();
+    int rates[STREAMS];
+    config_packet packets[$];
+    config_packet packet;
+    config_packet rejected;
+    program_board board;
+    program_context settings;
+    logic [63:0] status;
+    int carried;
+    int limited;
+    real window_start;
+    real allowed;
+    note("R8: context writes under full load");
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 150;
+      unit_max[p] = 700;
+    end
+    random_segments = 1'b0;
+    start_programs(PROGRAM_COUNT, 0);
+    wait_config_idle();
+    uniform_rates(3840, 1'b1);
+    wait_ns(6000.0);
+
+    // New PIDs for one program of each stream, read back in the same packet
+    for (int p = 0; p < STREAMS; p++) begin
+      board = boards[p];
+      settings = board.settings.copy();
+      settings.pid = 13'(16'h1800 + p);
+      board.old_pid = board.settings.pid;
+      board.pid_moving = 1'b1;
+      board.settings = settings;
+      pid_owner[int'(settings.pid)] = board;
+      packet = context_packet(p, settings);
+      packet.moved = board;
+      packets.push_back(packet);
+      queue_config(packet);
+    end
+    foreach (packets[i]) begin
+      wait_reply(packets[i]);
+    end
+    wait_ns(10000.0);
+    for (int p = 0; p < STREAMS; p++) begin
+      if (!boards[p].new_pid_seen) begin
+        fail($sformatf("program %0d: no packet with the new PID 10 us after the write", p));
+      end
+      boards[p].pid_moving = 1'b0;
+      pid_owner.delete(int'(boards[p].old_pid));
+    end
+    note("every PID change took effect");
+
+    // Review finding R6: replies at the largest rate sum
+    note("R6: rates summing to 65408, a reply must still leave");
+    packets.delete();
+    for (int half = 0; half < 2; half++) begin
+      packet = new_config();
+      for (int s = 8 * half; s < 8 * half + 8; s++) begin
+        rates[s] = (s == STREAMS - 1) ? 3968 : 4096;
+        add_command(packet, OP_RATE, s, 64'(rates[s]));
+      end
+      queue_config(packet);
+      packets.push_back(packet);
+    end
+    wait_reply(packets[1], 200000.0);
+    read_status(status);
+    note($sformatf("longest wait for a reply slot so far %0d slots", longest_reply_slots));
+
+    rejected = new_config();
+    add_command(rejected, OP_RATE, 3, 64'd8192);
+    queue_config(rejected);
+    wait_reply(rejected, 200000.0);
+    if (!rejected.answer[16 + RATE_SUM]) begin
+      fail("a rate set above 65408 was not rejected");
+    end
+    wait_ns(520.0 * SLOT_NS);
+    measure(1024);
+    carried = measure_program[3] + measure_null[3];
+    if (carried < 63 || carried > 65) begin
+      fail($sformatf("stream 3 carried %0d packets in 1024 slots after the rejected rate, expected 64", carried));
+    end
+    wait_config_idle();
+
+    // T-STD bound on a program limited by its transport buffer
+    note("buckets: program 0 limited to a transport leak of 12 bytes a sweep");
+    uniform_rates(3840, 1'b1);
+    board = boards[0];
+    settings = board.settings.copy();
+    settings.tb_size = 10'd376;
+    settings.tb_leak = 16'h0C00;
+    settings.eb_leak = 16'hFFFF;
+    board.settings = settings;
+    packet = context_packet(0, settings);
+    queue_config(packet);
+    wait_reply(packet);
+    board.buckets = new(settings);
+    board.bucket_origin_ns = packet.first_beat_ns;
+    board.bucket_sweeps = 0;
+    board.bucket_slack = 5 * PACKET_BYTES;
+    limited = board.packets;
+    window_start = $realtime;
+    wait_ns(24000.0);
+    limited = board.packets - limited;
+    allowed = (376.0 + 12.0 * ($realtime - window_start) / SWEEP_NS) / PACKET_BYTES;
+    note($sformatf("program 0 sent %0d packets in 24 us, its buckets allow %0.1f", limited, allowed));
+    if (limited < int'(0.7 * allowed)) begin
+      fail("program 0 sent far fewer packets than its buckets allow");
+    end
+    wait_config_idle();
+  endtask
+
+  task automatic run_protocol();
+    logic [63:0] status;
+    int errors_before;
+    program_board board;
+    access_unit unit;
+    access_unit rogue;
+    raw_segment segment;
+    config_packet packet;
+    int programs[$];
+    program_context settings_list[$];
+    note("credits returned late by the sender");
+    for (int p = 0; p < 16; p++) begin
+      unit_min[p] = 40;
+      unit_max[p] = 1500;
+    end
+    light_setup(16, 8, 3072);
+    credit_delay = 400;
+    wait_ns(15000.0);
+    credit_delay = 0;
+    wait_ns(1000.0);
+
+    // Protocol cases on programs 16 to 24, outside the generated traffic
+    note("protocol errors");
+    for (int p = 16; p < 25; p++) begin
+      board = start_program(p, 8 + (p - 16) % 8, 1'b0);
+      sending[p] = 1'b0;
+      if (p >= 23) begin
+        board.settings.enable = 1'b0;
+      end
+      programs.push_back(p);
+      settings_list.push_back(board.settings);
+    end
+    write_contexts(programs, settings_list);
+    wait_config_idle();
+    read_status(status);
+    errors_before = int'(status[15:0]);
+
+    // Full beat with a short tkeep inside the unit
+    board = boards[16];
+    unit = directed_unit(board, 100);
+    segment = raw(16, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 7);
+    segment.keep[3] = 16'h00FF;
+    raw_queue.push_back(segment);
+
+    // Segment that ends on a partial beat inside the unit
+    board = boards[17];
+    unit = directed_unit(board, 200);
+    segment = raw(17, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 3);
+    segment.keep[3] = 16'h0FFF;
+    raw_queue.push_back(segment);
+    segment = raw(17, 1'b0, 1'b1);
+    add_payload(segment, unit, 3, 11);
+    raw_queue.push_back(segment);
+    segment = raw(17, 1'b0, 1'b1);
+    add_payload(segment, unit, 11, 13);
+    raw_queue.push_back(segment);
+
+    // Last beat with every byte enabled
+    board = boards[18];
+    unit = directed_unit(board, 40);
+    segment = raw(18, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 3);
+    segment.keep[3] = 16'hFFFF;
+    raw_queue.push_back(segment);
+
+    // Payload beat after the unit's last byte, then a normal unit
+    board = boards[19];
+    unit = directed_unit(board, 40);
+    segment = raw(19, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 3);
+    junk_beat(segment);
+    raw_queue.push_back(segment);
+    unit = directed_unit(board, 70);
+    segment = raw(19, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 5);
+    raw_queue.push_back(segment);
+
+    // Continuation with no unit open, then a normal unit
+    segment = raw(20, 1'b0, 1'b1);
+    junk_beat(segment);
+    junk_beat(segment);
+    raw_queue.push_back(segment);
+    board = boards[20];
+    unit = directed_unit(board, 33);
+    segment = raw(20, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 3);
+    raw_queue.push_back(segment);
+
+    // First segment while a unit is open
+    board = boards[21];
+    unit = directed_unit(board, 300);
+    segment = raw(21, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 7);
+    raw_queue.push_back(segment);
+    segment = raw(21, 1'b1, 1'b1);
+    rogue = new(21, 99, 50);
+    rogue.pts_present = 1'b1;
+    rogue.pts = 33'd12345;
+    segment.data.push_back(rogue.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    junk_beat(segment);
+    junk_beat(segment);
+    raw_queue.push_back(segment);
+    segment = raw(21, 1'b0, 1'b1);
+    add_payload(segment, unit, 7, 15);
+    raw_queue.push_back(segment);
+    segment = raw(21, 1'b0, 1'b1);
+    add_payload(segment, unit, 15, 19);
+    raw_queue.push_back(segment);
+
+    // Nine beats in one segment
+    board = boards[22];
+    unit = directed_unit(board, 300);
+    segment = raw(22, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 7);
+    junk_beat(segment);
+    raw_queue.push_back(segment);
+    segment = raw(22, 1'b0, 1'b1);
+    add_payload(segment, unit, 7, 15);
+    raw_queue.push_back(segment);
+    segment = raw(22, 1'b0, 1'b1);
+    add_payload(segment, unit, 15, 19);
+    raw_queue.push_back(segment);
+
+    // Without a credit, into a ring with four free words: programs 23 and 24
+    // are disabled, so their rings only fill
+    board = boards[23];
+    unit = directed_unit(board, 31 * 16);
+    segment = raw(23, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 6);
+    raw_queue.push_back(segment);
+    for (int i = 0; i < 3; i++) begin
+      segment = raw(23, 1'b0, 1'b1);
+      add_payload(segment, unit, 6 + 7 * i, 13 + 7 * i);
+      raw_queue.push_back(segment);
+    end
+    segment = raw(23, 1'b0, 1'b1);
+    repeat (4) junk_beat(segment);
+    raw_queue.push_back(segment);
+
+    // Without a credit, into a full ring: the segment is dropped
+    board = boards[24];
+    unit = directed_unit(board, 33 * 16);
+    segment = raw(24, 1'b1, 1'b1);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, 7);
+    raw_queue.push_back(segment);
+    for (int i = 0; i < 3; i++) begin
+      segment = raw(24, 1'b0, 1'b1);
+      add_payload(segment, unit, 7 + 8 * i, 15 + 8 * i);
+      raw_queue.push_back(segment);
+    end
+    segment = raw(24, 1'b0, 1'b1);
+    junk_beat(segment);
+    junk_beat(segment);
+    raw_queue.push_back(segment);
+
+    while (raw_queue.size() > 0) begin
+      core_cycles(8);
+    end
+    wait_ns(2000.0);
+    if (credits[23] != 0 || credits[24] != 0) begin
+      fail($sformatf("credits %0d and %0d on the disabled programs, expected 0 and 0",
+                     credits[23], credits[24]));
+    end
+
+    // Enable both and send the rest of program 24's unit
+    boards[23].settings.enable = 1'b1;
+    boards[24].settings.enable = 1'b1;
+    programs.delete();
+    settings_list.delete();
+    programs.push_back(23);
+    programs.push_back(24);
+    settings_list.push_back(boards[23].settings);
+    settings_list.push_back(boards[24].settings);
+    write_contexts(programs, settings_list);
+    wait_config_idle();
+    while (credits[23] <= 0 || credits[24] <= 0) begin
+      core_cycles(8);
+    end
+    segment = raw(23, 1'b0, 1'b1);
+    add_payload(segment, boards[23].units[0], 27, 31);
+    raw_queue.push_back(segment);
+    segment = raw(24, 1'b0, 1'b1);
+    add_payload(segment, unit, 31, 33);
+    raw_queue.push_back(segment);
+
+    // Unknown opcode, and a program index the block does not have
+    packet = new_config();
+    add_command(packet, 8'h2A, 0, 64'h1234);
+    add_command(packet, OP_NOP, 0, 64'd0);
+    queue_config(packet);
+    wait_reply(packet);
+    if (PROGRAM_COUNT < PROGRAMS) begin
+      packet = context_packet(PROGRAMS - 1, boards[0].settings);
+      queue_config(packet);
+      wait_reply(packet);
+      if (!packet.answer[16 + BAD_INDEX]) begin
+        fail($sformatf("program index %0d was not refused", PROGRAMS - 1));
+      end
+    end
+    wait_ns(8000.0);
+    read_status(status);
+    if (int'(status[15:0]) - errors_before != 9) begin
+      fail($sformatf("ingress error count rose by %0d for 9 protocol errors", int'(status[15:0]) - errors_before));
+    end
+    for (int p = 16; p < 25; p++) begin
+      if (!boards[p].idle()) begin
+        fail($sformatf("program %0d: %0d access units not delivered after the protocol errors",
+                       p, boards[p].units.size()));
+      end
+    end
+
+    // Second review: realign the PCR with the encoders' time base after an stc reset
+    note("PCR realigned with the encoders' PTS time base after an stc reset");
+    encoder_base = base_now.offset + stc_count - stc_total;
+    pts_from_time = 1'b1;
+    pts_lead_check = 1'b1;
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        boards[p].timed_from = boards[p].units_made;
+      end
+    end
+    wait_ns(6000.0);
+    stc_reset(8, 64'd0, 1'b1);
+    wait_ns(10000.0);
+    drain(40000.0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Run control
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    void'($urandom(seed));
+    data_seed = seed * 32'h2545F491;
+    stc_start_ns = real'($urandom % 37037) / 1000.0;
+    watchdog_ns = 1500000.0;
+    bench_init();
+    random_segments = 1'b1;
+    idle_percent = 5;
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk_core = ~clk_core;
+      end
+      begin
+        #(stc_start_ns);
+        forever begin
+          #18.518;
+          clk_stc = 1'b1;
+          #18.519;
+          clk_stc = 1'b0;
+        end
+      end
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: the run did not finish in %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    note($sformatf("run %s, seed %0d, clk_core %0.3f ns, clk_stc phase %0.3f ns",
+                   test, seed, period_ns, stc_start_ns));
+    power_up();
+    case (test)
+      "workload":      run_workload();
+      "pcr":           run_pcr();
+      "resets":        run_resets();
+      "reset_sweep":   run_reset_sweep();
+      "pkt_resets":    run_pkt_resets();
+      "review_ring":   run_review_ring();
+      "review_au":     run_review_au();
+      "review_config": run_review_config();
+      "protocol":      run_protocol();
+      default:         fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    wait_ns(20.0);
+    pcr_service();
+    if (config_waiting.size() > 0) begin
+      fail($sformatf("%0d configuration packets still wait for a reply", config_waiting.size()));
+    end
+    note($sformatf("%0d program packets, %0d null packets, %0d replies, %0d PCRs checked, %0d left out",
+                   program_packets_total, null_total, replies, pcr_valid_seen, pcr_invalid_seen));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d checks failed", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,743 @@
+// Testbench state and scoreboard
+
+package tsmux_tb_pkg;
+
+  import tsmux_model_pkg::*;
+
+  // Programs of the block as built; indices up to 63 exist at the port
+  localparam int PROGRAM_COUNT = tsmux_pkg::PROGRAMS_DEFAULT;
+
+  // Reporting
+  int failures = 0;
+  int reported = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (reported < 40) begin
+      reported++;
+      $display("[%0.3f ns] ERROR: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // Print a packet, 32 bytes a line
+  function automatic void dump(string title, byte unsigned bytes[PACKET_BYTES]);
+    string line;
+    $display("  %s", title);
+    for (int i = 0; i < PACKET_BYTES; i += 32) begin
+      line = "";
+      for (int k = i; k < i + 32 && k < PACKET_BYTES; k++) begin
+        line = {line, $sformatf(" %02h", bytes[k])};
+      end
+      $display("   %3d:%s", i, line);
+    end
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  // One program as the bench sees it
+  class program_board;
+    int             program_number;
+    program_context settings;
+    int             generation;
+
+    // PID change under traffic
+    logic [12:0]    old_pid;
+    bit             pid_moving;
+    bit             pid_write_answered;
+    int             old_after_reply;
+    bit             new_pid_seen;
+
+    // Sending side
+    access_unit     sending_unit;
+    int             sent_beats;
+    int             units_made;
+
+    // Checking side
+    access_unit     units[$];
+    int             offset;
+    logic [3:0]     cc;
+    int             packets;
+    int             units_done;
+    int             gap_allowance;
+    bit             retired;
+    int             leftovers;
+    int             pcr_packets;
+    int             timed_from;
+    bit             quiet;
+    bit             dumped;
+
+    // Bucket bound
+    tstd_buffers    buckets;
+    real            bucket_origin_ns;
+    longint         bucket_sweeps;
+    int             bucket_slack;
+
+    function new(int program_number, program_context settings, int generation);
+      this.program_number = program_number;
+      this.settings       = settings;
+      this.generation     = generation;
+      old_pid             = 13'd0;
+      cc                  = 4'd0;
+      timed_from          = 32'h7FFF_FFFF;
+      buckets             = new(settings);
+      bucket_origin_ns    = $realtime;
+      bucket_sweeps       = 0;
+      bucket_slack        = 4 * PACKET_BYTES;
+    endfunction
+
+    function bit idle();
+      return units.size() == 0 && sending_unit == null;
+    endfunction
+  endclass
+
+  program_board boards[PROGRAMS];
+  program_board pid_owner[int];
+  int           generation_count = 0;
+
+  // Sender settings
+  bit          sending[PROGRAMS];
+  int          unit_budget[PROGRAMS];
+  int          unit_min[PROGRAMS];
+  int          unit_max[PROGRAMS];
+  int          segment_max[PROGRAMS];
+  int          pts_mode[PROGRAMS];
+  bit          random_segments = 1'b1;
+  int          idle_percent = 5;
+  int          credit_delay = 0;
+  bit          pts_from_time = 1'b0;
+  int unsigned data_seed = 0;
+
+  // Sender state
+  int     credits[PROGRAMS];
+  int     credit_returns[PROGRAMS];
+  longint core_cycle = 0;
+  longint ingress_stalls = 0;
+
+  // Raw segments for protocol cases
+  class raw_segment;
+    int           program_number;
+    bit           first;
+    bit           spend_credit;
+    logic [127:0] data[$];
+    logic [15:0]  keep[$];
+  endclass
+
+  raw_segment raw_queue[$];
+
+  // Configuration packets
+  class config_packet;
+    logic [127:0] beats[$];
+    logic [7:0]   last_tag;
+    logic [2:0]   status;
+    logic [63:0]  data;
+    bit           data_known;
+    bit           sent;
+    bit           answered;
+    real          first_beat_ns;
+    real          sent_ns;
+    real          answer_ns;
+    logic [127:0] answer;
+    int           number;
+    bit           offset_write;
+    int           offset_at;
+    longint unsigned offset_value;
+    longint       not_before;
+    bit           exclusive;
+    bit           lifts_transport_ban;
+    program_board moved;
+  endclass
+
+  config_packet   config_queue[$];
+  config_packet   config_waiting[$];
+  int             config_count = 0;
+  int             replies = 0;
+  logic [7:0]     next_tag = 8'd0;
+  rate_table      block_rates;
+  program_context stored_context[PROGRAMS];
+  logic [255:0] staging_word;
+
+  function automatic config_packet new_config();
+    config_packet packet;
+    packet = new();
+    packet.status     = 3'b000;
+    packet.data       = '0;
+    packet.data_known = 1'b1;
+    packet.offset_at  = -1;
+    packet.not_before = 0;
+    packet.number     = config_count++;
+    return packet;
+  endfunction
+
+  // Append one command and update the expected reply
+  function automatic void add_command(config_packet packet, logic [7:0] opcode, int index,
+                                      logic [63:0] data);
+    logic [7:0] tag;
+    tag = next_tag;
+    next_tag++;
+    packet.beats.push_back(command(opcode, tag, 6'(index), data));
+    packet.last_tag = tag;
+    if ((opcode == OP_CTX_WRITE || opcode == OP_CTX_READ) && index >= PROGRAM_COUNT) begin
+      packet.status[BAD_INDEX] = 1'b1;
+      if (opcode == OP_CTX_READ) begin
+        packet.data_known = 1'b0;
+      end
+      return;
+    end
+    case (opcode)
+      OP_NOP: begin
+      end
+      OP_LOAD: begin
+        staging_word[64 * index[1:0] +: 64] = data;
+      end
+      OP_CTX_WRITE: begin
+        program_context written;
+        written = new();
+        written.pid       = staging_word[12:0];
+        written.stream_id = staging_word[23:16];
+        written.stream    = staging_word[27:24];
+        written.enable    = staging_word[28];
+        written.pcr       = staging_word[29];
+        written.tb_leak   = staging_word[47:32];
+        written.mb_leak   = staging_word[63:48];
+        written.eb_leak   = staging_word[79:64];
+        written.tb_size   = staging_word[105:96];
+        written.mb_size   = staging_word[147:128];
+        written.eb_size   = staging_word[181:160];
+        stored_context[index] = written;
+      end
+      OP_CTX_READ: begin
+        if (stored_context[index] != null) begin
+          packet.data = stored_context[index].lane(int'(data[1:0]));
+          packet.data_known = 1'b1;
+        end else begin
+          packet.data_known = 1'b0;
+        end
+      end
+      OP_RATE: begin
+        packet.status[RATE_SUM] |= block_rates.apply(index % STREAMS, int'(data[15:0]));
+      end
+      OP_STC_OFFSET: begin
+        packet.offset_write = 1'b1;
+        packet.offset_at    = packet.beats.size() - 1;
+        packet.offset_value = data;
+      end
+      OP_STATUS: begin
+        packet.data_known = 1'b0;
+      end
+      default: begin
+        packet.status[BAD_OPCODE] = 1'b1;
+      end
+    endcase
+  endfunction
+
+  function automatic void queue_config(config_packet packet);
+    config_queue.push_back(packet);
+  endfunction
+
+  // Monitor counts
+  longint eg_cycles = 0;
+  int     stream_packets[STREAMS];
+  int     stream_nulls[STREAMS];
+  int     program_packets_total = 0;
+  int     null_total = 0;
+  int     null_since_eg_reset = 0;
+  int     pcr_checked[STREAMS];
+  bit     transport_forbidden = 1'b0;
+  int     spare_losses = 0;
+  real    pkt_fall_ns = -1.0e9;
+  real    last_reply_ns = 0.0;
+
+  // Measurement window, in slots
+  int     measure_request = 0;
+  bit     measure_active = 1'b0;
+  bit     measure_done = 1'b0;
+  longint measure_start = 0;
+  longint measure_end = 0;
+  int     measure_program[STREAMS];
+  int     measure_null[STREAMS];
+  int     measure_replies = 0;
+
+  // Reply slot bound, in slots after the packet's last beat or the reply before
+  int     reply_wait_limit = 1100;
+  int     longest_reply_slots = 0;
+
+  // System time as the bench counts it. The mirror of the block's reset
+  // synchronizer starts out of reset, so the count is defined from the first
+  // reset on.
+  longint unsigned stc_count = 0;
+  longint unsigned stc_total = 0;
+  real             stc_edge_ns[16];
+  longint unsigned stc_edge_count[16];
+  longint unsigned stc_edge_total[16];
+  int              stc_edges = 0;
+  bit              stc_sync1 = 1'b0;
+  bit              stc_sync2 = 1'b0;
+  bit              stc_in_reset = 1'b1;
+
+  function automatic void stc_edge(bit reset_n);
+    bit was_in_reset;
+    was_in_reset = stc_in_reset;
+    stc_in_reset = !stc_sync2;
+    stc_sync2    = stc_sync1;
+    stc_sync1    = reset_n;
+    stc_count    = was_in_reset ? 0 : stc_count + 1;
+    stc_total++;
+    stc_edge_ns[stc_edges % 16]    = $realtime;
+    stc_edge_count[stc_edges % 16] = stc_count;
+    stc_edge_total[stc_edges % 16] = stc_total;
+    stc_edges++;
+  endfunction
+
+  // Counts held at some instant of [from, to]; with continued set, the count
+  // as if no stc reset had come since shift was taken
+  function automatic void stc_counts_between(real from, real to, bit continued, longint unsigned shift,
+                                             ref longint unsigned counts[$]);
+    int first;
+    int k;
+    counts.delete();
+    first = (stc_edges > 16) ? stc_edges - 16 : 0;
+    for (k = stc_edges - 1; k >= first; k--) begin
+      if (stc_edge_ns[k % 16] <= from) begin
+        break;
+      end
+    end
+    if (k < first) begin
+      k = first;
+    end
+    for (int i = k; i < stc_edges; i++) begin
+      if (stc_edge_ns[i % 16] <= to) begin
+        counts.push_back(continued ? stc_edge_total[i % 16] + shift : stc_edge_count[i % 16]);
+      end
+    end
+  endfunction
+
+  // Time base as the bench expects it
+  class time_base;
+    bit              valid;
+    longint unsigned offset;
+    bit              discontinuity;
+    bit              continued;
+    longint unsigned shift;
+  endclass
+
+  time_base        base_now;
+  time_base        base_before;
+  real             base_window_end = 0.0;
+  bit              base_new_seen = 1'b0;
+  int              pcr_valid_seen = 0;
+  int              pcr_invalid_seen = 0;
+  int              pcr_wraps = 0;
+  longint unsigned last_pcr = 0;
+
+  // Encoder time base: system time = total ticks + encoder_base
+  longint unsigned encoder_base = 0;
+  bit              pts_lead_check = 1'b0;
+
+  // The count keeps running for the old base until the stamper sees the reset
+  function automatic void base_invalidate(real margin_ns, bit stc_cleared);
+    base_before = base_now;
+    if (stc_cleared && base_before.valid) begin
+      base_before.continued = 1'b1;
+      base_before.shift = stc_count - stc_total;
+    end
+    base_now = new();
+    base_now.valid = 1'b0;
+    base_window_end = $realtime + margin_ns;
+    base_new_seen = 1'b0;
+  endfunction
+
+  function automatic void base_offset(longint unsigned offset);
+    base_before = base_now;
+    base_now = new();
+    base_now.valid = 1'b1;
+    base_now.offset = offset;
+    base_now.discontinuity = 1'b1;
+    base_window_end = 1.0e12;
+    base_new_seen = 1'b0;
+  endfunction
+
+  // Pending PCR checks, taken once the counts around departure are known
+  class pcr_check;
+    real          departure_ns;
+    logic [7:0]   flags;
+    logic [47:0]  field;
+    int           stream;
+    int           program_number;
+    bit           pts_present;
+    logic [32:0]  pts;
+  endclass
+
+  pcr_check pcr_pending[$];
+
+  // A valid PCR: count wraps and, where asked, the PTS lead over it
+  function automatic void pcr_accepted(pcr_check check);
+    longint unsigned value;
+    logic [32:0] lead;
+    value = pcr_value(check.field);
+    if (value + PCR_MODULUS / 2 < last_pcr) begin
+      pcr_wraps++;
+      note($sformatf("PCR wraps from %0d to %0d", last_pcr, value));
+    end
+    last_pcr = value;
+    pcr_valid_seen++;
+    pcr_checked[check.stream]++;
+    if (pts_lead_check && check.pts_present) begin
+      lead = check.pts - 33'(value / 300);
+      if (lead > 33'd180000) begin
+        fail($sformatf("stream %0d program %0d: PTS %0d is not within 2 s after the PCR base %0d",
+                       check.stream, check.program_number, check.pts, value / 300));
+      end
+    end
+  endfunction
+
+  function automatic bit pcr_matches(time_base base, pcr_check check);
+    longint unsigned value;
+    longint unsigned counts[$];
+    stc_counts_between(check.departure_ns - 5.0, check.departure_ns + 5.0, base.continued, base.shift,
+                       counts);
+    if (!base.valid) begin
+      return check.flags == 8'h00 && check.field == 48'hFFFF_FFFF_FFFF;
+    end
+    if ((check.flags & 8'h7F) != PCR_FLAG) begin
+      return 1'b0;
+    end
+    value = pcr_value(check.field);
+    foreach (counts[i]) begin
+      if (value == system_time(counts[i], base.offset)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void pcr_evaluate(pcr_check check);
+    longint unsigned counts[$];
+    bit discontinuity;
+    bit in_window;
+    stc_counts_between(check.departure_ns - 5.0, check.departure_ns + 5.0, 1'b0, 0, counts);
+    discontinuity = check.flags[7];
+    in_window = check.departure_ns < base_window_end && !base_new_seen && base_before != null;
+    if (pcr_matches(base_now, check)) begin
+      base_new_seen = 1'b1;
+      if (base_now.valid) begin
+        if (discontinuity != base_now.discontinuity) begin
+          fail($sformatf("stream %0d program %0d: PCR discontinuity bit %0d, expected %0d",
+                         check.stream, check.program_number, discontinuity, base_now.discontinuity));
+        end
+        base_now.discontinuity = 1'b0;
+        pcr_accepted(check);
+      end else begin
+        pcr_invalid_seen++;
+      end
+    end else if (in_window && check.flags == 8'h00 && check.field == 48'hFFFF_FFFF_FFFF) begin
+
+      // Left out while the new offset is reduced
+      pcr_invalid_seen++;
+    end else if (in_window && pcr_matches(base_before, check)) begin
+      if (base_before.valid) begin
+        if (discontinuity != base_before.discontinuity) begin
+          fail($sformatf("stream %0d program %0d: PCR discontinuity bit %0d under the old offset",
+                         check.stream, check.program_number, discontinuity));
+        end
+        base_before.discontinuity = 1'b0;
+        pcr_accepted(check);
+      end else begin
+        pcr_invalid_seen++;
+      end
+    end else begin
+      string seen;
+      seen = "";
+      foreach (counts[i]) begin
+        seen = {seen, $sformatf(" %0d", system_time(counts[i], base_now.offset))};
+      end
+      fail($sformatf("stream %0d program %0d: PCR flags %02h field %012h (value %0d) departing at %0.3f ns, time base %s, system time within 5 ns:%s",
+                     check.stream, check.program_number, check.flags, check.field,
+                     pcr_value(check.field), check.departure_ns,
+                     base_now.valid ? "valid" : "invalid", seen));
+    end
+  endfunction
+
+  function automatic void pcr_service();
+    while (pcr_pending.size() > 0 && pcr_pending[0].departure_ns + 5.5 < $realtime) begin
+      pcr_evaluate(pcr_pending.pop_front());
+    end
+  endfunction
+
+  // Program configuration used by the runs
+  function automatic program_context make_context(int program_number, int stream, bit pcr, int generation);
+    program_context settings;
+    settings = new();
+    settings.pid       = 13'(16'h0100 + ((generation * PROGRAMS + program_number) % 7680));
+    settings.stream_id = (program_number % 3 == 2) ? 8'(8'hC0 + program_number % 32) : 8'(8'hE0 + program_number % 16);
+    settings.stream    = 4'(stream);
+    settings.enable    = 1'b1;
+    settings.pcr       = pcr;
+    settings.tb_leak   = 16'hFFFF;
+    settings.mb_leak   = 16'hFFFF;
+    settings.eb_leak   = 16'h1000;
+    settings.tb_size   = 10'd1023;
+    settings.mb_size   = 20'hFFFFF;
+    settings.eb_size   = 22'h3FFFFF;
+    return settings;
+  endfunction
+
+  // Set up the board that a settings write will serve
+  function automatic program_board open_board(int program_number, program_context settings);
+    program_board board;
+    program_board previous;
+    previous = boards[program_number];
+    board = new(program_number, settings, generation_count);
+    board.bucket_slack = 4 * PACKET_BYTES;
+    if (previous != null && !previous.retired) begin
+      board.cc = previous.cc;
+    end
+    boards[program_number] = board;
+    pid_owner[int'(settings.pid)] = board;
+    return board;
+  endfunction
+
+  // Make the next access unit of a program
+  function automatic access_unit make_unit(program_board board);
+    access_unit unit;
+    int length;
+    int mode;
+    int p;
+    p = board.program_number;
+    length = random_range(unit_min[p], unit_max[p]);
+    unit = new(p, board.units_made, length);
+    board.units_made++;
+    mode = pts_mode[p];
+    if (mode == 3) begin
+      mode = random_range(0, 2);
+    end
+    unit.pts_present = (mode >= 1);
+    unit.dts_present = (mode == 2);
+    if (pts_from_time) begin
+      unit.pts = 33'((stc_total + encoder_base) / 300 + 45000);
+    end else begin
+      unit.pts = 33'(64'h1_FFFF_0000 + unit.number * 3003 + p * 17);
+    end
+    unit.dts = unit.pts - 33'd3003;
+    unit.fill(data_seed);
+    return unit;
+  endfunction
+
+  // Expected packet check
+  function automatic string field_name(int index, ts_packet expected);
+    int field;
+    if (index == 0) return "sync byte";
+    if (index == 1 || index == 2) return "PUSI or PID";
+    if (index == 3) return "adaptation control or continuity counter";
+    field = (expected.bytes[3][5]) ? expected.bytes[4] + 1 : 0;
+    if (index < 4 + field) return "adaptation field";
+    if (expected.first && index < 4 + field + 9) return "PES header";
+    if (expected.first && index < 4 + field + 9 + 10) return "PES header or timestamps";
+    return "payload";
+  endfunction
+
+  function automatic void check_program_packet(int stream, ts_packet received, real departure_ns,
+                                               bit corrupt_tolerated);
+    logic [12:0] pid;
+    logic [3:0]  cc;
+    program_board board;
+    ts_packet expected;
+    access_unit unit;
+    int gap;
+    int mismatch;
+    logic [12:0] expected_pid;
+
+    pid = received.pid();
+    cc  = received.cc();
+    if (!pid_owner.exists(int'(pid))) begin
+      if (!corrupt_tolerated) begin
+        fail($sformatf("stream %0d: packet with unknown PID %04h", stream, pid));
+      end
+      return;
+    end
+    board = pid_owner[int'(pid)];
+
+    // Stream and leftovers
+    if (board.quiet) begin
+      fail($sformatf("stream %0d: program %0d sends before its context is written", stream, board.program_number));
+    end
+    if (int'(board.settings.stream) != stream) begin
+      fail($sformatf("stream %0d: PID %04h belongs to program %0d on stream %0d",
+                     stream, pid, board.program_number, board.settings.stream));
+    end
+    if (board.retired) begin
+      board.leftovers++;
+      if (board.leftovers > 3) begin
+        fail($sformatf("stream %0d: packet %0d of program %0d after the core reset, at most 3 staged may leave",
+                       stream, board.leftovers, board.program_number));
+      end
+    end
+    if (board.units.size() == 0) begin
+      if (!corrupt_tolerated) begin
+        fail($sformatf("stream %0d: packet of program %0d (PID %04h) with no data sent",
+                       stream, board.program_number, pid));
+      end
+      return;
+    end
+
+    // PID change
+    expected_pid = board.settings.pid;
+    if (board.pid_moving && pid == board.old_pid) begin
+      expected_pid = board.old_pid;
+      if (board.new_pid_seen) begin
+        fail($sformatf("program %0d: old PID %04h after the new PID %04h was seen",
+                       board.program_number, board.old_pid, board.settings.pid));
+      end
+      if (board.pid_write_answered) begin
+        board.old_after_reply++;
+        if (board.old_after_reply == 5) begin
+          fail($sformatf("program %0d: %0d packets with the old PID %04h after the write was answered",
+                         board.program_number, board.old_after_reply, board.old_pid));
+        end
+      end
+    end else if (board.pid_moving) begin
+      board.new_pid_seen = 1'b1;
+    end
+
+    // Continuity gap after a packetizer or egress reset
+    gap = int'(4'(cc - board.cc));
+    if (gap == 1 && board.gap_allowance == 0 && spare_losses > 0) begin
+      spare_losses--;
+      board.gap_allowance = 1;
+    end
+    if (corrupt_tolerated && gap != 0) begin
+      note($sformatf("stream %0d: packet in flight at the reset has continuity %0d, taken as lost", stream, cc));
+      return;
+    end
+    if (gap != 0) begin
+      if (gap <= board.gap_allowance) begin
+        note($sformatf("program %0d: %0d packets lost to the reset (continuity %0d to %0d)",
+                       board.program_number, gap, board.cc, cc));
+        for (int i = 0; i < gap && board.units.size() > 0; i++) begin
+          unit = board.units[0];
+          board.offset += unit.chunk_at(board.offset, board.settings.pcr);
+          if (board.offset >= unit.length) begin
+            void'(board.units.pop_front());
+            board.offset = 0;
+          end
+        end
+        board.cc = cc;
+        board.gap_allowance = 0;
+        if (board.units.size() == 0) begin
+          return;
+        end
+      end else begin
+        fail($sformatf("stream %0d program %0d: continuity counter %0d, expected %0d",
+                       stream, board.program_number, cc, board.cc));
+        board.cc = cc;
+      end
+    end
+
+    // Compare against the model
+    unit = board.units[0];
+    expected = program_packet(unit, board.offset, expected_pid, board.settings.stream_id,
+                              board.settings.pcr, board.cc);
+    mismatch = -1;
+    for (int i = 0; i < PACKET_BYTES; i++) begin
+      if (expected.pcr_slot && i >= 5 && i <= 11) begin
+        continue;
+      end
+      if (received.bytes[i] != expected.bytes[i]) begin
+        mismatch = i;
+        break;
+      end
+    end
+    if (mismatch >= 0 && corrupt_tolerated) begin
+      note($sformatf("stream %0d: packet in flight at the reset differs at byte %0d, taken as lost",
+                     stream, mismatch));
+      board.gap_allowance++;
+      return;
+    end
+    board.gap_allowance = 0;
+    if (mismatch >= 0) begin
+      fail($sformatf("stream %0d program %0d unit %0d offset %0d cc %0d: byte %0d (%s) is %02h, expected %02h",
+                     stream, board.program_number, unit.number, board.offset, board.cc, mismatch,
+                     field_name(mismatch, expected), received.bytes[mismatch], expected.bytes[mismatch]));
+      if (!board.dumped) begin
+        board.dumped = 1'b1;
+        dump("received", received.bytes);
+        dump("expected", expected.bytes);
+      end
+    end
+
+    // PCR, checked once the counts around departure are known
+    if (expected.pcr_slot) begin
+      pcr_check check;
+      check = new();
+      check.departure_ns   = departure_ns;
+      check.flags          = received.bytes[5];
+      check.field          = {received.bytes[6], received.bytes[7], received.bytes[8], received.bytes[9], received.bytes[10], received.bytes[11]};
+      check.stream         = stream;
+      check.program_number = board.program_number;
+      check.pts_present    = unit.pts_present && unit.number >= board.timed_from;
+      check.pts            = unit.pts;
+      pcr_pending.push_back(check);
+      board.pcr_packets++;
+    end
+
+    // Bucket bound
+    begin
+      longint sweeps;
+      sweeps = longint'(($realtime - board.bucket_origin_ns) / SWEEP_NS) + 1;
+      board.buckets.sweep(sweeps - board.bucket_sweeps);
+      board.bucket_sweeps = sweeps;
+      board.buckets.charge(expected.chunk, expected.first);
+      if (board.buckets.lowest() < -board.bucket_slack) begin
+        fail($sformatf("program %0d: delivery exceeds its T-STD buckets (headroom %0d bytes)",
+                       board.program_number, board.buckets.lowest()));
+      end
+    end
+
+    // Advance
+    board.packets++;
+    board.cc = board.cc + 4'd1;
+    board.offset += expected.chunk;
+    if (board.offset >= unit.length) begin
+      void'(board.units.pop_front());
+      board.offset = 0;
+      board.units_done++;
+    end
+  endfunction
+
+  // Reset of every bench structure at the start of a run
+  function automatic void bench_init();
+    block_rates = new();
+    block_rates.clear();
+    base_now = new();
+    base_now.valid = 1'b0;
+    base_before = null;
+    base_window_end = 0.0;
+    staging_word = 'x;
+    for (int p = 0; p < PROGRAMS; p++) begin
+      sending[p]        = 1'b0;
+      unit_budget[p]    = -1;
+      unit_min[p]       = 100;
+      unit_max[p]       = 2000;
+      segment_max[p]    = SEGMENT_BEATS;
+      pts_mode[p]       = 3;
+      credits[p]        = START_CREDITS;
+      credit_returns[p] = 0;
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_packets[s]  = 0;
+      stream_nulls[s]    = 0;
+      pcr_checked[s]     = 0;
+      measure_program[s] = 0;
+      measure_null[s]    = 0;
+    end
+  endfunction
+
+endpackage

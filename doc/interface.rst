@@ -184,8 +184,10 @@ What a reset of one domain alone does:
      - Clears the egress, including the stream rates, so no stream falls due
        until ``RATE`` is written again. ``egr_tvalid`` is low during the
        reset. A reply that the egress has not sent stays in the
-       configuration controller and is sent after the reset. Packets in
-       staging leave at their streams' next due slots. The underrun count
+       configuration controller and is sent after the reset. The packet
+       being sent and the packet whose staging read has begun for the next
+       slot are lost, and their programs' continuity counters show the gap.
+       Other packets in staging leave at their streams' next due slots. The underrun count
        restarts at 0.
    * - ``rst_stc_n``
      - Restarts the system time count at 0. The time base is lost, so PCRs

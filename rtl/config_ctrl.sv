@@ -104,7 +104,11 @@ module config_ctrl
     if (rst) begin
       staging_q <= '0;
     end else if (command && is_load) begin
-      staging_q[64*index[1:0] +: 64] <= data;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (index[1:0] == 2'(lane)) begin
+          staging_q[64*lane +: 64] <= data;
+        end
+      end
     end
   end
 

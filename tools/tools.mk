@@ -16,3 +16,8 @@ SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
 REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(FLOW_THREADS)
 EQUIVALENCE_JOB = tclsh tools/eqcheck/job.tcl
 EQUIVALENCE = eqcheck --config job.yaml
+
+# Simulation
+# Called as $(SIMULATE) TOP LIST [PLUSARGS] by the checks under scripts/.
+SIMULATE = tools/simulate.sh
+export SIMULATE

@@ -15,7 +15,11 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan pdn scan place cts route eco gds views signoff \
-	function equivalence early floorplan-check floorplan-check-case image ci clean
+	function equivalence early floorplan-check floorplan-check-case image ci clean \
+	check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread \
+	check-vt-share check-utilization checks \
+	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
+	check-vt-share-case check-utilization-case check-cases
 
 all: place
 
@@ -91,6 +95,91 @@ image: $(RESULTS)/place.def
 	@echo "== layout picture"
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/draw_layout.tcl 2>&1 | tee $(LOGS)/image.log
 	python3 scripts/shrink_png.py $(RESULTS)/reports/place.png doc/images/$(TOP)_placed.png
+
+# Own checks
+# The final netlist and the routed layout take over from the placed ones as
+# the flow reaches them.
+FINAL_NETLIST := $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/place.v)
+
+check-xprop:
+	@echo "== unknown control outputs after reset, RTL"
+	python3 scripts/check_xprop.py
+
+check-xprop-netlist: $(FINAL_NETLIST)
+	@echo "== unknown control outputs after reset, $(FINAL_NETLIST)"
+	python3 scripts/check_xprop.py --netlist $(FINAL_NETLIST)
+
+check-scan-shift: $(FINAL_NETLIST) $(RESULTS)/reports/scan_chains.txt
+	@echo "== scan shift through every chain of $(FINAL_NETLIST)"
+	python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(RESULTS)/reports/scan_chains.txt
+
+check-clocks:
+	@echo "== clock insertion, skew and slew"
+	openroad -no_init -exit scripts/check_clocks.tcl
+
+check-gray-spread:
+	@echo "== Gray count arrival spread"
+	openroad -no_init -exit scripts/check_gray_spread.tcl
+
+check-vt-share:
+	@echo "== SLVT share of the final netlist"
+	python3 scripts/check_vt_share.py $(RESULTS)/final.v
+
+check-utilization: $(RESULTS)/synth.v $(RESULTS)/floorplan.odb
+	@echo "== starting utilization"
+	python3 scripts/check_utilization.py --netlist $(RESULTS)/synth.v --def $(RESULTS)/floorplan.def
+
+CHECKS := check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread check-vt-share check-utilization
+checks:
+	@failed=0; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
+	test $$failed -eq 0
+
+# Show each check failing on a known bad input
+# A case target passes only when its check fails.
+define expect_failure
+	@if $(1); then \
+	  echo "Error: the check passed a known bad input"; exit 1; \
+	else \
+	  echo "The check failed as it must"; \
+	fi
+endef
+
+check-xprop-case:
+	@echo "== xprop on tests/cases/xprop_unreset_valid.v, which must fail"
+	$(call expect_failure,python3 scripts/check_xprop.py --netlist tests/cases/xprop_unreset_valid.v --out build/checks/xprop_case)
+
+check-scan-shift-case:
+	@echo "== scan shift on tests/cases/scan_shift_faults.v, which must fail"
+	$(call expect_failure,python3 scripts/check_scan_shift.py --netlist tests/cases/scan_shift_faults.v --chains tests/cases/scan_shift_chains.txt --out build/checks/scan_shift_case)
+
+check-clocks-case:
+	@echo "== clock check with tests/cases/clocks_late_sink.tcl, which must fail"
+	$(call expect_failure,CHECK_CASE=tests/cases/clocks_late_sink.tcl CHECK_OUT=build/checks/clocks_case openroad -no_init -exit scripts/check_clocks.tcl)
+
+check-gray-spread-case:
+	@echo "== Gray spread with tests/cases/gray_spread_late_bit.tcl, which must fail"
+	$(call expect_failure,CHECK_CASE=tests/cases/gray_spread_late_bit.tcl CHECK_OUT=build/checks/gray_spread_case openroad -no_init -exit scripts/check_gray_spread.tcl)
+
+check-vt-share-case:
+	@echo "== SLVT share of tests/cases/vt_share_slvt_heavy.v, which must fail"
+	$(call expect_failure,python3 scripts/check_vt_share.py tests/cases/vt_share_slvt_heavy.v)
+
+check-utilization-case:
+	@echo "== utilization of tests/cases/utilization_small_core.def, which must fail"
+	$(call expect_failure,python3 scripts/check_utilization.py --netlist tests/cases/utilization_small_core.v --def tests/cases/utilization_small_core.def)
+
+CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case
+check-cases:
+	@failed=0; \
+	for case in $(CHECK_CASES); do \
+	  $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
+	done; \
+	echo "check cases: $$failed of $(words $(CHECK_CASES)) failed"; \
+	test $$failed -eq 0
 
 # Continuous integration
 CI_STEPS := function place equivalence early floorplan-check floorplan-check-case

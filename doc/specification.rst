@@ -556,10 +556,10 @@ of every other clk_eg cycle is a read slot, and ``wr_ready`` is low in it
 whether or not a packet is read, so the writer has the other three cycles of
 every four. A read command arrives in the clk_eg cycle before a read slot. The
 first command after a reset of either side sets the frame, which can cost the
-writer one cycle once. Staging finds the half of the clk_eg cycle from
-``phase[1] ^ phase[0]``, which is steady across every clk_pkt edge. Either
-bit alone changes on that edge, and simulation of the divider shows the new
-value where the silicon shows the old one.
+writer one cycle once, and the writer's rate assertion excuses the packet
+that sees that gap. Staging finds the half of the clk_eg cycle from
+``phase[1] ^ phase[0]``, which is steady across every clk_pkt edge, where
+either bit alone changes.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and

@@ -21,3 +21,8 @@ EQUIVALENCE = eqcheck --config job.yaml
 # Called as $(SIMULATE) TOP LIST [PLUSARGS] by the checks under scripts/.
 SIMULATE = tools/simulate.sh
 export SIMULATE
+
+# Clock tree builder
+# Bound the skew, or the builder spends it on timing.
+CTS_ARGS := -max_skew 20
+export CTS_ARGS

@@ -10,11 +10,12 @@ SETTINGS := flow/settings.tcl
 include tools/tools.mk
 
 export FLOW_RESULTS := $(RESULTS)
+PYTHON_EXE ?= python3
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan place cts route eco gds views signoff \
+.PHONY: all synth floorplan pdn scan place cts route eco eco-signoff gds views signoff \
 	function equivalence early floorplan-check floorplan-check-case image ci clean \
 	check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread \
 	check-vt-share check-utilization checks \
@@ -55,10 +56,58 @@ $(RESULTS)/place.odb $(RESULTS)/place.def $(RESULTS)/place.v &: $(RESULTS)/scan.
 	@echo "== placement"
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
-# Later stages
-cts route eco gds views signoff:
-	@echo "Error: the $@ stage is not written yet; the flow ends at placement"
-	@exit 1
+# Clock trees
+BACKEND_TCL := flow/load_corners.tcl flow/stage_report.tcl $(SETTINGS) $(FUNC_SDC) constraints/shift.sdc
+cts: $(RESULTS)/cts.odb
+
+$(RESULTS)/cts.odb $(RESULTS)/cts.def &: $(RESULTS)/place.odb flow/cts.tcl $(BACKEND_TCL)
+	@echo "== clock trees"
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+# Routing
+route: $(RESULTS)/route.odb
+
+$(RESULTS)/route.odb $(RESULTS)/route.def &: $(RESULTS)/cts.odb flow/route.tcl $(BACKEND_TCL)
+	@echo "== routing"
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# Timing ECO on the routed design
+eco: $(RESULTS)/eco.odb
+
+$(RESULTS)/eco.odb $(RESULTS)/eco.def &: $(RESULTS)/route.odb flow/eco.tcl $(BACKEND_TCL)
+	@echo "== timing ECO"
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# A further round judged by the sign-off run's own parasitics
+eco-signoff:
+	FLOW_ECO_FROM=$(RESULTS)/final.odb FLOW_ECO_SPEF=build/signoff/$(TOP)/parasitics/SS.spef \
+	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_signoff.log
+	$(MAKE) views
+
+# Hand-off views
+FINAL_VIEWS := $(addprefix $(RESULTS)/,final.odb final.def final.v final_pg.v tsmux.lef \
+	tsmux_slow.spef tsmux_fast.spef tsmux_func.sdc tsmux_shift.sdc gds_inputs.txt)
+views: $(RESULTS)/final.gds $(RESULTS)/tsmux_slow.lib $(RESULTS)/tsmux_fast.lib
+gds: $(RESULTS)/final.gds
+
+$(FINAL_VIEWS) &: $(RESULTS)/eco.odb flow/finish.tcl $(BACKEND_TCL)
+	@echo "== final views"
+	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+
+$(RESULTS)/tsmux_%.lib: $(RESULTS)/final.odb $(RESULTS)/tsmux_%.spef flow/timing_view.tcl $(SETTINGS) $(FUNC_SDC)
+	@echo "== Liberty view, $* corner"
+	FLOW_CORNER=$* $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def $(RESULTS)/gds_inputs.txt flow/gds.py
+	@echo "== GDS merge"
+	$(PYTHON_EXE) flow/gds.py $(RESULTS)/final.def $(RESULTS)/gds_inputs.txt $@ 2>&1 | tee $(LOGS)/gds.log
+
+# Sign-off: the command on every check, then the project's own checks
+signoff: views
+	@echo "== sign-off"
+	signoff run signoff/$(TOP).toml; status=$$?; \
+	$(MAKE) --no-print-directory checks check-cases || status=1; \
+	exit $$status
 
 # Checks
 function:

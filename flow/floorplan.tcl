@@ -182,7 +182,12 @@ set_io_pin_constraint -pin_names {ing_*} -region left:[expr {$core_bottom + $pin
 set_io_pin_constraint -pin_names {egr_*} -region right:[expr {$staging_top + $pin_corner_gap}]-[expr {$ring_bottom - $pin_corner_gap}]
 set_io_pin_constraint -pin_names {clk_* div_sync rst_* test_mode scan_*} \
   -region bottom:[expr {$clock_x - $south_pin_span / 2}]-[expr {$clock_x + $south_pin_span / 2}]
-place_pin -pin_name clk_core -layer [lindex $south_pin_layers 0] -location [list $clock_x 0]
+# Put clk_core on a track of its layer, since a pin between tracks leaves the
+# router an off-grid access
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set clock_x [expr {$pin_track_offset + round(($clock_x - $pin_track_offset) / $pin_track_pitch) * $pin_track_pitch}]
+place_pin -pin_name clk_core -layer [lindex $south_pin_layers 0] -location [list $clock_x 0] -force_to_die_boundary
 place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers
 
 # Check the macros

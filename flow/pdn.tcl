@@ -15,12 +15,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # Rails on M1 and M2 follow the rows, straps on M5 and M6 run over the core
-# and the SRAMs, and the M8 and M9 mesh carries the supply pins.
+# and the SRAMs, M7 straps lie under the M9 mesh, and the M8 and M9 mesh
+# carries the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing -pitch $strap_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -28,8 +30,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the vias above M6
-# The default via arrays there break the cut spacing rules of V6 to V8.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch
+# The default via arrays there break the cut spacing rules of V6 to V8. M7
+# straps under the M9 mesh take the stacks from M6, because the small M7
+# pads of a stack from M6 straight to M9 break the M7 width rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # Tie the SRAM supply pins on M4 to the M5 straps above them

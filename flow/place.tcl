@@ -54,6 +54,11 @@ puts "Constraints: every endpoint is timed"
 # Place for timing
 global_placement -timing_driven -density $place_density
 
+# Buffer the ports
+# Every port that switches gets a buffer of its own, so that the outside
+# load never sits on the logic.
+buffer_ports
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

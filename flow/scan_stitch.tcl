@@ -100,6 +100,8 @@ proc output_net {inst pin} {
 # Where a chain passes from one clock tree to another, a lockup latch on the
 # launching clock holds the scan data for half a cycle of skew.
 set lockup_cell [$db findMaster $lockup_master]
+set gate_cell [$db findMaster $scan_out_gate_master]
+set scan_en_net [[$block findBTerm scan_en] getNet]
 set lockups 0
 set report [open $results/reports/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -124,7 +126,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $lockup setPlacementStatus PLACED
       [$lockup findITerm D] connect $net
       [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_$lockups"]
+      set net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
       [$lockup findITerm Q] connect $net
       incr lockups
       incr chain_lockups
@@ -145,6 +147,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
+  # Gate the output with scan_en, so that it stays low in functional mode
+  # as the RTL ties it, rather than showing an unreset flop
+  set gate [odb::dbInst_create $block $gate_cell "scan_out_gate_$chain"]
+  lassign [$previous getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_en_net
+  set net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $net
   $scan_out connect $net
   set source [dict get $tree_source [lindex $segment 0 0]]
   puts $report [format "chain %2d  %-8s %5d flops  %d lockups  first %s  last %s" $chain $source [llength $segment] $chain_lockups \

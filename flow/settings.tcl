@@ -100,6 +100,9 @@ set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 21.6
 set mesh_offset 5.4
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m6_m7_cut_pitch 0.078
 set upper_cut_pitch 0.114
 set sram_grid_halo 1.0
 
@@ -109,6 +112,7 @@ set scan_bands 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_excluded {*.meta_q*}
 set lockup_master DLLx1_ASAP7_75t_R
+set scan_out_gate_master AND2x2_ASAP7_75t_R
 
 # Placement
 # Repairs may size scan flops and the plain first stages, but add no

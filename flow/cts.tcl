@@ -1,0 +1,414 @@
+# Clock trees
+
+source flow/settings.tcl
+source flow/load_corners.tcl
+source flow/stage_report.tcl
+set results $::env(FLOW_RESULTS)
+set_thread_count $::env(FLOW_THREADS)
+
+read_corners
+read_db $results/place.odb
+read_sdc $func_sdc
+read_wire_models
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Price clock wires as M5
+# The platform's clock estimate is 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set clock_buffer BUFx12_ASAP7_75t_SL
+set core_latency_limit 350.0
+set divided_latency_limit 420.0
+
+# Return the centre of an instance in microns
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Return a cell's fastest twin, the largest drive up to x4 in SLVT
+proc fastest_twin {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master -> family]} {
+    return $master
+  }
+  foreach drive {4 3 2 1} {
+    set twin ${family}x${drive}_ASAP7_75t_SL
+    if {[llength [get_lib_cells -quiet */$twin]] > 0} {
+      return $twin
+    }
+  }
+  return $master
+}
+
+# Find the divided clocks and their clock gates
+set core_clock [get_clocks clk_core]
+set divided_clocks {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    lappend divided_clocks $clock
+  }
+}
+set divided_roots [lmap clock $divided_clocks {get_property $clock sources}]
+set divider_gates [get_cells -of_objects $divided_roots]
+puts "Divided clocks: [lmap clock $divided_clocks {get_name $clock}] at [lmap pin $divided_roots {get_full_name $pin}]"
+
+# Speed up the divider gates
+# Every picosecond in a divider gate is latency that its divided tree
+# cannot win back, so each gate gets its strongest SLVT twin.
+foreach gate $divider_gates {
+  set master [get_property $gate ref_name]
+  set twin [fastest_twin $master]
+  if {$twin ne $master} {
+    replace_cell [get_full_name $gate] $twin
+    puts "Divider gate [get_full_name $gate]: $master to $twin"
+  }
+}
+
+# Take the SRAM clock pins off the clock nets
+# The tree builder puts macros on a tree of their own, which here clocked
+# them well before their registers. They are hung on the register tree
+# after it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock==1"] {
+    set clock_name [get_name [lindex [get_property $pin clocks] 0]]
+    set iterm [$block findITerm [get_full_name $pin]]
+    lappend macro_clocks [list [get_full_name $pin] $clock_name]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off their trees: [llength $macro_clocks]"
+
+# Split the clk_core root
+# The divider counter and the divider gates get an early tap of their own
+# at the root, so that the divided trees have room under their limit, and
+# every other load hangs on a trunk buffer. The root net is kept from the
+# tree builder, so it cannot hang the tap under a leaf.
+set root_net [get_nets -of_objects [get_ports clk_core]]
+set divider_cells [concat [get_cells u_clock_gen.div_count_q*] $divider_gates]
+set test_mux_pins [get_pins -quiet u_clock_gen.u_mux_*.u_ao/B1]
+set divider_pins {}
+set trunk_pins {}
+foreach pin [get_pins -of_objects $root_net -filter "direction==input"] {
+  if {[get_cells -of_objects $pin] in $divider_cells} {
+    lappend divider_pins $pin
+  } elseif {$pin ni $test_mux_pins} {
+    lappend trunk_pins $pin
+  }
+}
+set divider_x 0.0
+set divider_y 0.0
+foreach cell $divider_cells {
+  lassign [instance_centre [$block findInst [get_full_name $cell]]] x y
+  set divider_x [expr {$divider_x + $x / [llength $divider_cells]}]
+  set divider_y [expr {$divider_y + $y / [llength $divider_cells]}]
+}
+insert_buffer -net [get_full_name $root_net] -load_pins $divider_pins -buffer_cell $clock_buffer \
+  -buffer_name clk_core_early_buf -net_name clk_core_early -location [list $divider_x $divider_y]
+insert_buffer -net [get_full_name $root_net] -load_pins $trunk_pins -buffer_cell $clock_buffer \
+  -buffer_name clk_core_trunk_buf -net_name clk_core_trunk -location [list $divider_x $divider_y]
+set early_buffer [get_cells clk_core_early_buf*]
+set trunk_buffer [get_cells clk_core_trunk_buf*]
+set trunk_net [get_nets -of_objects [get_pins -of_objects $trunk_buffer -filter "direction==output"]]
+set_dont_touch $root_net
+set_dont_touch $early_buffer
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $early_buffer -filter "direction==output"]]
+set_dont_touch $trunk_buffer
+detailed_placement
+puts "Early tap: [llength $divider_pins] divider clock pins, trunk: [llength $trunk_pins] loads"
+
+# Build the trees
+# The divider gates stay as sized, and the tree builder starts below them.
+set_dont_touch $divider_gates
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the leaf buffers of a clock's register tree
+proc leaf_buffers {clock_name} {
+  set leaves {}
+  foreach pin [clock_sinks [get_clocks $clock_name]] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer] && $cell ni $leaves} {
+        lappend leaves $cell
+      }
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM on the register tree
+# The SRAM gets a buffer of its own beside its pin, fed from the input net
+# of the nearest leaf, so it is clocked about when that leaf's registers are.
+set leaves_by_clock [dict create]
+set macro_buffers {}
+foreach entry $macro_clocks {
+  lassign $entry pin_name clock_name
+  if {![dict exists $leaves_by_clock $clock_name]} {
+    dict set leaves_by_clock $clock_name [leaf_buffers $clock_name]
+  }
+  set iterm [$block findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [expr {double($pin_x) / $dbu}]
+  set pin_y [expr {double($pin_y) / $dbu}]
+  set nearest ""
+  set nearest_distance 1e9
+  foreach leaf [dict get $leaves_by_clock $clock_name] {
+    lassign [instance_centre [$block findInst [get_full_name $leaf]]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set leaf_input [get_pins -of_objects $nearest -filter "direction==input"]
+  set feed_net [$block findNet [get_full_name [get_nets -of_objects $leaf_input]]]
+  $iterm connect $feed_net
+  insert_buffer -net [$feed_net getName] -load_pins [get_pins $pin_name] -buffer_cell $clock_buffer \
+    -buffer_name clkbuf_macro -net_name clk_macro -location [list $pin_x $pin_y]
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"]]
+  lappend macro_buffers [list $pin_name $clock_name $buffer]
+  puts [format "SRAM %s on %s beside %s (%.0f um away)" [lindex [split $pin_name /] 0] $clock_name [get_full_name $nearest] $nearest_distance]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Align each SRAM with its registers
+# An SRAM far from every leaf of its clock arrives late by its long wire, so
+# its buffer is fed one level nearer the root. One that arrives early gets
+# another buffer in front of its pin.
+set macro_tolerance 15.0
+foreach entry $macro_buffers {
+  lassign $entry pin_name clock_name buffer
+  set target [lindex [spread [sink_arrivals [get_clocks $clock_name]]] 1]
+  for {set step 0} {$step < 3} {incr step} {
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set instance_name [lindex [split $pin_name /] 0]
+    if {$arrival < $target - $macro_tolerance} {
+      set iterm [$block findITerm $pin_name]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin_name]]] -load_pins [get_pins $pin_name] \
+        -buffer_cell $clock_buffer -buffer_name clkbuf_macro -net_name clk_macro \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+      detailed_placement
+      estimate_parasitics -placement
+      puts [format "SRAM %s was %.1f ps against %.1f, one buffer added" $instance_name $arrival $target]
+      continue
+    }
+    if {$arrival < $target + $macro_tolerance} break
+    set buffer_input [get_pins -of_objects $buffer -filter "direction==input"]
+    set parent [get_pins -quiet -of_objects [get_nets -of_objects $buffer_input] -filter "direction==output"]
+    if {[llength $parent] == 0 || ![get_property [lindex [get_lib_cells -of_objects [get_cells -of_objects $parent]] 0] is_buffer]} break
+    set parent_input [get_pins -of_objects [get_cells -of_objects $parent] -filter "direction==input"]
+    set upper_net [$block findNet [get_full_name [get_nets -of_objects $parent_input]]]
+    if {[$upper_net isDoNotTouch]} break
+    set input_iterm [$block findITerm [get_full_name $buffer_input]]
+    $input_iterm disconnect
+    $input_iterm connect $upper_net
+    estimate_parasitics -placement
+    puts [format "SRAM %s was %.1f ps against %.1f, fed one level up" $instance_name $arrival $target]
+  }
+}
+
+# Return the register clock pins that a clock gate drives through buffers
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set lib_cell [lindex [get_lib_cells -of_objects $cell] 0]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } elseif {[get_property $load is_register_clock]} {
+        lappend sinks $load
+      }
+    }
+  }
+  return $sinks
+}
+
+# Even out the clock-gate branches
+# The tree builder balances gated branches only coarsely, and the banks
+# behind the scheduler's gates spread the core tree by most of its skew. A
+# branch whose registers arrive well before the late end of their tree gets
+# a buffer behind its gate, and a late one gets its gate's fastest twin.
+# Late gates are not fed higher up, since that loads the upper nets and
+# slows the rest.
+set gate_tolerance 10.0
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate [get_cells [$inst getName]]
+    if {$gate ni $divider_gates} {
+      lappend clock_gates $gate
+    }
+  }
+}
+set targets [dict create]
+foreach clock [all_clocks] {
+  set arrivals [lsort -real [sink_arrivals $clock]]
+  if {[llength $arrivals]} {
+    dict set targets [get_name $clock] [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
+  }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set delayed 0
+  set sped 0
+  foreach gate $clock_gates {
+    set sinks [gate_sinks $gate]
+    if {[llength $sinks] == 0} continue
+    set clock_name [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
+    set target [dict get $targets $clock_name]
+    set mean [lindex [spread [lmap pin $sinks {get_property $pin arrival_max_rise}]] 1]
+    set master [get_property $gate ref_name]
+    if {$mean < $target - $gate_tolerance} {
+      set output_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
+      lassign [instance_centre [$block findInst [get_full_name $gate]]] x y
+      insert_buffer -net [get_full_name $output_net] -buffer_cell $clock_buffer \
+        -buffer_name clkbuf_gate -net_name clk_gate -location [list $x $y]
+      incr delayed
+    } elseif {$mean > $target + $gate_tolerance && [fastest_twin $master] ne $master} {
+      replace_cell [get_full_name $gate] [fastest_twin $master]
+      incr sped
+    }
+  }
+  puts "Gate alignment $pass: $delayed early branches delayed, $sped late gates sped up"
+  if {$delayed + $sped == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Buffer every register group that hangs straight on a gate or port
+# The tree builder can leave a clock of ten registers or fewer with no tree,
+# which the clock checks of sign-off reject.
+set bare_nets {}
+foreach clock [all_clocks] {
+  foreach pin [clock_sinks $clock] {
+    set net [get_nets -of_objects $pin]
+    if {$net in $bare_nets} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] == 0} {
+      lappend bare_nets $net
+      continue
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if {![get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer]} {
+      lappend bare_nets $net
+    }
+  }
+}
+foreach net $bare_nets {
+  set name [get_full_name $net]
+  insert_buffer -net $name -buffer_cell $clock_buffer -buffer_name clkbuf_bare -net_name ${name}_tree
+  puts "Bare clock net $name buffered"
+}
+detailed_placement
+estimate_parasitics -placement
+
+report_stage cts_built $results/reports/cts_built.txt
+unset_dont_touch [concat $root_net $early_buffer $trunk_buffer $divider_gates]
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects $early_buffer -filter "direction==output"]]
+
+# Return the mean arrival of some clock pins, late at the slow corner
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [lindex [spread $arrivals] 1]
+}
+
+# Balance the core tree against the divided trees
+# The registers on both sides of every core to divided path must arrive
+# together. Delay buffers go on the core trunk while the divided side of
+# those paths is later and the core limit allows, then on a divided root
+# while that tree's side is the earlier one.
+set core_side {}
+set divided_side {}
+foreach clock $divided_clocks {
+  lassign [crossing_sinks $core_clock $clock] launch capture
+  lassign [crossing_sinks $clock $core_clock] back_launch back_capture
+  set core_side [lsort -unique [concat $core_side $launch $back_capture]]
+  dict set divided_side [get_name $clock] [lsort -unique [concat $capture $back_launch]]
+}
+set all_divided [lsort -unique [concat {*}[dict values $divided_side]]]
+puts "Crossing registers: [llength $core_side] on clk_core, [llength $all_divided] on the divided clocks"
+set delay_step 30.0
+for {set round 0} {$round < 12} {incr round} {
+  set core_mean [mean_arrival $core_side]
+  set core_most [lindex [spread [sink_arrivals $core_clock]] 2]
+  set divided_mean [mean_arrival $all_divided]
+  puts [format "Balance %d: clk_core side %.1f (tree max %.1f), divided side %.1f" $round $core_mean $core_most $divided_mean]
+  if {$divided_mean - $core_mean < $delay_step / 2 || $core_most + $delay_step > $core_latency_limit} break
+  set driver [get_pins -of_objects $trunk_net -filter "direction==output"]
+  lassign [instance_centre [$block findInst [get_full_name [get_cells -of_objects $driver]]]] x y
+  insert_buffer -net [get_full_name $trunk_net] -buffer_cell $clock_buffer \
+    -buffer_name clk_core_delay_buf -net_name clk_core_delay -location [list $x $y]
+  set trunk_net [get_nets -of_objects [get_pins -of_objects [lindex [get_cells clk_core_delay_buf*] end] -filter "direction==output"]]
+  detailed_placement
+  estimate_parasitics -placement
+  set delay_step [expr {max([mean_arrival $core_side] - $core_mean, 5.0)}]
+}
+foreach clock $divided_clocks root $divided_roots {
+  set name [get_name $clock]
+  for {set round 0} {$round < 6} {incr round} {
+    set core_mean [mean_arrival $core_side]
+    set own_mean [mean_arrival [dict get $divided_side $name]]
+    if {$own_mean > $core_mean - 15.0} break
+    set net [get_nets -of_objects $root]
+    lassign [instance_centre [$block findInst [get_full_name [get_cells -of_objects $root]]]] x y
+    insert_buffer -net [get_full_name $net] -buffer_cell $clock_buffer \
+      -buffer_name ${name}_delay_buf -net_name ${name}_delay -location [list $x $y]
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "Balance %s: side %.1f against clk_core side %.1f, one delay buffer added" $name $own_mean $core_mean]
+  }
+}
+report_stage cts_tree $results/reports/cts_tree.txt
+
+# Check insertion against the limits
+# The limits bind the latest register of each tree, late at the slow corner.
+set core_most [lindex [spread [sink_arrivals $core_clock]] 2]
+puts [format "Insertion: clk_core %.1f ps (limit %.0f)" $core_most $core_latency_limit]
+foreach clock $divided_clocks {
+  set most [lindex [spread [sink_arrivals $clock]] 2]
+  puts [format "Insertion: %s %.1f ps (limit %.0f)" [get_name $clock] $most $divided_latency_limit]
+  if {$most > $divided_latency_limit} {
+    puts "Warning: [get_name $clock] is over its insertion limit"
+  }
+}
+if {$core_most > $core_latency_limit} {
+  puts "Warning: clk_core is over its insertion limit"
+}
+
+# Time against the built trees
+# Both SDCs are read once the tree exists, so that port budgets follow the
+# registers' mean arrival.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# Repair setup, then hold
+# Hold repair covers scan shift too. The SRAM pins ask for 50 ps of hold at
+# every corner, which takes a few buffers on each of their inputs.
+set hold_margin 5
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report the trees and slack
+report_stage cts $results/reports/cts.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $results/reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $results/reports/cts_hold.rpt
+
+write_db $results/cts.odb
+write_def $results/cts.def

@@ -1,0 +1,180 @@
+# Timing ECO
+
+source flow/settings.tcl
+source flow/load_corners.tcl
+source flow/stage_report.tcl
+set results $::env(FLOW_RESULTS)
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the starting database
+# The routed design is the default. FLOW_ECO_FROM can name another, such as
+# the final database that sign-off judged.
+set start_db [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "$results/route.odb"}]
+read_corners
+read_db $start_db
+set ::clock_tree_built 1
+read_modes
+read_wire_models
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Time the routed design
+# Sign-off's parasitics are read where FLOW_ECO_SPEF names them, since the
+# last misses are the ones that sign-off sees. Otherwise the design's own
+# extraction serves.
+if {[info exists ::env(FLOW_ECO_SPEF)]} {
+  set start_spef $::env(FLOW_ECO_SPEF)
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set start_spef $results/eco_start.spef
+  write_spef $start_spef
+}
+read_spef $start_spef
+puts "ECO: parasitics from $start_spef"
+report_stage eco_start $results/reports/eco_start.txt
+lift_mode_constants
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/eco_start_limits.txt
+read_modes
+
+# Count what is left to fix
+# A clean design is written again unchanged, since any repair would cost a
+# reroute for nothing.
+lift_mode_constants
+set limit_misses [limit_misses]
+read_modes
+set setup_miss [expr {[worst_slack -max] < 0}]
+set hold_miss [expr {[worst_slack -min] < 0}]
+puts "ECO: $limit_misses slew, capacitance or fanout misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "missed" : "met"}]"
+if {!$limit_misses && !$setup_miss && !$hold_miss} {
+  puts "ECO: nothing to fix"
+  write_db $results/eco.odb
+  write_def $results/eco.def
+  file copy -force $start_spef $results/eco.spef
+  report_stage eco $results/reports/eco.txt
+  exit 0
+}
+
+# Note every cell's master and every net's pin count
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# Repair on the extracted wires
+# New and resized cells get estimated wires until the design is routed
+# again. Hold is repaired to no margin, since each hold buffer costs a
+# reroute of its net.
+remove_fillers
+global_route -start_incremental
+if {$limit_misses} {
+  set limit_margin 15
+  lift_mode_constants
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  read_modes
+}
+if {$setup_miss} {
+  repair_timing -setup
+}
+if {$hold_miss || [worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 0
+}
+
+# Legalize only what changed
+# Every untouched cell is locked, so that only new and resized cells move.
+set changed_insts {}
+set locked {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed_insts $inst
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_insts $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+puts "ECO: $added cells added, [expr {[llength $changed_insts] - $added}] resized"
+
+# Release the wires of every net at a changed cell
+# The router keeps old wires where they are, and a moved pin under an old
+# wire leaves an open. A net that gained or lost pins, as where a buffer was
+# taken out, is released too.
+set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+# Fill the rows again
+# The fill is placed before routing, as in the routing stage.
+set fill_cells {}
+foreach vt $vt_tags {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Route the changes
+if {[catch {global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt} message]} {
+  puts "Error: global routing overflows in the ECO, see $results/reports/congestion_eco.rpt"
+  puts $message
+  exit 1
+}
+detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+set violations [detailed_route_num_drvs]
+puts "ECO detailed routing: $violations violations"
+check_antennas -report_file $results/reports/eco_antenna.rpt
+
+# Write the patched design
+write_db $results/eco.odb
+write_def $results/eco.def
+if {$violations > 0} {
+  puts "Error: the ECO leaves $violations router violations, see $results/reports/eco_drc.rpt"
+  exit 1
+}
+
+# Time the patched design
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/eco.spef
+read_spef $results/eco.spef
+report_stage eco $results/reports/eco.txt
+lift_mode_constants
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/eco_limits.txt
+read_modes
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $results/reports/eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $results/reports/eco_hold.rpt

@@ -1,0 +1,61 @@
+# Corner libraries
+
+# Read the technology, the cells and both timing corners
+# Slow is the setup corner and fast the hold corner. Macros come last in
+# each list, as settings.tcl orders them.
+proc read_corners {} {
+  global tech_lef cell_lefs macro_lefs slow_libs fast_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Read the layer resistance and capacitance for estimates
+proc read_wire_models {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# Read the functional and scan shift constraints as two modes
+# Each mode is timed at both corners. Shift has only clk_core, through the
+# test muxes, and its hold paths are the scan chains.
+proc read_modes {} {
+  global func_sdc shift_sdc slow_libs fast_libs
+  read_sdc -mode func $func_sdc
+  set_propagated_clock [all_clocks]
+  if {"shift_slow" ni [lmap scene [get_scenes] {get_name $scene}]} {
+    read_sdc -mode shift $shift_sdc
+    define_scene shift_slow -mode shift -liberty $slow_libs
+    define_scene shift_fast -mode shift -liberty $fast_libs
+  } else {
+    read_sdc -mode shift $shift_sdc
+  }
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# Lift the test ports' case analysis in both modes
+# The timer gives no slew to a net that case analysis holds constant, so
+# the scan_en and test_mode trees would escape the limit checks and their
+# repair. read_modes sets the constants again.
+proc lift_mode_constants {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+}
+
+# Return the count of slew, capacitance and fanout misses
+proc limit_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}

@@ -29,14 +29,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_stc", "period_ns": 37.037, "target_ns": 37.037}
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_stc",
+      "period_ns": 37.037,
+      "target_ns": 37.037
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_pkt_n", "active": "low", "sync": false},
-    {"port": "rst_eg_n", "active": "low", "sync": false},
-    {"port": "rst_stc_n", "active": "low", "sync": false}
+    {
+      "port": "rst_pkt_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_eg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_stc_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tsmux_tb",
@@ -49,24 +73,46 @@
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=pcr",
-      "+test=resets",
-      "+test=reset_sweep",
-      "+test=pkt_resets",
-      "+test=review_ring",
-      "+test=review_au",
-      "+test=review_config",
-      "+test=protocol"
+      "+test=workload +seed=1",
+      "+test=pcr +seed=2",
+      "+test=pcr +seed=11",
+      "+test=resets +seed=3",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=3",
+      "+test=reset_sweep +seed=4",
+      "+test=pkt_resets +seed=15",
+      "+test=review_ring +seed=6",
+      "+test=review_au +seed=7",
+      "+test=review_config +seed=8",
+      "+test=protocol +seed=9"
     ],
-    "seconds": 8
+    "seconds": 20
   },
   "spec": "doc/specification.rst",
-  "model": ["model/tsmux_model_pkg.sv"],
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "model": [
+    "model/tsmux_model_pkg.sv"
+  ],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_egress_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

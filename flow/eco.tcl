@@ -43,6 +43,9 @@ read_modes
 lift_mode_constants
 set limit_misses [limit_misses]
 read_modes
+
+# Read the parasitics again, since the timer drops them with the constraints
+read_spef $start_spef
 set setup_miss [expr {[worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < 0}]
 puts "ECO: $limit_misses slew, capacitance or fanout misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "missed" : "met"}]"
@@ -76,6 +79,7 @@ if {$limit_misses} {
   lift_mode_constants
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   read_modes
+  read_spef $start_spef
 }
 if {$setup_miss} {
   repair_timing -setup

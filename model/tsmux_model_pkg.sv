@@ -7,7 +7,6 @@ package tsmux_model_pkg;
   localparam int PAYLOAD_BYTES = 184;
   localparam int PCR_BYTES     = 8;
   localparam int PCR_FLAG      = 8'h10;
-  localparam int DISCONTINUITY = 8'h80;
   localparam logic [12:0] NULL_PID = 13'h1FFF;
 
   // Block and link
@@ -18,7 +17,6 @@ package tsmux_model_pkg;
   localparam int SLOT_CYCLES    = 12;
   localparam int SLOT_NS        = 60;
   localparam int PACKET_BITS    = 1504;
-  localparam int RING_WORDS     = 32;
   localparam int RING_SRAMS     = 8;
   localparam int SEGMENT_BEATS  = 8;
   localparam int START_CREDITS  = 4;
@@ -26,7 +24,6 @@ package tsmux_model_pkg;
   localparam int RATE_ONE       = 65536;
   localparam int RATE_SUM_LIMIT = 65408;
   localparam real SWEEP_NS      = 240.0;
-  localparam int MAX_AU_LENGTH  = 24'hFFFFFF;
 
   // System time modulus, 300 x 2^33 ticks of 27 MHz
   localparam longint unsigned PCR_MODULUS = 64'd2576980377600;
@@ -389,11 +386,6 @@ package tsmux_model_pkg;
     endfunction
   endclass
 
-  // Dues of a stream over a number of slots
-  function automatic real expected_dues(int rate, int slots);
-    return real'(rate) * real'(slots) / real'(RATE_ONE);
-  endfunction
-
   // Leaky bucket held as headroom, in 1/256 byte
   class leaky_bucket;
     longint size;
@@ -445,12 +437,6 @@ package tsmux_model_pkg;
       transport.charge(PACKET_BYTES);
       multiplex.charge(PAYLOAD_BYTES);
       elementary.charge(first ? PAYLOAD_BYTES : chunk);
-    endfunction
-
-    function bit eligible();
-      return transport.headroom_bytes() >= PACKET_BYTES &&
-             multiplex.headroom_bytes() >= PAYLOAD_BYTES &&
-             elementary.headroom_bytes() >= PAYLOAD_BYTES;
     endfunction
 
     // Smallest headroom of the three, in bytes

@@ -57,8 +57,10 @@ module job_queue
   assign pkt_last  = phase[0];
 
   // Take the packetizer's pulses once, at the start of a clk_pkt cycle
+  // A release in the first cycle of a clk_pkt reset was launched before it,
+  // for a job whose words ingress frees, so it counts like any other.
   assign accept_taken  = pkt_first && job_accept && job_valid_q && !pkt_in_reset;
-  assign release_taken = pkt_first && rel_valid && !pkt_in_reset;
+  assign release_taken = pkt_first && rel_valid;
 
   // Move the pointers
   always_ff @(posedge clk) begin
@@ -78,7 +80,7 @@ module job_queue
         release_q <= release_q + 1'b1;
       end
       if (pkt_in_reset) begin
-        offer_q <= release_q;
+        offer_q <= release_taken ? release_q + 1'b1 : release_q;
       end else if (accept_taken) begin
         offer_q <= offer_q + 1'b1;
       end

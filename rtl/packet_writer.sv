@@ -228,19 +228,21 @@ module packet_writer
   // Beat 11 must follow beat 0 within 15 cycles, so that the 12 beats of a
   // packet take at most 16 clk_pkt cycles. A reset ends the packet and the
   // check. After a reset of either side the staging reader frames again at
-  // its first read, which can hold the writer two cycles in a row once, so a
-  // packet that sees such a gap is excused too.
+  // its first read, which can hold the writer in two of three cycles once, so
+  // a packet that sees such a gap is excused too.
   logic       first_written;
   logic       last_written;
   logic       ready_q;
+  logic       ready_qq;
   logic [3:0] excuse_q;
 
   assign first_written = st_wr_valid_q & st_wr_ready & (st_wr_beat_q == 4'd0);
   assign last_written  = st_wr_valid_q & st_wr_ready & (st_wr_beat_q == LAST_BEAT);
 
   always_ff @(posedge clk) begin
-    ready_q <= st_wr_ready;
-    if (rst || (!st_wr_ready && !ready_q)) begin
+    ready_q  <= st_wr_ready;
+    ready_qq <= ready_q;
+    if (rst || (!st_wr_ready && (!ready_q || !ready_qq))) begin
       excuse_q <= 4'd15;
     end else if (excuse_q != 4'd0) begin
       excuse_q <= excuse_q - 4'd1;

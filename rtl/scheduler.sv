@@ -302,7 +302,7 @@ module scheduler
   logic           release_apply_q;
 
   // Take a release once, at the start of a clk_pkt cycle
-  assign release_push              = pkt_first && rel_valid && rel.start && !pkt_in_reset && !rst;
+  assign release_push              = pkt_first && rel_valid && rel.start && !rst;
   assign release_in.program_number = rel.program_number;
   assign release_in.words          = rel.words;
   assign release_in.au_left        = rel.au_left;

@@ -84,4 +84,4 @@ reason = "With 48 programs the space bits of programs 48 to 63 have no ring behi
 # Power
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"

@@ -137,7 +137,6 @@ module egress_monitor
 
   task automatic sample();
     bit was_in_reset;
-    longint position;
     longint slot;
 
     eg_cycles++;

@@ -142,7 +142,7 @@ module ingress_sender
       is_config = 1'b0;
       busy = 1'b1;
     end else begin
-      if (idle_percent > 0 && int'($urandom % 100) < idle_percent) begin
+      if (idle_percent > 0 && int'(random_word() % 100) < idle_percent) begin
         return;
       end
       for (int i = 0; i < PROGRAMS; i++) begin

@@ -36,11 +36,28 @@ package tsmux_tb_pkg;
     end
   endfunction
 
+  // Random numbers from +seed alone, the same in every simulator
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic void random_seed(int unsigned seed);
+    random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    if (random_state == 0) begin
+      random_state = 32'h1234_5678;
+    end
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
   function automatic int random_range(int low, int high);
     if (high <= low) begin
       return low;
     end
-    return low + int'($urandom % (high - low + 1));
+    return low + int'(random_word() % (high - low + 1));
   endfunction
 
   // One program as the bench sees it
@@ -400,7 +417,6 @@ package tsmux_tb_pkg;
   endfunction
 
   function automatic bit pcr_matches(time_base base, pcr_check check);
-    longint unsigned value;
     longint unsigned counts[$];
     stc_counts_between(check.departure_ns - 5.0, check.departure_ns + 5.0, base.continued, base.shift,
                        counts);
@@ -410,9 +426,8 @@ package tsmux_tb_pkg;
     if ((check.flags & 8'h7F) != PCR_FLAG) begin
       return 1'b0;
     end
-    value = pcr_value(check.field);
     foreach (counts[i]) begin
-      if (value == system_time(counts[i], base.offset)) begin
+      if (check.field == pcr_field(system_time(counts[i], base.offset))) begin
         return 1'b1;
       end
     end
@@ -459,7 +474,8 @@ package tsmux_tb_pkg;
       foreach (counts[i]) begin
         seen = {seen, $sformatf(" %0d", system_time(counts[i], base_now.offset))};
       end
-      fail($sformatf("stream %0d program %0d: PCR flags %02h field %012h (value %0d) departing at %0.3f ns, time base %s, system time within 5 ns:%s",
+      fail($sformatf({"stream %0d program %0d: PCR flags %02h field %012h (value %0d) departing at %0.3f ns, ",
+                      "time base %s, system time within 5 ns:%s"},
                      check.stream, check.program_number, check.flags, check.field,
                      pcr_value(check.field), check.departure_ns,
                      base_now.valid ? "valid" : "invalid", seen));
@@ -477,7 +493,8 @@ package tsmux_tb_pkg;
     program_context settings;
     settings = new();
     settings.pid       = 13'(16'h0100 + ((generation * PROGRAMS + program_number) % 7680));
-    settings.stream_id = (program_number % 3 == 2) ? 8'(8'hC0 + program_number % 32) : 8'(8'hE0 + program_number % 16);
+    settings.stream_id = (program_number % 3 == 2) ? 8'(8'hC0 + program_number % 32)
+                                                   : 8'(8'hE0 + program_number % 16);
     settings.stream    = 4'(stream);
     settings.enable    = 1'b1;
     settings.pcr       = pcr;
@@ -490,7 +507,7 @@ package tsmux_tb_pkg;
     return settings;
   endfunction
 
-  // Set up the board that a settings write will serve
+  // Set up the board that a context write will serve
   function automatic program_board open_board(int program_number, program_context settings);
     program_board board;
     program_board previous;
@@ -515,12 +532,13 @@ package tsmux_tb_pkg;
     length = random_range(unit_min[p], unit_max[p]);
     unit = new(p, board.units_made, length);
     board.units_made++;
+    // Mode 3 draws one of the others or a DTS flag alone, which counts as neither
     mode = pts_mode[p];
     if (mode == 3) begin
-      mode = random_range(0, 2);
+      mode = random_range(0, 3);
     end
-    unit.pts_present = (mode >= 1);
-    unit.dts_present = (mode == 2);
+    unit.pts_present = (mode == 1 || mode == 2);
+    unit.dts_present = (mode >= 2);
     if (pts_from_time) begin
       unit.pts = 33'((stc_total + encoder_base) / 300 + 45000);
     end else begin
@@ -567,7 +585,8 @@ package tsmux_tb_pkg;
 
     // Stream and leftovers
     if (board.quiet) begin
-      fail($sformatf("stream %0d: program %0d sends before its context is written", stream, board.program_number));
+      fail($sformatf("stream %0d: program %0d sends before its context is written",
+                     stream, board.program_number));
     end
     if (int'(board.settings.stream) != stream) begin
       fail($sformatf("stream %0d: PID %04h belongs to program %0d on stream %0d",
@@ -614,7 +633,8 @@ package tsmux_tb_pkg;
       board.gap_allowance = 1;
     end
     if (corrupt_tolerated && gap != 0) begin
-      note($sformatf("stream %0d: packet in flight at the reset has continuity %0d, taken as lost", stream, cc));
+      note($sformatf("stream %0d: packet in flight at the reset has continuity %0d, taken as lost",
+                     stream, cc));
       return;
     end
     if (gap != 0) begin
@@ -679,7 +699,8 @@ package tsmux_tb_pkg;
       check = new();
       check.departure_ns   = departure_ns;
       check.flags          = received.bytes[5];
-      check.field          = {received.bytes[6], received.bytes[7], received.bytes[8], received.bytes[9], received.bytes[10], received.bytes[11]};
+      check.field          = {received.bytes[6], received.bytes[7], received.bytes[8],
+                              received.bytes[9], received.bytes[10], received.bytes[11]};
       check.stream         = stream;
       check.program_number = board.program_number;
       check.pts_present    = unit.pts_present && unit.number >= board.timed_from;

@@ -1,0 +1,276 @@
+Verification
+============
+
+The testbench ``tsmux_tb`` checks the block at its ports against a reference
+model that was written from the interface document and the specification. It
+drives the ingress port as the NoC sender does, samples the egress port as the
+encapsulator does, configures the block in band, and compares every reply,
+every transport packet and every PCR with what the model predicts. The block
+stands once, as ``dut``, with its default parameters. Every run prints its
+progress and ends with the line ``BENCH PASS`` or ``BENCH FAIL``, and a
+failure is also raised with ``$error``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``model/tsmux_model_pkg.sv``
+     - Reference model: access units and their descriptors, packetization
+       into 188-byte packets, null packets, system time and the PCR field,
+       configuration commands and replies, the rate sum rule, the T-STD
+       buckets
+   * - ``tb/tsmux_tb_pkg.sv``
+     - Scoreboard: a board for each program with its context, the access
+       units sent and the next packet expected; configuration packets with
+       their expected replies; the bench's own system time count and the
+       expected time base
+   * - ``tb/ingress_sender.sv``
+     - NoC sender: segments of at most 8 beats, credits, configuration
+       packets, the protocol cases
+   * - ``tb/egress_monitor.sv``
+     - Encapsulator: framing, slots, replies, packets handed to the
+       scoreboard
+   * - ``tb/tsmux_tb.sv``
+     - Top: clocks, resets, ``div_sync``, the block and the runs
+
+``clk_core`` runs at the period given by ``+period_ns`` (1.25 ns by
+default). ``clk_stc`` runs at 37.037 ns from a start phase drawn from the
+seed. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. The bench
+derives the egress clock itself, as the encapsulator does. It registers
+``div_sync``, counts ``clk_core`` edges from the common edge that the
+interface document defines, and samples the egress port on every fourth
+``clk_core`` edge.
+
+The sender keeps 4 credits for each program after every core reset, spends one
+for each segment and counts one back for each change of ``ing_space``. It
+interleaves segments of all programs that have credits, in turn, holds each
+beat until ``ing_tready`` takes it, and never has more than 4 configuration
+packets outstanding. Access units are made when their first segment is sent,
+with pseudo-random payload, lengths and PTS and DTS flags, and are handed to
+the program's board at the same time.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator and runs each entry of
+the ``plusargs`` list of the bench in ``design.json``::
+
+    signoff run signoff/tsmux.toml --only design,bench
+
+To run one case by hand, build the RTL of ``design.json``, the SRAM models in
+``tb/macros/``, the kit's models of the clock mux and clock gate cells, and the
+bench files in the order that ``design.json`` lists them (``RTL_FILES``
+below stands for its ``files``), then start the program with the run's
+plusargs::
+
+    P=$FLOW_HOME/platforms/asap7/verilog/stdcell
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
+      --top-module tsmux_tb -Mdir build/bench/obj -o tsmux_tb \
+      $P/asap7sc7p5t_AO_RVT_TT_201020.v $P/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+      $P/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/macros/*.sv RTL_FILES \
+      model/tsmux_model_pkg.sv tb/tsmux_tb_pkg.sv tb/ingress_sender.sv \
+      tb/egress_monitor.sv tb/tsmux_tb.sv
+    build/bench/obj/tsmux_tb +test=workload +seed=1
+
+The same file list runs in the simulator of ``tools/``.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - The run, from the table below (default ``workload``)
+   * - ``+seed=N``
+     - Seed of every random choice: data, lengths, segment sizes, reset
+       lengths and phases, the ``clk_stc`` phase (default 1)
+   * - ``+period_ns=T``
+     - ``clk_core`` period in ns (default 1.25)
+
+Runs
+----
+
+Every run checks everything in `Checks`_ for all the traffic it makes. The
+table gives what each run adds. Times are for one run of a Verilator build on
+one core; the twelve runs of ``design.json`` take about 17 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 57 13 13
+
+   * - Run
+     - Traffic and checks
+     - Simulated
+     - Wall time
+   * - ``workload``
+     - Every program, 3 a stream at the default 48 programs, full 8-beat
+       segments, rates 15 x 4,096 and 3,968 (sum 65,408, a period of 1,024
+       slots). After 640 slots it counts the packets of one whole period,
+       with two status reads outstanding, and prints
+       ``FIGURE egress_mbps N`` (program packets of 1,504 bits over 1,024
+       slots of 60 ns). Fails below 25,000, on any null packet in the
+       period, or when a stream's packets differ by more than one from its
+       rate. Its activity gives power.
+     - 101 us
+     - 2.1 s
+   * - ``pcr``
+     - A PCR program and a plain one on each stream. Time base invalid
+       before the first ``STC_OFFSET``, then valid with the discontinuity
+       bit, then an offset 300 ticks short of the modulus and an offset of
+       7,158,270 moduli plus that, so that the PCR wraps twice (review
+       finding R7). Prints the PCRs checked on each stream and fails if a
+       stream has none.
+     - 60 us
+     - 1.1 s
+   * - ``resets``
+     - Each reset alone in mid-traffic, from a random phase and length,
+       with an access in the first cycle after it ends: the context of
+       program 0 after ``rst_core_n``, ``STC_OFFSET`` after ``rst_pkt_n``
+       and ``rst_stc_n``, ``RATE`` after ``rst_eg_n``. Checks the outcomes
+       of the reset table (below). Then an aligned ``div_sync`` pulse, which
+       changes nothing, and a misaligned one, which sets the sticky bit that
+       a status read clears. Ends with a drain.
+     - 58 us
+     - 0.9 s
+   * - ``reset_sweep``
+     - ``rst_core_n``, ``rst_pkt_n`` and ``rst_eg_n`` at their minimum
+       lengths, each asserted once in each of the four ``clk_core`` cycles
+       of a ``clk_eg`` cycle, after random traffic for a random time; then
+       ``rst_stc_n`` at its minimum; then all four together at their
+       minimum lengths, with everything written again. Ends with a drain.
+     - 101 us
+     - 1.3 s
+   * - ``pkt_resets``
+     - Review case S2: sixteen programs with access units of 1,200 to 2,400 bytes and five
+       lone ``rst_pkt_n`` in mid access unit; PCRs left out until the first
+       offset is written again. After a drain every stream is stopped and
+       every ring is filled: 4 segments of 8 words go in and no credit comes
+       back. Then the streams start again and every ring drains.
+     - 183 us
+     - 3.0 s
+   * - ``review_ring``
+     - Review finding R1: programs 0, 8, 16, 24, 32 and 40 all live in ring
+       SRAM 0 and are the only traffic, at 8,192 each, so ingress writes meet
+       packetizer reads. Fails if no ingress stall is seen or a null packet
+       appears in 512 slots. Ends with a drain.
+     - 47 us
+     - 0.9 s
+   * - ``review_au``
+     - Review finding R2: program 5 alone on stream 5 at 8,192 sends one
+       20,000-byte access unit while the other 15 streams stay saturated at
+       3,814. Over 800 slots no other stream may send a null packet, no
+       stream may miss its rate by more than two packets, program 5 must fill
+       all but 3 of its stream's slots, and the unit must arrive whole.
+     - 78 us
+     - 1.7 s
+   * - ``review_config``
+     - Review finding R8: under full load at 16 x 3,840, a new PID for one
+       program of each stream, with a read-back in the same packet; the
+       read-back returns the new context, at most 4 packets with the old PID
+       leave after the reply, and a new-PID packet leaves within 10 us.
+       Review finding R6: rates raised to a sum of 65,408, where replies
+       must still arrive; a rate set above the limit is refused with status
+       bit 2 and stream 3 keeps 64 packets in 1,024 slots. Then program 0
+       limited by a transport buffer of 376 bytes leaking 12 bytes a sweep:
+       it must stay within its buckets and reach 70% of what they allow.
+     - 241 us
+     - 3.7 s
+   * - ``protocol``
+     - Review cases S1, S4 and S5: credits seen 400 cycles late by the
+       sender; each protocol error of the interface document once, on
+       programs of their own, with the ingress error count rising by exactly
+       10; an unknown opcode, a packet of 10 commands and a program index
+       above the block's; after an
+       ``rst_stc_n``, an offset that continues the encoders' time base, so
+       that every PCR equals it and every PTS leads the PCR by 0 to 2 s. Ends
+       with a drain.
+     - 59 us
+     - 1.1 s
+
+``design.json`` runs ``workload`` with seed 1, ``pcr`` with seeds 2 and 11,
+``resets`` with seed 3, ``reset_sweep`` with seeds 1, 3 and 4,
+``pkt_resets`` with seed 15, and the review and protocol runs with seeds 6
+to 9. Every random choice of the bench comes from ``+seed`` alone, so a run
+repeats exactly whatever seed the simulator itself is given.
+
+Checks
+------
+
+These hold in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Check
+   * - Framing
+     - A packet is 12 consecutive beats, ``egr_tkeep`` 0xFFFF and 0x0FFF on
+       the last, ``egr_tlast`` on the last only, one ``egr_tdest``,
+       ``egr_tuser`` low. A reply is one beat with ``egr_tuser``,
+       ``egr_tlast``, ``egr_tkeep`` 0xFFFF and ``egr_tdest`` 0, then 11 idle
+       cycles. Every transfer starts on the 12-cycle slot grid.
+   * - Streams
+     - A stream carries only the PIDs of its own programs and null packets.
+       A null packet matches the model exactly.
+   * - Program packets
+     - Byte for byte against the model: header, PUSI, continuity counter,
+       adaptation field and stuffing, PES header with PES_packet_length, PTS
+       and DTS, payload. So every access unit arrives whole, in order and
+       in packets of the sizes that the interface document gives.
+   * - PCR
+     - Equal to the bench's system time at some instant within 5 ns of the
+       departure edge. The bench counts its own ``clk_stc`` edges from the
+       release of ``rst_stc_n`` as the interface document defines the count.
+       The flag is clear and the six bytes are 0xFF while the time base is
+       invalid. The first PCR after each ``STC_OFFSET`` carries the
+       discontinuity bit, and no other does.
+   * - Replies
+     - In order, with the number of commands, the last tag, the status bits
+       and the data of the last read that the model expects. Each arrives
+       within 1,100 slots of its packet or of the reply before it.
+   * - Credits
+     - The sender never holds more than 4 credits for a program, and after a
+       drain every program has all 4 back.
+   * - Resets
+     - ``ing_tready``, ``ing_space`` and ``egr_tvalid`` are low from the
+       third edge of their clock after the reset port falls to the third
+       edge after it rises. A beat presented in the first cycle after a core
+       reset is taken at once.
+   * - Buckets
+     - The packets of a program never exceed what its T-STD buckets allow,
+       counting the leak up to each packet's departure and a slack of a few
+       packets for the time between pick and departure.
+
+The reset outcomes checked are those of the reset table of the interface
+document. After ``rst_core_n`` at most 3 packets of each old program leave,
+streams keep being served at their rates, the error count reads 0, the time
+base stays valid, every program's continuity counter starts again at 0, and a
+program whose context is not yet written sends nothing. After ``rst_pkt_n``
+each program may lose packets once, seen as a gap of its continuity counter,
+and the data stays exact otherwise. After ``rst_eg_n`` no transport packet
+leaves until ``RATE`` is written, the status read outstanding at the reset is
+answered once, and the underrun count is at most the null packets since. A
+packet that is leaving the port when ``rst_pkt_n`` asserts is taken as lost if
+its bytes differ, and so is the packet cut at the port by ``rst_eg_n``.
+
+What is not checked
+-------------------
+
+- The order of dues within a period and the rule that a due of slot n is
+  served in slot n + 3 at the earliest. Streams are checked by their count of
+  packets over whole periods, and replies by the packets that still fit.
+- Which program of a stream is picked. Only the bucket bound is checked.
+- PES_packet_length 0 for access units above 65,532 bytes, since the longest
+  unit sent has 20,000 bytes.
+- Scan shift, ``test_mode`` and the ``shift`` mode, which other scripts cover.
+- Program counts other than the default, and the stability of the
+  multicycle launch registers, which the RTL's own assertions check.
+- How long the block takes to make the time base valid after
+  ``STC_OFFSET``: a PCR may be left out until 2 us after the reply.

@@ -79,12 +79,10 @@ set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # System time scan chain
 # Chain 15 holds only the clk_stc registers, which are asynchronous to the clk_core timing of
-# scan_in[15] and scan_out[15]. Bound those paths like the other crossings and check no hold,
-# because scan_en is 0 in this mode and they carry no data.
+# scan_in[15]. Bound that path like the other crossings and check no hold, because scan_en is 0
+# in this mode and it carries no data. scan_out[15] needs nothing, since scan_en gates it.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports {scan_in[15]}] -to [get_clocks clk_stc]
 set_false_path -hold -from [get_ports {scan_in[15]}] -to [get_clocks clk_stc]
-set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk_stc] -to [get_ports {scan_out[15]}]
-set_false_path -hold -from [get_clocks clk_stc] -to [get_ports {scan_out[15]}]
 
 # Core to packet clock
 # The job and system time offset registers load only in pkt_last cycles (phase 1 or 3), so they

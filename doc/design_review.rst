@@ -145,8 +145,9 @@ is listed in the project's pending items.
      - high
      - The divided clocks are clk_core pulses through clock gates on the
        clk_core root, opened by a divider counter. Their edges are clk_core
-       edges in simulation and in silicon, so no early tap is needed, and
-       the three trees are balanced as one (this also serves R4).
+       edges in simulation and in silicon. Only the two gates sit on an
+       early tap of the root, no register is in the divided clocks' path,
+       and the three trees are balanced as one (this also serves R4).
      - every bench run, gate-level simulation, clock tree run
 
 Checked with no fault

@@ -85,12 +85,13 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off their trees: [llength $macro_clocks]"
 
 # Split the clk_core root
-# The divider counter and the divider gates get an early tap of their own
-# at the root, so that the divided trees have room under their limit, and
-# every other load hangs on a trunk buffer. The root net is kept from the
+# The divider gates get an early tap of their own at the root, so that the
+# divided trees have room under their limit, and every other load, the
+# divider counter included, hangs on a trunk buffer. The counter only opens
+# the gates a cycle ahead, so it keeps the skew of the other registers. The root net is kept from the
 # tree builder, so it cannot hang the tap under a leaf.
 set root_net [get_nets -of_objects [get_ports clk_core]]
-set divider_cells [concat [get_cells u_clock_gen.div_count_q*] $divider_gates]
+set divider_cells $divider_gates
 set test_mux_pins [get_pins -quiet u_clock_gen.u_mux_*.u_ao/B1]
 set divider_pins {}
 set trunk_pins {}
@@ -127,16 +128,40 @@ puts "Early tap: [llength $divider_pins] divider clock pins, trunk: [llength $tr
 set_dont_touch $divider_gates
 set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_options
+set divider_gate_names [lmap gate $divider_gates {get_full_name $gate}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Return the leaf buffers of a clock's register tree
+# Return whether a clock buffer sits behind a gate other than a divider gate
+proc behind_clock_gate {cell} {
+  global divider_gate_names
+  while 1 {
+    set input [get_pins -of_objects $cell -filter "direction==input"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_full_name $cell] in $divider_gate_names} {
+      return 0
+    }
+    set lib_cell [lindex [get_lib_cells -of_objects $cell] 0]
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+      return 1
+    }
+  }
+}
+
+# Return the leaf buffers of a clock's ungated register tree
+# An SRAM hung behind a register group's clock gate would be clocked only
+# when that group is written.
 proc leaf_buffers {clock_name} {
   set leaves {}
   foreach pin [clock_sinks [get_clocks $clock_name]] {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set cell [get_cells -of_objects $driver]
-      if {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer] && $cell ni $leaves} {
+      if {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer] && $cell ni $leaves
+          && ![behind_clock_gate $cell]} {
         lappend leaves $cell
       }
     }

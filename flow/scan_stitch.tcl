@@ -101,6 +101,7 @@ proc output_net {inst pin} {
 # launching clock holds the scan data for half a cycle of skew.
 set lockup_cell [$db findMaster $lockup_master]
 set gate_cell [$db findMaster $scan_out_gate_master]
+set port_buffer_cell [$db findMaster $scan_out_buffer_master]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set lockups 0
 set report [open $results/reports/scan_chains.txt w]
@@ -157,6 +158,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$gate findITerm B] connect $scan_en_net
   set net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
   [$gate findITerm Y] connect $net
+
+  # Drive the port from a buffer of its own
+  set buffer [odb::dbInst_create $block $port_buffer_cell "scan_out_buffer_$chain"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+  [$buffer findITerm Y] connect $net
   $scan_out connect $net
   set source [dict get $tree_source [lindex $segment 0 0]]
   puts $report [format "chain %2d  %-8s %5d flops  %d lockups  first %s  last %s" $chain $source [llength $segment] $chain_lockups \

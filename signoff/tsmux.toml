@@ -72,11 +72,6 @@ reason = "The scan flops are swapped in after the floorplan and stitched after a
 
 # Structure
 [[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "Lockup latches join the scan chain segments of different clock trees."
-
-[[allow]]
 what = "constant_output"
 names = ["ing_space[48]", "ing_space[49]", "ing_space[5*]", "ing_space[6*]"]
 reason = "With 48 programs the space bits of programs 48 to 63 have no ring behind them and stay low."

@@ -143,7 +143,7 @@ floorplan-check-case: $(RESULTS)/place.odb
 image: $(RESULTS)/place.def
 	@echo "== layout picture"
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/draw_layout.tcl 2>&1 | tee $(LOGS)/image.log
-	python3 scripts/shrink_png.py $(RESULTS)/reports/place.png doc/images/$(TOP)_placed.png
+	python3 scripts/shrink_png.py $(RESULTS)/reports/layout.png doc/images/$(TOP)_layout.png
 
 # Own checks
 # The final netlist and the routed layout take over from the placed ones as

@@ -3,15 +3,20 @@
 source flow/settings.tcl
 set results $::env(FLOW_RESULTS)
 
-# Read the placed design
+# Read the newest layout, routed if there is one
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $results/place.def
+set layout $results/final.def
+if {![file exists $layout]} {
+  set layout $results/place.def
+}
+puts "Reading $layout"
+read_def $layout
 
 # Draw the cells, macros and pins without the supply nets
 # Standard cells are drawn only from about 900 pixels across.
-set picture [file normalize $results/reports/place.png]
+set picture [file normalize $results/reports/layout.png]
 puts "Drawing $picture"
 save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture

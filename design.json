@@ -77,7 +77,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=pcr +seed=2",
-      "+test=pcr +seed=11",
+      "+test=schedule +seed=12",
       "+test=resets +seed=3",
       "+test=reset_sweep +seed=1",
       "+test=reset_sweep +seed=3",

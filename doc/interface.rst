@@ -433,7 +433,8 @@ Streams and slots
 
 Each stream has a rate as a 16-bit fraction of the link. At each slot
 boundary every stream adds its rate to a 16-bit accumulator and falls due on
-the carry, so one stream falls due at most once a slot and all 16 can fall
+the carry. Each accumulator is 0 after ``rst_eg_n``, and a ``RATE`` command
+leaves it as it is. One stream falls due at most once a slot and all 16 can fall
 due in the same slot. Dues are served in the order in which they fall, and in
 stream order within a slot, one a slot, and a due of slot n is served in slot
 n + 3 at the earliest. A stream's due is served with its oldest staged packet

@@ -98,7 +98,7 @@ Runs
 
 Every run checks everything in `Checks`_ for all the traffic it makes. The
 table gives what each run adds. Times are for one run of a Verilator build on
-one core; the twelve runs of ``design.json`` take about 17 s together.
+one core; the twelve runs of ``design.json`` take about 25 s together.
 
 .. list-table::
    :header-rows: 1
@@ -192,12 +192,28 @@ one core; the twelve runs of ``design.json`` take about 17 s together.
        with a drain.
      - 59 us
      - 1.1 s
+   * - ``schedule``
+     - The scheduler's decisions, exactly, in four phases after one
+       power-up. The first runs all 16 streams at rates of 610 to 1,165
+       with odd low bits while every accumulator counts from zero. The
+       second queues six access units of 1 to 16 bytes in every ring before
+       the streams start, and all of them must arrive. The third puts 24
+       programs, two of every group of four, on stream 12 at 16,384 with no
+       elementary leak and elementary buffers of up to 383 bytes above a
+       power of two, and checks 96 packets against the keys. The last
+       limits four programs on streams 8 to 11 at 16,000 each by one bucket
+       with a fractional leak (transport 12.5, multiplex 11.25, elementary
+       3.25 and 2.75 bytes a sweep) and times every packet. The rules are
+       in `Scheduling checks`_.
+     - 148 us
+     - 2.9 s
 
-``design.json`` runs ``workload`` with seed 1, ``pcr`` with seeds 2 and 11,
+``design.json`` runs ``workload`` with seed 1, ``pcr`` with seed 2,
 ``resets`` with seed 3, ``reset_sweep`` with seeds 1, 3 and 4,
-``pkt_resets`` with seed 15, and the review and protocol runs with seeds 6
-to 9. Every random choice of the bench comes from ``+seed`` alone, so a run
-repeats exactly whatever seed the simulator itself is given.
+``pkt_resets`` with seed 15, the review and protocol runs with seeds 6
+to 9, and ``schedule`` with seed 12. Every random choice of the bench comes
+from ``+seed`` alone, so a run repeats exactly whatever seed the simulator
+itself is given.
 
 Checks
 ------
@@ -260,13 +276,53 @@ answered once, and the underrun count is at most the null packets since. A
 packet that is leaving the port when ``rst_pkt_n`` asserts is taken as lost if
 its bytes differ, and so is the packet cut at the port by ``rst_eg_n``.
 
+Scheduling checks
+-----------------
+
+The ``schedule`` run adds these checks to those above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Check
+   * - Due timing
+     - A stream of rate r carries for the n-th time at the boundary
+       ``ceil(65,536 x n / r)`` after its first add, while its accumulator
+       counts from zero. A due that leaves in the slot after one without a
+       transport packet has waited for nothing, so it must leave exactly that
+       many slots after the stream's first such due. Every other due must
+       leave no earlier than its carry allows. Dues leave in the order of
+       their carries, and in stream order for one boundary. Every stream
+       must have at least 3 dues timed exactly.
+   * - Pick order
+     - Each packet of the stream comes from the program with the highest
+       urgency key (elementary headroom bits 21 to 6) among those with at
+       least 184 bytes of elementary headroom, and the lowest program among
+       equal keys. The headroom is the size less the charges of the
+       program's earlier packets (184 for an access unit's first packet,
+       else its payload). A null packet fails while the keys give a program.
+   * - Leak timing
+     - The first packet of a program sets the origin. A later packet is due
+       when the leak has refilled the charges of the packets before it, less
+       the size's excess over the threshold (188 for transport, 184
+       otherwise), at the rate of the context word in 8.8 fixed point. It
+       must leave within three sweeps (720 ns) of that time, and none may be
+       overdue when the phase ends. Each bucket is 64 bytes above its
+       threshold, so that the leak is never cut at the size while a packet
+       waits for its due.
+
 What is not checked
 -------------------
 
-- The order of dues within a period and the rule that a due of slot n is
-  served in slot n + 3 at the earliest. Streams are checked by their count of
-  packets over whole periods, and replies by the packets that still fit.
-- Which program of a stream is picked. Only the bucket bound is checked.
+- The rule that a due of slot n is served in slot n + 3 at the earliest.
+  The first phase of ``schedule`` checks that a due that waited for nothing
+  leaves a fixed number of slots after its carry, but not that number.
+  Outside that phase, streams are checked by their count of packets over
+  whole periods, and replies by the packets that still fit.
+- Which program of a stream is picked, outside the pick order phase of
+  ``schedule``. Other runs check only the bucket bound.
 - PES_packet_length 0 for access units above 65,532 bytes, since the longest
   unit sent has 20,000 bytes.
 - Scan shift, ``test_mode`` and the ``shift`` mode, which other scripts cover.

@@ -109,6 +109,7 @@ module egress_monitor
           break;
         end
       end
+      pick_order(packet_stream, -1);
       stream_nulls[packet_stream]++;
       null_total++;
       null_since_eg_reset++;
@@ -255,6 +256,7 @@ module egress_monitor
         packet_stream = int'(egr_tdest);
         departure_ns = $realtime;
         packet_slot = slot;
+        due_departure(packet_stream, slot);
         for (int i = 0; i < BEAT_BYTES; i++) begin
           assembling.bytes[i] = egr_tdata[8*i +: 8];
         end

@@ -1500,6 +1500,247 @@ module tsmux_tb;
     drain(40000.0);
   endtask
 
+  // Dues of odd rates while every accumulator counts from zero
+  task automatic schedule_dues();
+    int rates[STREAMS];
+    int exact;
+    int served;
+    note("dues: 16 streams at rates with odd low bits, accumulators from zero");
+
+    // Start every stream once, straight after power-up
+    foreach (rates[s]) begin
+      rates[s] = 610 + 37 * s;
+      if (rates[s] % 4 == 0) begin
+        rates[s]++;
+      end
+      due_rate[s] = rates[s];
+    end
+    due_active = 1'b1;
+    set_rates(rates, 1'b1);
+    wait_ns(720.0 * SLOT_NS);
+    due_active = 1'b0;
+
+    // Require a few exactly timed dues on every stream
+    exact = 0;
+    served = 0;
+    foreach (rates[s]) begin
+      exact += due_exact[s];
+      served += due_count[s];
+      if (due_exact[s] < 3) begin
+        fail($sformatf("stream %0d: only %0d of %0d dues timed exactly", s, due_exact[s], due_count[s]));
+      end
+    end
+    note($sformatf("dues: %0d served, %0d of them timed to the slot", served, exact));
+  endtask
+
+  // Six access units of at most 16 bytes waiting in every ring at once
+  task automatic schedule_short_units();
+    int rates[STREAMS];
+    int programs[$];
+    program_context contexts[$];
+    program_board board;
+    real start;
+    bit filling;
+    note("short access units: six in every ring before the streams start");
+
+    // Stop the streams and queue six units a program
+    foreach (rates[s]) begin
+      rates[s] = 0;
+    end
+    set_rates(rates, 1'b1);
+    random_segments = 1'b1;
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 1;
+      unit_max[p] = 16;
+      unit_budget[p] = 6;
+      board = start_program(p, p % STREAMS, 1'b0);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+
+    // Let every ring take its six units
+    start = $realtime;
+    do begin
+      core_cycles(16);
+      filling = 1'b0;
+      foreach (programs[i]) begin
+        if (unit_budget[programs[i]] != 0 || boards[programs[i]].sending_unit != null) begin
+          filling = 1'b1;
+        end
+      end
+    end while (filling && $realtime - start < 10000.0);
+    wait_ns(500.0);
+    if (filling) begin
+      fail("the short access units did not all reach the block");
+    end
+
+    // Start the streams and see every unit out
+    uniform_rates(4088, 1'b1);
+    wait_idle_boards(30000.0, "short access units");
+    drain(10000.0);
+  endtask
+
+  // Pick order on one stream, decided by the elementary buffers alone
+  task automatic schedule_pick_order();
+    int rates[STREAMS];
+    int programs[$];
+    program_context contexts[$];
+    program_context settings;
+    program_board board;
+    int base;
+    real start;
+    foreach (rates[s]) begin
+      rates[s] = 0;
+    end
+    set_rates(rates, 1'b1);
+
+    // Take two programs of every group of four, with sizes just above a power of two
+    pick_stream = 12;
+    base = 1 << random_range(12, 21);
+    note($sformatf("pick order: 24 programs on stream %0d, elementary buffers of %0d bytes and up, no leak",
+                   pick_stream, base));
+    for (int group = 0; group < PROGRAM_COUNT / 4; group++) begin
+      programs.push_back(4 * group + group % 4);
+      programs.push_back(4 * group + (group + 1) % 4);
+    end
+    programs.sort();
+    foreach (programs[i]) begin
+      int p;
+      p = programs[i];
+      unit_min[p] = 200;
+      unit_max[p] = 1200;
+      unit_budget[p] = -1;
+      settings = make_context(p, pick_stream, 1'b0, generation_count);
+      settings.eb_leak = 16'd0;
+      settings.eb_size = 22'(base + random_range(0, 383));
+      board = open_board(p, settings);
+      sending[p] = 1'b1;
+      contexts.push_back(settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    wait_ns(4000.0);
+
+    // Check every packet of the stream against the keys
+    pick_programs = programs;
+    pick_checked = 0;
+    pick_active = 1'b1;
+    rates[pick_stream] = 16384;
+    set_rates(rates, 1'b1);
+    start = $realtime;
+    while (pick_checked < 96 && $realtime - start < 60000.0) begin
+      core_cycles(16);
+    end
+    pick_active = 1'b0;
+    note($sformatf("pick order: %0d packets in the order of the keys", pick_checked));
+    if (pick_checked < 96) begin
+      fail($sformatf("stream %0d carried only %0d packets in 60 us", pick_stream, pick_checked));
+    end
+
+    // Let the elementary buffers leak again and empty the rings
+    contexts.delete();
+    foreach (programs[i]) begin
+      board = boards[programs[i]];
+      settings = board.settings.copy();
+      settings.eb_leak = 16'hFFFF;
+      board.settings = settings;
+      board.buckets = new(settings);
+      board.bucket_origin_ns = $realtime;
+      board.bucket_sweeps = 0;
+      contexts.push_back(settings);
+    end
+    write_contexts(programs, contexts);
+    rates[pick_stream] = 49152;
+    set_rates(rates, 1'b1);
+    drain(40000.0);
+  endtask
+
+  // Programs that one bucket limits, with leaks that have a fraction
+  task automatic schedule_leaks();
+    int rates[STREAMS];
+    int programs[$];
+    program_context contexts[$];
+    program_context settings;
+    program_board board;
+    int limited[4];
+    int buckets[4];
+    int leaks[4];
+    int sizes[4];
+    foreach (rates[s]) begin
+      rates[s] = 0;
+    end
+    set_rates(rates, 1'b1);
+    note("leaks: transport 12.5, multiplex 11.25, elementary 3.25 and 2.75 bytes a sweep");
+
+    // Limit each program by one bucket, 64 bytes above its threshold
+    limited = '{2, 3, 4, 7};
+    buckets = '{0, 1, 2, 2};
+    leaks   = '{16'h0C80, 16'h0B40, 16'h0340, 16'h02C0};
+    sizes   = '{252, 248, 248, 248};
+    foreach (limited[i]) begin
+      int p;
+      p = limited[i];
+      unit_min[p] = 1500;
+      unit_max[p] = 4000;
+      unit_budget[p] = -1;
+      settings = make_context(p, 8 + i, 1'b0, generation_count);
+      settings.eb_leak = 16'hFFFF;
+      case (buckets[i])
+        0: begin
+          settings.tb_leak = 16'(leaks[i]);
+          settings.tb_size = 10'(sizes[i]);
+        end
+        1: begin
+          settings.mb_leak = 16'(leaks[i]);
+          settings.mb_size = 20'(sizes[i]);
+        end
+        default: begin
+          settings.eb_leak = 16'(leaks[i]);
+          settings.eb_size = 22'(sizes[i]);
+        end
+      endcase
+      board = open_board(p, settings);
+      board.limit_bucket = buckets[i];
+      board.limit_leak = leaks[i];
+      board.limit_excess = sizes[i] - ((buckets[i] == 0) ? PACKET_BYTES : PAYLOAD_BYTES);
+      sending[p] = 1'b1;
+      programs.push_back(p);
+      contexts.push_back(settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+
+    // Start the streams once the rings are full
+    wait_ns(3000.0);
+    for (int s = 8; s < 12; s++) begin
+      rates[s] = 16000;
+    end
+    set_rates(rates, 1'b1);
+    wait_ns(42000.0);
+
+    // Look for an overdue packet and report the timing
+    foreach (limited[i]) begin
+      board = boards[limited[i]];
+      limit_overdue(board);
+      note($sformatf("program %0d: %0d packets timed against its %s leak of %0d/256 bytes a sweep, within %0.0f ns",
+                     limited[i], board.limit_checked, bucket_name(board.limit_bucket), board.limit_leak,
+                     board.limit_worst_ns));
+      if (board.limit_checked < 2) begin
+        fail($sformatf("program %0d: only %0d packets timed against its leak", limited[i], board.limit_checked));
+      end
+      board.limit_bucket = -1;
+    end
+  endtask
+
+  task automatic run_schedule();
+    schedule_dues();
+    schedule_short_units();
+    schedule_pick_order();
+    schedule_leaks();
+  endtask
+
   //--------------------------------------------------------------------------
   // Run control
 
@@ -1528,6 +1769,7 @@ module tsmux_tb;
       "review_ring":   watchdog_ns = 150000.0;
       "review_au":     watchdog_ns = 250000.0;
       "review_config": watchdog_ns = 500000.0;
+      "schedule":      watchdog_ns = 400000.0;
       default:         watchdog_ns = 250000.0;
     endcase
 
@@ -1565,6 +1807,7 @@ module tsmux_tb;
       "review_au":     run_review_au();
       "review_config": run_review_config();
       "protocol":      run_protocol();
+      "schedule":      run_schedule();
       default:         fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
@@ -1581,8 +1824,8 @@ module tsmux_tb;
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
-      $error("%0d checks failed", failures);
       $display("BENCH FAIL");
+      $error("%0d checks failed", failures);
     end
     $finish;
   endtask

@@ -98,6 +98,16 @@ package tsmux_tb_pkg;
     longint         bucket_sweeps;
     int             bucket_slack;
 
+    // Departure times of a program that one bucket limits
+    int             limit_bucket;
+    int             limit_leak;
+    int             limit_excess;
+    real            limit_origin_ns;
+    longint         limit_charged;
+    int             limit_packets;
+    int             limit_checked;
+    real            limit_worst_ns;
+
     function new(int program_number, program_context settings, int generation);
       this.program_number = program_number;
       this.settings       = settings;
@@ -109,6 +119,7 @@ package tsmux_tb_pkg;
       bucket_origin_ns    = $realtime;
       bucket_sweeps       = 0;
       bucket_slack        = 4 * PACKET_BYTES;
+      limit_bucket        = -1;
     endfunction
 
     function bit idle();
@@ -474,11 +485,10 @@ package tsmux_tb_pkg;
       foreach (counts[i]) begin
         seen = {seen, $sformatf(" %0d", system_time(counts[i], base_now.offset))};
       end
-      fail($sformatf({"stream %0d program %0d: PCR flags %02h field %012h (value %0d) departing at %0.3f ns, ",
-                      "time base %s, system time within 5 ns:%s"},
-                     check.stream, check.program_number, check.flags, check.field,
-                     pcr_value(check.field), check.departure_ns,
-                     base_now.valid ? "valid" : "invalid", seen));
+      fail({$sformatf("stream %0d program %0d: PCR flags %02h field %012h (value %0d) departing at %0.3f ns, ",
+                      check.stream, check.program_number, check.flags, check.field, pcr_value(check.field),
+                      check.departure_ns),
+            $sformatf("time base %s, system time within 5 ns:%s", base_now.valid ? "valid" : "invalid", seen)});
     end
   endfunction
 
@@ -547,6 +557,178 @@ package tsmux_tb_pkg;
     unit.dts = unit.pts - 33'd3003;
     unit.fill(data_seed);
     return unit;
+  endfunction
+
+  // Name a bucket in messages
+  function automatic string bucket_name(int bucket);
+    case (bucket)
+      0:       return "transport";
+      1:       return "multiplex";
+      default: return "elementary";
+    endcase
+  endfunction
+
+  // Bytes that the leak must add before the next packet of a limited program
+  function automatic longint limit_needed(program_board board);
+    return board.limit_charged - board.limit_excess;
+  endfunction
+
+  function automatic real limit_due_ns(program_board board);
+    return real'(limit_needed(board)) * 256.0 / real'(board.limit_leak) * SWEEP_NS;
+  endfunction
+
+  // Follow one bucket of a program from its first packet on. Once the bucket
+  // is empty, every packet leaves within three sweeps of the time at which
+  // the leak has refilled what the earlier packets charged.
+  function automatic void limit_timing(program_board board, real departure_ns, int chunk, bit first);
+    real elapsed;
+    real due;
+    int charge;
+    case (board.limit_bucket)
+      0:       charge = PACKET_BYTES;
+      1:       charge = PAYLOAD_BYTES;
+      default: charge = first ? PAYLOAD_BYTES : chunk;
+    endcase
+    if (board.limit_packets == 0) begin
+      board.limit_origin_ns = departure_ns;
+    end else if (limit_needed(board) > 0) begin
+      elapsed = departure_ns - board.limit_origin_ns;
+      due = limit_due_ns(board);
+      board.limit_checked++;
+      if (elapsed - due > board.limit_worst_ns || due - elapsed > board.limit_worst_ns) begin
+        board.limit_worst_ns = (elapsed > due) ? elapsed - due : due - elapsed;
+      end
+      if (elapsed < due - 3.0 * SWEEP_NS || elapsed > due + 3.0 * SWEEP_NS) begin
+        fail($sformatf("program %0d: packet %0d leaves %0.0f ns after the first, its %s leak refills it in %0.0f ns",
+                       board.program_number, board.limit_packets, elapsed, bucket_name(board.limit_bucket), due));
+      end
+    end
+    board.limit_charged += charge;
+    board.limit_packets++;
+  endfunction
+
+  // A limited program whose next packet is overdue
+  function automatic void limit_overdue(program_board board);
+    real elapsed;
+    if (board.limit_packets == 0) begin
+      fail($sformatf("program %0d: no packet while its %s buffer limits it",
+                     board.program_number, bucket_name(board.limit_bucket)));
+      return;
+    end
+    elapsed = $realtime - board.limit_origin_ns;
+    if (elapsed > limit_due_ns(board) + 4.0 * SWEEP_NS + 4.0 * SLOT_NS) begin
+      fail($sformatf("program %0d: packet %0d is overdue, its %s buffer refilled %0.0f ns after the first",
+                     board.program_number, board.limit_packets, bucket_name(board.limit_bucket),
+                     limit_due_ns(board)));
+    end
+  endfunction
+
+  // Pick order on one stream whose programs only the elementary buffer limits
+  bit pick_active = 1'b0;
+  int pick_stream = 0;
+  int pick_programs[$];
+  int pick_checked = 0;
+
+  // Eligible program with the highest urgency key, the lowest on a tie, or -1
+  function automatic int pick_expected();
+    int best;
+    longint best_key;
+    longint headroom;
+    best = -1;
+    best_key = -1;
+    foreach (pick_programs[i]) begin
+      headroom = boards[pick_programs[i]].buckets.elementary.headroom_bytes();
+      if (headroom >= PAYLOAD_BYTES && (headroom >> 6) > best_key) begin
+        best = pick_programs[i];
+        best_key = headroom >> 6;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic string pick_keys();
+    string text;
+    text = "";
+    foreach (pick_programs[i]) begin
+      text = {text, $sformatf(" %0d:%0d", pick_programs[i],
+                              boards[pick_programs[i]].buckets.elementary.headroom_bytes() >> 6)};
+    end
+    return text;
+  endfunction
+
+  function automatic void pick_order(int stream, int program_number);
+    int expected;
+    if (!pick_active || stream != pick_stream) begin
+      return;
+    end
+    expected = pick_expected();
+    pick_checked++;
+    if (expected != program_number) begin
+      fail($sformatf("stream %0d pick %0d: %s, expected program %0d from the keys%s", stream, pick_checked,
+                     (program_number < 0) ? "null packet" : $sformatf("program %0d", program_number),
+                     expected, pick_keys()));
+    end
+  endfunction
+
+  // Due timing while every accumulator counts from zero. A departure that
+  // follows a slot without a transport packet waited for nothing, so it
+  // leaves a fixed time after its carry and pins the stream's timing.
+  bit     due_active = 1'b0;
+  int     due_rate[STREAMS];
+  int     due_count[STREAMS];
+  int     due_exact[STREAMS];
+  bit     due_anchored[STREAMS];
+  longint due_anchor[STREAMS];
+  longint due_last_slot = -10;
+  longint due_last_carry = -1;
+  int     due_last_stream = -1;
+
+  // Boundary, counted from the first add, at which a stream carries for the n-th time
+  function automatic longint due_carry(int stream, int number);
+    return (longint'(number) * RATE_ONE + due_rate[stream] - 1) / due_rate[stream];
+  endfunction
+
+  function automatic void due_departure(int stream, longint slot);
+    int number;
+    longint carry;
+    longint predicted;
+    bit waited;
+    waited = (slot == due_last_slot + 1);
+    due_last_slot = slot;
+    if (!due_active || due_rate[stream] == 0) begin
+      return;
+    end
+    number = ++due_count[stream];
+    carry = due_carry(stream, number);
+    if (!waited && !due_anchored[stream]) begin
+      due_anchored[stream] = 1'b1;
+      due_anchor[stream] = slot - carry;
+    end
+    if (!due_anchored[stream]) begin
+      return;
+    end
+
+    // Check the slot against the carry
+    predicted = due_anchor[stream] + carry;
+    if (!waited) begin
+      due_exact[stream]++;
+      if (slot != predicted) begin
+        fail($sformatf("stream %0d: due %0d at rate %0d leaves in slot %0d, the carry gives slot %0d",
+                       stream, number, due_rate[stream], slot, predicted));
+      end
+    end else if (slot < predicted) begin
+      fail($sformatf("stream %0d: due %0d leaves in slot %0d, before its carry allows (slot %0d)",
+                     stream, number, slot, predicted));
+    end
+
+    // Check that dues leave in the order of their carries, and of their streams within one
+    if (due_last_stream >= 0 && (predicted < due_last_carry ||
+        (predicted == due_last_carry && stream <= due_last_stream))) begin
+      fail($sformatf("stream %0d: due of slot %0d served after stream %0d's due of slot %0d",
+                     stream, predicted, due_last_stream, due_last_carry));
+    end
+    due_last_carry = predicted;
+    due_last_stream = stream;
   endfunction
 
   // Expected packet check
@@ -665,6 +847,10 @@ package tsmux_tb_pkg;
     unit = board.units[0];
     expected = program_packet(unit, board.offset, expected_pid, board.settings.stream_id,
                               board.settings.pcr, board.cc);
+    pick_order(stream, board.program_number);
+    if (board.limit_bucket >= 0) begin
+      limit_timing(board, departure_ns, expected.chunk, expected.first);
+    end
     mismatch = -1;
     for (int i = 0; i < PACKET_BYTES; i++) begin
       if (expected.pcr_slot && i >= 5 && i <= 11) begin

@@ -111,8 +111,8 @@ signoff: views
 
 # Checks
 function:
-	@echo "== function: lock, design, bench and mutants"
-	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	@echo "== function: lock, design, bench, mutants and coverage"
+	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 EQUIVALENCE_DIR := $(RESULTS)/equivalence
 equivalence: $(RESULTS)/place.v

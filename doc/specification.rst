@@ -754,6 +754,13 @@ In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, every divided and
 stc branch takes clk_core through its test mux, and ``clk_core`` is the only
 clock, at 10 ns.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5d2571c, after the first whole sign-off runs.
+A later change to anything under ``rtl/`` needs a reason from a report, a
+review or a failing test, and is recorded in the run records.
+
 Size
 ----
 

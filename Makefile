@@ -164,11 +164,11 @@ check-scan-shift: $(FINAL_NETLIST) $(RESULTS)/reports/scan_chains.txt
 
 check-clocks:
 	@echo "== clock insertion, skew and slew"
-	openroad -no_init -exit scripts/check_clocks.tcl
+	$(LAYOUT) scripts/check_clocks.tcl
 
 check-gray-spread:
 	@echo "== Gray count arrival spread"
-	openroad -no_init -exit scripts/check_gray_spread.tcl
+	$(LAYOUT) scripts/check_gray_spread.tcl
 
 check-vt-share:
 	@echo "== SLVT share of the final netlist"
@@ -207,11 +207,11 @@ check-scan-shift-case:
 
 check-clocks-case:
 	@echo "== clock check with tests/cases/clocks_late_sink.tcl, which must fail"
-	$(call expect_failure,CHECK_CASE=tests/cases/clocks_late_sink.tcl CHECK_OUT=build/checks/clocks_case openroad -no_init -exit scripts/check_clocks.tcl)
+	$(call expect_failure,CHECK_CASE=tests/cases/clocks_late_sink.tcl CHECK_OUT=build/checks/clocks_case $(LAYOUT) scripts/check_clocks.tcl)
 
 check-gray-spread-case:
 	@echo "== Gray spread with tests/cases/gray_spread_late_bit.tcl, which must fail"
-	$(call expect_failure,CHECK_CASE=tests/cases/gray_spread_late_bit.tcl CHECK_OUT=build/checks/gray_spread_case openroad -no_init -exit scripts/check_gray_spread.tcl)
+	$(call expect_failure,CHECK_CASE=tests/cases/gray_spread_late_bit.tcl CHECK_OUT=build/checks/gray_spread_case $(LAYOUT) scripts/check_gray_spread.tcl)
 
 check-vt-share-case:
 	@echo "== SLVT share of tests/cases/vt_share_slvt_heavy.v, which must fail"

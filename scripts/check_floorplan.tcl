@@ -227,7 +227,8 @@ verdict [expr {$high_pins == 0}] "no signal pin above $target_top_layer ($high_p
 
 # Scan chains
 # Each chain is followed from scan_in to scan_out through lockup latches,
-# and through the buffers and inverter pairs that placement may put on it.
+# the scan_en gate before each scan output, and the buffers and inverter
+# pairs that placement may put on it.
 proc chain_loads {net} {
   set loads {}
   foreach bterm [$net getBTerms] {
@@ -244,6 +245,8 @@ proc chain_loads {net} {
       lappend loads [list flop $inst]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend loads [list lockup $inst]
+    } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+      lappend loads {*}[chain_loads [[$inst findITerm Y] getNet]]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       lappend loads {*}[chain_loads [[$inst findITerm Y] getNet]]
     }

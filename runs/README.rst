@@ -49,3 +49,33 @@ run that decided something stands beside this table.
      - 
      - 9,846 cells, 42,629 core
      - ``place-1.rst``
+   * - route-1, signoff-1
+     - f8c15d8
+     - GDS, whole sign-off
+     - +7.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 10,758 cells, 42,641 core
+     - ``route-1.rst``
+   * - route-2, signoff-2
+     - 5950026
+     - GDS, whole sign-off
+     - +3.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,714 cells, 42,641 core
+     - ``route-2.rst``
+   * - signoff-3
+     - 02ab52c
+     - clean checkout, GDS, whole sign-off
+     - +3.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,714 cells, 42,641 core
+     - ``route-2.rst``

@@ -684,16 +684,21 @@ cells the core comes to about 44,000 um2 (210 x 210 um), which leaves about
 Data flows from west to east. The kit's SRAMs have all their pins on one
 edge, so the eight ring SRAMs stand in a row along the north edge as four
 facing pairs, the left one of each pair mirrored (MY) and the right one in
-R0, around a pin channel of at least 15 um. The row is 8 x 16.72 + 4 x 15 =
-193.8 um of the 210 um width, so the backs of adjacent pairs keep only a
-narrow halo. The ring port logic and the packetizer's capture registers sit
-in the band below the row. Ingress is at the west edge, the scheduler and the
-context SRAM in the centre and south centre, and the packetizer under the
-ring row toward the east. The four staging SRAMs stand along the south edge
+R0, around a pin channel. Each channel is 16.5 um wide, so that 14.5 um of
+rows remain inside the 1 um macro halos, because a row piece under 14 um
+gets no tap. The row then needs 8 x 16.72 + 4 x 16.5 + 3 x 2 = 205.8 um, and
+the backs of adjacent pairs stand 2 um apart. The ring port logic and the packetizer's capture registers sit
+in the band below the row. Ingress is at the west edge, the scheduler in the centre,
+the context SRAM on the south edge just west of the clock pins with its pins
+facing west, and the packetizer under the ring row toward the east. The four staging SRAMs stand along the south edge
 in the east half as two facing pairs, and the egress is at the east edge.
-The clock generator and the reset synchronizers are at the south centre,
-beside the clock pins, so that the three synchronous trees start from one
-point.
+The clock generator and the reset synchronizer stages stand in a 20 x 20 um
+placement region in the gap between the context and staging SRAMs, where
+clk_core enters, so that the three synchronous trees start from one point.
+All six SRAM pin channels carry soft placement blockages, which in a trial
+global route cut the first-pass overflow from 13,183 to 7,621 tracks. The
+outline at the first synthesis came to 206.4 x 206.6 um of core (42,641
+um2).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -708,9 +713,10 @@ point.
      - ``clk_core``, ``clk_stc``, ``div_sync``, resets, ``test_mode``,
        ``scan_*``
 
-Signals use M1 to M7. The power grid has rails on M1 and M2, straps on M5
-and M6 over the core and the macros, and a coarse mesh on M8 and M9 that
-carries the supply pins. A macro grid ties the SRAMs' M4 supply pins. The
+Signals use M1 to M7, and the router uses M2 to M7. The power grid has rails
+on M1 and M2, straps on M5 and M6 over the core and the macros, M7 straps
+under the M9 mesh that take the via stacks from M6, and a coarse mesh on M8
+and M9 that carries the supply pins. A macro grid ties the SRAMs' M4 supply pins. The
 static drop is at most 3% on each rail with the SRAMs at their estimated
 power (3 mW for each 256x128, 1 mW for each 256x64 and 2 mW for the 64x256).
 

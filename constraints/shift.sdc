@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 300 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Mode select
-# Hold test_mode high so that every test mux passes clk_core and the divided and stc registers
-# shift on the one tester clock.
+# Hold test_mode high so that the divider gates and the stc test mux pass clk_core, and the
+# divided and stc registers shift on the one tester clock.
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high, because shift takes every scan flop's scan input and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second set of cases came later from
-a reading of the plan and the statement of work. Each fault below was shown
+a reading of the plan and the statement of work, and the change of R10 was
+reviewed again in the same way (R11 to R13). Each fault below was shown
 by a failing case, and the design carries the fix. The last column names the
 test or run that covers the case. A run named there that has not yet passed
 is listed in the project's pending items.
@@ -149,6 +150,36 @@ is listed in the project's pending items.
        early tap of the root, no register is in the divided clocks' path,
        and the three trees are balanced as one (this also serves R4).
      - every bench run, gate-level simulation, clock tree run
+
+   * - R11
+     - The divider reloads once ``rst_pkt_n`` and ``rst_eg_n`` have been
+       seen low for two clk_core cycles, but the divided logic enters reset
+       up to 15 ns later. A ``div_sync`` pulse 4 clk_core cycles after the
+       resets fall, as the interface then allowed, gave running egress logic
+       a clk_eg cycle of 2.5 ns and let multicycle launches be captured
+       1.25 ns after they loaded.
+     - medium
+     - The interface now requires the pulse at least 16 clk_core cycles
+       after both resets are low and says plainly that a sooner pulse can
+       shorten a running cycle. The bench's power-up keeps that spacing.
+     - bench power-up in every run; a realignment under a running domain is
+       not simulated
+   * - R12
+     - The documents still named ``scan_en`` as the test enable of every
+       clock gate and described test muxes on the divided clocks, while the
+       two divider gates take ``test_mode``.
+     - low
+     - The interface, the specification and the comments of the shift SDC
+       and the flow now say that the divider gates take ``test_mode``.
+     - reading
+   * - R13
+     - After scan shift the divider counter and the shadow phase counter
+       hold whatever was shifted in, so they can disagree and lose the
+       alignment with the encapsulator.
+     - low
+     - The interface and the integration notes require the power-up
+       sequence, with its ``div_sync`` pulse, after scan test.
+     - reading; the scan shift check covers the shift itself
 
 Checked with no fault
 ---------------------

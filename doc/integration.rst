@@ -58,8 +58,11 @@ Resets and power-up
 The four resets are asynchronous active-low inputs, each synchronized on its
 own clock inside the block. Follow the power-up sequence and the minimum
 reset lengths of the interface document: all resets low with both clocks
-running, then one ``div_sync`` pulse while ``rst_pkt_n`` and ``rst_eg_n`` are
-both low, then release. The NoC sender must restart its segment credit counts
+running, then one ``div_sync`` pulse at least 16 clk_core cycles after
+``rst_pkt_n`` and ``rst_eg_n`` are both low, then release. The block reloads
+its divider as soon as it sees both resets low, before the divided logic has
+entered reset, so an earlier pulse can give that logic a short cycle. Repeat
+the sequence after scan test. The NoC sender must restart its segment credit counts
 at 4 for every program whenever ``rst_core_n`` is asserted.
 
 Placement and pins

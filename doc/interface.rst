@@ -42,7 +42,8 @@ Ports
    * - ``scan_en``
      - in
      - clk_core
-     - Scan shift enable, also the test enable of every clock gate
+     - Scan shift enable, also the test enable of every clock gate but the
+       two divider gates, which take ``test_mode``
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - clk_core
@@ -142,17 +143,22 @@ edges.
        before the count clears
 
 At power-up, hold all four resets low with ``clk_core`` and ``clk_stc``
-running, and pulse ``div_sync`` high for one clk_core cycle at least 4
+running, and pulse ``div_sync`` high for one clk_core cycle at least 16
 clk_core cycles after ``rst_pkt_n`` and ``rst_eg_n`` are both low and at
 least 4 cycles before either is released. The divided clocks are undefined
-until that pulse. Then release the resets in any order.
+until that pulse. Then release the resets in any order. Repeat the same
+sequence after scan test, since shifting leaves the divider counters with
+any value.
 
 The common rising edge of ``clk_pkt`` and ``clk_eg`` is the ``clk_core``
 edge two cycles after the edge that samples ``div_sync`` high. A pulse that
 arrives at that phase outside reset changes nothing. A pulse at any other
-phase is ignored while either divided domain is out of reset and sets the
+phase is ignored while ``rst_pkt_n`` or ``rst_eg_n`` is high, and sets the
 sticky ``misaligned`` bit of the status reply, because a reload there would
-shorten a divided cycle.
+shorten a divided cycle. The block reloads once both ports have been low for
+two clk_core cycles, before the divided logic behind them has entered reset,
+so the 16 cycles above are the chip clock controller's to keep. A pulse
+sooner can give a running divided domain a short cycle.
 
 What a reset of one domain alone does:
 

@@ -55,7 +55,7 @@ Data flow
        packets, replies, port registers
    * - ``clock_gen``
      - core
-     - Divider, shadow phase counter, test muxes
+     - Divider counter and gates, shadow phase counter, the stc test mux
 
 A segment enters ``ingress``, which writes it into the program's ring and
 tells the scheduler how many words it added and whether it ended an access
@@ -750,14 +750,16 @@ Clock gates, scan and test
 --------------------------
 
 Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with the
-test enable on ``scan_en``. Every SRAM, clock gate, clock mux and
+test enable on ``scan_en``, except the two divider gates, whose test enable
+is ``test_mode``. Every SRAM, clock gate, clock mux and
 synchronizer stands behind a wrapper, and only the wrappers name kit cells.
 All flops except the synchronizers' first stages are scan flops, in 16
 chains stitched by placement. No chain crosses from one clock tree to another
 without a lockup latch, and no chain ends on a synchronizer's first stage.
 
-In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, every divided and
-stc branch takes clk_core through its test mux, and ``clk_core`` is the only
+In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, the divider gates
+pass every clk_core pulse, the stc branch takes clk_core through its test
+mux, and ``clk_core`` is the only
 clock, at 10 ns.
 
 RTL freeze

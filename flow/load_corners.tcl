@@ -26,7 +26,8 @@ proc read_wire_models {} {
 
 # Read the functional and scan shift constraints as two modes
 # Each mode is timed at both corners. Shift has only clk_core, through the
-# test muxes, and its hold paths are the scan chains.
+# open divider gates and the stc test mux, and its hold paths are the scan
+# chains.
 proc read_modes {} {
   global func_sdc shift_sdc slow_libs fast_libs
   read_sdc -mode func $func_sdc

@@ -414,7 +414,7 @@ module tsmux_tb;
     rst_pkt_n  = 1'b0;
     rst_eg_n   = 1'b0;
     rst_stc_n  = 1'b0;
-    core_cycles(12);
+    core_cycles(20);
     #0.2;
     div_sync = 1'b1;
     core_cycles(1);

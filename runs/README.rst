@@ -79,3 +79,13 @@ run that decided something stands beside this table.
      - 0
      - 10,714 cells, 42,641 core
      - ``route-2.rst``
+   * - signoff-4
+     - e15f4ea
+     - clean checkout, GDS, whole sign-off
+     - +3.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 10,714 cells, 42,641 core
+     - ``route-2.rst``

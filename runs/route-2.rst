@@ -100,3 +100,11 @@ the select of the system time clock's test mux, which only a run in
 simulated by the project's own check instead. The IR drop is fed at the
 block's M9 supply pins, not at the chip's bumps, so the chip's own drop adds
 to it. The SRAM paths rest on typical-only views and are estimates.
+
+After a review of the gated divider (design review R11 to R13) the
+interface required 16 clk_core cycles between the divided resets and
+``div_sync``, and the bench's power-up moved its pulse by two clk_eg cycles
+to keep them. Run ``signoff-4`` rebuilt a clean checkout of e15f4ea and gave
+SIGNOFF PASS again, with the same figures in ``runs/signoff.csv``, and the
+project's own checks passed on it (SLVT 2.8% of the routed netlist's 60,514
+cells) while each failed on its known-bad input.

@@ -100,3 +100,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_egress_mbps"
 min = 25000
+
+# Outline: the rectangle that puts the frozen netlist and its 13 SRAMs at the
+# specification's 56% starting utilization (core 206.4 x 206.6 um, die
+# 208.6 x 208.7 um at RTL freeze), with 0.15% for a rebuilt netlist
+[[goal]]
+figure = "die_area_um2"
+max = 43600

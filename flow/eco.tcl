@@ -35,17 +35,14 @@ puts "ECO: parasitics from $start_spef"
 report_stage eco_start $results/reports/eco_start.txt
 lift_mode_constants
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/eco_start_limits.txt
-read_modes
+restore_mode_constants
 
 # Count what is left to fix
 # A clean design is written again unchanged, since any repair would cost a
 # reroute for nothing.
 lift_mode_constants
 set limit_misses [limit_misses]
-read_modes
-
-# Read the parasitics again, since the timer drops them with the constraints
-read_spef $start_spef
+restore_mode_constants
 set setup_miss [expr {[worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < 0}]
 puts "ECO: $limit_misses slew, capacitance or fanout misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "missed" : "met"}]"
@@ -78,8 +75,7 @@ if {$limit_misses} {
   set limit_margin 15
   lift_mode_constants
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-  read_modes
-  read_spef $start_spef
+  restore_mode_constants
 }
 if {$setup_miss} {
   repair_timing -setup
@@ -179,6 +175,6 @@ read_spef $results/eco.spef
 report_stage eco $results/reports/eco.txt
 lift_mode_constants
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/eco_limits.txt
-read_modes
+restore_mode_constants
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $results/reports/eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $results/reports/eco_hold.rpt

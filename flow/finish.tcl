@@ -54,7 +54,7 @@ read_spef $results/tsmux_slow.spef
 report_stage final $results/reports/final.txt
 lift_mode_constants
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_limits.txt
-read_modes
+restore_mode_constants
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $results/reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $results/reports/final_hold.rpt
 

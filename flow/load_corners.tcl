@@ -47,11 +47,32 @@ proc read_modes {} {
 # Lift the test ports' case analysis in both modes
 # The timer gives no slew to a net that case analysis holds constant, so
 # the scan_en and test_mode trees would escape the limit checks and their
-# repair. read_modes sets the constants again.
+# repair. restore_mode_constants sets them again.
 proc lift_mode_constants {} {
   foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+}
+
+# Set the test ports' case analysis again from each mode's constraints
+# The constraints are not read again, because the port budgets would then
+# pick their reference registers while clk_core still reached the divided
+# trees. One pick was a clk_eg register, whose clk_core latency is zero,
+# so every input looked 150 ps early at the fast corner and took hold
+# buffers that it did not need.
+proc restore_mode_constants {} {
+  global func_sdc shift_sdc
+  foreach mode {func shift} sdc [list $func_sdc $shift_sdc] {
+    set_mode $mode
+    set source [open $sdc]
+    foreach line [split [read $source] "\n"] {
+      if {[string match "set_case_analysis *" $line]} {
+        eval $line
+      }
+    }
+    close $source
   }
   set_mode func
 }

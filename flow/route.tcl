@@ -45,7 +45,7 @@ global_route -start_incremental
 set limit_margin 15
 lift_mode_constants
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-read_modes
+restore_mode_constants
 repair_timing -setup
 set hold_margin 2
 repair_timing -hold -hold_margin $hold_margin

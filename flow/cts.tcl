@@ -340,6 +340,15 @@ foreach net $bare_nets {
 detailed_placement
 estimate_parasitics -placement
 
+# Restitch the scan chains by clock leaf
+# Stitched by place before the trees existed, two thirds of the chain links
+# joined flops on different leaves, and their skew took about 4,100 hold
+# buffers on the scan inputs. Flops of one leaf now follow each other.
+source flow/clock_trace.tcl
+source flow/scan_order.tcl
+order_scan_chains $scan_chains $results/reports/scan_chains.txt
+estimate_parasitics -placement
+
 report_stage cts_built $results/reports/cts_built.txt
 unset_dont_touch [concat $root_net $early_buffer $trunk_buffer $divider_gates]
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects $early_buffer -filter "direction==output"]]

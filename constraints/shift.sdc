@@ -17,9 +17,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Derate the SRAM macros by 10%, because they have only a typical view.
+# Their setup and hold checks grow by 10% too, since the view's check values
+# are as uncertain as its delays: an early derate over 1 lengthens a hold check.
 set fakeram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $fakeram_cells
 set_timing_derate -late 1.10 -cell_delay $fakeram_cells
+set_timing_derate -early 1.10 -cell_check $fakeram_cells
+set_timing_derate -late 1.10 -cell_check $fakeram_cells
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -59,8 +59,23 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $results/reports/final_hold.rpt
 
 # Write the constraints of each mode as the layout reads them
-write_sdc -mode func $results/tsmux_func.sdc
-write_sdc -mode shift $results/tsmux_shift.sdc
+# The driving cells lose their library name, which is the slow corner's,
+# so that each SDC also loads with the fast corner's libraries alone.
+foreach mode {func shift} {
+  set file $results/tsmux_$mode.sdc
+  write_sdc -mode $mode $file
+  set source [open $file]
+  set lines [split [read $source] "\n"]
+  close $source
+  set copy [open $file w]
+  foreach line $lines {
+    if {[string match "set_driving_cell *" $line]} {
+      regsub { -library \S+} $line {} line
+    }
+    puts $copy $line
+  }
+  close $copy
+}
 
 # List the inputs of the GDS merge
 # Every path is absolute, since the merge does not read the LEF paths of

@@ -23,6 +23,9 @@ SIMULATE = tools/simulate.sh
 export SIMULATE
 
 # Clock tree builder
-# Bound the skew, or the builder spends it on timing.
-CTS_ARGS := -max_skew 20
+# Bound the skew, or the builder spends it on timing. The bound must leave
+# room for the 35 to 37 ps that the builder keeps back for routing
+# (CTS-0911): at 20 ps it built 1,505 buffers eight levels deep with 41.8 ps
+# of skew, at 45 ps 1,001 buffers with 36.4 ps.
+CTS_ARGS := -max_skew 45
 export CTS_ARGS

@@ -30,7 +30,14 @@ set_design_rules -same_polarity
 set_tie_cells -per_port
 
 # Read the design
-read_rtl -top $top {*}$rtl_files
+# SYNTH_PARAMETERS overrides parameters of the top, as NUM_PROGRAMS=64.
+set parameter_options {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameter_options -parameter $parameter
+  }
+}
+read_rtl -top $top {*}$parameter_options {*}$rtl_files
 read_sdc -read_dir $sdc_helper_dir $sdc
 
 # Build

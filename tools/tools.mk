@@ -22,6 +22,10 @@ EQUIVALENCE = eqcheck --config job.yaml
 SIMULATE = tools/simulate.sh
 export SIMULATE
 
+# Bench sized to another program count, as $(call BENCH_OPTIONS,COUNT)
+# The bench sets no timescale of its own, so it is given here.
+BENCH_OPTIONS = --timescale 1ns/1ps -DTSMUX_PROGRAMS=$(1)
+
 # Clock tree builder
 # Bound the skew, or the builder spends it on timing. The bound must leave
 # room for the 35 to 37 ps that the builder keeps back for routing

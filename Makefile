@@ -60,7 +60,7 @@ $(RESULTS)/place.odb $(RESULTS)/place.def $(RESULTS)/place.v &: $(RESULTS)/scan.
 BACKEND_TCL := flow/load_corners.tcl flow/stage_report.tcl $(SETTINGS) $(FUNC_SDC) constraints/shift.sdc
 cts: $(RESULTS)/cts.odb
 
-$(RESULTS)/cts.odb $(RESULTS)/cts.def &: $(RESULTS)/place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_trace.tcl $(BACKEND_TCL)
+$(RESULTS)/cts.odb $(RESULTS)/cts.def &: $(RESULTS)/place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_trace.tcl tools/tools.mk $(BACKEND_TCL)
 	@echo "== clock trees"
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 

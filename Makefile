@@ -18,9 +18,9 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan pdn scan place cts route eco eco-signoff gds views signoff \
 	function equivalence early floorplan-check floorplan-check-case image ci clean \
 	check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread \
-	check-vt-share check-utilization checks \
+	check-vt-share check-utilization check-views checks \
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
-	check-vt-share-case check-utilization-case check-cases
+	check-vt-share-case check-utilization-case check-views-case check-cases
 
 all: place
 
@@ -178,7 +178,13 @@ check-utilization: $(RESULTS)/synth.v $(RESULTS)/floorplan.odb
 	@echo "== starting utilization"
 	python3 scripts/check_utilization.py --netlist $(RESULTS)/synth.v --def $(RESULTS)/floorplan.def
 
-CHECKS := check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread check-vt-share check-utilization
+VIEWS_CHECK_OUT := build/checks/views
+check-views:
+	@echo "== hand-off views in $(RESULTS)"
+	python3 scripts/check_views.py --views $(RESULTS) --layout "$(LAYOUT)" --out $(VIEWS_CHECK_OUT)
+
+CHECKS := check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread check-vt-share check-utilization \
+	check-views
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -221,7 +227,23 @@ check-utilization-case:
 	@echo "== utilization of tests/cases/utilization_small_core.def, which must fail"
 	$(call expect_failure,python3 scripts/check_utilization.py --netlist tests/cases/utilization_small_core.v --def tests/cases/utilization_small_core.def)
 
-CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case
+# The log must also name every fault of the case, so that a run that fails
+# for another reason does not count.
+VIEWS_CASE_OUT := build/checks/views_case
+VIEWS_CASE_MISSES := 'ing_tdata\[5\] is on M5' 'ing_tdata\[5\] should be on the west edge' 'egr_tvalid is on M3' \
+	'source reads or runs another file' 'read_sdc reads or runs another file' 'port ing_tvalid_n is not a port' \
+	'clock clk_eg is not created' 'is not faster at the fast corner'
+check-views-case:
+	@echo "== views check with tests/cases/views_faults.toml, which must fail"
+	@mkdir -p $(VIEWS_CASE_OUT)
+	$(call expect_failure,python3 scripts/check_views.py --views $(RESULTS) --layout "$(LAYOUT)" --case tests/cases/views_faults.toml --out $(VIEWS_CASE_OUT) | tee $(VIEWS_CASE_OUT)/check.log)
+	@for miss in $(VIEWS_CASE_MISSES); do \
+	  grep -q "^FAIL .*$$miss" $(VIEWS_CASE_OUT)/check.log || { echo "Error: the check did not report: $$miss"; exit 1; }; \
+	done; \
+	echo "The check reported every fault of the case"
+
+CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
+	check-views-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \

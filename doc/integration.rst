@@ -9,29 +9,122 @@ Hand-off views
 --------------
 
 ``make views`` writes every view to ``build/tsmux/`` from a clean checkout.
+They all come from one routed layout.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 26 60
 
    * - View
      - File
+     - Contents
    * - Layout
      - ``final.gds``
+     - The routed block with the kit's cell layouts. The die area is drawn on
+       layer 235/0, and each pin has its shape on datatype 251 and its label
+       on datatype 2 of its metal layer.
    * - Abstract
      - ``tsmux.lef``
-   * - Timing, slow and fast corners
+     - A ``CLASS BLOCK`` macro of 208.602 x 208.71 um with the signal pins,
+       the ``VDD`` and ``VSS`` mesh, and a blockage over the whole outline on
+       M1 to M9
+   * - Timing
      - ``tsmux_slow.lib``, ``tsmux_fast.lib``
-   * - Netlist, without and with supplies
+     - The functional mode at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C):
+       setup and hold at the inputs, clock to output at the outputs, and the
+       insertion delay, minimum period and pulse width of ``clk_core`` and
+       ``clk_stc``
+   * - Netlist
      - ``final.v``, ``final_pg.v``
-   * - Parasitics, slow and fast corners
+     - ``final.v`` holds the logic cells and the 13 SRAMs. ``final_pg.v``
+       adds the ``VDD`` and ``VSS`` ports and the tap, fill and decap cells.
+   * - Parasitics
      - ``tsmux_slow.spef``, ``tsmux_fast.spef``
-   * - Constraints, functional and scan shift
+     - The resistance and capacitance of every routed net
+   * - Constraints
      - ``tsmux_func.sdc``, ``tsmux_shift.sdc``
+     - The functional and scan shift modes as the layout reads them, with
+       every object resolved to its name, so that each file stands alone
 
 Each Liberty view is written in a session that loads only its own corner,
-from constraints without the driving cells, so that the fast view keeps the
-fast clock-to-output delays. The three SRAM types have only typical timing
-views in the kit, so every figure that rests on an SRAM path is an estimate.
+from the functional constraints without their driving cells, so the fast
+view keeps the fast clock-to-output delays.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The GDS holds the three SRAM masters as empty cells, because the kit has
+  no layout of them. You must merge the SRAM layouts before chip DRC and
+  LVS.
+- The abstract blocks every metal layer over the whole outline, so no chip
+  wire can cross the block. It carries no antenna data for the pins.
+- The kit has one set of extraction rules, so one extraction serves both
+  corners and the two SPEF files are the same. Hold at the fast corner is
+  timed with the same wire resistance and capacitance as setup at the slow
+  one.
+- The kit has only typical timing views of the three SRAM types, so every
+  path through an SRAM is an estimate, and so is any figure that rests on
+  one, such as the minimum period in the Liberty views. The constraints
+  derate the SRAM cell delays and their setup and hold checks by 10%, where
+  other cells get the 5% on-chip variation.
+- The Liberty views cover the functional mode alone. ``test_mode`` and
+  ``scan_en`` have no arcs, because both modes hold them constant, and
+  ``scan_out`` has none, because it is low while ``scan_en`` is low. Time
+  scan shift on the netlist with ``tsmux_shift.sdc``.
+- The timing model leaves out exceptions given with ``-to``. The reset ports
+  and ``scan_in[15]`` therefore carry setup and hold arcs against
+  ``clk_core`` or ``clk_stc``, where the block's own constraints bound only
+  their wire delay to 2.5 ns and check no hold. The resets enter two-flop
+  synchronizers, and ``scan_in[15]`` carries no data while ``scan_en`` is
+  low, so you can time these ports as asynchronous in the functional mode.
+- The ``area`` of the Liberty cell is that of its cells and SRAMs (25,991
+  um2), not the outline of 43,537 um2 that the abstract gives.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` checks the views in ``build/tsmux/`` as you receive
+them, and ``make signoff`` runs it with the project's other checks. It
+reports each item as it goes and fails on any miss, and on a view that it
+cannot read. ``make check-views-case`` shows it failing on
+``tests/cases/views_faults.toml``, which moves two pins, adds a read of
+another file and an unknown port or clock to each constraint file, and swaps
+the two corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Requirement
+   * - Views
+     - Every file of the table above is present and not empty.
+   * - Netlists
+     - ``final_pg.v`` has the ports of ``final.v`` and the inout supplies
+       ``VDD`` and ``VSS``, which ``final.v`` does not have.
+   * - Pins
+     - Every netlist port has a LEF pin of its direction on the edge and the
+       layers of the pin table below, inside the die, and the LEF has no
+       other signal pin. ``VDD`` (power) and ``VSS`` (ground) are on M8 and
+       M9 alone.
+   * - Layout
+     - The GDS has one top cell, ``tsmux``, whose extent and die area equal
+       the LEF outline. It has a label for every LEF pin inside the pin's
+       shape and on its layer, and as many instances of each master as
+       ``final_pg.v``.
+   * - Timing
+     - Each Liberty view has the netlist's pins and directions and the
+       supplies ``VDD`` and ``VSS``. Every clock-to-output delay of the fast
+       view is under the slow view's at the same input slew and load, and
+       the fast view's voltage is the higher.
+   * - Parasitics
+     - Each SPEF file is of ``tsmux`` and lists the netlist's ports with
+       their directions.
+   * - Constraints
+     - Each file runs only SDC commands, reads no other file, names no path,
+       and names only clocks that it creates and ports of the netlist. It
+       loads onto ``final.v`` without a warning or an error, once with the
+       slow libraries and once, in a session of its own, with the fast ones.
 
 Clocks
 ------
@@ -52,6 +145,13 @@ clk_core registers and 420 ps to the divided registers. Balance the
 encapsulator's clk_eg registers to the block's egress registers, whose
 arrival the Liberty view gives.
 
+The Liberty views relate the ``egr_*`` outputs to the ``clk_core`` pin,
+because clk_eg is made inside the block. These outputs change only at clk_eg
+edges, so time them into the encapsulator's clk_eg registers as a multicycle
+path from clk_core, of 4 cycles for setup and 3 for hold counted at the
+start, as the block's own constraints do for its clk_core registers that
+feed clk_eg.
+
 Resets and power-up
 -------------------
 
@@ -65,30 +165,36 @@ entered reset, so an earlier pulse can give that logic a short cycle. Repeat
 the sequence after scan test. The NoC sender must restart its segment credit counts
 at 4 for every program whenever ``rst_core_n`` is asserted.
 
-Placement and pins
-------------------
+Placement, pins and power
+-------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins
+     - Layers
      - Faces
    * - west
      - ``ing_*``
+     - M4, M6
      - the NoC router
    * - east
      - ``egr_*``
+     - M4, M6
      - the IP encapsulator
    * - south
-     - clocks, resets, ``div_sync``, ``test_mode``, ``scan_*``
+     - ``clk_*``, ``rst_*``, ``div_sync``, ``test_mode``, ``scan_*``
+     - M5, M7
      - the clock controller and the test controller
 
-Signals use M1 to M7 inside the block. Pins are on M4 and M6 on the west and
-east edges, and on M5 and M7 on the south edge. The supply pins ``VDD`` and ``VSS`` are the M8 and M9 mesh, which
-you connect from the chip grid above. The static IR drop limit of 3% per rail
-is the specification's for this block and includes nothing of the chip grid,
-so your own budget adds to it.
+Signals use M1 to M7 inside the block. The supply pins ``VDD`` and ``VSS``
+are the M8 and M9 mesh, which you connect from the chip grid above.
+
+The static IR drop was computed with the supplies fed at the block's own M9
+pins, not at the chip's bumps. Its limit of 3% per rail is the
+specification's for this block and includes nothing of the chip grid, so
+your own budget adds to it.
 
 Port timing
 -----------
@@ -113,8 +219,9 @@ Port timing
      - 375 ps
 
 Port budgets count from the mean clock arrival at the block's port
-registers. Every port is driven by, or drives, a buffer of its own inside the
-block.
+registers. The hand-off constraints give that arrival as the clock pin of one
+register (``-reference_pin``), whose name can change with every layout.
+Every port is driven by, or drives, a buffer of its own inside the block.
 
 Test
 ----
@@ -127,3 +234,7 @@ time registers alone. Each scan flop gives its inverted state to the next,
 so a chain of odd length inverts. ``scan_out`` is low whenever ``scan_en`` is
 low. The chains, their lengths and their first and last flops are listed in
 ``build/tsmux/reports/scan_chains.txt``.
+
+Both modes hold ``scan_en`` constant, so no timing check covers its change.
+After you switch it, let it settle for a whole tester cycle (10 ns at
+100 MHz) before the next capture or shift edge.

@@ -20,7 +20,8 @@ SHELL := /bin/bash
 	check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread \
 	check-vt-share check-utilization check-views checks \
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
-	check-vt-share-case check-utilization-case check-views-case check-cases
+	check-vt-share-case check-utilization-case check-views-case check-cases \
+	clock-report clock-report-case timing-exceptions timing-exceptions-case
 
 all: place
 
@@ -183,8 +184,22 @@ check-views:
 	@echo "== hand-off views in $(RESULTS)"
 	python3 scripts/check_views.py --views $(RESULTS) --layout "$(LAYOUT)" --out $(VIEWS_CHECK_OUT)
 
+# Clock insertion and skew at every mode and corner, and the coverage of
+# every timing exception, on the layout and parasitics of a sign-off run
+SIGNOFF_RUN ?= build/signoff/$(TOP)
+CLOCK_REPORT_OUT ?= build/checks/clock_report
+TIMING_REPORT = python3 scripts/timing_report.py --layout "$(LAYOUT)" --run $(SIGNOFF_RUN)
+
+clock-report:
+	@echo "== clock insertion and skew, $(SIGNOFF_RUN)"
+	$(TIMING_REPORT) skew --out $(CLOCK_REPORT_OUT) --publish
+
+timing-exceptions:
+	@echo "== timing exception coverage, $(SIGNOFF_RUN)"
+	$(TIMING_REPORT) exceptions --out $(CLOCK_REPORT_OUT) --publish
+
 CHECKS := check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread check-vt-share check-utilization \
-	check-views
+	check-views clock-report timing-exceptions
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -242,8 +257,28 @@ check-views-case:
 	done; \
 	echo "The check reported every fault of the case"
 
+# Each case must also report its own faults, so that a failure for another
+# reason does not count.
+clock-report-case:
+	@echo "== clock report with tests/cases/clock_report_late_sink.tcl, which must fail"
+	@mkdir -p $(CLOCK_REPORT_OUT)/skew_case
+	$(call expect_failure,$(TIMING_REPORT) skew --modes func --corners SS --case tests/cases/clock_report_late_sink.tcl --out $(CLOCK_REPORT_OUT)/skew_case | tee $(CLOCK_REPORT_OUT)/skew_case/report.log)
+	@for miss in 'over the limit: func slow skew clk_pkt' 'over the limit: func slow crossing_registers clk_core clk_pkt'; do \
+	  grep -q "$$miss" $(CLOCK_REPORT_OUT)/skew_case/report.log || { echo "Error: the report did not say: $$miss"; exit 1; }; \
+	done; \
+	echo "The report named both faults of the case"
+
+timing-exceptions-case:
+	@echo "== exception coverage with tests/cases/clock_report_stale_exception.tcl, which must fail"
+	@mkdir -p $(CLOCK_REPORT_OUT)/exceptions_case
+	$(call expect_failure,$(TIMING_REPORT) exceptions --modes func --case tests/cases/clock_report_stale_exception.tcl --out $(CLOCK_REPORT_OUT)/exceptions_case | tee $(CLOCK_REPORT_OUT)/exceptions_case/report.log)
+	@for miss in 'clock_report_stale_exception.tcl:6 covers no endpoint' 'does not list the exception |func cut hold'; do \
+	  grep -qF "$$miss" $(CLOCK_REPORT_OUT)/exceptions_case/report.log || { echo "Error: the report did not say: $$miss"; exit 1; }; \
+	done; \
+	echo "The report named both faults of the case"
+
 CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
-	check-views-case
+	check-views-case clock-report-case timing-exceptions-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \

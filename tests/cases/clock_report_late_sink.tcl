@@ -1,0 +1,12 @@
+# Late packet clock sink for the clock report
+
+# Pick a packetizer capture register, which takes ring read data from clk_core
+set names [lsort [lmap pin [get_pins -of_objects [get_cells {u_packetizer.capture_q*}] -filter "is_register_clock==1"] {get_full_name $pin}]]
+set sink [get_pins [lindex $names 0]]
+
+# Delay it by 150 ps on its clock net
+# That puts clk_pkt's own skew and the clk_core to clk_pkt group well over
+# 80 ps, and leaves its insertion under 420 ps.
+set driver [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction==output"]
+set_assigned_delay -net -from $driver -to $sink 150
+puts "Clock net into [get_full_name $sink] delayed by 150 ps"

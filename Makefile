@@ -21,7 +21,8 @@ SHELL := /bin/bash
 	check-vt-share check-utilization check-views checks \
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
 	check-vt-share-case check-utilization-case check-views-case check-cases \
-	clock-report clock-report-case timing-exceptions timing-exceptions-case
+	clock-report clock-report-case timing-exceptions timing-exceptions-case \
+	records cell-classes sram-margin worst-paths
 
 all: place
 
@@ -108,7 +109,33 @@ signoff: views
 	@echo "== sign-off"
 	signoff run signoff/$(TOP).toml; status=$$?; \
 	$(MAKE) --no-print-directory checks check-cases || status=1; \
+	$(MAKE) --no-print-directory records || status=1; \
 	exit $$status
+
+# Run records of the routed layout and its sign-off run
+records: cell-classes sram-margin worst-paths
+
+cell-classes: $(RESULTS)/final.odb $(RESULTS)/synth.v $(RESULTS)/tsmux_fast.spef
+	@echo "== cells by class"
+	CLASS_DB=$(RESULTS)/final.odb CLASS_NETLIST=$(RESULTS)/synth.v CLASS_SPEF=$(RESULTS)/tsmux_fast.spef \
+	  CLASS_OUT=runs/cell_classes.csv $(LAYOUT) scripts/count_cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
+
+SRAM_MARGIN_DIR := build/checks/sram_margin
+sram-margin:
+	@echo "== SRAM path margins, $(SIGNOFF_RUN)"
+	@rm -rf $(SRAM_MARGIN_DIR) && mkdir -p $(SRAM_MARGIN_DIR)
+	for corner in SS TT FF; do \
+	  SRAM_CORNER=$$corner SRAM_OUT=$(SRAM_MARGIN_DIR)/$$corner.tsv SRAM_DEF=$(SIGNOFF_RUN)/layout/final.def \
+	    SRAM_SPEF=$(SIGNOFF_RUN)/parasitics/$$corner.spef $(LAYOUT) scripts/report_sram_margin.tcl \
+	    > $(SRAM_MARGIN_DIR)/$$corner.log 2>&1 || { tail -5 $(SRAM_MARGIN_DIR)/$$corner.log; exit 1; }; \
+	  grep "^sram margin" $(SRAM_MARGIN_DIR)/$$corner.log; \
+	done
+	python3 scripts/sram_margin_table.py --run $(SIGNOFF_RUN) --out runs/sram_margin.rst $(SRAM_MARGIN_DIR)/SS.tsv \
+	  $(SRAM_MARGIN_DIR)/TT.tsv $(SRAM_MARGIN_DIR)/FF.tsv
+
+worst-paths:
+	@echo "== worst paths, $(SIGNOFF_RUN)"
+	python3 scripts/worst_paths.py --run $(SIGNOFF_RUN) --out runs/worst_paths.rst
 
 # Checks
 function:

@@ -1,0 +1,73 @@
+# SRAM path margins, one corner
+
+source flow/settings.tcl
+set corner $::env(SRAM_CORNER)
+set out $::env(SRAM_OUT)
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+}
+suppress_message STA 1212
+
+# Read the layout and one corner's libraries
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [corner_libs $corner] {
+  read_liberty $lib
+}
+read_def $::env(SRAM_DEF)
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(SRAM_SPEF)
+
+# Return the worst slack of a set of pins, or a dash where none is timed
+proc worst {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e9 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Group the SRAM pins by role and kind
+set rows {}
+foreach role {ring staging context} master [list $ring_master $staging_master $context_master] {
+  set macros [get_cells -quiet -filter "ref_name==$master" *]
+  if {[llength $macros] == 0} {
+    puts "Error: no $master instance"
+    exit 1
+  }
+  foreach {kind pattern} {address addr_in* data wd_in* enable {we_in ce_in}} {
+    set pins {}
+    foreach pattern_part $pattern {
+      lappend pins {*}[get_pins -quiet -of_objects $macros -filter "lib_pin_name=~$pattern_part"]
+    }
+    lappend rows [list $role "$kind inputs" [llength $pins] [worst $pins slack_max] [worst $pins slack_min]]
+  }
+
+  # Read outputs at the registers that they reach
+  set outputs [get_pins -quiet -of_objects $macros -filter "lib_pin_name=~rd_out*"]
+  set setup_paths [find_timing_paths -path_delay max -through $outputs -group_path_count 1]
+  set hold_paths [find_timing_paths -path_delay min -through $outputs -group_path_count 1]
+  set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : ""}]
+  set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : ""}]
+  lappend rows [list $role "read data paths" [llength $outputs] $setup $hold]
+}
+
+# Write the rows
+set file [open $out w]
+foreach row $rows {
+  lassign $row role kind count setup hold
+  if {$setup eq "" || $hold eq ""} {
+    puts "Error: $role $kind has no timed path at the $corner corner"
+    exit 1
+  }
+  puts $file [format "%s\t%s\t%s\t%d\t%.1f\t%.1f" $corner $role $kind $count $setup $hold]
+  puts [format "sram margin: %s %-8s %-16s %4d pins  setup %7.1f ps  hold %6.1f ps" $corner $role $kind $count $setup $hold]
+}
+close $file

@@ -18,6 +18,21 @@ proc read_corners {} {
   }
 }
 
+# Read the technology, the cells and one corner's libraries (SS, TT or FF)
+# A session that times the divided clocks holds one corner, because with
+# several loaded they take the slow corner's latency up to their gates at
+# the fast corner too.
+proc read_one_corner {corner} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+}
+
 # Read the layer resistance and capacitance for estimates
 proc read_wire_models {} {
   global platform_dir

@@ -1,6 +1,7 @@
 # Gray count arrival spread
 
 source flow/settings.tcl
+source flow/load_corners.tcl
 set results build/tsmux
 set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/gray_spread"}]
 set corners {slow fast}
@@ -21,13 +22,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
   suppress_message STA 1212
 
   # Read the layout and one corner's libraries
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
-    read_liberty $lib
-  }
+  read_one_corner [expr {$corner eq "slow" ? "SS" : "FF"}]
   read_def $def
   set ::clock_tree_built $::env(CHECK_TREE)
   read_sdc $func_sdc

@@ -1,6 +1,7 @@
 # Cells by class
 
 source flow/settings.tcl
+source flow/load_corners.tcl
 source flow/stage_report.tcl
 set database $::env(CLASS_DB)
 set netlist $::env(CLASS_NETLIST)
@@ -13,13 +14,7 @@ suppress_message STA 1212
 
 # Read the layout at the fast corner alone
 # Hold buffers are traced to their ends on the corner they were added for.
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib $fast_libs {
-  read_liberty $lib
-}
+read_one_corner FF
 read_db $database
 set ::clock_tree_built 1
 read_sdc $func_sdc

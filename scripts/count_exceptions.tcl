@@ -1,6 +1,7 @@
 # Timing exception coverage, one mode
 
 source flow/settings.tcl
+source flow/load_corners.tcl
 set mode $::env(EXCEPTION_MODE)
 set corner $::env(EXCEPTION_CORNER)
 set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
@@ -78,13 +79,7 @@ foreach command $exception_commands {
 }
 
 # Read the layout, one corner and the mode
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
-}
+read_one_corner $corner
 read_def $::env(EXCEPTION_DEF)
 set ::clock_tree_built 1
 set listed [list_exceptions $sdc]

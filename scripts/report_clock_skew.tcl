@@ -1,6 +1,7 @@
 # Clock insertion and skew, one mode and corner
 
 source flow/settings.tcl
+source flow/load_corners.tcl
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set tag "clock report: $mode $corner"
@@ -12,13 +13,7 @@ suppress_message STA 1212
 # Read the layout and one corner's libraries
 # A session holds a single corner, because with several loaded a generated
 # clock takes the slow corner's latency up to its gate at the fast corner too.
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
-}
+read_one_corner $corner
 read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]

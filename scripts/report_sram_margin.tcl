@@ -1,6 +1,7 @@
 # SRAM path margins, one corner
 
 source flow/settings.tcl
+source flow/load_corners.tcl
 set corner $::env(SRAM_CORNER)
 set out $::env(SRAM_OUT)
 if {[info exists ::env(FLOW_THREADS)]} {
@@ -9,13 +10,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
 suppress_message STA 1212
 
 # Read the layout and one corner's libraries
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-foreach lib [corner_libs $corner] {
-  read_liberty $lib
-}
+read_one_corner $corner
 read_def $::env(SRAM_DEF)
 set ::clock_tree_built 1
 read_sdc $func_sdc

@@ -109,7 +109,7 @@ proc launch_clock {pin_name} {
   }
   set path [lindex $paths 0]
   set start [get_property $path startpoint]
-  if {[llength [get_cells -quiet -of_objects $start]] == 0} {
+  if {[get_property $start is_port]} {
     return "input port"
   }
   set clock [get_property $path startpoint_clock]

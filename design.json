@@ -80,13 +80,13 @@
       "+test=schedule +seed=12",
       "+test=resets +seed=3",
       "+test=reset_sweep +seed=1",
-      "+test=reset_sweep +seed=3",
-      "+test=reset_sweep +seed=4",
+      "+test=reset_sweep +seed=3 +sweeps=2",
       "+test=pkt_resets +seed=15",
       "+test=review_ring +seed=6",
       "+test=review_au +seed=7",
       "+test=review_config +seed=8",
-      "+test=protocol +seed=9"
+      "+test=protocol +seed=9",
+      "+test=test_mode +seed=5"
     ],
     "seconds": 20
   },

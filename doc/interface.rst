@@ -369,7 +369,10 @@ configuration packets outstanding (sent and not yet answered).
 
 An unknown opcode sets the reply's ``bad opcode`` bit, and a program index at
 or above ``NUM_PROGRAMS`` sets ``bad index``. Neither has any other effect.
-Commands of one packet take effect in order.
+Commands of one packet take effect in order. The block decodes a command in
+the clk_core cycle that begins two edges after the port takes its beat, when
+no earlier beat waits in ingress and no context access of an earlier command
+is under way.
 
 .. list-table:: Context word
    :header-rows: 1
@@ -437,17 +440,29 @@ sends exactly one of these, starting in the slot's first cycle:
 Streams and slots
 ~~~~~~~~~~~~~~~~~
 
-Each stream has a rate as a 16-bit fraction of the link. At each slot
-boundary every stream adds its rate to a 16-bit accumulator and falls due on
-the carry. Each accumulator is 0 after ``rst_eg_n``, and a ``RATE`` command
-leaves it as it is. One stream falls due at most once a slot and all 16 can fall
-due in the same slot. Dues are served in the order in which they fall, and in
-stream order within a slot, one a slot, and a due of slot n is served in slot
-n + 3 at the earliest. A stream's due is served with its oldest staged packet
-if one is ready, and with a null packet otherwise. A null packet counts as an
-underrun when the scheduler had issued a job for that stream that has not
-been sent. A reply leaves only in a slot in which no due is served. Since the
-rates sum to at most 65,408/65,536, at least one slot in 512 is free.
+Each stream has a rate as a 16-bit fraction of the link. A slot boundary is
+the clk_eg edge at which a slot's first beat is loaded into the port
+registers, and slot n begins at boundary n. At each boundary every stream adds
+its rate to a 16-bit accumulator and falls due at that boundary on the carry.
+Each accumulator is 0 after ``rst_eg_n``, and a ``RATE`` command leaves it as
+it is. One stream falls due at most once a slot and all 16 can fall due in the
+same slot. A stream's due is served with its oldest staged packet if one is
+ready, and with a null packet otherwise. A null packet counts as an underrun
+when the scheduler had issued a job for that stream that has not been sent. A
+reply leaves only in a slot in which no due is served. Since the rates sum to
+at most 65,408/65,536, at least one slot in 512 is free.
+
+Dues are served one a slot, in the order of their boundaries and in stream
+order within one boundary. A due of boundary n is served in slot n + 3 when no
+earlier due is still waiting, so its first beat is on the port from the clk_eg
+edge 36 cycles after its own boundary. Otherwise it is served in the slot after
+the due before it.
+
+A new rate reaches the egress as follows. The configuration controller sends
+the egress one changed stream a clk_eg cycle, the lowest first, from the first
+clk_eg edge that comes four or more clk_core edges after the port takes the
+``RATE`` beat. The egress adds the rate from the first slot boundary that is
+two or more clk_eg cycles after the edge at which its stream was sent.
 
 Transport packets
 ~~~~~~~~~~~~~~~~~
@@ -509,6 +524,34 @@ clk_stc, the time base is invalid. A packet that would carry a PCR then has
 its PCR flag clear and 0xFF in the six PCR bytes, and the length of its
 adaptation field is unchanged. The first PCR after the time base becomes
 valid has the discontinuity bit set.
+
+The time base becomes valid a fixed number of clk_pkt cycles after a tick of
+``clk_stc``. Edge 0 of a tick is the first clk_pkt edge after its rising
+``clk_stc`` edge. This holds in simulation, where the system time count has
+no wire delay. In silicon it can be the clk_pkt edge after that one.
+
+.. list-table:: Time base after ``STC_OFFSET``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Clock edge
+   * - The port takes the command's beat
+     - clk_core edge W
+   * - The PCR stamper takes the offset
+     - the second clk_pkt edge at or after clk_core edge W + 4 (edge O)
+   * - The tick that starts the reload
+     - the first tick whose edge 0 is at or after clk_pkt edge O - 3
+   * - The time base is valid
+     - clk_pkt edge 43 of that tick (edge V)
+
+So the time base is valid 43 to 58 clk_pkt cycles after edge W. A ``STATUS``
+command reads it valid when the port takes its beat at clk_core edge V - 2 or
+later, and invalid when the port takes it earlier. The reply to
+``STC_OFFSET`` does not wait for the time base. It leaves at the earliest 24
+clk_core cycles after edge W, so the time base is valid at most 46 clk_pkt
+cycles (115 ns) after the reply departs. It can be valid before the reply
+leaves, when the reply waits for a slot without a due.
 
 Replies
 ~~~~~~~
@@ -573,4 +616,5 @@ Requests that meet
    * - A release and a segment for one program in one cycle
      - Both are counted.
    * - A ``RATE`` command and a slot boundary in one cycle
-     - The new rate is added from the next slot boundary on.
+     - The new rate is added from a later boundary, as `Streams and slots`_
+       gives.

@@ -40,11 +40,14 @@ Testbench
 
 ``clk_core`` runs at the period given by ``+period_ns`` (1.25 ns by
 default). ``clk_stc`` runs at 37.037 ns from a start phase drawn from the
-seed. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. The bench
-derives the egress clock itself, as the encapsulator does. It registers
-``div_sync``, counts ``clk_core`` edges from the common edge that the
-interface document defines, and samples the egress port on every fourth
-``clk_core`` edge.
+seed. ``scan_en`` and ``scan_in`` are held at 0, and so is ``test_mode``
+outside the capture windows of the ``test_mode`` run. The bench derives the
+egress clock itself, as the encapsulator does. It registers ``div_sync``,
+counts ``clk_core`` edges from the common edge that the interface document
+defines, and samples the egress port on every fourth ``clk_core`` edge, or
+on every edge while ``test_mode`` is high. It counts system time on the
+clock that the block's ``clk_stc`` branch selects, so in test mode on
+``clk_core``.
 
 The sender keeps 4 credits for each program after every core reset, spends one
 for each segment and counts one back for each change of ``ing_space``. It
@@ -92,6 +95,9 @@ The same file list runs in the simulator of ``tools/``.
        lengths and phases, the ``clk_stc`` phase (default 1)
    * - ``+period_ns=T``
      - ``clk_core`` period in ns (default 1.25)
+   * - ``+sweeps=N``
+     - Runs of ``reset_sweep`` in a row, the k-th with the draws of seed
+       N + k - 1 (default 1)
 
 Runs
 ----
@@ -124,10 +130,11 @@ one core; the twelve runs of ``design.json`` take about 25 s together.
        before the first ``STC_OFFSET``, then valid with the discontinuity
        bit, then an offset 300 ticks short of the modulus and an offset of
        7,158,270 moduli plus that, so that the PCR wraps twice (review
-       finding R7). Prints the PCRs checked on each stream and fails if a
+       finding R7). Each of the three offsets is timed as `Time base
+       timing`_ gives. Prints the PCRs checked on each stream and fails if a
        stream has none.
-     - 60 us
-     - 1.1 s
+     - 63 us
+     - 1.4 s
    * - ``resets``
      - Each reset alone in mid-traffic, from a random phase and length,
        with an access in the first cycle after it ends: the context of
@@ -144,8 +151,9 @@ one core; the twelve runs of ``design.json`` take about 25 s together.
        of a ``clk_eg`` cycle, after random traffic for a random time; then
        ``rst_stc_n`` at its minimum; then all four together at their
        minimum lengths, with everything written again. Ends with a drain.
-     - 101 us
-     - 1.3 s
+       With ``+sweeps=2`` the whole sweep runs twice.
+     - 93 us, 183 us with two sweeps
+     - 2.0 s, 3.3 s
    * - ``pkt_resets``
      - Review case S2: sixteen programs with access units of 1,200 to 2,400 bytes and five
        lone ``rst_pkt_n`` in mid access unit; PCRs left out until the first
@@ -166,9 +174,13 @@ one core; the twelve runs of ``design.json`` take about 25 s together.
        20,000-byte access unit while the other 15 streams stay saturated at
        3,814. Over 800 slots no other stream may send a null packet, no
        stream may miss its rate by more than two packets, program 5 must fill
-       all but 3 of its stream's slots, and the unit must arrive whole.
-     - 78 us
-     - 1.7 s
+       all but 3 of its stream's slots, and the unit must arrive whole. Then
+       an access unit of 100,000 bytes on program 5 and one of 65,522 bytes on
+       program 6, both with PTS and DTS, whose PES headers must carry
+       PES_packet_length 0 and 65,535, and both must arrive whole within
+       120 us.
+     - 174 us
+     - 2.3 s
    * - ``review_config``
      - Review finding R8: under full load at 16 x 3,840, a new PID for one
        program of each stream, with a read-back in the same packet; the
@@ -179,8 +191,15 @@ one core; the twelve runs of ``design.json`` take about 25 s together.
        bit 2 and stream 3 keeps 64 packets in 1,024 slots. Then program 0
        limited by a transport buffer of 376 bytes leaking 12 bytes a sweep:
        it must stay within its buckets and reach 70% of what they allow.
-     - 241 us
-     - 3.7 s
+       Last, 64 trials on programs 8 to 11, each alone on its stream: a
+       context with a 1,023-byte transport buffer leaking 255 bytes a sweep
+       and the program disabled, then one with 188 bytes and no leak, in one
+       packet. Each trial starts 3 clk_core cycles later in the 192-cycle
+       sweep, so the second write meets every frame of the sweep, among them
+       the one between the program's sweep read and its update. After every
+       trial each program must have sent exactly one packet.
+     - 337 us
+     - 4.5 s
    * - ``protocol``
      - Review cases S1, S4 and S5: credits seen 400 cycles late by the
        sender; each protocol error of the interface document once, on
@@ -188,10 +207,15 @@ one core; the twelve runs of ``design.json`` take about 25 s together.
        10; an unknown opcode, a packet of 10 commands and a program index
        above the block's; after an
        ``rst_stc_n``, an offset that continues the encoders' time base, so
-       that every PCR equals it and every PTS leads the PCR by 0 to 2 s. Ends
-       with a drain.
-     - 59 us
-     - 1.1 s
+       that every PCR equals it and every PTS leads the PCR by 0 to 2 s.
+       Before that, programs 26 to 31, disabled, fill 24 ring words with
+       their four credits and send a fifth segment of 8 beats without a
+       credit, after 0 to 5 idle cycles. Each is stored, so every unit must
+       arrive whole once the programs are enabled, and the error count may
+       rise by no more than the segments that the sender sent without a
+       credit. Ends with a drain.
+     - 65 us
+     - 0.8 s
    * - ``schedule``
      - The scheduler's decisions, exactly, in four phases after one
        power-up. The first runs all 16 streams at rates of 610 to 1,165
@@ -207,13 +231,30 @@ one core; the twelve runs of ``design.json`` take about 25 s together.
        in `Scheduling checks`_.
      - 148 us
      - 2.9 s
+   * - ``test_mode``
+     - Traffic with a PCR program on every stream, then three capture
+       windows of 1,999, 2,400 and 3,001 clk_core cycles with ``test_mode``
+       high and ``scan_en`` low, in which every internal clock is clk_core.
+       ``clk_stc`` is held low in the first, held high in the second and
+       toggled every 1.851 ns in the third, all of which the block must
+       ignore. Before each window the streams stop and every due leaves, so
+       the egress is idle in it. ``test_mode`` changes only while
+       ``clk_core`` and ``clk_stc`` are low. The bench counts one system
+       time tick and one clk_eg cycle for each clk_core edge of a window, so
+       the PCRs after it show that the system time counter ran on clk_core,
+       and the slot grid after it shows that the egress did. After each
+       window the streams start again, at least 4 PCRs must be checked and
+       the time base must still be valid. Ends with a drain.
+     - 67 us
+     - 1.3 s
 
 ``design.json`` runs ``workload`` with seed 1, ``pcr`` with seed 2,
-``resets`` with seed 3, ``reset_sweep`` with seeds 1, 3 and 4,
-``pkt_resets`` with seed 15, the review and protocol runs with seeds 6
-to 9, and ``schedule`` with seed 12. Every random choice of the bench comes
-from ``+seed`` alone, so a run repeats exactly whatever seed the simulator
-itself is given.
+``resets`` with seed 3, ``reset_sweep`` with seed 1 and with seed 3 and
+``+sweeps=2`` (so seeds 3 and 4), ``pkt_resets`` with seed 15, the review and
+protocol runs with seeds 6 to 9, ``schedule`` with seed 12 and ``test_mode``
+with seed 5. The sign-off command takes at most twelve runs, which is why the
+two sweeps share one. Every random choice of the bench comes from ``+seed``
+alone, so a run repeats exactly whatever seed the simulator itself is given.
 
 Checks
 ------
@@ -288,14 +329,16 @@ The ``schedule`` run adds these checks to those above.
    * - Item
      - Check
    * - Due timing
-     - A stream of rate r carries for the n-th time at the boundary
-       ``ceil(65,536 x n / r)`` after its first add, while its accumulator
-       counts from zero. A due that leaves in the slot after one without a
-       transport packet has waited for nothing, so it must leave exactly that
-       many slots after the stream's first such due. Every other due must
-       leave no earlier than its carry allows. Dues leave in the order of
-       their carries, and in stream order for one boundary. Every stream
-       must have at least 3 dues timed exactly.
+     - The bench follows each ``RATE`` command to the boundary that first
+       adds it, as the Streams and slots section of the interface document
+       gives, and learns the boundaries from the first transfer at the port.
+       From there a stream of rate r carries at its n-th add when
+       ``n x r`` passes a multiple of 65,536. The dues of all streams are
+       served one a slot, in the order of their boundaries and of their
+       streams, each in slot n + 3 of its boundary n or in the slot after
+       the due before it. Every departure of the phase must be the predicted
+       stream at the predicted clk_eg edge, neither earlier nor later, and
+       every stream must have at least 3 dues that left in slot n + 3.
    * - Pick order
      - Each packet of the stream comes from the program with the highest
        urgency key (elementary headroom bits 21 to 6) among those with at
@@ -313,20 +356,43 @@ The ``schedule`` run adds these checks to those above.
        threshold, so that the leak is never cut at the size while a packet
        waits for its due.
 
+Time base timing
+----------------
+
+The ``pcr`` run checks the time base after each ``STC_OFFSET`` against the
+table in the interface document's PCR section. Data segments wait while it
+does, so no earlier beat holds the commands in ingress. The bench notes the
+clk_core edge at which the port takes the offset, finds the clk_pkt edge at
+which the stamper takes it, and takes edge 0 of the first tick that may start
+the reload from its own record of ``clk_stc`` rises and clk_pkt edges. It then
+sends two ``STATUS`` commands whose beats the port takes at V - 3 and V - 2,
+where V is edge 43 of that tick. The first must read the time base invalid
+and the second valid, and the beats must be taken where they were planned.
+The time base must also be valid no more than 46 clk_pkt cycles after the
+reply to ``STC_OFFSET`` leaves. A tick whose ``clk_stc`` rise falls on a
+clk_core edge cannot be placed, since the order of the two in one time step is
+not defined, and the offset is then written again.
+
 What is not checked
 -------------------
 
-- The rule that a due of slot n is served in slot n + 3 at the earliest.
-  The first phase of ``schedule`` checks that a due that waited for nothing
-  leaves a fixed number of slots after its carry, but not that number.
-  Outside that phase, streams are checked by their count of packets over
-  whole periods, and replies by the packets that still fit.
+- Due timing outside the first phase of ``schedule``. Elsewhere streams are
+  checked by their count of packets over whole periods, and replies by the
+  packets that still fit.
 - Which program of a stream is picked, outside the pick order phase of
   ``schedule``. Other runs check only the bucket bound.
-- PES_packet_length 0 for access units above 65,532 bytes, since the longest
-  unit sent has 20,000 bytes.
-- Scan shift, ``test_mode`` and the ``shift`` mode, which other scripts cover.
+- Scan shift and the ``shift`` mode, which other scripts cover. In the RTL,
+  ``scan_en`` high only opens the clock gates, because the chains are
+  stitched in the layout, so no run drives it.
 - Program counts other than the default, and the stability of the
   multicycle launch registers, which the RTL's own assertions check.
-- How long the block takes to make the time base valid after
-  ``STC_OFFSET``: a PCR may be left out until 2 us after the reply.
+- Outside the ``pcr`` run, the time base after ``STC_OFFSET`` is checked only
+  through the PCRs, which may be left out until 2 us after the reply.
+- Which ring words the packetizer reads for the header and stuffing of a
+  packet. No document limits them beyond 13 reads a packet, and they show
+  at the port only in the cycles in which ``ing_tready`` falls, so the
+  surviving mutant that reads the ring for every item of a packet is not
+  caught.
+- The PCR mirror while a reload runs. The time base is invalid then and the
+  mirror is loaded again before it becomes valid, so the surviving mutant
+  that advances the mirror during a reload changes nothing at the ports.

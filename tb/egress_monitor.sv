@@ -5,6 +5,7 @@ module egress_monitor
   import tsmux_tb_pkg::*;
 (
   input  logic         clk_core,
+  input  logic         test_mode,
   input  logic [1:0]   phase,
   input  logic         phase_known,
   input  logic         rst_eg_n,
@@ -60,6 +61,7 @@ module egress_monitor
     packet.answered  = 1'b1;
     packet.answer    = egr_tdata;
     packet.answer_ns = $realtime;
+    packet.answer_cycle = core_cycle;
     if (egr_tdata[7:0] != 8'(packet.beats.size()) || egr_tdata[15:8] != packet.last_tag ||
         egr_tdata[23:16] != {5'd0, packet.status} || egr_tdata[63:24] != 40'd0) begin
       fail($sformatf("reply to packet %0d is %016h, expected %0d commands, tag %02h, status %0d",
@@ -234,6 +236,7 @@ module egress_monitor
       if (!grid_known) begin
         grid_known = 1'b1;
         grid_origin = eg_cycles;
+        grid_edge = core_cycle - PORT_LAG_EDGES;
       end else if ((eg_cycles - grid_origin) % SLOT_CYCLES != 0) begin
         fail($sformatf("transfer starts %0d cycles into a slot", (eg_cycles - grid_origin) % SLOT_CYCLES));
         grid_origin = eg_cycles;
@@ -256,7 +259,7 @@ module egress_monitor
         packet_stream = int'(egr_tdest);
         departure_ns = $realtime;
         packet_slot = slot;
-        due_departure(packet_stream, slot);
+        due_departure(packet_stream, core_cycle);
         for (int i = 0; i < BEAT_BYTES; i++) begin
           assembling.bytes[i] = egr_tdata[8*i +: 8];
         end
@@ -265,8 +268,9 @@ module egress_monitor
     end
   endtask
 
+  // clk_eg passes every clk_core edge in test mode
   always @(posedge clk_core) begin
-    if (phase_known && phase == 2'd3) begin
+    if (phase_known && (phase == 2'd3 || test_mode)) begin
       sample();
     end
     pcr_service();

@@ -127,11 +127,16 @@ module ingress_sender
       end
       is_config = 1'b1;
       busy = 1'b1;
-    end else if (config_queue.size() > 0 && config_queue[0].exclusive) begin
+    end else if ((config_queue.size() > 0 && config_queue[0].exclusive) || hold_data) begin
       return;
+    end else if (raw_queue.size() > 0 && raw_queue[0].delay > 0) begin
+
+      // Idle cycles asked for before a raw segment
+      raw_queue[0].delay--;
     end else if (raw_queue.size() > 0) begin
       raw_segment segment;
       segment = raw_queue.pop_front();
+      segment.had_credit = credits[segment.program_number] > 0;
       beat_data = segment.data;
       beat_keep = segment.keep;
       is_first = segment.first;
@@ -235,12 +240,17 @@ module ingress_sender
         if (is_config && current_config.offset_at == beat_index) begin
           base_offset(current_config.offset_value);
         end
+        if (is_config && current_config.rate_streams[beat_index] >= 0) begin
+          rate_taken_edge.push_back(core_cycle);
+          rate_taken_stream.push_back(current_config.rate_streams[beat_index]);
+        end
         beat_index++;
         if (beat_index == beat_data.size()) begin
           busy = 1'b0;
           if (is_config) begin
             current_config.sent = 1'b1;
             current_config.sent_ns = $realtime;
+            current_config.last_beat_cycle = core_cycle;
           end
         end
       end else if (ing_tvalid && !ing_tready) begin

@@ -10,6 +10,8 @@ module tsmux_tb;
   real  stc_start_ns;
   logic clk_core = 1'b0;
   logic clk_stc  = 1'b0;
+  logic stc_tree;
+  bit   stc_held = 1'b0;
 
   // Resets and test inputs
   logic        rst_core_n = 1'b0;
@@ -48,6 +50,7 @@ module tsmux_tb;
   logic       low_sync2   = 1'b0;
 
   int unsigned seed;
+  int          sweeps;
   string       test;
   real         watchdog_ns;
 
@@ -94,6 +97,7 @@ module tsmux_tb;
 
   egress_monitor monitor (
     .clk_core    (clk_core),
+    .test_mode   (test_mode),
     .phase       (phase),
     .phase_known (phase_known),
     .rst_eg_n    (rst_eg_n),
@@ -118,9 +122,64 @@ module tsmux_tb;
     end
   end
 
-  // System time count
-  always @(posedge clk_stc) begin
+  // System time count, on clk_core in test mode
+  assign stc_tree = test_mode ? clk_core : clk_stc;
+
+  always @(posedge stc_tree) begin
     stc_edge(rst_stc_n);
+  end
+
+  // RATE commands leave the configuration controller at the end of an
+  // eg_last cycle, one stream each, the lowest whose decode has ended
+  always @(posedge clk_core) begin
+    if (phase_known && phase == 2'd3) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (rate_dirty[s] && rate_dirty_edge[s] < core_cycle) begin
+          rate_dirty[s] = 1'b0;
+          rate_launch[s] = core_cycle;
+          break;
+        end
+      end
+    end
+    while (rate_taken_edge.size() > 0 && rate_taken_edge[0] + 3 <= core_cycle) begin
+      int s;
+      s = rate_taken_stream.pop_front();
+      void'(rate_taken_edge.pop_front());
+      rate_dirty[s] = 1'b1;
+      rate_dirty_edge[s] = core_cycle;
+    end
+  end
+
+  // Edge 0 of each system time tick: the first clk_pkt edge after its clk_stc
+  // rise. A rise on a clk_core edge is marked, since the order of the two in
+  // one time step is not defined.
+  real    stc_rise_ns = -1.0;
+  real    pkt_edge_ns = -1.0;
+  bit     stc_rise_tied = 1'b0;
+  bit     pkt_parity;
+  longint tick_edges[$];
+  bit     tick_tied[$];
+
+  always @(posedge clk_stc) begin
+    real late;
+    late = $realtime - period_ns / 2.0;
+    stc_rise_tied = (late - period_ns * $floor(late / period_ns + 0.5)) ** 2 < 1.0e-8;
+    stc_rise_ns = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    if (phase_known && phase[0] && !test_mode) begin
+      pkt_parity = core_cycle[0];
+      if (stc_rise_ns > pkt_edge_ns || (stc_rise_tied && stc_rise_ns == pkt_edge_ns)) begin
+        tick_edges.push_back(core_cycle);
+        tick_tied.push_back(stc_rise_tied);
+        if (tick_edges.size() > 8) begin
+          void'(tick_edges.pop_front());
+          void'(tick_tied.pop_front());
+        end
+      end
+      pkt_edge_ns = $realtime;
+    end
   end
 
   //--------------------------------------------------------------------------
@@ -307,6 +366,88 @@ module tsmux_tb;
     packet = offset_packet(offset);
     queue_config(packet);
     wait_reply(packet);
+  endtask
+
+  // Write an offset and find the clk_pkt edge at which the time base becomes
+  // valid, as the interface document gives it. Two STATUS commands decoded in
+  // the clk_core cycles that end and begin at that edge must read it invalid
+  // and valid. Data waits meanwhile, so nothing holds the commands in ingress.
+  task automatic set_offset_timed(longint unsigned offset);
+    config_packet packet;
+    config_packet probes[2];
+    longint stamper_edge;
+    longint tick;
+    longint valid_edge;
+    bit tied;
+    bit found;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      wait_config_idle();
+      hold_data = 1'b1;
+      core_cycles(24);
+      packet = offset_packet(offset);
+      queue_config(packet);
+      while (packet.last_beat_cycle < 0) begin
+        core_cycles(1);
+      end
+
+      // The stamper takes the offset at the second clk_pkt edge from four clk_core edges on
+      stamper_edge = packet.last_beat_cycle + 4;
+      if (stamper_edge[0] != pkt_parity) begin
+        stamper_edge++;
+      end
+      stamper_edge += 2;
+
+      // Its tick is the first whose edge 3 is at or after that edge
+      core_cycles(60);
+      found = 1'b0;
+      foreach (tick_edges[i]) begin
+        if (!found && tick_edges[i] + 6 >= stamper_edge) begin
+          found = 1'b1;
+          tick = tick_edges[i];
+          tied = tick_tied[i];
+        end
+      end
+      if (!found) begin
+        fail("no system time tick after the offset");
+        hold_data = 1'b0;
+        return;
+      end
+      valid_edge = tick + 2 * TIME_BASE_PKT_CYCLES;
+
+      // Status commands with beats at valid_edge - 3 and valid_edge - 2
+      for (int i = 0; i < 2; i++) begin
+        probes[i] = new_config();
+        add_command(probes[i], OP_STATUS, 0, 64'd0);
+        probes[i].not_before = valid_edge - 4 + i;
+        queue_config(probes[i]);
+      end
+      wait_reply(packet);
+      wait_reply(probes[0]);
+      wait_reply(probes[1]);
+      hold_data = 1'b0;
+      if (tied) begin
+        note("the tick's clk_stc edge fell on a clk_core edge, offset written again");
+        continue;
+      end
+      note($sformatf("offset taken at cycle %0d, stamper at %0d, tick edge 0 at %0d, valid from %0d, reply at %0d",
+                     packet.last_beat_cycle, stamper_edge, tick, valid_edge, packet.answer_cycle));
+      if (valid_edge - packet.answer_cycle > 2 * REPLY_TO_VALID_PKT_CYCLES) begin
+        fail($sformatf("time base valid %0d clk_core cycles after the reply to STC_OFFSET",
+                       valid_edge - packet.answer_cycle));
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (probes[i].last_beat_cycle != valid_edge - 3 + i) begin
+          fail($sformatf("status probe %0d taken at cycle %0d, planned for %0d",
+                         i, probes[i].last_beat_cycle, valid_edge - 3 + i));
+        end else if (probes[i].answer[64 + STATUS_TIME_VALID] != (i == 1)) begin
+          fail($sformatf("time base %s in the clk_core cycle %s clk_pkt edge %0d after the tick",
+                         (i == 1) ? "not valid" : "already valid", (i == 1) ? "from" : "before",
+                         TIME_BASE_PKT_CYCLES));
+        end
+      end
+      return;
+    end
+    fail("every tick after the offset fell on a clk_core edge");
   endtask
 
   // Rates of all streams, eight commands a packet
@@ -848,7 +989,7 @@ module tsmux_tb;
 
     offset = {24'd0, random_word(), 8'(seed)};
     note($sformatf("offset %0d", offset));
-    set_offset(offset);
+    set_offset_timed(offset);
     wait_ns(8000.0);
     read_status(status);
     if (!status[STATUS_TIME_VALID]) begin
@@ -859,7 +1000,7 @@ module tsmux_tb;
     wraps_before = pcr_wraps;
     offset = PCR_MODULUS - stc_count - 64'd300;
     note($sformatf("offset %0d, the system time wraps in about 11 us", offset));
-    set_offset(offset);
+    set_offset_timed(offset);
     wait_ns(22000.0);
     if (pcr_wraps == wraps_before) begin
       fail("no PCR was seen on both sides of the modulus");
@@ -869,7 +1010,7 @@ module tsmux_tb;
     wraps_before = pcr_wraps;
     offset = 64'd7158270 * PCR_MODULUS + (PCR_MODULUS - stc_count - 64'd300);
     note($sformatf("offset %0d, a multiple of the modulus plus a wrap in 11 us", offset));
-    set_offset(offset);
+    set_offset_timed(offset);
     wait_ns(22000.0);
     if (pcr_wraps == wraps_before) begin
       fail("no PCR was seen on both sides of the modulus with a 64-bit offset");
@@ -924,7 +1065,21 @@ module tsmux_tb;
     drain(60000.0);
   endtask
 
+  // With +sweeps=N the sweep repeats, each time with the draws of the next seed
   task automatic run_reset_sweep();
+    for (int pass = 0; pass < sweeps; pass++) begin
+      if (pass > 0) begin
+        random_seed(seed + pass);
+        foreach (unit_budget[p]) begin
+          unit_budget[p] = -1;
+        end
+        note($sformatf("sweep %0d with the draws of seed %0d", pass + 1, seed + pass));
+      end
+      reset_sweep();
+    end
+  endtask
+
+  task automatic reset_sweep();
     note("each reset at its minimum length from each phase, then all together");
     for (int p = 0; p < PROGRAM_COUNT; p++) begin
       unit_min[p] = 20;
@@ -1112,6 +1267,57 @@ module tsmux_tb;
     end
     note($sformatf("program 5 delivered %0d access units, the last of 20,000 bytes", big.units_done));
     wait_config_idle();
+    pes_length_units();
+  endtask
+
+  // Access units whose PES packet is just within and far beyond 65,535 bytes
+  task automatic pes_length_units();
+    int rates[STREAMS];
+    int lengths[2];
+    int done[2];
+    real start;
+    bit waiting;
+    lengths = '{100000, 65522};
+    note("PES_packet_length: 100,000 bytes on program 5 and 65,522 bytes on program 6, both with PTS and DTS");
+    foreach (unit_budget[p]) begin
+      unit_budget[p] = 0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      unit_min[5 + i] = lengths[i];
+      unit_max[5 + i] = lengths[i];
+      pts_mode[5 + i] = 2;
+      done[i] = boards[5 + i].units_done + boards[5 + i].units.size() + 1;
+    end
+    foreach (rates[s]) begin
+      rates[s] = 0;
+    end
+    set_rates(rates, 1'b1);
+    rates[5] = 32768;
+    rates[6] = 16384;
+    set_rates(rates, 1'b1);
+    pes_length_zero = 0;
+    pes_length_full = 0;
+    unit_budget[5] = 1;
+    unit_budget[6] = 1;
+
+    // Both units out, with every byte against the model
+    start = $realtime;
+    do begin
+      core_cycles(64);
+      waiting = boards[5].units_done < done[0] || boards[6].units_done < done[1];
+    end while (waiting && $realtime - start < 120000.0);
+    note($sformatf("PES_packet_length 0 seen %0d times, 65,535 seen %0d times, after %0.0f ns",
+                   pes_length_zero, pes_length_full, $realtime - start));
+    for (int i = 0; i < 2; i++) begin
+      note($sformatf("program %0d: %0d packets, %0d units done, offset %0d, %0d stream nulls",
+                     5 + i, boards[5 + i].packets, boards[5 + i].units_done, boards[5 + i].offset, stream_nulls[5 + i]));
+    end
+    if (waiting) begin
+      fail("the access units of 100,000 and 65,522 bytes were not delivered in 120 us");
+    end
+    if (pes_length_zero != 1 || pes_length_full != 1) begin
+      fail("expected one PES header with PES_packet_length 0 and one with 65,535");
+    end
   endtask
 
   task automatic run_review_config();
@@ -1221,6 +1427,104 @@ module tsmux_tb;
     if (limited < int'(0.7 * allowed)) begin
       fail("program 0 sent far fewer packets than its buckets allow");
     end
+    wait_config_idle();
+    sweep_writes();
+  endtask
+
+  // Append the loads of the lanes that change and a context write
+  function automatic void add_context(config_packet packet, int p, program_context settings);
+    logic [255:0] word;
+    word = settings.word();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (staging_word[64 * lane +: 64] !== word[64 * lane +: 64]) begin
+        add_command(packet, OP_LOAD, lane, word[64 * lane +: 64]);
+      end
+    end
+    add_command(packet, OP_CTX_WRITE, p, 64'd0);
+  endfunction
+
+  // A context write between a program's sweep read and its update wins, so
+  // the transport headroom is the new size. Programs 8 to 11 are disabled
+  // with a large, fast leaking transport buffer and enabled again with one of
+  // 188 bytes and no leak, so each must send exactly one packet. The writes
+  // move one frame a trial, across the 64 frames of a sweep.
+  task automatic sweep_writes();
+    int rates[STREAMS];
+    int programs[$];
+    program_context contexts[$];
+    program_context settings;
+    program_context generous[4];
+    program_context tight[4];
+    config_packet packets[4];
+    int sent[4];
+    longint anchor;
+    int exact;
+    note("context writes in every frame of the leak sweep: programs 8 to 11, transport buffer 188 bytes");
+
+    // Only programs 8 to 11 on streams 8 to 11, disabled for now
+    foreach (rates[s]) begin
+      rates[s] = 0;
+    end
+    set_rates(rates, 1'b1);
+    for (int p = 8 + STREAMS; p < PROGRAM_COUNT; p++) begin
+      if (p % STREAMS >= 8 && p % STREAMS < 12) begin
+        settings = boards[p].settings.copy();
+        settings.enable = 1'b0;
+        boards[p].settings = settings;
+        programs.push_back(p);
+        contexts.push_back(settings);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      generous[i] = boards[8 + i].settings.copy();
+      generous[i].enable = 1'b0;
+      generous[i].tb_size = 10'd1023;
+      generous[i].tb_leak = 16'hFFFF;
+      tight[i] = boards[8 + i].settings.copy();
+      tight[i].enable = 1'b1;
+      tight[i].tb_size = 10'd188;
+      tight[i].tb_leak = 16'd0;
+      boards[8 + i].settings = tight[i];
+      boards[8 + i].bucket_slack = 1000000;
+      programs.push_back(8 + i);
+      contexts.push_back(generous[i]);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    for (int s = 8; s < 12; s++) begin
+      rates[s] = 12288;
+    end
+    set_rates(rates, 1'b1);
+    wait_ns(3000.0);
+
+    // One trial a frame of the sweep
+    anchor = core_cycle;
+    exact = 0;
+    for (int trial = 0; trial < 64; trial++) begin
+      wait_config_idle();
+      for (int i = 0; i < 4; i++) begin
+        packets[i] = new_config();
+        add_context(packets[i], 8 + i, generous[i]);
+        add_context(packets[i], 8 + i, tight[i]);
+      end
+      while ((core_cycle - anchor) % SWEEP_CYCLES != (3 * trial) % SWEEP_CYCLES) begin
+        core_cycles(1);
+      end
+      for (int i = 0; i < 4; i++) begin
+        sent[i] = boards[8 + i].packets;
+        queue_config(packets[i]);
+      end
+      wait_ns(1300.0);
+      for (int i = 0; i < 4; i++) begin
+        if (boards[8 + i].packets - sent[i] != 1) begin
+          fail($sformatf("trial %0d: program %0d sent %0d packets after its transport buffer was set to 188 bytes",
+                         trial, 8 + i, boards[8 + i].packets - sent[i]));
+        end else begin
+          exact++;
+        end
+      end
+    end
+    note($sformatf("64 trials: %0d of 256 writes were followed by exactly one packet", exact));
     wait_config_idle();
   endtask
 
@@ -1483,6 +1787,7 @@ module tsmux_tb;
                        p, boards[p].units.size()));
       end
     end
+    no_credit_room();
 
     // Review case S5: realign the PCR with the encoders' time base after an stc reset
     note("PCR realigned with the encoders' PTS time base after an stc reset");
@@ -1500,11 +1805,101 @@ module tsmux_tb;
     drain(40000.0);
   endtask
 
+  // A segment without a credit into a ring with room for exactly one more
+  // segment is stored. Programs 26 to 31, disabled, fill 24 words with their
+  // four credits, and their fifth segment follows the fourth after 0 to 5
+  // idle cycles, so it meets the credit return at every point.
+  task automatic no_credit_room();
+    raw_segment segments[$];
+    raw_segment segment;
+    program_board board;
+    access_unit unit;
+    int programs[$];
+    program_context contexts[$];
+    logic [63:0] status;
+    int errors_before;
+    int without;
+    real start;
+    bit waiting;
+    note("segments without a credit into rings with 8 free words");
+    read_status(status);
+    errors_before = int'(status[15:0]);
+    for (int p = 26; p < 32; p++) begin
+      board = start_program(p, 8 + (p - 16) % 8, 1'b0);
+      sending[p] = 1'b0;
+      board.settings.enable = 1'b0;
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+
+    // Segments of 8, 8, 4 and 4 words, then 8 beats without a credit
+    for (int p = 26; p < 32; p++) begin
+      unit = directed_unit(boards[p], 31 * 16);
+      segment = raw(p, 1'b1, 1'b1);
+      segment.data.push_back(unit.descriptor());
+      segment.keep.push_back(16'hFFFF);
+      add_payload(segment, unit, 0, 7);
+      raw_queue.push_back(segment);
+      segment = raw(p, 1'b0, 1'b1);
+      add_payload(segment, unit, 7, 15);
+      raw_queue.push_back(segment);
+      segment = raw(p, 1'b0, 1'b1);
+      add_payload(segment, unit, 15, 19);
+      raw_queue.push_back(segment);
+      segment = raw(p, 1'b0, 1'b1);
+      add_payload(segment, unit, 19, 23);
+      raw_queue.push_back(segment);
+      segment = raw(p, 1'b0, 1'b1);
+      add_payload(segment, unit, 23, 31);
+      segment.delay = p - 26;
+      raw_queue.push_back(segment);
+      segments.push_back(segment);
+    end
+    while (raw_queue.size() > 0) begin
+      core_cycles(8);
+    end
+    wait_ns(2000.0);
+
+    // Every unit must arrive whole once its program is enabled
+    foreach (programs[i]) begin
+      boards[programs[i]].settings.enable = 1'b1;
+    end
+    write_contexts(programs, contexts);
+    start = $realtime;
+    do begin
+      core_cycles(16);
+      waiting = 1'b0;
+      foreach (programs[i]) begin
+        if (!boards[programs[i]].idle()) begin
+          waiting = 1'b1;
+        end
+      end
+    end while (waiting && $realtime - start < 20000.0);
+    foreach (programs[i]) begin
+      if (!boards[programs[i]].idle()) begin
+        fail($sformatf("program %0d: the segment without a credit after %0d idle cycles was not stored",
+                       programs[i], programs[i] - 26));
+      end
+    end
+    without = 0;
+    foreach (segments[i]) begin
+      without += !segments[i].had_credit;
+    end
+    read_status(status);
+    note($sformatf("%0d of 6 sent without a credit, ingress error count rose by %0d",
+                   without, int'(status[15:0]) - errors_before));
+    if (int'(status[15:0]) - errors_before > without) begin
+      fail("more segments counted without a credit than were sent without one");
+    end
+  endtask
+
   // Dues of odd rates while every accumulator counts from zero
   task automatic schedule_dues();
     int rates[STREAMS];
     int exact;
-    int served;
+    int prompt[STREAMS];
     note("dues: 16 streams at rates with odd low bits, accumulators from zero");
 
     // Start every stream once, straight after power-up
@@ -1520,17 +1915,15 @@ module tsmux_tb;
     wait_ns(720.0 * SLOT_NS);
     due_active = 1'b0;
 
-    // Require a few exactly timed dues on every stream
-    exact = 0;
-    served = 0;
+    // Every departure in its slot, and a few on every stream in slot n + 3
+    exact = due_check(core_cycle, prompt);
     foreach (rates[s]) begin
-      exact += due_exact[s];
-      served += due_count[s];
-      if (due_exact[s] < 3) begin
-        fail($sformatf("stream %0d: only %0d of %0d dues timed exactly", s, due_exact[s], due_count[s]));
+      if (prompt[s] < 3) begin
+        fail($sformatf("stream %0d: only %0d dues left in slot n + 3", s, prompt[s]));
       end
     end
-    note($sformatf("dues: %0d served, %0d of them timed to the slot", served, exact));
+    note($sformatf("dues: %0d served, each in its slot, %0d of them in slot n + 3",
+                   due_seen_edge.size(), exact));
   endtask
 
   // Six access units of at most 16 bytes waiting in every ring at once
@@ -1741,6 +2134,99 @@ module tsmux_tb;
     schedule_leaks();
   endtask
 
+  // Clock every domain from clk_core with test_mode high and scan_en low,
+  // while the egress is idle. The bench counts a system time tick and a clk_eg
+  // cycle on every clk_core edge of the window, so the PCRs and the slot grid
+  // after it show whether the block did the same.
+  task automatic capture_window(string stc_drive, int cycles, int rate);
+    int rates[STREAMS];
+    longint unsigned ticks;
+    longint eg_before;
+    int checked;
+    logic [63:0] status;
+
+    // Stop the streams and let every due leave
+    foreach (rates[s]) begin
+      rates[s] = 0;
+    end
+    set_rates(rates, 1'b1);
+    wait_config_idle();
+    wait_ns(40.0 * SLOT_NS);
+
+    // Switch while clk_core and clk_stc are low, so neither tree sees an edge
+    if (clk_stc) begin
+      @(negedge clk_stc);
+    end
+    stc_held = 1'b1;
+    @(negedge clk_core);
+    #(period_ns / 10.0);
+    test_mode = 1'b1;
+    ticks = stc_total;
+    eg_before = eg_cycles;
+    note($sformatf("test mode for %0d clk_core cycles, clk_stc %s", cycles, stc_drive));
+
+    // Drive clk_stc in a way that the block must ignore
+    fork
+      begin
+        case (stc_drive)
+          "held high": begin
+            #(period_ns * 2.3);
+            clk_stc = 1'b1;
+          end
+          "at 270 MHz": begin
+            forever begin
+              #1.851;
+              if (!test_mode) begin
+                break;
+              end
+              clk_stc = !clk_stc;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    join_none
+    repeat (cycles) @(posedge clk_core);
+    @(negedge clk_core);
+    #(period_ns / 10.0);
+    test_mode = 1'b0;
+    clk_stc = 1'b0;
+    stc_held = 1'b0;
+    note($sformatf("functional again after %0d system time ticks and %0d clk_eg cycles",
+                   stc_total - ticks, eg_cycles - eg_before));
+    if (stc_total - ticks != longint'(cycles)) begin
+      fail($sformatf("the bench counted %0d ticks in %0d test mode cycles", stc_total - ticks, cycles));
+    end
+
+    // The time base must carry on from the count that clk_core advanced
+    checked = pcr_valid_seen;
+    uniform_rates(rate, 1'b1);
+    wait_ns(8000.0);
+    read_status(status);
+    if (!status[STATUS_TIME_VALID]) begin
+      fail("the time base is not valid after the test mode window");
+    end
+    note($sformatf("%0d PCRs checked after the window", pcr_valid_seen - checked));
+    if (pcr_valid_seen - checked < 4) begin
+      fail("too few PCRs after the test mode window to check the system time");
+    end
+  endtask
+
+  task automatic run_test_mode();
+    note("test mode: capture cycles with every internal clock on clk_core");
+    for (int p = 0; p < 32; p++) begin
+      unit_min[p] = 60;
+      unit_max[p] = 900;
+    end
+    light_setup(32, 16, 3072);
+    wait_ns(6000.0);
+    capture_window("held low", 1999, 3072);
+    capture_window("held high", 2400, 3072);
+    capture_window("at 270 MHz", 3001, 3072);
+    drain(40000.0);
+  endtask
+
   //--------------------------------------------------------------------------
   // Run control
 
@@ -1754,6 +2240,9 @@ module tsmux_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    if (!$value$plusargs("sweeps=%d", sweeps)) begin
+      sweeps = 1;
+    end
     random_seed(seed);
     data_seed = seed * 32'h2545F491;
     stc_start_ns = real'(random_word() % 37037) / 1000.0;
@@ -1764,12 +2253,13 @@ module tsmux_tb;
       "workload":      watchdog_ns = 250000.0;
       "pcr":           watchdog_ns = 150000.0;
       "resets":        watchdog_ns = 200000.0;
-      "reset_sweep":   watchdog_ns = 250000.0;
+      "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
       "pkt_resets":    watchdog_ns = 400000.0;
       "review_ring":   watchdog_ns = 150000.0;
       "review_au":     watchdog_ns = 250000.0;
       "review_config": watchdog_ns = 500000.0;
       "schedule":      watchdog_ns = 400000.0;
+      "test_mode":     watchdog_ns = 200000.0;
       default:         watchdog_ns = 250000.0;
     endcase
 
@@ -1782,9 +2272,13 @@ module tsmux_tb;
         #(stc_start_ns);
         forever begin
           #18.518;
-          clk_stc = 1'b1;
+          if (!stc_held) begin
+            clk_stc = 1'b1;
+          end
           #18.519;
-          clk_stc = 1'b0;
+          if (!stc_held) begin
+            clk_stc = 1'b0;
+          end
         end
       end
       begin
@@ -1808,6 +2302,7 @@ module tsmux_tb;
       "review_config": run_review_config();
       "protocol":      run_protocol();
       "schedule":      run_schedule();
+      "test_mode":     run_test_mode();
       default:         fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

@@ -141,6 +141,7 @@ package tsmux_tb_pkg;
   bit          random_segments = 1'b1;
   int          idle_percent = 5;
   int          credit_delay = 0;
+  bit          hold_data = 1'b0;
   bit          pts_from_time = 1'b0;
   int unsigned data_seed = 0;
 
@@ -155,6 +156,8 @@ package tsmux_tb_pkg;
     int           program_number;
     bit           first;
     bit           spend_credit;
+    int           delay;
+    bit           had_credit;
     logic [127:0] data[$];
     logic [15:0]  keep[$];
   endclass
@@ -182,6 +185,9 @@ package tsmux_tb_pkg;
     bit           exclusive;
     bit           lifts_transport_ban;
     program_board moved;
+    int           rate_streams[$];
+    longint       last_beat_cycle;
+    longint       answer_cycle;
   endclass
 
   config_packet   config_queue[$];
@@ -202,6 +208,7 @@ package tsmux_tb_pkg;
     packet.offset_at  = -1;
     packet.not_before = 0;
     packet.number     = config_count++;
+    packet.last_beat_cycle = -1;
     return packet;
   endfunction
 
@@ -212,6 +219,7 @@ package tsmux_tb_pkg;
     tag = next_tag;
     next_tag++;
     packet.beats.push_back(command(opcode, tag, 6'(index), data));
+    packet.rate_streams.push_back(-1);
     packet.last_tag = tag;
     if ((opcode == OP_CTX_WRITE || opcode == OP_CTX_READ) && index >= PROGRAM_COUNT) begin
       packet.status[BAD_INDEX] = 1'b1;
@@ -251,7 +259,11 @@ package tsmux_tb_pkg;
         end
       end
       OP_RATE: begin
-        packet.status[RATE_SUM] |= block_rates.apply(index % STREAMS, int'(data[15:0]));
+        if (block_rates.apply(index % STREAMS, int'(data[15:0]))) begin
+          packet.status[RATE_SUM] = 1'b1;
+        end else begin
+          packet.rate_streams[packet.beats.size() - 1] = index % STREAMS;
+        end
       end
       OP_STC_OFFSET: begin
         packet.offset_write = 1'b1;
@@ -670,66 +682,120 @@ package tsmux_tb_pkg;
     end
   endfunction
 
-  // Due timing while every accumulator counts from zero. A departure that
-  // follows a slot without a transport packet waited for nothing, so it
-  // leaves a fixed time after its carry and pins the stream's timing.
+  // Latencies in clk_core edges, counted as core_cycle reads at the edge
+  localparam int SLOT_EDGES      = 4 * SLOT_CYCLES;
+  localparam int DUE_LAG_EDGES   = 3 * SLOT_EDGES;
+  localparam int RATE_LAG_EDGES  = 8;
+  localparam int PORT_LAG_EDGES  = 4;
+  localparam int SWEEP_CYCLES    = 192;
+
+  // clk_pkt cycles from edge 0 of the offset's tick to a valid time base,
+  // and at most from the reply's departure
+  localparam int TIME_BASE_PKT_CYCLES      = 43;
+  localparam int REPLY_TO_VALID_PKT_CYCLES = 46;
+
+  // RATE commands on their way to the egress. The bench follows the
+  // configuration controller: one changed stream a clk_eg cycle, lowest first.
+  longint rate_taken_edge[$];
+  int     rate_taken_stream[$];
+  bit     rate_dirty[STREAMS];
+  longint rate_dirty_edge[STREAMS];
+  longint rate_launch[STREAMS];
+
+  // A slot boundary seen at the egress port
+  longint grid_edge = -1;
+
+  // First slot boundary at or after a cycle
+  function automatic longint boundary_from(longint cycle);
+    longint late;
+    late = ((cycle - grid_edge) % SLOT_EDGES + SLOT_EDGES) % SLOT_EDGES;
+    return (late == 0) ? cycle : cycle + SLOT_EDGES - late;
+  endfunction
+
+  // Due timing while every accumulator counts from zero. The dues of each
+  // stream follow from the boundary that first adds its rate, and they leave
+  // one a slot in the order of their boundaries, so every departure is known
+  // to the clk_eg cycle.
   bit     due_active = 1'b0;
   int     due_rate[STREAMS];
-  int     due_count[STREAMS];
-  int     due_exact[STREAMS];
-  bit     due_anchored[STREAMS];
-  longint due_anchor[STREAMS];
-  longint due_last_slot = -10;
-  longint due_last_carry = -1;
-  int     due_last_stream = -1;
+  longint due_seen_edge[$];
+  int     due_seen_stream[$];
 
-  // Boundary, counted from the first add, at which a stream carries for the n-th time
-  function automatic longint due_carry(int stream, int number);
-    return (longint'(number) * RATE_ONE + due_rate[stream] - 1) / due_rate[stream];
+  function automatic void due_departure(int stream, longint cycle);
+    if (due_active) begin
+      due_seen_edge.push_back(cycle);
+      due_seen_stream.push_back(stream);
+    end
   endfunction
 
-  function automatic void due_departure(int stream, longint slot);
-    int number;
-    longint carry;
-    longint predicted;
-    bit waited;
-    waited = (slot == due_last_slot + 1);
-    due_last_slot = slot;
-    if (!due_active || due_rate[stream] == 0) begin
-      return;
-    end
-    number = ++due_count[stream];
-    carry = due_carry(stream, number);
-    if (!waited && !due_anchored[stream]) begin
-      due_anchored[stream] = 1'b1;
-      due_anchor[stream] = slot - carry;
-    end
-    if (!due_anchored[stream]) begin
-      return;
-    end
+  // Check the departures up to a cycle against the dues. Returns how many
+  // left in slot n + 3, with each stream's share in counts.
+  function automatic int due_check(longint last_edge, ref int counts[STREAMS]);
+    longint dues[$];
+    longint boundary;
+    longint departure;
+    longint previous;
+    int stream;
+    int seen;
+    int prompt;
 
-    // Check the slot against the carry
-    predicted = due_anchor[stream] + carry;
-    if (!waited) begin
-      due_exact[stream]++;
-      if (slot != predicted) begin
-        fail($sformatf("stream %0d: due %0d at rate %0d leaves in slot %0d, the carry gives slot %0d",
-                       stream, number, due_rate[stream], slot, predicted));
+    // Every carry of every stream, keyed by boundary and then stream
+    for (int s = 0; s < STREAMS; s++) begin
+      counts[s] = 0;
+      if (due_rate[s] == 0) begin
+        continue;
       end
-    end else if (slot < predicted) begin
-      fail($sformatf("stream %0d: due %0d leaves in slot %0d, before its carry allows (slot %0d)",
-                     stream, number, slot, predicted));
+      boundary = boundary_from(rate_launch[s] + RATE_LAG_EDGES);
+      for (longint added = 1; boundary + DUE_LAG_EDGES + PORT_LAG_EDGES <= last_edge; added++) begin
+        if ((added * due_rate[s]) / RATE_ONE != ((added - 1) * due_rate[s]) / RATE_ONE) begin
+          dues.push_back(boundary * STREAMS + s);
+        end
+        boundary += SLOT_EDGES;
+      end
     end
+    dues.sort();
 
-    // Check that dues leave in the order of their carries, and of their streams within one
-    if (due_last_stream >= 0 && (predicted < due_last_carry ||
-        (predicted == due_last_carry && stream <= due_last_stream))) begin
-      fail($sformatf("stream %0d: due of slot %0d served after stream %0d's due of slot %0d",
-                     stream, predicted, due_last_stream, due_last_carry));
+    // Serve them one a slot, from three slots after their boundary
+    seen = 0;
+    prompt = 0;
+    previous = -SLOT_EDGES;
+    foreach (dues[i]) begin
+      boundary = dues[i] / STREAMS;
+      stream = int'(dues[i] % STREAMS);
+      departure = boundary + DUE_LAG_EDGES;
+      if (departure < previous + SLOT_EDGES) begin
+        departure = previous + SLOT_EDGES;
+      end
+      previous = departure;
+      if (departure + PORT_LAG_EDGES > last_edge) begin
+        break;
+      end
+      if (seen >= due_seen_edge.size()) begin
+        fail($sformatf("stream %0d: due of the boundary at cycle %0d did not leave (expected at cycle %0d)",
+                       stream, boundary, departure + PORT_LAG_EDGES));
+        return prompt;
+      end
+      if (due_seen_stream[seen] != stream || due_seen_edge[seen] != departure + PORT_LAG_EDGES) begin
+        fail($sformatf("stream %0d: due of the boundary at cycle %0d should leave at cycle %0d, stream %0d left at cycle %0d",
+                       stream, boundary, departure + PORT_LAG_EDGES, due_seen_stream[seen], due_seen_edge[seen]));
+        return prompt;
+      end
+      if (departure == boundary + DUE_LAG_EDGES) begin
+        prompt++;
+        counts[stream]++;
+      end
+      seen++;
     end
-    due_last_carry = predicted;
-    due_last_stream = stream;
+    while (seen < due_seen_edge.size() && due_seen_edge[seen] <= last_edge) begin
+      fail($sformatf("stream %0d left at cycle %0d with no due", due_seen_stream[seen], due_seen_edge[seen]));
+      seen++;
+    end
+    return prompt;
   endfunction
+
+  // PES headers seen at the limits of PES_packet_length
+  int pes_length_zero = 0;
+  int pes_length_full = 0;
 
   // Expected packet check
   function automatic string field_name(int index, ts_packet expected);
@@ -868,6 +934,12 @@ package tsmux_tb_pkg;
       return;
     end
     board.gap_allowance = 0;
+    if (mismatch < 0 && expected.first && pes_packet_length(unit) == 0) begin
+      pes_length_zero++;
+    end
+    if (mismatch < 0 && expected.first && pes_packet_length(unit) == 65535) begin
+      pes_length_full++;
+    end
     if (mismatch >= 0) begin
       fail($sformatf("stream %0d program %0d unit %0d offset %0d cc %0d: byte %0d (%s) is %02h, expected %02h",
                      stream, board.program_number, unit.number, board.offset, board.cc, mismatch,

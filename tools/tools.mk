@@ -22,9 +22,9 @@ EQUIVALENCE = eqcheck --config job.yaml
 SIMULATE = tools/simulate.sh
 export SIMULATE
 
-# Bench sized to another program count, as $(call BENCH_OPTIONS,COUNT)
+# Simulator options of the bench when a check runs it
 # The bench sets no timescale of its own, so it is given here.
-BENCH_OPTIONS = --timescale 1ns/1ps -DTSMUX_PROGRAMS=$(1)
+BENCH_OPTIONS = --timescale 1ns/1ps
 
 # Clock tree builder
 # Bound the skew, or the builder spends it on timing. The bound must leave

@@ -20,7 +20,7 @@ SHELL := /bin/bash
 	check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread \
 	check-vt-share check-utilization check-views checks \
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
-	check-vt-share-case check-utilization-case check-views-case check-cases \
+	check-vt-share-case check-utilization-case check-views-case check-cases programs programs-case \
 	clock-report clock-report-case timing-exceptions timing-exceptions-case \
 	records cell-classes sram-margin worst-paths
 
@@ -314,8 +314,36 @@ check-cases:
 	echo "check cases: $$failed of $(words $(CHECK_CASES)) failed"; \
 	test $$failed -eq 0
 
+# Other program counts
+# Each count of PROGRAMS gets the workload and pcr runs and its own synthesis.
+PROGRAMS := 56 64
+PROGRAMS_DIR := build/programs
+
+programs:
+	@failed=0; \
+	for count in $(PROGRAMS); do \
+	  $(MAKE) --no-print-directory programs-$$count || failed=$$((failed + 1)); \
+	done; \
+	echo "programs: $$failed of $(words $(PROGRAMS)) counts failed"; \
+	test $$failed -eq 0
+
+programs-%: $(PROGRAMS_DIR)/synth_%/synth.v
+	@echo "== bench runs and cell count at $* programs"
+	python3 scripts/check_programs.py --programs $* --netlist $< --out $(PROGRAMS_DIR)/bench_$* \
+	  --simulator-options="$(BENCH_OPTIONS)"
+
+PROGRAMS_NETLISTS = $(foreach count,$(PROGRAMS),$(PROGRAMS_DIR)/synth_$(count)/synth.v)
+$(PROGRAMS_NETLISTS): $(PROGRAMS_DIR)/synth_%/synth.v: $(RTL) $(FUNC_SDC) tools/synth.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	@echo "== synthesis at $* programs"
+	SYNTH_PARAMETERS=NUM_PROGRAMS=$* $(SYNTHESIZE) $(TOP) $(FUNC_SDC) $(@D) $(RTL) 2>&1 | tee $(@D)/synth.log
+
+programs-case:
+	@echo "== program count check on tests/cases/programs_low_egress.log, which must fail"
+	$(call expect_failure,python3 scripts/check_programs.py --programs 56 --log workload=tests/cases/programs_low_egress.log --out build/checks/programs_case)
+
 # Continuous integration
-CI_STEPS := function place equivalence early floorplan-check floorplan-check-case
+CI_STEPS := function place equivalence early floorplan-check floorplan-check-case programs programs-case
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -92,18 +92,18 @@ Other runs at 56 and 64
 -----------------------
 
 All twelve runs of ``design.json`` were run once by hand at 56 and at 64
-programs. All pass at 56. At 64, ``review_ring`` fails::
+programs. All passed at 56. At 64, ``review_ring`` failed::
 
     [723.125 ns] programs 0 to 56 in steps of 8 on streams 0 to 7 at 8192/65536
     [69481.875 ns] ERROR: drain: program 56 still holds 1 access units (offset 0)
-    [72481.875 ns] ERROR: program 56: 0 credits after its ring emptied, expected 4
 
 The run puts every eighth program on ring SRAM 0 with a stream of its own at
-8,192/65,536. At 64 programs that makes eight streams and a rate sum of
-65,536, above the limit of 65,408, so the block refuses the rate of stream 7
-(as the bench predicts in the reply) and program 56 is never served. The
-fault lies in the rates that the run chooses, not in the block. The run
-needs rates that sum to at most 65,408 at 64 programs.
+8,192/65,536. At 64 programs that made eight streams and a rate sum of
+65,536, above the limit of 65,408, so the block refused the rate of stream 7
+and program 56 was never served. The fault lay in the rates that the run
+chose, not in the block. The run now gives each stream at most 65,408
+divided by the number of streams (8,176 at 64, still 8,192 at 48), and it
+passes at 64 and 48 in the four-state simulator.
 
 Bad inputs
 ----------

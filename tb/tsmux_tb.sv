@@ -1158,6 +1158,7 @@ module tsmux_tb;
 
   task automatic run_review_ring();
     int sharing;
+    int share_rate;
     int rates[STREAMS];
     int programs[$];
     program_context contexts[$];
@@ -1177,12 +1178,14 @@ module tsmux_tb;
     end
     write_contexts(programs, contexts);
     wait_config_idle();
+    // Keep the rate sum within the limit when eight programs share the SRAM
+    share_rate = (sharing * 8192 > RATE_SUM_LIMIT) ? RATE_SUM_LIMIT / sharing : 8192;
     foreach (rates[s]) begin
-      rates[s] = (s < sharing) ? 8192 : 0;
+      rates[s] = (s < sharing) ? share_rate : 0;
     end
     set_rates(rates, 1'b1);
-    note($sformatf("programs 0 to %0d in steps of 8 on streams 0 to %0d at 8192/65536",
-                   RING_SRAMS * (sharing - 1), sharing - 1));
+    note($sformatf("programs 0 to %0d in steps of 8 on streams 0 to %0d at %0d/65536",
+                   RING_SRAMS * (sharing - 1), sharing - 1, share_rate));
     wait_ns(8000.0);
     ingress_stalls = 0;
     measure(512);

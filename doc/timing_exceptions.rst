@@ -44,8 +44,8 @@ Counting the endpoints describes, and what makes it safe.
        selects the VCXO clock at the mux, so clk_core does not reach the
        clk_stc registers.
      - ``test_mode`` is a static input (interface document, section Ports).
-       The testbench holds it at 0 (verification document, section
-       Testbench).
+       The testbench holds it at 0 outside the capture windows of its
+       ``test_mode`` run (verification document, section Testbench).
    * - ``set_case_analysis 0``
      - ``scan_en``
      - the scan enable of every scan flop and the test enable of every other

@@ -214,6 +214,35 @@ Each multicycle path is listed in the SDC with its reason, and the testbench
 asserts that its launch registers change only on the clk_core edges that end
 a ``pkt_last`` or ``eg_last`` cycle.
 
+SRAM timing
+~~~~~~~~~~~
+
+The kit has only typical views of the three SRAM types, so the SDCs derate
+the SRAMs' delays and their setup and hold checks by 10%, where the other
+cells take the 5% on-chip variation. A hold of 50 ps in the view becomes
+55 ps. Every figure that rests on an SRAM path is an estimate. The SRAM
+paths keep this much slack beyond the derated checks in the functional
+mode (run ``signoff-5``, runs/sram_margin.rst by pin group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup, slow
+     - Setup, typical
+     - Hold, typical
+     - Hold, fast
+   * - Address, data and enable inputs
+     - 395 ps
+     - 645 ps
+     - 46 ps
+     - 12 ps
+   * - Read data to their registers
+     - 390 ps
+     - 590 ps
+     - 183 ps
+     - 183 ps
+
 Resets
 ------
 
@@ -754,8 +783,11 @@ test enable on ``scan_en``, except the two divider gates, whose test enable
 is ``test_mode``. Every SRAM, clock gate, clock mux and
 synchronizer stands behind a wrapper, and only the wrappers name kit cells.
 All flops except the synchronizers' first stages are scan flops, in 16
-chains stitched by placement. No chain crosses from one clock tree to another
-without a lockup latch, and no chain ends on a synchronizer's first stage.
+chains. The chains are first stitched by place, and once the clock trees are
+built the flops of each clock port are ordered again leaf by leaf, so that
+consecutive flops share a clock buffer and their links need no hold buffers.
+No chain crosses from one clock tree to another without a lockup latch, and
+no chain ends on a synchronizer's first stage.
 
 In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, the divider gates
 pass every clk_core pulse, the stc branch takes clk_core through its test
@@ -776,5 +808,27 @@ Size
 the link rate and the 13 macros do not change with it. The first synthesis
 gave 61,285 cells with 64 programs and 48,713 with 48, about 790 cells a
 program, so the default is 48, which comes nearest to 50,000 placed cells.
+The frozen RTL gives 48,390, 51,520 and 55,361 cells (SRAMs included) at 48,
+56 and 64 programs, about 440 a program.
+
+The layout adds about 8,000 cells to the 48,377 of synthesis, counted by
+class in the run records. Each class that stays has its reason:
+
+- Setup repair, about 3,200 cells, mostly at placement. A third drive a few
+  wide nets: the ingress output register, whose 128 bits reach all eight
+  ring SRAMs along the 206 um north row, and the 48 fetch selects, each of
+  which enables one program's state bank. The rest are spread over the
+  800 MHz paths.
+- The scan enable tree, about 900 buffers for the scan enables of 16,942
+  flops and the test enables of 184 clock gates.
+- The clock trees, about 1,140 cells for 17,013 registers and 13 SRAMs.
+- Hold buffers, about 2,800. The SRAMs ask 55 ps of hold with the 10%
+  check derate, against a flop's 37 ps clock to output at the fast corner,
+  so most SRAM inputs need one or two. Input ports count their minimum
+  delay of 0 from the mean clock arrival, so ingress registers on later
+  leaves need some. The scan links that still join two clock leaves need
+  the rest. Clocking the SRAMs ahead of their registers would save some,
+  but spends the skew that the clk_core to clk_pkt paths through the ring
+  SRAMs rely on.
 Program numbers at or above ``NUM_PROGRAMS`` are refused at ingress and by
 configuration, and their ``ing_space`` bits stay low.

@@ -17,6 +17,13 @@ REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-p
 EQUIVALENCE_JOB = tclsh tools/eqcheck/job.tcl
 EQUIVALENCE = eqcheck --config job.yaml
 
+# Mutant proofs
+# A mutant's reference is the golden and the original netlist the candidate.
+MUTANT_REFERENCE = tools/eqcheck/reference.sh $(TOP)
+MUTANT_JOB = tclsh tools/eqcheck/mutant_job.tcl
+MUTANT_VERDICT = python3 tools/eqcheck/verdict.py
+UNIT_SYNTHESIZE = tools/eqcheck/unit_synth.sh
+
 # Simulation
 # Called as $(SIMULATE) TOP LIST [PLUSARGS] by the checks under scripts/.
 SIMULATE = tools/simulate.sh

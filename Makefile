@@ -22,7 +22,8 @@ SHELL := /bin/bash
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
 	check-vt-share-case check-utilization-case check-views-case check-cases programs programs-case \
 	clock-report clock-report-case timing-exceptions timing-exceptions-case \
-	records cell-classes sram-margin worst-paths
+	records cell-classes sram-margin worst-paths \
+	mutant-proofs mutant-proofs-case
 
 all: place
 
@@ -151,6 +152,17 @@ equivalence: $(RESULTS)/place.v
 	$(EQUIVALENCE_JOB) $(EQUIVALENCE_DIR) $(RESULTS)/place.v $(RESULTS)/synth_stages
 	logs="$$(realpath $(LOGS))" && cd "$$(realpath $(EQUIVALENCE_DIR))" && $(EQUIVALENCE) 2>&1 | tee "$$logs/equivalence.log"
 
+# Equivalence proofs of the mutants that survive the bench
+MUTANT_BUDGET ?= 300
+PROVE_MUTANTS = python3 scripts/prove_mutants.py --netlist $(RESULTS)/synth.v --stages $(RESULTS)/synth_stages \
+	--reference "$(MUTANT_REFERENCE)" --unit-synthesize "$(UNIT_SYNTHESIZE)" --job "$(MUTANT_JOB)" \
+	--check "$(EQUIVALENCE)" --verdict "$(MUTANT_VERDICT)" --budget $(MUTANT_BUDGET)
+
+mutant-proofs: $(RESULTS)/synth.v
+	@echo "== equivalence proofs of the surviving mutants"
+	@mkdir -p $(LOGS)
+	$(PROVE_MUTANTS) --list scripts/mutants.toml --out $(RESULTS)/mutant_proofs 2>&1 | tee $(LOGS)/mutant_proofs.log
+
 early: $(RESULTS)/place.def
 	@echo "== early sign-off of the placed design"
 	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) --early $(RESULTS)/place.def
@@ -226,7 +238,7 @@ timing-exceptions:
 	$(TIMING_REPORT) exceptions --out $(CLOCK_REPORT_OUT) --publish
 
 CHECKS := check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread check-vt-share check-utilization \
-	check-views clock-report timing-exceptions
+	check-views clock-report timing-exceptions mutant-proofs
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -304,8 +316,20 @@ timing-exceptions-case:
 	done; \
 	echo "The report named both faults of the case"
 
+# The log must also show both differences, so that a run that fails for
+# another reason does not count.
+mutant-proofs-case: $(RESULTS)/synth.v
+	@echo "== mutant proofs on tests/cases/mutant_caught.toml, which must fail"
+	@mkdir -p $(RESULTS)/mutant_proofs_case
+	$(call expect_failure,$(PROVE_MUTANTS) --list tests/cases/mutant_caught.toml --out $(RESULTS)/mutant_proofs_case | tee $(RESULTS)/mutant_proofs_case/proofs.log)
+	@for miss in 'mutant 6: not equivalent on packetizer' 'mutant 30: not equivalent, at port ing_tready' \
+	  '2 expected equivalent and not proved, 0 runs failed'; do \
+	  grep -qF "$$miss" $(RESULTS)/mutant_proofs_case/proofs.log || { echo "Error: the proofs did not say: $$miss"; exit 1; }; \
+	done; \
+	echo "The proofs found both differences of the case"
+
 CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
-	check-views-case clock-report-case timing-exceptions-case
+	check-views-case clock-report-case timing-exceptions-case mutant-proofs-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \

@@ -6,7 +6,7 @@ model that was written from the interface document and the specification. It
 drives the ingress port as the NoC sender does, samples the egress port as the
 encapsulator does, configures the block in band, and compares every reply,
 every transport packet and every PCR with what the model predicts. The block
-stands once, as ``dut``, with its default parameters. Every run prints its
+stands once, as ``dut``, with the parameters of the block's package. Every run prints its
 progress and ends with the line ``BENCH PASS`` or ``BENCH FAIL``, and a
 failure is also raised with ``$error``.
 
@@ -373,6 +373,55 @@ reply to ``STC_OFFSET`` leaves. A tick whose ``clk_stc`` rise falls on a
 clk_core edge cannot be placed, since the order of the two in one time step is
 not defined, and the offset is then written again.
 
+Surviving mutants
+-----------------
+
+Three mutants of the sign-off run's draw survive the bench: 15 (bit 8 of
+the PES header padding inverted), 104 (every item of a packet reads the
+ring) and 106 (the PCR mirror advances during a reload). ``make
+mutant-proofs`` takes them, and the mutants 97, 100 and 109 that the bench
+now catches, from ``scripts/mutants.toml``, applies each change to a copy of
+the RTL in the build folder, and proves the copy equal or not equal to the
+original. The equivalence checker decided none of them on the whole block,
+so each is proved on the unit that holds the change. Equality at a unit's
+ports gives equality at the block's ports, because the rest of the block is
+unchanged. A difference at a unit's ports shows only that the unit can
+differ under inputs that the block may never give. The target fails unless
+every mutant listed as equivalent is proved so, and ``make
+mutant-proofs-case`` shows it failing on two mutants that the bench
+catches. One run takes about 14 minutes, and ``make signoff`` runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+     - Proof
+   * - 15
+     - equivalent
+     - packetizer, a miter from every register at 0, since the equivalence
+       checker left it undecided
+   * - 97
+     - not equivalent on the scheduler, caught by ``review_config``
+     - equivalence checker from any start state
+   * - 100, 109
+     - not equivalent on ingress, caught by ``protocol``
+     - equivalence checker from any start state
+   * - 104
+     - not equivalent on the packetizer
+     - equivalence checker after reset
+   * - 106
+     - equivalent
+     - PCR stamper in a harness whose ``clk_stc`` edges come at least 14
+       clk_pkt cycles apart, the PCR compared only while valid, miter
+
+Mutant 106 is equivalent only because of the clock ratio: with ``clk_stc``
+edges 5 clk_pkt cycles apart the pending tick count wraps and the PCR
+differs. Mutant 104 stays open. It shows at the ports only as extra cycles
+with ``ing_tready`` low, because each packet then reads its ring SRAM 14
+times, one more than the specification's budget of 13, and no run counts
+those reads.
+
 What is not checked
 -------------------
 
@@ -384,8 +433,10 @@ What is not checked
 - Scan shift and the ``shift`` mode, which other scripts cover. In the RTL,
   ``scan_en`` high only opens the clock gates, because the chains are
   stitched in the layout, so no run drives it.
-- Program counts other than the default, and the stability of the
-  multicycle launch registers, which the RTL's own assertions check.
+- Program counts other than the default, except the ``workload`` and
+  ``pcr`` runs at 56 and 64 programs that ``make programs`` makes with a
+  copy of the block's package, and the stability of the multicycle launch
+  registers, which the RTL's own assertions check.
 - Outside the ``pcr`` run, the time base after ``STC_OFFSET`` is checked only
   through the PCRs, which may be left out until 2 us after the reply.
 - Which ring words the packetizer reads for the header and stuffing of a

@@ -89,3 +89,23 @@ run that decided something stands beside this table.
      - 0
      - 10,714 cells, 42,641 core
      - ``route-2.rst``
+   * - route-3 (exp1 to exp10)
+     - 8f4da4e to 396665f
+     - GDS views, sign-off slack and power of each
+     - +57.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,374 cells, 42,641 core
+     - ``route-3.rst``
+   * - programs
+     - b4672ca
+     - synthesis and bench at 48, 56 and 64 programs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48,390 to 55,361 cells
+     - ``programs.rst``

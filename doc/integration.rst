@@ -77,7 +77,7 @@ What the views leave out
   their wire delay to 2.5 ns and check no hold. The resets enter two-flop
   synchronizers, and ``scan_in[15]`` carries no data while ``scan_en`` is
   low, so you can time these ports as asynchronous in the functional mode.
-- The ``area`` of the Liberty cell is that of its cells and SRAMs (25,991
+- The ``area`` of the Liberty cell is that of its cells and SRAMs (25,651
   um2), not the outline of 43,537 um2 that the abstract gives.
 
 Checking the views

@@ -402,7 +402,8 @@ catches. One run takes about 14 minutes, and ``make signoff`` runs it.
      - packetizer, a miter from every register at 0, since the equivalence
        checker left it undecided
    * - 97
-     - not equivalent on the scheduler, caught by ``review_config``
+     - not equivalent or undecided on the scheduler, by run, since the
+       checker's search is not repeatable; caught by ``review_config``
      - equivalence checker from any start state
    * - 100, 109
      - not equivalent on ingress, caught by ``protocol``

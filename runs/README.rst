@@ -109,3 +109,13 @@ run that decided something stands beside this table.
      - 
      - 48,390 to 55,361 cells
      - ``programs.rst``
+   * - signoff-5 (release 1.0)
+     - 7257e57
+     - clean checkout, GDS, whole sign-off, own checks, records
+     - +57.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,374 cells, 42,641 core
+     - ``signoff-5.rst``

@@ -302,10 +302,11 @@ clock-report-case:
 	@echo "== clock report with tests/cases/clock_report_late_sink.tcl, which must fail"
 	@mkdir -p $(CLOCK_REPORT_OUT)/skew_case
 	$(call expect_failure,$(TIMING_REPORT) skew --modes func --corners SS --case tests/cases/clock_report_late_sink.tcl --out $(CLOCK_REPORT_OUT)/skew_case | tee $(CLOCK_REPORT_OUT)/skew_case/report.log)
-	@for miss in 'over the limit: func slow skew clk_pkt' 'over the limit: func slow crossing_registers clk_core clk_pkt'; do \
+	@for miss in 'over the limit: func slow skew clk_pkt' 'over the limit: func slow crossing_registers clk_core clk_pkt' \
+	  'over the limit: func slow crossing_gate clk_pkt clk_core'; do \
 	  grep -q "$$miss" $(CLOCK_REPORT_OUT)/skew_case/report.log || { echo "Error: the report did not say: $$miss"; exit 1; }; \
 	done; \
-	echo "The report named both faults of the case"
+	echo "The report named every fault of the case"
 
 timing-exceptions-case:
 	@echo "== exception coverage with tests/cases/clock_report_stale_exception.tcl, which must fail"
@@ -314,7 +315,7 @@ timing-exceptions-case:
 	@for miss in 'clock_report_stale_exception.tcl:6 covers no endpoint' 'does not list the exception |func cut hold'; do \
 	  grep -qF "$$miss" $(CLOCK_REPORT_OUT)/exceptions_case/report.log || { echo "Error: the report did not say: $$miss"; exit 1; }; \
 	done; \
-	echo "The report named both faults of the case"
+	echo "The report named every fault of the case"
 
 # The log must also show both differences, so that a run that fails for
 # another reason does not count.

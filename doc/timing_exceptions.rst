@@ -258,9 +258,10 @@ others. The crossing groups exist only in the functional mode.
 
 A clock gate's enable check is captured at the gate's own clock pin, which
 stands one or more buffer levels above the registers of its tree. Those ends
-are therefore earlier than the registers, and they are reported apart and
-not held to the 80 ps, which concerns registers. The setup check of each
-enable includes the figure.
+are therefore earlier than the registers. A gate whose enable comes from the
+other domain sits on both sides of a crossing path just as a register does,
+so its pairs are held to the same 80 ps. They are listed apart from the
+register pairs because of their earlier arrival.
 
 .. include:: generated/clock_gate_skew.rst
 

@@ -174,8 +174,8 @@ def judge_session(mode, corner, rows, problems):
         })
 
     # Skew of the crossing groups
-    # Data and scan ends have registers on both sides and are judged. Clock
-    # gate ends are reported.
+    # Register pairs (data and scan ends) and clock gate enables are judged,
+    # since a gate's enable also sits on both sides of a crossing path.
     crossings = [row for row in rows if row[0] == "crossing"]
     expected = CROSSINGS if mode == "func" else []
     for launch, capture in expected:
@@ -202,7 +202,7 @@ def judge_session(mode, corner, rows, problems):
                 "launch": launch, "capture": capture,
                 "count": sum(int(row[5]) for row in selected), "min": low, "mean": None,
                 "max": high, "judged": max(abs(low), abs(high)),
-                "limit": SKEW_LIMIT if kind == "registers" else None, "where": worst_pins,
+                "limit": SKEW_LIMIT if kind in ("registers", "gate") else None, "where": worst_pins,
             })
     return figures
 
@@ -284,16 +284,12 @@ def crossing_table(figures, kind):
         pairs = next(iter(entry.values()))["count"]
         row = [mode, launch, capture, f"{pairs:,}"]
         row += corner_cells(entry, lambda figure: f"{figure['min']:+.1f} to {figure['max']:+.1f}")
-        if kind == "registers":
-            row += [limit_cell(entry), group_result(entry)]
-        rows.append(row)
+        rows.append(row + [limit_cell(entry), group_result(entry)])
     header = ["Mode", "Launch", "Capture", "Pairs"]
     header += [f"{name.capitalize()} (ps)" for name in CORNER_NAMES.values()]
-    if kind == "registers":
-        header += ["Limit (ps)", "Result"]
-        title = "Skew of the crossing groups, register pairs"
-    else:
-        title = "Skew at clock gate enables, reported only"
+    header += ["Limit (ps)", "Result"]
+    title = {"registers": "Skew of the crossing groups, register pairs",
+             "gate": "Skew at clock gate enables"}[kind]
     return list_table(header, rows, title=title)
 
 
@@ -338,9 +334,12 @@ def skew_command(arguments):
         say(f"clock report: not measured: {problem}")
     judged = [figure for figure in figures if figure["limit"] is not None]
     crossings = [figure["judged"] for figure in figures if figure["figure"] == "crossing_registers"]
+    gates = [figure["judged"] for figure in figures if figure["figure"] == "crossing_gate"]
     summary = f"{len(judged)} figures judged"
     if crossings:
         summary += f", cross-domain register skew up to {max(crossings):.1f} ps"
+    if gates:
+        summary += f", clock gate enables up to {max(gates):.1f} ps"
 
     # Write the report and the figures
     source = provenance(run, [SKEW_SCRIPT])

@@ -10,3 +10,11 @@ set sink [get_pins [lindex $names 0]]
 set driver [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction==output"]
 set_assigned_delay -net -from $driver -to $sink 150
 puts "Clock net into [get_full_name $sink] delayed by 150 ps"
+
+# Delay the packetizer's ring read valid register by 150 ps as well
+# Its output reaches the enable of the ingress spill clock gate on clk_core,
+# so the clk_pkt to clk_core gate enables go well over 80 ps.
+set valid [get_pins -of_objects [get_cells {u_packetizer.ring_rd_valid_q*}] -filter "is_register_clock==1"]
+set driver [get_pins -quiet -of_objects [get_nets -of_objects $valid] -filter "direction==output"]
+set_assigned_delay -net -from $driver -to $valid 150
+puts "Clock net into [get_full_name $valid] delayed by 150 ps"

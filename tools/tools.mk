@@ -40,3 +40,7 @@ BENCH_OPTIONS = --timescale 1ns/1ps
 # of skew, at 45 ps 1,001 buffers with 36.4 ps.
 CTS_ARGS := -max_skew 45
 export CTS_ARGS
+
+# Log warnings
+# Holds every warning of the flow's logs to the list in warnings.rst.
+LOG_WARNINGS = python3 tools/log_warnings.py --document tools/warnings.rst

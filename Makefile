@@ -23,7 +23,7 @@ SHELL := /bin/bash
 	check-vt-share-case check-utilization-case check-views-case check-cases programs programs-case \
 	clock-report clock-report-case timing-exceptions timing-exceptions-case \
 	records cell-classes sram-margin worst-paths \
-	mutant-proofs mutant-proofs-case
+	mutant-proofs mutant-proofs-case log-warnings log-warnings-case
 
 all: place
 
@@ -237,8 +237,16 @@ timing-exceptions:
 	@echo "== timing exception coverage, $(SIGNOFF_RUN)"
 	$(TIMING_REPORT) exceptions --out $(CLOCK_REPORT_OUT) --publish
 
+# Warnings of the synthesis and layout logs
+# Every warning must be listed for its log in tools/warnings.rst.
+FLOW_LOGS := synth floorplan pdn scan place cts route eco finish timing_view_slow timing_view_fast gds
+
+log-warnings:
+	@echo "== warnings of the flow logs in $(LOGS)"
+	$(LOG_WARNINGS) $(foreach log,$(FLOW_LOGS),$(LOGS)/$(log).log)
+
 CHECKS := check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread check-vt-share check-utilization \
-	check-views clock-report timing-exceptions mutant-proofs
+	check-views clock-report timing-exceptions mutant-proofs log-warnings
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -329,8 +337,20 @@ mutant-proofs-case: $(RESULTS)/synth.v
 	done; \
 	echo "The proofs found both differences of the case"
 
+# The case is read as the routing log. Its check must also name both faults,
+# so that a run that fails for another reason does not count.
+LOG_WARNINGS_CASE_OUT := build/checks/log_warnings_case
+log-warnings-case:
+	@echo "== log warnings on tests/cases/log_warnings_unlisted.log, which must fail"
+	@mkdir -p $(LOG_WARNINGS_CASE_OUT)
+	$(call expect_failure,$(LOG_WARNINGS) route.log=tests/cases/log_warnings_unlisted.log | tee $(LOG_WARNINGS_CASE_OUT)/check.log)
+	@for miss in 'CASE-0001 is not listed for route.log' 'a warning of no known form'; do \
+	  grep -qF "$$miss" $(LOG_WARNINGS_CASE_OUT)/check.log || { echo "Error: the check did not report: $$miss"; exit 1; }; \
+	done; \
+	echo "The check reported both faults of the case"
+
 CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
-	check-views-case clock-report-case timing-exceptions-case mutant-proofs-case
+	check-views-case clock-report-case timing-exceptions-case mutant-proofs-case log-warnings-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \

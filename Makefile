@@ -22,7 +22,7 @@ SHELL := /bin/bash
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
 	check-vt-share-case check-utilization-case check-views-case check-cases programs programs-case \
 	clock-report clock-report-case timing-exceptions timing-exceptions-case \
-	records cell-classes sram-margin worst-paths \
+	records cell-classes sram-margin worst-paths worst-paths-case \
 	mutant-proofs mutant-proofs-case log-warnings log-warnings-case
 
 all: place
@@ -134,9 +134,34 @@ sram-margin:
 	python3 scripts/sram_margin_table.py --run $(SIGNOFF_RUN) --out runs/sram_margin.rst $(SRAM_MARGIN_DIR)/SS.tsv \
 	  $(SRAM_MARGIN_DIR)/TT.tsv $(SRAM_MARGIN_DIR)/FF.tsv
 
+# Path reports come from the sign-off timer itself. The router's timer took
+# other reference registers for the port budgets, which moved the worst
+# setup slack at the fast corner by 17 ps, and without a setting of its own
+# its stage delays put the worst setup slack 1.8 ps off.
+PATHS_TIMER := openroad -no_splash -no_init -exit
+WORST_PATHS_DIR := build/checks/worst_paths
+WORST_PATHS = python3 scripts/worst_paths.py --run $(SIGNOFF_RUN) --timer "$(PATHS_TIMER)" --work $(WORST_PATHS_DIR)
+
 worst-paths:
 	@echo "== worst paths, $(SIGNOFF_RUN)"
-	python3 scripts/worst_paths.py --run $(SIGNOFF_RUN) --out runs/worst_paths.rst
+	$(WORST_PATHS) --out runs/worst_paths.rst
+
+# The notes case takes the sessions of the last worst-paths run where their
+# inputs are the same, and runs them again otherwise.
+WORST_PATHS_CASE_OUT := $(WORST_PATHS_DIR)/case
+WORST_PATHS_CASE_MISSES := 'unexpected set_timing_derate at tests/cases/worst_paths_extra_derate.sdc:9' \
+	'func.setup.core_to_pkt: path u_ring.read_sram_q' 'note func.setup.core_to_pkt 1 of tests/cases/worst_paths_stale_note.toml'
+worst-paths-case:
+	@echo "== worst paths with tests/cases/worst_paths_extra_derate.sdc and worst_paths_stale_note.toml, which must fail"
+	@mkdir -p $(WORST_PATHS_CASE_OUT)
+	$(call expect_failure,$(WORST_PATHS) --draft $(WORST_PATHS_CASE_OUT)/derate.rst \
+	  --sdc func=tests/cases/worst_paths_extra_derate.sdc | tee $(WORST_PATHS_CASE_OUT)/derate.log)
+	$(call expect_failure,$(WORST_PATHS) --draft $(WORST_PATHS_CASE_OUT)/notes.rst --reuse \
+	  --notes runs/path_notes.toml --notes tests/cases/worst_paths_stale_note.toml | tee $(WORST_PATHS_CASE_OUT)/notes.log)
+	@for miss in $(WORST_PATHS_CASE_MISSES); do \
+	  grep -qF "$$miss" $(WORST_PATHS_CASE_OUT)/derate.log $(WORST_PATHS_CASE_OUT)/notes.log || { echo "Error: the report did not say: $$miss"; exit 1; }; \
+	done; \
+	echo "The report named every fault of the case"
 
 # Checks
 function:

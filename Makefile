@@ -413,7 +413,7 @@ programs-case:
 	$(call expect_failure,python3 scripts/check_programs.py --programs 56 --log workload=tests/cases/programs_low_egress.log --out build/checks/programs_case)
 
 # Continuous integration
-CI_STEPS := function place equivalence early floorplan-check floorplan-check-case programs programs-case
+CI_STEPS := function place equivalence early floorplan-check floorplan-check-case programs programs-case log-warnings-case
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

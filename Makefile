@@ -114,7 +114,7 @@ signoff: views
 	exit $$status
 
 # Run records of the routed layout and its sign-off run
-records: cell-classes sram-margin worst-paths
+records: cell-classes sram-margin worst-paths worst-paths-case
 
 cell-classes: $(RESULTS)/final.odb $(RESULTS)/synth.v $(RESULTS)/tsmux_fast.spef
 	@echo "== cells by class"

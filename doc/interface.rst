@@ -273,8 +273,12 @@ count of the status reply.
        beat, and dropped otherwise
    * - A descriptor with length 0
      - The segment is dropped
+   * - A segment for a program at or above ``NUM_PROGRAMS``
+     - The segment is dropped. It counts this case alone, and no credit
+       is spent or returned
 
-A dropped segment still returns its credit. Each case counts once for each
+A dropped segment of a program below ``NUM_PROGRAMS`` still returns its
+credit. Each case counts once for each
 segment in which it occurs, so a segment that shows several cases adds one
 for each. A descriptor with the DTS bit but not the PTS bit counts as having
 neither, with no error.

@@ -79,10 +79,10 @@
       "+test=pcr +seed=2",
       "+test=schedule +seed=12",
       "+test=resets +seed=3",
-      "+test=reset_sweep +seed=1",
-      "+test=reset_sweep +seed=3 +sweeps=2",
+      "+test=reset_sweep +seed=1 +sweeps=3",
       "+test=pkt_resets +seed=15",
       "+test=review_ring +seed=6",
+      "+test=full_load +seed=10",
       "+test=review_au +seed=7",
       "+test=review_config +seed=8",
       "+test=protocol +seed=9",

@@ -309,7 +309,9 @@ about 2.6 us lose no throughput.
 Only ``ing_tready`` stops a beat at the port. It falls when a ring write
 meets a packetizer read on the same SRAM, while a configuration packet is
 decoded, and during reset. It never falls for a full ring, so a program
-with no credits never blocks another.
+with no credits never blocks another. Each packetizer read costs the port
+one beat, and the bandwidth that the reads leave at full load is given under
+Port budgets in the specification.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~

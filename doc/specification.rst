@@ -309,9 +309,8 @@ The eight ring SRAMs each hold eight programs. The packetizer's read has
 priority: the ring presents it to SRAM ``ring_sram`` in the ``pkt_first``
 cycle, and an ingress write to the same SRAM in that cycle waits. The read
 data of all eight SRAMs goes through one 8-to-1 mux, selected by a register
-that holds the SRAM number of the last read, to the packetizer. At most 13
-reads fall on one SRAM in a 48-cycle slot, so ingress keeps at least 35 write
-cycles in 48 on every SRAM, or 74 Gb/s against the 25 Gb/s needed.
+that holds the SRAM number of the last read, to the packetizer. The write
+bandwidth that the reads leave is given under `Port budgets`_.
 
 A macro's output changes after every enabled clock edge and is unknown after
 an idle one. So every read is captured at the next edge of the capturing
@@ -760,7 +759,7 @@ Port budgets
      - Use
    * - Ring SRAM, one of eight
      - 48 clk_core cycles a slot
-     - at most 13 packetizer reads, the rest for ingress writes
+     - at most 13 packetizer reads a packet, the rest for ingress writes
    * - Staging pairs
      - 24 clk_pkt cycles a slot
      - 6 reads, and 12 writes in the 18 cycles that the reader leaves
@@ -770,6 +769,15 @@ Port budgets
    * - Egress link
      - 12 clk_eg cycles a slot
      - one 188-byte packet (1,504 bits in 60 ns, 25.07 Gb/s)
+
+Each packetizer read holds an ingress write to the same ring SRAM for one
+clk_core cycle, and ingress takes one beat fewer at the port. At full load,
+with a packet in every slot and every packet read from the SRAM that all
+ingress writes go to, ingress takes at least 35 beats a slot on average, or
+560 bytes in 60 ns (74.7 Gb/s). This is an average over slots and not a bound
+on every 48 cycles. A packet that waits for a staging buffer spreads its reads
+over two slots, and a packet built ahead of its slot can put the reads of two
+packets into one, so up to 24 cycles of a 48-cycle window can go to reads.
 
 With the rates at their largest accepted sum of 65,408/65,536, program
 packets leave at 25,066.7 x 65,408 / 65,536 = 25,017.7 Mb/s, above the

@@ -96,15 +96,17 @@ The same file list runs in the simulator of ``tools/``.
    * - ``+period_ns=T``
      - ``clk_core`` period in ns (default 1.25)
    * - ``+sweeps=N``
-     - Runs of ``reset_sweep`` in a row, the k-th with the draws of seed
-       N + k - 1 (default 1)
+     - Runs of ``reset_sweep`` in a row, the k-th with the draws of the
+       seed plus k - 1 (default 1)
 
 Runs
 ----
 
 Every run checks everything in `Checks`_ for all the traffic it makes. The
-table gives what each run adds. Times are for one run of a Verilator build on
-one core; the twelve runs of ``design.json`` take about 25 s together.
+table gives what each run adds. Times are for one run of the sign-off
+command's Verilator build on one core. The twelve runs of ``design.json``
+took 25.6 s together when started one after another, and 31.0 s and 34.0 s
+in two sign-off runs with ``-j 4``, which start four of them at a time.
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +153,9 @@ one core; the twelve runs of ``design.json`` take about 25 s together.
        of a ``clk_eg`` cycle, after random traffic for a random time; then
        ``rst_stc_n`` at its minimum; then all four together at their
        minimum lengths, with everything written again. Ends with a drain.
-       With ``+sweeps=2`` the whole sweep runs twice.
-     - 93 us, 183 us with two sweeps
-     - 2.0 s, 3.3 s
+       With ``+sweeps=3`` the whole sweep runs three times.
+     - 93 us a sweep, 296 us with three
+     - 2.4 s, 5.0 s with three
    * - ``pkt_resets``
      - Review case S2: sixteen programs with access units of 1,200 to 2,400 bytes and five
        lone ``rst_pkt_n`` in mid access unit; PCRs left out until the first
@@ -169,6 +171,27 @@ one core; the twelve runs of ``design.json`` take about 25 s together.
        appears in 512 slots. Ends with a drain.
      - 47 us
      - 0.9 s
+   * - ``full_load``
+     - The ingress bandwidth of the specification's port budgets. Programs
+       0, 8 and 16 of ring SRAM 0 carry stream 0 alone at 65,408 with access
+       units of 1 to 16 bytes, so a packet leaves in every slot and each one
+       starts an access unit. Programs 24, 32 and 40 of the same SRAM wait
+       disabled and then send 32 words each into their empty rings, so the
+       sender offers a beat in every cycle for about 100 cycles. In every 48
+       cycles of that offer at least 35 beats must be taken, at least one
+       such window must occur, and stream 0 must send no null packet. The
+       documents give 35 beats a slot only on average, but here the stream's
+       two staging buffers hold the packetizer in step with the egress and
+       the packets are alike, so the reads repeat slot by slot and the bound
+       holds for every window. Then review finding R11 under traffic on all
+       16 streams, with a PCR program on streams 1 to 15: a ``div_sync``
+       pulse in the aligned phase and then one in each of the other three,
+       each followed by a status read. The ``misaligned`` bit must read 0
+       after the aligned pulse and 1 after each other one, a last read must
+       find it cleared, and every stream must send and a PCR be checked
+       after each pulse. Ends with a drain.
+     - 29 us
+     - 0.4 s
    * - ``review_au``
      - Review finding R2: program 5 alone on stream 5 at 8,192 sends one
        20,000-byte access unit while the other 15 streams stay saturated at
@@ -248,12 +271,12 @@ one core; the twelve runs of ``design.json`` take about 25 s together.
      - 67 us
      - 1.3 s
 
-``design.json`` runs ``workload`` with seed 1, ``pcr`` with seed 2,
-``resets`` with seed 3, ``reset_sweep`` with seed 1 and with seed 3 and
-``+sweeps=2`` (so seeds 3 and 4), ``pkt_resets`` with seed 15, the review and
-protocol runs with seeds 6 to 9, ``schedule`` with seed 12 and ``test_mode``
+``design.json`` runs ``workload`` with seed 1, ``pcr`` with seed 2, ``resets``
+with seed 3, ``reset_sweep`` with seed 1 and ``+sweeps=3`` (so seeds 1, 2 and
+3), ``pkt_resets`` with seed 15, the review and protocol runs with seeds 6 to
+9, ``full_load`` with seed 10, ``schedule`` with seed 12 and ``test_mode``
 with seed 5. The sign-off command takes at most twelve runs, which is why the
-two sweeps share one. Every random choice of the bench comes from ``+seed``
+three sweeps share one. Every random choice of the bench comes from ``+seed``
 alone, so a run repeats exactly whatever seed the simulator itself is given.
 
 Checks
@@ -273,6 +296,11 @@ These hold in every run.
        ``egr_tuser`` low. A reply is one beat with ``egr_tuser``,
        ``egr_tlast``, ``egr_tkeep`` 0xFFFF and ``egr_tdest`` 0, then 11 idle
        cycles. Every transfer starts on the 12-cycle slot grid.
+   * - Clock edges
+     - The egress outputs change only after a clk_eg edge as the bench
+       derives it from ``div_sync``, or after any clk_core edge while
+       ``test_mode`` is high. A clk_eg edge gained, lost or moved by a
+       realignment shows here.
    * - Streams
      - A stream carries only the PIDs of its own programs and null packets.
        A null packet matches the model exactly.
@@ -376,20 +404,19 @@ not defined, and the offset is then written again.
 Surviving mutants
 -----------------
 
-Three mutants of the sign-off run's draw survive the bench: 15 (bit 8 of
-the PES header padding inverted), 104 (every item of a packet reads the
-ring) and 106 (the PCR mirror advances during a reload). ``make
-mutant-proofs`` takes them, and the mutants 97, 100 and 109 that the bench
-now catches, from ``scripts/mutants.toml``, applies each change to a copy of
-the RTL in the build folder, and proves the copy equal or not equal to the
-original. The equivalence checker decided none of them on the whole block,
+Two mutants of the sign-off run's draw survive the bench: 15 (bit 8 of the PES
+header padding inverted) and 106 (the PCR mirror advances during a reload).
+``make mutant-proofs`` takes them, and the mutants 97, 100, 104 and 109 that
+the bench now catches, from ``scripts/mutants.toml``, applies each change to a
+copy of the RTL in the build folder, and proves the copy equal or not equal to
+the original. The equivalence checker decided none of them on the whole block,
 so each is proved on the unit that holds the change. Equality at a unit's
 ports gives equality at the block's ports, because the rest of the block is
-unchanged. A difference at a unit's ports shows only that the unit can
-differ under inputs that the block may never give. The target fails unless
-every mutant listed as equivalent is proved so, and ``make
-mutant-proofs-case`` shows it failing on two mutants that the bench
-catches. One run takes about 14 minutes, and ``make signoff`` runs it.
+unchanged. A difference at a unit's ports shows only that the unit can differ
+under inputs that the block may never give. The target fails unless every
+mutant listed as equivalent is proved so, and ``make mutant-proofs-case``
+shows it failing on two mutants that the bench catches. One run takes about 14
+minutes, and ``make signoff`` runs it.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +436,7 @@ catches. One run takes about 14 minutes, and ``make signoff`` runs it.
      - not equivalent on ingress, caught by ``protocol``
      - equivalence checker from any start state
    * - 104
-     - not equivalent on the packetizer
+     - not equivalent on the packetizer, caught by ``full_load``
      - equivalence checker after reset
    * - 106
      - equivalent
@@ -418,10 +445,12 @@ catches. One run takes about 14 minutes, and ``make signoff`` runs it.
 
 Mutant 106 is equivalent only because of the clock ratio: with ``clk_stc``
 edges 5 clk_pkt cycles apart the pending tick count wraps and the PCR
-differs. Mutant 104 stays open. It shows at the ports only as extra cycles
-with ``ing_tready`` low, because each packet then reads its ring SRAM 14
-times, one more than the specification's budget of 13, and no run counts
-those reads.
+differs. Mutant 104 reads the ring for every item of a packet, so a packet
+that starts an access unit takes 14 reads, one more than the budget of 13.
+It shows at the ports only as cycles with ``ing_tready`` low. In its
+``full_load`` run with seed 10 the port takes only 34 beats in some 48
+cycles of an unbroken offer, against at least 35, where the original design
+takes at least 46.
 
 What is not checked
 -------------------
@@ -440,11 +469,11 @@ What is not checked
   registers, which the RTL's own assertions check.
 - Outside the ``pcr`` run, the time base after ``STC_OFFSET`` is checked only
   through the PCRs, which may be left out until 2 us after the reply.
-- Which ring words the packetizer reads for the header and stuffing of a
-  packet. No document limits them beyond 13 reads a packet, and they show
-  at the port only in the cycles in which ``ing_tready`` falls, so the
-  surviving mutant that reads the ring for every item of a packet is not
-  caught.
+- Which ring words the packetizer reads for a packet. No document limits
+  them beyond 13 reads a packet, and ``full_load`` counts the beats that
+  they cost only while alike packets are built one a slot. Where packets are
+  built ahead of their slots, the documents give the bandwidth only as an
+  average, and no run measures it.
 - The PCR mirror while a reload runs. The time base is invalid then and the
   mirror is loaded again before it becomes valid, so the surviving mutant
   that advances the mirror during a reload changes nothing at the ports.

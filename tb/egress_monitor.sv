@@ -268,8 +268,25 @@ module egress_monitor
     end
   endtask
 
+  // Port values at the last clk_core edge, and whether clk_eg rose there
+  logic [150:0] port_last;
+  bit           port_last_known = 1'b0;
+  bit           port_last_eg = 1'b0;
+
   // clk_eg passes every clk_core edge in test mode
   always @(posedge clk_core) begin
+    logic [150:0] port_now;
+
+    // Egress outputs change only after a clk_eg edge
+    port_now = {egr_tdata, egr_tkeep, egr_tdest, egr_tuser, egr_tlast, egr_tvalid};
+    if (port_last_known && !port_last_eg && port_now !== port_last) begin
+      fail($sformatf("clk_core cycle %0d: egress outputs changed after an edge that is not a clk_eg edge",
+                     core_cycle));
+    end
+    port_last = port_now;
+    port_last_known = phase_known;
+    port_last_eg = phase == 2'd3 || test_mode;
+
     if (phase_known && (phase == 2'd3 || test_mode)) begin
       sample();
     end

@@ -182,6 +182,49 @@ module tsmux_tb;
     end
   end
 
+  // Ingress beats refused in the last 48 clk_core cycles of an unbroken offer.
+  // The bound of 13 holds for every window only while the packetizer builds
+  // alike packets in step with the egress, so the reads repeat slot by slot.
+  localparam int RING_READ_BUDGET = 13;
+
+  bit     port_watch = 1'b0;
+  int     port_run = 0;
+  bit     port_refused[SLOT_EDGES];
+  int     port_refused_sum = 0;
+  int     port_windows = 0;
+  int     port_worst = 0;
+  longint port_offered = 0;
+  longint port_taken = 0;
+
+  always @(posedge clk_core) begin
+    int index;
+    if (port_watch && ing_tvalid === 1'b1) begin
+      index = port_run % SLOT_EDGES;
+      if (port_run >= SLOT_EDGES) begin
+        port_refused_sum -= int'(port_refused[index]);
+      end
+      port_refused[index] = (ing_tready !== 1'b1);
+      port_refused_sum += int'(port_refused[index]);
+      port_run++;
+      port_offered++;
+      port_taken += longint'(!port_refused[index]);
+      if (port_run >= SLOT_EDGES) begin
+        port_windows++;
+        if (port_refused_sum > port_worst) begin
+          port_worst = port_refused_sum;
+        end
+        if (port_refused_sum > RING_READ_BUDGET) begin
+          fail($sformatf("clk_core cycle %0d: %0d beats taken in the %0d cycles to it, at least %0d expected",
+                         core_cycle, SLOT_EDGES - port_refused_sum, SLOT_EDGES,
+                         SLOT_EDGES - RING_READ_BUDGET));
+        end
+      end
+    end else begin
+      port_run = 0;
+      port_refused_sum = 0;
+    end
+  end
+
   //--------------------------------------------------------------------------
   // Timing helpers
 
@@ -1199,6 +1242,175 @@ module tsmux_tb;
       end
     end
     drain(30000.0);
+  endtask
+
+  // Rate of one stream alone, so that the reply needs only one free slot
+  task automatic set_rate(int stream, int rate);
+    config_packet packet;
+    packet = new_config();
+    add_command(packet, OP_RATE, stream, 64'(rate));
+    packet.lifts_transport_ban = 1'b1;
+    queue_config(packet);
+    wait_reply(packet);
+  endtask
+
+  // Ingress bandwidth that the ring reads leave at full egress load
+  task automatic ring_bandwidth();
+    int sharing;
+    int rates[STREAMS];
+    int load[$];
+    int burst[$];
+    int programs[$];
+    program_context contexts[$];
+    program_context waiting[$];
+    program_board board;
+    int nulls;
+    int packets;
+    int slots;
+    real start;
+    bit sending_left;
+
+    note("full load: stream 0 from ring SRAM 0, a burst of writes to the same SRAM");
+    random_segments = 1'b0;
+    idle_percent = 0;
+    sharing = PROGRAM_COUNT / RING_SRAMS;
+
+    // Three programs of SRAM 0 carry stream 0, each packet a whole access unit;
+    // the others stay disabled with one access unit of 31 beats for the burst
+    for (int i = 0; i < sharing; i++) begin
+      int p;
+      p = RING_SRAMS * i;
+      if (i < 3) begin
+        unit_min[p] = 1;
+        unit_max[p] = BEAT_BYTES;
+        board = start_program(p, 0, 1'b0);
+        load.push_back(p);
+      end else begin
+        unit_min[p] = 31 * BEAT_BYTES;
+        unit_max[p] = 31 * BEAT_BYTES;
+        unit_budget[p] = 1;
+        board = start_program(p, 0, 1'b0);
+        board.settings.enable = 1'b0;
+        sending[p] = 1'b0;
+        burst.push_back(p);
+        waiting.push_back(board.settings);
+      end
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    set_rate(0, RATE_SUM_LIMIT);
+    wait_ns(40.0 * SLOT_NS);
+
+    // Offer a beat in every cycle until the waiting programs have spent their credits
+    note($sformatf("programs %0d to %0d send 32 words each while programs %0d, %0d and %0d fill every slot",
+                   burst[0], burst[burst.size() - 1], load[0], load[1], load[2]));
+    nulls = stream_nulls[0];
+    packets = stream_packets[0];
+    start = $realtime;
+    port_watch = 1'b1;
+    foreach (burst[i]) begin
+      sending[burst[i]] = 1'b1;
+    end
+    do begin
+      core_cycles(1);
+      sending_left = 1'b0;
+      foreach (burst[i]) begin
+        if (boards[burst[i]].sending_unit != null || unit_budget[burst[i]] != 0) begin
+          sending_left = 1'b1;
+        end
+      end
+    end while (sending_left && $realtime - start < 5000.0);
+    core_cycles(SEGMENT_BEATS + 2);
+    port_watch = 1'b0;
+    slots = int'(($realtime - start) / SLOT_NS);
+    note($sformatf("%0d of %0d beats taken, %0d windows of %0d cycles, at most %0d refused in one",
+                   port_taken, port_offered, port_windows, SLOT_EDGES, port_worst));
+
+    // The check needs a whole window, and every slot must have carried a program packet
+    if (port_windows == 0) begin
+      fail("the burst never offered a beat in 48 cycles in a row");
+    end
+    if (stream_nulls[0] != nulls || stream_packets[0] - packets < slots - 1) begin
+      fail($sformatf("stream 0 sent %0d program and %0d null packets in the %0d slots of the burst",
+                     stream_packets[0] - packets, stream_nulls[0] - nulls, slots));
+    end
+
+    // Let the waiting units go out at a lower load, with free slots for replies
+    foreach (rates[s]) begin
+      rates[s] = (s == 0) ? 16384 : 3072;
+    end
+    set_rates(rates, 1'b1);
+    foreach (waiting[i]) begin
+      waiting[i].enable = 1'b1;
+      boards[burst[i]].settings.enable = 1'b1;
+    end
+    write_contexts(burst, waiting);
+    wait_config_idle();
+  endtask
+
+  // div_sync pulses at each phase while every stream runs (review finding R11)
+  task automatic div_sync_traffic();
+    int programs[$];
+    program_context contexts[$];
+    program_board board;
+    logic [63:0] status;
+    int served[STREAMS];
+    int pcrs;
+    int phases[4];
+
+    note("div_sync pulses at every phase with traffic on all 16 streams");
+
+    // A PCR program on each of streams 1 to 15, none of them on ring SRAM 0
+    for (int s = 1; s < STREAMS; s++) begin
+      int p;
+      p = (s % RING_SRAMS == 0) ? s + 1 + STREAMS : s;
+      unit_min[p] = 100;
+      unit_max[p] = 900;
+      board = start_program(p, s, 1'b1);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    set_offset({24'd0, random_word(), 8'(seed)});
+    wait_ns(3000.0);
+
+    // The aligned phase first, then the other three, each read and cleared
+    phases = '{2, 3, 0, 1};
+    foreach (phases[i]) begin
+      foreach (served[s]) begin
+        served[s] = stream_packets[s] + stream_nulls[s];
+      end
+      pcrs = pcr_valid_seen;
+      note($sformatf("div_sync pulse sampled in phase %0d", phases[i]));
+      div_sync_pulse(phases[i]);
+      wait_ns(1500.0);
+      read_status(status);
+      if (status[STATUS_MISALIGNED] != (phases[i] != 2)) begin
+        fail($sformatf("a div_sync pulse sampled in phase %0d left the misaligned bit at %0d",
+                       phases[i], status[STATUS_MISALIGNED]));
+      end
+      foreach (served[s]) begin
+        if (stream_packets[s] + stream_nulls[s] == served[s]) begin
+          fail($sformatf("stream %0d sent nothing after the pulse in phase %0d", s, phases[i]));
+        end
+      end
+      if (pcr_valid_seen == pcrs) begin
+        fail($sformatf("no PCR checked after the pulse in phase %0d", phases[i]));
+      end
+    end
+    read_status(status);
+    if (status[STATUS_MISALIGNED]) begin
+      fail("the misaligned bit was not cleared by the status read");
+    end
+  endtask
+
+  task automatic run_full_load();
+    ring_bandwidth();
+    div_sync_traffic();
+    drain(40000.0);
   endtask
 
   task automatic run_review_au();
@@ -2259,6 +2471,7 @@ module tsmux_tb;
       "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
       "pkt_resets":    watchdog_ns = 400000.0;
       "review_ring":   watchdog_ns = 150000.0;
+      "full_load":     watchdog_ns = 100000.0;
       "review_au":     watchdog_ns = 250000.0;
       "review_config": watchdog_ns = 500000.0;
       "schedule":      watchdog_ns = 400000.0;
@@ -2301,6 +2514,7 @@ module tsmux_tb;
       "reset_sweep":   run_reset_sweep();
       "pkt_resets":    run_pkt_resets();
       "review_ring":   run_review_ring();
+      "full_load":     run_full_load();
       "review_au":     run_review_au();
       "review_config": run_review_config();
       "protocol":      run_protocol();

@@ -162,8 +162,10 @@ is listed in the project's pending items.
      - The interface now requires the pulse at least 16 clk_core cycles
        after both resets are low and says plainly that a sooner pulse can
        shorten a running cycle. The bench's power-up keeps that spacing.
-     - bench power-up in every run; a realignment under a running domain is
-       not simulated
+     - bench power-up in every run; ``full_load`` pulses ``div_sync`` under
+       traffic on all 16 streams at the aligned phase and at each other
+       phase. A pulse sooner than 16 cycles after the resets fall breaks
+       the interface's rule and is not simulated
    * - R12
      - The documents still named ``scan_en`` as the test enable of every
        clock gate and described test muxes on the divided clocks, while the
@@ -186,6 +188,6 @@ Checked with no fault
 
 The area at 56% utilization, the width of the north SRAM row with 15 um pin
 channels, the pin counts of each edge, the link rate of 25.07 Gb/s, the ring
-write bandwidth of 74 Gb/s, the staging addresses (at most 253), the egress
+write bandwidth of 74.7 Gb/s on average at full load, the staging addresses (at most 253), the egress
 output and ingress input slack, and the PCR error were worked through with
 no fault found.

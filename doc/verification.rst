@@ -227,7 +227,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
      - Review cases S1, S4 and S5: credits seen 400 cycles late by the
        sender; each protocol error of the interface document once, on
        programs of their own, with the ingress error count rising by exactly
-       10; an unknown opcode, a packet of 10 commands and a program index
+       12; an unknown opcode, a packet of 10 commands and a program index
        above the block's; after an
        ``rst_stc_n``, an offset that continues the encoders' time base, so
        that every PCR equals it and every PTS leads the PCR by 0 to 2 s.
@@ -236,9 +236,12 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        credit, after 0 to 5 idle cycles. Each is stored, so every unit must
        arrive whole once the programs are enabled, and the error count may
        rise by no more than the segments that the sender sent without a
-       credit. Ends with a drain.
-     - 65 us
-     - 0.8 s
+       credit. Two of the 12 errors are data segments for program 53, and
+       each must add exactly one and toggle no ``ing_space`` bit of a program
+       that holds all its credits, after which a unit on program 21 must
+       arrive whole. Ends with a drain.
+     - 66 us
+     - 1.2 s
    * - ``schedule``
      - The scheduler's decisions, exactly, in four phases after one
        power-up. The first runs all 16 streams at rates of 610 to 1,165

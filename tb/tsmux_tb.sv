@@ -1990,10 +1990,11 @@ module tsmux_tb;
         fail($sformatf("program index %0d was not refused", PROGRAMS - 1));
       end
     end
+    out_of_range_segments();
     wait_ns(8000.0);
     read_status(status);
-    if (int'(status[15:0]) - errors_before != 10) begin
-      fail($sformatf("ingress error count rose by %0d for 10 protocol errors",
+    if (int'(status[15:0]) - errors_before != 12) begin
+      fail($sformatf("ingress error count rose by %0d for 12 protocol errors",
                      int'(status[15:0]) - errors_before));
     end
     for (int p = 16; p < 26; p++) begin
@@ -2107,6 +2108,102 @@ module tsmux_tb;
                    without, int'(status[15:0]) - errors_before));
     if (int'(status[15:0]) - errors_before > without) begin
       fail("more segments counted without a credit than were sent without one");
+    end
+  endtask
+
+  // Two data segments for a program that the block does not have, between
+  // the segments of the generated traffic. Each must add exactly one to the
+  // error count, although the first also shows two other cases, and must
+  // neither spend nor return a credit.
+  task automatic out_of_range_segments();
+    raw_segment segments[2];
+    raw_segment segment;
+    access_unit unit;
+    logic [63:0] status;
+    int rogue_program;
+    int errors;
+    int returns[PROGRAMS];
+    bit quiet[PROGRAMS];
+    int watched;
+    int moved;
+    int neighbour;
+    if (PROGRAM_COUNT + 5 >= PROGRAMS) begin
+      note("no program index above the block's for data segments");
+      return;
+    end
+    rogue_program = PROGRAM_COUNT + 5;
+    note($sformatf("data segments for program %0d with traffic on programs 0 to 15", rogue_program));
+
+    // Note every program that holds all its credits and sends nothing
+    while (raw_queue.size() > 0) begin
+      core_cycles(8);
+    end
+    read_status(status);
+    errors = int'(status[15:0]);
+    watched = 0;
+    foreach (returns[p]) begin
+      returns[p] = credit_returns[p];
+      quiet[p] = !sending[p] && credits[p] == START_CREDITS;
+      watched += int'(quiet[p]);
+    end
+
+    // Nine beats without a descriptor
+    segment = raw(rogue_program, 1'b0, 1'b0);
+    repeat (9) junk_beat(segment);
+    segments[0] = segment;
+
+    // A whole access unit of 40 bytes
+    unit = new(rogue_program, 0, 40);
+    unit.pts_present = 1'b1;
+    unit.pts = 33'd4242;
+    unit.fill(data_seed + 11);
+    segment = raw(rogue_program, 1'b1, 1'b0);
+    segment.data.push_back(unit.descriptor());
+    segment.keep.push_back(16'hFFFF);
+    add_payload(segment, unit, 0, unit.payload_beats());
+    segments[1] = segment;
+
+    // Send each and read the count after it
+    foreach (segments[i]) begin
+      raw_queue.push_back(segments[i]);
+      while (raw_queue.size() > 0) begin
+        core_cycles(1);
+      end
+      read_status(status);
+      if (int'(status[15:0]) - errors != 1) begin
+        fail($sformatf("segment %0d for program %0d added %0d to the ingress error count, expected 1",
+                       i, rogue_program, int'(status[15:0]) - errors));
+      end
+      errors = int'(status[15:0]);
+    end
+
+    // Check that no credit moved for them
+    wait_ns(1000.0);
+    moved = 0;
+    foreach (returns[p]) begin
+      if (quiet[p] && credit_returns[p] != returns[p]) begin
+        moved++;
+        fail($sformatf("program %0d: ing_space changed %0d times around the segments for program %0d",
+                       p, credit_returns[p] - returns[p], rogue_program));
+      end
+    end
+    if (credits[rogue_program] != START_CREDITS) begin
+      fail($sformatf("program %0d: sender count %0d, expected %0d",
+                     rogue_program, credits[rogue_program], START_CREDITS));
+    end
+    note($sformatf("ing_space changed for %0d of %0d programs that held all their credits",
+                   moved, watched));
+
+    // Send a unit on the program whose index differs only in bit 5. A block
+    // that drops that bit corrupts this program, which is otherwise idle.
+    neighbour = rogue_program % 32;
+    if (neighbour >= 16 && neighbour < 26) begin
+      unit = directed_unit(boards[neighbour], 60);
+      segment = raw(neighbour, 1'b1, 1'b1);
+      segment.data.push_back(unit.descriptor());
+      segment.keep.push_back(16'hFFFF);
+      add_payload(segment, unit, 0, unit.payload_beats());
+      raw_queue.push_back(segment);
     end
   endtask
 

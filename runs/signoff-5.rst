@@ -2,7 +2,7 @@ Release 1.0 sign-off
 ====================
 
 Run ``signoff-5`` is ``make signoff`` on a clean checkout of commit
-7257e57, tagged ``v1.0``: the block rebuilt from the RTL to GDS and
+7257e57, release 1.0: the block rebuilt from the RTL to GDS and
 every hand-off view, the whole sign-off command, the project's own checks
 with their known-bad inputs, and the run records. It took 38
 minutes on this machine. The command's verdict::

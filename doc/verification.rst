@@ -103,10 +103,10 @@ Runs
 ----
 
 Every run checks everything in `Checks`_ for all the traffic it makes. The
-table gives what each run adds. Times are for one run of the sign-off
-command's Verilator build on one core. The twelve runs of ``design.json``
-took 25.6 s together when started one after another, and 31.0 s and 34.0 s
-in two sign-off runs with ``-j 4``, which start four of them at a time.
+table gives what each run adds. The wall times are those of the release run
+``signoff-6``, each for one run of the sign-off command's Verilator build on
+one core. The twelve runs of ``design.json`` took 29.1 s together, against
+the sign-off command's budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        period, or when a stream's packets differ by more than one from its
        rate. Its activity gives power.
      - 101 us
-     - 2.1 s
+     - 1.4 s
    * - ``pcr``
      - A PCR program and a plain one on each stream. Time base invalid
        before the first ``STC_OFFSET``, then valid with the discontinuity
@@ -136,7 +136,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        timing`_ gives. Prints the PCRs checked on each stream and fails if a
        stream has none.
      - 63 us
-     - 1.4 s
+     - 1.0 s
    * - ``resets``
      - Each reset alone in mid-traffic, from a random phase and length,
        with an access in the first cycle after it ends: the context of
@@ -146,7 +146,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        changes nothing, and a misaligned one, which sets the sticky bit that
        a status read clears. Ends with a drain.
      - 58 us
-     - 0.9 s
+     - 1.2 s
    * - ``reset_sweep``
      - ``rst_core_n``, ``rst_pkt_n`` and ``rst_eg_n`` at their minimum
        lengths, each asserted once in each of the four ``clk_core`` cycles
@@ -155,7 +155,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        minimum lengths, with everything written again. Ends with a drain.
        With ``+sweeps=3`` the whole sweep runs three times.
      - 93 us a sweep, 296 us with three
-     - 2.4 s, 5.0 s with three
+     - 5.5 s
    * - ``pkt_resets``
      - Review case S2: sixteen programs with access units of 1,200 to 2,400 bytes and five
        lone ``rst_pkt_n`` in mid access unit; PCRs left out until the first
@@ -163,14 +163,14 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        every ring is filled: 4 segments of 8 words go in and no credit comes
        back. Then the streams start again and every ring drains.
      - 183 us
-     - 3.0 s
+     - 2.6 s
    * - ``review_ring``
      - Review finding R1: programs 0, 8, 16, 24, 32 and 40 all live in ring
        SRAM 0 and are the only traffic, at 8,192 each, so ingress writes meet
        packetizer reads. Fails if no ingress stall is seen or a null packet
        appears in 512 slots. Ends with a drain.
      - 47 us
-     - 0.9 s
+     - 1.1 s
    * - ``full_load``
      - The ingress bandwidth of the specification's port budgets. Programs
        0, 8 and 16 of ring SRAM 0 carry stream 0 alone at 65,408 with access
@@ -203,7 +203,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        PES_packet_length 0 and 65,535, and both must arrive whole within
        120 us.
      - 174 us
-     - 2.3 s
+     - 3.7 s
    * - ``review_config``
      - Review finding R8: under full load at 16 x 3,840, a new PID for one
        program of each stream, with a read-back in the same packet; the
@@ -222,7 +222,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        the one between the program's sweep read and its update. After every
        trial each program must have sent exactly one packet.
      - 337 us
-     - 4.5 s
+     - 5.0 s
    * - ``protocol``
      - Review cases S1, S4 and S5: credits seen 400 cycles late by the
        sender; each protocol error of the interface document once, on
@@ -241,7 +241,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        that holds all its credits, after which a unit on program 21 must
        arrive whole. Ends with a drain.
      - 66 us
-     - 1.2 s
+     - 1.8 s
    * - ``schedule``
      - The scheduler's decisions, exactly, in four phases after one
        power-up. The first runs all 16 streams at rates of 610 to 1,165
@@ -256,7 +256,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        3.25 and 2.75 bytes a sweep) and times every packet. The rules are
        in `Scheduling checks`_.
      - 148 us
-     - 2.9 s
+     - 3.6 s
    * - ``test_mode``
      - Traffic with a PCR program on every stream, then three capture
        windows of 1,999, 2,400 and 3,001 clk_core cycles with ``test_mode``
@@ -272,7 +272,7 @@ in two sign-off runs with ``-j 4``, which start four of them at a time.
        window the streams start again, at least 4 PCRs must be checked and
        the time base must still be valid. Ends with a drain.
      - 67 us
-     - 1.3 s
+     - 1.8 s
 
 ``design.json`` runs ``workload`` with seed 1, ``pcr`` with seed 2, ``resets``
 with seed 3, ``reset_sweep`` with seed 1 and ``+sweeps=3`` (so seeds 1, 2 and

@@ -119,3 +119,13 @@ run that decided something stands beside this table.
      - 0
      - 10,374 cells, 42,641 core
      - ``signoff-5.rst``
+   * - signoff-6 (release 1.0.1)
+     - f7623bc
+     - clean checkout, GDS, whole sign-off, own checks, records
+     - +57.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,374 cells, 42,641 core
+     - ``signoff-6.rst``

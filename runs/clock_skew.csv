@@ -12,7 +12,7 @@ func,slow,crossing_scan,clk_core,clk_pkt,30,-38.0,,-1.3,38.0,,reported,u_schedul
 func,slow,crossing_registers,clk_core,clk_pkt,1748,-38.0,,3.9,38.0,80.0,pass,u_scheduler.g_program[18].state_q[58]$_SDFF_PP0_/CLK to u_pcr.u_sync.sync_q[26]$_DFF_P_/CLK
 func,slow,crossing_data,clk_pkt,clk_core,731,-4.1,,32.7,32.7,,reported,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.u_job_queue.offer_q[5]$_SDFFE_PP0P_/CLK
 func,slow,crossing_scan,clk_pkt,clk_core,29,-0.9,,32.7,32.7,,reported,u_rst_pkt.u_sync.sync_q$_DFF_P_/CLK to u_config.reply_fifo_q[3][11]$_DFFE_PP_/CLK
-func,slow,crossing_gate,clk_pkt,clk_core,8,-74.9,,-65.2,74.9,,reported,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_spill_gate.u_icg/CLK
+func,slow,crossing_gate,clk_pkt,clk_core,8,-74.9,,-65.2,74.9,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_spill_gate.u_icg/CLK
 func,slow,crossing_registers,clk_pkt,clk_core,760,-4.1,,32.7,32.7,80.0,pass,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.u_job_queue.offer_q[5]$_SDFFE_PP0P_/CLK
 func,slow,crossing_data,clk_core,clk_eg,1835,-32.8,,5.2,32.8,,reported,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[12][1]$_SDFFE_PP0P_/CLK
 func,slow,crossing_scan,clk_core,clk_eg,12,-34.5,,-17.6,34.5,,reported,u_ingress.port_beat_q[43]$_DFF_P_/CLK to u_egress.accumulator_q[9][6]$_DFFE_PP_/CLK
@@ -39,7 +39,7 @@ func,typical,crossing_scan,clk_core,clk_pkt,30,-27.9,,0.6,27.9,,reported,u_confi
 func,typical,crossing_registers,clk_core,clk_pkt,1748,-27.9,,4.4,27.9,80.0,pass,u_config.offset_hold_q[23]$_DFFE_PP_/CLK to u_pcr.prefix_q[47]$_DFF_P_/CLK
 func,typical,crossing_data,clk_pkt,clk_core,731,-4.9,,27.1,27.1,,reported,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.u_job_queue.offer_q[5]$_SDFFE_PP0P_/CLK
 func,typical,crossing_scan,clk_pkt,clk_core,29,-1.8,,27.1,27.1,,reported,u_rst_pkt.u_sync.sync_q$_DFF_P_/CLK to u_config.reply_fifo_q[3][11]$_DFFE_PP_/CLK
-func,typical,crossing_gate,clk_pkt,clk_core,8,-57.4,,-49.0,57.4,,reported,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_spill_gate.u_icg/CLK
+func,typical,crossing_gate,clk_pkt,clk_core,8,-57.4,,-49.0,57.4,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_spill_gate.u_icg/CLK
 func,typical,crossing_registers,clk_pkt,clk_core,760,-4.9,,27.1,27.1,80.0,pass,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.u_job_queue.offer_q[5]$_SDFFE_PP0P_/CLK
 func,typical,crossing_data,clk_core,clk_eg,1835,-27.3,,5.5,27.3,,reported,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[12][1]$_SDFFE_PP0P_/CLK
 func,typical,crossing_scan,clk_core,clk_eg,12,-27.2,,-13.2,27.2,,reported,u_ingress.port_beat_q[43]$_DFF_P_/CLK to u_egress.accumulator_q[9][6]$_DFFE_PP_/CLK
@@ -66,7 +66,7 @@ func,fast,crossing_scan,clk_core,clk_pkt,30,-25.6,,1.3,25.6,,reported,u_config.o
 func,fast,crossing_registers,clk_core,clk_pkt,1748,-25.6,,4.9,25.6,80.0,pass,u_config.offset_hold_q[23]$_DFFE_PP_/CLK to u_pcr.prefix_q[47]$_DFF_P_/CLK
 func,fast,crossing_data,clk_pkt,clk_core,731,-5.5,,25.6,25.6,,reported,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.u_job_queue.offer_q[5]$_SDFFE_PP0P_/CLK
 func,fast,crossing_scan,clk_pkt,clk_core,29,-2.1,,24.7,24.7,,reported,u_rst_pkt.u_sync.sync_q$_DFF_P_/CLK to u_config.reply_fifo_q[3][11]$_DFFE_PP_/CLK
-func,fast,crossing_gate,clk_pkt,clk_core,8,-47.2,,-38.9,47.2,,reported,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_spill_gate.u_icg/CLK
+func,fast,crossing_gate,clk_pkt,clk_core,8,-47.2,,-38.9,47.2,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_spill_gate.u_icg/CLK
 func,fast,crossing_registers,clk_pkt,clk_core,760,-5.5,,25.6,25.6,80.0,pass,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.u_job_queue.offer_q[5]$_SDFFE_PP0P_/CLK
 func,fast,crossing_data,clk_core,clk_eg,1835,-24.6,,5.8,24.6,,reported,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[12][1]$_SDFFE_PP0P_/CLK
 func,fast,crossing_scan,clk_core,clk_eg,12,-23.2,,-11.6,23.2,,reported,u_ingress.port_beat_q[43]$_DFF_P_/CLK to u_egress.accumulator_q[9][6]$_DFFE_PP_/CLK

@@ -243,6 +243,30 @@ mode (run ``signoff-5``, runs/sram_margin.rst by pin group):
      - 183 ps
      - 183 ps
 
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM wrapper clocks its macro through a clock gate of its own, enabled
+by the macro's chip enable. The kit's SRAM views charge internal power on
+every clock edge, whatever the chip enable (1.345 pJ, about 2.15 mW for a
+clk_core macro), and a ring SRAM is accessed in about one cycle in eight at
+full load, so the ungated clocks were 23.7 mW of the 37.4 mW that the
+views and cells gave in release 1.0.1. The standby power of the real macro
+is not known, which the typical-only views already leave open.
+
+The gate opens for exactly the edges at which the macro was enabled, so a
+write or read happens as before. Between accesses the read data keeps the
+last word read, where the kit's model shows an unknown word after an idle
+edge. Every reader takes the read data only in the cycle after its access
+(ring reads into the packetizer, staging reads into egress, context reads
+into the pick loop, the sweep and configuration), so none relies on an
+idle edge. The gate's test enable is tied low, because no scan flop is
+clocked behind it: in shift the macro is clocked whenever the shifting
+enable logic asks for it, as before. The gate's enable is checked against
+the gate's clock, which arrives about 25 ps ahead of the macro's, and the
+enable paths keep their margin in runs/sram_margin.rst. The clock report
+counts the macros' clock pins with the registers of their clock.
+
 Resets
 ------
 
@@ -788,7 +812,7 @@ Clock gates, scan and test
 
 Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with the
 test enable on ``scan_en``, except the two divider gates, whose test enable
-is ``test_mode``. Every SRAM, clock gate, clock mux and
+is ``test_mode``, and the SRAM gates, whose test enable is tied low. Every SRAM, clock gate, clock mux and
 synchronizer stands behind a wrapper, and only the wrappers name kit cells.
 All flops except the synchronizers' first stages are scan flops, in 16
 chains. The chains are first stitched by place, and once the clock trees are

@@ -68,21 +68,29 @@ foreach gate $divider_gates {
   }
 }
 
-# Take the SRAM clock pins off the clock nets
-# The tree builder puts macros on a tree of their own, which here clocked
-# them well before their registers. They are hung on the register tree
-# after it is built.
+# Take the SRAM clock gates off the clock nets
+# Each SRAM is clocked through a gate of its own. The tree builder puts
+# macros on a tree of their own, which here clocked them well before their
+# registers, so the gates are hung on the register tree after it is built.
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock==1"] {
     set clock_name [get_name [lindex [get_property $pin clocks] 0]]
-    set iterm [$block findITerm [get_full_name $pin]]
-    lappend macro_clocks [list [get_full_name $pin] $clock_name]
-    $iterm disconnect
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set gate [get_cells -quiet -of_objects $driver]
+    if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} {
+      puts "Error: SRAM clock pin [get_full_name $pin] has no clock gate of its own"
+      exit 1
+    }
+    set gate_name [get_full_name $gate]
+    lappend macro_clocks [list [get_full_name $pin] $clock_name $gate_name]
+    lappend macro_gates $gate_name
+    [$block findITerm $gate_name/CLK] disconnect
   }
 }
-puts "SRAM clock pins taken off their trees: [llength $macro_clocks]"
+puts "SRAM clock gates taken off their trees: [llength $macro_clocks]"
 
 # Split the clk_core root
 # The divider gates get an early tap of their own at the root, so that the
@@ -169,18 +177,22 @@ proc leaf_buffers {clock_name} {
   return $leaves
 }
 
-# Hang each SRAM on the register tree
-# The SRAM gets a buffer of its own beside its pin, fed from the input net
-# of the nearest leaf, so it is clocked about when that leaf's registers are.
+# Hang each SRAM gate on the register tree
+# The gate moves beside its SRAM's clock pin and is fed from the input net
+# of the nearest leaf, so the SRAM is clocked about when that leaf's
+# registers are. A buffer between gate and pin gives the SRAM a tree of its
+# own.
 set leaves_by_clock [dict create]
 set macro_buffers {}
 foreach entry $macro_clocks {
-  lassign $entry pin_name clock_name
+  lassign $entry pin_name clock_name gate_name
   if {![dict exists $leaves_by_clock $clock_name]} {
     dict set leaves_by_clock $clock_name [leaf_buffers $clock_name]
   }
   set iterm [$block findITerm $pin_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set gate_inst [$block findInst $gate_name]
+  $gate_inst setLocation $pin_x $pin_y
   set pin_x [expr {double($pin_x) / $dbu}]
   set pin_y [expr {double($pin_y) / $dbu}]
   set nearest ""
@@ -195,11 +207,10 @@ foreach entry $macro_clocks {
   }
   set leaf_input [get_pins -of_objects $nearest -filter "direction==input"]
   set feed_net [$block findNet [get_full_name [get_nets -of_objects $leaf_input]]]
-  $iterm connect $feed_net
-  insert_buffer -net [$feed_net getName] -load_pins [get_pins $pin_name] -buffer_cell $clock_buffer \
-    -buffer_name clkbuf_macro -net_name clk_macro -location [list $pin_x $pin_y]
-  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"]]
-  lappend macro_buffers [list $pin_name $clock_name $buffer]
+  [$block findITerm $gate_name/CLK] connect $feed_net
+  insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin_name]]] -load_pins [get_pins $pin_name] \
+    -buffer_cell $clock_buffer -buffer_name clkbuf_macro -net_name clk_macro -location [list $pin_x $pin_y]
+  lappend macro_buffers [list $pin_name $clock_name $gate_name]
   puts [format "SRAM %s on %s beside %s (%.0f um away)" [lindex [split $pin_name /] 0] $clock_name [get_full_name $nearest] $nearest_distance]
 }
 detailed_placement
@@ -207,11 +218,11 @@ estimate_parasitics -placement
 
 # Align each SRAM with its registers
 # An SRAM far from every leaf of its clock arrives late by its long wire, so
-# its buffer is fed one level nearer the root. One that arrives early gets
+# its gate is fed one level nearer the root. One that arrives early gets
 # another buffer in front of its pin.
 set macro_tolerance 15.0
 foreach entry $macro_buffers {
-  lassign $entry pin_name clock_name buffer
+  lassign $entry pin_name clock_name gate_name
   set target [lindex [spread [sink_arrivals [get_clocks $clock_name]]] 1]
   for {set step 0} {$step < 3} {incr step} {
     set arrival [get_property [get_pins $pin_name] arrival_max_rise]
@@ -228,13 +239,13 @@ foreach entry $macro_buffers {
       continue
     }
     if {$arrival < $target + $macro_tolerance} break
-    set buffer_input [get_pins -of_objects $buffer -filter "direction==input"]
+    set buffer_input [get_pins $gate_name/CLK]
     set parent [get_pins -quiet -of_objects [get_nets -of_objects $buffer_input] -filter "direction==output"]
     if {[llength $parent] == 0 || ![get_property [lindex [get_lib_cells -of_objects [get_cells -of_objects $parent]] 0] is_buffer]} break
     set parent_input [get_pins -of_objects [get_cells -of_objects $parent] -filter "direction==input"]
     set upper_net [$block findNet [get_full_name [get_nets -of_objects $parent_input]]]
     if {[$upper_net isDoNotTouch]} break
-    set input_iterm [$block findITerm [get_full_name $buffer_input]]
+    set input_iterm [$block findITerm $gate_name/CLK]
     $input_iterm disconnect
     $input_iterm connect $upper_net
     estimate_parasitics -placement
@@ -268,13 +279,13 @@ proc gate_sinks {gate} {
 # branch whose registers arrive well before the late end of their tree gets
 # a buffer behind its gate, and a late one gets its gate's fastest twin.
 # Late gates are not fed higher up, since that loads the upper nets and
-# slows the rest.
+# slows the rest. The SRAM gates are aligned above.
 set gate_tolerance 10.0
 set clock_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gate [get_cells [$inst getName]]
-    if {$gate ni $divider_gates} {
+    if {$gate ni $divider_gates && [$inst getName] ni $macro_gates} {
       lappend clock_gates $gate
     }
   }

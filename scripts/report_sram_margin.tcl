@@ -45,6 +45,24 @@ foreach role {ring staging context} master [list $ring_master $staging_master $c
     lappend rows [list $role "$kind inputs" [llength $pins] [worst $pins slack_max] [worst $pins slack_min]]
   }
 
+  # Enables of the SRAMs' own clock gates, found back through the buffers
+  # between gate and pin
+  set enables {}
+  foreach macro $macros {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $macro -filter "is_register_clock==1"]] -filter "direction==output"]
+    while {[get_property [lindex [get_lib_cells -of_objects [get_cells -of_objects $driver]] 0] is_buffer]} {
+      set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+      set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+    }
+    set gate [get_cells -of_objects $driver]
+    if {![string match ICG* [get_property $gate ref_name]]} {
+      puts "Error: [get_full_name $macro] is clocked by [get_full_name $gate], not by a clock gate"
+      exit 1
+    }
+    lappend enables [get_pins -of_objects $gate -filter "lib_pin_name==ENA"]
+  }
+  lappend rows [list $role "clock gate enables" [llength $enables] [worst $enables slack_max] [worst $enables slack_min]]
+
   # Read outputs at the registers that they reach
   set outputs [get_pins -quiet -of_objects $macros -filter "lib_pin_name=~rd_out*"]
   set setup_paths [find_timing_paths -path_delay max -through $outputs -group_path_count 1]

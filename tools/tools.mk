@@ -41,6 +41,13 @@ BENCH_OPTIONS = --timescale 1ns/1ps
 CTS_ARGS := -max_skew 45
 export CTS_ARGS
 
+# Hold repair
+# Without -hold_missed_only the repair also pads ends that meet hold narrowly,
+# to about 7.5 ps: at global routing in release 1.0.1 it added 1,086 hold
+# buffers for 43 ends that missed by 0.2 ps in all.
+HOLD_REPAIR_ARGS := -hold_missed_only
+export HOLD_REPAIR_ARGS
+
 # Log warnings
 # Holds every warning of the flow's logs to the list in warnings.rst.
 LOG_WARNINGS = python3 tools/log_warnings.py --document tools/warnings.rst

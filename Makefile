@@ -60,7 +60,7 @@ $(RESULTS)/place.odb $(RESULTS)/place.def $(RESULTS)/place.v &: $(RESULTS)/scan.
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
 # Clock trees
-BACKEND_TCL := flow/load_corners.tcl flow/stage_report.tcl $(SETTINGS) $(FUNC_SDC) constraints/shift.sdc
+BACKEND_TCL := flow/load_corners.tcl flow/stage_report.tcl $(SETTINGS) $(FUNC_SDC) constraints/shift.sdc tools/tools.mk
 cts: $(RESULTS)/cts.odb
 
 $(RESULTS)/cts.odb $(RESULTS)/cts.def &: $(RESULTS)/place.odb flow/cts.tcl flow/scan_order.tcl flow/clock_trace.tcl tools/tools.mk $(BACKEND_TCL)

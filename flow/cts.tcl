@@ -440,12 +440,10 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
-# Repair setup, then hold
-# Hold repair covers scan shift too. The SRAM pins ask for 50 ps of hold at
-# every corner, which takes a few buffers on each of their inputs.
-set hold_margin 5
+# Repair setup
+# Hold waits for the global routes, whose wires are nearer the final ones.
+# Repaired here on placement estimates, it took about 340 buffers more.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -39,13 +39,16 @@ restore_mode_constants
 
 # Count what is left to fix
 # A clean design is written again unchanged, since any repair would cost a
-# reroute for nothing.
+# reroute for nothing. Hold keeps a margin of 5 ps, because the sign-off
+# extraction reads some long nets faster than this one: a staging SRAM data
+# pin that this stage timed at +2.1 ps missed by 0.3 ps at sign-off.
 lift_mode_constants
 set limit_misses [limit_misses]
 restore_mode_constants
+set hold_margin 5
 set setup_miss [expr {[worst_slack -max] < 0}]
-set hold_miss [expr {[worst_slack -min] < 0}]
-puts "ECO: $limit_misses slew, capacitance or fanout misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "missed" : "met"}]"
+set hold_miss [expr {[worst_slack -min] < $hold_margin}]
+puts "ECO: $limit_misses slew, capacitance or fanout misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "under its margin" : "met"}]"
 if {!$limit_misses && !$setup_miss && !$hold_miss} {
   puts "ECO: nothing to fix"
   write_db $results/eco.odb
@@ -67,8 +70,7 @@ foreach net [$block getNets] {
 
 # Repair on the extracted wires
 # New and resized cells get estimated wires until the design is routed
-# again. Hold is repaired to no margin, since each hold buffer costs a
-# reroute of its net.
+# again. Hold repair takes the delay cells, as at global routing.
 remove_fillers
 global_route -start_incremental
 if {$limit_misses} {
@@ -80,8 +82,10 @@ if {$limit_misses} {
 if {$setup_miss} {
   repair_timing -setup
 }
-if {$hold_miss || [worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 0
+if {$hold_miss || [worst_slack -min] < $hold_margin} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  set_dont_use [get_lib_cells $hold_delay_cells]
 }
 
 # Legalize only what changed

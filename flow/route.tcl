@@ -47,8 +47,17 @@ lift_mode_constants
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 restore_mode_constants
 repair_timing -setup
+
+# Repair hold, with the delay cells
+# Hold repair covers scan shift too, and only ends that miss get cells. A
+# delay cell (HB4xp67) gives about 38 ps at the fast corner where a BUFx2
+# gives 16, so one cell serves where a chain of buffers did, as at the
+# SRAM pins with their derated 55 ps check. The xp cells are otherwise
+# kept out, as the kit's own flow keeps them out for pin access.
 set hold_margin 2
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $results/reports/congestion_repair.rpt} message]} {
   puts "Error: global routing overflows after repair, see $results/reports/congestion_repair.rpt"

@@ -119,6 +119,10 @@ set scan_out_buffer_master BUFx2_ASAP7_75t_R
 # Repairs may size scan flops and the plain first stages, but add no
 # other kind of flop.
 set place_density 0.62
+# Hold repair may also take the delay cells. Options that only the layout
+# tool takes come from the tool settings.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
 set repair_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* SDFL*

@@ -51,8 +51,16 @@ if {[llength $open_endpoints]} {
 }
 puts "Constraints: every endpoint is timed"
 
+# Build the scan enable tree
+# The cells stand where the scan stitch's first placement left them.
+source flow/scan_enable_tree.tcl
+build_scan_enable_tree scan_en 64 BUFx12f_ASAP7_75t_R 16 BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+
 # Place for timing
-global_placement -timing_driven -density $place_density
+# The placer weights nets by slack but keeps none of its trial buffers,
+# which were about 3,400 cells in release 1.0.1. The repairs after it
+# buffer what the placed wires and the built trees need.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # Buffer the ports
 # Every port that switches gets a buffer of its own, so that the outside

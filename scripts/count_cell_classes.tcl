@@ -225,6 +225,8 @@ foreach inst [$block getInsts] {
     if {$hold_cells % 1000 == 0} {
       puts "classes: $hold_cells hold buffers traced"
     }
+  } elseif {[string match scan_enable_* $name]} {
+    set class "scan enable tree"
   } elseif {[regexp {^(rebuffer|split|gate_clone|remap)} $name]} {
     set class [expr {[root_driver $inst] eq "port scan_en" ? "scan enable tree" : "setup repair"}]
   } elseif {[regexp {^(.*)_[0-9]+$} $name -> original] && [dict exists $synthesized $original]} {

@@ -416,6 +416,28 @@ foreach clock $divided_clocks root $divided_roots {
     puts [format "Balance %s: side %.1f against clk_core side %.1f, one delay buffer added" $name $own_mean $core_mean]
   }
 }
+
+# Balance the stc tree for scan shift
+# In shift the stc registers take clk_core through the test mux, straight
+# from the root, and must arrive with the clk_core registers. Their shift
+# arrival is their clk_stc arrival moved by the difference between the
+# mux's two clock inputs. Delay buffers go behind the mux until it is close
+# enough. clk_stc has no insertion limit of its own.
+set stc_mux [get_cells u_clock_gen.u_mux_stc.u_ao]
+set stc_output [get_pins -of_objects $stc_mux -filter "direction==output"]
+set mux_offset [expr {[get_property [get_pins u_clock_gen.u_mux_stc.u_ao/B1] arrival_max_rise]
+  - [get_property [get_pins u_clock_gen.u_mux_stc.u_ao/A1] arrival_max_rise]}]
+for {set round 0} {$round < 6} {incr round} {
+  set core_mean [lindex [spread [sink_arrivals $core_clock]] 1]
+  set stc_shift_mean [expr {[lindex [spread [sink_arrivals [get_clocks clk_stc]]] 1] + $mux_offset}]
+  if {$stc_shift_mean > $core_mean - 15.0} break
+  lassign [instance_centre [$block findInst [get_full_name $stc_mux]]] x y
+  insert_buffer -net [get_full_name [get_nets -of_objects $stc_output]] -buffer_cell $clock_buffer \
+    -buffer_name clk_stc_delay_buf -net_name clk_stc_delay -location [list $x $y]
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "Balance clk_stc: shift side %.1f against clk_core %.1f, one delay buffer added" $stc_shift_mean $core_mean]
+}
 report_stage cts_tree $results/reports/cts_tree.txt
 
 # Check insertion against the limits

@@ -330,4 +330,18 @@ proc order_scan_chains {chains report_file} {
     set dropped $kept
   }
   puts "Scan order: links between clock leaves $before_total before, $after_total after, $removed repeaters removed"
+
+  # Drive each chain from a buffer at its port
+  # The port's own input buffer went out with the repeaters above, and every
+  # port that switches needs one.
+  global scan_in_buffer_master
+  set dbu [$block getDbUnitsPerMicron]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set box [[$bterm getBPins] getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $scan_in_buffer_master \
+      -buffer_name scan_in_buffer_$chain -net_name scan_in_buffer_$chain -location [list $x $y]
+  }
 }

@@ -114,6 +114,7 @@ set scan_excluded {*.meta_q*}
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_out_gate_master AND2x2_ASAP7_75t_R
 set scan_out_buffer_master BUFx2_ASAP7_75t_R
+set scan_in_buffer_master BUFx2_ASAP7_75t_R
 
 # Placement
 # Repairs may size scan flops and the plain first stages, but add no

@@ -235,7 +235,7 @@ foreach inst [$block getInsts] {
     set class "slew and capacitance repair"
   } elseif {[regexp {^(input|output)[0-9]} $name]} {
     set class "port buffer"
-  } elseif {[regexp {^scan_out_(gate|buffer)} $name] || [string match lockup* $name]} {
+  } elseif {[regexp {^scan_(out_gate|out_buffer|in_buffer)} $name] || [string match lockup* $name]} {
     set class "scan stitch"
   } elseif {[regexp {^(clk|clkbuf|clkload|clk_core_|clk_pkt_|clk_eg_)} $name]} {
     set class "clock tree [join [tree_clock $inst] {, }]"

@@ -336,7 +336,7 @@ clock-report-case:
 	@mkdir -p $(CLOCK_REPORT_OUT)/skew_case
 	$(call expect_failure,$(TIMING_REPORT) skew --modes func --corners SS --case tests/cases/clock_report_late_sink.tcl --out $(CLOCK_REPORT_OUT)/skew_case | tee $(CLOCK_REPORT_OUT)/skew_case/report.log)
 	@for miss in 'over the limit: func slow skew clk_pkt' 'over the limit: func slow crossing_registers clk_core clk_pkt' \
-	  'over the limit: func slow crossing_gate clk_pkt clk_core'; do \
+	  'over the limit: func slow crossing_gate clk_pkt clk_core' 'over the limit: func slow sram_offset clk_pkt'; do \
 	  grep -q "$$miss" $(CLOCK_REPORT_OUT)/skew_case/report.log || { echo "Error: the report did not say: $$miss"; exit 1; }; \
 	done; \
 	echo "The report named every fault of the case"

@@ -106,6 +106,74 @@ foreach name $clocks {
     $tag $name [llength $ordered] $earliest $mean $latest [expr {$latest - $earliest}]]
 }
 
+# Collect the SRAM clock pins of each clock
+# The pins are found by master, so that a macro missing from the sinks
+# above is still seen.
+set macro_pins [dict create]
+set macro_unclocked {}
+foreach master [list $ring_master $staging_master $context_master] {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name==$master"] {
+    set pins [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+    if {[llength $pins] == 0} {
+      lappend macro_unclocked [get_full_name $cell]
+    }
+    foreach pin $pins {
+      set arrival [late_arrival $pin]
+      set names [clock_names $pin]
+      if {$arrival eq "" || [llength $names] == 0} {
+        lappend macro_unclocked [get_full_name $pin]
+        continue
+      }
+      foreach name $names {
+        dict lappend macro_pins $name [list $arrival [get_full_name $pin]]
+      }
+    }
+  }
+}
+record macro_unclocked [llength $macro_unclocked] {*}$macro_unclocked
+foreach pin $macro_unclocked {
+  puts "$tag: error: SRAM clock pin $pin has no clock arrival"
+}
+
+# Measure the SRAM clock pins against the registers of their clock
+foreach name $clocks {
+  if {![dict exists $macro_pins $name]} {
+    record macro $name 0
+    continue
+  }
+  set ordered [lsort -real -index 0 [dict get $macro_pins $name]]
+  set pin_names [lmap entry $ordered {lindex $entry 1}]
+  set arrivals [lmap entry $ordered {lindex $entry 0}]
+  set earliest [lindex $arrivals 0]
+  set latest [lindex $arrivals end]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  set registers {}
+  if {[dict exists $sinks $name]} {
+    foreach entry [dict get $sinks $name] {
+      if {[lindex $entry 1] ni $pin_names} {
+        lappend registers [lindex $entry 0]
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    puts "$tag: error: clock $name reaches SRAMs but no register"
+    record macro $name [llength $ordered] $earliest $mean $latest "" "" "" {*}$pin_names
+    continue
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+  set offset 0.0
+  set offset_pin ""
+  foreach arrival $arrivals pin $pin_names {
+    if {$offset_pin eq "" || abs($arrival - $register_mean) > abs($offset)} {
+      set offset [expr {$arrival - $register_mean}]
+      set offset_pin $pin
+    }
+  }
+  record macro $name [llength $ordered] $earliest $mean $latest $register_mean $offset $offset_pin {*}$pin_names
+  puts [format "%s: %s clocks %d SRAMs at %.1f / %.1f / %.1f ps, up to %+.1f ps from its registers' mean of %.1f ps at %s" \
+    $tag $name [llength $ordered] $earliest $mean $latest $offset $register_mean $offset_pin]
+}
+
 # Return the kind of a crossing endpoint
 proc endpoint_kind {pin} {
   set cell [get_property [get_cells -of_objects $pin] liberty_cell]

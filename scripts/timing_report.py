@@ -33,6 +33,14 @@ CROSSINGS = [
 INSERTION_LIMITS = {"clk_core": 350.0, "clk_pkt": 420.0, "clk_eg": 420.0}
 SKEW_LIMIT = 80.0
 
+# SRAMs on each clock
+# Every SRAM is a sink of its domain, so its offset from the registers' mean
+# is held to the domain skew limit. Shift runs all of them on clk_core.
+EXPECTED_MACROS = {
+    "func": {"clk_core": 9, "clk_pkt": 4},
+    "shift": {"clk_core": 13},
+}
+
 SKEW_SCRIPT = "scripts/report_clock_skew.tcl"
 EXCEPTION_SCRIPT = "scripts/count_exceptions.tcl"
 DRIVER = "scripts/timing_report.py"
@@ -173,6 +181,36 @@ def judge_session(mode, corner, rows, problems):
             "where": f"{earliest_pin} to {latest_pin}",
         })
 
+    # SRAM clock pins against the registers of their clock
+    stopped = next((row for row in rows if row[0] == "macro_unclocked"), None)
+    if stopped is None or int(stopped[1]) > 0:
+        names = ", ".join(stopped[2:]) if stopped else "unknown"
+        problems.append(f"{mode} {corner_name}: {stopped[1] if stopped else 'unknown'} "
+                        f"SRAM clock pins without a clock arrival ({names})")
+    macros = {row[1]: row for row in rows if row[0] == "macro"}
+    for clock in sorted(set(EXPECTED_CLOCKS[mode]) | set(macros)):
+        expected = EXPECTED_MACROS[mode].get(clock, 0)
+        if clock not in macros:
+            problems.append(f"{mode} {corner_name}: no SRAM clock pins measured for {clock}")
+            continue
+        row = macros[clock]
+        count = int(row[2])
+        if count != expected:
+            problems.append(f"{mode} {corner_name}: {clock} clocks {count} SRAMs, not {expected}")
+        if count == 0:
+            continue
+        try:
+            earliest, mean, latest, register_mean, offset = (float(value) for value in row[3:8])
+        except ValueError:
+            problems.append(f"{mode} {corner_name}: {clock} has no registers to compare its SRAMs with")
+            continue
+        figures.append({
+            "mode": mode, "corner": corner, "figure": "sram_offset", "launch": clock, "capture": "",
+            "count": count, "min": earliest, "mean": mean, "max": latest,
+            "judged": abs(offset), "offset": offset, "register_mean": register_mean,
+            "limit": SKEW_LIMIT, "where": row[8],
+        })
+
     # Skew of the crossing groups
     # Register pairs (data and scan ends) and clock gate enables are judged,
     # since a gate's enable also sits on both sides of a crossing path.
@@ -269,6 +307,22 @@ def insertion_table(figures):
                       title="Insertion delay, min / mean / max")
 
 
+def sram_table(figures):
+    rows = []
+    for (mode, clock, _), entry in by_corner(figures, "sram_offset").items():
+        macros = next(iter(entry.values()))["count"]
+        rows.append([mode, clock, str(macros)]
+                    + corner_cells(entry, lambda figure: " / ".join(
+                        ps(figure[key]) for key in ("min", "mean", "max")))
+                    + corner_cells(entry, lambda figure: f"{figure['offset']:+.1f}")
+                    + [limit_cell(entry), group_result(entry)])
+    header = ["Mode", "Clock", "SRAMs"]
+    header += [f"{name.capitalize()} (ps)" for name in CORNER_NAMES.values()]
+    header += [f"{name.capitalize()} offset (ps)" for name in CORNER_NAMES.values()]
+    return list_table(header + ["Limit (ps)", "Result"], rows,
+                      title="SRAM clock pins, min / mean / max, and largest offset from the registers' mean")
+
+
 def domain_skew_table(figures):
     rows = []
     for (mode, clock, _), entry in by_corner(figures, "skew").items():
@@ -335,11 +389,14 @@ def skew_command(arguments):
     judged = [figure for figure in figures if figure["limit"] is not None]
     crossings = [figure["judged"] for figure in figures if figure["figure"] == "crossing_registers"]
     gates = [figure["judged"] for figure in figures if figure["figure"] == "crossing_gate"]
+    srams = [figure["judged"] for figure in figures if figure["figure"] == "sram_offset"]
     summary = f"{len(judged)} figures judged"
     if crossings:
         summary += f", cross-domain register skew up to {max(crossings):.1f} ps"
     if gates:
         summary += f", clock gate enables up to {max(gates):.1f} ps"
+    if srams:
+        summary += f", SRAM clock pins up to {max(srams):.1f} ps from their registers"
 
     # Write the report and the figures
     source = provenance(run, [SKEW_SCRIPT])
@@ -353,6 +410,7 @@ def skew_command(arguments):
     if problems:
         report += ["Not measured:", ""] + [f"- {problem}" for problem in problems] + [""]
     report += ["Insertion", "---------", ""] + insertion_table(figures)
+    report += ["SRAM clock pins", "---------------", ""] + sram_table(figures)
     report += ["Skew within each clock", "----------------------", ""] + domain_skew_table(figures)
     report += ["Skew of the crossing groups", "---------------------------", ""]
     report += crossing_table(figures, "registers")

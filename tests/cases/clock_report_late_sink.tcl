@@ -18,3 +18,13 @@ set valid [get_pins -of_objects [get_cells {u_packetizer.ring_rd_valid_q*}] -fil
 set driver [get_pins -quiet -of_objects [get_nets -of_objects $valid] -filter "direction==output"]
 set_assigned_delay -net -from $driver -to $valid 150
 puts "Clock net into [get_full_name $valid] delayed by 150 ps"
+
+# Delay the first staging SRAM's clock pin by 100 ps
+# The SRAM then stands well over 80 ps after the clk_pkt registers' mean,
+# and its insertion stays under 420 ps. Its read data is captured on clk_eg,
+# so the clk_pkt to clk_eg group goes over 80 ps as well.
+set macro [lindex [lsort [lmap cell [get_cells -hierarchical -filter "ref_name==$staging_master"] {get_full_name $cell}]] 0]
+set macro_pin [get_pins -of_objects [get_cells $macro] -filter "is_register_clock==1"]
+set driver [get_pins -quiet -of_objects [get_nets -of_objects $macro_pin] -filter "direction==output"]
+set_assigned_delay -net -from $driver -to $macro_pin 100
+puts "Clock net into [get_full_name $macro_pin] delayed by 100 ps"

@@ -9,7 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 # Hold test_mode high so that the divider gates and the stc test mux pass clk_core, and the
 # divided and stc registers shift on the one tester clock.
 set_case_analysis 1 [get_ports test_mode]
-# Hold scan_en high, because shift takes every scan flop's scan input and opens every clock gate.
+# Hold scan_en high, because shift takes every scan flop's scan input and opens every clock gate
+# in front of scan flops. The SRAM gates keep their chip enables.
 set_case_analysis 1 [get_ports scan_en]
 
 # On-chip variation

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second set of cases came later from
 a reading of the plan and the statement of work, and the change of R10 was
-reviewed again in the same way (R11 to R13). Each fault below was shown
+reviewed again in the same way (R11 to R13), as were the SRAM clock gates
+of release 1.1 (R14 to R16). Each fault below was shown
 by a failing case, and the design carries the fix. The last column names the
 test or run that covers the case. A run named there that has not yet passed
 is listed in the project's pending items.
@@ -27,8 +28,9 @@ is listed in the project's pending items.
        The ring read is issued in the clk_core cycle that ends at a clk_pkt
        edge, and the staging read on the clk_pkt edge before a clk_eg edge.
        No exception covers SRAM data. The project's SRAM models overwrite
-       and keep the kit's unknown output after an idle edge.
-     - bench run ``collide``, SRAM models, SDC with no SRAM exception
+       and keep the kit's unknown output after an idle edge, which the
+       SRAM clock gates of R14 leave out.
+     - bench run ``collide``, SDC with no SRAM exception
    * - R2
      - One access unit sent as one AXI packet filled its 512-byte ring,
        dropped ``ing_tready`` and stopped every other program for about
@@ -182,6 +184,36 @@ is listed in the project's pending items.
      - The interface and the integration notes require the power-up
        sequence, with its ``div_sync`` pulse, after scan test.
      - reading; the scan shift check covers the shift itself
+   * - R14
+     - The documents still said that ``scan_en`` opens every clock gate but
+       the divider gates. In shift, with ``u_packetizer.ring_rd_valid_q``
+       and ``u_ingress.out_valid_q`` shifted to 0, a ring SRAM's chip enable
+       is 0 and its gate stays closed, so the macro gets no clock.
+     - low
+     - The interface, the specification and the shift SDC's comment now
+       name the SRAM gates, whose test enable is tied low. No scan flop is
+       clocked behind them, so the chains are not affected.
+     - reading; the scan shift check
+   * - R15
+     - A staging SRAM's data pin missed hold by 0.3 ps at the fast corner
+       in sign-off (``st_wr_data_q[83]`` to ``g_sram[3]`` ``wd_in[19]``):
+       the gate and the buffer behind it made the SRAM's clock branch
+       47 ps against the writer's 32 ps, and the ECO stage had timed the
+       path at +2.1 ps on its own extraction.
+     - medium
+     - The staging and context SRAMs are clocked 20 ps ahead of their
+       registers' mean, and the ECO stage keeps 5 ps of hold in hand.
+     - sign-off slack check; runs/sram_margin.rst
+   * - R16
+     - With the gates a macro sees no idle edge, so its model no longer
+       makes the word unknown after one. A reader that took the read data
+       one edge late, such as a context read in a slot with no job pending,
+       would hold the right word and pass the bench.
+     - low
+     - None in the design, since the real macro also keeps its word. The
+       specification names each reader's capture edge, and the README lists
+       the gap as a weakness of the bench.
+     - reading of the readers; bench run ``collide`` for a write between
 
 Checked with no fault
 ---------------------
@@ -190,4 +222,12 @@ The area at 56% utilization, the width of the north SRAM row with 15 um pin
 channels, the pin counts of each edge, the link rate of 25.07 Gb/s, the ring
 write bandwidth of 74.7 Gb/s on average at full load, the staging addresses (at most 253), the egress
 output and ingress input slack, and the PCR error were worked through with
-no fault found.
+no fault found. For the SRAM gates, every reader's capture edge, an access
+in the first cycle after each reset (the gate's latch is open while the
+clock is low, so the first enabled edge passes), the staging gates behind
+the clk_pkt divider gate, scan capture and the four-state reset check were
+worked through with no fault. The gate enables add clock-gating checks: in
+the layout of run ``recovery-7`` a ring gate's enable kept 260 ps of setup
+against 363 ps at its chip enable pin, and the worst skew at a gate enable
+from clk_pkt to clk_core was 73 ps against the 80 ps limit, which the clock
+report holds.

@@ -43,7 +43,8 @@ Ports
      - in
      - clk_core
      - Scan shift enable, also the test enable of every clock gate but the
-       two divider gates, which take ``test_mode``
+       two divider gates, which take ``test_mode``, and the 13 SRAM gates,
+       whose test enable is tied low
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - clk_core

@@ -256,16 +256,21 @@ is not known, which the typical-only views already leave open.
 
 The gate opens for exactly the edges at which the macro was enabled, so a
 write or read happens as before. Between accesses the read data keeps the
-last word read, where the kit's model shows an unknown word after an idle
-edge. Every reader takes the read data only in the cycle after its access
-(ring reads into the packetizer, staging reads into egress, context reads
-into the pick loop, the sweep and configuration), so none relies on an
-idle edge. The gate's test enable is tied low, because no scan flop is
-clocked behind it: in shift the macro is clocked whenever the shifting
-enable logic asks for it, as before. The gate's enable is checked against
-the gate's clock, which arrives about 25 ps ahead of the macro's, and the
-enable paths keep their margin in runs/sram_margin.rst. The clock report
-counts the macros' clock pins with the registers of their clock.
+last word read, as the real macro's output does, where the kit's model
+shows an unknown word after an idle edge. Every reader takes the read data
+at the next edge of its own clock after the access: the packetizer at the
+clk_pkt edge after the ring read, configuration at ``ctx_done``, the job
+entry and the sweep in their slots, and egress at the clk_eg edge after
+the staging read. No unit relies on an idle edge. Note that a reader that
+took the word one edge late would now pass the bench wherever no other
+access comes between, since the word is no longer made unknown.
+
+The gate's test enable is tied low, because no scan flop is clocked behind
+it. In shift the macro is clocked whenever the shifting enable logic asks
+for it, as before. The gate's enable is checked against the gate's clock,
+which arrives ahead of the macro's, and the enable paths keep their margin
+in runs/sram_margin.rst. The clock report gives the SRAM clock pins of each
+clock against the mean of that clock's registers.
 
 Resets
 ------
@@ -336,9 +341,10 @@ data of all eight SRAMs goes through one 8-to-1 mux, selected by a register
 that holds the SRAM number of the last read, to the packetizer. The write
 bandwidth that the reads leave is given under `Port budgets`_.
 
-A macro's output changes after every enabled clock edge and is unknown after
-an idle one. So every read is captured at the next edge of the capturing
-clock, and no exception covers SRAM data. The kit's models merge a write into
+A macro's output changes after every enabled clock edge, and the kit's
+model makes it unknown after an idle one, which the SRAM clock gates now
+leave out (`SRAM clocks`_). Every read is captured at the next edge of the
+capturing clock, and no exception covers SRAM data. The kit's models merge a write into
 the old word and the 64x256 has no model, so the project's simulation models
 of all three macros overwrite and keep the kit's output behaviour.
 

@@ -1,0 +1,196 @@
+Area and power recovery
+=======================
+
+Release 1.0.1 (run ``signoff-6``) held 56,337 routed cells by class
+(runs/cell_classes.csv of that release; 56,324 placed by sign-off's own
+count), 2,780 of them hold buffers, and drew 67.4 mW on the workload, 55.6
+mW of it in the SRAMs. Release 1.1 aims at no more than 53,000 cells and
+52 mW with the same margins: setup at least +50 ps at the slow corner in the
+functional mode, hold met with TNS 0, and every target of the specification.
+
+Each change below started from a report line, was tried on a copy of the
+flow from the placement of the gated netlist, and was taken through routing
+and the ECO stage, since the whole flow takes about five minutes. The
+figures of the trial runs are the flow's own: placed cells counted on the
+ECO database without fill, decap and tap cells, hold buffers counted by
+name, setup at the slow corner after the global-route repair and after
+routing, and hold at the fast corner after routing, all on the layout
+tool's timer and extraction. Only ``recovery-1`` and ``recovery-7`` were
+also judged by the sign-off command, and only ``recovery-1`` for power.
+
+Causes
+------
+
+- **SRAM clock power.** power/instances.tsv of ``signoff-6`` charges each
+  SRAM 1.345 pJ on every clock edge, whatever its chip enable: 2.15 mW for
+  a clk_core macro and 23.7 mW for all 13, of the 37.4 mW that the cells
+  and views gave. The sign-off power figure adds the specification's
+  estimate of 30 mW for the 13 SRAMs on top. Every SRAM is now clocked
+  through a gate enabled by its chip enable (specification, SRAM clocks).
+- **Hold padding.** At global routing the repair found 43 ends that missed
+  hold by 0.2 ps in all and added 1,086 hold buffers, because it also pads
+  ends that meet hold narrowly, to about 7.5 ps. In sign-off the buffered
+  ends kept a median of about 30 ps of hold slack.
+- **Hold repaired twice.** Hold was repaired at the tree stage on placement
+  estimates (547 ends, 1,530 buffers) and again at global routing.
+- **Buffer chains for hold.** Each BUFx2 gives about 16 ps at the fast
+  corner, so an SRAM input with its derated 55 ps check took three or four.
+  The delay cells HB1xp67 to HB4xp67 give up to 38 ps.
+- **Scan enable tree.** The timing-driven placer kept 4,263 of its trial
+  buffers, 866 of them on scan_en, 15 levels deep in x1 to x8 cells with a
+  median fanout of 18, as for a net of the 800 MHz clock. scan_en changes
+  only between shift and capture.
+- **Placer trial buffers.** The other 3,397 trial buffers were made against
+  ideal clocks and placement wires; 2,925 were still in the routed design.
+- **SRAM clock arrival.** After the hold changes, 412 of the 766 hold
+  buffers padded SRAM write data, and the staging SRAMs were clocked 27 to
+  42 ps after their registers' mean (clock report).
+- **stc tree in shift.** With the stc counter placed nearer the middle its
+  tree was two levels deep, and in shift, where the stc registers take
+  clk_core through the test mux from the root, clk_core's skew read 139 ps.
+- **Scan port buffers.** Reordering the chains takes out the scan input
+  ports' own buffers; the tree-stage hold repair had put one back on each.
+
+Runs
+----
+
+.. list-table:: Trial runs, flow figures (ps)
+   :header-rows: 1
+   :widths: 12 40 9 8 9 9 9 8
+
+   * - Run
+     - Change
+     - Placed cells
+     - Hold buffers
+     - Setup, global route
+     - Setup, routed
+     - Hold, routed
+     - Power (mW)
+   * - ``signoff-6``
+     - release 1.0.1 (sign-off figures)
+     - 56,337
+     - 2,780
+     - 
+     - +57.8
+     - +7.5
+     - 67.4
+   * - ``recovery-1``
+     - SRAM clock gates
+     - 56,849
+     - about 3,350
+     - +35.5
+     - +45.4
+     - +8.3
+     - 46.9
+   * - ``recovery-2``
+     - recovery-1, hold repaired only at ends that miss
+     - 55,237
+     - 1,730
+     - +39.5
+     - +40.6
+     - +0.4
+     - not run
+   * - ``recovery-3``
+     - recovery-2, no hold repair at the tree stage
+     - 54,933
+     - 1,426
+     - +39.5
+     - +43.9
+     - +0.2
+     - not run
+   * - ``recovery-4``
+     - recovery-2, delay cells for hold repair
+     - 54,489
+     - 982
+     - +40.2
+     - +44.6
+     - +0.7
+     - not run
+   * - ``recovery-5``
+     - recovery-1, scan enable tree built before placement
+     - 56,565
+     - 3,917
+     - +22.1
+     - +22.3
+     - +7.4
+     - not run
+   * - ``recovery-6``
+     - recovery-5, placer keeps no trial buffers
+     - 54,709
+     - 2,702
+     - +27.2
+     - +33.7
+     - +10.0
+     - not run
+   * - ``recovery-7``
+     - recovery-3, 4 and 6 together, early gate branches fed one tree
+       level deeper instead of buffered
+     - 52,783
+     - 766
+     - +36.1
+     - +42.8
+     - +2.1
+     - not run
+   * - ``recovery-8``
+     - recovery-7 with the early gate branches buffered as before, stc
+       tree balanced for shift
+     - 52,603
+     - 590
+     - +47.7
+     - +52.2
+     - +2.1
+     - not run
+   * - ``recovery-9``
+     - recovery-7 with the stc tree balanced for shift
+     - 52,706
+     - 652
+     - +60.7
+     - +68.1
+     - +2.2
+     - not run
+   * - ``recovery-10``
+     - recovery-8, staging and context SRAMs clocked 20 ps early, scan
+       port buffers, ECO hold margin 5 ps
+     - 52,507
+     - 458
+     - +69.7
+     - +73.9
+     - +4.9
+     - not run
+
+Hold buffers of ``recovery-1`` are the sum of the repair logs (2,061 at the
+tree stage, 1,292 at global routing), since its database was not kept.
+
+What was judged
+---------------
+
+``recovery-1`` was judged by the sign-off power check alone
+(``signoff run --only power``): 46.9 mW, of which 35.5 mW in the SRAMs (30
+mW of them the specification's estimate) against 55.6 mW, and the ring
+SRAMs at 0.27 mW each against 2.29 mW.
+
+``recovery-7`` was judged by a whole sign-off run. DRC, LVS, the gate-level
+runs and the equivalence passed with the delay cells and SRAM gates in the
+layout, but it failed on three counts, which the later runs answer:
+
+- hold at the fast corner missed by 0.3 ps at two staging SRAM data pins,
+  which the ECO stage had timed at +2.1 ps. The ECO stage now keeps 5 ps
+  of hold in hand.
+- scan_in[15] met its first flop with no buffer. The chain reorder now
+  ends by buffering every scan input port.
+- the clock report read clk_core's skew as 85.7 ps in the functional mode
+  and 139 ps in shift. Feeding an early gate branch one tree level deeper
+  saved buffers but moved branches by a whole level, up to 279 ps against
+  193 ps; ``recovery-9`` kept it and read 88 ps in the flow, ``recovery-8``
+  went back to buffering and read 64 ps. The stc tree in shift is balanced
+  since ``recovery-8``.
+
+Not kept
+--------
+
+- The scan enable tree alone (``recovery-5``) gave a worse placement, with
+  more hold buffers and setup at +22 ps; it paid only with the placer's
+  trial buffers left out (``recovery-6``).
+- Feeding early gate branches one tree level deeper (``recovery-7`` and
+  ``recovery-9``): 100 to 200 cells fewer than buffering them, but 85 to 88
+  ps of clk_core skew against the 80 ps limit.

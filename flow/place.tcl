@@ -54,7 +54,12 @@ puts "Constraints: every endpoint is timed"
 # Build the scan enable tree
 # The cells stand where the scan stitch's first placement left them.
 source flow/scan_enable_tree.tcl
-build_scan_enable_tree scan_en 64 BUFx12f_ASAP7_75t_R 16 BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+build_scan_enable_tree scan_en {
+  {64 BUFx12f_ASAP7_75t_R scan_enable_leaf}
+  {16 BUFx16f_ASAP7_75t_R scan_enable_upper}
+  {4 BUFx16f_ASAP7_75t_R scan_enable_middle}
+  {8 BUFx24_ASAP7_75t_R scan_enable_root}
+}
 
 # Place for timing
 # The placer weights nets by slack but keeps none of its trial buffers,

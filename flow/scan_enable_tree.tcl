@@ -53,18 +53,20 @@ proc buffer_by_place {net_name size master stem} {
 # Build the scan enable tree
 # scan_en changes only between shift and capture, at the tester's pace, so
 # its tree has to meet the slew limit and nothing more. Wide buffers each
-# drive a cluster of nearby enable pins, under one level of wider ones and
-# a root buffer.
-# The tree's nets are kept from timing repair, which would otherwise buffer
-# them as a functional net of the fastest clock.
-proc build_scan_enable_tree {port_name leaf_size leaf_master upper_size upper_master root_master} {
+# drive a cluster of nearby enable pins, and each level above drives a few
+# buffers of the level below, up to a single root. Each level is a list of
+# the loads a buffer may drive, its cell and its name. The tree's nets are
+# kept from timing repair, which would otherwise buffer them as a
+# functional net of the fastest clock.
+proc build_scan_enable_tree {port_name levels} {
   set net_name [get_full_name [get_nets -of_objects [get_ports $port_name]]]
   set loads [llength [get_pins -of_objects [get_nets $net_name] -filter "direction==input"]]
-  buffer_by_place $net_name $leaf_size $leaf_master scan_enable_leaf
-  buffer_by_place $net_name $upper_size $upper_master scan_enable_upper
-  buffer_by_place $net_name $upper_size $root_master scan_enable_root
-  set leaves [get_cells scan_enable_leaf*]
-  set upper [get_cells scan_enable_upper*]
+  set counts {}
+  foreach level $levels {
+    lassign $level size master stem
+    buffer_by_place $net_name $size $master $stem
+    lappend counts "[llength [get_cells ${stem}_*]] $stem"
+  }
   set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells scan_enable_*] -filter "direction==output"]]
-  puts "Scan enable tree: $loads pins under [llength $leaves] leaf and [llength $upper] upper buffers"
+  puts "Scan enable tree: $loads pins under [join $counts {, }]"
 }

@@ -282,8 +282,8 @@ proc gate_sinks {gate} {
 # Even out the clock-gate branches
 # The tree builder balances gated branches only coarsely, and the banks
 # behind the scheduler's gates spread the core tree by most of its skew. A
-# branch whose registers arrive well before the late end of their tree gets
-# a buffer behind its gate, and a late one gets its gate's fastest twin.
+# branch whose registers arrive well before the median of their tree gets a
+# buffer behind its gate, and a late one gets its gate's fastest twin.
 # Late gates are not fed higher up, since that loads the upper nets and
 # slows the rest. The SRAM gates are aligned above.
 set gate_tolerance 10.0
@@ -300,7 +300,7 @@ set targets [dict create]
 foreach clock [all_clocks] {
   set arrivals [lsort -real [sink_arrivals $clock]]
   if {[llength $arrivals]} {
-    dict set targets [get_name $clock] [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]
+    dict set targets [get_name $clock] [lindex $arrivals [expr {int(0.5 * ([llength $arrivals] - 1))}]]
   }
 }
 for {set pass 0} {$pass < 3} {incr pass} {

@@ -220,12 +220,12 @@ estimate_parasitics -placement
 # An SRAM far from every leaf of its clock arrives late by its long wire, so
 # its gate is fed one level nearer the root. One that arrives early gets
 # another buffer in front of its pin. Staging and context SRAMs are aimed
-# 20 ps ahead of their registers' mean, because their inputs ask 55 ps of
-# hold against a flop's 40 ps clock to output, and their read data keep
-# hundreds of picoseconds of setup. Ring SRAMs are aimed at the mean, since
-# their read data cross to clk_pkt.
+# 40 ps ahead of their registers' mean, because their inputs ask 55 ps of
+# hold and 8 ps of uncertainty against a flop's 40 ps clock to output, and
+# their read data keep hundreds of picoseconds of setup. Ring SRAMs are
+# aimed at the mean, since their read data cross to clk_pkt.
 set macro_tolerance 15.0
-set macro_leads [dict create $ring_master 0.0 $staging_master 20.0 $context_master 20.0]
+set macro_leads [dict create $ring_master 0.0 $staging_master 40.0 $context_master 40.0]
 foreach entry $macro_buffers {
   lassign $entry pin_name clock_name gate_name
   set master [get_property [get_cells -of_objects [get_pins $pin_name]] ref_name]

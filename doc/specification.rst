@@ -849,24 +849,29 @@ program, so the default is 48, which comes nearest to 50,000 placed cells.
 The frozen RTL gives 48,390, 51,520 and 55,361 cells (SRAMs included) at 48,
 56 and 64 programs, about 440 a program.
 
-The layout adds about 8,000 cells to the 48,377 of synthesis, counted by
+The layout adds about 4,700 cells to the 48,390 of synthesis, counted by
 class in the run records. Each class that stays has its reason:
 
-- Setup repair, about 3,200 cells, mostly at placement. A third drive a few
-  wide nets: the ingress output register, whose 128 bits reach all eight
-  ring SRAMs along the 206 um north row, and the 48 fetch selects, each of
-  which enables one program's state bank. The rest are spread over the
-  800 MHz paths.
-- The scan enable tree, about 900 buffers for the scan enables of 16,942
-  flops and the test enables of 184 clock gates.
-- The clock trees, about 1,140 cells for 17,013 registers and 13 SRAMs.
-- Hold buffers, about 2,800. The SRAMs ask 55 ps of hold with the 10%
-  check derate, against a flop's 37 ps clock to output at the fast corner,
-  so most SRAM inputs need one or two. Input ports count their minimum
-  delay of 0 from the mean clock arrival, so ingress registers on later
-  leaves need some. The scan links that still join two clock leaves need
-  the rest. Clocking the SRAMs ahead of their registers would save some,
-  but spends the skew that the clk_core to clk_pkt paths through the ring
-  SRAMs rely on.
+- Setup and slew repair, about 2,300 cells. The placer weights nets by
+  slack but keeps none of its own trial buffers, so the repairs after it
+  buffer what the placed wires need: long and wide nets, such as the
+  ingress output register, whose 128 bits reach all eight ring SRAMs along
+  the 206 um north row, and the 48 fetch selects, each of which enables one
+  program's state bank, and the 800 MHz paths of the pick loop.
+- The clock trees, about 1,050 cells for 17,013 registers and 13 SRAMs,
+  with the buffers that even out the gated branches and the stc tree.
+- Hold cells, about 630. Only ends that miss hold are repaired, once the
+  global routes exist, and a delay cell (HB1xp67 to HB4xp67) serves where a
+  chain of buffers did. Input ports count their minimum delay of 0 from the
+  mean clock arrival, against the early and late derates of the two clock
+  paths, so most ingress bits need one cell. The staging and context SRAMs
+  are clocked 40 ps ahead of their registers, so that few of their inputs
+  need one for the SRAMs' derated 55 ps check.
+- The scan enable tree, 291 buffers in four levels for the scan enables of
+  16,942 flops and the test enables of 184 clock gates. It is built before
+  placement and kept from timing repair, since ``scan_en`` changes only
+  between shift and capture.
+- Port and scan stitch buffers, about 400.
+
 Program numbers at or above ``NUM_PROGRAMS`` are refused at ingress and by
 configuration, and their ``ing_space`` bits stay low.

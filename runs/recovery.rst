@@ -157,6 +157,48 @@ Runs
      - +73.9
      - +4.9
      - not run
+   * - ``recovery-11``
+     - recovery-10 on a clean checkout of commit 225c151, judged by a whole
+       sign-off run (sign-off figures)
+     - 52,507
+     - 458
+     - 
+     - +86.0
+     - +2.9
+     - 46.7
+   * - ``recovery-12``
+     - recovery-11, scan enable tree in four levels
+     - 53,042
+     - 842
+     - +32.6
+     - +38.1
+     - +4.9
+     - not run
+   * - ``recovery-13``
+     - recovery-12, gated branches aimed at their tree's median
+     - 52,802
+     - 685
+     - +23.5
+     - +27.9
+     - +4.7
+     - not run
+   * - ``recovery-14``
+     - recovery-13, staging and context SRAMs clocked 40 ps early
+     - 52,736
+     - 629
+     - +60.7
+     - +67.3
+     - +5.0
+     - not run
+   * - ``recovery-15``
+     - recovery-14, setup repair aimed 25 ps past zero at the tree and
+       global-route stages
+     - 52,833
+     - 692
+     - +40.3
+     - +45.1
+     - +5.1
+     - not run
 
 Hold buffers of ``recovery-1`` are the sum of the repair logs (2,061 at the
 tree stage, 1,292 at global routing), since its database was not kept.
@@ -185,6 +227,25 @@ layout, but it failed on three counts, which the later runs answer:
   went back to buffering and read 64 ps. The stc tree in shift is balanced
   since ``recovery-8``.
 
+``recovery-11`` passed every sign-off check but two: the record, which
+compares with release 1.0.1's figures, and the electrical check, which
+read 333 ps of slew at five upper buffers of the scan enable tree against
+the 320 ps limit. Their one root drove 17 of them spread over the die, so a
+level of five buffers now stands between (``recovery-12``). That changed
+the placement, and with it the tree, the hold cells and the worst setup
+path's launching bank: 53,042 cells. The two changes after it answer the
+two largest causes that the clock report and the cell classes showed there.
+
+The worst setup path of every run is the pick tree's first level, from a
+program's EB headroom bits, behind the program's bank gate, through two
+17-bit compares built as ripple chains of OA332 cells, into a group key.
+Its slack depends on which program's bank lands furthest from the pick
+tree and on its clock: +28 to +74 ps at routing in these runs, with the
+sign-off reading about 12 ps more (``recovery-7``: +42.8 in the flow, +55.1
+in sign-off; ``recovery-11``: +73.9 and +86.0). The release flow is that of
+``recovery-14``, and a clean checkout of its commit gave exactly its
+figures.
+
 Not kept
 --------
 
@@ -194,3 +255,12 @@ Not kept
 - Feeding early gate branches one tree level deeper (``recovery-7`` and
   ``recovery-9``): 100 to 200 cells fewer than buffering them, but 85 to 88
   ps of clk_core skew against the 80 ps limit.
+- Setup repair aimed 25 ps past zero (``recovery-15``): the repairs moved
+  the cells of the whole die, and setup came out 22 ps worse at routing,
+  with 97 cells more.
+- Clocking the ingress port registers one tree level early, to save the
+  about 290 hold cells on the input ports, was judged and not tried: the
+  port registers already stand within 5 ps of the clock's mean, and an
+  earlier clock would move the same hold need to the paths that they launch
+  inside the ingress, such as ``port_beat_q`` to ``beat_keep_q``, which kept
+  1.3 ps of hold in the sign-off of ``recovery-7``.

@@ -178,10 +178,11 @@ proc leaf_buffers {clock_name} {
 }
 
 # Hang each SRAM gate on the register tree
-# The gate moves beside its SRAM's clock pin and is fed from the input net
-# of the nearest leaf, so the SRAM is clocked about when that leaf's
-# registers are. A buffer between gate and pin gives the SRAM a tree of its
-# own.
+# The gate moves beside its SRAM's clock pin, takes its fastest twin and is
+# fed from the input net of the nearest leaf, so the SRAM is clocked about
+# when that leaf's registers are. The gate drives the pin itself: each
+# picosecond behind the gate puts the gate's own clock earlier against the
+# registers that launch its enable, some of them on clk_pkt.
 set leaves_by_clock [dict create]
 set macro_buffers {}
 foreach entry $macro_clocks {
@@ -208,8 +209,10 @@ foreach entry $macro_clocks {
   set leaf_input [get_pins -of_objects $nearest -filter "direction==input"]
   set feed_net [$block findNet [get_full_name [get_nets -of_objects $leaf_input]]]
   [$block findITerm $gate_name/CLK] connect $feed_net
-  insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin_name]]] -load_pins [get_pins $pin_name] \
-    -buffer_cell $clock_buffer -buffer_name clkbuf_macro -net_name clk_macro -location [list $pin_x $pin_y]
+  set master [get_property [get_cells $gate_name] ref_name]
+  if {[fastest_twin $master] ne $master} {
+    replace_cell $gate_name [fastest_twin $master]
+  }
   lappend macro_buffers [list $pin_name $clock_name $gate_name]
   puts [format "SRAM %s on %s beside %s (%.0f um away)" [lindex [split $pin_name /] 0] $clock_name [get_full_name $nearest] $nearest_distance]
 }
@@ -218,33 +221,43 @@ estimate_parasitics -placement
 
 # Align each SRAM with its registers
 # An SRAM far from every leaf of its clock arrives late by its long wire, so
-# its gate is fed one level nearer the root. One that arrives early gets
-# another buffer in front of its pin. Staging and context SRAMs are aimed
-# 40 ps ahead of their registers' mean, because their inputs ask 55 ps of
-# hold and 8 ps of uncertainty against a flop's 40 ps clock to output, and
-# their read data keep hundreds of picoseconds of setup. Ring SRAMs are
-# aimed at the mean, since their read data cross to clk_pkt.
+# its gate is fed one level nearer the root. One that arrives early gets a
+# buffer in front of its gate rather than its pin, so that the gate's own
+# clock, which the enable's launching registers see, stays as late as the
+# SRAM allows. Staging and context SRAMs are aimed 30 ps ahead of their
+# registers' mean, because their inputs ask 55 ps of hold and 8 ps of
+# uncertainty against a flop's 40 ps clock to output, and their read data
+# keep hundreds of picoseconds of setup; 40 ps took a staging SRAM 81 ps
+# from the latest register in shift. Ring SRAMs are aimed at the mean,
+# since their read data cross to clk_pkt, and may read 60 ps late here
+# before their gate is fed higher. Their clock wires run up to 130 um to the
+# north row and are routed on M6 and M7 under the clock's non-default rule,
+# and this stage's estimate prices them slower: ring SRAM 6 read 38 ps late
+# here and 28 ps early once routed. Each level higher puts the gate about
+# 40 ps further ahead of the clk_pkt registers that launch its enable; fed
+# two levels up, ring SRAM 6's gate stood 99 ps ahead of them.
 set macro_tolerance 15.0
-set macro_leads [dict create $ring_master 0.0 $staging_master 40.0 $context_master 40.0]
+set macro_leads [dict create $ring_master 0.0 $staging_master 30.0 $context_master 30.0]
+set macro_late_tolerance [dict create $ring_master 60.0 $staging_master 15.0 $context_master 15.0]
 foreach entry $macro_buffers {
   lassign $entry pin_name clock_name gate_name
   set master [get_property [get_cells -of_objects [get_pins $pin_name]] ref_name]
   set target [expr {[lindex [spread [sink_arrivals [get_clocks $clock_name]]] 1] - [dict get $macro_leads $master]}]
-  for {set step 0} {$step < 3} {incr step} {
+  set delayed 0
+  for {set step 0} {$step < 4} {incr step} {
     set arrival [get_property [get_pins $pin_name] arrival_max_rise]
     set instance_name [lindex [split $pin_name /] 0]
     if {$arrival < $target - $macro_tolerance} {
-      set iterm [$block findITerm $pin_name]
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $pin_name]]] -load_pins [get_pins $pin_name] \
-        -buffer_cell $clock_buffer -buffer_name clkbuf_macro -net_name clk_macro \
-        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+      lassign [instance_centre [$block findInst $gate_name]] x y
+      insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $gate_name/CLK]]] -load_pins [get_pins $gate_name/CLK] \
+        -buffer_cell $clock_buffer -buffer_name clkbuf_macro -net_name clk_macro -location [list $x $y]
       detailed_placement
       estimate_parasitics -placement
-      puts [format "SRAM %s was %.1f ps against %.1f, one buffer added" $instance_name $arrival $target]
+      set delayed 1
+      puts [format "SRAM %s was %.1f ps against %.1f, one buffer added in front of its gate" $instance_name $arrival $target]
       continue
     }
-    if {$arrival < $target + $macro_tolerance} break
+    if {$arrival < $target + [dict get $macro_late_tolerance $master] || $delayed} break
     set buffer_input [get_pins $gate_name/CLK]
     set parent [get_pins -quiet -of_objects [get_nets -of_objects $buffer_input] -filter "direction==output"]
     if {[llength $parent] == 0 || ![get_property [lindex [get_lib_cells -of_objects [get_cells -of_objects $parent]] 0] is_buffer]} break
@@ -279,28 +292,52 @@ proc gate_sinks {gate} {
   return $sinks
 }
 
+# Return whether a clock gate's enable is launched by another clock
+proc enable_crosses {gate} {
+  set own [get_name [lindex [get_property [get_pins [get_full_name $gate]/CLK] clocks] 0]]
+  foreach path [find_timing_paths -through [get_pins [get_full_name $gate]/ENA] -path_delay max \
+      -group_path_count 100 -endpoint_path_count 100] {
+    set clock [get_property $path startpoint_clock]
+    if {$clock ne "" && [get_name $clock] ne $own} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Even out the clock-gate branches
 # The tree builder balances gated branches only coarsely, and the banks
 # behind the scheduler's gates spread the core tree by most of its skew. A
-# branch whose registers arrive well before the median of their tree gets a
-# buffer behind its gate, and a late one gets its gate's fastest twin.
-# Late gates are not fed higher up, since that loads the upper nets and
-# slows the rest. The SRAM gates are aligned above.
+# branch whose registers arrive well before its aim gets a buffer behind its
+# gate, and a late one gets its gate's fastest twin. A gate whose enable is
+# launched by another clock is aimed at the 90th percentile of its tree and
+# takes its buffers in front of it, since its own clock pin stands levels
+# above its registers and must stay within the skew limit of the enable's
+# launching registers: behind the gate, two buffers had put the ingress
+# spill gate 96 ps ahead of its enable's clk_pkt register. The others are
+# aimed at the median: the program banks behind them launch the pick tree's
+# first level, the worst setup path, and aimed at the 90th percentile they
+# took about 70 more buffers and 150 more hold cells. Late gates are not fed
+# higher up, since that loads the upper nets and slows the rest. The SRAM
+# gates are aligned above.
 set gate_tolerance 10.0
 set clock_gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gate [get_cells [$inst getName]]
-    if {$gate ni $divider_gates && [$inst getName] ni $macro_gates} {
+    if {$gate ni $divider_gates && [get_full_name $gate] ni $macro_gates} {
       lappend clock_gates $gate
     }
   }
 }
+set crossing_gates [lmap gate $clock_gates {expr {[enable_crosses $gate] ? [get_full_name $gate] : [continue]}}]
+puts "Gate alignment: [llength $crossing_gates] of [llength $clock_gates] gates take their enable from another clock"
 set targets [dict create]
 foreach clock [all_clocks] {
   set arrivals [lsort -real [sink_arrivals $clock]]
   if {[llength $arrivals]} {
-    dict set targets [get_name $clock] [lindex $arrivals [expr {int(0.5 * ([llength $arrivals] - 1))}]]
+    dict set targets [get_name $clock] [list [lindex $arrivals [expr {int(0.5 * ([llength $arrivals] - 1))}]] \
+      [lindex $arrivals [expr {int(0.9 * ([llength $arrivals] - 1))}]]]
   }
 }
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -310,14 +347,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set sinks [gate_sinks $gate]
     if {[llength $sinks] == 0} continue
     set clock_name [get_name [lindex [get_property [lindex $sinks 0] clocks] 0]]
-    set target [dict get $targets $clock_name]
+    set target [lindex [dict get $targets $clock_name] [expr {[get_full_name $gate] in $crossing_gates}]]
     set mean [lindex [spread [lmap pin $sinks {get_property $pin arrival_max_rise}]] 1]
     set master [get_property $gate ref_name]
     if {$mean < $target - $gate_tolerance} {
-      set output_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
       lassign [instance_centre [$block findInst [get_full_name $gate]]] x y
-      insert_buffer -net [get_full_name $output_net] -buffer_cell $clock_buffer \
-        -buffer_name clkbuf_gate -net_name clk_gate -location [list $x $y]
+      if {[get_full_name $gate] in $crossing_gates} {
+        set clock_pin [get_pins [get_full_name $gate]/CLK]
+        insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin -buffer_cell $clock_buffer \
+          -buffer_name clkbuf_gate -net_name clk_gate -location [list $x $y]
+      } else {
+        set output_net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction==output"]]
+        insert_buffer -net [get_full_name $output_net] -buffer_cell $clock_buffer \
+          -buffer_name clkbuf_gate -net_name clk_gate -location [list $x $y]
+      }
       incr delayed
     } elseif {$mean > $target + $gate_tolerance && [fastest_twin $master] ne $master} {
       replace_cell [get_full_name $gate] [fastest_twin $master]
@@ -332,12 +375,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # Buffer every register group that hangs straight on a gate or port
 # The tree builder can leave a clock of ten registers or fewer with no tree,
-# which the clock checks of sign-off reject.
+# which the clock checks of sign-off reject. The SRAMs hang on their own
+# gates on purpose.
+set macro_names [lmap entry $macro_clocks {lindex [split [lindex $entry 0] /] 0}]
 set bare_nets {}
 foreach clock [all_clocks] {
   foreach pin [clock_sinks $clock] {
     set net [get_nets -of_objects $pin]
-    if {$net in $bare_nets} continue
+    if {$net in $bare_nets || [get_full_name [get_cells -of_objects $pin]] in $macro_names} continue
     set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $drivers] == 0} {
       lappend bare_nets $net
@@ -444,6 +489,7 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   puts [format "Balance clk_stc: shift side %.1f against clk_core %.1f, one delay buffer added" $stc_shift_mean $core_mean]
 }
+
 report_stage cts_tree $results/reports/cts_tree.txt
 
 # Check insertion against the limits

@@ -37,6 +37,55 @@ lift_mode_constants
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/eco_start_limits.txt
 restore_mode_constants
 
+# Find SRAMs and crossing gates that stand too far ahead
+# The tree stage aims each SRAM and gate on placement estimates, which price
+# the long clock wires to the SRAM rows differently from the routed ones,
+# and only the routed layout shows where they stand. An SRAM pin that
+# arrives more than 65 ps before the latest sink of clk_core, clk_pkt and
+# clk_eg, which share one tree in shift, and a gate whose clock pin arrives
+# more than 70 ps before a register that launches its enable from another
+# clock, take a delay buffer in front of the gate below. Both keep their
+# clocks within the 80 ps skew limit with some margin for the sign-off
+# extraction.
+set clock_buffer BUFx12_ASAP7_75t_SL
+set macro_limit 65.0
+set gate_limit 70.0
+set latest 0.0
+foreach name {clk_core clk_pkt clk_eg} {
+  set latest [expr {max($latest, [lindex [spread [sink_arrivals [get_clocks $name]]] 2])}]
+}
+set early_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock==1"]
+  set lead [expr {$latest - [get_property $pin arrival_max_rise]}]
+  if {$lead > $macro_limit} {
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+    lappend early_gates [list [get_full_name $gate] $lead "SRAM [$inst getName]"]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [get_pins -quiet [get_full_name [get_cells [$inst getName]]]/CLK]
+  set clocks [get_property $clock_pin clocks]
+  if {[llength $clocks] != 1} continue
+  set own [get_name [lindex $clocks 0]]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set lead 0.0
+  foreach path [find_timing_paths -through [get_pins [get_full_name [get_cells [$inst getName]]]/ENA] -path_delay max \
+      -group_path_count 100 -endpoint_path_count 100] {
+    set clock [get_property $path startpoint_clock]
+    set start [end_clock_pin [get_property $path startpoint]]
+    if {$clock ne "" && [get_name $clock] ne $own && $start ne ""} {
+      set lead [expr {max($lead, [get_property $start arrival_max_rise] - $arrival)}]
+    }
+  }
+  if {$lead > $gate_limit} {
+    lappend early_gates [list [get_full_name [get_cells [$inst getName]]] $lead "gate"]
+  }
+}
+puts "ECO: [llength $early_gates] SRAM and crossing gates stand too far ahead of their clocks"
+
 # Count what is left to fix
 # A clean design is written again unchanged, since any repair would cost a
 # reroute for nothing. Hold keeps a margin of 5 ps, because the sign-off
@@ -49,7 +98,7 @@ set hold_margin 5
 set setup_miss [expr {[worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < $hold_margin}]
 puts "ECO: $limit_misses slew, capacitance or fanout misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "under its margin" : "met"}]"
-if {!$limit_misses && !$setup_miss && !$hold_miss} {
+if {!$limit_misses && !$setup_miss && !$hold_miss && [llength $early_gates] == 0} {
   puts "ECO: nothing to fix"
   write_db $results/eco.odb
   write_def $results/eco.def
@@ -73,6 +122,16 @@ foreach net [$block getNets] {
 # again. Hold repair takes the delay cells, as at global routing.
 remove_fillers
 global_route -start_incremental
+foreach entry [lsort -unique -index 0 $early_gates] {
+  lassign $entry gate_name lead what
+  set clock_pin [get_pins $gate_name/CLK]
+  set box [[$block findInst $gate_name] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin -buffer_cell $clock_buffer \
+    -buffer_name clkbuf_gate -net_name clk_gate \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  puts [format "ECO: %s stood %.1f ps ahead, one buffer added in front of %s" $what $lead $gate_name]
+}
 if {$limit_misses} {
   set limit_margin 15
   lift_mode_constants

@@ -201,7 +201,7 @@ is listed in the project's pending items.
        47 ps against the writer's 32 ps, and the ECO stage had timed the
        path at +2.1 ps on its own extraction.
      - medium
-     - The staging and context SRAMs are clocked 20 ps ahead of their
+     - The staging and context SRAMs are aimed 30 ps ahead of their
        registers' mean, and the ECO stage keeps 5 ps of hold in hand.
      - sign-off slack check; runs/sram_margin.rst
    * - R16

@@ -222,7 +222,7 @@ the SRAMs' delays and their setup and hold checks by 10%, where the other
 cells take the 5% on-chip variation. A hold of 50 ps in the view becomes
 55 ps. Every figure that rests on an SRAM path is an estimate. The SRAM
 paths keep this much slack beyond the derated checks in the functional
-mode (run ``signoff-5``, runs/sram_margin.rst by pin group):
+mode (run ``recovery-26``, runs/sram_margin.rst by pin group):
 
 .. list-table::
    :header-rows: 1
@@ -233,15 +233,20 @@ mode (run ``signoff-5``, runs/sram_margin.rst by pin group):
      - Hold, typical
      - Hold, fast
    * - Address, data and enable inputs
-     - 395 ps
-     - 645 ps
-     - 46 ps
-     - 12 ps
+     - 373 ps
+     - 634 ps
+     - 27 ps
+     - 3 ps
+   * - Clock gate enables
+     - 324 ps
+     - 610 ps
+     - 158 ps
+     - 116 ps
    * - Read data to their registers
-     - 390 ps
-     - 590 ps
-     - 183 ps
-     - 183 ps
+     - 486 ps
+     - 651 ps
+     - 162 ps
+     - 162 ps
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -267,10 +272,16 @@ access comes between, since the word is no longer made unknown.
 
 The gate's test enable is tied low, because no scan flop is clocked behind
 it. In shift the macro is clocked whenever the shifting enable logic asks
-for it, as before. The gate's enable is checked against the gate's clock,
-which arrives ahead of the macro's, and the enable paths keep their margin
-in runs/sram_margin.rst. The clock report gives the SRAM clock pins of each
-clock against the mean of that clock's registers.
+for it, as before. The gate stands beside the macro and drives its clock
+pin, so the gate's clock arrives one gate delay ahead of the macro's. The
+gate's enable is checked against the gate's clock, and the enable paths
+keep their margin in runs/sram_margin.rst. The ring SRAMs' enables come
+from clk_pkt registers of the packetizer, so their gates are held within
+the 80 ps skew limit of those registers like any gate of a crossing enable.
+The clock tree stage aims each SRAM at its registers, and the ECO stage
+delays a gate that the routed layout shows too far ahead. The clock report
+gives the SRAM clock pins of each clock against the mean of that clock's
+registers.
 
 Resets
 ------
@@ -835,9 +846,12 @@ clock, at 10 ns.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5d2571c, after the first whole sign-off runs.
-A later change to anything under ``rtl/`` needs a reason from a report, a
-review or a failing test, and is recorded in the run records.
+The RTL was frozen at commit 5d2571c, after the first whole sign-off runs,
+and the freeze moved to commit 9757493, which clocks each SRAM through a
+gate of its own for the power that the sign-off run charged to ungated
+SRAM clocks (runs/recovery.rst). A later change to anything under ``rtl/``
+needs a reason from a report, a review or a failing test, and is recorded
+in the run records.
 
 Size
 ----
@@ -846,31 +860,35 @@ Size
 the link rate and the 13 macros do not change with it. The first synthesis
 gave 61,285 cells with 64 programs and 48,713 with 48, about 790 cells a
 program, so the default is 48, which comes nearest to 50,000 placed cells.
-The frozen RTL gives 48,390, 51,520 and 55,361 cells (SRAMs included) at 48,
-56 and 64 programs, about 440 a program.
+The RTL of release 1.1 gives 48,389, 51,765 and 55,728 cells (SRAMs
+included) at 48, 56 and 64 programs, about 460 a program.
 
-The layout adds about 4,700 cells to the 48,390 of synthesis, counted by
+The layout adds about 4,300 cells to the 48,389 of synthesis, counted by
 class in the run records. Each class that stays has its reason:
 
-- Setup and slew repair, about 2,300 cells. The placer weights nets by
+- Setup and slew repair, about 2,400 cells. The placer weights nets by
   slack but keeps none of its own trial buffers, so the repairs after it
   buffer what the placed wires need: long and wide nets, such as the
   ingress output register, whose 128 bits reach all eight ring SRAMs along
   the 206 um north row, and the 48 fetch selects, each of which enables one
   program's state bank, and the 800 MHz paths of the pick loop.
-- The clock trees, about 1,050 cells for 17,013 registers and 13 SRAMs,
+- The clock trees, about 1,010 cells for 17,013 registers and 13 SRAMs,
   with the buffers that even out the gated branches and the stc tree.
-- Hold cells, about 630. Only ends that miss hold are repaired, once the
+- Hold cells, about 560. Only ends that miss hold are repaired, once the
   global routes exist, and a delay cell (HB1xp67 to HB4xp67) serves where a
   chain of buffers did. Input ports count their minimum delay of 0 from the
   mean clock arrival, against the early and late derates of the two clock
   paths, so most ingress bits need one cell. The staging and context SRAMs
-  are clocked 40 ps ahead of their registers, so that few of their inputs
-  need one for the SRAMs' derated 55 ps check.
+  are aimed 30 ps ahead of their registers, so that few of their inputs
+  need one for the SRAMs' derated 55 ps check; where the ECO stage has to
+  delay an SRAM's gate to keep its clock within the skew limit, as the
+  context SRAM's in release 1.1, its data pins take one each.
 - The scan enable tree, 291 buffers in four levels for the scan enables of
   16,942 flops and the test enables of 184 clock gates. It is built before
-  placement and kept from timing repair, since ``scan_en`` changes only
-  between shift and capture.
+  placement and its nets are kept from the repairs' buffering, since
+  ``scan_en`` changes only between shift and capture. The repairs still
+  size its cells down, as its nets hold constants in both modes, and its
+  worst slew stays at 287 ps against the 320 ps Liberty limit.
 - Port and scan stitch buffers, about 400.
 
 Program numbers at or above ``NUM_PROGRAMS`` are refused at ingress and by

@@ -129,3 +129,103 @@ run that decided something stands beside this table.
      - 0
      - 10,374 cells, 42,641 core
      - ``signoff-6.rst``
+   * - recovery-1
+     - working tree on 3320cc7
+     - SRAM clock gates, flow to ECO; sign-off power check
+     - +45.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 56,849 cells
+     - ``recovery.rst``
+   * - recovery-2 to recovery-6
+     - working trees on 3320cc7
+     - hold repair, delay cells, scan enable tree and placer trials, flow to ECO
+     - +22.3 to +44.6
+     - 0
+     - +0.2 to +10.0
+     - 0
+     - 0
+     - 54,489 to 56,565 cells
+     - ``recovery.rst``
+   * - recovery-7
+     - working tree on 3320cc7
+     - all trials together, flow to ECO, whole sign-off
+     - +55.1 (sign-off)
+     - 0
+     - -0.3 (sign-off)
+     - 0
+     - 0
+     - 52,783 cells
+     - ``recovery.rst``
+   * - recovery-8 to recovery-10
+     - working trees on 3320cc7
+     - gate alignment, stc tree, SRAM lead, scan port buffers, flow to ECO
+     - +52.2 to +73.9
+     - 0
+     - +2.1 to +4.9
+     - 0
+     - 0
+     - 52,507 to 52,706 cells
+     - ``recovery.rst``
+   * - recovery-11
+     - 225c151
+     - clean checkout, flow to views, whole sign-off
+     - +86.0 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0
+     - 52,507 cells
+     - ``recovery.rst``
+   * - recovery-12 to recovery-15
+     - working trees on c2a0829
+     - four-level scan enable tree, gate aim, SRAM lead, setup margin, flow to ECO
+     - +27.9 to +67.3
+     - 0
+     - +4.7 to +5.1
+     - 0
+     - 0
+     - 52,736 to 53,042 cells
+     - ``recovery.rst``
+   * - recovery-16 to recovery-23
+     - working trees on 8dcc85c
+     - SRAM and crossing gate placement in the tree, flow to ECO, clock report
+     - +29.3 to +65.1
+     - 0
+     - +4.5 to +5.5
+     - 0
+     - 0
+     - 52,497 to 52,785 cells
+     - ``recovery.rst``
+   * - recovery-24 and recovery-25
+     - working trees on 892587b
+     - ECO delays SRAM and crossing gates on recovery-23's routed design, clock report
+     - +43.3
+     - 0
+     - +4.5 to +5.1
+     - 0
+     - 0
+     - 52,688 to 52,696 cells
+     - ``recovery.rst``
+   * - recovery-26
+     - 663ca27
+     - clean checkout, flow to views, whole sign-off with its record, own checks
+     - +57.9 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - 0
+     - 52,688 cells
+     - ``recovery.rst``
+   * - programs-2
+     - 8dcc85c
+     - synthesis and bench at 48, 56 and 64 programs, release 1.1 RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48,389 to 55,728 cells
+     - ``programs.rst``

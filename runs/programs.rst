@@ -10,7 +10,8 @@ whose ``PROGRAMS_DEFAULT`` is the count, which the block and the bench both
 take. Synthesis takes the same count as a parameter of the top. The
 reference model holds 64 program slots and has no count of its own.
 
-The figures come from ``make programs PROGRAMS="48 56 64"`` at 4 threads.
+The figures come from ``make programs PROGRAMS="48 56 64"`` at 6 threads on
+the RTL of release 1.1, whose SRAMs are clocked through gates of their own.
 
 Results
 -------
@@ -27,26 +28,26 @@ Results
      - PCRs checked, ``pcr``
      - Bench
    * - 48
-     - 48,390
+     - 48,389
      - 17,013
      - 8,257
-     - -299
+     - -269
      - 25,017
      - 138, 7 to 11 a stream
      - pass
    * - 56
-     - 51,520
+     - 51,765
      - 18,477
-     - 8,876
-     - -341
+     - 8,918
+     - -177
      - 25,017
      - 138, 7 to 11 a stream
      - pass
    * - 64
-     - 55,361
+     - 55,728
      - 19,941
-     - 9,579
-     - -301
+     - 9,588
+     - -335
      - 25,017
      - 138, 7 to 11 a stream
      - pass
@@ -57,19 +58,19 @@ own synthesis of the default block. The ``workload`` run used seed 1 and the
 example::
 
     FIGURE egress_mbps 25017
-    PASS  programs 64: workload egress 25017 Mb/s, 1643 program packets; pcr 138 PCRs within one clk_eg cycle on 16 streams (7 to 11 a stream); 55361 cells with 13 macros and 19941 flops
+    PASS  programs 64: workload egress 25017 Mb/s, 1643 program packets; pcr 138 PCRs within one clk_eg cycle on 16 streams (7 to 11 a stream); 55728 cells with 13 macros and 19941 flops
     programs: 0 of 3 counts failed
 
 Size
 ----
 
-Each program adds about 440 cells (391 a program from 48 to 56, and 480 from
-56 to 64), of which 183 are flops. The first synthesis (``synth-first``) had
+Each program adds about 460 cells (422 a program from 48 to 56, and 495
+from 56 to 64), of which 183 are flops. The first synthesis (``synth-first``) had
 48,713 cells at 48 and 61,285 at 64 on earlier RTL, about 790 a program.
 Its flop count at 64 was close to today's (19,890 against 19,941), so the
 difference lies in the logic. The size section of the specification still
 quotes the first synthesis. Synthesis also estimates that the clock is met
-with 4 to 5 ps to spare by its model of the layout at every count. The
+with 1 to 7 ps to spare by its model of the layout at every count. The
 slack in the table is by ideal clocks before any repair, as in
 ``synth-first``, and was not used to judge the counts.
 

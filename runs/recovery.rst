@@ -15,8 +15,9 @@ figures of the trial runs are the flow's own: placed cells counted on the
 ECO database without fill, decap and tap cells, hold buffers counted by
 name, setup at the slow corner after the global-route repair and after
 routing, and hold at the fast corner after routing, all on the layout
-tool's timer and extraction. Only ``recovery-1`` and ``recovery-7`` were
-also judged by the sign-off command, and only ``recovery-1`` for power.
+tool's timer and extraction. ``recovery-1`` was also judged by the
+sign-off power check, and ``recovery-7`` and ``recovery-11`` by whole
+sign-off runs.
 
 Causes
 ------
@@ -130,7 +131,7 @@ Runs
      - +36.1
      - +42.8
      - +2.1
-     - not run
+     - 46.8
    * - ``recovery-8``
      - recovery-7 with the early gate branches buffered as before, stc
        tree balanced for shift
@@ -199,6 +200,105 @@ Runs
      - +45.1
      - +5.1
      - not run
+   * - ``recovery-16``
+     - recovery-14, an early SRAM gets its buffer in front of its gate
+     - 52,741
+     - 629
+     - +27.8
+     - +37.4
+     - +4.9
+     - not run
+   * - ``recovery-17``
+     - recovery-16, each SRAM gate at its fastest twin drives its pin
+       with no buffer between
+     - 52,573
+     - 424
+     - +24.1
+     - +29.3
+     - +5.3
+     - not run
+   * - ``recovery-18``
+     - recovery-17, gates whose enable comes from another clock aimed at
+       the 90th percentile, the others at the median
+     - 52,611
+     - 472
+     - +48.6
+     - +46.0
+     - +5.1
+     - not run
+   * - ``recovery-19``
+     - recovery-18, delay buffers in front of those gates after the trees
+       are balanced
+     - 52,587
+     - 448
+     - +25.5
+     - +29.5
+     - +5.2
+     - not run
+   * - ``recovery-20``
+     - recovery-18 with the SRAM gates kept out of the gate-branch
+       alignment, as its comment says
+     - 52,558
+     - 429
+     - +35.4
+     - +36.4
+     - +5.1
+     - not run
+   * - ``recovery-21``
+     - recovery-20, an early branch of a gate whose enable comes from
+       another clock takes its buffer in front of the gate
+     - 52,562
+     - 424
+     - +36.1
+     - +42.3
+     - +5.5
+     - not run
+   * - ``recovery-22``
+     - recovery-21, staging and context SRAMs 30 ps early, ring SRAMs
+       allowed 25 ps late before their gate is fed higher
+     - 52,785
+     - 635
+     - +56.0
+     - +65.1
+     - +4.8
+     - not run
+
+   * - ``recovery-23``
+     - recovery-22 with ring SRAMs allowed 60 ps late at the tree stage
+     - 52,497
+     - 377
+     - +43.3
+     - +43.3
+     - +5.1
+     - not run
+   * - ``recovery-24``
+     - recovery-23's routed design, the ECO stage delays the SRAMs that
+       stand too far ahead of their clock
+     - 52,696
+     - 575
+     - as recovery-23
+     - +43.3
+     - +5.1
+     - not run
+   * - ``recovery-25``
+     - recovery-23's routed design, the ECO stage also delays the gates
+       that stand too far ahead of their enables' registers
+     - 52,688
+     - 562
+     - as recovery-23
+     - +43.3
+     - +4.5
+     - not run
+
+   * - ``recovery-26``
+     - recovery-25's flow on a clean checkout of commit 663ca27, judged by
+       a whole sign-off run with its records written (sign-off figures)
+     - 52,688
+     - 562
+     - 
+     - +57.9
+     - +2.5
+     - 46.8
 
 Hold buffers of ``recovery-1`` are the sum of the repair logs (2,061 at the
 tree stage, 1,292 at global routing), since its database was not kept.
@@ -211,9 +311,10 @@ What was judged
 mW of them the specification's estimate) against 55.6 mW, and the ring
 SRAMs at 0.27 mW each against 2.29 mW.
 
-``recovery-7`` was judged by a whole sign-off run. DRC, LVS, the gate-level
-runs and the equivalence passed with the delay cells and SRAM gates in the
-layout, but it failed on three counts, which the later runs answer:
+``recovery-7`` was judged by a whole sign-off run: setup +55.1 ps and 46.8
+mW. DRC, LVS, the gate-level runs and the equivalence passed with the delay
+cells and SRAM gates in the layout, but it failed on three counts, which
+the later runs answer:
 
 - hold at the fast corner missed by 0.3 ps at two staging SRAM data pins,
   which the ECO stage had timed at +2.1 ps. The ECO stage now keeps 5 ps
@@ -236,6 +337,66 @@ the placement, and with it the tree, the hold cells and the worst setup
 path's launching bank: 53,042 cells. The two changes after it answer the
 two largest causes that the clock report and the cell classes showed there.
 
+``recovery-14``'s flow was taken to a whole sign-off run on a clean
+checkout: SIGNOFF PASS but for the record of release 1.0.1's figures, with
+setup +81.1 ps and 46.8 mW. Its own clock report failed on one target: a
+ring SRAM's gate stood 140.7 ps ahead of the clk_pkt register that launches
+its enable (``u_packetizer.job_q[22]``), against the 80 ps limit. The runs
+after it answer that, with the clock report of each routed design (own
+extraction) as the judge:
+
+.. list-table:: Worst clock report figure of the later trial runs (ps, slow corner, limit 80)
+   :header-rows: 1
+
+   * - Run
+     - Gate enables
+     - Within clk_core, both modes
+     - Over the limit
+   * - ``recovery-16``
+     - 104.5
+     - within
+     - ring SRAM 7's gate
+   * - ``recovery-17``
+     - 94.6
+     - within
+     - ingress spill gate
+   * - ``recovery-18``
+     - 95.8
+     - within
+     - ingress spill gate
+   * - ``recovery-19``
+     - 95.9
+     - 83.2
+     - spill gate, and the ingress out registers behind their delayed gate
+   * - ``recovery-20``
+     - 95.8
+     - within
+     - ingress spill gate
+   * - ``recovery-21``
+     - 83.2
+     - 80.8 in shift
+     - ring SRAM 7's gate, a staging SRAM 40 ps early in shift
+   * - ``recovery-22``
+     - 99.0
+     - within
+     - ring SRAM 6's gate, fed two levels up on the estimate
+   * - ``recovery-23``
+     - 79.5
+     - 84.2
+     - context SRAM against ring SRAM 5
+   * - ``recovery-25``
+     - 56.3
+     - 65.9
+     - none
+
+The estimate of the tree stage priced ring SRAM 6's clock wire, 130 um on
+M6 and M7 under the non-default rule, 38 ps late where the routed wire came
+out 28 ps early, so no aim at that stage held every gate and SRAM within
+the limit. The ECO stage now reads the routed layout and delays the gates
+that stand too far ahead (``recovery-24`` and ``recovery-25``). Pricing the
+clock wires as M7 at the tree stage was also tried and changed nothing, as
+the layout tool prices clock trunks by the layers that they will take.
+
 The worst setup path of every run is the pick tree's first level, from a
 program's EB headroom bits, behind the program's bank gate, through two
 17-bit compares built as ripple chains of OA332 cells, into a group key.
@@ -243,8 +404,12 @@ Its slack depends on which program's bank lands furthest from the pick
 tree and on its clock: +28 to +74 ps at routing in these runs, with the
 sign-off reading about 12 ps more (``recovery-7``: +42.8 in the flow, +55.1
 in sign-off; ``recovery-11``: +73.9 and +86.0). The release flow is that of
-``recovery-14``, and a clean checkout of its commit gave exactly its
-figures.
+``recovery-25``. A clean checkout of its commit, 663ca27, built the same
+layout to the byte, and the whole sign-off command on it (``recovery-26``)
+gave SIGNOFF PASS: setup +57.9 ps at the slow corner in the functional
+mode, hold +2.5 ps at the fast corner, TNS 0, 46.78 mW on the workload,
+0.47% of IR drop, with the clock report's figures within their limits
+(clk_core 67.5 ps, 64.2 ps across domains, 55.2 ps at gate enables).
 
 Not kept
 --------
@@ -264,3 +429,6 @@ Not kept
   earlier clock would move the same hold need to the paths that they launch
   inside the ingress, such as ``port_beat_q`` to ``beat_keep_q``, which kept
   1.3 ps of hold in the sign-off of ``recovery-7``.
+- Delay buffers in front of the crossing gates at the tree stage
+  (``recovery-19``): on the estimate they moved the wrong gates and put the
+  ingress out registers 83 ps from the clock's earliest sink.

@@ -222,7 +222,7 @@ the SRAMs' delays and their setup and hold checks by 10%, where the other
 cells take the 5% on-chip variation. A hold of 50 ps in the view becomes
 55 ps. Every figure that rests on an SRAM path is an estimate. The SRAM
 paths keep this much slack beyond the derated checks in the functional
-mode (run ``recovery-26``, runs/sram_margin.rst by pin group):
+mode (run ``signoff-7``, runs/sram_margin.rst by pin group):
 
 .. list-table::
    :header-rows: 1

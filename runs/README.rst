@@ -229,3 +229,13 @@ run that decided something stands beside this table.
      - 
      - 48,389 to 55,728 cells
      - ``programs.rst``
+   * - signoff-7 (release 1.1)
+     - de13b40
+     - clean checkout, GDS, whole sign-off, own checks, records
+     - +57.9
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 52,688 cells, 42,629 core
+     - ``signoff-7.rst``

@@ -410,6 +410,8 @@ gave SIGNOFF PASS: setup +57.9 ps at the slow corner in the functional
 mode, hold +2.5 ps at the fast corner, TNS 0, 46.78 mW on the workload,
 0.47% of IR drop, with the clock report's figures within their limits
 (clk_core 67.5 ps, 64.2 ps across domains, 55.2 ps at gate enables).
+The release run ``signoff-7`` on commit de13b40 rebuilt the same layout to
+the byte and signed it off (runs/signoff-7.rst).
 
 Not kept
 --------

@@ -1,11 +1,36 @@
 # Transport stream multiplexer
 
 TOP := tsmux
-RESULTS := build/$(TOP)
-LOGS := $(RESULTS)/logs
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/func.sdc
+
+# Configuration
+# CONFIG names the sign-off configuration: the block at 48 programs (tsmux)
+# or its derivative at 64 programs (tsmux_p64). A derivative reads a copy of
+# the package sized by scripts/derive_programs.py, and keeps its results,
+# records and tables apart from the block's.
+CONFIG ?= tsmux
+ifeq ($(wildcard signoff/$(CONFIG).toml),)
+$(error CONFIG=$(CONFIG) has no signoff/$(CONFIG).toml)
+endif
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 SETTINGS := flow/settings.tcl
+RESULTS := build/$(CONFIG)
+LOGS := $(RESULTS)/logs
+CHECKS_DIR := build/checks/$(CONFIG)
+BLOCK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DERIVED_PROGRAMS_tsmux_p64 := 64
+DERIVED_PROGRAMS := $(DERIVED_PROGRAMS_$(CONFIG))
+ifeq ($(DERIVED_PROGRAMS),)
+DESIGN := design.json
+RTL := $(BLOCK_RTL)
+RECORDS := runs
+GENERATED := doc/generated
+else
+DESIGN := $(RESULTS)/design.json
+RTL := $(patsubst rtl/tsmux_pkg.sv,$(RESULTS)/rtl/tsmux_pkg.sv,$(BLOCK_RTL))
+RECORDS := runs/$(CONFIG)
+GENERATED := doc/generated/$(CONFIG)
+endif
+FUNC_SDC := constraints/func.sdc
 
 include tools/tools.mk
 
@@ -20,12 +45,21 @@ SHELL := /bin/bash
 	check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread \
 	check-vt-share check-utilization check-views checks \
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
-	check-vt-share-case check-utilization-case check-views-case check-cases programs programs-case \
+	check-vt-share-case check-utilization-case check-views-case check-cases programs programs-case derive \
 	clock-report clock-report-case timing-exceptions timing-exceptions-case \
 	records cell-classes sram-margin worst-paths worst-paths-case \
-	mutant-proofs mutant-proofs-case log-warnings log-warnings-case
+	mutant-proofs mutant-proofs-case log-warnings log-warnings-case derivative-function
 
 all: place
+
+# Sources of a derivative
+derive: $(DESIGN)
+
+ifneq ($(DERIVED_PROGRAMS),)
+$(RESULTS)/rtl/tsmux_pkg.sv $(RESULTS)/design.json &: rtl/tsmux_pkg.sv design.json scripts/derive_programs.py
+	@echo "== sources at $(DERIVED_PROGRAMS) programs"
+	python3 scripts/derive_programs.py --programs $(DERIVED_PROGRAMS) --out $(RESULTS)
+endif
 
 # Synthesis
 synth: $(RESULTS)/synth.v
@@ -83,7 +117,7 @@ $(RESULTS)/eco.odb $(RESULTS)/eco.def &: $(RESULTS)/route.odb flow/eco.tcl $(BAC
 
 # A further round judged by the sign-off run's own parasitics
 eco-signoff:
-	FLOW_ECO_FROM=$(RESULTS)/final.odb FLOW_ECO_SPEF=build/signoff/$(TOP)/parasitics/SS.spef \
+	FLOW_ECO_FROM=$(RESULTS)/final.odb FLOW_ECO_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
 	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_signoff.log
 	$(MAKE) views
 
@@ -108,7 +142,7 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(RESULTS)/gds_inputs.txt flow/gds.py
 # Sign-off: the command on every check, then the project's own checks
 signoff: views
 	@echo "== sign-off"
-	signoff run signoff/$(TOP).toml; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) --no-print-directory checks check-cases || status=1; \
 	$(MAKE) --no-print-directory records || status=1; \
 	exit $$status
@@ -119,9 +153,9 @@ records: cell-classes sram-margin worst-paths worst-paths-case
 cell-classes: $(RESULTS)/final.odb $(RESULTS)/synth.v $(RESULTS)/tsmux_fast.spef
 	@echo "== cells by class"
 	CLASS_DB=$(RESULTS)/final.odb CLASS_NETLIST=$(RESULTS)/synth.v CLASS_SPEF=$(RESULTS)/tsmux_fast.spef \
-	  CLASS_OUT=runs/cell_classes.csv $(LAYOUT) scripts/count_cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
+	  CLASS_OUT=$(RECORDS)/cell_classes.csv $(LAYOUT) scripts/count_cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
 
-SRAM_MARGIN_DIR := build/checks/sram_margin
+SRAM_MARGIN_DIR := $(CHECKS_DIR)/sram_margin
 sram-margin:
 	@echo "== SRAM path margins, $(SIGNOFF_RUN)"
 	@rm -rf $(SRAM_MARGIN_DIR) && mkdir -p $(SRAM_MARGIN_DIR)
@@ -131,7 +165,7 @@ sram-margin:
 	    > $(SRAM_MARGIN_DIR)/$$corner.log 2>&1 || { tail -5 $(SRAM_MARGIN_DIR)/$$corner.log; exit 1; }; \
 	  grep "^sram margin" $(SRAM_MARGIN_DIR)/$$corner.log; \
 	done
-	python3 scripts/sram_margin_table.py --run $(SIGNOFF_RUN) --out runs/sram_margin.rst $(SRAM_MARGIN_DIR)/SS.tsv \
+	python3 scripts/sram_margin_table.py --run $(SIGNOFF_RUN) --out $(RECORDS)/sram_margin.rst $(SRAM_MARGIN_DIR)/SS.tsv \
 	  $(SRAM_MARGIN_DIR)/TT.tsv $(SRAM_MARGIN_DIR)/FF.tsv
 
 # Path reports come from the sign-off timer itself. The router's timer took
@@ -139,12 +173,12 @@ sram-margin:
 # setup slack at the fast corner by 17 ps, and without a setting of its own
 # its stage delays put the worst setup slack 1.8 ps off.
 PATHS_TIMER := openroad -no_splash -no_init -exit
-WORST_PATHS_DIR := build/checks/worst_paths
+WORST_PATHS_DIR := $(CHECKS_DIR)/worst_paths
 WORST_PATHS = python3 scripts/worst_paths.py --run $(SIGNOFF_RUN) --timer "$(PATHS_TIMER)" --work $(WORST_PATHS_DIR)
 
 worst-paths:
 	@echo "== worst paths, $(SIGNOFF_RUN)"
-	$(WORST_PATHS) --out runs/worst_paths.rst
+	$(WORST_PATHS) --notes $(RECORDS)/path_notes.toml --out $(RECORDS)/worst_paths.rst
 
 # The notes case takes the sessions of the last worst-paths run where their
 # inputs are the same, and runs them again otherwise.
@@ -157,16 +191,16 @@ worst-paths-case:
 	$(call expect_failure,$(WORST_PATHS) --draft $(WORST_PATHS_CASE_OUT)/derate.rst \
 	  --sdc func=tests/cases/worst_paths_extra_derate.sdc | tee $(WORST_PATHS_CASE_OUT)/derate.log)
 	$(call expect_failure,$(WORST_PATHS) --draft $(WORST_PATHS_CASE_OUT)/notes.rst --reuse \
-	  --notes runs/path_notes.toml --notes tests/cases/worst_paths_stale_note.toml | tee $(WORST_PATHS_CASE_OUT)/notes.log)
+	  --notes $(RECORDS)/path_notes.toml --notes tests/cases/worst_paths_stale_note.toml | tee $(WORST_PATHS_CASE_OUT)/notes.log)
 	@for miss in $(WORST_PATHS_CASE_MISSES); do \
 	  grep -qF "$$miss" $(WORST_PATHS_CASE_OUT)/derate.log $(WORST_PATHS_CASE_OUT)/notes.log || { echo "Error: the report did not say: $$miss"; exit 1; }; \
 	done; \
 	echo "The report named every fault of the case"
 
 # Checks
-function:
+function: $(DESIGN)
 	@echo "== function: lock, design, bench, mutants and coverage"
-	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function-$(CONFIG)
 
 EQUIVALENCE_DIR := $(RESULTS)/equivalence
 equivalence: $(RESULTS)/place.v
@@ -179,7 +213,7 @@ equivalence: $(RESULTS)/place.v
 
 # Equivalence proofs of the mutants that survive the bench
 MUTANT_BUDGET ?= 300
-PROVE_MUTANTS = python3 scripts/prove_mutants.py --netlist $(RESULTS)/synth.v --stages $(RESULTS)/synth_stages \
+PROVE_MUTANTS = python3 scripts/prove_mutants.py --design $(DESIGN) --netlist $(RESULTS)/synth.v --stages $(RESULTS)/synth_stages \
 	--reference "$(MUTANT_REFERENCE)" --unit-synthesize "$(UNIT_SYNTHESIZE)" --job "$(MUTANT_JOB)" \
 	--check "$(EQUIVALENCE)" --verdict "$(MUTANT_VERDICT)" --budget $(MUTANT_BUDGET)
 
@@ -190,7 +224,7 @@ mutant-proofs: $(RESULTS)/synth.v
 
 early: $(RESULTS)/place.def
 	@echo "== early sign-off of the placed design"
-	signoff run signoff/$(TOP).toml -j $(FLOW_THREADS) --early $(RESULTS)/place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(RESULTS)/place.def
 
 floorplan-check: $(RESULTS)/place.odb
 	@echo "== floorplan and scan targets"
@@ -208,32 +242,33 @@ floorplan-check-case: $(RESULTS)/place.odb
 image: $(RESULTS)/place.def
 	@echo "== layout picture"
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/draw_layout.tcl 2>&1 | tee $(LOGS)/image.log
-	python3 scripts/shrink_png.py $(RESULTS)/reports/layout.png doc/images/$(TOP)_layout.png
+	python3 scripts/shrink_png.py $(RESULTS)/reports/layout.png doc/images/$(CONFIG)_layout.png
 
 # Own checks
 # The final netlist and the routed layout take over from the placed ones as
 # the flow reaches them.
 FINAL_NETLIST := $(firstword $(wildcard $(RESULTS)/final.v) $(RESULTS)/place.v)
 
-check-xprop:
+check-xprop: $(DESIGN)
 	@echo "== unknown control outputs after reset, RTL"
-	python3 scripts/check_xprop.py
+	python3 scripts/check_xprop.py --design $(DESIGN) --out $(CHECKS_DIR)/xprop_rtl
 
 check-xprop-netlist: $(FINAL_NETLIST)
 	@echo "== unknown control outputs after reset, $(FINAL_NETLIST)"
-	python3 scripts/check_xprop.py --netlist $(FINAL_NETLIST)
+	python3 scripts/check_xprop.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/xprop_netlist
 
 check-scan-shift: $(FINAL_NETLIST) $(RESULTS)/reports/scan_chains.txt
 	@echo "== scan shift through every chain of $(FINAL_NETLIST)"
-	python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(RESULTS)/reports/scan_chains.txt
+	python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(RESULTS)/reports/scan_chains.txt \
+	  --out $(CHECKS_DIR)/scan_shift
 
 check-clocks:
 	@echo "== clock insertion, skew and slew"
-	$(LAYOUT) scripts/check_clocks.tcl
+	CHECK_OUT=$(CHECKS_DIR)/clocks $(LAYOUT) scripts/check_clocks.tcl
 
 check-gray-spread:
 	@echo "== Gray count arrival spread"
-	$(LAYOUT) scripts/check_gray_spread.tcl
+	CHECK_OUT=$(CHECKS_DIR)/gray_spread $(LAYOUT) scripts/check_gray_spread.tcl
 
 check-vt-share:
 	@echo "== SLVT share of the final netlist"
@@ -243,24 +278,24 @@ check-utilization: $(RESULTS)/synth.v $(RESULTS)/floorplan.odb
 	@echo "== starting utilization"
 	python3 scripts/check_utilization.py --netlist $(RESULTS)/synth.v --def $(RESULTS)/floorplan.def
 
-VIEWS_CHECK_OUT := build/checks/views
+VIEWS_CHECK_OUT := $(CHECKS_DIR)/views
 check-views:
 	@echo "== hand-off views in $(RESULTS)"
 	python3 scripts/check_views.py --views $(RESULTS) --layout "$(LAYOUT)" --out $(VIEWS_CHECK_OUT)
 
 # Clock insertion and skew at every mode and corner, and the coverage of
 # every timing exception, on the layout and parasitics of a sign-off run
-SIGNOFF_RUN ?= build/signoff/$(TOP)
-CLOCK_REPORT_OUT ?= build/checks/clock_report
+SIGNOFF_RUN ?= build/signoff/$(CONFIG)
+CLOCK_REPORT_OUT ?= $(CHECKS_DIR)/clock_report
 TIMING_REPORT = python3 scripts/timing_report.py --layout "$(LAYOUT)" --run $(SIGNOFF_RUN)
 
 clock-report:
 	@echo "== clock insertion and skew, $(SIGNOFF_RUN)"
-	$(TIMING_REPORT) skew --out $(CLOCK_REPORT_OUT) --publish
+	$(TIMING_REPORT) skew --out $(CLOCK_REPORT_OUT) --publish --records $(RECORDS) --generated $(GENERATED)
 
 timing-exceptions:
 	@echo "== timing exception coverage, $(SIGNOFF_RUN)"
-	$(TIMING_REPORT) exceptions --out $(CLOCK_REPORT_OUT) --publish
+	$(TIMING_REPORT) exceptions --out $(CLOCK_REPORT_OUT) --publish --records $(RECORDS) --generated $(GENERATED)
 
 # Warnings of the synthesis and layout logs
 # Every warning must be listed for its log in tools/warnings.rst.
@@ -270,8 +305,10 @@ log-warnings:
 	@echo "== warnings of the flow logs in $(LOGS)"
 	$(LOG_WARNINGS) $(foreach log,$(FLOW_LOGS),$(LOGS)/$(log).log)
 
+# The mutant proofs answer the block's mutant table. The derivative has none,
+# since its sign-off mutants check cannot run (signoff/pending).
 CHECKS := check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread check-vt-share check-utilization \
-	check-views clock-report timing-exceptions mutant-proofs log-warnings
+	check-views clock-report timing-exceptions $(if $(DERIVED_PROGRAMS),,mutant-proofs) log-warnings
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -375,7 +412,7 @@ log-warnings-case:
 	echo "The check reported both faults of the case"
 
 CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
-	check-views-case clock-report-case timing-exceptions-case mutant-proofs-case log-warnings-case
+	check-views-case clock-report-case timing-exceptions-case $(if $(DERIVED_PROGRAMS),,mutant-proofs-case) log-warnings-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \
@@ -386,7 +423,8 @@ check-cases:
 
 # Other program counts
 # Each count of PROGRAMS gets the workload and pcr runs and its own synthesis.
-PROGRAMS := 56 64
+# The planned 64 programs are the derivative, CONFIG=tsmux_p64.
+PROGRAMS := 56
 PROGRAMS_DIR := build/programs
 
 programs:
@@ -413,7 +451,12 @@ programs-case:
 	$(call expect_failure,python3 scripts/check_programs.py --programs 56 --log workload=tests/cases/programs_low_egress.log --out build/checks/programs_case)
 
 # Continuous integration
-CI_STEPS := function place equivalence early floorplan-check floorplan-check-case programs programs-case log-warnings-case
+CI_STEPS := function place equivalence early floorplan-check floorplan-check-case programs programs-case log-warnings-case \
+	derivative-function
+
+# The derivative's lock, design list, bench, mutants and coverage
+derivative-function:
+	$(MAKE) --no-print-directory function CONFIG=tsmux_p64
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

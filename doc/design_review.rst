@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second set of cases came later from
 a reading of the plan and the statement of work, and the change of R10 was
 reviewed again in the same way (R11 to R13), as were the SRAM clock gates
-of release 1.1 (R14 to R16). Each fault below was shown
+of release 1.1 (R14 to R16) and the plan of the 64-program derivative
+(R17 and R18). Each fault below was shown
 by a failing case, and the design carries the fix. The last column names the
 test or run that covers the case. A run named there that has not yet passed
 is listed in the project's pending items.
@@ -214,6 +215,28 @@ is listed in the project's pending items.
        specification names each reader's capture edge, and the README lists
        the gap as a weakness of the bench.
      - reading of the readers; bench run ``collide`` for a write between
+   * - R17
+     - At 64 programs the bench's ``protocol`` run fails: it expects the
+       ingress error count to rise by 12, two of them from data segments
+       for program ``PROGRAMS_DEFAULT + 5``, but skips those segments when
+       that index is 64 or more, which it is at every count from 59. The
+       block counts the other 10 errors, as it must, since a 6-bit
+       ``ing_tdest`` has no index above 63.
+     - high
+     - None in the design. The bench is locked, so the run stays a listed
+       miss of the derivative's bench check, and coverage and mutants,
+       which need every run to pass, stay listed with it. The expected
+       count should add the two only when the segments are sent.
+     - sign-off bench check of ``tsmux_p64`` (11 of 12 runs pass)
+   * - R18
+     - The program count check ran only ``workload`` and ``pcr`` at each
+       other count, 2 of the 12 runs, so it passed at 64 while ``protocol``
+       failed there.
+     - medium
+     - The check now runs every run that the design list names, at 56
+       programs. The derivative at 64 runs them in its own sign-off
+       configuration.
+     - ``make programs``; sign-off bench check of ``tsmux_p64``
 
 Checked with no fault
 ---------------------
@@ -231,3 +254,12 @@ the layout of run ``recovery-7`` a ring gate's enable kept 260 ps of setup
 against 363 ps at its chip enable pin, and the worst skew at a gate enable
 from clk_pkt to clk_core was 73 ps against the 80 ps limit, which the clock
 report holds.
+
+For the derivative, the outline of 214.3 x 214.4 um (55.9% at the start),
+the ring row's pin channels of about 18 um, the index range checks at 64
+(all in range), the ring and context SRAM rows (all in use, the ring
+address reaching row 255), the leak sweep's 192 cycles, the widths of the
+word, end, job and credit counters, the configuration fan-out (the flops
+of the clk_pkt and clk_eg units are the same at 48 and 64, only the
+scheduler and ingress grow, both on clk_core) and the placed slack of the
+pick loop's stages were worked through with no fault found.

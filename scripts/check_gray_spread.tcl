@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/load_corners.tcl
-set results build/tsmux
+set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/tsmux"}]
 set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/gray_spread"}]
 set corners {slow fast}
 set spread_limit 2500.0

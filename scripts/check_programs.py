@@ -12,9 +12,11 @@ import threading
 import time
 from pathlib import Path
 
+from derive_programs import derive_package
+
 EGRESS_MBPS_MIN = 25000
 STREAMS = 16
-RUNS = ("workload", "pcr")
+FIGURE_RUNS = ("workload", "pcr")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
             "tri", "wand", "wor"}
 
@@ -61,6 +63,8 @@ def judge(run, lines, code):
     errors = [line for line in lines if "ERROR:" in line or line.strip() == "BENCH FAIL"]
     if errors:
         fail(f"{label} reports {len(errors)} errors, first: {errors[0].strip()}")
+    if run not in FIGURE_RUNS:
+        return None
     totals = [re.search(r"(\d+) program packets, (\d+) null packets, (\d+) replies, (\d+) PCRs checked, "
                         r"(\d+) left out", line) for line in lines]
     totals = [match for match in totals if match]
@@ -104,8 +108,8 @@ def judge(run, lines, code):
 given = {}
 for item in args.log:
     run, _, path = item.partition("=")
-    if run not in RUNS or not path:
-        fail(f"--log {item} is not RUN=FILE with RUN one of {', '.join(RUNS)}")
+    if run not in FIGURE_RUNS or not path:
+        fail(f"--log {item} is not RUN=FILE with RUN one of {', '.join(FIGURE_RUNS)}")
         continue
     given[run] = Path(path)
 
@@ -152,25 +156,31 @@ if not args.log:
     # The bench may not override the block's parameters, so the copy sets
     # the default program count that the block and the bench both take.
     package = Path("rtl/tsmux_pkg.sv")
-    text = package.read_text() if package in sources else ""
-    sized, count = re.subn(r"(localparam\s+int\s+PROGRAMS_DEFAULT\s*=\s*)\d+", rf"\g<1>{args.programs}", text)
-    if count != 1:
-        fail(f"{package} sets no PROGRAMS_DEFAULT that a copy can change")
+    if package not in sources:
+        fail(f"design.json does not list {package}")
         verdict()
-    copy = out / "tsmux_pkg.sv"
-    copy.write_text(sized)
+    try:
+        copy = derive_package(args.programs, out)
+    except (OSError, ValueError) as error:
+        fail(f"cannot size the package ({error})")
+        verdict()
     sources[sources.index(package)] = copy
     file_list = out / "sources.f"
     file_list.write_text("".join(f"{source}\n" for source in sources))
 
-    # Run the bench
-    for run in RUNS:
-        lines_of_run = [line for line in plusargs if f"+test={run} " in f"{line} "]
-        if len(lines_of_run) != 1:
-            fail(f"design.json lists {len(lines_of_run)} {run} runs, not 1")
-            continue
+    # Run every run of the bench
+    names = [re.search(r"\+test=(\S+)", line) for line in plusargs]
+    if None in names:
+        fail("design.json lists a run without +test=")
+        verdict()
+    names = [match.group(1) for match in names]
+    for run in FIGURE_RUNS:
+        if names.count(run) != 1:
+            fail(f"design.json lists {names.count(run)} {run} runs, not 1")
+    passed = 0
+    for run, plusarg in zip(names, plusargs):
         command = (shlex.split(simulator) + ["tsmux_tb", str(file_list)] + shlex.split(args.simulator_options)
-                   + shlex.split(lines_of_run[0]))
+                   + shlex.split(plusarg))
         log_path = out / f"{run}.log"
         print(f"{name}: running {' '.join(command)}")
         start = time.monotonic()
@@ -201,9 +211,12 @@ if not args.log:
         if timed_out.is_set():
             fail(f"{run} run went past {args.timeout} s")
             continue
+        failures = len(findings)
         result = judge(run, lines, code)
+        passed += int(len(findings) == failures)
         if result:
             summary.append(result)
+    summary.append(f"{passed} of {len(plusargs)} bench runs pass")
 
 # Count the cells of the netlist
 if not args.netlist:

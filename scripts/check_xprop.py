@@ -22,6 +22,7 @@ def verdict(passed, text):
 parser = argparse.ArgumentParser(description="Four-state simulation of the power-up reset")
 parser.add_argument("--netlist", help="simulate this netlist in place of the RTL")
 parser.add_argument("--out", help="working folder")
+parser.add_argument("--design", default="design.json", help="design list that names the RTL")
 parser.add_argument("--timeout", type=int, default=900, help="seconds before the run counts as hung")
 args = parser.parse_args()
 
@@ -41,13 +42,17 @@ kit_models = sorted(models.glob("asap7sc7p5t_*.v"))
 if not kit_models:
     verdict(False, f"no cell models in {models}")
 sources = [Path("tests/xprop_tb.sv")]
+try:
+    rtl = [Path(name) for name in json.load(open(args.design))["files"]]
+except (OSError, KeyError, ValueError) as error:
+    verdict(False, f"cannot read the RTL list from {args.design} ({error})")
 if args.netlist:
-    sources += [Path("rtl/tsmux_pkg.sv"), Path(args.netlist)]
+    packages = [path for path in rtl if path.name == "tsmux_pkg.sv"]
+    if len(packages) != 1:
+        verdict(False, f"{args.design} names {len(packages)} packages, not 1")
+    sources += packages + [Path(args.netlist)]
 else:
-    try:
-        sources += [Path(name) for name in json.load(open("design.json"))["files"]]
-    except (OSError, KeyError, ValueError) as error:
-        verdict(False, f"cannot read the RTL list from design.json ({error})")
+    sources += rtl
 sources += sorted(Path("tb/macros").glob("*.sv"))
 sources += kit_models
 missing = [str(source) for source in sources if not source.is_file()]

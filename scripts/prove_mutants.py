@@ -27,11 +27,12 @@ parser.add_argument("--job", required=True, help="command that writes an equival
 parser.add_argument("--check", required=True, help="equivalence command, run in the job's folder")
 parser.add_argument("--verdict", required=True, help="command that reads a job's verdict")
 parser.add_argument("--budget", type=int, default=300, help="seconds for a proof whose mutant names no budget")
+parser.add_argument("--design", default="design.json", help="design list that names the RTL")
 args = parser.parse_args()
 
 root = Path.cwd()
 out = Path(args.out)
-design = json.loads((root / "design.json").read_text())
+design = json.loads((root / args.design).read_text())
 rtl_files = design["files"]
 
 

@@ -423,15 +423,15 @@ def skew_command(arguments):
     write_lines(out / "clock_skew.rst", report)
     write_skew_csv(out / "clock_skew.csv", figures)
     if arguments.publish:
-        write_lines(Path("runs/clock_skew.rst"), report)
-        write_skew_csv(Path("runs/clock_skew.csv"), figures)
+        write_lines(Path(arguments.records) / "clock_skew.rst", report)
+        write_skew_csv(Path(arguments.records) / "clock_skew.csv", figures)
         sentence = [provenance_sentence(source), ""]
-        write_lines(Path("doc/generated/clock_insertion.rst"),
+        write_lines(Path(arguments.generated) / "clock_insertion.rst",
                     header_comment(source) + insertion_table(figures) + sentence)
-        write_lines(Path("doc/generated/clock_skew.rst"),
+        write_lines(Path(arguments.generated) / "clock_skew.rst",
                     header_comment(source) + domain_skew_table(figures)
                     + crossing_table(figures, "registers") + sentence)
-        write_lines(Path("doc/generated/clock_gate_skew.rst"),
+        write_lines(Path(arguments.generated) / "clock_gate_skew.rst",
                     header_comment(source) + crossing_table(figures, "gate") + sentence)
 
     if problems:
@@ -573,9 +573,9 @@ def exceptions_command(arguments):
                               title="Uncertainty by clock pair")
     uncertainty += [provenance_sentence(source), ""]
     if arguments.publish:
-        write_lines(Path("doc/generated/exception_counts.rst"), counts)
-        write_lines(Path("doc/generated/exception_lines.rst"), lines)
-        write_lines(Path("doc/generated/clock_uncertainty.rst"), uncertainty)
+        write_lines(Path(arguments.generated) / "exception_counts.rst", counts)
+        write_lines(Path(arguments.generated) / "exception_lines.rst", lines)
+        write_lines(Path(arguments.generated) / "clock_uncertainty.rst", uncertainty)
     else:
         write_lines(out / "exception_counts.rst", counts)
         write_lines(out / "exception_lines.rst", lines)
@@ -602,7 +602,9 @@ def main():
     parser.add_argument("--corners", nargs="+", choices=list(CORNER_NAMES))
     parser.add_argument("--case", help="Tcl file with a known fault")
     parser.add_argument("--publish", action="store_true",
-                        help="write runs/ and doc/generated/ as well")
+                        help="write the records and the document tables as well")
+    parser.add_argument("--records", default="runs", help="folder of the run records")
+    parser.add_argument("--generated", default="doc/generated", help="folder of the document tables")
     arguments = parser.parse_args()
     if arguments.case and arguments.publish:
         parser.error("a test case is never published")

@@ -486,10 +486,10 @@ def compare_with_signoff(run, mode, corner, session, problems):
 
 # The file
 
-def provenance(run):
+def provenance(run, notes):
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
                             text=True).stdout.strip() or "unknown"
-    watched = ["constraints", "flow/settings.tcl", "flow/load_corners.tcl", DRIVER, SCRIPT, "runs/path_notes.toml"]
+    watched = ["constraints", "flow/settings.tcl", "flow/load_corners.tcl", DRIVER, SCRIPT] + list(notes)
     local = subprocess.run(["git", "status", "--porcelain", "--"] + watched, capture_output=True,
                            text=True).stdout.splitlines()
     if local:
@@ -532,7 +532,7 @@ def path_block(path):
 
 
 def write_file(out, arguments, run, sessions, comparisons, paths, absent, times):
-    commit, verdict, layout = provenance(run)
+    commit, verdict, layout = provenance(run, arguments.notes)
     copied = sorted({re.sub(r"_(SS|FF)_", "_{SS,FF}_", name)
                      for session in sessions.values() for name in session["copies"]})
     if copied:

@@ -449,6 +449,15 @@ frame:
 3. The winner's update: bucket charges, ring position, remaining length,
    continuity counter and busy, and the job's issue.
 
+Each radix-4 node compares all six pairs of its four entries at once, each
+entry's eligibility bit above its 16-bit key, and selects with the results.
+The first level first compared within each half and then the two half
+winners, two 17-bit compares and a multiplexer in series, which was the
+worst setup path of the block and at 64 programs missed the project's 50 ps
+setup target (runs/derivative.rst). Comparing all pairs took 225 fewer
+cells at 64 programs, because synthesis no longer had to speed up the
+deeper path.
+
 The next pick starts in the cycle after the update, so a pick sees every
 earlier winner's update, and 16 picks fit in one 48-cycle slot. A due with no
 eligible program issues no job. Dues are served slot by slot, and in stream

@@ -40,7 +40,7 @@ module pick_tree #(
 
   // First level, 64 to 16, in the cycle of the eligibility
   for (genvar g = 0; g < 16; g++) begin : g_group
-    pick_node #(.PAIRWISE(1'b0)) u_node (
+    pick_node u_node (
       .valid        (leaf_valid[4*g +: 4]),
       .key          (leaf_key[4*g +: 4]),
       .select       (group_select[g]),
@@ -58,7 +58,7 @@ module pick_tree #(
 
   // Second level, 16 to 4
   for (genvar q = 0; q < 4; q++) begin : g_quarter
-    pick_node #(.PAIRWISE(1'b1)) u_node (
+    pick_node u_node (
       .valid        (group_valid_q[4*q +: 4]),
       .key          (group_key_q[4*q +: 4]),
       .select       (quarter_select[q]),
@@ -68,7 +68,7 @@ module pick_tree #(
   end
 
   // Third level, 4 to 1
-  pick_node #(.PAIRWISE(1'b1)) u_final (
+  pick_node u_final (
     .valid        (quarter_valid),
     .key          (quarter_key),
     .select       (final_select),

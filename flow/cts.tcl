@@ -56,6 +56,13 @@ set divided_roots [lmap clock $divided_clocks {get_property $clock sources}]
 set divider_gates [get_cells -of_objects $divided_roots]
 puts "Divided clocks: [lmap clock $divided_clocks {get_name $clock}] at [lmap pin $divided_roots {get_full_name $pin}]"
 
+# Keep the scan enable tree as built
+# Its nets hold constants in both modes, so the setup repair below saw no
+# path through its cells and sized them down to BUFx2, BUFx8 and BUFx10.
+# The scan enable pins then came within 13 ps of the 320 ps slew limit in
+# release 1.1, and passed it by 7 ps once the pick tree changed.
+set_dont_touch [get_cells scan_enable_*]
+
 # Speed up the divider gates
 # Every picosecond in a divider gate is latency that its divided tree
 # cannot win back, so each gate gets its strongest SLVT twin.

@@ -70,6 +70,8 @@ foreach inst [$block getInsts] {
 # Size the core
 # The core is square unless the ring row needs more width, and its area
 # puts the synthesized cells and the macros at the starting utilization.
+# The height is rounded to the nearest row, so the outline stays within half
+# a row of that rectangle.
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
@@ -79,7 +81,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set ring_row_min [expr {8 * $ring_width + 4 * $ring_channel_min + 3 * $back_gap}]
 set core_width [snap_up [expr {max(sqrt($core_area), $ring_row_min)}] $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]

@@ -380,6 +380,27 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Clock the winner's registers later
+# The pick tree's second cycle ends at these registers, whose own paths
+# keep hundreds of picoseconds, so each leaf net that clocks some of them
+# gets one more buffer in front of their clock pins.
+set late_pins [get_pins -of_objects [get_cells $late_registers] -filter "is_register_clock==1"]
+set late_nets [lsort -unique [lmap pin $late_pins {get_full_name [get_nets -of_objects $pin]}]]
+set late_before [lindex [spread [lmap pin $late_pins {get_property $pin arrival_max_rise}]] 1]
+foreach net_name $late_nets {
+  set pins [lmap pin $late_pins {expr {[get_full_name [get_nets -of_objects $pin]] eq $net_name ? $pin : [continue]}}]
+  set centres [lmap pin $pins {instance_centre [$block findInst [get_full_name [get_cells -of_objects $pin]]]}]
+  set x [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / [llength $centres]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / [llength $centres]}]
+  insert_buffer -net $net_name -load_pins $pins -buffer_cell $clock_buffer -buffer_name clkbuf_late \
+    -net_name clk_late -location [list $x $y]
+}
+detailed_placement
+estimate_parasitics -placement
+set late_after [lindex [spread [lmap pin $late_pins {get_property $pin arrival_max_rise}]] 1]
+puts [format "Late registers: %d clock pins on %d leaf nets, mean arrival %.1f ps before and %.1f ps after" \
+  [llength $late_pins] [llength $late_nets] $late_before $late_after]
+
 # Buffer every register group that hangs straight on a gate or port
 # The tree builder can leave a clock of ten registers or fewer with no tree,
 # which the clock checks of sign-off reject. The SRAMs hang on their own

@@ -46,7 +46,14 @@ set limit_margin 15
 lift_mode_constants
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 restore_mode_constants
-repair_timing -setup
+
+# Repair setup with a margin
+# The project aims at 50 ps of setup slack in sign-off, which reads 9 to
+# 16 ps above these routes. Repaired only up to zero, the pick loop's second
+# cycle came out between +14 and +89 ps at 64 programs as the placement
+# moved (runs/derivative.rst).
+set setup_margin 30
+repair_timing -setup -setup_margin $setup_margin
 
 # Repair hold, with the delay cells
 # Hold repair covers scan shift too, and only ends that miss get cells. A

@@ -98,7 +98,28 @@ set hold_margin 5
 set setup_miss [expr {[worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < $hold_margin}]
 puts "ECO: $limit_misses slew, capacitance or fanout misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "under its margin" : "met"}]"
-if {!$limit_misses && !$setup_miss && !$hold_miss && [llength $early_gates] == 0} {
+
+# Find SRAM inputs short of their own hold margin
+# The SRAM checks rest on typical-only views, derated by 10%, and sign-off
+# read a ring SRAM data pin 6.3 ps below this stage's figure (-1.4 ps
+# against +4.9 ps in the block's run p48-5), so SRAM inputs keep 12 ps.
+set sram_hold_margin 12
+set sram_hold_cell HB1xp67_ASAP7_75t_R
+proc sram_inputs_short {margin} {
+  set short {}
+  foreach inst [get_cells -quiet -filter "ref_name =~ fakeram*"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $margin} {
+        lappend short $pin
+      }
+    }
+  }
+  return $short
+}
+set sram_short [sram_inputs_short $sram_hold_margin]
+puts "ECO: [llength $sram_short] SRAM inputs under their hold margin of $sram_hold_margin ps"
+if {!$limit_misses && !$setup_miss && !$hold_miss && [llength $early_gates] == 0 && [llength $sram_short] == 0} {
   puts "ECO: nothing to fix"
   write_db $results/eco.odb
   write_def $results/eco.def
@@ -145,6 +166,15 @@ if {$hold_miss || [worst_slack -min] < $hold_margin} {
   unset_dont_use [get_lib_cells $hold_delay_cells]
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   set_dont_use [get_lib_cells $hold_delay_cells]
+}
+
+# Delay the SRAM inputs that are still short
+# Each gets one delay cell of its own in front of its pin.
+foreach pin [sram_inputs_short $sram_hold_margin] {
+  set before_slack [get_property $pin slack_min]
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $sram_hold_cell \
+    -buffer_name sram_hold -net_name sram_hold
+  puts [format "ECO: %s had %.1f ps of hold, one %s added" [get_full_name $pin] $before_slack $sram_hold_cell]
 }
 
 # Legalize only what changed

@@ -170,12 +170,14 @@ if {$hold_miss || [worst_slack -min] < $hold_margin} {
 
 # Delay the SRAM inputs that are still short
 # Each gets one delay cell of its own in front of its pin.
+unset_dont_use [get_lib_cells */$sram_hold_cell]
 foreach pin [sram_inputs_short $sram_hold_margin] {
   set before_slack [get_property $pin slack_min]
   insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $sram_hold_cell \
     -buffer_name sram_hold -net_name sram_hold
   puts [format "ECO: %s had %.1f ps of hold, one %s added" [get_full_name $pin] $before_slack $sram_hold_cell]
 }
+set_dont_use [get_lib_cells */$sram_hold_cell]
 
 # Legalize only what changed
 # Every untouched cell is locked, so that only new and resized cells move.

@@ -219,7 +219,7 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[dict exists $synthesized $name]} {
     set class "synthesized"
-  } elseif {[string match hold* $name]} {
+  } elseif {[regexp {^(hold|sram_hold)} $name]} {
     set class "hold: [hold_group $inst]"
     incr hold_cells
     if {$hold_cells % 1000 == 0} {

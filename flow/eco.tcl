@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
   set lead [expr {$latest - [get_property $pin arrival_max_rise]}]
   if {$lead > $macro_limit} {
     set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-    lappend early_gates [list [get_full_name $gate] $lead "SRAM [$inst getName]"]
+    lappend early_gates [list [get_full_name $gate] $lead "SRAM [$inst getName]" $macro_limit]
   }
 }
 foreach inst [$block getInsts] {
@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$lead > $gate_limit} {
-    lappend early_gates [list [get_full_name [get_cells [$inst getName]]] $lead "gate"]
+    lappend early_gates [list [get_full_name [get_cells [$inst getName]]] $lead "gate" $gate_limit]
   }
 }
 puts "ECO: [llength $early_gates] SRAM and crossing gates stand too far ahead of their clocks"
@@ -143,15 +143,29 @@ foreach net [$block getNets] {
 # again. Hold repair takes the delay cells, as at global routing.
 remove_fillers
 global_route -start_incremental
-foreach entry [lsort -unique -index 0 $early_gates] {
-  lassign $entry gate_name lead what
-  set clock_pin [get_pins $gate_name/CLK]
+# A gate far beyond its limit takes one buffer for every 20 ps of excess:
+# with one alone, a staging SRAM's gate 104.9 ps ahead of its enable's
+# register left its SRAM 80.9 ps before ring SRAM 4 in shift at sign-off.
+set buffer_step 20.0
+set excess [dict create]
+foreach entry $early_gates {
+  lassign $entry gate_name lead what limit
+  if {![dict exists $excess $gate_name] || $lead - $limit > [lindex [dict get $excess $gate_name] 0]} {
+    dict set excess $gate_name [list [expr {$lead - $limit}] $lead $what]
+  }
+}
+foreach gate_name [lsort [dict keys $excess]] {
+  lassign [dict get $excess $gate_name] over lead what
+  set count [expr {max(1, int(ceil($over / $buffer_step)))}]
   set box [[$block findInst $gate_name] getBBox]
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin -buffer_cell $clock_buffer \
-    -buffer_name clkbuf_gate -net_name clk_gate \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  puts [format "ECO: %s stood %.1f ps ahead, one buffer added in front of %s" $what $lead $gate_name]
+  for {set index 0} {$index < $count} {incr index} {
+    set clock_pin [get_pins $gate_name/CLK]
+    insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin -buffer_cell $clock_buffer \
+      -buffer_name clkbuf_gate -net_name clk_gate \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  }
+  puts [format "ECO: %s stood %.1f ps ahead, %d buffers added in front of %s" $what $lead $count $gate_name]
 }
 if {$limit_misses} {
   set limit_margin 15

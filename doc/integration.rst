@@ -8,8 +8,11 @@ the block's own clocking and budgets in the specification.
 Hand-off views
 --------------
 
-``make views`` writes every view to ``build/tsmux/`` from a clean checkout.
-They all come from one routed layout.
+``make views`` writes every view of the block to ``build/tsmux/`` from a
+clean checkout, and ``make views CONFIG=tsmux_p64`` writes those of the
+64-program derivative to ``build/tsmux_p64/``. Each set comes from one
+routed layout. Both describe a cell named ``tsmux`` with the same ports,
+pin sides and constraints, so a chip takes one set or the other.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +28,8 @@ They all come from one routed layout.
        on datatype 2 of its metal layer.
    * - Abstract
      - ``tsmux.lef``
-     - A ``CLASS BLOCK`` macro of 208.602 x 208.71 um with the signal pins,
+     - A ``CLASS BLOCK`` macro of 208.818 x 208.71 um (214.488 x 214.38 um
+       for the derivative) with the signal pins,
        the ``VDD`` and ``VSS`` mesh, and a blockage over the whole outline on
        M1 to M9
    * - Timing
@@ -77,14 +81,15 @@ What the views leave out
   their wire delay to 2.5 ns and check no hold. The resets enter two-flop
   synchronizers, and ``scan_in[15]`` carries no data while ``scan_en`` is
   low, so you can time these ports as asynchronous in the functional mode.
-- The ``area`` of the Liberty cell is that of its cells and SRAMs (25,651
-  um2), not the outline of 43,537 um2 that the abstract gives.
+- The ``area`` of the Liberty cell is that of its cells and SRAMs (25,432
+  um2, and 27,210 um2 for the derivative), not the outline of 43,582 um2
+  (45,982 um2) that the abstract gives.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~
 
 ``make check-views`` checks the views in ``build/tsmux/`` as you receive
-them, and ``make signoff`` runs it with the project's other checks. It
+them (``CONFIG=tsmux_p64`` those in ``build/tsmux_p64/``), and ``make signoff`` runs it with the project's other checks. It
 reports each item as it goes and fails on any miss, and on a view that it
 cannot read. ``make check-views-case`` shows it failing on
 ``tests/cases/views_faults.toml``, which moves two pins, adds a read of

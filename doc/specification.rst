@@ -858,9 +858,11 @@ RTL freeze
 The RTL was frozen at commit 5d2571c, after the first whole sign-off runs,
 and the freeze moved to commit 9757493, which clocks each SRAM through a
 gate of its own for the power that the sign-off run charged to ungated
-SRAM clocks (runs/recovery.rst). A later change to anything under ``rtl/``
-needs a reason from a report, a review or a failing test, and is recorded
-in the run records.
+SRAM clocks (runs/recovery.rst). It moved again to commit d3bc387, whose
+pick nodes compare all six pairs at once, for the setup path that the
+derivative's route report of run p64-1 showed (runs/derivative.rst). A
+later change to anything under ``rtl/`` needs a reason from a report, a
+review or a failing test, and is recorded in the run records.
 
 Size
 ----
@@ -869,21 +871,24 @@ Size
 the link rate and the 13 macros do not change with it. The first synthesis
 gave 61,285 cells with 64 programs and 48,713 with 48, about 790 cells a
 program, so the default is 48, which comes nearest to 50,000 placed cells.
-The RTL of release 1.1 gives 48,389, 51,765 and 55,728 cells (SRAMs
-included) at 48, 56 and 64 programs, about 460 a program.
+The RTL of release 1.2 gives 48,530, 51,872 and 55,503 cells (SRAMs
+included) at 48, 56 and 64 programs, about 440 a program.
 
-The layout adds about 4,300 cells to the 48,389 of synthesis, counted by
+The layout adds about 3,900 cells to the 48,530 of synthesis, counted by
 class in the run records. Each class that stays has its reason:
 
-- Setup and slew repair, about 2,400 cells. The placer weights nets by
+- Setup and slew repair, about 2,070 cells. The placer weights nets by
   slack but keeps none of its own trial buffers, so the repairs after it
   buffer what the placed wires need: long and wide nets, such as the
   ingress output register, whose 128 bits reach all eight ring SRAMs along
   the 206 um north row, and the 48 fetch selects, each of which enables one
-  program's state bank, and the 800 MHz paths of the pick loop.
-- The clock trees, about 1,010 cells for 17,013 registers and 13 SRAMs,
-  with the buffers that even out the gated branches and the stc tree.
-- Hold cells, about 560. Only ends that miss hold are repaired, once the
+  program's state bank, and the 800 MHz paths of the pick loop. On the
+  global routes setup is repaired up to 30 ps, since the pick loop's
+  second cycle moves by tens of picoseconds with the placement.
+- The clock trees, about 870 cells for 17,013 registers and 13 SRAMs,
+  with the buffers that even out the gated branches and the stc tree, and
+  the buffer that clocks the pick loop's winner registers later.
+- Hold cells, about 530. Only ends that miss hold are repaired, once the
   global routes exist, and a delay cell (HB1xp67 to HB4xp67) serves where a
   chain of buffers did. Input ports count their minimum delay of 0 from the
   mean clock arrival, against the early and late derates of the two clock
@@ -891,14 +896,38 @@ class in the run records. Each class that stays has its reason:
   are aimed 30 ps ahead of their registers, so that few of their inputs
   need one for the SRAMs' derated 55 ps check; where the ECO stage has to
   delay an SRAM's gate to keep its clock within the skew limit, as the
-  context SRAM's in release 1.1, its data pins take one each.
+  context SRAM's, its data pins take one each, and every SRAM input keeps
+  12 ps of hold in the ECO.
 - The scan enable tree, 291 buffers in four levels for the scan enables of
   16,942 flops and the test enables of 184 clock gates. It is built before
-  placement and its nets are kept from the repairs' buffering, since
-  ``scan_en`` changes only between shift and capture. The repairs still
-  size its cells down, as its nets hold constants in both modes, and its
-  worst slew stays at 287 ps against the 320 ps Liberty limit.
+  placement, and its nets and cells are kept from the repairs, since
+  ``scan_en`` changes only between shift and capture.
 - Port and scan stitch buffers, about 400.
 
 Program numbers at or above ``NUM_PROGRAMS`` are refused at ingress and by
 configuration, and their ``ing_space`` bits stay low.
+
+Derivative at 64 programs
+-------------------------
+
+The derivative ``tsmux_p64`` is the same RTL at 64 programs, the planned
+count, for a chip that encodes 64 live programs. It is built, laid out and
+signed off beside the block by ``make signoff CONFIG=tsmux_p64``, with the same
+constraints, exception list, bench and flow, and its own limits and
+results. Synthesis reads a copy of the package that
+``scripts/derive_programs.py`` writes with ``PROGRAMS_DEFAULT`` at 64, and
+the sign-off configuration's design list names that copy.
+
+What grows with the count is on clk_core: 64 program state banks, whose
+bucket flops feed the pick tree, 64 leaves of the tree with no padding,
+the per-program state of ingress (3,694 flops against 3,038), and the
+context and ring SRAMs with every row in use. The clk_pkt and clk_eg units, configuration included, have the same
+flops as at 48. The pick loop keeps its three-cycle frame at any count.
+
+The outline is the 56% rectangle of the 64-program netlist: 9,638 um2 of
+cells and the same 15,601 um2 of SRAMs give a core of 212.328 x 212.220 um
+and a die of 214.488 x 214.380 um (45,982 um2). The floorplan is the
+block's, found by the same queries: the ring row along the north edge, the
+staging and context SRAMs along the south, ingress pins west, egress east
+and clocks south. runs/derivative.rst gives where the units were placed and
+each layout change with its figures.

@@ -285,7 +285,10 @@ run folder is the make variable ``SIGNOFF_RUN``, which defaults to
 ``doc/generated/``. ``make timing-exceptions`` writes the exception counts
 and the uncertainty table there. Each generated file names the scripts, the
 run folder with its verdict and DEF digest, and the commit that made it. The
-logs and the figures of each session are kept in ``build/checks/clock_report``.
+logs and the figures of each session are kept in
+``build/checks/tsmux/clock_report``. With ``CONFIG=tsmux_p64`` the same
+targets read ``build/signoff/tsmux_p64`` and write ``runs/tsmux_p64/`` and
+``doc/generated/tsmux_p64/``.
 
 The clock report fails when a figure is over its limit, when a mode or
 corner session does not finish, when an expected clock or crossing group is
@@ -299,3 +302,18 @@ the count fails. Both reports and both cases are part of ``make checks`` and
 
 The paths from clk_stc into clk_pkt are asynchronous and are bounded by their
 ``set_max_delay``, so no skew is measured for them.
+
+Derivative at 64 programs
+-------------------------
+
+The derivative ``tsmux_p64`` has the same constraints and the same
+exceptions. Its endpoint counts are in
+``doc/generated/tsmux_p64/exception_counts.rst`` and
+``exception_lines.rst``, and its measured insertion and skew, from its own
+sign-off run, are below.
+
+.. include:: generated/tsmux_p64/clock_insertion.rst
+
+.. include:: generated/tsmux_p64/clock_skew.rst
+
+.. include:: generated/tsmux_p64/clock_gate_skew.rst

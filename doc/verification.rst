@@ -455,6 +455,27 @@ It shows at the ports only as cycles with ``ing_tready`` low. In its
 cycles of an unbroken offer, against at least 35, where the original design
 takes at least 46.
 
+Other program counts
+--------------------
+
+The bench takes the program count from the block's package
+(``PROGRAMS_DEFAULT``), since it may not override the block's parameters.
+The derivative at 64 programs has its own sign-off configuration
+(``signoff/tsmux_p64.toml``), whose design list reads a copy of the package
+at 64 that ``scripts/derive_programs.py`` writes, so the sign-off command
+runs every run of the list on it, at the RTL and on both netlists.
+``make programs`` does the same at 56 programs with the simulator of
+``tools/``, and also synthesizes the block at that count.
+
+At 64 programs the ``protocol`` run fails, and the other eleven pass. The
+run expects the ingress error count to rise by 12, two of them from the data
+segments for program ``PROGRAMS_DEFAULT + 5`` (53 at 48 programs), but it
+sends those segments only where that index is below 64, so at every count
+from 59 it counts 10. The block is right: with 64 programs every 6-bit
+``ing_tdest`` names a program. The bench is kept as it is, so the run stays
+a listed miss of the derivative, and its coverage and mutant checks, which
+need every run to pass, cannot run (design review R17).
+
 What is not checked
 -------------------
 
@@ -466,10 +487,9 @@ What is not checked
 - Scan shift and the ``shift`` mode, which other scripts cover. In the RTL,
   ``scan_en`` high only opens the clock gates, because the chains are
   stitched in the layout, so no run drives it.
-- Program counts other than the default, except the ``workload`` and
-  ``pcr`` runs at 56 and 64 programs that ``make programs`` makes with a
-  copy of the block's package, and the stability of the multicycle launch
-  registers, which the RTL's own assertions check.
+- Program counts other than 48, 56 and 64 (see `Other program counts`_),
+  and the stability of the multicycle launch registers, which the RTL's own
+  assertions check.
 - Outside the ``pcr`` run, the time base after ``STC_OFFSET`` is checked only
   through the PCRs, which may be left out until 2 us after the reply.
 - Which ring words the packetizer reads for a packet. No document limits

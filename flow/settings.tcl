@@ -118,8 +118,8 @@ set scan_in_buffer_master BUFx2_ASAP7_75t_R
 
 # Clock trees
 # The pick tree's second cycle ends at the winner's registers, whose own
-# paths to the update keep about 470 ps or more, where the second cycle kept
-# 44.5 to 89 ps at 64 programs over trial runs (runs/derivative.rst).
+# paths keep 240 ps or more, where the second cycle kept 14 to 89 ps at 64
+# programs over trial runs (runs/derivative.rst).
 set late_registers {u_scheduler.winner_index_q* u_scheduler.winner_valid_q*}
 
 # Placement

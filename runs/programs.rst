@@ -131,3 +131,20 @@ Time
 Each count took about 15 s at 4 threads: 11 to 13 s of synthesis and 1.5 to
 2.8 s for each bench run. ``make programs`` at 56 and 64 took 34 s, so it
 runs in CI (``make ci``) together with ``programs-case``.
+
+Release 1.2
+-----------
+
+From release 1.2 the planned 64 programs are the derivative ``tsmux_p64``,
+laid out and signed off in its own configuration (runs/derivative.rst), and
+``make programs`` covers 56 alone. The check now runs every run of the
+design list, not only ``workload`` and ``pcr``, since at 64 programs the
+``protocol`` run fails while those two pass (design review R17 and R18).
+Run ``programs-3``, ``make programs`` at 6 threads on the RTL of commit
+d3bc387, whose pick nodes compare all pairs at once, printed::
+
+    PASS  programs 56: workload egress 25017 Mb/s, 1643 program packets; pcr 138 PCRs within one clk_eg cycle on 16 streams (7 to 11 a stream); 12 of 12 bench runs pass; 51872 cells with 13 macros and 18477 flops
+    programs: 0 of 1 counts failed
+
+At 56 programs the ``protocol`` run sends its data segments for program 61
+and counts all 12 errors.

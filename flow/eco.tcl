@@ -143,15 +143,18 @@ foreach net [$block getNets] {
 # again. Hold repair takes the delay cells, as at global routing.
 remove_fillers
 global_route -start_incremental
-# A gate far beyond its limit takes one buffer for every 20 ps of excess:
-# with one alone, a staging SRAM's gate 104.9 ps ahead of its enable's
-# register left its SRAM 80.9 ps before ring SRAM 4 in shift at sign-off.
+# An SRAM far beyond its limit takes one buffer for every 20 ps of excess:
+# with one alone, staging SRAM 2, 103.9 ps ahead, stood 80.9 ps before ring
+# SRAM 4 in shift at sign-off. A gate of registers takes one, since a second
+# one in front of the ingress spill gate made its registers the latest of
+# clk_core, 84.4 ps after the packetizer's in shift.
 set buffer_step 20.0
 set excess [dict create]
 foreach entry $early_gates {
   lassign $entry gate_name lead what limit
-  if {![dict exists $excess $gate_name] || $lead - $limit > [lindex [dict get $excess $gate_name] 0]} {
-    dict set excess $gate_name [list [expr {$lead - $limit}] $lead $what]
+  set over [expr {[string match SRAM* $what] ? $lead - $limit : 0.0}]
+  if {![dict exists $excess $gate_name] || $over > [lindex [dict get $excess $gate_name] 0]} {
+    dict set excess $gate_name [list $over $lead $what]
   }
 }
 foreach gate_name [lsort [dict keys $excess]] {

@@ -47,7 +47,7 @@ SHELL := /bin/bash
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
 	check-vt-share-case check-utilization-case check-views-case check-cases programs programs-case derive \
 	clock-report clock-report-case timing-exceptions timing-exceptions-case \
-	records cell-classes sram-margin power-parts power-parts-case worst-paths worst-paths-case \
+	records cell-classes sram-margin worst-paths worst-paths-case \
 	mutant-proofs mutant-proofs-case log-warnings log-warnings-case derivative-function
 
 all: place
@@ -148,25 +148,7 @@ signoff: views
 	exit $$status
 
 # Run records of the routed layout and its sign-off run
-records: cell-classes sram-margin power-parts worst-paths worst-paths-case
-
-# Workload power by part, with the specification's SRAM estimate
-LIMITS := $(shell sed -n 's/^include = \["\([^"]*limits.toml\)".*/\1/p' $(SIGNOFF_CONFIG))
-power-parts:
-	@echo "== workload power by part, $(SIGNOFF_RUN)"
-	python3 scripts/power_parts.py --run $(SIGNOFF_RUN) --limits $(LIMITS) --out $(RECORDS)/power_parts.csv
-
-# The case is the run's instance table under a report with another total.
-POWER_PARTS_CASE_OUT := $(CHECKS_DIR)/power_parts_case
-power-parts-case:
-	@echo "== power parts with tests/cases/power_parts_wrong_total.json, which must fail"
-	@rm -rf $(POWER_PARTS_CASE_OUT) && mkdir -p $(POWER_PARTS_CASE_OUT)/run/power
-	cp tests/cases/power_parts_wrong_total.json $(POWER_PARTS_CASE_OUT)/run/report.json
-	ln -s $(abspath $(SIGNOFF_RUN))/power/instances.tsv $(POWER_PARTS_CASE_OUT)/run/power/instances.tsv
-	$(call expect_failure,python3 scripts/power_parts.py --run $(POWER_PARTS_CASE_OUT)/run --limits $(LIMITS) \
-	  --out $(POWER_PARTS_CASE_OUT)/parts.csv | tee $(POWER_PARTS_CASE_OUT)/check.log)
-	@grep -qF "against sign-off's 1.00 mW" $(POWER_PARTS_CASE_OUT)/check.log || { echo "Error: the check did not name the total"; exit 1; }
-	@echo "The check named the wrong total"
+records: cell-classes sram-margin worst-paths worst-paths-case
 
 cell-classes: $(RESULTS)/final.odb $(RESULTS)/synth.v $(RESULTS)/tsmux_fast.spef
 	@echo "== cells by class"
@@ -430,8 +412,7 @@ log-warnings-case:
 	echo "The check reported both faults of the case"
 
 CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
-	check-views-case clock-report-case timing-exceptions-case $(if $(DERIVED_PROGRAMS),,mutant-proofs-case) log-warnings-case \
-	power-parts-case
+	check-views-case clock-report-case timing-exceptions-case $(if $(DERIVED_PROGRAMS),,mutant-proofs-case) log-warnings-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \

@@ -239,3 +239,103 @@ run that decided something stands beside this table.
      - 0
      - 52,688 cells, 42,629 core
      - ``signoff-7.rst``
+   * - p64-1
+     - working tree on 85659d7
+     - 64 programs, release 1.1 RTL and flow, to views, sign-off slack check
+     - +39.0 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - 0
+     - 0
+     - 60,228 cells
+     - ``derivative.rst``
+   * - p64-2 and p64-3
+     - working trees on 4705f64
+     - rank compares in 4-bit groups; first pick level clocked later
+     - +19.3 (routing), +52.8 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - 0
+     - 0
+     - 58,916 and 55,728 synthesized
+     - ``derivative.rst``
+   * - p64-4
+     - working tree on 4705f64
+     - all pairs in every pick node, whole sign-off
+     - +104.0
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 60,341 cells
+     - ``derivative.rst``
+   * - p64-5 to p64-10
+     - working trees on d3bc387 to 99ba7ee
+     - scan enable tree kept, index encode, winner registers later, outline, synthesis derate, repair margin 40 ps
+     - +12.9 to +56.7 (flow), +58.4 (sign-off, p64-6)
+     - 0
+     - +0.8 (sign-off, p64-6)
+     - 0
+     - 0
+     - 60,160 to 61,125 cells
+     - ``derivative.rst``
+   * - p64-11
+     - f789336
+     - setup repair margin 30 ps, whole sign-off with its record
+     - +96.9
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 61,139 cells
+     - ``derivative.rst``
+   * - p64-12
+     - 939f20e
+     - ECO keeps 12 ps of hold at SRAM inputs, whole sign-off with its record, own checks
+     - +96.9
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 61,285 cells
+     - ``derivative.rst``
+   * - p48-1 to p48-5
+     - working trees on d3bc387 to f789336
+     - the block with the same changes; p48-1 failed scan enable slew, p48-5 SRAM hold
+     - +50.8 to +89.0 (flow)
+     - 0
+     - -1.35 (sign-off, p48-5)
+     - 0
+     - 0
+     - 52,346 to 52,670 cells
+     - ``derivative.rst``
+   * - p48-6
+     - 939f20e
+     - ECO keeps 12 ps of hold at SRAM inputs, whole sign-off with its record; clock report failed in shift
+     - +94.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 52,378 cells
+     - ``derivative.rst``
+   * - p64-13 and p48-7
+     - 158a734
+     - ECO buffers for each 20 ps beyond a gate's limit, whole sign-off runs; the derivative's clock report failed in shift, the block passed
+     - +96.9 and +94.9
+     - 0
+     - +2.2 and +3.6
+     - 0
+     - 0
+     - 61,386 and 52,396 cells
+     - ``derivative.rst``
+   * - programs-3
+     - 939f20e
+     - synthesis and every bench run at 56 programs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51,872 cells
+     - ``programs.rst``

@@ -339,3 +339,23 @@ run that decided something stands beside this table.
      - 
      - 51,872 cells
      - ``programs.rst``
+   * - signoff-8 (release 1.2, derivative)
+     - 64fbc1e
+     - clean checkout, GDS, whole sign-off of tsmux_p64 (OPEN on the bench's protocol run), own checks, records
+     - +96.9
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 61,285 cells, 45,060 core
+     - ``signoff-8.rst``
+   * - signoff-9 (release 1.2, block)
+     - 64fbc1e
+     - clean checkout, GDS, whole sign-off, own checks, records
+     - +94.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 52,396 cells, 42,685 core
+     - ``signoff-9.rst``

@@ -1753,6 +1753,7 @@ module tsmux_tb;
     config_packet packet;
     int programs[$];
     program_context contexts[$];
+    int rogue_errors;
     // Review case S1: credits that reach the sender late
     note("credits returned late by the sender");
     for (int p = 0; p < 16; p++) begin
@@ -1990,12 +1991,13 @@ module tsmux_tb;
         fail($sformatf("program index %0d was not refused", PROGRAMS - 1));
       end
     end
-    out_of_range_segments();
+    out_of_range_segments(rogue_errors);
     wait_ns(8000.0);
     read_status(status);
-    if (int'(status[15:0]) - errors_before != 12) begin
-      fail($sformatf("ingress error count rose by %0d for 12 protocol errors",
-                     int'(status[15:0]) - errors_before));
+    // Ten protocol errors above, and one for each out-of-range data segment sent
+    if (int'(status[15:0]) - errors_before != 10 + rogue_errors) begin
+      fail($sformatf("ingress error count rose by %0d for %0d protocol errors",
+                     int'(status[15:0]) - errors_before, 10 + rogue_errors));
     end
     for (int p = 16; p < 26; p++) begin
       if (!boards[p].idle()) begin
@@ -2114,8 +2116,9 @@ module tsmux_tb;
   // Two data segments for a program that the block does not have, between
   // the segments of the generated traffic. Each must add exactly one to the
   // error count, although the first also shows two other cases, and must
-  // neither spend nor return a credit.
-  task automatic out_of_range_segments();
+  // neither spend nor return a credit. sent gives the number of segments
+  // sent, so that the caller's error count follows it.
+  task automatic out_of_range_segments(output int sent);
     raw_segment segments[2];
     raw_segment segment;
     access_unit unit;
@@ -2127,8 +2130,14 @@ module tsmux_tb;
     int watched;
     int moved;
     int neighbour;
+    sent = 0;
     if (PROGRAM_COUNT + 5 >= PROGRAMS) begin
-      note("no program index above the block's for data segments");
+      if (PROGRAM_COUNT == PROGRAMS) begin
+        note($sformatf("a %0d-bit ing_tdest has no program index above the block's %0d: no data segments sent",
+                       $clog2(PROGRAMS), PROGRAM_COUNT));
+      end else begin
+        note("no program index above the block's for data segments");
+      end
       return;
     end
     rogue_program = PROGRAM_COUNT + 5;
@@ -2164,6 +2173,7 @@ module tsmux_tb;
     segments[1] = segment;
 
     // Send each and read the count after it
+    sent = $size(segments);
     foreach (segments[i]) begin
       raw_queue.push_back(segments[i]);
       while (raw_queue.size() > 0) begin

@@ -1706,40 +1706,46 @@ module tsmux_tb;
     end
     write_contexts(programs, contexts);
     wait_config_idle();
-    for (int s = 8; s < 12; s++) begin
-      rates[s] = 12288;
-    end
-    set_rates(rates, 1'b1);
-    wait_ns(3000.0);
 
-    // One trial a frame of the sweep
-    anchor = core_cycle;
+    // One trial a frame of the sweep, in two passes
+    // A stream at a quarter of the link has one due in every sweep, so its
+    // program is picked between any two of its updates, and a wrong
+    // headroom that the next update would clamp is still spent. Each pass
+    // gives two of the four streams that rate, within the rate sum.
     exact = 0;
-    for (int trial = 0; trial < 64; trial++) begin
-      wait_config_idle();
-      for (int i = 0; i < 4; i++) begin
-        packets[i] = new_config();
-        add_context(packets[i], 8 + i, generous[i]);
-        add_context(packets[i], 8 + i, tight[i]);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 8; s < 12; s++) begin
+        rates[s] = ((s - 8) / 2 == pass) ? 16384 : 12288;
       end
-      while ((core_cycle - anchor) % SWEEP_CYCLES != (3 * trial) % SWEEP_CYCLES) begin
-        core_cycles(1);
-      end
-      for (int i = 0; i < 4; i++) begin
-        sent[i] = boards[8 + i].packets;
-        queue_config(packets[i]);
-      end
-      wait_ns(1300.0);
-      for (int i = 0; i < 4; i++) begin
-        if (boards[8 + i].packets - sent[i] != 1) begin
-          fail($sformatf("trial %0d: program %0d sent %0d packets after its transport buffer was set to 188 bytes",
-                         trial, 8 + i, boards[8 + i].packets - sent[i]));
-        end else begin
-          exact++;
+      set_rates(rates, 1'b1);
+      wait_ns(3000.0);
+      anchor = core_cycle;
+      for (int trial = 0; trial < 64; trial++) begin
+        wait_config_idle();
+        for (int i = 0; i < 4; i++) begin
+          packets[i] = new_config();
+          add_context(packets[i], 8 + i, generous[i]);
+          add_context(packets[i], 8 + i, tight[i]);
+        end
+        while ((core_cycle - anchor) % SWEEP_CYCLES != (3 * trial) % SWEEP_CYCLES) begin
+          core_cycles(1);
+        end
+        for (int i = 0; i < 4; i++) begin
+          sent[i] = boards[8 + i].packets;
+          queue_config(packets[i]);
+        end
+        wait_ns(1300.0);
+        for (int i = 0; i < 4; i++) begin
+          if (boards[8 + i].packets - sent[i] != 1) begin
+            fail($sformatf("pass %0d, trial %0d: program %0d sent %0d packets after its transport buffer was set to 188 bytes",
+                           pass, trial, 8 + i, boards[8 + i].packets - sent[i]));
+          end else begin
+            exact++;
+          end
         end
       end
     end
-    note($sformatf("64 trials: %0d of 256 writes were followed by exactly one packet", exact));
+    note($sformatf("128 trials: %0d of 512 writes were followed by exactly one packet", exact));
     wait_config_idle();
   endtask
 
@@ -1941,6 +1947,16 @@ module tsmux_tb;
     junk_beat(segment);
     raw_queue.push_back(segment);
 
+    // Two more straight after it, the last looked up while the sender's
+    // count is already below zero: both are dropped too, since the ring
+    // still has no room
+    repeat (2) begin
+      segment = raw(24, 1'b0, 1'b1);
+      junk_beat(segment);
+      junk_beat(segment);
+      raw_queue.push_back(segment);
+    end
+
     while (raw_queue.size() > 0) begin
       core_cycles(8);
     end
@@ -1994,10 +2010,10 @@ module tsmux_tb;
     out_of_range_segments(rogue_errors);
     wait_ns(8000.0);
     read_status(status);
-    // Ten protocol errors above, and one for each out-of-range data segment sent
-    if (int'(status[15:0]) - errors_before != 10 + rogue_errors) begin
+    // Twelve protocol errors above, and one for each out-of-range data segment sent
+    if (int'(status[15:0]) - errors_before != 12 + rogue_errors) begin
       fail($sformatf("ingress error count rose by %0d for %0d protocol errors",
-                     int'(status[15:0]) - errors_before, 10 + rogue_errors));
+                     int'(status[15:0]) - errors_before, 12 + rogue_errors));
     end
     for (int p = 16; p < 26; p++) begin
       if (!boards[p].idle()) begin
@@ -2006,6 +2022,7 @@ module tsmux_tb;
       end
     end
     no_credit_room();
+    full_rings();
 
     // Review case S5: realign the PCR with the encoders' time base after an stc reset
     note("PCR realigned with the encoders' PTS time base after an stc reset");
@@ -2110,6 +2127,96 @@ module tsmux_tb;
                    without, int'(status[15:0]) - errors_before));
     if (int'(status[15:0]) - errors_before > without) begin
       fail("more segments counted without a credit than were sent without one");
+    end
+  endtask
+
+  // Segments without a credit into full rings, on every program from 32 up,
+  // which the run leaves idle. Three follow each full ring straight away,
+  // so the block looks the last up while the sender's count is below zero.
+  // Each must be dropped and counted once, and each unit must arrive whole
+  // once its program is enabled.
+  task automatic full_rings();
+    program_board board;
+    access_unit unit;
+    raw_segment segment;
+    int programs[$];
+    program_context contexts[$];
+    logic [63:0] status;
+    int errors_before;
+    real start;
+    bit waiting;
+    note($sformatf("segments without a credit into full rings, programs 32 to %0d", PROGRAM_COUNT - 1));
+    for (int p = 32; p < PROGRAM_COUNT; p++) begin
+      board = start_program(p, 8 + p % 8, 1'b0);
+      sending[p] = 1'b0;
+      board.settings.enable = 1'b0;
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    read_status(status);
+    errors_before = int'(status[15:0]);
+
+    // Fill each ring with four segments, then send three without a credit
+    foreach (programs[i]) begin
+      unit = directed_unit(boards[programs[i]], 33 * 16);
+      segment = raw(programs[i], 1'b1, 1'b1);
+      segment.data.push_back(unit.descriptor());
+      segment.keep.push_back(16'hFFFF);
+      add_payload(segment, unit, 0, 7);
+      raw_queue.push_back(segment);
+      for (int k = 0; k < 3; k++) begin
+        segment = raw(programs[i], 1'b0, 1'b1);
+        add_payload(segment, unit, 7 + 8 * k, 15 + 8 * k);
+        raw_queue.push_back(segment);
+      end
+      repeat (3) begin
+        segment = raw(programs[i], 1'b0, 1'b1);
+        junk_beat(segment);
+        junk_beat(segment);
+        raw_queue.push_back(segment);
+      end
+    end
+    while (raw_queue.size() > 0) begin
+      core_cycles(8);
+    end
+    wait_ns(2000.0);
+    read_status(status);
+    if (int'(status[15:0]) - errors_before != 3 * programs.size()) begin
+      fail($sformatf("ingress error count rose by %0d for %0d segments into full rings",
+                     int'(status[15:0]) - errors_before, 3 * programs.size()));
+    end
+
+    // Enable the programs and send the rest of each unit
+    foreach (programs[i]) begin
+      boards[programs[i]].settings.enable = 1'b1;
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    foreach (programs[i]) begin
+      while (credits[programs[i]] <= 0) begin
+        core_cycles(8);
+      end
+      segment = raw(programs[i], 1'b0, 1'b1);
+      add_payload(segment, boards[programs[i]].units[0], 31, 33);
+      raw_queue.push_back(segment);
+    end
+    start = $realtime;
+    do begin
+      core_cycles(16);
+      waiting = 1'b0;
+      foreach (programs[i]) begin
+        if (!boards[programs[i]].idle()) begin
+          waiting = 1'b1;
+        end
+      end
+    end while (waiting && $realtime - start < 20000.0);
+    foreach (programs[i]) begin
+      if (!boards[programs[i]].idle()) begin
+        fail($sformatf("program %0d: %0d access units not delivered after the segments into a full ring",
+                       programs[i], boards[programs[i]].units.size()));
+      end
     end
   endtask
 

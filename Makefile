@@ -308,7 +308,7 @@ log-warnings:
 # The mutant proofs answer the block's mutant table. The derivative has none,
 # since its sign-off mutants check cannot run (signoff/pending).
 CHECKS := check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread check-vt-share check-utilization \
-	check-views clock-report timing-exceptions $(if $(DERIVED_PROGRAMS),,mutant-proofs) log-warnings
+	check-views clock-report timing-exceptions mutant-proofs log-warnings
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -412,7 +412,7 @@ log-warnings-case:
 	echo "The check reported both faults of the case"
 
 CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
-	check-views-case clock-report-case timing-exceptions-case $(if $(DERIVED_PROGRAMS),,mutant-proofs-case) log-warnings-case
+	check-views-case clock-report-case timing-exceptions-case mutant-proofs-case log-warnings-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \

@@ -223,11 +223,11 @@ is listed in the project's pending items.
        block counts the other 10 errors, as it must, since a 6-bit
        ``ing_tdest`` has no index above 63.
      - high
-     - None in the design. The bench is locked, so the run stays a listed
-       miss of the derivative's bench check, and coverage and mutants,
-       which need every run to pass, stay listed with it. The expected
-       count should add the two only when the segments are sent.
-     - sign-off bench check of ``tsmux_p64`` (11 of 12 runs pass)
+     - None in the design. The bench expects one error for each segment
+       that it sent, so it adds the two only below 59 programs, and notes
+       at 64 that a 6-bit ``ing_tdest`` has no index above the block's.
+     - sign-off bench, coverage, mutant and gate-level checks of
+       ``tsmux_p64`` in run ``signoff-10`` (12 of 12 runs pass)
    * - R18
      - The program count check ran only ``workload`` and ``pcr`` at each
        other count, 2 of the 12 runs, so it passed at 64 while ``protocol``

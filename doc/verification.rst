@@ -214,21 +214,28 @@ the sign-off command's budget of 40 s.
        bit 2 and stream 3 keeps 64 packets in 1,024 slots. Then program 0
        limited by a transport buffer of 376 bytes leaking 12 bytes a sweep:
        it must stay within its buckets and reach 70% of what they allow.
-       Last, 64 trials on programs 8 to 11, each alone on its stream: a
-       context with a 1,023-byte transport buffer leaking 255 bytes a sweep
-       and the program disabled, then one with 188 bytes and no leak, in one
-       packet. Each trial starts 3 clk_core cycles later in the 192-cycle
-       sweep, so the second write meets every frame of the sweep, among them
-       the one between the program's sweep read and its update. After every
-       trial each program must have sent exactly one packet.
-     - 337 us
+       Last, two passes of 64 trials on programs 8 to 11, each alone on its
+       stream: a context with a 1,023-byte transport buffer leaking 255
+       bytes a sweep and the program disabled, then one with 188 bytes and
+       no leak, in one packet. Each trial starts 3 clk_core cycles later in
+       the 192-cycle sweep, so the second write meets every frame of the
+       sweep, among them the one between the program's sweep read and its
+       update. After every trial each program must have sent exactly one
+       packet. In each pass two of the four streams run at a quarter of the
+       link, one due a sweep, so their programs are picked before the next
+       update can clamp a wrong headroom.
+     - 494 us
      - 5.0 s
    * - ``protocol``
      - Review cases S1, S4 and S5: credits seen 400 cycles late by the
        sender; each protocol error of the interface document once, on
        programs of their own, with the ingress error count rising by exactly
-       12; an unknown opcode, a packet of 10 commands and a program index
-       above the block's; after an
+       one for each error sent (14, or 12 from 59 programs on), where a
+       segment without a credit goes into a full ring three times in a row,
+       the last while the sender's count is below zero, and the same on
+       every program from 32 up; an unknown
+       opcode, a packet of 10 commands and a program index above the
+       block's; after an
        ``rst_stc_n``, an offset that continues the encoders' time base, so
        that every PCR equals it and every PTS leads the PCR by 0 to 2 s.
        Before that, programs 26 to 31, disabled, fill 24 ring words with
@@ -236,11 +243,11 @@ the sign-off command's budget of 40 s.
        credit, after 0 to 5 idle cycles. Each is stored, so every unit must
        arrive whole once the programs are enabled, and the error count may
        rise by no more than the segments that the sender sent without a
-       credit. Two of the 12 errors are data segments for program 53, and
+       credit. At 48 programs two of the 14 errors are data segments for program 53, and
        each must add exactly one and toggle no ``ing_space`` bit of a program
        that holds all its credits, after which a unit on program 21 must
        arrive whole. Ends with a drain.
-     - 66 us
+     - 78 us
      - 1.8 s
    * - ``schedule``
      - The scheduler's decisions, exactly, in four phases after one
@@ -467,14 +474,26 @@ runs every run of the list on it, at the RTL and on both netlists.
 ``make programs`` does the same at 56 programs with the simulator of
 ``tools/``, and also synthesizes the block at that count.
 
-At 64 programs the ``protocol`` run fails, and the other eleven pass. The
-run expects the ingress error count to rise by 12, two of them from the data
-segments for program ``PROGRAMS_DEFAULT + 5`` (53 at 48 programs), but it
-sends those segments only where that index is below 64, so at every count
-from 59 it counts 10. The block is right: with 64 programs every 6-bit
-``ing_tdest`` names a program. The bench is kept as it is, so the run stays
-a listed miss of the derivative, and its coverage and mutant checks, which
-need every run to pass, cannot run (design review R17).
+The ``protocol`` run sends its two data segments for program
+``PROGRAMS_DEFAULT + 5`` (53 at 48 programs) only where that index is below
+64, and expects one ingress error for each segment that it sent. From 59
+programs on it sends none and expects 12 errors, and at 64 it notes that a
+6-bit ``ing_tdest`` has no index above the block's (design review R17).
+
+The sign-off command draws its mutants from the RTL that it reads, so the
+derivative gets a draw of its own. Two of its mutants survived the bench of
+release 1.2 and were not survivors at 48 programs. One keeps program 9's
+state bank enabled whenever the bank is selected, which wrote a wrong
+transport headroom in the frame between a cancelled sweep update and the
+next one. The ``review_config`` trials missed it at 64 because no due of
+the program's stream fell in that frame, so a second pass now runs two of
+the four streams at one due a sweep. The other reads program 57's credit
+count without its sign in the lookup, so a segment sent while the count is
+below zero was taken as credited and overwrote a full ring. ``protocol``
+now fills the ring of every program from 32 up and sends three segments
+without a credit into each, the third looked up while the count is below
+zero. Copies of the RTL with either change fail those runs at 64 programs,
+and at 48 where the program exists.
 
 What is not checked
 -------------------

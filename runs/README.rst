@@ -359,3 +359,13 @@ run that decided something stands beside this table.
      - 0
      - 52,396 cells, 42,685 core
      - ``signoff-9.rst``
+   * - function-1.2.1
+     - release 1.2.1 candidate
+     - lock, design, bench, coverage and mutants of both configurations; the layouts are those of release 1.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench-1.2.1.rst``

@@ -17,6 +17,7 @@
     "rtl/pick_tree.sv",
     "rtl/job_queue.sv",
     "rtl/scheduler.sv",
+    "rtl/metal_revision.sv",
     "rtl/config_ctrl.sv",
     "rtl/pes_header.sv",
     "rtl/packet_writer.sv",

@@ -33,7 +33,8 @@ module config_ctrl
   input  logic [15:0]  underruns,
   input  logic         time_base_valid,
   input  logic         misaligned,
-  output logic         misaligned_clear
+  output logic         misaligned_clear,
+  input  logic [3:0]   metal_revision
 );
 
   localparam int POINTER_BITS = $clog2(REPLY_DEPTH) + 1;
@@ -67,10 +68,12 @@ module config_ctrl
   logic        is_rate;
   logic        is_offset;
   logic        is_status;
+  logic        is_identity;
   logic        bad_opcode;
   logic        bad_index;
   logic        ctx_start;
   logic [63:0] status_word;
+  logic [63:0] identity_word;
 
   assign command = cfg_valid && cfg_ready_q;
   assign opcode  = cfg_data[7:0];
@@ -84,7 +87,8 @@ module config_ctrl
   assign is_rate      = opcode == OP_RATE;
   assign is_offset    = opcode == OP_STC_OFFSET;
   assign is_status    = opcode == OP_STATUS;
-  assign bad_opcode   = opcode > OP_STATUS;
+  assign is_identity  = opcode == OP_IDENTITY;
+  assign bad_opcode   = opcode > OP_IDENTITY;
   assign bad_index    = (is_ctx_write || is_ctx_read) && (7'(index) >= 7'(NUM_PROGRAMS));
   assign ctx_start    = command && (is_ctx_write || is_ctx_read) && !bad_index;
 
@@ -92,6 +96,8 @@ module config_ctrl
   assign unused_fields = ^cfg_data[63:22];
 
   assign status_word = {30'd0, time_base_valid, misaligned, underruns, ingress_errors};
+
+  assign identity_word = {44'd0, metal_revision, MAJOR_REVISION, 1'b0, 7'(NUM_PROGRAMS)};
 
   // Clear the sticky bit with the status that reports it
   assign misaligned_clear = command && is_status;
@@ -278,7 +284,9 @@ module config_ctrl
   // Start the counts afresh on a packet's first command
   assign count_next  = (cfg_first ? 8'd0 : count_q) + 8'd1;
   assign status_next = (cfg_first ? 3'd0 : status_q) | {rate_reject, bad_index, bad_opcode};
-  assign value_next  = is_status ? status_word : (cfg_first ? 64'd0 : value_q);
+  assign value_next  = is_status   ? status_word
+                     : is_identity ? identity_word
+                     : (cfg_first ? 64'd0 : value_q);
   assign read_value  = ctx_we_q ? value_q : ctx_rdata[64*ctx_lane_q +: 64];
 
   always_ff @(posedge clk) begin

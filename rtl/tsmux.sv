@@ -105,6 +105,9 @@ module tsmux
   logic [15:0]  underruns;
   logic         time_base_valid;
 
+  // Metal revision
+  logic [3:0] metal_revision;
+
   // Staging
   logic         st_wr_valid;
   logic [3:0]   st_wr_stream;
@@ -267,7 +270,12 @@ module tsmux
     .underruns        (underruns),
     .time_base_valid  (time_base_valid),
     .misaligned       (misaligned),
-    .misaligned_clear (misaligned_clear)
+    .misaligned_clear (misaligned_clear),
+    .metal_revision   (metal_revision)
+  );
+
+  metal_revision u_metal_revision (
+    .revision (metal_revision)
   );
 
   packetizer u_packetizer (

@@ -38,6 +38,10 @@ package tsmux_pkg;
   localparam logic [7:0] OP_RATE       = 8'h04;
   localparam logic [7:0] OP_STC_OFFSET = 8'h05;
   localparam logic [7:0] OP_STATUS     = 8'h06;
+  localparam logic [7:0] OP_IDENTITY   = 8'h07;
+
+  // Identity word
+  localparam logic [7:0] MAJOR_REVISION = 8'h01;
 
   // Reply status bits
   localparam int ST_BAD_OPCODE = 0;

@@ -40,6 +40,13 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_rtl -top $top {*}$parameter_options {*}$rtl_files
 read_sdc -read_dir $sdc_helper_dir $sdc
 
+# Keep the metal revision ties
+# Each bit's tie must drive its net into the reply logic, and each spare tie
+# must stay with its output open, so that a metal-only change can move the
+# bit's net from one to the other.
+set_dont_touch [get_cells u_metal_revision.bit_*]
+set_dont_touch [get_nets u_metal_revision.revision[*]]
+
 # Build
 synthesize -stages $results/synth_stages
 report_results

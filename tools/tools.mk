@@ -12,8 +12,10 @@ LAYOUT = laypnr -exit
 
 # Equivalence check
 # The reference is the RTL in word-level cells, without the scan outputs.
+# --all-boxes keeps the spare metal revision ties, whose outputs are open,
+# as the synthesis script keeps them in the netlist.
 SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts $$slow_libs' | tclsh)
-REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(FLOW_THREADS)
+REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --all-boxes --threads $(FLOW_THREADS)
 EQUIVALENCE_JOB = tclsh tools/eqcheck/job.tcl
 EQUIVALENCE = eqcheck --config job.yaml
 

@@ -15,6 +15,18 @@ foreach lib $slow_libs {
 read_verilog $results/synth.v
 link_design tsmux
 
+# Keep the metal revision ties as synthesized
+# A metal-only change moves a revision bit's net to the spare tie of the
+# other value, so no repair may merge, split, resize or remove these cells
+# or buffer their nets.
+set revision_ties [get_cells u_metal_revision.bit_*]
+if {[llength $revision_ties] != 8} {
+  puts "Error: expected 8 metal revision ties, found [llength $revision_ties]"
+  exit 1
+}
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties -filter "direction==output"]]
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

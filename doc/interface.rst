@@ -373,9 +373,15 @@ configuration packets outstanding (sent and not yet answered).
    * - ``STATUS``
      - 0x06
      - Returns the status word and clears the ``misaligned`` bit
+   * - ``IDENTITY``
+     - 0x07
+     - Returns the identity word and sets no status bit. The index and data
+       are ignored, and the status word, its ``misaligned`` bit included, is
+       unchanged.
 
-An unknown opcode sets the reply's ``bad opcode`` bit, and a program index at
-or above ``NUM_PROGRAMS`` sets ``bad index``. Neither has any other effect.
+An unknown opcode (0x08 and above) sets the reply's ``bad opcode`` bit, and
+a program index at or above ``NUM_PROGRAMS`` sets ``bad index``. Neither has
+any other effect.
 Commands of one packet take effect in order. The block decodes a command in
 the clk_core cycle that begins two edges after the port takes its beat, when
 no earlier beat waits in ingress and no context access of an earlier command
@@ -428,6 +434,23 @@ leak once.
    * - ``[33]``
      - Time base valid
    * - ``[63:34]``
+     - 0
+
+.. list-table:: Identity word, returned by ``IDENTITY``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[6:0]``
+     - Program count, ``NUM_PROGRAMS`` (48 in ``tsmux``, 64 in ``tsmux_p64``)
+   * - ``[7]``
+     - 0
+   * - ``[15:8]``
+     - Major revision of the RTL, 0x01
+   * - ``[19:16]``
+     - Metal revision, 0 in the base layout. A metal-only change of the
+       layout sets it, as the specification describes under Metal revision.
+   * - ``[63:20]``
      - 0
 
 Egress
@@ -578,7 +601,8 @@ Replies
    * - ``[63:24]``
      - 0
    * - ``[127:64]``
-     - Data of the packet's last ``CTX_READ`` or ``STATUS``, else 0
+     - Data of the packet's last ``CTX_READ``, ``STATUS`` or ``IDENTITY``,
+       else 0
 
 Replies leave in the order in which their packets arrived.
 

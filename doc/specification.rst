@@ -33,7 +33,7 @@ Data flow
    * - ``config_ctrl``
      - core
      - Command decode, context writes and reads, stream rates, system time
-       offset, replies, status
+       offset, replies, status, identity
    * - ``packetizer``
      - pkt
      - Ring reads, TS header, adaptation field, PES header, payload
@@ -542,6 +542,65 @@ the stream's latest value. A ``RATE`` taken while clk_eg is in reset is lost,
 and an offset not yet sent is dropped while clk_pkt is in reset, because each
 domain's configuration must be written again after its reset.
 
+Metal revision
+~~~~~~~~~~~~~~
+
+``config_ctrl`` builds the identity word from ``NUM_PROGRAMS``, the
+package's ``MAJOR_REVISION`` and four metal revision bits. Each bit is driven
+by a tie cell of its own in ``metal_revision`` (instance ``u_metal_revision``
+of the top), and a spare tie of the other value stands beside it with its
+output open. In the base layout every bit is 0.
+
+.. list-table:: Metal revision ties of the base layout
+   :header-rows: 1
+
+   * - Bit
+     - Net
+     - Driver (TIELOx1_ASAP7_75t_R)
+     - Spare (TIEHIx1_ASAP7_75t_R)
+   * - 0
+     - ``u_metal_revision.revision[0]``
+     - ``u_metal_revision.bit_tie_0``
+     - ``u_metal_revision.bit_alt_0``
+   * - 1
+     - ``u_metal_revision.revision[1]``
+     - ``u_metal_revision.bit_tie_1``
+     - ``u_metal_revision.bit_alt_1``
+   * - 2
+     - ``u_metal_revision.revision[2]``
+     - ``u_metal_revision.bit_tie_2``
+     - ``u_metal_revision.bit_alt_2``
+   * - 3
+     - ``u_metal_revision.revision[3]``
+     - ``u_metal_revision.bit_tie_3``
+     - ``u_metal_revision.bit_alt_3``
+
+To set a bit in a metal-only change, you move the bit's net from its
+driver's output to the spare's output in the metal layers and leave the old
+driver's output open. No cell is added, moved or removed, and the base layers
+stay as they are. The RTL of the change swaps the same two connections in
+``metal_revision``, so that RTL and layout stay equal. The instance names
+stay, and after the change ``bit_alt_k`` drives bit k while ``bit_tie_k`` is
+its spare. A later change can move the net back in the same way.
+
+Synthesis keeps all eight cells and the four bit nets as written. Each bit
+net drives reply logic in the netlist (the inputs of ``value_q`` and of the
+reply FIFO at bit 16 + k) and is never folded into that logic as a constant,
+because a change of the net would then no longer reach the reply. The layout
+flow marks the eight cells and their output nets dont_touch as it reads the
+netlist, and no repair then merges, splits, resizes, buffers or removes them.
+Each spare is placed beside its bit's driver, where the change needs only a
+short wire.
+
+The equivalence check sees the ties as kit cells in both the RTL reference
+and the netlist, the spares included, and proves one equal to the other. A
+layout whose bit was moved without the RTL change does not pass. With the RTL
+change it passes, when the check is guided by a synthesis of the changed RTL
+rather than of the base. Gate-level runs take the bit values from the kit's
+cell models, and RTL runs from the same models, because the RTL instantiates
+the cells. Both therefore read the metal revision of the netlist or RTL that
+they run.
+
 Packetizer
 ----------
 
@@ -839,7 +898,8 @@ Clock gates, scan and test
 Clock gates are the kit's ICG behind the ``clock_gate`` wrapper, with the
 test enable on ``scan_en``, except the two divider gates, whose test enable
 is ``test_mode``, and the SRAM gates, whose test enable is tied low. Every SRAM, clock gate, clock mux and
-synchronizer stands behind a wrapper, and only the wrappers name kit cells.
+synchronizer stands behind a wrapper, and so do the metal revision ties.
+Only the wrappers name kit cells.
 All flops except the synchronizers' first stages are scan flops, in 16
 chains. The chains are first stitched by place, and once the clock trees are
 built the flops of each clock port are ordered again leaf by leaf, so that
@@ -863,6 +923,10 @@ pick nodes compare all six pairs at once, for the setup path that the
 derivative's route report of run p64-1 showed (runs/derivative.rst). A
 later change to anything under ``rtl/`` needs a reason from a report, a
 review or a failing test, and is recorded in the run records.
+The ``IDENTITY`` command and the metal revision ties were added after the
+freeze, to prepare the base for metal-only changes. The identity has a
+command of its own because fields in the status word would clear the
+``misaligned`` bit on every read.
 
 Size
 ----

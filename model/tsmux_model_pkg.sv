@@ -36,6 +36,7 @@ package tsmux_model_pkg;
   localparam logic [7:0] OP_RATE       = 8'h04;
   localparam logic [7:0] OP_STC_OFFSET = 8'h05;
   localparam logic [7:0] OP_STATUS     = 8'h06;
+  localparam logic [7:0] OP_IDENTITY   = 8'h07;
 
   // Reply status bits
   localparam int BAD_OPCODE = 0;
@@ -45,6 +46,19 @@ package tsmux_model_pkg;
   // Status word fields
   localparam int STATUS_MISALIGNED = 32;
   localparam int STATUS_TIME_VALID = 33;
+
+  // Identity word revisions
+  localparam logic [7:0] MAJOR_REVISION = 8'h01;
+  localparam logic [3:0] METAL_REVISION = 4'h0;
+
+  function automatic logic [63:0] identity_word(int programs);
+    logic [63:0] word;
+    word = '0;
+    word[6:0]   = 7'(programs);
+    word[15:8]  = MAJOR_REVISION;
+    word[19:16] = METAL_REVISION;
+    return word;
+  endfunction
 
   function automatic int smaller(int a, int b);
     return (a < b) ? a : b;

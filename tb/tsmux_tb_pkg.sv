@@ -273,6 +273,10 @@ package tsmux_tb_pkg;
       OP_STATUS: begin
         packet.data_known = 1'b0;
       end
+      OP_IDENTITY: begin
+        packet.data = identity_word(PROGRAM_COUNT);
+        packet.data_known = 1'b1;
+      end
       default: begin
         packet.status[BAD_OPCODE] = 1'b1;
       end

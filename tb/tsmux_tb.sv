@@ -520,6 +520,35 @@ module tsmux_tb;
                    status[15:0], status[31:16], status[STATUS_MISALIGNED], status[STATUS_TIME_VALID]));
   endtask
 
+  // Identity word, field by field
+  function automatic void check_identity(logic [63:0] word, string where);
+    if (word[6:0] != 7'(PROGRAM_COUNT)) begin
+      fail($sformatf("%s: identity program count %0d, expected %0d", where, word[6:0], PROGRAM_COUNT));
+    end
+    if (word[15:8] != MAJOR_REVISION) begin
+      fail($sformatf("%s: identity major revision %02h, expected %02h", where, word[15:8], MAJOR_REVISION));
+    end
+    if (word[19:16] != METAL_REVISION) begin
+      fail($sformatf("%s: identity metal revision %01h, expected %01h", where, word[19:16], METAL_REVISION));
+    end
+    if (word[7] || word[63:20] != 44'd0) begin
+      fail($sformatf("%s: identity word %016h has bits set outside its fields", where, word));
+    end
+  endfunction
+
+  // IDENTITY with random index and data, which the block ignores
+  task automatic read_identity(output logic [63:0] identity);
+    config_packet packet;
+    packet = new_config();
+    add_command(packet, OP_IDENTITY, random_range(0, PROGRAMS - 1), {random_word(), random_word()});
+    queue_config(packet);
+    wait_reply(packet);
+    identity = packet.answer[127:64];
+    note($sformatf("identity: %0d programs, major revision %0d, metal revision %0d",
+                   identity[6:0], identity[15:8], identity[19:16]));
+    check_identity(identity, $sformatf("reply to packet %0d", packet.number));
+  endtask
+
   // Programs and their boards
   function automatic program_board start_program(int p, int stream, bit pcr);
     program_context settings;
@@ -871,6 +900,7 @@ module tsmux_tb;
 
   task automatic div_sync_checks();
     logic [63:0] status;
+    logic [63:0] identity;
     int misaligned;
     note("aligned div_sync pulse outside reset");
     div_sync_pulse(2);
@@ -890,6 +920,16 @@ module tsmux_tb;
     read_status(status);
     if (status[STATUS_MISALIGNED]) begin
       fail("the misaligned bit was not cleared by the status read");
+    end
+
+    // Set the bit again and read IDENTITY before STATUS
+    note($sformatf("div_sync pulse sampled in phase %0d, then IDENTITY and STATUS", misaligned));
+    div_sync_pulse(misaligned);
+    wait_ns(2000.0);
+    read_identity(identity);
+    read_status(status);
+    if (!status[STATUS_MISALIGNED]) begin
+      fail("the misaligned bit was cleared by an IDENTITY read");
     end
   endtask
 
@@ -1356,6 +1396,7 @@ module tsmux_tb;
     program_context contexts[$];
     program_board board;
     logic [63:0] status;
+    logic [63:0] identity;
     int served[STREAMS];
     int pcrs;
     int phases[4];
@@ -1404,6 +1445,16 @@ module tsmux_tb;
     read_status(status);
     if (status[STATUS_MISALIGNED]) begin
       fail("the misaligned bit was not cleared by the status read");
+    end
+
+    // Set the bit again and read IDENTITY before STATUS
+    note("div_sync pulse sampled in phase 3, then IDENTITY and STATUS");
+    div_sync_pulse(3);
+    wait_ns(1500.0);
+    read_identity(identity);
+    read_status(status);
+    if (!status[STATUS_MISALIGNED]) begin
+      fail("the misaligned bit was cleared by an IDENTITY read");
     end
   endtask
 
@@ -1644,6 +1695,78 @@ module tsmux_tb;
     end
     wait_config_idle();
     sweep_writes();
+    identity_reads();
+  endtask
+
+  // IDENTITY alone and among context and status reads. Its data stands
+  // only when it is the packet's last data command.
+  task automatic identity_reads();
+    config_packet packets[$];
+    config_packet packet;
+    logic [63:0] identity;
+    logic [63:0] status;
+    logic [63:0] data;
+    note("IDENTITY alone and among context and status reads");
+    read_identity(identity);
+
+    // Index beyond the programs and every data bit set
+    packet = new_config();
+    add_command(packet, OP_IDENTITY, PROGRAMS - 1, '1);
+    packets.push_back(packet);
+    packet = new_config();
+    add_command(packet, OP_IDENTITY, PROGRAM_COUNT % PROGRAMS, 64'hFFFF_FFFF_FFFF_FFFC);
+    packets.push_back(packet);
+
+    // Last data command after a context read and a status read
+    packet = new_config();
+    add_command(packet, OP_CTX_READ, 5, 64'd2);
+    add_command(packet, OP_STATUS, 0, 64'd0);
+    add_command(packet, OP_IDENTITY, 9, 64'h0000_0000_0000_0003);
+    add_command(packet, OP_NOP, 0, 64'd0);
+    packets.push_back(packet);
+    packet = new_config();
+    add_command(packet, OP_STATUS, 0, 64'd0);
+    add_command(packet, OP_IDENTITY, 0, 64'd0);
+    packets.push_back(packet);
+    packet = new_config();
+    add_command(packet, OP_CTX_READ, PROGRAM_COUNT - 1, 64'd1);
+    add_command(packet, OP_IDENTITY, 0, 64'd1);
+    packets.push_back(packet);
+    foreach (packets[i]) begin
+      queue_config(packets[i]);
+    end
+    foreach (packets[i]) begin
+      wait_reply(packets[i]);
+      check_identity(packets[i].answer[127:64], $sformatf("reply to packet %0d", packets[i].number));
+      if (packets[i].answer[23:16] != 8'd0) begin
+        fail($sformatf("reply to packet %0d with IDENTITY has status %03b", packets[i].number,
+                       packets[i].answer[18:16]));
+      end
+    end
+
+    // A context read after IDENTITY returns its lane
+    packet = new_config();
+    add_command(packet, OP_IDENTITY, 3, 64'd0);
+    add_command(packet, OP_CTX_READ, 3, 64'd1);
+    queue_config(packet);
+    wait_reply(packet);
+    if (packet.answer[127:64] == identity_word(PROGRAM_COUNT)) begin
+      fail($sformatf("reply to packet %0d carries the identity word, not the later context read's lane",
+                     packet.number));
+    end
+
+    // A status read after IDENTITY returns the status word
+    read_status(status);
+    packet = new_config();
+    add_command(packet, OP_IDENTITY, 0, 64'd0);
+    add_command(packet, OP_STATUS, 0, 64'd0);
+    queue_config(packet);
+    wait_reply(packet);
+    data = packet.answer[127:64];
+    if (data[15:0] != status[15:0] || data[63:32] != status[63:32]) begin
+      fail($sformatf("STATUS after IDENTITY returned %016h, the status word just before was %016h",
+                     data, status));
+    end
   endtask
 
   // Append the loads of the lanes that change and a context write
@@ -1986,6 +2109,18 @@ module tsmux_tb;
     segment = raw(24, 1'b0, 1'b1);
     add_payload(segment, unit, 31, 33);
     raw_queue.push_back(segment);
+
+    // Opcodes next to IDENTITY's stay unknown, each in a packet of its own
+    // because the status bits of one packet are ORed
+    packet = new_config();
+    add_command(packet, 8'h87, 0, 64'd0);
+    queue_config(packet);
+    wait_reply(packet);
+    packet = new_config();
+    add_command(packet, OP_IDENTITY, 0, 64'd0);
+    add_command(packet, 8'h08, 0, 64'd0);
+    queue_config(packet);
+    wait_reply(packet);
 
     // Unknown opcode, a packet of more than 8 commands, and a program index
     // the block does not have

@@ -144,7 +144,9 @@ the sign-off command's budget of 40 s.
        and ``rst_stc_n``, ``RATE`` after ``rst_eg_n``. Checks the outcomes
        of the reset table (below). Then an aligned ``div_sync`` pulse, which
        changes nothing, and a misaligned one, which sets the sticky bit that
-       a status read clears. Ends with a drain.
+       a status read clears. A second misaligned pulse is followed by an
+       ``IDENTITY`` read and a status read, which must still find the bit
+       set. Ends with a drain.
      - 58 us
      - 1.2 s
    * - ``reset_sweep``
@@ -189,7 +191,9 @@ the sign-off command's budget of 40 s.
        each followed by a status read. The ``misaligned`` bit must read 0
        after the aligned pulse and 1 after each other one, a last read must
        find it cleared, and every stream must send and a PCR be checked
-       after each pulse. Ends with a drain.
+       after each pulse. One more misaligned pulse, an ``IDENTITY`` read and
+       a status read follow, and the bit must still read 1. Ends with a
+       drain.
      - 29 us
      - 0.4 s
    * - ``review_au``
@@ -223,8 +227,13 @@ the sign-off command's budget of 40 s.
        update. After every trial each program must have sent exactly one
        packet. In each pass two of the four streams run at a quarter of the
        link, one due a sweep, so their programs are picked before the next
-       update can clamp a wrong headroom.
-     - 494 us
+       update can clamp a wrong headroom. Then
+       ``IDENTITY`` alone, with index 63, with the first index past the
+       programs and with every data bit set, and after a context read and a
+       status read in one packet: each reply must carry the identity word,
+       field by field, and no status bit. A context read or a status read
+       after ``IDENTITY`` in one packet returns its own data.
+     - 496 us
      - 5.0 s
    * - ``protocol``
      - Review cases S1, S4 and S5: credits seen 400 cycles late by the
@@ -233,7 +242,8 @@ the sign-off command's budget of 40 s.
        one for each error sent (14, or 12 from 59 programs on), where a
        segment without a credit goes into a full ring three times in a row,
        the last while the sender's count is below zero, and the same on
-       every program from 32 up; an unknown
+       every program from 32 up; the opcodes 0x87 and 0x08, which must stay
+       unknown, an unknown
        opcode, a packet of 10 commands and a program index above the
        block's; after an
        ``rst_stc_n``, an offset that continues the encoders' time base, so

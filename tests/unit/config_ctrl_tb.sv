@@ -290,7 +290,7 @@ module config_ctrl_tb;
 
     // Errors: bad opcode, bad index, and both in one packet
     $display("test errors: bad opcode and bad index");
-    beats = '{command(8'h07, 8'h20, 6'd0, '0), command(OP_CTX_WRITE, 8'h21, 6'(PROGRAMS), '0),
+    beats = '{command(8'h08, 8'h20, 6'd0, '0), command(OP_CTX_WRITE, 8'h21, 6'(PROGRAMS), '0),
               command(OP_NOP, 8'h22, 6'd0, '0)};
     pulses_before = ctx_writes;
     send_packet(beats);

@@ -236,16 +236,18 @@ estimate_parasitics -placement
 # uncertainty against a flop's 40 ps clock to output, and their read data
 # keep hundreds of picoseconds of setup; 40 ps took a staging SRAM 81 ps
 # from the latest register in shift. Ring SRAMs are aimed at the mean,
-# since their read data cross to clk_pkt, and may read 60 ps late here
+# since their read data cross to clk_pkt, and may read 30 ps late here
 # before their gate is fed higher. Their clock wires run up to 130 um to the
-# north row and are routed on M6 and M7 under the clock's non-default rule,
-# and this stage's estimate prices them slower: ring SRAM 6 read 38 ps late
-# here and 28 ps early once routed. Each level higher puts the gate about
-# 40 ps further ahead of the clk_pkt registers that launch its enable; fed
-# two levels up, ring SRAM 6's gate stood 99 ps ahead of them.
+# north row and are routed on M6 and M7 under the clock's non-default rule.
+# At 60 ps the derivative's ring SRAMs read 41 to 48 ps late here, stayed on
+# their leaves, and were the latest sinks of clk_core at sign-off, 42 ps
+# after the registers' mean and 79 ps after the packetizer's capture
+# registers. Each level higher puts the gate about 40 ps further ahead of
+# the clk_pkt registers that launch its enable; fed two levels up, ring
+# SRAM 6's gate stood 99 ps ahead of them.
 set macro_tolerance 15.0
 set macro_leads [dict create $ring_master 0.0 $staging_master 30.0 $context_master 30.0]
-set macro_late_tolerance [dict create $ring_master 60.0 $staging_master 15.0 $context_master 15.0]
+set macro_late_tolerance [dict create $ring_master 30.0 $staging_master 15.0 $context_master 15.0]
 foreach entry $macro_buffers {
   lassign $entry pin_name clock_name gate_name
   set master [get_property [get_cells -of_objects [get_pins $pin_name]] ref_name]
@@ -516,6 +518,42 @@ for {set round 0} {$round < 6} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   puts [format "Balance clk_stc: shift side %.1f against clk_core %.1f, one delay buffer added" $stc_shift_mean $core_mean]
+}
+
+# Clock a late enable launcher one level higher
+# A crossing gate's clock pin stands levels above its registers, and the
+# ingress gates' registers spread over the die, so the ingress spill gate
+# stood 79 ps at sign-off before ring_rd_valid_q, a clk_pkt register placed
+# by the ring SRAMs on a late leaf, that launches its enable. The gate's
+# registers are already the latest of clk_core and cannot take a later
+# gate. A launcher more than 90 ps after its gate here is fed from the
+# input net of its leaf. Four launchers moved so at 50 ps loaded the upper
+# net of clk_pkt, and its latest registers came 23 ps later. No leaf of
+# clk_pkt within 25 um of ring_rd_valid_q was earlier than its own.
+set launch_lead_limit 90.0
+set moved_launchers {}
+foreach gate_name $crossing_gates {
+  set clock_pin [get_pins $gate_name/CLK]
+  set own [get_name [lindex [get_property $clock_pin clocks] 0]]
+  foreach path [find_timing_paths -through [get_pins $gate_name/ENA] -path_delay max \
+      -group_path_count 100 -endpoint_path_count 100] {
+    set clock [get_property $path startpoint_clock]
+    set start [end_clock_pin [get_property $path startpoint]]
+    if {$clock eq "" || [get_name $clock] eq $own || $start eq "" || [get_full_name $start] in $moved_launchers} continue
+    set lead [expr {[get_property $start arrival_max_rise] - [get_property $clock_pin arrival_max_rise]}]
+    if {$lead <= $launch_lead_limit} continue
+    set leaf [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $start] -filter "direction==output"]]
+    if {[llength $leaf] == 0 || ![get_property [lindex [get_lib_cells -of_objects $leaf] 0] is_buffer]} continue
+    set upper_net [$block findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==input"]]]]
+    if {[$upper_net isDoNotTouch]} continue
+    set start_iterm [$block findITerm [get_full_name $start]]
+    $start_iterm disconnect
+    $start_iterm connect $upper_net
+    lappend moved_launchers [get_full_name $start]
+    estimate_parasitics -placement
+    puts [format "Launcher %s stood %.1f ps after %s, fed one level up, now %.1f ps after it" [get_full_name $start] $lead \
+      $gate_name [expr {[get_property $start arrival_max_rise] - [get_property $clock_pin arrival_max_rise]}]]
+  }
 }
 
 report_stage cts_tree $results/reports/cts_tree.txt

@@ -86,25 +86,20 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $early_gates] SRAM and crossing gates stand too far ahead of their clocks"
 
-# Count what is left to fix
-# A clean design is written again unchanged, since any repair would cost a
-# reroute for nothing. Hold keeps a margin of 5 ps, because the sign-off
-# extraction reads some long nets faster than this one: a staging SRAM data
-# pin that this stage timed at +2.1 ps missed by 0.3 ps at sign-off.
-lift_mode_constants
-set limit_misses [limit_misses]
-restore_mode_constants
-set hold_margin 5
-set setup_miss [expr {[worst_slack -max] < 0}]
-set hold_miss [expr {[worst_slack -min] < $hold_margin}]
-puts "ECO: $limit_misses slew, capacitance or fanout misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "under its margin" : "met"}]"
-
-# Find SRAM inputs short of their own hold margin
-# The SRAM checks rest on typical-only views, derated by 10%, and sign-off
-# read a ring SRAM data pin 6.3 ps below this stage's figure (-1.4 ps
-# against +4.9 ps in the block's run p48-5), so SRAM inputs keep 12 ps.
+# Set the hold margins
+# Hold keeps a margin of 8 ps, so that sign-off reads at least 5 ps, the
+# base that a metal-only change needs. Sign-off read the register ends 1 to
+# 2 ps below this stage's final timing: at a margin of 5 ps the
+# derivative's scan input u_pick_tree.group_select_q[36] came out at
+# +5.1 ps here and +3.4 ps in sign-off. The SRAM checks rest on
+# typical-only views, derated by 10%, and sign-off read a ring SRAM data
+# pin 6.3 ps below this stage's figure (-1.4 ps against +4.9 ps in the
+# block's run p48-5), so SRAM inputs keep 12 ps.
+set hold_margin 8
 set sram_hold_margin 12
 set sram_hold_cell HB1xp67_ASAP7_75t_R
+
+# Return the SRAM inputs short of a hold margin
 proc sram_inputs_short {margin} {
   set short {}
   foreach inst [get_cells -quiet -filter "ref_name =~ fakeram*"] {
@@ -117,173 +112,197 @@ proc sram_inputs_short {margin} {
   }
   return $short
 }
-set sram_short [sram_inputs_short $sram_hold_margin]
-puts "ECO: [llength $sram_short] SRAM inputs under their hold margin of $sram_hold_margin ps"
-if {!$limit_misses && !$setup_miss && !$hold_miss && [llength $early_gates] == 0 && [llength $sram_short] == 0} {
-  puts "ECO: nothing to fix"
-  write_db $results/eco.odb
-  write_def $results/eco.def
-  file copy -force $start_spef $results/eco.spef
-  report_stage eco $results/reports/eco.txt
-  exit 0
-}
 
-# Note every cell's master and every net's pin count
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
+# Repair in up to two rounds
+# The repair times new cells and rerouted nets on estimated wires, and once
+# routed they came out lower: a staging SRAM data pin left alone at 12 ps
+# read +3.9 ps after routing and +2.2 ps in sign-off. A second round
+# repairs what the routed and extracted design of the first still leaves
+# short. A clean design is written again unchanged, since any repair would
+# cost a reroute for nothing.
+for {set round 1} {$round <= 2} {incr round} {
 
-# Repair on the extracted wires
-# New and resized cells get estimated wires until the design is routed
-# again. Hold repair takes the delay cells, as at global routing.
-remove_fillers
-global_route -start_incremental
-# An SRAM far beyond its limit takes one buffer for every 20 ps of excess:
-# with one alone, staging SRAM 2, 103.9 ps ahead, stood 80.9 ps before ring
-# SRAM 4 in shift at sign-off. A gate of registers takes one, since a second
-# one in front of the ingress spill gate made its registers the latest of
-# clk_core, 84.4 ps after the packetizer's in shift.
-set buffer_step 20.0
-set excess [dict create]
-foreach entry $early_gates {
-  lassign $entry gate_name lead what limit
-  set over [expr {[string match SRAM* $what] ? $lead - $limit : 0.0}]
-  if {![dict exists $excess $gate_name] || $over > [lindex [dict get $excess $gate_name] 0]} {
-    dict set excess $gate_name [list $over $lead $what]
-  }
-}
-foreach gate_name [lsort [dict keys $excess]] {
-  lassign [dict get $excess $gate_name] over lead what
-  set count [expr {max(1, int(ceil($over / $buffer_step)))}]
-  set box [[$block findInst $gate_name] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  for {set index 0} {$index < $count} {incr index} {
-    set clock_pin [get_pins $gate_name/CLK]
-    insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin -buffer_cell $clock_buffer \
-      -buffer_name clkbuf_gate -net_name clk_gate \
-      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  }
-  puts [format "ECO: %s stood %.1f ps ahead, %d buffers added in front of %s" $what $lead $count $gate_name]
-}
-if {$limit_misses} {
-  set limit_margin 15
+  # Count what is left to fix
   lift_mode_constants
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  set limit_misses [limit_misses]
   restore_mode_constants
-}
-if {$setup_miss} {
-  repair_timing -setup
-}
-if {$hold_miss || [worst_slack -min] < $hold_margin} {
-  unset_dont_use [get_lib_cells $hold_delay_cells]
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
-  set_dont_use [get_lib_cells $hold_delay_cells]
-}
-
-# Delay the SRAM inputs that are still short
-# Each gets one delay cell of its own in front of its pin.
-unset_dont_use [get_lib_cells */$sram_hold_cell]
-foreach pin [sram_inputs_short $sram_hold_margin] {
-  set before_slack [get_property $pin slack_min]
-  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $sram_hold_cell \
-    -buffer_name sram_hold -net_name sram_hold
-  puts [format "ECO: %s had %.1f ps of hold, one %s added" [get_full_name $pin] $before_slack $sram_hold_cell]
-}
-set_dont_use [get_lib_cells */$sram_hold_cell]
-
-# Legalize only what changed
-# Every untouched cell is locked, so that only new and resized cells move.
-set changed_insts {}
-set locked {}
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed_insts $inst
-    incr added
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed_insts $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set setup_miss [expr {[worst_slack -max] < 0}]
+  set hold_miss [expr {[worst_slack -min] < $hold_margin}]
+  set sram_short [sram_inputs_short $sram_hold_margin]
+  puts "ECO round $round: $limit_misses slew, capacitance or fanout misses, setup [expr {$setup_miss ? "missed" : "met"}], hold [expr {$hold_miss ? "under its margin" : "met"}]"
+  puts "ECO round $round: [llength $sram_short] SRAM inputs under their hold margin of $sram_hold_margin ps"
+  if {!$limit_misses && !$setup_miss && !$hold_miss && [llength $early_gates] == 0 && [llength $sram_short] == 0} {
+    if {$round > 1} {
+      break
+    }
+    puts "ECO: nothing to fix"
+    write_db $results/eco.odb
+    write_def $results/eco.def
+    file copy -force $start_spef $results/eco.spef
+    report_stage eco $results/reports/eco.txt
+    exit 0
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-puts "ECO: $added cells added, [expr {[llength $changed_insts] - $added}] resized"
 
-# Release the wires of every net at a changed cell
-# The router keeps old wires where they are, and a moved pin under an old
-# wire leaves an open. A net that gained or lost pins, as where a buffer was
-# taken out, is released too.
-set touched [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
+  # Note every cell's master and every net's pin count
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-foreach inst $changed_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+  }
+
+  # Repair on the extracted wires
+  # New and resized cells get estimated wires until the design is routed
+  # again. Hold repair takes the delay cells, as at global routing.
+  remove_fillers
+  global_route -start_incremental
+  # An SRAM far beyond its limit takes one buffer for every 20 ps of excess:
+  # with one alone, staging SRAM 2, 103.9 ps ahead, stood 80.9 ps before ring
+  # SRAM 4 in shift at sign-off. A gate of registers takes one, since a second
+  # one in front of the ingress spill gate made its registers the latest of
+  # clk_core, 84.4 ps after the packetizer's in shift.
+  set buffer_step 20.0
+  set excess [dict create]
+  foreach entry $early_gates {
+    lassign $entry gate_name lead what limit
+    set over [expr {[string match SRAM* $what] ? $lead - $limit : 0.0}]
+    if {![dict exists $excess $gate_name] || $over > [lindex [dict get $excess $gate_name] 0]} {
+      dict set excess $gate_name [list $over $lead $what]
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach gate_name [lsort [dict keys $excess]] {
+    lassign [dict get $excess $gate_name] over lead what
+    set count [expr {max(1, int(ceil($over / $buffer_step)))}]
+    set box [[$block findInst $gate_name] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set index 0} {$index < $count} {incr index} {
+      set clock_pin [get_pins $gate_name/CLK]
+      insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin -buffer_cell $clock_buffer \
+        -buffer_name clkbuf_gate -net_name clk_gate \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    }
+    puts [format "ECO: %s stood %.1f ps ahead, %d buffers added in front of %s" $what $lead $count $gate_name]
   }
-}
-puts "ECO: [dict size $touched] nets to route again"
-
-# Fill the rows again
-# The fill is placed before routing, as in the routing stage.
-set fill_cells {}
-foreach vt $vt_tags {
-  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${master}_ASAP7_75t_$vt
+  if {$limit_misses} {
+    set limit_margin 15
+    lift_mode_constants
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    restore_mode_constants
   }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
+  if {$setup_miss} {
+    repair_timing -setup
+  }
+  if {$hold_miss || [worst_slack -min] < $hold_margin} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    set_dont_use [get_lib_cells $hold_delay_cells]
+  }
 
-# Route the changes
-if {[catch {global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt} message]} {
-  puts "Error: global routing overflows in the ECO, see $results/reports/congestion_eco.rpt"
-  puts $message
-  exit 1
-}
-detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
-set violations [detailed_route_num_drvs]
-puts "ECO detailed routing: $violations violations"
-check_antennas -report_file $results/reports/eco_antenna.rpt
+  # Delay the SRAM inputs that are still short
+  # Each gets one delay cell of its own in front of its pin.
+  unset_dont_use [get_lib_cells */$sram_hold_cell]
+  foreach pin [sram_inputs_short $sram_hold_margin] {
+    set before_slack [get_property $pin slack_min]
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $sram_hold_cell \
+      -buffer_name sram_hold -net_name sram_hold
+    puts [format "ECO: %s had %.1f ps of hold, one %s added" [get_full_name $pin] $before_slack $sram_hold_cell]
+  }
+  set_dont_use [get_lib_cells */$sram_hold_cell]
 
-# Write the patched design
-write_db $results/eco.odb
-write_def $results/eco.def
-if {$violations > 0} {
-  puts "Error: the ECO leaves $violations router violations, see $results/reports/eco_drc.rpt"
-  exit 1
+  # Legalize only what changed
+  # Every untouched cell is locked, so that only new and resized cells move.
+  set changed_insts {}
+  set locked {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed_insts $inst
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed_insts $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  puts "ECO: $added cells added, [expr {[llength $changed_insts] - $added}] resized"
+
+  # Release the wires of every net at a changed cell
+  # The router keeps old wires where they are, and a moved pin under an old
+  # wire leaves an open. A net that gained or lost pins, as where a buffer was
+  # taken out, is released too.
+  set touched [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+
+  # Fill the rows again
+  # The fill is placed before routing, as in the routing stage.
+  set fill_cells {}
+  foreach vt $vt_tags {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${master}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+
+  # Route the changes
+  if {[catch {global_route -end_incremental -congestion_report_file $results/reports/congestion_eco.rpt} message]} {
+    puts "Error: global routing overflows in the ECO, see $results/reports/congestion_eco.rpt"
+    puts $message
+    exit 1
+  }
+  detailed_route -output_drc $results/reports/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "ECO detailed routing: $violations violations"
+  check_antennas -report_file $results/reports/eco_antenna.rpt
+
+  # Write the patched design
+  write_db $results/eco.odb
+  write_def $results/eco.def
+  if {$violations > 0} {
+    puts "Error: the ECO leaves $violations router violations, see $results/reports/eco_drc.rpt"
+    exit 1
+  }
+
+  # Time the patched design
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results/eco.spef
+  read_spef $results/eco.spef
+  set early_gates {}
 }
 
-# Time the patched design
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/eco.spef
-read_spef $results/eco.spef
+# Report the patched design
 report_stage eco $results/reports/eco.txt
 lift_mode_constants
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/eco_limits.txt

@@ -239,7 +239,7 @@ estimate_parasitics -placement
 # since their read data cross to clk_pkt, and may read 30 ps late here
 # before their gate is fed higher. Their clock wires run up to 130 um to the
 # north row and are routed on M6 and M7 under the clock's non-default rule.
-# At 60 ps the derivative's ring SRAMs read 41 to 48 ps late here, stayed on
+# At 60 ps the derivative's ring SRAMs read 36 to 47 ps late here, stayed on
 # their leaves, and were the latest sinks of clk_core at sign-off, 42 ps
 # after the registers' mean and 79 ps after the packetizer's capture
 # registers. Each level higher puts the gate about 40 ps further ahead of

@@ -369,3 +369,13 @@ run that decided something stands beside this table.
      - 
      - 
      - ``bench-1.2.1.rst``
+   * - margins-1 to margins-6, margins-b1 and margins-b2
+     - working trees on feeb29a to 3717780
+     - tree stage trials, flow from the tree stage to GDS, sign-off slack, clocks and power, clock report
+     - +53.5 (derivative), +107.7 (block)
+     - 0
+     - +5.9 (derivative), +6.8 (block)
+     - 0
+     - 0
+     - 61,002 and 52,858 cells
+     - ``margins.rst``

@@ -79,5 +79,9 @@ for layer, name in ((20, "M2"), (21, "V1"), (25, "V2"), (30, "M3")):
         sys.exit(f"Error: the layout has no {name} shapes, so the DEF's routing or vias were lost")
 
 # Write the merged layout
-layout.write(arguments.gds_file)
+# The header's time stamps are left out, so that two builds from the same
+# DEF give the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(arguments.gds_file, save_options)
 print(f"Wrote {arguments.gds_file}")

@@ -89,7 +89,7 @@ $(RESULTS)/scan.odb: $(RESULTS)/grid.odb flow/scan_stitch.tcl flow/clock_trace.t
 # Placement
 place: $(RESULTS)/place.odb
 
-$(RESULTS)/place.odb $(RESULTS)/place.def $(RESULTS)/place.v &: $(RESULTS)/scan.odb flow/place.tcl flow/scan_enable_tree.tcl $(FUNC_SDC) $(SETTINGS)
+$(RESULTS)/place.odb $(RESULTS)/place.def $(RESULTS)/place.v &: $(RESULTS)/scan.odb flow/place.tcl flow/spares.tcl flow/scan_enable_tree.tcl $(FUNC_SDC) $(SETTINGS)
 	@echo "== placement"
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 

@@ -67,6 +67,12 @@ build_scan_enable_tree scan_en {
 # buffer what the placed wires and the built trees need.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
+# Place the spare cells and the revision ties
+# They come after the global placement, so the synthesized netlist and the
+# outline that it sets stay as they are, and ahead of the repairs, which
+# then work around them.
+source flow/spares.tcl
+
 # Buffer the ports
 # Every port that switches gets a buffer of its own, so that the outside
 # load never sits on the logic.

@@ -194,11 +194,14 @@ proc order_scan_chains {chains report_file} {
   set block [ord::get_db_block]
 
   # Find every element's successor
+  # Spare flops join no chain until a metal change uses them.
+  global spare_prefix
   set successor [dict create]
   set dropped {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
+    if {[string match ${spare_prefix}_* $name]} continue
     if {[string match SDFH* $master] || [string match scan_lockup_* $name] || [string match scan_out_gate_* $name]} {
       lassign [chain_driver [element_input $inst]] type driver repeaters
       dict set successor [list $type $driver] $name

@@ -134,3 +134,41 @@ set repair_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* SDFL*
 }
+
+# Spare cells
+# Each group holds one cell of every kind below, in two rows: the flops,
+# the clock buffer and the gates for a small logic or hold fix, and the
+# tie cells, of which the low one holds every input of the group. Groups
+# stand near the centre of each tile of a grid, and more are added until
+# no row point lies farther than the cover radius from a group.
+set spare_prefix spare
+set spare_rows {
+  {
+    scan_flop SDFHx1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R
+    oai21 OAI21x1_ASAP7_75t_R
+    tie_low TIELOx1_ASAP7_75t_R
+    tie_high TIEHIx1_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R
+    ao22 AO22x1_ASAP7_75t_R
+    inverter_x2 INVx2_ASAP7_75t_R
+  }
+  {
+    flop DFFHQNx1_ASAP7_75t_R
+    clock_buffer BUFx12_ASAP7_75t_SL
+    inverter_x4 INVx4_ASAP7_75t_R
+    buffer_x2 BUFx2_ASAP7_75t_R
+    buffer_x4 BUFx4_ASAP7_75t_R
+    nand2 NAND2x1_ASAP7_75t_R
+    nor2 NOR2x1_ASAP7_75t_R
+    delay_short HB1xp67_ASAP7_75t_R
+    delay_long HB4xp67_ASAP7_75t_R
+  }
+}
+set spare_pitch 24.0
+set spare_cover 16.0
+
+# Metal revision
+# Each revision bit is driven by a tie cell, and the other tie cell stands
+# beside it so that a change of the bit needs only metal.
+set revision_pattern {metal_revision[./]+bit_(tie|alt)_([0-9]+)$}

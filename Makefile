@@ -231,6 +231,10 @@ floorplan-check: $(RESULTS)/place.odb
 	$(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_check.log
 
 # Show the check failing on a layout with known faults
+# The log must also name the unstitched flops, an ordinary one and a spare
+# in use, so that the idle spares' class cannot hide either.
+FLOORPLAN_CASE_MISSES := 'scan flops are on a chain ([1-9][0-9]* others off' 'every spare flop in use is on a chain (1 off, such as spare_0_scan_flop)' \
+	'ing_tvalid (east)' 'routes signals up to level 8'
 floorplan-check-case: $(RESULTS)/place.odb
 	@echo "== floorplan check on tests/cases/floorplan_faults.tcl, which must fail"
 	@if FLOW_CHECK_CASE=tests/cases/floorplan_faults.tcl $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_case.log; then \
@@ -238,6 +242,10 @@ floorplan-check-case: $(RESULTS)/place.odb
 	else \
 	  echo "The check failed as it must"; \
 	fi
+	@for miss in $(FLOORPLAN_CASE_MISSES); do \
+	  grep -q "^FAIL .*$$miss" $(LOGS)/floorplan_case.log || { echo "Error: the check did not report: $$miss"; exit 1; }; \
+	done; \
+	echo "The check reported every fault of the case"
 
 image: $(RESULTS)/place.def
 	@echo "== layout picture"

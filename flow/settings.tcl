@@ -111,6 +111,9 @@ set scan_chains 16
 set scan_bands 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_excluded {*.meta_q*}
+# Flops that a metal change leaves off the chains, by name, each with its
+# reason
+set unscanned_flops [dict create]
 set lockup_master DLLx1_ASAP7_75t_R
 set scan_out_gate_master AND2x2_ASAP7_75t_R
 set scan_out_buffer_master BUFx2_ASAP7_75t_R

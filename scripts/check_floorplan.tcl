@@ -253,12 +253,50 @@ proc chain_loads {net} {
   }
   return $loads
 }
+
+# Return whether a flop is an idle spare
+# Its clock must hang on a tie cell and its outputs must be open. A spare
+# flop that a metal change uses is held to the chains like any other.
+proc idle_spare_flop {inst} {
+  global spare_prefix
+  if {![string match ${spare_prefix}_* [$inst getName]]} {
+    return 0
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    return 0
+  }
+  set tied 0
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return $tied
+}
+
 verdict [expr {$scan_chains == $target_chains}] "flow setting of the scan chains is $scan_chains"
 set scan_flops [dict create]
 set plain_first_stages 0
 set plain_others {}
+set idle_spares 0
+set unscanned {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {![regexp {^(SDFH|DFF)} $master]} continue
+  if {[idle_spare_flop $inst]} {
+    incr idle_spares
+    continue
+  }
+  if {[dict exists $unscanned_flops [$inst getName]]} {
+    lappend unscanned [$inst getName]
+    continue
+  }
   if {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[string match DFF* $master]} {
@@ -328,12 +366,27 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     verdict 0 "chain $chain ends at $ending after $length flops"
   }
 }
-set stitched [llength [lsearch -all [dict values $scan_flops] 1]]
+set off_chains {}
+set spares_off_chains {}
+dict for {name on_chain} $scan_flops {
+  if {$on_chain} continue
+  if {[string match ${spare_prefix}_* $name]} {
+    lappend spares_off_chains $name
+  } else {
+    lappend off_chains $name
+  }
+}
+set stitched [expr {[dict size $scan_flops] - [llength $off_chains] - [llength $spares_off_chains]}]
 verdict [expr {$complete == $target_chains}] "$complete of $target_chains chains run from scan_in to scan_out, [join $lengths {, }] flops"
-verdict [expr {$stitched == [dict size $scan_flops]}] "$stitched of [dict size $scan_flops] scan flops are on a chain"
+verdict [expr {[llength $off_chains] == 0}] "$stitched of [dict size $scan_flops] scan flops are on a chain ([llength $off_chains] others off[expr {[llength $off_chains] ? ", such as [lindex $off_chains 0]" : ""}])"
+verdict [expr {[llength $spares_off_chains] == 0}] "every spare flop in use is on a chain ([llength $spares_off_chains] off[expr {[llength $spares_off_chains] ? ", such as [lindex $spares_off_chains 0]" : ""}])"
 verdict [expr {$crossing_faults == 0}] "every change of clock tree along a chain passes a lockup latch ($crossing_faults without)"
 verdict [expr {$first_stage_ends == 0}] "no chain ends on a synchronizer first stage ($first_stage_ends found)"
 puts "INFO  $plain_first_stages synchronizer first stages stay plain flops"
+puts "INFO  $idle_spares idle spare flops, with tied clocks and open outputs, stay off the chains"
+foreach name $unscanned {
+  puts "INFO  $name stays off the chains: [dict get $unscanned_flops $name]"
+}
 
 # Verdict
 puts "$checks checks, $failures failed"

@@ -23,9 +23,18 @@ set pin [odb::dbBPin_create $bterm]
 odb::dbBox_create $pin $layer [expr {[$die xMax] - 100}] 50000 [$die xMax] 50024
 $pin setPlacementStatus FIRM
 
-# Cut a chain at the hundredth scan flop
-set scan_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {string cat [[$inst getMaster] getName] " " [$inst getName]}] SDFH*]
-[[$block findInst [lindex [lindex $scan_flops 99] 1]] findITerm SI] disconnect
+# Cut a chain at the hundredth scan flop that is not a spare
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match ${spare_prefix}_* [$inst getName]]} {
+    lappend scan_flops $inst
+  }
+}
+[[lindex $scan_flops 99] findITerm SI] disconnect
+
+# Use a spare flop without stitching it
+set spare_flop [$block findInst ${spare_prefix}_0_scan_flop]
+[$spare_flop findITerm QN] connect [odb::dbNet_create $block spare_fault_q]
 
 # Route signals on M8 and start from a fuller core
 set signal_layers M2-M8

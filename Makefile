@@ -43,9 +43,9 @@ SHELL := /bin/bash
 .PHONY: all synth floorplan pdn scan place cts route eco eco-signoff gds views signoff \
 	function equivalence early floorplan-check floorplan-check-case image ci clean \
 	check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread \
-	check-vt-share check-utilization check-views checks \
+	check-vt-share check-utilization check-spares check-views checks \
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
-	check-vt-share-case check-utilization-case check-views-case check-cases programs programs-case derive \
+	check-vt-share-case check-utilization-case check-spares-case check-views-case check-cases programs programs-case derive \
 	clock-report clock-report-case timing-exceptions timing-exceptions-case \
 	records cell-classes sram-margin worst-paths worst-paths-case \
 	mutant-proofs mutant-proofs-case log-warnings log-warnings-case derivative-function
@@ -286,6 +286,14 @@ check-utilization: $(RESULTS)/synth.v $(RESULTS)/floorplan.odb
 	@echo "== starting utilization"
 	python3 scripts/check_utilization.py --netlist $(RESULTS)/synth.v --def $(RESULTS)/floorplan.def
 
+# Spare cells of the routed layout
+# The record also gives the spares' power, from the sign-off run's table.
+check-spares:
+	@echo "== spare cells of $(RESULTS)/final.odb"
+	@mkdir -p $(LOGS)
+	SPARE_RECORD=$(RECORDS)/spare_cells.rst SPARE_POWER=$(SIGNOFF_RUN)/power/instances.tsv \
+	  $(LAYOUT) scripts/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log
+
 VIEWS_CHECK_OUT := $(CHECKS_DIR)/views
 check-views:
 	@echo "== hand-off views in $(RESULTS)"
@@ -313,10 +321,10 @@ log-warnings:
 	@echo "== warnings of the flow logs in $(LOGS)"
 	$(LOG_WARNINGS) $(foreach log,$(FLOW_LOGS),$(LOGS)/$(log).log)
 
-# The mutant proofs answer the block's mutant table. The derivative has none,
-# since its sign-off mutants check cannot run (signoff/pending).
+# The mutant proofs answer the survivors of both configurations' mutant
+# tables, each on its own netlist.
 CHECKS := check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread check-vt-share check-utilization \
-	check-views clock-report timing-exceptions mutant-proofs log-warnings
+	check-spares check-views clock-report timing-exceptions mutant-proofs log-warnings
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -361,6 +369,19 @@ check-utilization-case:
 
 # The log must also name every fault of the case, so that a run that fails
 # for another reason does not count.
+SPARES_CASE_OUT := $(CHECKS_DIR)/spares_case
+SPARES_CASE_MISSES := 'spare listed by placement is in the layout' 'keeps its place, cell and orientation (1 moved' \
+	'fixed in place (1 not locked' 'kept from the repairs (1 not' 'kind xor2 (XOR2x1_ASAP7_75t_R): no idle spare' \
+	'kind nand2 .* largest distance [2-9][0-9]\.' 'spare area .* is 0\.' 'bit_alt_0 is not beside'
+check-spares-case:
+	@echo "== spare check with tests/cases/spares_faults.tcl, which must fail"
+	@mkdir -p $(SPARES_CASE_OUT)
+	$(call expect_failure,SPARE_CASE=tests/cases/spares_faults.tcl $(LAYOUT) scripts/check_spares.tcl | tee $(SPARES_CASE_OUT)/check.log)
+	@for miss in $(SPARES_CASE_MISSES); do \
+	  grep -q "^FAIL .*$$miss" $(SPARES_CASE_OUT)/check.log || { echo "Error: the check did not report: $$miss"; exit 1; }; \
+	done; \
+	echo "The check reported every fault of the case"
+
 VIEWS_CASE_OUT := build/checks/views_case
 VIEWS_CASE_MISSES := 'ing_tdata\[5\] is on M5' 'ing_tdata\[5\] should be on the west edge' 'egr_tvalid is on M3' \
 	'source reads or runs another file' 'read_sdc reads or runs another file' 'port ing_tvalid_n is not a port' \
@@ -420,7 +441,7 @@ log-warnings-case:
 	echo "The check reported both faults of the case"
 
 CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
-	check-views-case clock-report-case timing-exceptions-case mutant-proofs-case log-warnings-case
+	check-spares-case check-views-case clock-report-case timing-exceptions-case mutant-proofs-case log-warnings-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \

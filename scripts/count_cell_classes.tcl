@@ -217,7 +217,9 @@ foreach inst [$block getInsts] {
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
   incr total
   set name [string map {\\ {}} [$inst getName]]
-  if {[dict exists $synthesized $name]} {
+  if {[string match ${spare_prefix}_* $name]} {
+    set class "spare cells"
+  } elseif {[dict exists $synthesized $name]} {
     set class "synthesized"
   } elseif {[regexp {^(hold|sram_hold)} $name]} {
     set class "hold: [hold_group $inst]"

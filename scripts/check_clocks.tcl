@@ -95,12 +95,17 @@ if {[info exists ::env(CHECK_CORNER)]} {
   set sinks [dict create]
   set arrivals [dict create]
   set unclocked 0
+  set idle_spares 0
   foreach pin [all_registers -clock_pins] {
     if {[get_full_name [get_cells -of_objects $pin]] in $generators} continue
     set clocks [get_property $pin clocks]
     set arrival [late_arrival $pin]
     if {[llength $clocks] == 0 || $arrival eq ""} {
-      incr unclocked
+      if {[string match ${spare_prefix}_* [get_full_name $pin]]} {
+        incr idle_spares
+      } else {
+        incr unclocked
+      }
       continue
     }
     dict set arrivals [get_full_name $pin] $arrival
@@ -108,7 +113,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
       dict lappend sinks [get_name $clock] [list [get_full_name $pin] $arrival]
     }
   }
-  puts "$tag: [dict size $arrivals] register and macro clock pins, $unclocked without a clock arrival"
+  puts "$tag: [dict size $arrivals] register and macro clock pins, $unclocked without a clock arrival, $idle_spares idle spare flops with tied clocks"
 
   # Insertion delay and skew of each clock
   if {$mode eq "func"} {

@@ -72,11 +72,16 @@ proc clock_names {pin} {
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 set sinks [dict create]
 set unclocked {}
+set idle_spares 0
 foreach pin [all_registers -clock_pins] {
   set arrival [late_arrival $pin]
   set names [clock_names $pin]
   if {$arrival eq "" || [llength $names] == 0} {
-    lappend unclocked [get_full_name $pin]
+    if {[string match ${spare_prefix}_* [get_full_name $pin]]} {
+      incr idle_spares
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
     continue
   }
   foreach name $names {
@@ -85,7 +90,7 @@ foreach pin [all_registers -clock_pins] {
 }
 record clocks {*}$clocks
 record unclocked [llength $unclocked] {*}[lrange $unclocked 0 9]
-puts "$tag: clocks $clocks, [llength [all_registers -clock_pins]] register and macro clock pins, [llength $unclocked] without a clock arrival"
+puts "$tag: clocks $clocks, [llength [all_registers -clock_pins]] register and macro clock pins, [llength $unclocked] without a clock arrival, $idle_spares idle spare flops with tied clocks"
 
 # Measure insertion and skew of each clock
 foreach name $clocks {

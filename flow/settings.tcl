@@ -169,7 +169,7 @@ set spare_rows {
   }
 }
 set spare_pitch 24.0
-set spare_cover 16.0
+set spare_cover 17.0
 
 # Metal revision
 # Each revision bit is driven by a tie cell, and the other tie cell stands

@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second set of cases came later from
 a reading of the plan and the statement of work, and the change of R10 was
 reviewed again in the same way (R11 to R13), as were the SRAM clock gates
-of release 1.1 (R14 to R16) and the plan of the 64-program derivative
-(R17 and R18). Each fault below was shown
+of release 1.1 (R14 to R16), the plan of the 64-program derivative
+(R17 and R18) and the plan of a base ready for metal-only changes (R19 and
+R20). Each fault below was shown
 by a failing case, and the design carries the fix. The last column names the
 test or run that covers the case. A run named there that has not yet passed
 is listed in the project's pending items.
@@ -237,6 +238,29 @@ is listed in the project's pending items.
        programs. The derivative at 64 runs them in its own sign-off
        configuration.
      - ``make programs``; sign-off bench check of ``tsmux_p64``
+   * - R19
+     - The GDS merge stamped the time of writing into the library header
+       and every cell record, so two merges of one routed DEF differed in
+       3,906 bytes, and a rebuilt base could not be compared to the byte.
+       Only the DEF's hash had been compared.
+     - medium
+     - The merge writes no time stamps. Two builds from the same stage
+       inputs give the same DEF and GDS bytes, and their hashes are
+       recorded.
+     - runs/spares-1.rst
+   * - R20
+     - Spare flops with tied inputs and clocks are unstitched, and one kind
+       is a plain flop, so the floorplan and scan check, which fails every
+       plain or unstitched flop but a synchronizer's first stage, failed the
+       base with spares.
+     - high
+     - Spares carry the prefix ``spare_``, and the specification names the
+       idle spare flops as the one exception. The check counts them as a
+       class and fails on every other flop off the chains, a spare flop in
+       use included. A metal change that uses a spare flop stitches it or
+       lists it as unscanned with its reason.
+     - ``make floorplan-check``; ``make floorplan-check-case``, whose case
+       cuts a chain at an ordinary flop and uses a spare flop unstitched
 
 Checked with no fault
 ---------------------
@@ -263,3 +287,10 @@ word, end, job and credit counters, the configuration fan-out (the flops
 of the clk_pkt and clk_eg units are the same at 48 and 64, only the
 scheduler and ingress grow, both on clk_core) and the placed slack of the
 pick loop's stages were worked through with no fault found.
+
+For the base ready for metal-only changes, the outline at 56% (the spares
+are added after global placement and stay out of the synthesized netlist),
+the equivalence of the revision tie cells across the RTL, the synthesized
+and the final netlists, the structure check's constant outputs (ports
+only), and scan shift and a random start with spares whose inputs and
+clocks are tied were worked through with no fault found.

@@ -900,9 +900,10 @@ test enable on ``scan_en``, except the two divider gates, whose test enable
 is ``test_mode``, and the SRAM gates, whose test enable is tied low. Every SRAM, clock gate, clock mux and
 synchronizer stands behind a wrapper, and so do the metal revision ties.
 Only the wrappers name kit cells.
-All flops except the synchronizers' first stages are scan flops, in 16
-chains. The chains are first stitched by place, and once the clock trees are
-built the flops of each clock port are ordered again leaf by leaf, so that
+All flops except the synchronizers' first stages and the idle spare flops
+(`Spare cells`_) are scan flops, in 16 chains. The chains are first
+stitched by place, and once the clock trees are built the flops of each
+clock port are ordered again leaf by leaf, so that
 consecutive flops share a clock buffer and their links need no hold buffers.
 No chain crosses from one clock tree to another without a lockup latch, and
 no chain ends on a synchronizer's first stage.
@@ -911,6 +912,103 @@ In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, the divider gates
 pass every clk_core pulse, the stc branch takes clk_core through its test
 mux, and ``clk_core`` is the only
 clock, at 10 ns.
+
+Spare cells
+-----------
+
+The layout holds groups of spare cells, so that a small logic, hold or
+clock fix can be made by a change of the metal layers alone. Each group
+stands in two abutting rows, about 4.2 x 0.54 um, and contains one cell of
+each kind below. The flops are those that the design uses, the delay cells
+those of the hold repair and the buffer that of the clock trees.
+
+.. list-table:: Contents of a spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - ``scan_flop``, ``flop``
+     - SDFHx1, DFFHQNx1
+   * - ``inverter_x2``, ``inverter_x4``
+     - INVx2, INVx4
+   * - ``buffer_x2``, ``buffer_x4``
+     - BUFx2, BUFx4
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+   * - ``xor2``, ``ao22``
+     - XOR2x1, AO22x1
+   * - ``delay_short``, ``delay_long``
+     - HB1xp67, HB4xp67
+   * - ``clock_buffer``
+     - BUFx12 (SLVT)
+   * - ``tie_low``, ``tie_high``
+     - TIELOx1, TIEHIx1
+
+Every cell is RVT except the clock buffer. A cell is named
+``spare_GROUP_KIND``, such as ``spare_12_nand2``. Every input of a group,
+clock pins included, is tied to the group's own ``tie_low`` cell, and every
+output is open, so the spares join no scan chain and no clock tree and do
+not switch. Their places are locked, and every spare but the flops is kept
+from the repairs. The flops are left to the repairs because the clock tree
+builder stops at a flop that is kept from it. The spare check confirms on
+the routed database that every spare keeps the cell and the place that
+placement gave it.
+
+The groups are placed right after global placement, ahead of every repair,
+so the synthesized netlist, and with it the outline at 56% utilization,
+stays as it was. One group goes to the free row spot nearest the centre of
+each tile of a 24 um grid over the core, and more groups are added where a
+point of the rows still lies over 17 um from every group, in the SRAM pin
+channels and along the core's edges. Every placed standard cell must lie
+within 20 um of an idle spare of each kind, and the spares must take at
+least 1% of the standard-cell area. The spare check (``make check-spares``)
+measures both on the routed database and writes the groups, their places
+and their reach to runs/spare_cells.rst. Note that the locked spares change
+where the clock tree builder finds room for its leaves, and with it the
+size of the trees, so a change of the grid or the cover radius must be
+judged on the clock report as well (runs/spares-1.rst).
+
+.. list-table:: Spare groups of the routed layouts
+   :header-rows: 1
+
+   * - Configuration
+     - Groups
+     - Cells
+     - Area (um2)
+     - Share of the standard-cell area
+     - Farthest cell from a spare of a kind (um)
+   * - Block
+     - 72
+     - 1,224
+     - 156.4
+     - 1.51%
+     - 17.4
+   * - Derivative
+     - 71
+     - 1,207
+     - 154.2
+     - 1.28%
+     - 17.8
+
+The cell classes count the spares apart, and the spares draw only leakage.
+
+The same step places the tie cells of the metal revision field. Each
+revision bit is driven by a tie cell (``bit_tie_N``), and the tie cell of
+the other value (``bit_alt_N``) is placed on the site beside it, and both
+are locked, so a change of the bit moves one connection in metal. The step
+finds the pairs by their names and reports when the netlist has none.
+
+A metal change that uses a spare takes the spare's pins off the tie net,
+connects them to the nets of the fix and routes only the nets that it
+touched. A spare flop that such a change uses is clocked from the nearest
+leaf of its clock and is stitched into a chain by the same change, or is
+listed in ``unscanned_flops`` of the flow settings with its reason. The
+floorplan and scan check counts the idle spare flops as a class of their
+own and fails on every other flop that is off the chains, a spare flop in
+use included. The spare check counts only idle spares toward the reach and
+lists those in use.
 
 RTL freeze
 ----------
@@ -938,8 +1036,9 @@ program, so the default is 48, which comes nearest to 50,000 placed cells.
 The RTL of release 1.2 gives 48,530, 51,872 and 55,503 cells (SRAMs
 included) at 48, 56 and 64 programs, about 440 a program.
 
-The layout adds about 3,900 cells to the 48,530 of synthesis, counted by
-class in the run records. Each class that stays has its reason:
+The layout adds about 3,900 cells to the 48,530 of synthesis, and the spare
+groups about 1,220 more, counted by class in the run records. Each class
+that stays has its reason:
 
 - Setup and slew repair, about 2,070 cells. The placer weights nets by
   slack but keeps none of its own trial buffers, so the repairs after it
@@ -967,6 +1066,7 @@ class in the run records. Each class that stays has its reason:
   placement, and its nets and cells are kept from the repairs, since
   ``scan_en`` changes only between shift and capture.
 - Port and scan stitch buffers, about 400.
+- Spare cells, for a change of the metal layers alone (`Spare cells`_).
 
 Program numbers at or above ``NUM_PROGRAMS`` are refused at ingress and by
 configuration, and their ``ing_space`` bits stay low.

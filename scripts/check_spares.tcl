@@ -288,8 +288,10 @@ if {$power_table ne ""} {
     close $source
     set spare_leakage [expr {1e6 * [dict get $spare_totals leakage_w]}]
     set spare_total [expr {1e6 * [dict get $spare_totals total_w]}]
-    set power_text [format "%.2f uW in all, %.2f uW of it leakage, against %.3f mW of leakage and %.3f mW in all" \
-      $spare_total $spare_leakage [expr {1e3 * [dict get $totals leakage_w]}] [expr {1e3 * [dict get $totals total_w]}]]
+    set table_leakage [expr {1e3 * [dict get $totals leakage_w]}]
+    set power_text [format "%.2f uW, %.2f uW of it leakage, which is %.2f%% of the %.3f mW of leakage and %.3f mW in all that the instance table holds" \
+      $spare_total $spare_leakage [expr {$table_leakage > 0 ? 0.1 * $spare_leakage / $table_leakage : 0.0}] $table_leakage \
+      [expr {1e3 * [dict get $totals total_w]}]]
     puts "INFO  spare power on the workload: $power_text"
   }
 }
@@ -307,7 +309,7 @@ if {$record ne ""} {
     [dict size $groups] $spare_area [expr {100 * $share}] $standard_area \
     [tcl::mathfunc::max {*}[lmap {kind entry} $worst {lindex $entry 0}]] $reach_limit]
   if {$power_text ne ""} {
-    puts $out "On the sign-off workload the spares draw [string map {"against" "against the run's"} $power_text]."
+    puts $out "On the workload of the sign-off run in [file dirname [file dirname $power_table]] the spares draw\n$power_text."
   } else {
     puts $out "No sign-off power table was given, so the spares' power is not recorded."
   }

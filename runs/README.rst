@@ -379,3 +379,23 @@ run that decided something stands beside this table.
      - 0
      - 61,002 and 52,858 cells
      - ``margins.rst``
+   * - spares-1 (block)
+     - 1a0f72c
+     - GDS with spare groups, sign-off in parts, own checks
+     - +85.7
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 54,005 cells, 42,685 core
+     - ``spares-1.rst``
+   * - spares-1 (derivative)
+     - 1a0f72c
+     - GDS with spare groups, sign-off in parts, own checks
+     - +58.2
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 62,161 cells, 45,060 core
+     - ``spares-1.rst``

@@ -203,11 +203,11 @@ foreach row_cells $spare_rows {
 # Place one spare group at a spot and tie its inputs low
 # Inputs share the group's own low tie cell, and outputs stay open.
 set spare_groups {}
-set spare_fixed {}
+set spare_kept {}
 set spare_flops {}
 set spare_nets {}
 proc place_group {spot} {
-  global block db spare_prefix spare_rows spare_widths spare_groups spare_fixed spare_flops spare_nets row_height
+  global block db spare_prefix spare_rows spare_widths spare_groups spare_kept spare_flops spare_nets row_height
   lassign $spot x y orients
   set group [llength $spare_groups]
   set insts {}
@@ -236,7 +236,7 @@ proc place_group {spot} {
     if {[$inst findITerm CLK] ne "NULL"} {
       lappend spare_flops [$inst getName]
     } else {
-      lappend spare_fixed [$inst getName]
+      lappend spare_kept [$inst getName]
     }
   }
   lappend spare_nets [$low getName]
@@ -332,7 +332,7 @@ puts [format "Spare cells: %d groups added where rows lay over %.1f um from one"
 # Keep the spares from the repairs
 # A spare flop must stay free, since the tree builder stops at a flop that
 # is kept from it. Its place is locked like the others'.
-set_dont_touch [get_cells $spare_fixed]
+set_dont_touch [get_cells $spare_kept]
 set_dont_touch [get_nets $spare_nets]
 
 # Record the groups
@@ -349,4 +349,4 @@ foreach inst [$block getInsts] {
 }
 close $listing
 puts [format "Spare cells: %d groups, %d cells, %.1f um2" [llength $spare_groups] \
-  [expr {[llength $spare_fixed] + [llength $spare_flops]}] $spare_area]
+  [expr {[llength $spare_kept] + [llength $spare_flops]}] $spare_area]

@@ -6,8 +6,8 @@ and worked concrete cases through it. A second set of cases came later from
 a reading of the plan and the statement of work, and the change of R10 was
 reviewed again in the same way (R11 to R13), as were the SRAM clock gates
 of release 1.1 (R14 to R16), the plan of the 64-program derivative
-(R17 and R18) and the plan of a base ready for metal-only changes (R19 and
-R20). Each fault below was shown
+(R17 and R18) and the plan of a base ready for metal-only changes, with
+its spare groups and revision field (R19 to R26). Each fault below was shown
 by a failing case, and the design carries the fix. The last column names the
 test or run that covers the case. A run named there that has not yet passed
 is listed in the project's pending items.
@@ -261,6 +261,65 @@ is listed in the project's pending items.
        lists it as unscanned with its reason.
      - ``make floorplan-check``; ``make floorplan-check-case``, whose case
        cuts a chain at an ordinary flop and uses a spare flop unstitched
+   * - R21
+     - A metal-only change reroutes neighbouring nets and may hang a spare
+       flop on a clock leaf, and no cell can then be added or resized. The
+       base of release 1.2 met hold by +2.2 ps (derivative) and +3.6 ps
+       (block), and the derivative's clock report read 78.7 ps of shift
+       skew and 78.6 ps at a clock gate enable against 80 ps.
+     - high
+     - The base keeps at least +5 ps of hold at the fast corner and every
+       clock report figure at most 75 ps. The ECO keeps 8 ps of hold and
+       repeats its repair on its own routed result, late ring SRAM gates
+       are fed a level higher, and every spare group holds hold delay cells
+       and a clock buffer.
+     - sign-off slack check and the clock report of each configuration
+       (runs/margins.rst, runs/base-1.rst)
+   * - R22
+     - The placement repair gives the extra loads of a tie net tie cells of
+       their own, so a revision bit with several loads would have had
+       several drivers, and moving one of them to its opposite tie would
+       change only some loads, with no report.
+     - high
+     - The eight revision ties and their nets are dont_touch before any
+       repair, in synthesis and in the layout, and each alternate tie is
+       locked beside its driver. The spare check fails on a split pair.
+     - ``make check-spares`` and its case; ``make floorplan-check``
+   * - R23
+     - The clock report failed every register clock pin without a clock,
+       so it failed the tied clock pins of the spare flops in every mode
+       and corner, while the clock check only counted them.
+     - medium
+     - The clock report and the clock check count idle spare flops as a
+       class of their own and still fail on any other unclocked pin.
+     - ``make clock-report`` and ``make clock-report-case``
+   * - R24
+     - The revision field changes the synthesized netlist that sizes the
+       outline, and the block had about 19 um2 of cells to spare before
+       its 43,600 um2 goal.
+     - medium
+     - The outline is sized again from the new synthesis, which came out
+       12.5 um2 smaller in the block and 21.4 um2 smaller in the
+       derivative.
+     - sign-off size and goals checks; ``make check-utilization``
+   * - R25
+     - The 20 um cover rule reaches into the SRAM pin channels, whose
+       placed cells stand up to 84 um from the core rows outside them.
+     - medium
+     - The spare step places groups wherever a row point lies more than
+       17 um from every group, channels included.
+     - ``make check-spares`` on the routed layouts (runs/spare_cells.rst)
+   * - R26
+     - Nothing tested ``IDENTITY``, and the controller's unit bench used
+       0x07 as its unknown opcode, so mutants of the new logic would have
+       survived and the unit bench would have failed.
+     - high
+     - The model and four bench runs check every field of the identity
+       word at 48, 56 and 64 programs, its place among other commands, and
+       that it keeps ``misaligned``. The unit bench's unknown opcode is
+       0x08.
+     - sign-off bench and mutant checks of both configurations; ``make
+       programs``
 
 Checked with no fault
 ---------------------

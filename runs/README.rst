@@ -399,3 +399,13 @@ run that decided something stands beside this table.
      - 0
      - 62,161 cells, 45,060 core
      - ``spares-1.rst``
+   * - base-1 (block and derivative)
+     - working tree of the ECO-ready base
+     - GDS, sign-off slack and clock checks; the derivative misses hold at one scan input by 1.0 ps
+     - +60.6 and +79.7
+     - 0
+     - +6.1 and -1.0
+     - 
+     - 
+     - 
+     - ``base-1.rst``

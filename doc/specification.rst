@@ -1021,10 +1021,11 @@ pick nodes compare all six pairs at once, for the setup path that the
 derivative's route report of run p64-1 showed (runs/derivative.rst). A
 later change to anything under ``rtl/`` needs a reason from a report, a
 review or a failing test, and is recorded in the run records.
-The ``IDENTITY`` command and the metal revision ties were added after the
-freeze, to prepare the base for metal-only changes. The identity has a
-command of its own because fields in the status word would clear the
-``misaligned`` bit on every read.
+The freeze moved again to commit dd679ec, which adds the ``IDENTITY``
+command and the metal revision ties, for the base of metal-only changes
+that the review of its plan worked through (design review R22 and R26).
+The identity has a command of its own because fields in the status word
+would clear the ``misaligned`` bit on every read.
 
 Size
 ----

@@ -360,7 +360,7 @@ run that decided something stands beside this table.
      - 52,396 cells, 42,685 core
      - ``signoff-9.rst``
    * - function-1.2.1
-     - release 1.2.1 candidate
+     - 49faa23 (working tree)
      - lock, design, bench, coverage and mutants of both configurations; the layouts are those of release 1.2
      - 
      - 
@@ -369,6 +369,26 @@ run that decided something stands beside this table.
      - 
      - 
      - ``bench-1.2.1.rst``
+   * - signoff-10 (release 1.2.1, derivative)
+     - 49faa23
+     - clean checkout, GDS, whole sign-off of tsmux_p64, own checks, records
+     - +96.9
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 61,285 cells, 45,060 core
+     - ``signoff-10.rst``
+   * - signoff-11 (release 1.2.1, block)
+     - 49faa23
+     - clean checkout, GDS, whole sign-off, own checks, records
+     - +94.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 52,396 cells, 42,685 core
+     - ``signoff-11.rst``
    * - margins-1 to margins-6, margins-b1 and margins-b2
      - working trees on feeb29a to 3717780
      - tree stage trials, flow from the tree stage to GDS, sign-off slack, clocks and power, clock report

@@ -42,8 +42,9 @@ Scratch copies of the RTL with either change, built as the sign-off bench
 builds, fail the new runs (``pass 0, trial 45: program 9 sent 2 packets``;
 ``ingress error count rose by 95 for 96 segments into full rings``). The
 expected count of ``protocol`` is seen to fail too: a copy of the bench
-that leaves one out-of-range segment unsent fails at 48 programs, and one
-that sends an extra protocol error fails at 64.
+that leaves one out-of-range segment unsent fails at 48 programs (``ingress
+error count rose by 13 for 14 protocol errors``), and one that sends an
+extra protocol error fails at 64 (``rose by 14 for 12``).
 
 Results
 -------

@@ -31,6 +31,7 @@ if {[info exists ::env(FLOW_ECO_SPEF)]} {
   write_spef $start_spef
 }
 read_spef $start_spef
+pick_port_references
 puts "ECO: parasitics from $start_spef"
 report_stage eco_start $results/reports/eco_start.txt
 lift_mode_constants
@@ -299,6 +300,7 @@ for {set round 1} {$round <= 2} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $results/eco.spef
   read_spef $results/eco.spef
+  pick_port_references
   set early_gates {}
 }
 

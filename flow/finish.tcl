@@ -51,6 +51,7 @@ foreach corner {slow fast} {
   write_spef $results/tsmux_$corner.spef
 }
 read_spef $results/tsmux_slow.spef
+pick_port_references
 report_stage final $results/reports/final.txt
 lift_mode_constants
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/final_limits.txt

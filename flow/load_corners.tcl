@@ -92,6 +92,33 @@ proc restore_mode_constants {} {
   set_mode func
 }
 
+# Pick the port budgets' reference registers again on extracted wires
+# Each port budget counts from the register whose clock arrives nearest the
+# mean, and the constraints pick it when they are read. A stage reads them
+# before its parasitics, so the pick rests on clock arrivals without wires:
+# in the derivative's base-1 run it was a register 9.4 ps after the fast
+# corner's mean, and scan_in[8] read +8.1 ps of hold here against -1.0 ps in
+# sign-off, which picks on its own extraction. Once the parasitics are read,
+# each mode's budget lines (its variables and port delays) are run again.
+# A new delay of a port on the same clock replaces the old one. The case
+# analysis must be in place, or the pick reaches the divided trees (see
+# restore_mode_constants).
+proc pick_port_references {} {
+  global func_sdc shift_sdc
+  foreach mode {func shift} sdc [list $func_sdc $shift_sdc] {
+    set_mode $mode
+    set source [open $sdc]
+    set lines [split [read $source] "\n"]
+    close $source
+    foreach line $lines {
+      if {[regexp {^set [a-z_]+ } $line] || [regexp {^set_(input|output)_delay } $line]} {
+        uplevel #0 $line
+      }
+    }
+  }
+  set_mode func
+}
+
 # Return the count of slew, capacitance and fanout misses
 proc limit_misses {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]

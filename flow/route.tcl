@@ -125,6 +125,7 @@ write_def $results/route.def
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/route.spef
 read_spef $results/route.spef
+pick_port_references
 report_stage route $results/reports/route.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $results/reports/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $results/reports/route_hold.rpt

@@ -251,6 +251,12 @@ image: $(RESULTS)/place.def
 	@echo "== layout picture"
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/draw_layout.tcl 2>&1 | tee $(LOGS)/image.log
 	python3 scripts/shrink_png.py $(RESULTS)/reports/layout.png doc/images/$(CONFIG)_layout.png
+	@if [ -f $(RESULTS)/final.def ]; then \
+	  echo "== spare cell map"; \
+	  rm -f $(RESULTS)/reports/spares.png; \
+	  QT_QPA_PLATFORM=offscreen timeout 300 openroad -gui -no_init scripts/draw_spares.tcl 2>&1 | tee $(LOGS)/spares_image.log; \
+	  python3 scripts/shrink_png.py $(RESULTS)/reports/spares.png doc/images/$(CONFIG)_spares.png; \
+	fi
 
 # Own checks
 # The final netlist and the routed layout take over from the placed ones as

@@ -378,11 +378,12 @@ check-utilization-case:
 SPARES_CASE_OUT := $(CHECKS_DIR)/spares_case
 SPARES_CASE_MISSES := 'spare listed by placement is in the layout' 'keeps its place, cell and orientation (1 moved' \
 	'fixed in place (1 not locked' 'kept from the repairs (1 not' 'kind xor2 (XOR2x1_ASAP7_75t_R): no idle spare' \
-	'kind nand2 .* largest distance [2-9][0-9]\.' 'spare area .* is 0\.' 'bit_alt_0 is not beside'
+	'kind nand2 .* largest distance [2-9][0-9]\.' 'spare area .* is 0\.' 'bit_alt_0 is not beside' \
+	'every row of the power table parses (1 do not' 'power table holds 0 spare rows'
 check-spares-case:
-	@echo "== spare check with tests/cases/spares_faults.tcl, which must fail"
+	@echo "== spare check with tests/cases/spares_faults.tcl and spares_power_faults.tsv, which must fail"
 	@mkdir -p $(SPARES_CASE_OUT)
-	$(call expect_failure,SPARE_CASE=tests/cases/spares_faults.tcl $(LAYOUT) scripts/check_spares.tcl | tee $(SPARES_CASE_OUT)/check.log)
+	$(call expect_failure,SPARE_CASE=tests/cases/spares_faults.tcl SPARE_POWER=tests/cases/spares_power_faults.tsv $(LAYOUT) scripts/check_spares.tcl | tee $(SPARES_CASE_OUT)/check.log)
 	@for miss in $(SPARES_CASE_MISSES); do \
 	  grep -q "^FAIL .*$$miss" $(SPARES_CASE_OUT)/check.log || { echo "Error: the check did not report: $$miss"; exit 1; }; \
 	done; \

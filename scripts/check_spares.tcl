@@ -274,18 +274,35 @@ if {$power_table ne ""} {
     set columns [split $header "\t"]
     set totals [dict create internal_w 0.0 switching_w 0.0 leakage_w 0.0 total_w 0.0]
     set spare_totals $totals
-    while {[gets $source line] >= 0} {
-      set fields [split $line "\t"]
-      set spare [string match ${spare_prefix}_* [lindex $fields 0]]
-      foreach column [dict keys $totals] {
-        set value [lindex $fields [lsearch -exact $columns $column]]
-        dict set totals $column [expr {[dict get $totals $column] + $value}]
-        if {$spare} {
-          dict set spare_totals $column [expr {[dict get $spare_totals $column] + $value}]
+    set missing [lmap column [dict keys $totals] {expr {[lsearch -exact $columns $column] < 0 ? $column : [continue]}}]
+    # A table without its columns, rows or spares, or with a line that does
+    # not parse, gives no share of the power: it fails rather than read as zero.
+    set rows 0
+    set spare_rows 0
+    set unparsed {}
+    if {[llength $missing] == 0} {
+      while {[gets $source line] >= 0} {
+        set fields [split $line "\t"]
+        set spare [string match ${spare_prefix}_* [lindex $fields 0]]
+        incr rows
+        foreach column [dict keys $totals] {
+          set value [lindex $fields [lsearch -exact $columns $column]]
+          if {![string is double -strict $value]} {
+            lappend unparsed $line
+            break
+          }
+          dict set totals $column [expr {[dict get $totals $column] + $value}]
+          if {$spare} {
+            dict set spare_totals $column [expr {[dict get $spare_totals $column] + $value}]
+          }
         }
+        incr spare_rows $spare
       }
     }
     close $source
+    verdict [expr {[llength $missing] == 0}] "the sign-off power table $power_table has the columns [join [dict keys $totals] {, }][expr {[llength $missing] ? " (missing: [join $missing {, }])" : ""}]"
+    verdict [expr {[llength $unparsed] == 0}] "every row of the power table parses[expr {[llength $unparsed] ? " ([llength $unparsed] do not, the first: [lindex $unparsed 0])" : ""}]"
+    verdict [expr {$spare_rows > 0}] "the power table holds $spare_rows spare rows of $rows"
     set spare_leakage [expr {1e6 * [dict get $spare_totals leakage_w]}]
     set spare_total [expr {1e6 * [dict get $spare_totals total_w]}]
     set table_leakage [expr {1e3 * [dict get $totals leakage_w]}]

@@ -50,12 +50,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Put a revision bit's alternate tie away from its driver
-set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
-set alternate_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
-set tie [odb::dbInst_create $block $tie_master u_metal_revision.bit_tie_0]
-set alternate [odb::dbInst_create $block $alternate_master u_metal_revision.bit_alt_0]
-$tie setLocation [expr {[$core xMin] + 100 * $site_width}] [$core yMin]
-$alternate setLocation [expr {[$core xMin] + 110 * $site_width}] [$core yMin]
-$tie setPlacementStatus LOCKED
-$alternate setPlacementStatus LOCKED
+# Move a revision bit's alternate tie away from its driver, still locked
+set moved 0
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq "u_metal_revision.bit_alt_0"} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 10 * $site_width}] $y
+    $inst setPlacementStatus LOCKED
+    incr moved
+  }
+}
+if {$moved != 1} {
+  error "the case found $moved alternate ties of revision bit 0, not one"
+}

@@ -520,7 +520,7 @@ for {set round 0} {$round < 6} {incr round} {
   puts [format "Balance clk_stc: shift side %.1f against clk_core %.1f, one delay buffer added" $stc_shift_mean $core_mean]
 }
 
-# Clock a late enable launcher one level higher
+# Clock a late enable launcher earlier
 # A crossing gate's clock pin stands levels above its registers, and the
 # ingress gates' registers spread over the die, so the ingress spill gate
 # stood 79 ps at sign-off before ring_rd_valid_q, a clk_pkt register placed
@@ -530,8 +530,46 @@ for {set round 0} {$round < 6} {incr round} {
 # input net of its leaf. Four launchers moved so at 50 ps loaded the upper
 # net of clk_pkt, and its latest registers came 23 ps later. No leaf of
 # clk_pkt within 25 um of ring_rd_valid_q was earlier than its own.
+#
+# One level up is about 45 ps, which can put a launcher before every other
+# register of its clock: the block's job_q[21] and job_q[22] moved so stood
+# 13 ps before the rest of clk_pkt at sign-off, which set the shift skew to
+# 82.1 ps and both crossing figures to 76 ps. A launcher now goes one level
+# up only if it stays no earlier than the other registers of its clock;
+# otherwise it takes the nearest of the 12 nearest leaves of its clock
+# within 40 um that puts it at most 70 ps after its gate, the ECO's aim for
+# a gate, and no earlier than them, and else stays on its leaf, where the
+# ECO's buffer in front of the gate answers for the lead. Taking the first
+# leaf under 90 ps moved job_q[21] 0.9 ps for nothing.
 set launch_lead_limit 90.0
+set launch_lead_aim 70.0
+set launch_reach 40.0
 set moved_launchers {}
+set judged_launchers {}
+
+# Return the earliest late arrival at a clock's registers, some pins left out
+proc earliest_sink {clock skipped} {
+  set arrivals {}
+  foreach pin [clock_sinks $clock] {
+    if {[get_full_name $pin] in $skipped} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+
+# Move a clock pin to another net and return its new late arrival
+proc feed_clock_pin {pin net} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm [get_full_name $pin]]
+  $iterm disconnect
+  $iterm connect $net
+  estimate_parasitics -placement
+  return [get_property $pin arrival_max_rise]
+}
+
 foreach gate_name $crossing_gates {
   set clock_pin [get_pins $gate_name/CLK]
   set own [get_name [lindex [get_property $clock_pin clocks] 0]]
@@ -539,20 +577,56 @@ foreach gate_name $crossing_gates {
       -group_path_count 100 -endpoint_path_count 100] {
     set clock [get_property $path startpoint_clock]
     set start [end_clock_pin [get_property $path startpoint]]
-    if {$clock eq "" || [get_name $clock] eq $own || $start eq "" || [get_full_name $start] in $moved_launchers} continue
-    set lead [expr {[get_property $start arrival_max_rise] - [get_property $clock_pin arrival_max_rise]}]
+    if {$clock eq "" || [get_name $clock] eq $own || $start eq "" || [get_full_name $start] in $judged_launchers} continue
+    set gate_arrival [get_property $clock_pin arrival_max_rise]
+    set lead [expr {[get_property $start arrival_max_rise] - $gate_arrival}]
     if {$lead <= $launch_lead_limit} continue
+    lappend judged_launchers [get_full_name $start]
     set leaf [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $start] -filter "direction==output"]]
     if {[llength $leaf] == 0 || ![get_property [lindex [get_lib_cells -of_objects $leaf] 0] is_buffer]} continue
+    set leaf_net [$block findNet [get_full_name [get_nets -of_objects $start]]]
+    set floor [earliest_sink $clock [concat [list [get_full_name $start]] $moved_launchers]]
+    set candidates {}
     set upper_net [$block findNet [get_full_name [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction==input"]]]]
-    if {[$upper_net isDoNotTouch]} continue
-    set start_iterm [$block findITerm [get_full_name $start]]
-    $start_iterm disconnect
-    $start_iterm connect $upper_net
+    if {![$upper_net isDoNotTouch]} {
+      lappend candidates [list $upper_net "one level up"]
+    }
+    lassign [instance_centre [$block findInst [get_full_name [get_cells -of_objects $start]]]] x y
+    set nearby {}
+    foreach other [leaf_buffers [get_name $clock]] {
+      if {[get_full_name $other] eq [get_full_name $leaf]} continue
+      lassign [instance_centre [$block findInst [get_full_name $other]]] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$distance <= $launch_reach} {
+        lappend nearby [list $distance [get_full_name $other]]
+      }
+    }
+    foreach entry [lrange [lsort -real -index 0 $nearby] 0 11] {
+      lassign $entry distance other
+      set net [$block findNet [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $other] -filter "direction==output"]]]]
+      if {[$net isDoNotTouch]} continue
+      lappend candidates [list $net [format "leaf %s at %.1f um" $other $distance]]
+    }
+    set placed ""
+    foreach candidate $candidates {
+      lassign $candidate net what
+      set arrival [feed_clock_pin $start $net]
+      set new_lead [expr {$arrival - [get_property $clock_pin arrival_max_rise]}]
+      if {$new_lead <= $launch_lead_aim && $arrival >= $floor} {
+        set placed $what
+        break
+      }
+    }
+    if {$placed eq ""} {
+      feed_clock_pin $start $leaf_net
+      puts [format "Launcher %s stood %.1f ps after %s; no net within reach put it under %.0f ps and no earlier than its clock's first register at %.1f ps, left on its leaf" \
+        [get_full_name $start] $lead $gate_name $launch_lead_aim $floor]
+      continue
+    }
     lappend moved_launchers [get_full_name $start]
-    estimate_parasitics -placement
-    puts [format "Launcher %s stood %.1f ps after %s, fed one level up, now %.1f ps after it" [get_full_name $start] $lead \
-      $gate_name [expr {[get_property $start arrival_max_rise] - [get_property $clock_pin arrival_max_rise]}]]
+    puts [format "Launcher %s stood %.1f ps after %s, fed from %s, now %.1f ps after it and %.1f ps after its clock's first register" \
+      [get_full_name $start] $lead $gate_name $placed [expr {[get_property $start arrival_max_rise] - [get_property $clock_pin arrival_max_rise]}] \
+      [expr {[get_property $start arrival_max_rise] - $floor}]]
   }
 }
 

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/load_corners.tcl
 source flow/stage_report.tcl
+source flow/scan_enable_tree.tcl
 set results $::env(FLOW_RESULTS)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -185,6 +186,48 @@ for {set round 1} {$round <= 2} {incr round} {
         -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     }
     puts [format "ECO: %s stood %.1f ps ahead, %d buffers added in front of %s" $what $lead $count $gate_name]
+  }
+  # Split the scan enable leaves that miss the slew limit
+  # The tree's cells and nets are kept from the repairs (see the tree
+  # stage), so a leaf whose enable pins miss the slew limit once routed is
+  # split here: its loads go to two new buffers of the leaf's cell, each at
+  # the centre of its half. In the derivative's base-2 run, after the spare
+  # groups, nine enable pins under two leaves read 324.9 ps in sign-off
+  # against the 320 ps limit, and 328.2 ps here.
+  if {$limit_misses} {
+    lift_mode_constants
+    set limits_report $results/reports/eco_round${round}_limits.txt
+    report_check_types -max_slew -violators > $limits_report
+    restore_mode_constants
+    set slow_leaves [dict create]
+    set source [open $limits_report]
+    foreach line [split [read $source] "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      if {$pin eq ""} {
+        puts "Error: the limit report names $pin_name, which the design does not hold"
+        exit 1
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] == 1 && [string match scan_enable_* [get_full_name [get_cells -of_objects $driver]]]} {
+        dict lappend slow_leaves [get_full_name [get_cells -of_objects $driver]] $pin_name
+      }
+    }
+    close $source
+    foreach leaf [lsort [dict keys $slow_leaves]] {
+      set leaf_cell [get_cells $leaf]
+      set net [get_nets -of_objects [get_pins -of_objects $leaf_cell -filter "direction==output"]]
+      set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
+      set master [get_property $leaf_cell ref_name]
+      set stem scan_enable_split_r${round}_[regsub -all {[^A-Za-z0-9]} $leaf _]
+      unset_dont_touch $net
+      buffer_by_place [get_full_name $net] [expr {($loads + 1) / 2}] $master $stem
+      set_dont_touch [get_cells ${stem}_*]
+      set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells ${stem}_*] -filter "direction==output"]]
+      set_dont_touch $net
+      puts [format "ECO: scan enable leaf %s missed the slew limit at %d of its %d pins, split under two %s" \
+        $leaf [llength [dict get $slow_leaves $leaf]] $loads $master]
+    }
   }
   if {$limit_misses} {
     set limit_margin 15

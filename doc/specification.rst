@@ -1065,7 +1065,10 @@ that stays has its reason:
 - The scan enable tree, 291 buffers in four levels for the scan enables of
   16,942 flops and the test enables of 184 clock gates. It is built before
   placement, and its nets and cells are kept from the repairs, since
-  ``scan_en`` changes only between shift and capture.
+  ``scan_en`` changes only between shift and capture. A leaf whose enable
+  pins miss the slew limit once routed is split by the ECO stage under two
+  buffers of its own cell, one for each half of its loads (one leaf in the
+  derivative).
 - Port and scan stitch buffers, about 400.
 - Spare cells, for a change of the metal layers alone (`Spare cells`_).
 

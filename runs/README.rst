@@ -429,3 +429,33 @@ run that decided something stands beside this table.
      - 
      - 
      - ``base-1.rst``
+   * - base-2 (block and derivative)
+     - 3b7a490
+     - GDS, whole sign-off of each with its record; the block's clock report read 82.1 ps, the derivative failed scan enable slew
+     - +60.6 and +79.7
+     - 0
+     - +6.1 and +6.8
+     - 0
+     - 0
+     - 54,223 and 62,038 cells
+     - ``base-2.rst``
+   * - base-3 (block)
+     - working tree on 3b7a490
+     - launcher rule, flow from the tree stage to GDS, sign-off parasitics, clock report 58.6 ps
+     - +85.8 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - 
+     - ``base-2.rst``
+   * - base-4 (block and derivative)
+     - fbcb748 and 525ad09
+     - GDS, whole sign-off of the block and the derivative's layout checks with their records, own checks
+     - +72.2 and +79.7
+     - 0
+     - +6.4 and +6.7
+     - 0
+     - 0
+     - 54,083 and 62,040 cells
+     - ``base-2.rst``

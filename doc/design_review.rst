@@ -247,7 +247,8 @@ is listed in the project's pending items.
      - The merge writes no time stamps. Two builds from the same stage
        inputs give the same DEF and GDS bytes, and their hashes are
        recorded.
-     - runs/spares-1.rst
+     - runs/spares-1.rst; runs/base-2.rst, which records the hashes of
+       every build of release 1.3
    * - R20
      - Spare flops with tied inputs and clocks are unstitched, and one kind
        is a plain flop, so the floorplan and scan check, which fails every
@@ -274,7 +275,8 @@ is listed in the project's pending items.
        are fed a level higher, and every spare group holds hold delay cells
        and a clock buffer.
      - sign-off slack check and the clock report of each configuration
-       (runs/margins.rst, runs/base-1.rst)
+       (runs/margins.rst, runs/base-2.rst, runs ``signoff-12`` and
+       ``signoff-13``)
    * - R22
      - The placement repair gives the extra loads of a tie net tie cells of
        their own, so a revision bit with several loads would have had

@@ -1034,14 +1034,14 @@ Size
 the link rate and the 13 macros do not change with it. The first synthesis
 gave 61,285 cells with 64 programs and 48,713 with 48, about 790 cells a
 program, so the default is 48, which comes nearest to 50,000 placed cells.
-The RTL of release 1.2 gives 48,530, 51,872 and 55,503 cells (SRAMs
-included) at 48, 56 and 64 programs, about 440 a program.
+The RTL of release 1.3 gives 48,417, 51,926 and 55,349 cells (SRAMs
+included) at 48, 56 and 64 programs, about 430 a program.
 
-The layout adds about 3,900 cells to the 48,530 of synthesis, and the spare
-groups about 1,220 more, counted by class in the run records. Each class
+The layout of release 1.3 adds about 4,450 cells to the 48,417 of synthesis,
+and the spare groups 1,224 more, counted by class in the run records. Each class
 that stays has its reason:
 
-- Setup and slew repair, about 2,070 cells. The placer weights nets by
+- Setup and slew repair, about 2,440 cells. The placer weights nets by
   slack but keeps none of its own trial buffers, so the repairs after it
   buffer what the placed wires need: long and wide nets, such as the
   ingress output register, whose 128 bits reach all eight ring SRAMs along
@@ -1049,10 +1049,11 @@ that stays has its reason:
   program's state bank, and the 800 MHz paths of the pick loop. On the
   global routes setup is repaired up to 30 ps, since the pick loop's
   second cycle moves by tens of picoseconds with the placement.
-- The clock trees, about 870 cells for 17,013 registers and 13 SRAMs,
+- The clock trees, about 820 cells for 17,013 registers and 13 SRAMs,
   with the buffers that even out the gated branches and the stc tree, and
   the buffer that clocks the pick loop's winner registers later.
-- Hold cells, about 530. Only ends that miss hold are repaired, once the
+- Hold cells, about 830 (530 in release 1.2, whose ECO kept 5 ps of hold
+  where it now keeps 8 ps for a metal-only change). Only ends that miss hold are repaired, once the
   global routes exist, and a delay cell (HB1xp67 to HB4xp67) serves where a
   chain of buffers did. Input ports count their minimum delay of 0 from the
   mean clock arrival, against the early and late derates of the two clock

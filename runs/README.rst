@@ -459,3 +459,33 @@ run that decided something stands beside this table.
      - 0
      - 54,083 and 62,040 cells
      - ``base-2.rst``
+   * - programs-4
+     - 525ad09
+     - synthesis and every bench run at 56 programs, release 1.3 RTL, in CI
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 51,926 cells
+     - ``programs.rst``
+   * - signoff-12 (release 1.3, derivative)
+     - 243afc4
+     - clean checkout, GDS, whole sign-off of tsmux_p64, own checks, records
+     - +79.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 62,040 cells, 45,037 core
+     - ``signoff-12.rst``
+   * - signoff-13 (release 1.3, block)
+     - 243afc4
+     - clean checkout, GDS, whole sign-off, own checks, records
+     - +72.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 54,083 cells, 42,674 core
+     - ``signoff-13.rst``

@@ -145,24 +145,62 @@ passed in the whole run of base-2. The clock report's largest figure is
 60.2 ps in the block (a clock gate enable) and 73.5 ps in the derivative
 (the shift skew of clk_core), both within the 75 ps aim.
 
-The project's own checks passed on both layouts, and the worst-path notes
-were written anew for both, since the paths and their figures moved. In the
-derivative's working tree the mutant proofs could not run, because the
-synthesized stages were not copied into it with the placed design; the
-release runs build everything from the RTL and run them.
+The project's own checks and their known-bad cases were run on both
+layouts. In the block all 13 checks and all 12 cases passed once the log
+check listed the routing step's new GRT-1279. In the derivative the log
+check first failed on DRT-9919 in ``route.log`` and RSZ-9430 in ``eco.log``,
+which the list now holds, and the mutant proofs and their case could not
+run, because the working tree held the placed design without the
+synthesized stages; every other check and case passed. The spare check's
+known-bad case had stopped on its own error before it reached the layout
+(it created revision ties that the layout already holds) and now moves the
+alternate tie of bit 0 instead, and the check now fails on a power table
+that does not parse. The worst-path notes were written anew for both
+configurations, since the paths and their figures moved.
 
-.. list-table:: Routed layouts of base-4, two builds each
+.. list-table:: Routed layouts of base-4 and of release 1.3, each build
    :header-rows: 1
 
    * - Configuration
+     - Build
      - Commit
-     - DEF sha256
-     - GDS sha256
+     - Start
    * - Block
-     - fbcb748, 525ad09
-     - 24775e09fe57
-     - 00877073e2bf
-   * - Derivative
+     - working tree
+     - fbcb748
+     - from the tree stage, on a placement built empty at 3b7a490
+   * - Block
+     - second checkout
+     - fbcb748
+     - empty build folder
+   * - Block
+     - second checkout
      - 525ad09
-     - b0e4049876c4
-     - 236e86ebaea9
+     - from the ECO stage of the build above
+   * - Block
+     - release checkout (``signoff-13``)
+     - 243afc4
+     - empty build folder
+   * - Derivative
+     - working tree
+     - 3b7a490 with the ECO change of 525ad09
+     - from the ECO stage
+   * - Derivative
+     - second checkout
+     - 525ad09
+     - empty build folder
+   * - Derivative
+     - release checkout (``signoff-12``)
+     - 243afc4
+     - empty build folder
+
+Every build of a configuration gave the same files::
+
+    block       final.def  24775e09fe57812b26b724b5ee883869bf0863ade70e169be5a672469efbe5bc
+    block       final.gds  00877073e2bf1d6bf57d5c28f4b3abcb7c1232fcd0733dd35727654d44453dbf
+    derivative  final.def  b0e4049876c47a10a2702cf3f5ff527d09d4c5bb66dcfbe5ceb94d4cc22350da
+    derivative  final.gds  236e86ebaea95e1ac3f3c896622fff518d50a070c543df5c0a0db6a4a00980f9
+
+Run ``base-2`` was built twice in the same way at 3b7a490, with DEF
+c02ebafd649d and GDS 084683f0345f (block) and DEF dac776a20c29 and GDS
+4733cc65d8b8 (derivative) both times.

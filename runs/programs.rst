@@ -148,3 +148,17 @@ d3bc387, whose pick nodes compare all pairs at once, printed::
 
 At 56 programs the ``protocol`` run sends its data segments for program 61
 and counts all 12 errors.
+
+Release 1.3
+-----------
+
+Run ``programs-4`` is the ``make programs`` step of ``make ci`` on a clean
+checkout of commit 525ad09, whose RTL adds the ``IDENTITY`` command and the
+metal revision ties. Its bench runs check the identity word against the
+count of the build, here 56. It printed::
+
+    PASS  programs 56: workload egress 25017 Mb/s, 1643 program packets; pcr 138 PCRs within one clk_eg cycle on 16 streams (7 to 11 a stream); 12 of 12 bench runs pass; 51926 cells with 13 macros and 18477 flops
+    programs: 0 of 1 counts failed
+
+Since ``programs-3`` the RTL changed in that command and the ties alone
+(commit dd679ec), and the netlist at 56 programs holds 54 cells more.

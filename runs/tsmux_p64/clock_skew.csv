@@ -1,97 +1,97 @@
 mode,corner,figure,clock_or_launch,capture,count,min_ps,mean_ps,max_ps,judged_ps,limit_ps,result,where
-func,slow,insertion,clk_core,,16459,228.0,248.6,290.3,290.3,350.0,pass,u_ring.gen_ram[1].u_ram.u_macro/clk
-func,slow,skew,clk_core,,16459,228.0,248.6,290.3,62.3,80.0,pass,u_scheduler.remainder_ring_q[51][6]$_DFF_P_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
-func,slow,insertion,clk_eg,,1363,229.7,246.2,251.6,251.6,420.0,pass,u_egress.accumulator_q[2][8]$_DFFE_PP_/CLK
-func,slow,skew,clk_eg,,1363,229.7,246.2,251.6,22.0,80.0,pass,u_egress.underruns_q[6]$_DFFE_PP_/CLK to u_egress.accumulator_q[2][8]$_DFFE_PP_/CLK
-func,slow,insertion,clk_pkt,,1999,211.6,235.0,246.7,246.7,420.0,pass,u_packetizer.u_writer.start_offset_q[6]$_DFFE_PP_/CLK
-func,slow,skew,clk_pkt,,1999,211.6,235.0,246.7,35.0,80.0,pass,u_packetizer.capture_q[62]$_DFF_P_/CLK to u_packetizer.u_writer.start_offset_q[6]$_DFFE_PP_/CLK
-func,slow,insertion,clk_stc,,133,255.8,257.4,258.7,258.7,,reported,u_stc.count_q[8]$_DFF_P_/CLK
-func,slow,skew,clk_stc,,133,255.8,257.4,258.7,2.9,80.0,pass,u_stc.gray_q[49]$_DFF_P_/CLK to u_stc.count_q[8]$_DFF_P_/CLK
-func,slow,sram_offset,clk_core,,9,244.8,280.4,290.3,41.7,80.0,pass,u_ring.gen_ram[1].u_ram.u_macro/clk
-func,slow,sram_offset,clk_pkt,,4,237.0,240.6,244.5,9.5,80.0,pass,u_staging.g_sram[3].u_ram.u_macro/clk
-func,slow,crossing_data,clk_core,clk_pkt,1718,-78.7,,10.4,78.7,,reported,u_ring.gen_ram[1].u_ram.u_macro/clk to u_packetizer.capture_q[62]$_DFF_P_/CLK
-func,slow,crossing_scan,clk_core,clk_pkt,29,-36.2,,16.2,36.2,,reported,u_scheduler.g_program[44].state_q[9]$_SDFF_PP0_/CLK to u_packetizer.capture_q[17]$_DFF_P_/CLK
-func,slow,crossing_registers,clk_core,clk_pkt,1747,-78.7,,16.2,78.7,80.0,pass,u_ring.gen_ram[1].u_ram.u_macro/clk to u_packetizer.capture_q[62]$_DFF_P_/CLK
-func,slow,crossing_data,clk_pkt,clk_core,731,-13.9,,75.5,75.5,,reported,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.spill_valid_q$_SDFFE_PP0P_/CLK
-func,slow,crossing_scan,clk_pkt,clk_core,29,-14.1,,36.4,36.4,,reported,u_pcr.pcr_base_q[5]$_DFF_P_/CLK to u_config.reply_fifo_q[0][72]$_DFFE_PP_/CLK
-func,slow,crossing_gate,clk_pkt,clk_core,40,-78.6,,19.4,78.6,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_spill_gate.u_icg/CLK
-func,slow,crossing_registers,clk_pkt,clk_core,760,-14.1,,75.5,75.5,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
-func,slow,crossing_data,clk_core,clk_eg,1835,-10.7,,19.2,19.2,,reported,u_config.rate_valid_q$_DFFE_PP_/CLK to u_egress.rate_q[1][7]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_core,clk_eg,18,-24.2,,14.7,24.2,,reported,u_ingress.out_q[88]$_DFF_P_/CLK to u_egress.accumulator_q[5][14]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_core,clk_eg,1853,-24.2,,19.2,24.2,80.0,pass,u_ingress.out_q[88]$_DFF_P_/CLK to u_egress.accumulator_q[5][14]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_eg,clk_core,1010,-17.3,,25.5,25.5,,reported,u_egress.reply_taken_q$_DFF_P_/CLK to u_config.reply_read_q[1]$_SDFFE_PP0P_/CLK
-func,slow,crossing_scan,clk_eg,clk_core,18,-14.8,,23.2,23.2,,reported,u_egress.waiting_q[0][13]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[20][8]$_DFF_P_/CLK
-func,slow,crossing_registers,clk_eg,clk_core,1028,-17.3,,25.5,25.5,80.0,pass,u_egress.reply_taken_q$_DFF_P_/CLK to u_config.reply_read_q[1]$_SDFFE_PP0P_/CLK
-func,slow,crossing_data,clk_pkt,clk_eg,6030,-15.4,,12.2,15.4,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[6]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_pkt,clk_eg,1,6.6,,6.6,6.6,,reported,u_packetizer.u_writer.st_wr_data_q[48]$_DFFE_PP_/CLK to u_egress.capture_q[90]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_pkt,clk_eg,6031,-15.4,,12.2,15.4,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[6]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_eg,clk_pkt,5,-8.6,,-7.9,8.6,,reported,u_egress.st_rd_start_q$_DFF_P_/CLK to u_staging.start_q$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_eg,clk_pkt,1,3.4,,3.4,3.4,,reported,u_egress.capture_q[4]$_DFFE_PP_/CLK to u_packetizer.u_writer.st_wr_data_q[38]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_eg,clk_pkt,6,-8.6,,3.4,8.6,80.0,pass,u_egress.st_rd_start_q$_DFF_P_/CLK to u_staging.start_q$_DFFE_PP_/CLK
-func,typical,insertion,clk_core,,16459,172.3,189.4,223.9,223.9,350.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk
-func,typical,skew,clk_core,,16459,172.3,189.4,223.9,51.6,80.0,pass,u_config.reply_fifo_q[2][80]$_DFFE_PP_/CLK to u_ring.gen_ram[2].u_ram.u_macro/clk
-func,typical,insertion,clk_eg,,1363,176.0,189.6,194.2,194.2,420.0,pass,u_egress.accumulator_q[2][8]$_DFFE_PP_/CLK
-func,typical,skew,clk_eg,,1363,176.0,189.6,194.2,18.2,80.0,pass,u_egress.underruns_q[6]$_DFFE_PP_/CLK to u_egress.accumulator_q[2][8]$_DFFE_PP_/CLK
-func,typical,insertion,clk_pkt,,1999,159.3,182.9,194.5,194.5,420.0,pass,u_packetizer.ring_rd_addr_q[6]$_DFFE_PP_/CLK
-func,typical,skew,clk_pkt,,1999,159.3,182.9,194.5,35.2,80.0,pass,u_packetizer.capture_q[62]$_DFF_P_/CLK to u_packetizer.ring_rd_addr_q[6]$_DFFE_PP_/CLK
-func,typical,insertion,clk_stc,,133,196.9,198.6,200.0,200.0,,reported,u_stc.count_q[8]$_DFF_P_/CLK
-func,typical,skew,clk_stc,,133,196.9,198.6,200.0,3.1,80.0,pass,u_stc.gray_q[49]$_DFF_P_/CLK to u_stc.count_q[8]$_DFF_P_/CLK
-func,typical,sram_offset,clk_core,,9,186.6,216.7,223.9,34.6,80.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk
-func,typical,sram_offset,clk_pkt,,4,183.1,186.4,190.1,7.2,80.0,pass,u_staging.g_sram[3].u_ram.u_macro/clk
-func,typical,crossing_data,clk_core,clk_pkt,1718,-64.6,,14.7,64.6,,reported,u_ring.gen_ram[2].u_ram.u_macro/clk to u_packetizer.capture_q[62]$_DFF_P_/CLK
-func,typical,crossing_scan,clk_core,clk_pkt,29,-28.9,,20.0,28.9,,reported,u_scheduler.g_program[44].state_q[9]$_SDFF_PP0_/CLK to u_packetizer.capture_q[17]$_DFF_P_/CLK
-func,typical,crossing_registers,clk_core,clk_pkt,1747,-64.6,,20.0,64.6,80.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk to u_packetizer.capture_q[62]$_DFF_P_/CLK
-func,typical,crossing_data,clk_pkt,clk_core,731,-15.6,,61.4,61.4,,reported,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.spill_valid_q$_SDFFE_PP0P_/CLK
-func,typical,crossing_scan,clk_pkt,clk_core,29,-17.9,,26.9,26.9,,reported,u_pcr.pcr_base_q[5]$_DFF_P_/CLK to u_config.reply_fifo_q[0][72]$_DFFE_PP_/CLK
-func,typical,crossing_gate,clk_pkt,clk_core,40,-65.3,,21.1,65.3,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_spill_gate.u_icg/CLK
-func,typical,crossing_registers,clk_pkt,clk_core,760,-17.9,,61.4,61.4,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[2].u_ram.u_macro/clk
-func,typical,crossing_data,clk_core,clk_eg,1835,-8.7,,18.6,18.6,,reported,u_config.rate_valid_q$_DFFE_PP_/CLK to u_egress.rate_q[1][7]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_core,clk_eg,18,-17.8,,14.8,17.8,,reported,u_ingress.spill_q[113]$_DFF_P_/CLK to u_egress.queue_q[5][4]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_core,clk_eg,1853,-17.8,,18.6,18.6,80.0,pass,u_config.reply_data_q[72]$_DFFE_PP_/CLK to u_egress.tdata_q[13]$_DFFE_PP_/CLK
-func,typical,crossing_data,clk_eg,clk_core,1010,-16.7,,21.2,21.2,,reported,u_egress.reply_taken_q$_DFF_P_/CLK to u_config.reply_read_q[1]$_SDFFE_PP0P_/CLK
-func,typical,crossing_scan,clk_eg,clk_core,18,-13.2,,19.3,19.3,,reported,u_egress.waiting_q[0][13]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[20][8]$_DFF_P_/CLK
-func,typical,crossing_registers,clk_eg,clk_core,1028,-16.7,,21.2,21.2,80.0,pass,u_egress.reply_taken_q$_DFF_P_/CLK to u_config.reply_read_q[1]$_SDFFE_PP0P_/CLK
-func,typical,crossing_data,clk_pkt,clk_eg,6030,-16.6,,9.3,16.6,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[6]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_pkt,clk_eg,1,2.7,,2.7,2.7,,reported,u_packetizer.u_writer.st_wr_data_q[48]$_DFFE_PP_/CLK to u_egress.capture_q[90]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_pkt,clk_eg,6031,-16.6,,9.3,16.6,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[6]$_DFFE_PP_/CLK
-func,typical,crossing_data,clk_eg,clk_pkt,5,-3.6,,-3.0,3.6,,reported,u_egress.st_rd_start_q$_DFF_P_/CLK to u_staging.start_q$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_eg,clk_pkt,1,6.9,,6.9,6.9,,reported,u_egress.capture_q[4]$_DFFE_PP_/CLK to u_packetizer.u_writer.st_wr_data_q[38]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_eg,clk_pkt,6,-3.6,,6.9,6.9,80.0,pass,u_egress.capture_q[4]$_DFFE_PP_/CLK to u_packetizer.u_writer.st_wr_data_q[38]$_DFFE_PP_/CLK
-func,fast,insertion,clk_core,,16459,142.2,157.6,190.8,190.8,350.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk
-func,fast,skew,clk_core,,16459,142.2,157.6,190.8,48.5,80.0,pass,u_config.reply_fifo_q[2][80]$_DFFE_PP_/CLK to u_ring.gen_ram[2].u_ram.u_macro/clk
-func,fast,insertion,clk_eg,,1363,147.4,159.3,163.6,163.6,420.0,pass,u_egress.accumulator_q[2][8]$_DFFE_PP_/CLK
-func,fast,skew,clk_eg,,1363,147.4,159.3,163.6,16.2,80.0,pass,u_egress.underruns_q[6]$_DFFE_PP_/CLK to u_egress.accumulator_q[2][8]$_DFFE_PP_/CLK
-func,fast,insertion,clk_pkt,,1999,131.6,155.5,167.3,167.3,420.0,pass,u_packetizer.ring_rd_addr_q[6]$_DFFE_PP_/CLK
-func,fast,skew,clk_pkt,,1999,131.6,155.5,167.3,35.7,80.0,pass,u_packetizer.capture_q[62]$_DFF_P_/CLK to u_packetizer.ring_rd_addr_q[6]$_DFFE_PP_/CLK
-func,fast,insertion,clk_stc,,133,164.4,166.2,167.9,167.9,,reported,u_stc.count_q[8]$_DFF_P_/CLK
-func,fast,skew,clk_stc,,133,164.4,166.2,167.9,3.5,80.0,pass,u_stc.gray_q[49]$_DFF_P_/CLK to u_stc.count_q[8]$_DFF_P_/CLK
-func,fast,sram_offset,clk_core,,9,155.2,183.0,190.8,33.2,80.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk
-func,fast,sram_offset,clk_pkt,,4,154.5,157.7,161.3,5.8,80.0,pass,u_staging.g_sram[3].u_ram.u_macro/clk
-func,fast,crossing_data,clk_core,clk_pkt,1718,-59.2,,18.0,59.2,,reported,u_ring.gen_ram[2].u_ram.u_macro/clk to u_packetizer.capture_q[62]$_DFF_P_/CLK
-func,fast,crossing_scan,clk_core,clk_pkt,29,-24.4,,22.5,24.4,,reported,u_scheduler.g_program[44].state_q[9]$_SDFF_PP0_/CLK to u_packetizer.capture_q[17]$_DFF_P_/CLK
-func,fast,crossing_registers,clk_core,clk_pkt,1747,-59.2,,22.5,59.2,80.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk to u_packetizer.capture_q[62]$_DFF_P_/CLK
-func,fast,crossing_data,clk_pkt,clk_core,731,-17.6,,56.0,56.0,,reported,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.release_head_q[4]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_pkt,clk_core,29,-20.6,,20.9,20.9,,reported,u_pcr.pcr_base_q[5]$_DFF_P_/CLK to u_config.reply_fifo_q[0][72]$_DFFE_PP_/CLK
-func,fast,crossing_gate,clk_pkt,clk_core,40,-58.8,,24.1,58.8,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_spill_gate.u_icg/CLK
-func,fast,crossing_registers,clk_pkt,clk_core,760,-20.6,,56.0,56.0,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[2].u_ram.u_macro/clk
-func,fast,crossing_data,clk_core,clk_eg,1835,-7.5,,18.2,18.2,,reported,u_config.rate_valid_q$_DFFE_PP_/CLK to u_egress.rate_q[1][7]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_core,clk_eg,18,-14.9,,14.8,14.9,,reported,u_ingress.spill_q[113]$_DFF_P_/CLK to u_egress.queue_q[5][4]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_core,clk_eg,1853,-14.9,,18.2,18.2,80.0,pass,u_config.reply_data_q[72]$_DFFE_PP_/CLK to u_egress.tdata_q[13]$_DFFE_PP_/CLK
-func,fast,crossing_data,clk_eg,clk_core,1010,-16.4,,18.8,18.8,,reported,u_egress.reply_taken_q$_DFF_P_/CLK to u_config.reply_read_q[1]$_SDFFE_PP0P_/CLK
-func,fast,crossing_scan,clk_eg,clk_core,18,-12.4,,17.1,17.1,,reported,u_egress.waiting_q[0][13]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[20][8]$_DFF_P_/CLK
-func,fast,crossing_registers,clk_eg,clk_core,1028,-16.4,,18.8,18.8,80.0,pass,u_egress.reply_taken_q$_DFF_P_/CLK to u_config.reply_read_q[1]$_SDFFE_PP0P_/CLK
-func,fast,crossing_data,clk_pkt,clk_eg,6030,-17.9,,7.5,17.9,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[6]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_pkt,clk_eg,1,0.3,,0.3,0.3,,reported,u_packetizer.u_writer.st_wr_data_q[48]$_DFFE_PP_/CLK to u_egress.capture_q[90]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_pkt,clk_eg,6031,-17.9,,7.5,17.9,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[6]$_DFFE_PP_/CLK
-func,fast,crossing_data,clk_eg,clk_pkt,5,-0.5,,0.2,0.5,,reported,u_egress.st_rd_start_q$_DFF_P_/CLK to u_staging.start_q$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_eg,clk_pkt,1,9.4,,9.4,9.4,,reported,u_egress.capture_q[4]$_DFFE_PP_/CLK to u_packetizer.u_writer.st_wr_data_q[38]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_eg,clk_pkt,6,-0.5,,9.4,9.4,80.0,pass,u_egress.capture_q[4]$_DFFE_PP_/CLK to u_packetizer.u_writer.st_wr_data_q[38]$_DFFE_PP_/CLK
-shift,slow,insertion,clk_core,,19954,211.6,247.0,290.3,290.3,350.0,pass,u_ring.gen_ram[1].u_ram.u_macro/clk
-shift,slow,skew,clk_core,,19954,211.6,247.0,290.3,78.7,80.0,pass,u_packetizer.capture_q[62]$_DFF_P_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
-shift,slow,sram_offset,clk_core,,13,237.0,268.1,290.3,43.4,80.0,pass,u_ring.gen_ram[1].u_ram.u_macro/clk
-shift,typical,insertion,clk_core,,19954,159.3,188.7,223.9,223.9,350.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk
-shift,typical,skew,clk_core,,19954,159.3,188.7,223.9,64.6,80.0,pass,u_packetizer.capture_q[62]$_DFF_P_/CLK to u_ring.gen_ram[2].u_ram.u_macro/clk
-shift,typical,sram_offset,clk_core,,13,183.1,207.4,223.9,35.3,80.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk
-shift,fast,insertion,clk_core,,19954,131.6,157.4,190.8,190.8,350.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk
-shift,fast,skew,clk_core,,19954,131.6,157.4,190.8,59.2,80.0,pass,u_packetizer.capture_q[62]$_DFF_P_/CLK to u_ring.gen_ram[2].u_ram.u_macro/clk
-shift,fast,sram_offset,clk_core,,13,154.5,175.2,190.8,33.4,80.0,pass,u_ring.gen_ram[2].u_ram.u_macro/clk
+func,slow,insertion,clk_core,,16459,227.9,248.7,280.8,280.8,350.0,pass,u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+func,slow,skew,clk_core,,16459,227.9,248.7,280.8,52.9,80.0,pass,u_ingress.port_beat_q[12]$_DFF_P_/CLK to u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+func,slow,insertion,clk_eg,,1363,232.5,241.6,247.4,247.4,420.0,pass,u_egress.capture_q[76]$_DFFE_PP_/CLK
+func,slow,skew,clk_eg,,1363,232.5,241.6,247.4,14.8,80.0,pass,u_egress.underruns_q[10]$_DFFE_PP_/CLK to u_egress.capture_q[76]$_DFFE_PP_/CLK
+func,slow,insertion,clk_pkt,,1999,207.3,227.0,236.9,236.9,420.0,pass,u_packetizer.u_writer.fifo_q[3][57]$_DFFE_PP_/CLK
+func,slow,skew,clk_pkt,,1999,207.3,227.0,236.9,29.6,80.0,pass,u_packetizer.capture_q[65]$_DFF_P_/CLK to u_packetizer.u_writer.fifo_q[3][57]$_DFFE_PP_/CLK
+func,slow,insertion,clk_stc,,133,267.1,268.7,272.9,272.9,,reported,u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
+func,slow,skew,clk_stc,,133,267.1,268.7,272.9,5.8,80.0,pass,u_stc.count_q[26]$_DFF_P_/CLK to u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
+func,slow,sram_offset,clk_core,,9,229.1,242.0,249.6,19.6,80.0,pass,u_ring.gen_ram[1].u_ram.u_macro/clk
+func,slow,sram_offset,clk_pkt,,4,222.1,227.1,230.7,4.9,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk
+func,slow,crossing_data,clk_core,clk_pkt,1718,-49.0,,2.6,49.0,,reported,u_ring.read_sram_q[0]$_DFFE_PP_/CLK to u_packetizer.capture_q[65]$_DFF_P_/CLK
+func,slow,crossing_scan,clk_core,clk_pkt,30,-41.2,,-4.8,41.2,,reported,u_scheduler.g_program[61].state_q[58]$_SDFF_PP0_/CLK to u_packetizer.capture_q[97]$_DFF_P_/CLK
+func,slow,crossing_registers,clk_core,clk_pkt,1748,-49.0,,2.6,49.0,80.0,pass,u_ring.read_sram_q[0]$_DFFE_PP_/CLK to u_packetizer.capture_q[65]$_DFF_P_/CLK
+func,slow,crossing_data,clk_pkt,clk_core,731,-4.8,,46.4,46.4,,reported,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
+func,slow,crossing_scan,clk_pkt,clk_core,29,1.2,,46.9,46.9,,reported,u_packetizer.u_writer.previous_q[114]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[60][10]$_DFF_P_/CLK
+func,slow,crossing_gate,clk_pkt,clk_core,40,-59.3,,-38.5,59.3,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_gate.u_icg/CLK
+func,slow,crossing_registers,clk_pkt,clk_core,760,-4.8,,46.9,46.9,80.0,pass,u_packetizer.capture_q[127]$_DFF_P_/CLK to u_scheduler.u_pick_tree.group_key_q[55]$_DFF_P_/CLK
+func,slow,crossing_data,clk_core,clk_eg,1835,-11.3,,11.2,11.3,,reported,u_config.reply_data_q[70]$_DFFE_PP_/CLK to u_egress.tdata_q[11]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_core,clk_eg,14,-31.2,,8.4,31.2,,reported,u_ingress.spill_q[120]$_DFF_P_/CLK to u_egress.queue_q[3][0]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_core,clk_eg,1849,-31.2,,11.2,31.2,80.0,pass,u_ingress.spill_q[120]$_DFF_P_/CLK to u_egress.queue_q[3][0]$_DFFE_PP_/CLK
+func,slow,crossing_data,clk_eg,clk_core,1010,-12.9,,17.4,17.4,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[28]$_SDFFE_PP0P_/CLK
+func,slow,crossing_scan,clk_eg,clk_core,14,-10.8,,31.5,31.5,,reported,u_egress.waiting_q[0][12]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[14][17]$_DFF_P_/CLK
+func,slow,crossing_registers,clk_eg,clk_core,1024,-12.9,,31.5,31.5,80.0,pass,u_egress.queue_q[13][4]$_DFFE_PP_/CLK to u_ingress.spill_q[133]$_DFF_P_/CLK
+func,slow,crossing_data,clk_pkt,clk_eg,6030,1.4,,24.4,24.4,,reported,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.underruns_q[10]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_pkt,clk_eg,4,2.9,,24.8,24.8,,reported,u_pcr.dividend_q[64]$_DFFE_PP_/CLK to u_egress.underruns_q[15]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_pkt,clk_eg,6034,1.4,,24.8,24.8,80.0,pass,u_packetizer.u_writer.st_wr_data_q[2]$_DFFE_PP_/CLK to u_egress.capture_q[92]$_DFFE_PP_/CLK
+func,slow,crossing_data,clk_eg,clk_pkt,5,-12.7,,-12.1,12.7,,reported,u_egress.st_rd_start_q$_DFF_P_/CLK to u_staging.start_q$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_eg,clk_pkt,3,-26.8,,-9.1,26.8,,reported,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_eg,clk_pkt,8,-26.8,,-9.1,26.8,80.0,pass,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+func,typical,insertion,clk_core,,16459,172.0,189.2,212.4,212.4,350.0,pass,u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+func,typical,skew,clk_core,,16459,172.0,189.2,212.4,40.4,80.0,pass,u_ingress.port_beat_q[12]$_DFF_P_/CLK to u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+func,typical,insertion,clk_eg,,1363,175.9,185.7,191.3,191.3,420.0,pass,u_egress.capture_q[76]$_DFFE_PP_/CLK
+func,typical,skew,clk_eg,,1363,175.9,185.7,191.3,15.4,80.0,pass,u_egress.underruns_q[10]$_DFFE_PP_/CLK to u_egress.capture_q[76]$_DFFE_PP_/CLK
+func,typical,insertion,clk_pkt,,1999,154.6,174.0,183.8,183.8,420.0,pass,u_packetizer.u_writer.st_wr_data_q[52]$_DFFE_PP_/CLK
+func,typical,skew,clk_pkt,,1999,154.6,174.0,183.8,29.3,80.0,pass,u_packetizer.capture_q[65]$_DFF_P_/CLK to u_packetizer.u_writer.st_wr_data_q[52]$_DFFE_PP_/CLK
+func,typical,insertion,clk_stc,,133,206.7,208.1,212.0,212.0,,reported,u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
+func,typical,skew,clk_stc,,133,206.7,208.1,212.0,5.2,80.0,pass,u_stc.count_q[26]$_DFF_P_/CLK to u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
+func,typical,sram_offset,clk_core,,9,173.9,186.3,194.7,15.3,80.0,pass,u_scheduler.u_context.u_macro/clk
+func,typical,sram_offset,clk_pkt,,4,168.5,173.3,176.8,5.5,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk
+func,typical,crossing_data,clk_core,clk_pkt,1718,-40.4,,6.2,40.4,,reported,u_ring.read_sram_q[0]$_DFFE_PP_/CLK to u_packetizer.capture_q[65]$_DFF_P_/CLK
+func,typical,crossing_scan,clk_core,clk_pkt,30,-36.0,,-0.7,36.0,,reported,u_scheduler.g_program[61].state_q[58]$_SDFF_PP0_/CLK to u_packetizer.capture_q[97]$_DFF_P_/CLK
+func,typical,crossing_registers,clk_core,clk_pkt,1748,-40.4,,6.2,40.4,80.0,pass,u_ring.read_sram_q[0]$_DFFE_PP_/CLK to u_packetizer.capture_q[65]$_DFF_P_/CLK
+func,typical,crossing_data,clk_pkt,clk_core,731,-7.1,,38.5,38.5,,reported,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
+func,typical,crossing_scan,clk_pkt,clk_core,29,-3.0,,37.8,37.8,,reported,u_packetizer.u_writer.previous_q[114]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[60][10]$_DFF_P_/CLK
+func,typical,crossing_gate,clk_pkt,clk_core,40,-46.2,,-25.6,46.2,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_gate.u_icg/CLK
+func,typical,crossing_registers,clk_pkt,clk_core,760,-7.1,,38.5,38.5,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
+func,typical,crossing_data,clk_core,clk_eg,1835,-6.6,,10.8,10.8,,reported,u_config.reply_data_q[70]$_DFFE_PP_/CLK to u_egress.tdata_q[11]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_core,clk_eg,14,-21.3,,8.7,21.3,,reported,u_ingress.spill_q[120]$_DFF_P_/CLK to u_egress.queue_q[3][0]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_core,clk_eg,1849,-21.3,,10.8,21.3,80.0,pass,u_ingress.spill_q[120]$_DFF_P_/CLK to u_egress.queue_q[3][0]$_DFFE_PP_/CLK
+func,typical,crossing_data,clk_eg,clk_core,1010,-12.8,,12.5,12.8,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[28]$_SDFFE_PP0P_/CLK
+func,typical,crossing_scan,clk_eg,clk_core,14,-10.3,,21.6,21.6,,reported,u_egress.waiting_q[0][12]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[14][17]$_DFF_P_/CLK
+func,typical,crossing_registers,clk_eg,clk_core,1024,-12.8,,21.6,21.6,80.0,pass,u_egress.queue_q[13][4]$_DFFE_PP_/CLK to u_ingress.spill_q[133]$_DFF_P_/CLK
+func,typical,crossing_data,clk_pkt,clk_eg,6030,-2.3,,21.9,21.9,,reported,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.underruns_q[10]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_pkt,clk_eg,4,-1.4,,22.1,22.1,,reported,u_pcr.dividend_q[64]$_DFFE_PP_/CLK to u_egress.underruns_q[15]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_pkt,clk_eg,6034,-2.3,,22.1,22.1,80.0,pass,u_packetizer.u_writer.st_wr_data_q[2]$_DFFE_PP_/CLK to u_egress.capture_q[92]$_DFFE_PP_/CLK
+func,typical,crossing_data,clk_eg,clk_pkt,5,-8.5,,-7.9,8.5,,reported,u_egress.st_rd_start_q$_DFF_P_/CLK to u_staging.start_q$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_eg,clk_pkt,3,-24.1,,-4.7,24.1,,reported,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_eg,clk_pkt,8,-24.1,,-4.7,24.1,80.0,pass,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+func,fast,insertion,clk_core,,16459,142.2,157.5,176.5,176.5,350.0,pass,u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+func,fast,skew,clk_core,,16459,142.2,157.5,176.5,34.3,80.0,pass,u_ingress.port_beat_q[12]$_DFF_P_/CLK to u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+func,fast,insertion,clk_eg,,1363,145.7,155.9,161.4,161.4,420.0,pass,u_egress.capture_q[76]$_DFFE_PP_/CLK
+func,fast,skew,clk_eg,,1363,145.7,155.9,161.4,15.8,80.0,pass,u_egress.underruns_q[10]$_DFFE_PP_/CLK to u_egress.capture_q[76]$_DFFE_PP_/CLK
+func,fast,insertion,clk_pkt,,1999,127.4,146.4,156.1,156.1,420.0,pass,u_packetizer.u_writer.st_wr_data_q[52]$_DFFE_PP_/CLK
+func,fast,skew,clk_pkt,,1999,127.4,146.4,156.1,28.7,80.0,pass,u_packetizer.capture_q[65]$_DFF_P_/CLK to u_packetizer.u_writer.st_wr_data_q[52]$_DFFE_PP_/CLK
+func,fast,insertion,clk_stc,,133,173.6,174.9,178.6,178.6,,reported,u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
+func,fast,skew,clk_stc,,133,173.6,174.9,178.6,4.9,80.0,pass,u_stc.count_q[26]$_DFF_P_/CLK to u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
+func,fast,sram_offset,clk_core,,9,142.7,157.0,166.0,14.8,80.0,pass,u_scheduler.u_context.u_macro/clk
+func,fast,sram_offset,clk_pkt,,4,140.2,144.9,148.4,6.3,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk
+func,fast,crossing_data,clk_core,clk_pkt,1718,-38.6,,8.6,38.6,,reported,u_ring.gen_ram[7].u_ram.u_macro/clk to u_packetizer.capture_q[65]$_DFF_P_/CLK
+func,fast,crossing_scan,clk_core,clk_pkt,30,-31.9,,2.4,31.9,,reported,u_scheduler.g_program[61].state_q[58]$_SDFF_PP0_/CLK to u_packetizer.capture_q[97]$_DFF_P_/CLK
+func,fast,crossing_registers,clk_core,clk_pkt,1748,-38.6,,8.6,38.6,80.0,pass,u_ring.gen_ram[7].u_ram.u_macro/clk to u_packetizer.capture_q[65]$_DFF_P_/CLK
+func,fast,crossing_data,clk_pkt,clk_core,731,-8.4,,33.4,33.4,,reported,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
+func,fast,crossing_scan,clk_pkt,clk_core,29,-5.5,,32.4,32.4,,reported,u_packetizer.u_writer.previous_q[114]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[60][10]$_DFF_P_/CLK
+func,fast,crossing_gate,clk_pkt,clk_core,40,-39.0,,-18.1,39.0,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_gate.u_icg/CLK
+func,fast,crossing_registers,clk_pkt,clk_core,760,-8.4,,33.4,33.4,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
+func,fast,crossing_data,clk_core,clk_eg,1835,-5.9,,10.6,10.6,,reported,u_scheduler.issued_streams_q[5]$_DFFE_PP_/CLK to u_egress.job_count_q[5][0]$_SDFFE_PP0P_/CLK
+func,fast,crossing_scan,clk_core,clk_eg,14,-16.4,,8.9,16.4,,reported,u_ingress.spill_q[120]$_DFF_P_/CLK to u_egress.queue_q[3][0]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_core,clk_eg,1849,-16.4,,10.6,16.4,80.0,pass,u_ingress.spill_q[120]$_DFF_P_/CLK to u_egress.queue_q[3][0]$_DFFE_PP_/CLK
+func,fast,crossing_data,clk_eg,clk_core,1010,-12.7,,12.7,12.7,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[28]$_SDFFE_PP0P_/CLK
+func,fast,crossing_scan,clk_eg,clk_core,14,-10.2,,16.7,16.7,,reported,u_egress.queue_q[9][10]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[39][17]$_DFF_P_/CLK
+func,fast,crossing_registers,clk_eg,clk_core,1024,-12.7,,16.7,16.7,80.0,pass,u_egress.queue_q[13][4]$_DFFE_PP_/CLK to u_ingress.spill_q[133]$_DFF_P_/CLK
+func,fast,crossing_data,clk_pkt,clk_eg,6030,-5.1,,20.3,20.3,,reported,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.underruns_q[10]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_pkt,clk_eg,4,-4.2,,20.0,20.0,,reported,u_pcr.dividend_q[64]$_DFFE_PP_/CLK to u_egress.underruns_q[15]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_pkt,clk_eg,6034,-5.1,,20.3,20.3,80.0,pass,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.underruns_q[10]$_DFFE_PP_/CLK
+func,fast,crossing_data,clk_eg,clk_pkt,5,-5.8,,-5.2,5.8,,reported,u_egress.st_rd_start_q$_DFF_P_/CLK to u_staging.start_q$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_eg,clk_pkt,3,-21.5,,-1.9,21.5,,reported,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_eg,clk_pkt,8,-21.5,,-1.9,21.5,80.0,pass,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+shift,slow,insertion,clk_core,,19954,207.3,246.0,280.8,280.8,350.0,pass,u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+shift,slow,skew,clk_core,,19954,207.3,246.0,280.8,73.5,80.0,pass,u_packetizer.capture_q[65]$_DFF_P_/CLK to u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+shift,slow,sram_offset,clk_core,,13,222.1,237.4,249.6,23.9,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk
+shift,typical,insertion,clk_core,,19954,154.6,187.4,212.4,212.4,350.0,pass,u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+shift,typical,skew,clk_core,,19954,154.6,187.4,212.4,57.9,80.0,pass,u_packetizer.capture_q[65]$_DFF_P_/CLK to u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+shift,typical,sram_offset,clk_core,,13,168.5,182.3,194.7,18.9,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk
+shift,fast,insertion,clk_core,,19954,127.4,156.3,176.5,176.5,350.0,pass,u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+shift,fast,skew,clk_core,,19954,127.4,156.3,176.5,49.0,80.0,pass,u_packetizer.capture_q[65]$_DFF_P_/CLK to u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
+shift,fast,sram_offset,clk_core,,13,140.2,153.3,166.0,16.1,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk

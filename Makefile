@@ -40,7 +40,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan place cts route eco eco-signoff gds views signoff \
+.PHONY: all synth floorplan pdn scan place cts route eco base base-case metal gds views signoff \
 	function equivalence early floorplan-check floorplan-check-case image ci clean \
 	check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread \
 	check-vt-share check-utilization check-spares check-views checks \
@@ -115,11 +115,62 @@ $(RESULTS)/eco.odb $(RESULTS)/eco.def &: $(RESULTS)/route.odb flow/eco.tcl $(BAC
 	@echo "== timing ECO"
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-# A further round judged by the sign-off run's own parasitics
-eco-signoff:
-	FLOW_ECO_FROM=$(RESULTS)/final.odb FLOW_ECO_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
-	  $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_signoff.log
-	$(MAKE) views
+# Layout of release 1.3
+# Metal revision 1 is a change of the metal layers alone on the routed
+# layout of release 1.3. That layout is built again from the release's own
+# commit, in a tree of its own, and must match the hashes that its record
+# gives to the byte.
+BASE_COMMIT := 243afc4
+BASE_TREE := build/base-1.3/src
+BASE_RESULTS := $(BASE_TREE)/build/$(CONFIG)
+BASE_RECORD := runs/base-2.rst
+BASE_NAME_tsmux := block
+BASE_NAME_tsmux_p64 := derivative
+
+# Compare a DEF and a GDS with the hashes of the record
+define check_base_hashes
+	@for pair in final.def=$(1) final.gds=$(2); do \
+	  file=$${pair%%=*}; path=$${pair#*=}; \
+	  want=$$(awk -v name=$(BASE_NAME_$(CONFIG)) -v file=$$file '$$1 == name && $$2 == file {print $$3}' $(BASE_RECORD)); \
+	  have=$$(sha256sum $$path | cut -d' ' -f1); \
+	  if [ -z "$$want" ]; then echo "Error: $(BASE_RECORD) gives no hash of $$file for the $(BASE_NAME_$(CONFIG))"; exit 1; fi; \
+	  if [ "$$have" != "$$want" ]; then echo "Error: $$path is $$have, release 1.3 recorded $$want"; exit 1; fi; \
+	  echo "$$path matches release 1.3 ($$want)"; \
+	done
+endef
+
+base: $(BASE_RESULTS)/final.gds
+
+$(BASE_TREE)/Makefile:
+	@echo "== sources of release 1.3, commit $(BASE_COMMIT)"
+	rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+
+$(BASE_RESULTS)/final.gds $(BASE_RESULTS)/final.def $(BASE_RESULTS)/final.odb &: $(BASE_TREE)/Makefile
+	@echo "== layout of release 1.3"
+	$(MAKE) -C $(BASE_TREE) gds CONFIG=$(CONFIG)
+	$(call check_base_hashes,$(BASE_RESULTS)/final.def,$(BASE_RESULTS)/final.gds)
+
+# Show the comparison failing on files that are not the release's
+base-case: $(BASE_RESULTS)/final.gds
+	@echo "== release 1.3 hashes with the DEF and GDS swapped, which must fail"
+	$(call expect_failure,$(MAKE) --no-print-directory base-compare BASE_DEF=$(BASE_RESULTS)/final.gds BASE_GDS=$(BASE_RESULTS)/final.def)
+
+base-compare:
+	$(call check_base_hashes,$(BASE_DEF),$(BASE_GDS))
+
+# Metal revision 1
+# The change list moves pins between nets and onto spare cells. Only the
+# nets that it touches are routed again, on M2 to M4.
+METAL_CHANGES := flow/metal_rev1/$(CONFIG).changes
+metal: $(RESULTS)/metal.odb
+
+$(RESULTS)/metal.odb $(RESULTS)/metal.def &: $(BASE_RESULTS)/final.gds $(METAL_CHANGES) flow/metal_eco.tcl \
+	flow/metal_eco_splice.py $(SETTINGS)
+	@mkdir -p $(LOGS)
+	@echo "== metal revision 1"
+	FLOW_BASE_DEF=$(BASE_RESULTS)/final.def FLOW_BASE_ODB=$(BASE_RESULTS)/final.odb FLOW_METAL_CHANGES=$(METAL_CHANGES) \
+	  $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(LOGS)/metal.log
 
 # Hand-off views
 FINAL_VIEWS := $(addprefix $(RESULTS)/,final.odb final.def final.v final_pg.v tsmux.lef \
@@ -127,7 +178,7 @@ FINAL_VIEWS := $(addprefix $(RESULTS)/,final.odb final.def final.v final_pg.v ts
 views: $(RESULTS)/final.gds $(RESULTS)/tsmux_slow.lib $(RESULTS)/tsmux_fast.lib
 gds: $(RESULTS)/final.gds
 
-$(FINAL_VIEWS) &: $(RESULTS)/eco.odb flow/finish.tcl $(BACKEND_TCL)
+$(FINAL_VIEWS) &: $(RESULTS)/metal.odb flow/finish.tcl $(BACKEND_TCL)
 	@echo "== final views"
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
@@ -150,9 +201,9 @@ signoff: views
 # Run records of the routed layout and its sign-off run
 records: cell-classes sram-margin worst-paths worst-paths-case
 
-cell-classes: $(RESULTS)/final.odb $(RESULTS)/synth.v $(RESULTS)/tsmux_fast.spef
+cell-classes: $(RESULTS)/final.odb $(BASE_RESULTS)/final.gds $(RESULTS)/tsmux_fast.spef
 	@echo "== cells by class"
-	CLASS_DB=$(RESULTS)/final.odb CLASS_NETLIST=$(RESULTS)/synth.v CLASS_SPEF=$(RESULTS)/tsmux_fast.spef \
+	CLASS_DB=$(RESULTS)/final.odb CLASS_NETLIST=$(BASE_RESULTS)/synth.v CLASS_SPEF=$(RESULTS)/tsmux_fast.spef \
 	  CLASS_OUT=$(RECORDS)/cell_classes.csv $(LAYOUT) scripts/count_cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
 
 SRAM_MARGIN_DIR := $(CHECKS_DIR)/sram_margin
@@ -271,9 +322,9 @@ check-xprop-netlist: $(FINAL_NETLIST)
 	@echo "== unknown control outputs after reset, $(FINAL_NETLIST)"
 	python3 scripts/check_xprop.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/xprop_netlist
 
-check-scan-shift: $(FINAL_NETLIST) $(RESULTS)/reports/scan_chains.txt
+check-scan-shift: $(FINAL_NETLIST) $(BASE_RESULTS)/final.gds
 	@echo "== scan shift through every chain of $(FINAL_NETLIST)"
-	python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(RESULTS)/reports/scan_chains.txt \
+	python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(BASE_RESULTS)/reports/scan_chains.txt \
 	  --out $(CHECKS_DIR)/scan_shift
 
 check-clocks:
@@ -288,9 +339,9 @@ check-vt-share:
 	@echo "== SLVT share of the final netlist"
 	python3 scripts/check_vt_share.py $(RESULTS)/final.v
 
-check-utilization: $(RESULTS)/synth.v $(RESULTS)/floorplan.odb
-	@echo "== starting utilization"
-	python3 scripts/check_utilization.py --netlist $(RESULTS)/synth.v --def $(RESULTS)/floorplan.def
+check-utilization: $(BASE_RESULTS)/final.gds
+	@echo "== starting utilization of the release 1.3 layout"
+	python3 scripts/check_utilization.py --netlist $(BASE_RESULTS)/synth.v --def $(BASE_RESULTS)/floorplan.def
 
 # Spare cells of the routed layout
 # The record also gives the spares' power, from the sign-off run's table.
@@ -321,11 +372,13 @@ timing-exceptions:
 
 # Warnings of the synthesis and layout logs
 # Every warning must be listed for its log in tools/warnings.rst.
-FLOW_LOGS := synth floorplan pdn scan place cts route eco finish timing_view_slow timing_view_fast gds
+# The layout stages up to the timing ECO are those of release 1.3.
+BASE_LOGS := floorplan pdn scan place cts route eco
+FLOW_LOGS := synth metal finish timing_view_slow timing_view_fast gds
 
 log-warnings:
 	@echo "== warnings of the flow logs in $(LOGS)"
-	$(LOG_WARNINGS) $(foreach log,$(FLOW_LOGS),$(LOGS)/$(log).log)
+	$(LOG_WARNINGS) $(foreach log,$(BASE_LOGS),$(BASE_RESULTS)/logs/$(log).log) $(foreach log,$(FLOW_LOGS),$(LOGS)/$(log).log)
 
 # The mutant proofs answer the survivors of both configurations' mutant
 # tables, each on its own netlist.
@@ -448,7 +501,7 @@ log-warnings-case:
 	echo "The check reported both faults of the case"
 
 CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
-	check-spares-case check-views-case clock-report-case timing-exceptions-case mutant-proofs-case log-warnings-case
+	check-spares-case check-views-case clock-report-case timing-exceptions-case mutant-proofs-case log-warnings-case base-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \

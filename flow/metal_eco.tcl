@@ -27,10 +27,27 @@ puts "Metal change: reading $change_list against $base_def"
 exec {*}$splice prepare --base $base_def --changes $change_list --lef {*}$lefs \
   --scratch $work/scratch.def --plan $work/plan.json >@ stdout 2>@ stderr
 
-# Read the scratch layout
-foreach lef $lefs {
-  read_lef $lef
+# Note what the base keeps from the repairs
+# DEF carries no dont_touch, so the changed layout takes it from the base
+# database: the spares, the revision ties and the scan enable tree.
+read_db $::env(FLOW_BASE_ODB)
+set block [ord::get_db_block]
+set kept_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_insts [$inst getName]
+  }
 }
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets [$net getName]
+  }
+}
+puts "Metal change: the base keeps [llength $kept_insts] cells and [llength $kept_nets] nets from the repairs"
+
+# Read the scratch layout
+odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $work/scratch.def
 set block [ord::get_db_block]
 
@@ -110,6 +127,20 @@ exec {*}$splice splice --base $base_def --lef {*}$lefs --routed $work/routed.def
 # Write the changed layout
 odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $work/spliced.def
+set block [ord::get_db_block]
+foreach name $kept_insts {
+  [$block findInst $name] setDoNotTouch 1
+}
+set lost_nets {}
+foreach name $kept_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    lappend lost_nets $name
+  } else {
+    $net setDoNotTouch 1
+  }
+}
+puts "Metal change: kept nets that the change removed: [expr {[llength $lost_nets] ? [join $lost_nets {, }] : "none"}]"
 write_db $results/metal.odb
 write_def $results/metal.def
 

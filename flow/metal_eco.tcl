@@ -18,12 +18,26 @@ set eco_top_layer M4
 
 # Apply the change list to the base
 # The connections change in a scratch copy of the base DEF. Each net that
-# loses a pin loses the wiring that only served that pin, and each gained
-# pin is grouped with its nearest kept pin, so that only short links are
-# routed and the kept wiring stays as it is.
+# loses a pin loses the wiring that only served that pin, down to the
+# lowest V4 via where the pin was served from above. Such a via must be
+# joined by a gained pin of the same net, or the change is refused. Each
+# gained pin is grouped with its nearest kept wiring, so that only short
+# links are routed and the kept wiring stays as it is.
 set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
 set splice [list python3 flow/metal_eco_splice.py]
 puts "Metal change: reading $change_list against $base_def"
+
+# Report the lost pins alone when asked
+# FLOW_METAL_PLAN_ONLY=1 tells, for each pin taken off, whether the wiring
+# that served it reaches V4 and what can use the stub, without routing.
+if {[info exists ::env(FLOW_METAL_PLAN_ONLY)] && $::env(FLOW_METAL_PLAN_ONLY)} {
+  if {[catch {exec {*}$splice check --base $base_def --changes $change_list --lef {*}$lefs >@ stdout 2>@ stderr}]} {
+    puts "Error: a pin taken off leaves a dead end, see the lines above"
+    exit 1
+  }
+  exit 0
+}
+
 exec {*}$splice prepare --base $base_def --changes $change_list --lef {*}$lefs \
   --scratch $work/scratch.def --plan $work/plan.json >@ stdout 2>@ stderr
 
@@ -162,6 +176,10 @@ close $out
 set status 0
 if {$violations > 0} {
   puts "Error: the changed layout has $violations violations, see $results/reports/metal_eco_drc.rpt"
+  set status 1
+}
+if {$faults > 0} {
+  puts "Error: the changed layout has $faults wiring faults, see the check_wiring lines above"
   set status 1
 }
 if {[catch {exec {*}$splice compare --base $base_def --final $results/metal.def --lef {*}$lefs \

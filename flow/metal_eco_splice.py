@@ -14,6 +14,7 @@ ROUTE_PREFIX = "metal_eco_route_"
 TARGET_PREFIX = "metal_eco_target_"
 TARGET_LAYERS = {"M2", "M3", "M4"}
 TARGET_LENGTH = 100
+STUB_REACH = 25000
 
 
 def log(text):
@@ -140,8 +141,8 @@ class Net:
 
     def text(self):
         lines = []
-        pins = " ".join(f"( {inst} {pin} )" for inst, pin in self.pins)
-        lines.append(f"    - {self.name} {pins} {self.use}".replace("  ", " "))
+        head = [f"( {inst} {pin} )" for inst, pin in self.pins] + ([self.use] if self.use else [])
+        lines.append(" ".join(["    -", self.name] + head))
         for index, route in enumerate(self.routes):
             keyword = "+ ROUTED" if index == 0 else "NEW"
             lines.append(f"      {keyword} {route}")
@@ -312,10 +313,23 @@ def box_distance(point, box):
     return math.hypot(dx, dy)
 
 
-def touch(first, second):
+def touch(first, second, full=False):
+    # Return whether two items share metal
+    # With full, the overlap must be as wide as the narrower shape in both
+    # directions. The router's check calls a wire end that only partly
+    # overlaps a via landing a tie and not a connection.
     for layer, box in first:
         for other_layer, other in second:
-            if layer == other_layer and box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]:
+            if layer != other_layer:
+                continue
+            width = min(box[2], other[2]) - max(box[0], other[0])
+            height = min(box[3], other[3]) - max(box[1], other[1])
+            if width <= 0 or height <= 0:
+                continue
+            if not full:
+                return True
+            need = min(box[2] - box[0], box[3] - box[1], other[2] - other[0], other[3] - other[1])
+            if width >= need and height >= need:
                 return True
     return False
 
@@ -331,7 +345,7 @@ def bound(shapes):
             max(b[2] for _, b in shapes), max(b[3] for _, b in shapes))
 
 
-def graph(elements, pins):
+def graph(elements, pins, patches=frozenset()):
     # Return neighbours among elements and the pins that each element touches
     count = len(elements)
     neighbours = [set() for _ in range(count)]
@@ -343,7 +357,8 @@ def graph(elements, pins):
                 break
             if boxes[second][1] > boxes[first][3] or boxes[first][1] > boxes[second][3]:
                 continue
-            if touch(elements[first], elements[second]):
+            full = first not in patches and second not in patches
+            if touch(elements[first], elements[second], full):
                 neighbours[first].add(second)
                 neighbours[second].add(first)
     touches = [set() for _ in range(count)]
@@ -354,20 +369,23 @@ def graph(elements, pins):
     return neighbours, touches
 
 
-def dead_end(index, neighbours, removed, patch, depth=8):
+def dead_end(index, neighbours, removed, patches, depth=8):
     # Return whether an item can go without parting the items around it
     # A patch goes only with the last item that it touches, since it may
-    # hold the minimum area of what stays.
-    live = neighbours[index] - removed
-    if patch or len(live) <= 1:
-        return len(live) <= (0 if patch else 1)
-    start = next(iter(live))
+    # hold the minimum area of what stays. Patches join nothing, so they
+    # are left out of the search.
+    if index in patches:
+        return not neighbours[index] - removed
+    live = neighbours[index] - removed - patches
+    if len(live) <= 1:
+        return True
+    start = min(live)
     reached = {start}
     frontier = [start]
     for _ in range(depth):
         following = []
         for item in frontier:
-            for other in neighbours[item] - removed - reached - {index}:
+            for other in sorted(neighbours[item] - removed - patches - reached - {index}):
                 reached.add(other)
                 following.append(other)
         frontier = following
@@ -376,9 +394,9 @@ def dead_end(index, neighbours, removed, patch, depth=8):
     return live <= reached
 
 
-def connected(elements, pins):
+def connected(elements, pins, patches=frozenset()):
     # Return the groups of pins that the wiring joins
-    neighbours, touches = graph(elements, pins)
+    neighbours, touches = graph(elements, pins, patches)
     parent = {key: key for key in pins}
 
     def find(key):
@@ -448,7 +466,55 @@ def pin_shapes(key, places, lef, io_shapes):
 
 # Prepare the scratch layout
 
-def prepare(args):
+def upper(element):
+    return any(layer in UPPER_LAYERS for layer, _ in element)
+
+
+def via_spot(element, cut):
+    # Return the centre of an item's cut on a layer, in um
+    for layer, box in element:
+        if layer == cut:
+            return ((box[0] + box[2]) / 2000, (box[1] + box[3]) / 2000)
+    return None
+
+
+def trim(name, routes, elements, shapes, kept, lost):
+    # Return the items that served only the pins taken off, and the stubs
+    # Items on V4 and above never go, so a lost pin that the upper layers
+    # serve leaves the lowest V4 via with its M4 landing as a stub.
+    patches = {i for i, route in enumerate(routes) if " RECT " in route}
+    neighbours, touches = graph(elements, shapes, patches)
+    anchored = {i for i, element in enumerate(elements) if touches[i] & kept or upper(element)}
+    removed = set()
+    stubs = []
+    for pin_key in sorted(lost):
+        own = set()
+        candidates = set()
+        for index in range(len(elements)):
+            if pin_key in touches[index] and index not in removed:
+                if index in anchored:
+                    fail(f"{name}: wiring joins a kept pin to the pin {pin_key[0]}/{pin_key[1]} taken off")
+                own.add(index)
+                candidates |= neighbours[index]
+        removed |= own
+        while candidates:
+            index = min(candidates)
+            candidates.discard(index)
+            if index in removed or index in anchored:
+                continue
+            if dead_end(index, neighbours, removed, patches):
+                removed.add(index)
+                own.add(index)
+                candidates |= neighbours[index] - removed
+        edge = set().union(*(neighbours[i] for i in own)) - removed if own else set()
+        for index in sorted(edge):
+            live = neighbours[index] - removed - patches
+            if upper(elements[index]) and not touches[index] & kept and len(live) <= 1:
+                stubs.append((index, pin_key))
+    return removed, stubs, patches
+
+
+def plan_changes(args):
     lef = load_lef(args.lef)
     base = Def(args.base)
     base.block_vias(lef)
@@ -505,6 +571,8 @@ def prepare(args):
     changed = [name for name in members if name in created or set(members[name]) != set(base.nets[name].pins)]
     plan = {"changes": log_lines, "nets": {}, "routes": {}, "targets": {}, "removed": [], "created": created}
     scratch_nets = {}
+    findings = []
+    errors = []
     for name in changed:
         old_pins = set(base.nets[name].pins) if name in base.nets else set()
         new_pins = set(members[name])
@@ -521,66 +589,88 @@ def prepare(args):
                 kept.add(("PIN", io_name))
 
         # Trim the wiring that served the pins taken off
-        removed = set()
-        if lost:
-            neighbours, touches = graph(elements, {key: shapes[key] for key in shapes})
-            anchored = set()
-            for index, element in enumerate(elements):
-                if touches[index] & kept or any(layer in UPPER_LAYERS for layer, _ in element):
-                    anchored.add(index)
-            candidates = set()
-            for index in range(len(elements)):
-                if touches[index] & lost:
-                    if index in anchored:
-                        fail(f"{name}: wiring joins a kept pin to a pin taken off")
-                    removed.add(index)
-                    candidates |= neighbours[index]
-            patches = {i for i, route in enumerate(routes) if " RECT " in route}
-            while candidates:
-                index = candidates.pop()
-                if index in removed or index in anchored:
-                    continue
-                if dead_end(index, neighbours, removed, index in patches):
-                    removed.add(index)
-                    candidates |= neighbours[index] - removed
-        keep_routes = [routes[i] for i in range(len(routes)) if i not in removed]
-        keep_elements = [elements[i] for i in range(len(elements)) if i not in removed]
+        removed, stubs, patches = trim(name, routes, elements, shapes, kept, lost)
+        keep_index = [i for i in range(len(routes)) if i not in removed]
+        keep_routes = [routes[i] for i in keep_index]
+        keep_elements = [elements[i] for i in keep_index]
+        keep_patches = {position for position, i in enumerate(keep_index) if i in patches}
+        position_of = {i: position for position, i in enumerate(keep_index)}
 
         # Confirm that the trimmed wiring still joins the kept pins
         if len(kept) > 1:
-            groups = connected(keep_elements, {key: shapes[key] for key in kept})
+            groups = connected(keep_elements, {key: shapes[key] for key in kept}, keep_patches)
             if len(groups) != 1:
                 fail(f"{name}: trimming split the kept pins into {len(groups)} groups")
 
+        # Find the places where new links can join the kept wiring
+        # A link joins the kept wiring where it passes on M2 to M4, and not
+        # at a crowded cell pin. A stub left under the upper layers must be
+        # joined, or it stays a dead end.
+        spots = []
+        for position, element in enumerate(keep_elements):
+            if position in keep_patches or len(element) != 1:
+                continue
+            layer, box = element[0]
+            if layer in TARGET_LAYERS and max(box[2] - box[0], box[3] - box[1]) >= TARGET_LENGTH:
+                spots.append((position, layer, box))
+        stub_spots = []
+        for index, pin_key in stubs:
+            spot = via_spot(elements[index], "V4")
+            landing = [box for layer, box in elements[index] if layer == "M4"]
+            finding = {"net": name, "pin": f"{pin_key[0]}/{pin_key[1]}", "stub": spot}
+            findings.append(finding)
+            if not landing:
+                errors.append(f"{name}: lost pin {finding['pin']} leaves a dead end above M4 at "
+                              f"({spot[0]:.3f}, {spot[1]:.3f}); choose another change" if spot else
+                              f"{name}: lost pin {finding['pin']} leaves a dead end above M4; choose another change")
+                finding["link"] = None
+                continue
+            stub_spots.append((position_of[index], "M4", landing[0], finding))
+            finding["centre"] = [round(spot[0] * 1000), round(spot[1] * 1000)]
+            if not gained:
+                errors.append(f"{name}: lost pin {finding['pin']} leaves a dead end at V4 "
+                              f"({spot[0]:.3f}, {spot[1]:.3f}); choose another change")
+                finding["link"] = None
+        for pin_key in sorted(lost):
+            if not any(item[1] == pin_key for item in stubs):
+                findings.append({"net": name, "pin": f"{pin_key[0]}/{pin_key[1]}", "stub": None})
+        if not spots and not stub_spots and gained and keep_elements:
+            if any(upper(element) for element in keep_elements):
+                for position, element in enumerate(keep_elements):
+                    if position in keep_patches:
+                        continue
+                    low = [(layer, box) for layer, box in element if layer in TARGET_LAYERS]
+                    if low:
+                        spots.append((position, low[0][0], low[0][1]))
+            else:
+                # Route the whole net again when no kept wire is worth joining
+                keep_routes = []
+                keep_elements = []
+
         # Group the gained pins around the kept wiring
-        # Each group is routed to a pin laid over the nearest kept segment
-        # on M2 to M4, so that a link joins the kept wiring where it passes
-        # and not at a crowded cell pin.
+        # Each gained pin goes to a stub within STUB_REACH, else to the
+        # nearest spot or gained pin. A stub that no pin chose takes the
+        # gained pin nearest to it.
         clusters = []
-        targets = {}
         if gained:
             points = {key: centre(shapes[key]) for key in new_pins}
-            spots = []
-            for index, element in enumerate(keep_elements):
-                if " RECT " in keep_routes[index] or len(element) != 1:
-                    continue
-                layer, box = element[0]
-                if layer in TARGET_LAYERS and max(box[2] - box[0], box[3] - box[1]) >= TARGET_LENGTH:
-                    spots.append((index, layer, box))
-            if not spots:
+            all_spots = [(position, layer, box) for position, layer, box, _ in stub_spots] + spots
+            if not all_spots:
                 clusters.append({"pins": sorted(new_pins), "target": None})
             else:
                 attach = {}
-                for pin_key in gained:
-                    best = min(spots, key=lambda spot: box_distance(points[pin_key], spot[2]))
-                    attach[pin_key] = (box_distance(points[pin_key], best[2]), None, best)
+                for pin_key in sorted(gained):
+                    near = [spot for spot in stub_spots if box_distance(points[pin_key], spot[2]) <= STUB_REACH]
+                    choice = near if near else all_spots
+                    best = min(choice, key=lambda spot: (box_distance(points[pin_key], spot[2]), spot[0]))
+                    attach[pin_key] = (box_distance(points[pin_key], best[2]), None, tuple(best[:3]))
                 joined = set()
                 parent = {}
                 while len(joined) < len(gained):
-                    pin_key = min((k for k in gained if k not in joined), key=lambda k: attach[k][0])
+                    pin_key = min((k for k in gained if k not in joined), key=lambda k: (attach[k][0], k))
                     joined.add(pin_key)
                     parent[pin_key] = attach[pin_key]
-                    for other in gained - joined:
+                    for other in sorted(gained - joined):
                         distance = math.dist(points[pin_key], points[other])
                         if distance < attach[other][0]:
                             attach[other] = (distance, pin_key, None)
@@ -591,21 +681,36 @@ def prepare(args):
                     return key
 
                 groups = defaultdict(list)
-                for pin_key in gained:
+                for pin_key in sorted(gained):
                     groups[parent[root(pin_key)][2]].append(pin_key)
-                for target, group in groups.items():
-                    clusters.append({"pins": sorted(group), "target": target})
+                for position, layer, box, finding in stub_spots:
+                    target = (position, layer, box)
+                    if target not in groups:
+                        pin_key = min(gained, key=lambda k: (box_distance(points[k], box), k))
+                        for group in groups.values():
+                            if pin_key in group:
+                                group.remove(pin_key)
+                        groups[target] = [pin_key]
+                    finding["link"] = [f"{i}/{p}" for i, p in groups[target]]
+                    finding["distance"] = min(box_distance(points[k], box) for k in groups[target]) / 1000
+                for target, group in sorted(groups.items(), key=lambda item: item[0][0]):
+                    if group:
+                        clusters.append({"pins": sorted(group), "target": target})
 
         route_names = []
+        targets = {}
         for cluster in clusters:
             scratch = f"{ROUTE_PREFIX}{len(plan['routes'])}"
             plan["routes"][scratch] = name
             route_names.append(scratch)
             scratch_nets[scratch] = Net(scratch, [tuple(p) for p in cluster["pins"]], "+ USE SIGNAL", [], [])
             if cluster["target"] is not None:
-                index, layer, box = cluster["target"]
-                targets[index] = (scratch, layer, box)
+                position, layer, box = cluster["target"]
+                targets[position] = (scratch, layer, box)
                 plan["targets"][scratch] = [layer, list(box)]
+                for _, _, stub_box, finding in stub_spots:
+                    if stub_box == box:
+                        plan["targets"][scratch].append(finding["centre"])
         if clusters and clusters[0]["target"] is None:
             held = []
             held_pins = []
@@ -631,11 +736,45 @@ def prepare(args):
             "keep": keep_routes,
             "extra": extra,
             "trimmed": len(removed),
+            "stubs": len(stubs),
             "routes": route_names,
             "use": base.nets[name].use if name in base.nets else "+ USE SIGNAL",
         }
-        log(f"{name}: {len(lost)} pins off, {len(gained)} on, {len(removed)} of {len(routes)} wiring items trimmed, "
-            f"{len(clusters)} route groups")
+        log(f"{name}: {len(lost)} pins off, {len(gained)} on, {len(routes) - len(keep_routes)} of {len(routes)} wiring items "
+            f"taken off, {len(stubs)} stubs at V4, {len(clusters)} route groups")
+    return base, plan, scratch_nets, pin_lines, findings, errors
+
+
+def report_findings(findings):
+    # Report where each lost pin's wiring ends
+    for finding in sorted(findings, key=lambda f: (f["net"], f["pin"])):
+        head = f"{finding['net']}: lost pin {finding['pin']}"
+        if finding["stub"] is None:
+            log(f"{head}: served below V4, trimmed to the kept wiring")
+        elif finding.get("link"):
+            log(f"{head}: served from V4 at ({finding['stub'][0]:.3f}, {finding['stub'][1]:.3f}), "
+                f"the stub is joined to {', '.join(finding['link'])} ({finding['distance']:.1f} um)")
+        else:
+            log(f"{head}: served from V4 at ({finding['stub'][0]:.3f}, {finding['stub'][1]:.3f}), "
+                f"DEAD END, nothing on the net can use the stub")
+
+
+def check(args):
+    base, plan, scratch_nets, pin_lines, findings, errors = plan_changes(args)
+    report_findings(findings)
+    for error in errors:
+        print(f"metal_eco: error: {error}", flush=True)
+    log(f"{len(findings)} lost pins, {sum(1 for f in findings if f['stub'])} served from V4, {len(errors)} dead ends")
+    return 1 if errors else 0
+
+
+def prepare(args):
+    base, plan, scratch_nets, pin_lines, findings, errors = plan_changes(args)
+    report_findings(findings)
+    if errors:
+        for error in errors:
+            print(f"metal_eco: error: {error}", flush=True)
+        sys.exit(1)
 
     # Write the scratch DEF
     with open(args.scratch, "w") as out:
@@ -656,34 +795,13 @@ def prepare(args):
         out.write("\n".join(base.lines[end:]))
     with open(args.plan, "w") as out:
         json.dump(plan, out, indent=1)
-    log(f"{len(changed)} nets changed, {len(plan['routes'])} route groups, scratch layout {args.scratch}")
+    log(f"{len(plan['nets'])} nets changed, {len(plan['routes'])} route groups, scratch layout {args.scratch}")
 
 
 # Splice the new wiring into the base
 
 def inside(box, outer):
     return outer[0] <= box[0] and outer[1] <= box[1] and box[2] <= outer[2] and box[3] <= outer[3]
-
-
-def clip(route, target, lef):
-    # Return a segment without the part that lies along a kept segment
-    layer, box = target
-    half = lef.widths.get(layer, 18) // 2
-    words = route.replace("(", " ").replace(")", " ").split()
-    x1, y1 = int(words[1]), int(words[2])
-    x2 = x1 if words[3] == "*" else int(words[3])
-    y2 = y1 if words[4] == "*" else int(words[4])
-    if x1 == x2 and box[0] + half == x1 == box[2] - half:
-        low, high = sorted((y1, y2))
-        kept = (box[1] + half, box[3] - half)
-        pieces = [(a, b) for a, b in ((low, min(high, kept[0])), (max(low, kept[1]), high)) if b > a]
-        return [f"{layer} ( {x1} {a} ) ( * {b} )" for a, b in pieces]
-    if y1 == y2 and box[1] + half == y1 == box[3] - half:
-        low, high = sorted((x1, x2))
-        kept = (box[0] + half, box[2] - half)
-        pieces = [(a, b) for a, b in ((low, min(high, kept[0])), (max(low, kept[1]), high)) if b > a]
-        return [f"{layer} ( {a} {y1} ) ( {b} * )" for a, b in pieces]
-    return [route]
 
 
 def splice(args):
@@ -696,16 +814,46 @@ def splice(args):
     for scratch, name in plan["routes"].items():
         if scratch not in routed.nets:
             fail(f"route group {scratch} of {name} is missing from the routed layout")
-        # Drop the router's wire laid over the kept wiring it joins
+        # Drop the router's wire laid within the kept wiring it joins
+        # A wire that runs on past the kept segment is kept whole. Cut back
+        # to the segment's end, it would leave a short end that breaks the
+        # end-of-line rules.
         target = plan["targets"].get(scratch)
         for route in routed.nets[scratch].routes:
             shapes, via = route_shapes(route, lef)
             if target and not via and all(layer == target[0] and inside(box, target[1]) for layer, box in shapes):
                 continue
-            if target and not via and " RECT " not in route and shapes[0][0] == target[0]:
-                new_routes[name] += clip(route, target, lef)
-                continue
             new_routes[name].append(route)
+
+        # Join each link end on a stub to the centre of its via
+        # The router's check joins wires at their centre lines, so a link
+        # that ends elsewhere on the landing counts as a dead end. A wire
+        # end moves to the centre, and a via gets a short wire to it.
+        if target and len(target) == 3:
+            layer, box, (x, y) = target
+            joined = []
+            for route in new_routes[name]:
+                words = route.replace("(", " ").replace(")", " ").split()
+                shapes, via = route_shapes(route, lef)
+                if " RECT " in route or not any(shape_layer == layer for shape_layer, _ in shapes):
+                    joined.append(route)
+                    continue
+                start = (int(words[1]), int(words[2]))
+                if via:
+                    joined.append(route)
+                    if inside(start + start, box) and start != (x, y) and (start[0] == x or start[1] == y):
+                        joined.append(f"{layer} ( {start[0]} {start[1]} ) ( {x if start[0] != x else '*'} "
+                                      f"{y if start[1] != y else '*'} )")
+                    continue
+                end = (start[0] if words[3] == "*" else int(words[3]), start[1] if words[4] == "*" else int(words[4]))
+                points = []
+                for point in (start, end):
+                    if inside(point + point, box) and (start[1] == end[1] == y or start[0] == end[0] == x):
+                        point = (x, y)
+                    points.append(point)
+                (x1, y1), (x2, y2) = points
+                joined.append(f"{layer} ( {x1} {y1} ) ( {x2 if x2 != x1 else '*'} {y2 if y2 != y1 else '*'} )")
+            new_routes[name] = joined
     plan["new"] = dict(new_routes)
     start, end = base.section["NETS"]
     names = [n for n in base.order if n not in plan["removed"]] + plan["created"]
@@ -813,7 +961,8 @@ def compare(args):
             if io_name == name:
                 pins[("PIN", io_name)] = shapes
         elements = [route_shapes(route, lef)[0] for route in new_routes]
-        groups = connected(elements, pins) if len(pins) > 1 else [set(pins)]
+        patches = {i for i, route in enumerate(new_routes) if " RECT " in route}
+        groups = connected(elements, pins, patches) if len(pins) > 1 else [set(pins)]
         if len(groups) != 1:
             problems.append(f"net {name} is open: its pins fall into {len(groups)} groups")
         lengths = length_by_layer(added, lef)
@@ -848,6 +997,10 @@ def main():
     step.add_argument("--lef", nargs="+", required=True)
     step.add_argument("--scratch", required=True)
     step.add_argument("--plan", required=True)
+    step = commands.add_parser("check")
+    step.add_argument("--base", required=True)
+    step.add_argument("--changes", required=True)
+    step.add_argument("--lef", nargs="+", required=True)
     step = commands.add_parser("splice")
     step.add_argument("--base", required=True)
     step.add_argument("--lef", nargs="+", required=True)
@@ -863,6 +1016,8 @@ def main():
     args = parser.parse_args()
     if args.command == "prepare":
         prepare(args)
+    elif args.command == "check":
+        sys.exit(check(args))
     elif args.command == "splice":
         splice(args)
     else:

@@ -191,7 +191,7 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def $(RESULTS)/gds_inputs.txt flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(RESULTS)/final.def $(RESULTS)/gds_inputs.txt $@ 2>&1 | tee $(LOGS)/gds.log
 
 # Sign-off: the command on every check, then the project's own checks
-signoff: views
+signoff: views $(RESULTS)/synth.v
 	@echo "== sign-off"
 	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	$(MAKE) --no-print-directory checks check-cases || status=1; \
@@ -298,7 +298,7 @@ floorplan-check-case: $(RESULTS)/place.odb
 	done; \
 	echo "The check reported every fault of the case"
 
-image: $(RESULTS)/place.def
+image: $(RESULTS)/final.def
 	@echo "== layout picture"
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/draw_layout.tcl 2>&1 | tee $(LOGS)/image.log
 	python3 scripts/shrink_png.py $(RESULTS)/reports/layout.png doc/images/$(CONFIG)_layout.png

@@ -438,9 +438,9 @@ def read_changes(path):
             if not words:
                 continue
             if words[0] == "move" and len(words) == 4:
-                changes.append(("move", plain(words[1]), words[2], plain(words[3])))
+                changes.append(("move", escaped(words[1]), words[2], plain(words[3])))
             elif words[0] == "open" and len(words) == 3:
-                changes.append(("open", plain(words[1]), words[2], None))
+                changes.append(("open", escaped(words[1]), words[2], None))
             elif words[0] == "net" and len(words) == 2:
                 changes.append(("net", None, None, plain(words[1])))
             else:
@@ -595,6 +595,16 @@ def plan_changes(args):
         keep_elements = [elements[i] for i in keep_index]
         keep_patches = {position for position, i in enumerate(keep_index) if i in patches}
         position_of = {i: position for position, i in enumerate(keep_index)}
+
+        # Drop the wiring of a net left with one pin and none gained
+        # Nothing is left for it to join, so it would only dangle.
+        if len(kept) < 2 and not gained and keep_elements:
+            if any(upper(element) for element in keep_elements):
+                errors.append(f"{name}: left with {len(kept)} pin, its wiring above M4 would dangle; choose another change")
+            else:
+                keep_routes = []
+                keep_elements = []
+                keep_patches = set()
 
         # Confirm that the trimmed wiring still joins the kept pins
         if len(kept) > 1:

@@ -22,13 +22,36 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 
-# Highlight the spares and hide the wires
+# Highlight the idle spares, and those in use in another colour
+# A spare is in use once a pin of it leaves its group's tie net, or its
+# output drives a net.
 set spares [select -type Inst -name spare_* -highlight 4]
 if {$spares == 0} {
   puts "Error: the layout has no spare cells to draw"
   exit 1
 }
-puts "Highlighted $spares spare cells"
+set in_use {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [string match *_tie_low $name]} {
+    continue
+  }
+  regexp {^spare_(\d+)_} $name -> group
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+      continue
+    }
+    if {[$net getName] ne "spare_${group}_low"} {
+      lappend in_use $name
+      break
+    }
+  }
+}
+foreach name $in_use {
+  select -type Inst -name $name -highlight 0
+}
+puts "Highlighted $spares spare cells, [llength $in_use] of them in use: [join $in_use {, }]"
 set picture [file normalize $results/reports/spares.png]
 puts "Drawing $picture"
 gui::fit

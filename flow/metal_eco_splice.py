@@ -13,7 +13,7 @@ CHANGE_LAYERS = {"M1", "V1", "M2", "V2", "M3", "V3", "M4"}
 ROUTE_PREFIX = "metal_eco_route_"
 TARGET_PREFIX = "metal_eco_target_"
 TARGET_LAYERS = {"M2", "M3", "M4"}
-TARGET_LENGTH = 100
+TARGET_LENGTH = 300
 STUB_REACH = 25000
 
 
@@ -481,7 +481,8 @@ def via_spot(element, cut):
 def trim(name, routes, elements, shapes, kept, lost):
     # Return the items that served only the pins taken off, and the stubs
     # Items on V4 and above never go, so a lost pin that the upper layers
-    # serve leaves the lowest V4 via with its M4 landing as a stub.
+    # serve leaves each V4 via that its wiring met as a stub with its M4
+    # landing, at the end of an upper wire or along it.
     patches = {i for i, route in enumerate(routes) if " RECT " in route}
     neighbours, touches = graph(elements, shapes, patches)
     anchored = {i for i, element in enumerate(elements) if touches[i] & kept or upper(element)}
@@ -509,7 +510,10 @@ def trim(name, routes, elements, shapes, kept, lost):
         edge = set().union(*(neighbours[i] for i in own)) - removed if own else set()
         for index in sorted(edge):
             live = neighbours[index] - removed - patches
-            if upper(elements[index]) and not touches[index] & kept and len(live) <= 1:
+            if not upper(elements[index]) or touches[index] & kept or index in {item[0] for item in stubs}:
+                continue
+            landing = any(layer == "M4" for layer, _ in elements[index])
+            if len(live) <= 1 or landing and all(upper(elements[other]) for other in live):
                 stubs.append((index, pin_key))
     return removed, stubs, patches
 
@@ -614,8 +618,10 @@ def plan_changes(args):
 
         # Find the places where new links can join the kept wiring
         # A link joins the kept wiring where it passes on M2 to M4, and not
-        # at a crowded cell pin. A stub left under the upper layers must be
-        # joined, or it stays a dead end.
+        # at a crowded cell pin. Segments under TARGET_LENGTH are passed
+        # over because their own vias at both ends can leave the router a
+        # single way in, next to another net. A stub left under the upper
+        # layers must be joined, or it stays a dead end.
         spots = []
         for position, element in enumerate(keep_elements):
             if position in keep_patches or len(element) != 1:
@@ -693,10 +699,21 @@ def plan_changes(args):
                 groups = defaultdict(list)
                 for pin_key in sorted(gained):
                     groups[parent[root(pin_key)][2]].append(pin_key)
-                for position, layer, box, finding in stub_spots:
+
+                # Give each stub that no pin chose a pin of its own
+                # The stubs of a net are joined above M4 already, so a group
+                # that reached two of them would close a loop. Each such stub
+                # takes the gained pin nearest to it from a group that keeps
+                # another pin.
+                for position, layer, box, finding in sorted(stub_spots, key=lambda spot: spot[0]):
                     target = (position, layer, box)
                     if target not in groups:
-                        pin_key = min(gained, key=lambda k: (box_distance(points[k], box), k))
+                        donors = [k for group in groups.values() if len(group) > 1 for k in group]
+                        if not donors:
+                            errors.append(f"{name}: too few gained pins for the stub of {finding['pin']}; choose another change")
+                            finding["link"] = None
+                            continue
+                        pin_key = min(donors, key=lambda k: (box_distance(points[k], box), k))
                         for group in groups.values():
                             if pin_key in group:
                                 group.remove(pin_key)
@@ -704,8 +721,7 @@ def plan_changes(args):
                     finding["link"] = [f"{i}/{p}" for i, p in groups[target]]
                     finding["distance"] = min(box_distance(points[k], box) for k in groups[target]) / 1000
                 for target, group in sorted(groups.items(), key=lambda item: item[0][0]):
-                    if group:
-                        clusters.append({"pins": sorted(group), "target": target})
+                    clusters.append({"pins": sorted(group), "target": target})
 
         route_names = []
         targets = {}
@@ -717,10 +733,8 @@ def plan_changes(args):
             if cluster["target"] is not None:
                 position, layer, box = cluster["target"]
                 targets[position] = (scratch, layer, box)
-                plan["targets"][scratch] = [layer, list(box)]
-                for _, _, stub_box, finding in stub_spots:
-                    if stub_box == box:
-                        plan["targets"][scratch].append(finding["centre"])
+                centre_point = next((f["centre"] for spot, _, _, f in stub_spots if spot == position), None)
+                plan["targets"][scratch] = {"position": position, "layer": layer, "box": list(box), "centre": centre_point}
         if clusters and clusters[0]["target"] is None:
             held = []
             held_pins = []
@@ -814,6 +828,60 @@ def inside(box, outer):
     return outer[0] <= box[0] and outer[1] <= box[1] and box[2] <= outer[2] and box[3] <= outer[3]
 
 
+def segment(route):
+    # Return a plain two-point wire as its layer, track and span
+    match = re.fullmatch(r"(\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", route.strip())
+    if not match:
+        return None
+    x1, y1 = int(match[2]), int(match[3])
+    x2 = x1 if match[4] == "*" else int(match[4])
+    y2 = y1 if match[5] == "*" else int(match[5])
+    if y1 == y2 and x1 != x2:
+        return (match[1], ("y", y1), (min(x1, x2), max(x1, x2)))
+    if x1 == x2 and y1 != y2:
+        return (match[1], ("x", x1), (min(y1, y2), max(y1, y2)))
+    return None
+
+
+def merge_runs(routes, kept=None):
+    # Return the routes with the wires that overlap on one track made one,
+    # and whether the kept segment given went into such a wire
+    runs = defaultdict(list)
+    for route in routes:
+        wire = segment(route)
+        if wire:
+            runs[wire[:2]].append((wire[2], route))
+    if kept:
+        runs[kept[:2]].append((kept[2], None))
+    gone = set()
+    added = []
+    kept_merged = False
+    for (layer, track), items in sorted(runs.items()):
+        items.sort(key=lambda item: (item[0], item[1] or ""))
+        clusters = []
+        for span, route in items:
+            if clusters and span[0] < clusters[-1][0][1]:
+                low, high = clusters[-1][0]
+                clusters[-1][0] = (low, max(high, span[1]))
+                clusters[-1][1].append(route)
+            else:
+                clusters.append([span, [route]])
+        for span, members in clusters:
+            if len(members) < 2:
+                continue
+            gone |= {route for route in members if route is not None}
+            kept_merged |= None in members
+            added.append(segment_route((layer, track, span)))
+    return [route for route in routes if route not in gone] + added, kept_merged
+
+
+def segment_route(wire):
+    layer, (axis, track), (low, high) = wire
+    if axis == "y":
+        return f"{layer} ( {low} {track} ) ( {high} * )"
+    return f"{layer} ( {track} {low} ) ( * {high} )"
+
+
 def splice(args):
     lef = load_lef(args.lef)
     base = Def(args.base)
@@ -821,28 +889,38 @@ def splice(args):
     with open(args.plan) as handle:
         plan = json.load(handle)
     new_routes = defaultdict(list)
+    dropped = defaultdict(set)
     for scratch, name in plan["routes"].items():
         if scratch not in routed.nets:
             fail(f"route group {scratch} of {name} is missing from the routed layout")
-        # Drop the router's wire laid within the kept wiring it joins
-        # A wire that runs on past the kept segment is kept whole. Cut back
-        # to the segment's end, it would leave a short end that breaks the
-        # end-of-line rules.
         target = plan["targets"].get(scratch)
+
+        # Drop the router's wire laid within the kept wiring it joins
+        routes = []
         for route in routed.nets[scratch].routes:
             shapes, via = route_shapes(route, lef)
-            if target and not via and all(layer == target[0] and inside(box, target[1]) for layer, box in shapes):
+            if target and not via and all(layer == target["layer"] and inside(box, target["box"]) for layer, box in shapes):
                 continue
-            new_routes[name].append(route)
+            routes.append(route)
+
+        # Merge a wire that runs along the kept segment into one with it
+        # The router's check marks two wires over each other on one track
+        # as an overlap. Cut back to the segment's end, the router's wire
+        # would leave a short end that breaks the end-of-line rules.
+        if target and target["centre"] is None:
+            kept = segment(plan["nets"][name]["keep"][target["position"]])
+            routes, kept_merged = merge_runs(routes, kept)
+            if kept_merged:
+                dropped[name].add(target["position"])
 
         # Join each link end on a stub to the centre of its via
         # The router's check joins wires at their centre lines, so a link
         # that ends elsewhere on the landing counts as a dead end. A wire
         # end moves to the centre, and a via gets a short wire to it.
-        if target and len(target) == 3:
-            layer, box, (x, y) = target
+        if target and target["centre"] is not None:
+            layer, box, (x, y) = target["layer"], target["box"], target["centre"]
             joined = []
-            for route in new_routes[name]:
+            for route in routes:
                 words = route.replace("(", " ").replace(")", " ").split()
                 shapes, via = route_shapes(route, lef)
                 if " RECT " in route or not any(shape_layer == layer for shape_layer, _ in shapes):
@@ -863,7 +941,8 @@ def splice(args):
                     points.append(point)
                 (x1, y1), (x2, y2) = points
                 joined.append(f"{layer} ( {x1} {y1} ) ( {x2 if x2 != x1 else '*'} {y2 if y2 != y1 else '*'} )")
-            new_routes[name] = joined
+            routes = merge_runs(joined)[0]
+        new_routes[name].extend(routes)
     plan["new"] = dict(new_routes)
     start, end = base.section["NETS"]
     names = [n for n in base.order if n not in plan["removed"]] + plan["created"]
@@ -876,7 +955,8 @@ def splice(args):
                 continue
             entry = plan["nets"][name]
             pins = [tuple(p) for p in entry["pins"]]
-            net = Net(name, pins, entry["use"], entry["keep"] + new_routes[name], entry["extra"])
+            keep = [route for position, route in enumerate(entry["keep"]) if position not in dropped[name]]
+            net = Net(name, pins, entry["use"], keep + new_routes[name], entry["extra"])
             out.write(net.text())
         out.write("\n".join(base.lines[end:]))
     with open(args.plan, "w") as handle:

@@ -47,7 +47,7 @@ SHELL := /bin/bash
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
 	check-vt-share-case check-utilization-case check-spares-case check-views-case check-cases programs programs-case derive \
 	clock-report clock-report-case timing-exceptions timing-exceptions-case \
-	records cell-classes sram-margin worst-paths worst-paths-case \
+	records cell-classes sram-margin worst-paths worst-paths-case touched-paths \
 	mutant-proofs mutant-proofs-case log-warnings log-warnings-case derivative-function
 
 all: place
@@ -199,7 +199,26 @@ signoff: views $(RESULTS)/synth.v
 	exit $$status
 
 # Run records of the routed layout and its sign-off run
-records: cell-classes sram-margin worst-paths worst-paths-case
+records: cell-classes sram-margin worst-paths worst-paths-case touched-paths
+
+# Worst paths through the pins of the metal change, before and after
+# Both layouts are timed on the flow's own parasitics, one corner a session.
+TOUCHED_DIR := $(RESULTS)/touched
+touched-paths: $(RESULTS)/final.gds $(BASE_RESULTS)/final.gds
+	@echo "== paths through the metal change"
+	@mkdir -p $(TOUCHED_DIR)
+	for layout in base new; do \
+	  dir=$$([ $$layout = base ] && echo $(BASE_RESULTS) || echo $(RESULTS)); \
+	  for corner in SS FF; do \
+	    spef=$$([ $$corner = SS ] && echo slow || echo fast); \
+	    TOUCH_CORNER=$$corner TOUCH_DB=$$dir/final.odb TOUCH_SPEF=$$dir/tsmux_$$spef.spef TOUCH_CHANGES=$(METAL_CHANGES) \
+	      TOUCH_OUT=$(TOUCHED_DIR)/$${layout}_$$corner.tsv $(LAYOUT) scripts/report_touched_paths.tcl \
+	      > $(TOUCHED_DIR)/$${layout}_$$corner.log 2>&1 || { tail -5 $(TOUCHED_DIR)/$${layout}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/touched_paths_table.py --title "Paths through metal revision 1, $(BASE_NAME_$(CONFIG))" \
+	  --base-setup $(TOUCHED_DIR)/base_SS.tsv --base-hold $(TOUCHED_DIR)/base_FF.tsv \
+	  --new-setup $(TOUCHED_DIR)/new_SS.tsv --new-hold $(TOUCHED_DIR)/new_FF.tsv --out $(RECORDS)/metal_paths.rst
 
 cell-classes: $(RESULTS)/final.odb $(BASE_RESULTS)/final.gds $(RESULTS)/tsmux_fast.spef
 	@echo "== cells by class"

@@ -225,8 +225,9 @@ is listed in the project's pending items.
        ``ing_tdest`` has no index above 63.
      - high
      - None in the design. The bench expects one error for each segment
-       that it sent, so it adds the two only below 59 programs, and notes
-       at 64 that a 6-bit ``ing_tdest`` has no index above the block's.
+       that it sent. From 59 to 63 programs it sends the segments to
+       program 63, and at 64 it sends none and notes that a 6-bit
+       ``ing_tdest`` has no index above the block's.
      - sign-off bench, coverage, mutant and gate-level checks of
        ``tsmux_p64`` in run ``signoff-10`` (12 of 12 runs pass)
    * - R18

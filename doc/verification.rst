@@ -106,7 +106,12 @@ Every run checks everything in `Checks`_ for all the traffic it makes. The
 table gives what each run adds. The wall times are those of the release run
 ``signoff-6``, each for one run of the sign-off command's Verilator build on
 one core. The twelve runs of ``design.json`` took 29.1 s together, against
-the sign-off command's budget of 40 s.
+the sign-off command's budget of 40 s. The ``resets`` run has since gained
+the kept rates and the status sweep. Its time is from a later build of the
+same kind on a busier machine, where it took 3.3 s against 1.5 s for the
+run without those cases. There the derivative's twelve runs took 42 s
+together, over the budget, which slows the mutant and gate-level checks
+but fails none.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +151,30 @@ the sign-off command's budget of 40 s.
        changes nothing, and a misaligned one, which sets the sticky bit that
        a status read clears. A second misaligned pulse is followed by an
        ``IDENTITY`` read and a status read, which must still find the bit
-       set. Ends with a drain.
-     - 58 us
-     - 1.2 s
+       set. The first status read of the run must find it clear, since the
+       only pulse before it came in reset. Then misaligned pulses sampled from 4 cycles before to 7 cycles
+       after the edge at which the port takes a ``STATUS`` beat, the three
+       misaligned phases in turn and all three where the pulse meets the
+       decode, each followed by a second ``STATUS``. Exactly one of the two
+       replies must report each pulse, the first whose decode cycle begins
+       after the cycle in which the port register holds it. After a drain,
+       16 streams at 4,000 and a core reset alone of 8 cycles: ``RATE``
+       5,409 on stream 5 must be rejected, 4,900 accepted, and then 4,509 on
+       stream 6 rejected, each sum counting the 15 kept rates, and over 256
+       slots every stream must carry its rate within one packet while a
+       status read finds a free slot. Last, 16 streams at 4,088 (sum
+       65,408), a core reset alone of 8 cycles and ``RATE`` 8,176 on stream
+       0, which must be rejected with status bit 2 and answered. Then an
+       egress reset alone, which clears the rates, so that 60,000 on stream
+       0 in the first cycle after it must be accepted and 5,409 on stream 1
+       rejected. Three egress resets 0, 16 and 32 cycles after a packet of 8
+       ``RATE`` commands, after each of which no stream may send for 20
+       slots. Last, four core resets, each as the reply to 16 ``RATE``
+       commands on idle streams leaves, the packet starting in each quarter
+       of a slot in turn, so that some reset comes while rates are still on
+       their way to the egress. Every stream must then send at its rate.
+     - 181 us
+     - 3.3 s
    * - ``reset_sweep``
      - ``rst_core_n``, ``rst_pkt_n`` and ``rst_eg_n`` at their minimum
        lengths, each asserted once in each of the four ``clk_core`` cycles
@@ -239,7 +265,7 @@ the sign-off command's budget of 40 s.
      - Review cases S1, S4 and S5: credits seen 400 cycles late by the
        sender; each protocol error of the interface document once, on
        programs of their own, with the ingress error count rising by exactly
-       one for each error sent (14, or 12 from 59 programs on), where a
+       one for each error sent (14, or 12 at 64 programs), where a
        segment without a credit goes into a full ring three times in a row,
        the last while the sender's count is below zero, and the same on
        every program from 32 up; the opcodes 0x87 and 0x08, which must stay
@@ -485,10 +511,14 @@ runs every run of the list on it, at the RTL and on both netlists.
 ``tools/``, and also synthesizes the block at that count.
 
 The ``protocol`` run sends its two data segments for program
-``PROGRAMS_DEFAULT + 5`` (53 at 48 programs) only where that index is below
-64, and expects one ingress error for each segment that it sent. From 59
-programs on it sends none and expects 12 errors, and at 64 it notes that a
-6-bit ``ing_tdest`` has no index above the block's (design review R17).
+``PROGRAMS_DEFAULT + 5`` (53 at 48 programs), or for program 63 where that
+index does not exist (59 to 63 programs), and expects one ingress error for
+each. At 64 programs it sends none and expects 12 errors, and it notes that a
+6-bit ``ing_tdest`` has no index above the block's (design review R17). The
+unit that follows on the program whose index differs only in bit 5 is sent
+only where that program is one of the run's protocol programs (16 to 25), so
+from 53 programs on the run notes that a block which drops bit 5 of
+``ing_tdest`` passes it.
 
 The sign-off command draws its mutants from the RTL that it reads, so the
 derivative gets a draw of its own. Two of its mutants survived the bench of
@@ -526,6 +556,9 @@ What is not checked
   they cost only while alike packets are built one a slot. Where packets are
   built ahead of their slots, the documents give the bandwidth only as an
   average, and no run measures it.
+- A ``RATE`` command taken while the egress is still in reset. The
+  interface document does not give its outcome, and every run writes rates
+  from the first cycle after the egress leaves reset.
 - The PCR mirror while a reload runs. The time base is invalid then and the
   mirror is loaded again before it becomes valid, so the surviving mutant
   that advances the mirror during a reload changes nothing at the ports.

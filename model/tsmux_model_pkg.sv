@@ -369,7 +369,9 @@ package tsmux_model_pkg;
     return beat;
   endfunction
 
-  // Stream rates as the configuration controller checks them
+  // Stream rates as the configuration controller checks them. Only an
+  // egress reset clears them: after a core reset alone the kept rates still
+  // count toward the sum.
   class rate_table;
     int rates[STREAMS];
 
@@ -399,6 +401,16 @@ package tsmux_model_pkg;
       return 1'b0;
     endfunction
   endclass
+
+  // Whether a STATUS reports a misaligned div_sync pulse. The port register
+  // holds the pulse in the clk_core cycle that begins at the sampling edge,
+  // and the STATUS is decoded in the cycle that begins two edges after the
+  // port takes its beat. A STATUS decoded in a later cycle than the
+  // register's reports the pulse. One decoded in that cycle or earlier does
+  // not, and since the set wins over the clear, the next STATUS reports it.
+  function automatic bit status_reports_pulse(longint sampled_edge, longint taken_edge);
+    return taken_edge + 2 > sampled_edge;
+  endfunction
 
   // Leaky bucket held as headroom, in 1/256 byte
   class leaky_bucket;

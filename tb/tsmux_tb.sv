@@ -122,6 +122,18 @@ module tsmux_tb;
     end
   end
 
+  // Edge that last sampled div_sync high, and the phase of the cycle in
+  // which the port register holds it
+  longint pulse_edge  = -1;
+  int     pulse_phase = 0;
+
+  always @(posedge clk_core) begin
+    if (div_sync === 1'b1) begin
+      pulse_edge  = core_cycle;
+      pulse_phase = (int'(phase) + 1) % 4;
+    end
+  end
+
   // System time count, on clk_core in test mode
   assign stc_tree = test_mode ? clk_core : clk_stc;
 
@@ -933,6 +945,303 @@ module tsmux_tb;
     end
   endtask
 
+  // Raise div_sync so that the clk_core edge numbered sample_edge samples it
+  task automatic pulse_at(longint sample_edge);
+    do begin
+      @(posedge clk_core);
+      #0.2;
+    end while (core_cycle < sample_edge);
+    div_sync = 1'b1;
+    @(posedge clk_core);
+    #0.2;
+    div_sync = 1'b0;
+  endtask
+
+  // A misaligned pulse sampled lead cycles after the edge at which the port
+  // takes a STATUS beat, then a second STATUS. Exactly one of the two
+  // replies must report the pulse, the one that the model names.
+  task automatic status_pulse_trial(int lead, int wanted_phase);
+    config_packet probe;
+    config_packet next;
+    longint taken;
+    longint sampled;
+    bit expected;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      wait_config_idle();
+      hold_data = 1'b1;
+      core_cycles(24);
+      #0.3;
+
+      // Plan the beat so that the register holds the pulse in the wanted phase
+      taken = core_cycle + 16;
+      while ((int'(phase) + int'(taken + lead - core_cycle) + 1) % 4 != wanted_phase) begin
+        taken++;
+      end
+      sampled = taken + lead;
+      probe = new_config();
+      add_command(probe, OP_STATUS, 0, 64'd0);
+      probe.not_before = taken - 1;
+      queue_config(probe);
+      pulse_at(sampled);
+      while (probe.last_beat_cycle < 0) begin
+        core_cycles(1);
+      end
+      hold_data = 1'b0;
+
+      // The second STATUS clears whatever the first left
+      wait_reply(probe);
+      next = new_config();
+      add_command(next, OP_STATUS, 0, 64'd0);
+      queue_config(next);
+      wait_reply(next);
+      if (probe.last_beat_cycle != taken || pulse_edge != sampled || pulse_phase != wanted_phase) begin
+        note($sformatf("STATUS beat taken at cycle %0d and pulse sampled at %0d in phase %0d, planned %0d, %0d and %0d; trying again",
+                       probe.last_beat_cycle, pulse_edge, pulse_phase, taken, sampled, wanted_phase));
+        continue;
+      end
+      expected = status_reports_pulse(sampled, taken);
+      if (probe.answer[64 + STATUS_MISALIGNED] != expected || next.answer[64 + STATUS_MISALIGNED] == expected) begin
+        fail($sformatf("div_sync pulse in phase %0d sampled %0d cycles after the STATUS beat: misaligned %0d in its reply and %0d in the next, expected %0d and %0d",
+                       wanted_phase, lead, probe.answer[64 + STATUS_MISALIGNED],
+                       next.answer[64 + STATUS_MISALIGNED], expected, !expected));
+      end
+      return;
+    end
+    fail($sformatf("STATUS beat and div_sync pulse %0d cycles apart could not be placed in 3 attempts", lead));
+  endtask
+
+  // Sweep the pulse from 4 cycles before the STATUS beat to 7 after, past
+  // the decode two cycles after the beat, in every misaligned phase where it
+  // meets the decode
+  task automatic status_pulse_sweep();
+    int phases[3];
+    logic [63:0] status;
+    phases = '{3, 0, 1};
+    note("misaligned div_sync pulses from 4 cycles before a STATUS beat to 7 after it");
+    read_status(status);
+    for (int lead = -4; lead <= 7; lead++) begin
+      status_pulse_trial(lead, phases[(lead + 4) % 3]);
+    end
+    status_pulse_trial(2, phases[1]);
+    status_pulse_trial(2, phases[2]);
+    note("pulse sweep done, 14 trials");
+  endtask
+
+  // Core reset alone with every program idle, from a random phase
+  task automatic core_reset_alone(int length);
+    wait_config_idle();
+    to_phase(random_range(0, 3));
+    rst_core_n = 1'b0;
+    note($sformatf("core reset alone for %0d cycles, rates kept", length));
+    retire_boards();
+    #(length * period_ns);
+    rst_core_n = 1'b1;
+    core_cycles(4);
+  endtask
+
+  // One RATE command, with its expected outcome from the kept rates
+  function automatic config_packet rate_packet(int stream, int rate, output int sum);
+    config_packet packet;
+    sum = block_rates.sum() - block_rates.rates[stream] + rate;
+    packet = new_config();
+    add_command(packet, OP_RATE, stream, 64'(rate));
+    return packet;
+  endfunction
+
+  function automatic void check_rate_reply(config_packet packet, int stream, int rate, int sum);
+    if (packet.answered && packet.answer[16 + RATE_SUM] != packet.status[RATE_SUM]) begin
+      fail($sformatf("RATE %0d on stream %0d after the reset was %s, the rates give a sum of %0d",
+                     rate, stream, packet.status[RATE_SUM] ? "accepted" : "rejected", sum));
+    end
+  endfunction
+
+  // Stream counts against the kept rates over some slots, with a STATUS
+  // that must find a free slot
+  task automatic measure_rates(int slots);
+    config_packet probe;
+    int served;
+    int expected;
+    probe = new_config();
+    add_command(probe, OP_STATUS, 0, 64'd0);
+    measure_done = 1'b0;
+    measure_request = slots;
+    while (!measure_active) begin
+      core_cycles(4);
+    end
+    queue_config(probe);
+    while (!measure_done) begin
+      core_cycles(4);
+    end
+    foreach (measure_program[s]) begin
+      served = measure_program[s] + measure_null[s];
+      expected = (block_rates.rates[s] * slots) / RATE_ONE;
+      if (served < expected - 1 || served > expected + 1) begin
+        fail($sformatf("stream %0d: %0d packets in %0d slots after the core reset, its kept rate %0d gives %0d",
+                       s, served, slots, block_rates.rates[s], expected));
+      end
+    end
+    wait_reply(probe, real'(reply_wait_limit) * SLOT_NS);
+  endtask
+
+  // An egress reset while RATE commands are on their way to the egress
+  // clears them too, so no stream may fall due until RATE is written again.
+  // The reset follows the last RATE beat by 0 to 32 cycles, across the
+  // clk_eg cycles in which the commands are sent one a cycle.
+  task automatic rates_at_egress_reset();
+    config_packet packet;
+    note("egress resets while RATE commands are on their way to the egress");
+    for (int delay = 0; delay <= 32; delay += 16) begin
+      wait_config_idle();
+      packet = new_config();
+      for (int s = 0; s < 8; s++) begin
+        add_command(packet, OP_RATE, s, 64'(2000 + 16 * delay + s));
+      end
+      queue_config(packet);
+      while (packet.last_beat_cycle < 0) begin
+        core_cycles(1);
+      end
+      core_cycles(delay);
+      rst_eg_n = 1'b0;
+      #(32 * period_ns);
+      block_rates.clear();
+      transport_forbidden = 1'b1;
+      rst_eg_n = 1'b1;
+
+      // A due of a rate from before the reset would leave within 5 slots
+      wait_ns(20.0 * SLOT_NS);
+      wait_reply(packet);
+      uniform_rates(3000, 1'b1);
+    end
+  endtask
+
+  // A core reset alone as the reply to 16 RATE commands leaves, while the
+  // last of them may still be on their way to the egress, one a clk_eg
+  // cycle. The rates are kept, so every stream must then be served. The
+  // packet starts in each quarter of a slot in turn, so that in some trial
+  // the reply leaves in the first slot that it can take.
+  task automatic rates_at_core_reset();
+    int rates[STREAMS];
+    int served[STREAMS];
+    config_packet packet;
+    real start;
+    note("core resets as the reply to 16 RATE commands leaves");
+    for (int offset = 0; offset < SLOT_EDGES; offset += SLOT_EDGES / 4) begin
+      foreach (rates[s]) begin
+        rates[s] = 0;
+      end
+      set_rates(rates, 1'b1);
+      wait_config_idle();
+      wait_ns(8.0 * SLOT_NS);
+      packet = new_config();
+      for (int s = 0; s < STREAMS; s++) begin
+        add_command(packet, OP_RATE, s, 64'd4000);
+      end
+      packet.not_before = boundary_from(core_cycle + SLOT_EDGES) + offset;
+      queue_config(packet);
+
+      // Assert the reset in the cycle after the reply is seen
+      start = $realtime;
+      while (!packet.answered && $realtime - start < real'(reply_wait_limit) * SLOT_NS) begin
+        core_cycles(1);
+      end
+      if (!packet.answered) begin
+        fail("no reply to 16 RATE commands on idle streams");
+        return;
+      end
+      #0.3;
+      rst_core_n = 1'b0;
+      note($sformatf("core reset %0d cycles after the last RATE beat, as its reply leaves",
+                     core_cycle - packet.last_beat_cycle));
+      retire_boards();
+      #(8 * period_ns);
+      rst_core_n = 1'b1;
+
+      // Each stream has a due every 16.4 slots
+      foreach (served[s]) begin
+        served[s] = stream_packets[s] + stream_nulls[s];
+      end
+      wait_ns(40.0 * SLOT_NS);
+      foreach (served[s]) begin
+        if (stream_packets[s] + stream_nulls[s] - served[s] < 1) begin
+          fail($sformatf("stream %0d: %0d packets in 40 slots after a core reset, its kept rate 4000 gives 2",
+                         s, stream_packets[s] + stream_nulls[s] - served[s]));
+        end
+      end
+    end
+  endtask
+
+  // A core reset alone keeps the stream rates, so the rate sum still counts
+  // them: a change that fits only without them is rejected, and the egress
+  // goes on serving every stream at its rate. An egress reset clears them.
+  task automatic kept_rates();
+    config_packet packets[3];
+    config_packet packet;
+    int streams[3];
+    int rates[3];
+    int sums[3];
+    note("rate sum after a core reset alone: 16 streams at 4000");
+    uniform_rates(4000, 1'b1);
+    core_reset_alone(8);
+
+    // 5409 fits only without the 15 kept rates, 4900 fits with them, and
+    // 4509 on stream 6 fits only without stream 5's new rate
+    streams = '{5, 5, 6};
+    rates = '{5409, 4900, 4509};
+    foreach (packets[i]) begin
+      packets[i] = rate_packet(streams[i], rates[i], sums[i]);
+      queue_config(packets[i]);
+    end
+    foreach (packets[i]) begin
+      wait_reply(packets[i], real'(reply_wait_limit) * SLOT_NS);
+      check_rate_reply(packets[i], streams[i], rates[i], sums[i]);
+    end
+    wait_ns(20.0 * SLOT_NS);
+    measure_rates(256);
+
+    // Interface case: the full sum of 65408 kept through the reset
+    note("16 streams at 4088, sum 65408, a core reset alone, then RATE 8176 on stream 0");
+    uniform_rates(4088, 1'b1);
+    core_reset_alone(8);
+    packet = rate_packet(0, 8176, sums[0]);
+    queue_config(packet);
+    wait_reply(packet, real'(reply_wait_limit) * SLOT_NS);
+    check_rate_reply(packet, 0, 8176, sums[0]);
+
+    // Without a reply the egress has more dues than slots and no reply can
+    // leave until rst_eg_n, so the run ends here
+    if (!packet.answered) begin
+      finish_run();
+    end
+
+    // An egress reset alone clears the rates, so 60000 fits only without
+    // the old ones, and 5409 on stream 1 must count the new one. The first
+    // command goes in the first cycle after the egress leaves reset.
+    wait_config_idle();
+    to_phase(random_range(0, 3));
+    rst_eg_n = 1'b0;
+    note("egress reset alone for 32 cycles, rates cleared");
+    #(32 * period_ns);
+    block_rates.clear();
+    streams = '{0, 1, 1};
+    rates = '{60000, 5409, 5000};
+    foreach (packets[i]) begin
+      packets[i] = rate_packet(streams[i], rates[i], sums[i]);
+      queue_config(packets[i]);
+    end
+    packets[0].exclusive = 1'b1;
+    packets[0].not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    packets[0].lifts_transport_ban = 1'b1;
+    transport_forbidden = 1'b1;
+    rst_eg_n = 1'b1;
+    at_divided_release(4, packets[0]);
+    foreach (packets[i]) begin
+      wait_reply(packets[i], real'(reply_wait_limit) * SLOT_NS);
+      check_rate_reply(packets[i], streams[i], rates[i], sums[i]);
+    end
+    rates_at_egress_reset();
+    rates_at_core_reset();
+  endtask
+
   //--------------------------------------------------------------------------
   // Raw segments for the protocol cases
 
@@ -1130,6 +1439,11 @@ module tsmux_tb;
       fail($sformatf("ingress error count %0d after one segment with no access unit open", status[15:0]));
     end
 
+    // The power-up pulse came in reset, so no pulse has been ignored yet
+    if (status[STATUS_MISALIGNED] !== 1'b0) begin
+      fail($sformatf("misaligned bit %b before any div_sync pulse outside reset", status[STATUS_MISALIGNED]));
+    end
+
     core_reset(random_range(8, 20), random_range(0, 3), 1'b1, 32, 16);
     wait_ns(4000.0);
     pkt_reset(random_range(16, 40), random_range(0, 3), 1'b0);
@@ -1144,8 +1458,10 @@ module tsmux_tb;
       fail("time base not valid after the offset that followed the stc reset");
     end
     div_sync_checks();
+    status_pulse_sweep();
     wait_ns(2000.0);
     drain(60000.0);
+    kept_rates();
   endtask
 
   // With +sweeps=N the sweep repeats, each time with the draws of the next seed
@@ -2373,16 +2689,14 @@ module tsmux_tb;
     int moved;
     int neighbour;
     sent = 0;
-    if (PROGRAM_COUNT + 5 >= PROGRAMS) begin
-      if (PROGRAM_COUNT == PROGRAMS) begin
-        note($sformatf("a %0d-bit ing_tdest has no program index above the block's %0d: no data segments sent",
-                       $clog2(PROGRAMS), PROGRAM_COUNT));
-      end else begin
-        note("no program index above the block's for data segments");
-      end
+    if (PROGRAM_COUNT == PROGRAMS) begin
+      note($sformatf("a %0d-bit ing_tdest has no program index above the block's %0d: no data segments sent",
+                     $clog2(PROGRAMS), PROGRAM_COUNT));
       return;
     end
-    rogue_program = PROGRAM_COUNT + 5;
+
+    // Take the highest index where five above the programs does not exist
+    rogue_program = smaller(PROGRAM_COUNT + 5, PROGRAMS - 1);
     note($sformatf("data segments for program %0d with traffic on programs 0 to 15", rogue_program));
 
     // Note every program that holds all its credits and sends nothing
@@ -2456,6 +2770,9 @@ module tsmux_tb;
       segment.keep.push_back(16'hFFFF);
       add_payload(segment, unit, 0, unit.payload_beats());
       raw_queue.push_back(segment);
+    end else begin
+      note($sformatf("program %0d, which differs from program %0d only in bit 5, has no board: no unit goes to it, so a block that drops bit 5 of ing_tdest passes here",
+                     neighbour, rogue_program));
     end
   endtask
 
@@ -2816,7 +3133,7 @@ module tsmux_tb;
     case (test)
       "workload":      watchdog_ns = 250000.0;
       "pcr":           watchdog_ns = 150000.0;
-      "resets":        watchdog_ns = 200000.0;
+      "resets":        watchdog_ns = 400000.0;
       "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
       "pkt_resets":    watchdog_ns = 400000.0;
       "review_ring":   watchdog_ns = 150000.0;

@@ -65,11 +65,15 @@ module clock_gen (
   end
 
   // Record a pulse that finds the phase off the aligned value
+  // A pulse in the cycle of a STATUS that clears the bit sets it again, so
+  // that the next STATUS reports it.
   always_ff @(posedge clk_core) begin
-    if (rst_core || misaligned_clear) begin
+    if (rst_core) begin
       misaligned_q <= 1'b0;
     end else if (div_sync_q && !divided_in_reset && (phase_q != 2'd2)) begin
       misaligned_q <= 1'b1;
+    end else if (misaligned_clear) begin
+      misaligned_q <= 1'b0;
     end
   end
 

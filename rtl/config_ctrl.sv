@@ -178,8 +178,10 @@ module config_ctrl
   assign rate_accept   = command && is_rate && rate_fits;
   assign rate_reject   = command && is_rate && !rate_fits;
 
+  // Keep the rates through a core reset alone, as the egress keeps its own,
+  // so that the sum still counts them
   always_ff @(posedge clk) begin
-    if (rst || eg_in_reset) begin
+    if (eg_in_reset) begin
       rate_q     <= '0;
       rate_sum_q <= '0;
     end else if (rate_accept) begin
@@ -199,8 +201,9 @@ module config_ctrl
     end
   end
 
+  // A rate taken before a core reset is still sent to the egress once
   always_ff @(posedge clk) begin
-    if (rst || eg_in_reset) begin
+    if (eg_in_reset) begin
       rate_dirty_q <= '0;
     end else begin
       rate_dirty_q <= (rate_dirty_q & ~(eg_last ? rate_lowest : 16'd0))
@@ -210,7 +213,7 @@ module config_ctrl
 
   always_ff @(posedge clk) begin
     if (eg_last) begin
-      if (rst || eg_in_reset) begin
+      if (eg_in_reset) begin
         rate_valid_q  <= 1'b0;
         rate_stream_q <= '0;
         rate_value_q  <= '0;

@@ -231,8 +231,11 @@ module config_ctrl_tb;
     end
   endtask
 
+  // Hold the egress in reset too, as at power-up, since only its reset
+  // clears the stream rates
   task automatic reset_all();
     rst             = 1'b1;
+    eg_reset_drive  = 1'b1;
     cfg_valid       = 1'b0;
     cfg_data        = '0;
     cfg_first       = 1'b0;
@@ -245,7 +248,8 @@ module config_ctrl_tb;
     cycles(10);
     @(posedge clk);
     rst <= 1'b0;
-    cycles(2);
+    eg_reset_drive = 1'b0;
+    cycles(4);
     replies_seen.delete();
     offsets_seen.delete();
   endtask

@@ -66,8 +66,8 @@ the ``plusargs`` list of the bench in ``design.json``::
     signoff run signoff/tsmux.toml --only design,bench
 
 To run one case by hand, build the RTL of ``design.json``, the SRAM models in
-``tb/macros/``, the kit's models of the clock mux and clock gate cells, and the
-bench files in the order that ``design.json`` lists them (``RTL_FILES``
+``tb/macros/``, the kit's models of the clock mux, clock gate and tie cells, and
+the bench files in the order that ``design.json`` lists them (``RTL_FILES``
 below stands for its ``files``), then start the program with the run's
 plusargs::
 
@@ -75,7 +75,8 @@ plusargs::
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
       --top-module tsmux_tb -Mdir build/bench/obj -o tsmux_tb \
       $P/asap7sc7p5t_AO_RVT_TT_201020.v $P/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-      $P/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/macros/*.sv RTL_FILES \
+      $P/asap7sc7p5t_SEQ_RVT_TT_220101.v $P/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+      tb/macros/*.sv RTL_FILES \
       model/tsmux_model_pkg.sv tb/tsmux_tb_pkg.sv tb/ingress_sender.sv \
       tb/egress_monitor.sv tb/tsmux_tb.sv
     build/bench/obj/tsmux_tb +test=workload +seed=1

@@ -7,7 +7,10 @@ a reading of the plan and the statement of work, and the change of R10 was
 reviewed again in the same way (R11 to R13), as were the SRAM clock gates
 of release 1.1 (R14 to R16), the plan of the 64-program derivative
 (R17 and R18) and the plan of a base ready for metal-only changes, with
-its spare groups and revision field (R19 to R26). Each fault below was shown
+its spare groups and revision field (R19 to R26). Two defects of release 1.3
+that a reading of its RTL against the interface found (R27 and R28) were
+fixed by metal revision 1, and its change lists and RTL fix were reviewed
+before the change was signed off (R29 to R33). Each fault below was shown
 by a failing case, and the design carries the fix. The last column names the
 test or run that covers the case. A run named there that has not yet passed
 is listed in the project's pending items.
@@ -323,6 +326,76 @@ is listed in the project's pending items.
        0x08.
      - sign-off bench and mutant checks of both configurations; ``make
        programs``
+   * - R27
+     - Release 1.3 cleared the configuration controller's copy of the
+       stream rates and their sum in a core reset alone, while the egress
+       kept its rates. With all 16 streams at ``RATE`` 4088 (sum 65,408),
+       a core reset of 8 clk_core cycles and then ``RATE`` 8176 for stream
+       0 was accepted with status 0, although the egress then used 69,496.
+       Streams fell due more than once a slot, and configuration stalled
+       until ``rst_eg_n``.
+     - high
+     - The rates, their sum, the changed flags and the launch registers
+       are cleared only while clk_eg is in reset (metal revision 1). A chip
+       of metal revision 0 needs every rate written again after a core
+       reset alone, as the integration notes give.
+     - bench run ``resets`` (fails on release 1.3's RTL, runs/bench-1.4.rst);
+       equivalence of both metal layouts in ``signoff-14`` and
+       ``signoff-15``
+   * - R28
+     - In release 1.3 a ``STATUS`` decoded in the clk_core cycle in which
+       an ignored, misaligned ``div_sync`` pulse was sampled cleared the
+       sticky ``misaligned`` bit without reporting it, so that pulse was
+       never reported.
+     - low
+     - The pulse sets the bit with priority over the clear (metal revision
+       1), so the next ``STATUS`` reports it.
+     - bench run ``resets``, pulse sweep around a ``STATUS`` decode;
+       equivalence of both metal layouts
+   * - R29
+     - The first proofs of the change lists read a netlist patched by hand
+       and a connection-only DEF, and the lists changed after them.
+     - high
+     - The equivalence and RTL checks of sign-off read the routed layouts
+       that the metal stage writes from the committed lists.
+     - equivalence and RTL checks in ``signoff-14`` and ``signoff-15``
+   * - R30
+     - A core reset loses the reply of a ``RATE`` that has already taken
+       effect, both in the reset's first cycle and for a reply still
+       waiting in the FIFO, and software cannot read the rates back.
+     - medium
+     - The interface states the first case among the requests that meet,
+       and the integration notes tell software to write again every
+       ``RATE`` whose reply has not arrived; the same value is always
+       accepted.
+     - documents; bench run ``resets`` (core resets as 16 replies leave)
+   * - R31
+     - The power-up rule allowed the divided resets to be released 4
+       clk_core cycles after the ``div_sync`` pulse, before the divided
+       clocks have run, so the egress reset could be seen for no cycle.
+       With the fix it alone clears the controller's rates.
+     - medium
+     - The interface counts the minimum low times of ``rst_pkt_n`` and
+       ``rst_eg_n`` from the pulse (16 and 32 clk_core cycles).
+     - bench power-up (48 cycles after the pulse); ``make check-xprop``
+   * - R32
+     - A ``RATE`` taken while clk_eg is in reset is replied to as accepted
+       and then lost, which the interface did not say.
+     - medium
+     - The interface's reset table says so, and the bench leaves the case
+       out, as doc/verification.rst lists.
+     - documents
+   * - R33
+     - Size-1 spare gates drive loads that larger cells drove: a NOR2 into
+       a BUFx8 (block), a NAND2 into 14 scheduler inputs and a NOR2 into a
+       BUFx10 (derivative), and two spares in series over 47 um before
+       stream 0's changed flag (derivative).
+     - medium
+     - None needed: the paths through the change keep at least +112.9 ps
+       of setup and +57.0 ps of hold (runs/metal_paths.rst,
+       runs/tsmux_p64/metal_paths.rst), and no slew or capacitance limit is
+       missed.
+     - slack and electrical checks of ``signoff-14`` and ``signoff-15``
 
 Checked with no fault
 ---------------------
@@ -356,3 +429,12 @@ the equivalence of the revision tie cells across the RTL, the synthesized
 and the final netlists, the structure check's constant outputs (ports
 only), and scan shift and a random start with spares whose inputs and
 clocks are tied were worked through with no fault found.
+
+For metal revision 1, a core reset alone (a rate accepted before it still
+reaches the egress once), an egress reset alone and all resets in any
+order, the register inputs that lose the core reset in both netlists (310,
+all in ``config_ctrl``: ``rate_q`` 256, ``rate_sum_q`` 17,
+``rate_dirty_q`` 16, ``rate_value_q`` 16, ``rate_stream_q`` 4 and
+``rate_valid_q`` 1, and no scheduler, reply or ``cfg_ready`` register), the
+polarity of every new gate, and the scan, clock and clock gate pins, which
+no change list touches, were worked through with no fault found.

@@ -168,7 +168,47 @@ running, then one ``div_sync`` pulse at least 16 clk_core cycles after
 its divider as soon as it sees both resets low, before the divided logic has
 entered reset, so an earlier pulse can give that logic a short cycle. Repeat
 the sequence after scan test. The NoC sender must restart its segment credit counts
-at 4 for every program whenever ``rst_core_n`` is asserted.
+at 4 for every program whenever ``rst_core_n`` is asserted. A ``RATE`` whose
+reply has not arrived when ``rst_core_n`` is asserted may or may not have
+taken effect, so write it again after the reset.
+
+Metal revision 0
+----------------
+
+Release 1.4 is metal revision 1 of both configurations. It changes only the
+metal layers M1 to M4 and the vias V0 to V3 of the routed layouts of release
+1.3, and keeps their pins and outline. It fixes two defects of the
+configuration logic of release 1.3, which the specification describes under
+Configuration (D1) and Divider and phase (D2). Software tells the two apart
+by the metal revision field of the ``IDENTITY`` reply (data bits
+``[19:16]``), which reads 1 in release 1.4 and 0 in release 1.3. On a chip
+that reads 0, software must cover both defects as the table below gives. On
+metal revision 1 neither is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Defect
+     - Behaviour at metal revision 0
+     - What software must do
+   * - D1
+     - After a reset of clk_core alone, the configuration controller checks
+       a ``RATE`` against a sum of 0, although the egress keeps its rates.
+       A ``RATE`` can then take the real sum above 65,408 and still be
+       accepted, after which the egress falls behind its dues and
+       configuration stalls until ``rst_eg_n``. A rate accepted shortly
+       before the reset can also fail to reach the egress.
+     - After every reset of ``rst_core_n`` alone, write all 16 rates again
+       at their current values before any other ``RATE``, so that the
+       controller's sum counts them again. Change a rate only after that,
+       with decreases ahead of increases.
+   * - D2
+     - A ``STATUS`` decoded in the clk_core cycle that samples an ignored
+       ``div_sync`` pulse clears the ``misaligned`` bit without reporting
+       that pulse.
+     - Allow for an ignored pulse that no reply reports. A second
+       ``STATUS`` does not recover it, because the bit is already clear.
 
 Placement, pins and power
 -------------------------

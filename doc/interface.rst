@@ -147,7 +147,12 @@ At power-up, hold all four resets low with ``clk_core`` and ``clk_stc``
 running, and pulse ``div_sync`` high for one clk_core cycle at least 16
 clk_core cycles after ``rst_pkt_n`` and ``rst_eg_n`` are both low and at
 least 4 cycles before either is released. The divided clocks are undefined
-until that pulse. Then release the resets in any order. Repeat the same
+until that pulse, so the minimum low times of ``rst_pkt_n`` and ``rst_eg_n``
+count from it: release ``rst_pkt_n`` no sooner than 16 and ``rst_eg_n`` no
+sooner than 32 clk_core cycles after the pulse. The configuration
+controller's copy of the stream rates is cleared only while clk_eg is in
+reset, so an egress reset that is released too soon leaves that copy
+unknown. Then release the resets in any order. Repeat the same
 sequence after scan test, since shifting leaves the divider counters with
 any value.
 
@@ -170,16 +175,18 @@ What a reset of one domain alone does:
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Clears ingress, the ring pointers, the scheduler, the job queue and
-       the configuration controller. Every program is disabled until its
-       context is written again (the context SRAM keeps its contents, but
-       they are not used). ``ing_tready`` and all of ``ing_space`` are low
+     - Clears ingress, the ring pointers, the scheduler, the job queue,
+       the ``misaligned`` bit and the configuration controller, except its
+       copy of the stream rates.
+       Every program is disabled until its context is written again (the
+       context SRAM keeps its contents, but they are not used). ``ing_tready`` and all of ``ing_space`` are low
        during the reset. After it, each program again has 4 credits, and
        the sender must restart its own credit counts from 4. The packetizer
        finishes the job that it has started and takes no other. Packets
        already staged still leave, and the egress sends null packets for
        due streams with nothing staged. Stream rates and the system time
-       offset are kept.
+       offset are kept, and a ``RATE`` after the reset is checked against
+       the sum of the rates that the egress still uses.
    * - ``rst_pkt_n``
      - Clears the packetizer, staging and the PCR stamper, including the
        system time offset. Packets that were staged and not yet sent are
@@ -189,7 +196,9 @@ What a reset of one domain alone does:
        left out until ``STC_OFFSET`` is written again.
    * - ``rst_eg_n``
      - Clears the egress, including the stream rates, so no stream falls due
-       until ``RATE`` is written again. ``egr_tvalid`` is low during the
+       until ``RATE`` is written again. A ``RATE`` taken during the reset is
+       replied to as accepted and then lost, so write the rates after the
+       reset ends. ``egr_tvalid`` is low during the
        reset. A reply that the egress has not sent stays in the
        configuration controller and is sent after the reset. The packet
        being sent and the packet whose staging read has begun for the next
@@ -448,10 +457,15 @@ leak once.
    * - ``[15:8]``
      - Major revision of the RTL, 0x01
    * - ``[19:16]``
-     - Metal revision, 0 in the base layout. A metal-only change of the
-       layout sets it, as the specification describes under Metal revision.
+     - Metal revision, 1 in release 1.4 and 0 in release 1.3. A metal-only
+       change of the layout sets it, as the specification describes under
+       Metal revision.
    * - ``[63:20]``
      - 0
+
+This page describes metal revision 1. A chip that reads metal revision 0
+differs in two cases, which the integration notes give under Metal revision
+0 with what software must do about them.
 
 Egress
 ------
@@ -649,3 +663,12 @@ Requests that meet
    * - A ``RATE`` command and a slot boundary in one cycle
      - The new rate is added from a later boundary, as `Streams and slots`_
        gives.
+   * - A ``RATE`` command decoded in the first cycle of a clk_core reset
+       (the cycle that begins at the third clk_core edge after
+       ``rst_core_n`` falls)
+     - The rate is taken and reaches the egress, and its packet gets no
+       reply.
+   * - A ``STATUS`` command decoded in the clk_core cycle that begins at
+       the edge that samples an ignored ``div_sync`` pulse
+     - The reply reports only earlier pulses. That pulse leaves the
+       ``misaligned`` bit set, so the next ``STATUS`` reports it.

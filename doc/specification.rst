@@ -141,6 +141,11 @@ nothing if it is aligned (``phase_q`` is 2 while the register holds it) and
 otherwise sets the sticky ``misaligned`` bit. The counters have no reset;
 the first pulse defines them.
 
+A ``STATUS`` command clears the ``misaligned`` bit in the cycle in which it
+is decoded, and a pulse that the register holds in that cycle sets it
+regardless, so the next ``STATUS`` reports it. In release 1.3 the clear wins,
+and such a pulse is in no reply (defect D2).
+
 ``test_mode`` holds both gates open, so every divided register takes
 clk_core in test, and the clk_stc branch passes a ``clock_mux`` that selects
 clk_core then. The generated clocks clk_pkt and clk_eg are created on the
@@ -307,7 +312,7 @@ that it has not handed over:
   reset, and finishes the job that it has started.
 - ``config_ctrl`` keeps each reply until the egress reports it sent, and
   offers it again after a reset of clk_eg. It clears its copy of the stream
-  rates while clk_eg is in reset.
+  rates only while clk_eg is in reset (`Configuration`_).
 - The egress sends no due while clk_core is in reset.
 
 The minimum reset lengths are in the interface document.
@@ -542,6 +547,32 @@ the stream's latest value. A ``RATE`` taken while clk_eg is in reset is lost,
 and an offset not yet sent is dropped while clk_pkt is in reset, because each
 domain's configuration must be written again after its reset.
 
+The copy of the rates, their sum, the changed flags and the rate launch
+registers are cleared only while clk_eg is in reset (``eg_in_reset``), and a
+reset of clk_core alone leaves them as they are:
+
+- The rates and the sum keep the core reset out, so that the sum counts the
+  rates that the egress still uses.
+- The changed flags and the launch registers keep it out as well, so that a
+  rate accepted before a core reset is still sent to the egress once and
+  the two copies agree.
+- All of them are cleared while clk_eg is in reset, because the egress drops
+  its rates in its own reset and they must be written again after it.
+
+Release 1.3 clears them on the core reset as well (defect D1), so after a
+core reset alone it checks a ``RATE`` against a sum of 0 while the egress
+keeps the old rates. For example, with all 16 streams at 4,088 (a sum of
+65,408) and ``rst_core_n`` low for 8 cycles, a ``RATE`` of 8,176 for stream
+0 is then accepted with status 0, though the sum becomes 69,496. The streams
+then fall due more often than the slots allow, the due queue overflows,
+replies find no free slot and fill the reply FIFO, and ``cfg_ready``, and
+with it ``ing_tready``, stays low until ``rst_eg_n``.
+
+Note that ``cfg_ready`` is still high in the first clk_core cycle of a core
+reset. A ``RATE`` decoded in that cycle is kept and sent to the egress,
+but its packet gets no reply, because the reply logic is in reset. Release
+1.3 loses such a rate.
+
 Metal revision
 ~~~~~~~~~~~~~~
 
@@ -549,15 +580,36 @@ Metal revision
 package's ``MAJOR_REVISION`` and four metal revision bits. Each bit is driven
 by a tie cell of its own in ``metal_revision`` (instance ``u_metal_revision``
 of the top), and a spare tie of the other value stands beside it with its
-output open. In the base layout every bit is 0.
+output open. In the base layout, release 1.3, every bit is 0.
 
-.. list-table:: Metal revision ties of the base layout
+.. list-table:: Metal revisions
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Revision
+     - Release
+     - Change
+   * - 0
+     - 1.3
+     - The base layout of both configurations
+   * - 1
+     - 1.4
+     - Fixes D1 (`Configuration`_) and D2 (`Divider and phase`_) and sets
+       bit 0. Only the M1 to M4 and V0 to V3 masks change (the wires use
+       V1 to V3), on the routed layouts of release 1.3. Every layer from V4 up, the base layers, the pins and
+       the outline stay as they were.
+
+The ``bit_tie_k`` cells are TIELOx1_ASAP7_75t_R and the ``bit_alt_k`` cells
+TIEHIx1_ASAP7_75t_R. In each revision the cell of a pair that does not drive
+the bit is its spare, with its output open.
+
+.. list-table:: Drivers of the metal revision bits
    :header-rows: 1
 
    * - Bit
      - Net
-     - Driver (TIELOx1_ASAP7_75t_R)
-     - Spare (TIEHIx1_ASAP7_75t_R)
+     - Driver in revision 0
+     - Driver in revision 1
    * - 0
      - ``u_metal_revision.revision[0]``
      - ``u_metal_revision.bit_tie_0``
@@ -565,15 +617,15 @@ output open. In the base layout every bit is 0.
    * - 1
      - ``u_metal_revision.revision[1]``
      - ``u_metal_revision.bit_tie_1``
-     - ``u_metal_revision.bit_alt_1``
+     - ``u_metal_revision.bit_tie_1``
    * - 2
      - ``u_metal_revision.revision[2]``
      - ``u_metal_revision.bit_tie_2``
-     - ``u_metal_revision.bit_alt_2``
+     - ``u_metal_revision.bit_tie_2``
    * - 3
      - ``u_metal_revision.revision[3]``
      - ``u_metal_revision.bit_tie_3``
-     - ``u_metal_revision.bit_alt_3``
+     - ``u_metal_revision.bit_tie_3``
 
 To set a bit in a metal-only change, you move the bit's net from its
 driver's output to the spare's output in the metal layers and leave the old
@@ -1010,6 +1062,14 @@ own and fails on every other flop that is off the chains, a spare flop in
 use included. The spare check counts only idle spares toward the reach and
 lists those in use.
 
+Metal revision 1 builds the logic of its fix from a few spare cells of the
+groups near the changed registers (NOR2, NAND2, AO22, AOI21, inverters and a
+buffer), whose unused inputs stay on their group's tie low. Bit 0 of the
+metal revision moves to its own spare tie, which belongs to no group, and
+the old tie keeps a net of its own with no load. The run record of the metal
+change lists, for each configuration, every spare that the change uses and
+its function.
+
 RTL freeze
 ----------
 
@@ -1026,6 +1086,9 @@ command and the metal revision ties, for the base of metal-only changes
 that the review of its plan worked through (design review R22 and R26).
 The identity has a command of its own because fields in the status word
 would clear the ``misaligned`` bit on every read.
+The freeze moved again to commit f745bed, which fixes D1 and D2
+(`Configuration`_ and `Divider and phase`_), which metal revision 1 carries
+into the layouts of release 1.3.
 
 Size
 ----

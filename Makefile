@@ -368,6 +368,7 @@ check-spares:
 	@echo "== spare cells of $(RESULTS)/final.odb"
 	@mkdir -p $(LOGS)
 	SPARE_RECORD=$(RECORDS)/spare_cells.rst SPARE_POWER=$(SIGNOFF_RUN)/power/instances.tsv \
+	  SPARE_LISTING=$(BASE_RESULTS)/reports/spare_cells.txt \
 	  $(LAYOUT) scripts/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log
 
 VIEWS_CHECK_OUT := $(CHECKS_DIR)/views
@@ -455,7 +456,7 @@ SPARES_CASE_MISSES := 'spare listed by placement is in the layout' 'keeps its pl
 check-spares-case:
 	@echo "== spare check with tests/cases/spares_faults.tcl and spares_power_faults.tsv, which must fail"
 	@mkdir -p $(SPARES_CASE_OUT)
-	$(call expect_failure,SPARE_CASE=tests/cases/spares_faults.tcl SPARE_POWER=tests/cases/spares_power_faults.tsv $(LAYOUT) scripts/check_spares.tcl | tee $(SPARES_CASE_OUT)/check.log)
+	$(call expect_failure,SPARE_CASE=tests/cases/spares_faults.tcl SPARE_POWER=tests/cases/spares_power_faults.tsv SPARE_LISTING=$(BASE_RESULTS)/reports/spare_cells.txt $(LAYOUT) scripts/check_spares.tcl | tee $(SPARES_CASE_OUT)/check.log)
 	@for miss in $(SPARES_CASE_MISSES); do \
 	  grep -q "^FAIL .*$$miss" $(SPARES_CASE_OUT)/check.log || { echo "Error: the check did not report: $$miss"; exit 1; }; \
 	done; \

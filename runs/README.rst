@@ -489,3 +489,63 @@ run that decided something stands beside this table.
      - 0
      - 54,083 cells, 42,674 core
      - ``signoff-13.rst``
+   * - metal-1a to metal-1c (block)
+     - 6e39135 to ca10e36
+     - metal change of release 1.3's routed layout, attempts
+     - 
+     - 
+     - 
+     - 
+     - stopped, 35, 1
+     - 
+     - ``metal-1.rst``
+   * - metal-1d (block)
+     - 88d24c2
+     - metal change, final views, sign-off ``--only`` equivalence, frozen, routing, DRC, LVS, slack, clocks
+     - +72.2
+     - 0
+     - +6.4
+     - 
+     - 0
+     - 54,083 cells, 42,674 core
+     - ``metal-1.rst``
+   * - metal-1 (block)
+     - this release
+     - metal change with the D1 spares of group 15, final views, spare check
+     - +62.7 (flow)
+     - 0
+     - +8.3 (flow)
+     - 
+     - 0
+     - 54,083 cells, 42,674 core
+     - ``metal-1.rst``
+   * - metal-1a to metal-1c (derivative)
+     - 6e39135 to ca10e36
+     - metal change of release 1.3's routed layout, attempts
+     - 
+     - 
+     - 
+     - 
+     - stopped, 6 dead ends, 32
+     - 
+     - ``tsmux_p64/metal-1.rst``
+   * - metal-1 (derivative)
+     - 88d24c2
+     - metal change, final views, sign-off ``--only`` equivalence, frozen, routing, DRC, LVS, slack, clocks
+     - +79.7
+     - 0
+     - +6.7
+     - 
+     - 0
+     - 62,040 cells, 45,037 core
+     - ``tsmux_p64/metal-1.rst``
+   * - bench-1.4a to bench-1.4c
+     - 19c57f8, f745bed
+     - the resets run on release 1.3's RTL, then lock, design, bench, mutants and coverage of both configurations on the fix
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench-1.4.rst``

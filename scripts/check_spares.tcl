@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set results $::env(FLOW_RESULTS)
 set database [expr {[info exists ::env(SPARE_DB)] ? $::env(SPARE_DB) : "$results/final.odb"}]
-set listing_file $results/reports/spare_cells.txt
+set listing_file [expr {[info exists ::env(SPARE_LISTING)] ? $::env(SPARE_LISTING) : "$results/reports/spare_cells.txt"}]
 set record [expr {[info exists ::env(SPARE_RECORD)] ? $::env(SPARE_RECORD) : ""}]
 set power_table [expr {[info exists ::env(SPARE_POWER)] ? $::env(SPARE_POWER) : ""}]
 

@@ -141,10 +141,14 @@ endef
 
 base: $(BASE_RESULTS)/final.gds
 
+# Extract into a folder of its own and move it in place, so that builds of
+# both configurations can start side by side.
 $(BASE_TREE)/Makefile:
 	@echo "== sources of release 1.3, commit $(BASE_COMMIT)"
-	rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
+	@mkdir -p $(dir $(BASE_TREE))
+	tree=$$(mktemp -d $(BASE_TREE).XXXXXX) && git archive $(BASE_COMMIT) | tar -x -C $$tree && \
+	  { mv -T $$tree $(BASE_TREE) 2>/dev/null || rm -rf $$tree; }
+	test -f $@
 
 $(BASE_RESULTS)/final.gds $(BASE_RESULTS)/final.def $(BASE_RESULTS)/final.odb &: $(BASE_TREE)/Makefile
 	@echo "== layout of release 1.3"

@@ -51,6 +51,15 @@ foreach inst [$block getInsts] {
 foreach name $in_use {
   select -type Inst -name $name -highlight 0
 }
+
+# Draw a cross over each spare in use, which is too small to see at this scale
+foreach name $in_use {
+  set box [[$block findInst $name] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  gui::add_ruler [expr {$x - 4}] [expr {$y - 4}] [expr {$x + 4}] [expr {$y + 4}] "" "" 1
+  gui::add_ruler [expr {$x - 4}] [expr {$y + 4}] [expr {$x + 4}] [expr {$y - 4}] "" "" 1
+}
 puts "Highlighted $spares spare cells, [llength $in_use] of them in use: [join $in_use {, }]"
 set picture [file normalize $results/reports/spares.png]
 puts "Drawing $picture"

@@ -26,6 +26,6 @@ tsmux_p64,multicycles,10
 tsmux_p64,period_ns,1.25
 tsmux_p64,power_mw,48.9247
 tsmux_p64,setup_slack_ns,0.079681
-tsmux_p64,synth_cells,55336
+tsmux_p64,synth_cells,57269
 tsmux_p64,timed_endpoints,83890
 tsmux_p64,wire_length_um,643167

@@ -112,6 +112,17 @@ setup at the slow corner and +6.4 ps of hold at the fast corner in run
      - +59.2 (into ``misaligned_q``)
      - +76.8
 
+Hashes
+------
+
+Three builds of the block's metal revision 1, in a working tree and in two
+clean checkouts (commits 2abc95a and aec29fc, the second that of the release
+run), gave the same routed DEF and GDS to the byte::
+
+    final.def  1fae64f1ce8be3f3878d7954657c1632aa8e9cbe3622c16ef8bb88b99042a807
+    final.gds  21b1d5771691b35399b9c884e8ebfa30b51a4770a441bc943507a7b0b2a3f17f
+
+
 Attempts
 --------
 

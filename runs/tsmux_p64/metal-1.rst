@@ -94,6 +94,17 @@ path through the change, into ``rate_dirty_q[0]``, has +112.9 ps (+130.9 ps
 before) and the worst hold path +57.0 ps (+54.3 ps before)
 (runs/tsmux_p64/metal_paths.rst).
 
+Hashes
+------
+
+Three builds of the derivative's metal revision 1, in a working tree and in two
+clean checkouts (commits 2abc95a and aec29fc, the second that of the release
+run), gave the same routed DEF and GDS to the byte::
+
+    final.def  72eeca2980247ad10b13730463f2e96fbd61146c24f1b68991d1d98e96c7c3c7
+    final.gds  8aa955778559334fd672b66386e3b454d7a5c6f77f1efff4768e45ef156af100
+
+
 Attempts
 --------
 

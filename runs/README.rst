@@ -510,7 +510,7 @@ run that decided something stands beside this table.
      - 54,083 cells, 42,674 core
      - ``metal-1.rst``
    * - metal-1 (block)
-     - this release
+     - 6113d62
      - metal change with the D1 spares of group 15, final views, spare check
      - +62.7 (flow)
      - 0
@@ -549,3 +549,43 @@ run that decided something stands beside this table.
      - 
      - 
      - ``bench-1.4.rst``
+   * - signoff-14a (block)
+     - 2abc95a
+     - clean checkout, GDS, whole sign-off (PASS), own checks, records: failed at the worst-path notes
+     - +72.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 54,083 cells, 42,674 core
+     - ``signoff-14.rst``
+   * - signoff-15a (derivative)
+     - aec29fc
+     - clean checkout, GDS, whole sign-off: FAIL on the record of the synthesized cell count (57,269 against 55,336), stopped in its own checks
+     - +79.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 62,040 cells, 45,037 core
+     - ``signoff-15.rst``
+   * - signoff-14 (release 1.4, block)
+     - aec29fc
+     - clean checkout, GDS, whole sign-off with the frozen check, own checks, records
+     - +72.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 54,083 cells, 42,674 core
+     - ``signoff-14.rst``
+   * - signoff-15 (release 1.4, derivative)
+     - 1ec926a
+     - clean checkout, GDS, whole sign-off with the frozen check, own checks, records
+     - +79.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 62,040 cells, 45,037 core
+     - ``signoff-15.rst``

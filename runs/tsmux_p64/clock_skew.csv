@@ -26,8 +26,8 @@ func,slow,crossing_data,clk_pkt,clk_eg,6030,1.4,,24.4,24.4,,reported,u_staging.f
 func,slow,crossing_scan,clk_pkt,clk_eg,4,2.9,,24.8,24.8,,reported,u_pcr.dividend_q[64]$_DFFE_PP_/CLK to u_egress.underruns_q[15]$_DFFE_PP_/CLK
 func,slow,crossing_registers,clk_pkt,clk_eg,6034,1.4,,24.8,24.8,80.0,pass,u_packetizer.u_writer.st_wr_data_q[2]$_DFFE_PP_/CLK to u_egress.capture_q[92]$_DFFE_PP_/CLK
 func,slow,crossing_data,clk_eg,clk_pkt,5,-12.7,,-12.1,12.7,,reported,u_egress.st_rd_start_q$_DFF_P_/CLK to u_staging.start_q$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_eg,clk_pkt,3,-26.8,,-9.1,26.8,,reported,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_eg,clk_pkt,8,-26.8,,-9.1,26.8,80.0,pass,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_eg,clk_pkt,3,-26.8,,-9.2,26.8,,reported,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_eg,clk_pkt,8,-26.8,,-9.2,26.8,80.0,pass,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
 func,typical,insertion,clk_core,,16459,172.0,189.2,212.4,212.4,350.0,pass,u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
 func,typical,skew,clk_core,,16459,172.0,189.2,212.4,40.4,80.0,pass,u_ingress.port_beat_q[12]$_DFF_P_/CLK to u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
 func,typical,insertion,clk_eg,,1363,175.9,185.7,191.3,191.3,420.0,pass,u_egress.capture_q[76]$_DFFE_PP_/CLK
@@ -42,21 +42,21 @@ func,typical,crossing_data,clk_core,clk_pkt,1718,-40.4,,6.2,40.4,,reported,u_rin
 func,typical,crossing_scan,clk_core,clk_pkt,30,-36.0,,-0.7,36.0,,reported,u_scheduler.g_program[61].state_q[58]$_SDFF_PP0_/CLK to u_packetizer.capture_q[97]$_DFF_P_/CLK
 func,typical,crossing_registers,clk_core,clk_pkt,1748,-40.4,,6.2,40.4,80.0,pass,u_ring.read_sram_q[0]$_DFFE_PP_/CLK to u_packetizer.capture_q[65]$_DFF_P_/CLK
 func,typical,crossing_data,clk_pkt,clk_core,731,-7.1,,38.5,38.5,,reported,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
-func,typical,crossing_scan,clk_pkt,clk_core,29,-3.0,,37.8,37.8,,reported,u_packetizer.u_writer.previous_q[114]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[60][10]$_DFF_P_/CLK
+func,typical,crossing_scan,clk_pkt,clk_core,29,-2.9,,37.8,37.8,,reported,u_packetizer.u_writer.previous_q[114]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[60][10]$_DFF_P_/CLK
 func,typical,crossing_gate,clk_pkt,clk_core,40,-46.2,,-25.6,46.2,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_gate.u_icg/CLK
 func,typical,crossing_registers,clk_pkt,clk_core,760,-7.1,,38.5,38.5,80.0,pass,u_packetizer.job_q[23]$_DFFE_PP_/CLK to u_ring.gen_ram[1].u_ram.u_macro/clk
 func,typical,crossing_data,clk_core,clk_eg,1835,-6.6,,10.8,10.8,,reported,u_config.reply_data_q[70]$_DFFE_PP_/CLK to u_egress.tdata_q[11]$_DFFE_PP_/CLK
 func,typical,crossing_scan,clk_core,clk_eg,14,-21.3,,8.7,21.3,,reported,u_ingress.spill_q[120]$_DFF_P_/CLK to u_egress.queue_q[3][0]$_DFFE_PP_/CLK
 func,typical,crossing_registers,clk_core,clk_eg,1849,-21.3,,10.8,21.3,80.0,pass,u_ingress.spill_q[120]$_DFF_P_/CLK to u_egress.queue_q[3][0]$_DFFE_PP_/CLK
-func,typical,crossing_data,clk_eg,clk_core,1010,-12.8,,12.5,12.8,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[28]$_SDFFE_PP0P_/CLK
+func,typical,crossing_data,clk_eg,clk_core,1010,-12.9,,12.5,12.9,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[28]$_SDFFE_PP0P_/CLK
 func,typical,crossing_scan,clk_eg,clk_core,14,-10.3,,21.6,21.6,,reported,u_egress.waiting_q[0][12]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[14][17]$_DFF_P_/CLK
-func,typical,crossing_registers,clk_eg,clk_core,1024,-12.8,,21.6,21.6,80.0,pass,u_egress.queue_q[13][4]$_DFFE_PP_/CLK to u_ingress.spill_q[133]$_DFF_P_/CLK
+func,typical,crossing_registers,clk_eg,clk_core,1024,-12.9,,21.6,21.6,80.0,pass,u_egress.queue_q[13][4]$_DFFE_PP_/CLK to u_ingress.spill_q[133]$_DFF_P_/CLK
 func,typical,crossing_data,clk_pkt,clk_eg,6030,-2.3,,21.9,21.9,,reported,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.underruns_q[10]$_DFFE_PP_/CLK
 func,typical,crossing_scan,clk_pkt,clk_eg,4,-1.4,,22.1,22.1,,reported,u_pcr.dividend_q[64]$_DFFE_PP_/CLK to u_egress.underruns_q[15]$_DFFE_PP_/CLK
 func,typical,crossing_registers,clk_pkt,clk_eg,6034,-2.3,,22.1,22.1,80.0,pass,u_packetizer.u_writer.st_wr_data_q[2]$_DFFE_PP_/CLK to u_egress.capture_q[92]$_DFFE_PP_/CLK
 func,typical,crossing_data,clk_eg,clk_pkt,5,-8.5,,-7.9,8.5,,reported,u_egress.st_rd_start_q$_DFF_P_/CLK to u_staging.start_q$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_eg,clk_pkt,3,-24.1,,-4.7,24.1,,reported,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_eg,clk_pkt,8,-24.1,,-4.7,24.1,80.0,pass,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_eg,clk_pkt,3,-24.1,,-4.8,24.1,,reported,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_eg,clk_pkt,8,-24.1,,-4.8,24.1,80.0,pass,u_egress.capture_q[65]$_DFFE_PP_/CLK to u_packetizer.u_writer.fifo_q[2][29]$_DFFE_PP_/CLK
 func,fast,insertion,clk_core,,16459,142.2,157.5,176.5,176.5,350.0,pass,u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
 func,fast,skew,clk_core,,16459,142.2,157.5,176.5,34.3,80.0,pass,u_ingress.port_beat_q[12]$_DFF_P_/CLK to u_scheduler.winner_index_q[4]$_SDFFE_PP0P_/CLK
 func,fast,insertion,clk_eg,,1363,145.7,155.9,161.4,161.4,420.0,pass,u_egress.capture_q[76]$_DFFE_PP_/CLK

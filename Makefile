@@ -12,6 +12,15 @@ ifeq ($(wildcard signoff/$(CONFIG).toml),)
 $(error CONFIG=$(CONFIG) has no signoff/$(CONFIG).toml)
 endif
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+
+# Clock periods and limits
+# The configuration's modes set them, and every tool and check takes them
+# from the environment.
+CONFIG_VARS := $(shell python3 scripts/config_vars.py $(SIGNOFF_CONFIG))
+ifeq ($(CONFIG_VARS),)
+$(error $(SIGNOFF_CONFIG) sets no clock variables)
+endif
+$(foreach pair,$(CONFIG_VARS),$(eval export $(pair)))
 SETTINGS := flow/settings.tcl
 RESULTS := build/$(CONFIG)
 LOGS := $(RESULTS)/logs

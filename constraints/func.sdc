@@ -1,26 +1,26 @@
 # Functional mode
 
+# Clock period from the configuration (CORE_PERIOD_PS, 1250 when unset), setup uncertainty 3% of each period rounded up
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1250}]
+set core_setup [expr {(3 * $core_period + 99) / 100}]
+
 # Core clock
-create_clock -name clk_core -period 1250 [get_ports clk_core]
-set_clock_uncertainty -setup 38 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Packet clock
-# The clock gate passes every second clk_core pulse, so clk_pkt rises on every
-# second clk_core edge and stays high for half a clk_core cycle.
+# Packet clock, every second clk_core pulse through its clock gate, high for half a clk_core cycle
 create_generated_clock -name clk_pkt -source [get_ports clk_core] -edges {1 2 5} [get_pins u_clock_gen.u_gate_pkt.u_icg/GCLK]
-set_clock_uncertainty -setup 75 [get_clocks clk_pkt]
+set_clock_uncertainty -setup [expr {(6 * $core_period + 99) / 100}] [get_clocks clk_pkt]
 set_clock_uncertainty -hold 8 [get_clocks clk_pkt]
-set_clock_uncertainty -setup 38 -from [get_clocks clk_core] -to [get_clocks clk_pkt]
+set_clock_uncertainty -setup $core_setup -from [get_clocks clk_core] -to [get_clocks clk_pkt]
 set_clock_uncertainty -hold 8 -from [get_clocks clk_core] -to [get_clocks clk_pkt]
 
-# Egress clock
-# The clock gate passes every fourth clk_core pulse, on the same edges as
-# clk_pkt's first.
+# Egress clock, every fourth clk_core pulse, on the same edges as clk_pkt's first
 create_generated_clock -name clk_eg -source [get_ports clk_core] -edges {1 2 9} [get_pins u_clock_gen.u_gate_eg.u_icg/GCLK]
-set_clock_uncertainty -setup 150 [get_clocks clk_eg]
+set_clock_uncertainty -setup [expr {(12 * $core_period + 99) / 100}] [get_clocks clk_eg]
 set_clock_uncertainty -hold 8 [get_clocks clk_eg]
-set_clock_uncertainty -setup 38 -from [get_clocks clk_core] -to [get_clocks clk_eg]
+set_clock_uncertainty -setup $core_setup -from [get_clocks clk_core] -to [get_clocks clk_eg]
 set_clock_uncertainty -hold 8 -from [get_clocks clk_core] -to [get_clocks clk_eg]
 
 # System time clock

@@ -1,13 +1,13 @@
 # Scan shift mode
 
-# Core clock
-create_clock -name clk_core -period 10000 [get_ports clk_core]
-set_clock_uncertainty -setup 300 [get_clocks clk_core]
+# Core clock at the tester's shift period (SHIFT_PERIOD_PS, 10000 when unset), setup uncertainty 3% of it rounded up
+set shift_period [expr {[info exists ::env(SHIFT_PERIOD_PS)] ? $::env(SHIFT_PERIOD_PS) : 10000}]
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+set_clock_uncertainty -setup [expr {(3 * $shift_period + 99) / 100}] [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Mode select
-# Hold test_mode high so that the divider gates and the stc test mux pass clk_core, and the
-# divided and stc registers shift on the one tester clock.
+# Hold test_mode high so that the divider gates and the stc test mux pass clk_core to the divided and stc registers.
 set_case_analysis 1 [get_ports test_mode]
 # Hold scan_en high, because shift takes every scan flop's scan input and opens every clock gate
 # in front of scan flops. The SRAM gates keep their chip enables.

@@ -99,6 +99,18 @@ on clk_core and 420 ps on the divided clocks, both from the ``clk_core``
 port. Skew is at most 80 ps within each domain and between the launch and
 capture registers of every path between clk_core and a divided clock.
 
+Each sign-off configuration sets the clk_core period in ps as
+``CORE_PERIOD_PS`` among the variables of its ``func`` mode (1250 for the
+block and the derivative, and the default where none is set). The
+constraints take the divided clocks and every setup uncertainty from it: 3%
+of each period, rounded up to the picosecond, and clk_core's on paths from
+clk_core into a divided clock. At 1.111 ns that gives 34, 67 and 134 ps. The
+port delays, the hold uncertainty and the 2.5 ns bounds stay in picoseconds
+at any period. The ``shift`` mode sets the tester's period the same way
+(``SHIFT_PERIOD_PS``, 10 ns). The insertion, skew and Gray spread limits of
+the project's own clock checks are variables of the ``func`` mode too, and
+make passes all of them to the flow and the checks.
+
 Divider and phase
 ~~~~~~~~~~~~~~~~~
 

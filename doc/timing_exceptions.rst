@@ -214,8 +214,10 @@ domain, which carry no data while ``scan_en`` is low. The counts per line:
 Clock uncertainty
 -----------------
 
-Setup uncertainty is 3% of the capture clock's period, and 38 ps on every
-path from clk_core into a divided clock. Hold uncertainty is 8 ps everywhere
+Setup uncertainty is 3% of the capture clock's period, rounded up to the
+picosecond, and clk_core's own (38 ps at 800 MHz) on every path from
+clk_core into a divided clock. The constraints compute these from the
+configuration's clock period. Hold uncertainty is 8 ps everywhere
 (specification, section Clocks). The timer applies the values below, read
 from the worst path of each clock pair. A pair that is set by the capture
 clock takes that clock's own uncertainty, so paths from a divided clock into

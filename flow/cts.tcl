@@ -20,8 +20,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set clock_buffer BUFx12_ASAP7_75t_SL
-set core_latency_limit 350.0
-set divided_latency_limit 420.0
+set core_latency_limit $core_insertion_limit
+set divided_latency_limit $divided_insertion_limit
 
 # Return the centre of an instance in microns
 proc instance_centre {inst} {

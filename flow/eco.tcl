@@ -47,11 +47,11 @@ restore_mode_constants
 # clk_eg, which share one tree in shift, and a gate whose clock pin arrives
 # more than 70 ps before a register that launches its enable from another
 # clock, take a delay buffer in front of the gate below. Both keep their
-# clocks within the 80 ps skew limit with some margin for the sign-off
+# clocks within the skew limit (80 ps) with some margin for the sign-off
 # extraction.
 set clock_buffer BUFx12_ASAP7_75t_SL
-set macro_limit 65.0
-set gate_limit 70.0
+set macro_limit [expr {$clock_skew_limit - 15.0}]
+set gate_limit [expr {$clock_skew_limit - 10.0}]
 set latest 0.0
 foreach name {clk_core clk_pkt clk_eg} {
   set latest [expr {max($latest, [lindex [spread [sink_arrivals [get_clocks $name]]] 2])}]

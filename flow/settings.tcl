@@ -49,6 +49,23 @@ proc corner_libs {corner} {
 set slow_libs [corner_libs SS]
 set fast_libs [corner_libs FF]
 
+# Clocks
+# make passes the periods and clock limits that the sign-off configuration's
+# modes set, in ps. Without them the flow takes 800 MHz and the limits of the
+# specification.
+proc clock_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set core_period [clock_setting CORE_PERIOD_PS 1250]
+set shift_period [clock_setting SHIFT_PERIOD_PS 10000]
+set core_insertion_limit [clock_setting CORE_INSERTION_LIMIT_PS 350]
+set divided_insertion_limit [clock_setting DIVIDED_INSERTION_LIMIT_PS 420]
+set clock_skew_limit [clock_setting CLOCK_SKEW_LIMIT_PS 80]
+set gray_spread_limit [clock_setting GRAY_SPREAD_LIMIT_PS 2500]
+
 # Constraints
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/shift.sdc

@@ -5,9 +5,7 @@ source flow/load_corners.tcl
 set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/tsmux"}]
 set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/clocks"}]
 set corners {slow fast}
-set core_insertion_limit 350.0
-set divided_insertion_limit 420.0
-set skew_limit 80.0
+set skew_limit $clock_skew_limit
 set divided_clocks {clk_pkt clk_eg}
 
 # Measure one mode at one corner

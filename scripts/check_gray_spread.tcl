@@ -5,7 +5,7 @@ source flow/load_corners.tcl
 set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/tsmux"}]
 set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks/gray_spread"}]
 set corners {slow fast}
-set spread_limit 2500.0
+set spread_limit $gray_spread_limit
 set first_stage {u_pcr.u_sync.meta_q*}
 set bits 65
 

@@ -29,9 +29,19 @@ CROSSINGS = [
 ]
 
 # Limits of the specification, section Clocks
-# clk_stc has no insertion limit, only the skew limit of its own domain.
-INSERTION_LIMITS = {"clk_core": 350.0, "clk_pkt": 420.0, "clk_eg": 420.0}
-SKEW_LIMIT = 80.0
+# make passes them from the sign-off configuration's modes, in ps. clk_stc
+# has no insertion limit, only the skew limit of its own domain.
+def clock_limit(name):
+    value = os.environ.get(name)
+    if value is None:
+        sys.exit(f"Error: {name} is not set; run this check through make")
+    return float(value)
+
+
+INSERTION_LIMITS = {"clk_core": clock_limit("CORE_INSERTION_LIMIT_PS"),
+                    "clk_pkt": clock_limit("DIVIDED_INSERTION_LIMIT_PS"),
+                    "clk_eg": clock_limit("DIVIDED_INSERTION_LIMIT_PS")}
+SKEW_LIMIT = clock_limit("CLOCK_SKEW_LIMIT_PS")
 
 # SRAMs on each clock
 # Every SRAM is a sink of its domain, so its offset from the registers' mean

@@ -6,6 +6,19 @@ synth = "build/tsmux/synth.v"
 def = "build/tsmux/final.def"
 gds = "build/tsmux/final.gds"
 
+# Modes
+# The mode's variables reach the constraints, the flow and the project's own
+# clock checks: the clock periods and the clock limits, in ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1250", CORE_INSERTION_LIMIT_PS = "350", DIVIDED_INSERTION_LIMIT_PS = "420", CLOCK_SKEW_LIMIT_PS = "80", GRAY_SPREAD_LIMIT_PS = "2500" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SHIFT_PERIOD_PS = "10000" }
+
 # Metal revision 1 on the routed layout of release 1.3
 [frozen]
 start = "build/base-1.3/src/build/tsmux/final.def"

@@ -1,14 +1,5 @@
 # Shared by the block and its derivatives
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Memories
 [[macro]]
 name = "fakeram_256x128"

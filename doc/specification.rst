@@ -1062,13 +1062,17 @@ own and fails on every other flop that is off the chains, a spare flop in
 use included. The spare check counts only idle spares toward the reach and
 lists those in use.
 
-Metal revision 1 builds the logic of its fix from a few spare cells of the
-groups near the changed registers (NOR2, NAND2, AO22, AOI21, inverters and a
-buffer), whose unused inputs stay on their group's tie low. Bit 0 of the
-metal revision moves to its own spare tie, which belongs to no group, and
-the old tie keeps a net of its own with no load. The run record of the metal
-change lists, for each configuration, every spare that the change uses and
-its function.
+Metal revision 1 builds the logic of its fix from a few spare cells, whose
+unused inputs stay on their group's tie low. The block takes a NOR2, an
+AO22, an AOI21 and an inverter from group 15 and an AOI21 and an inverter
+from group 12. The derivative takes a NAND2, a NOR2 and an AO22 from group
+10 and an AO22 from group 11, and uses an AO22 with both B inputs on one net
+as an AO21. A change may use only groups that their neighbours cover, so
+that the idle spares keep the reach given above. Bit 0 of the metal
+revision moves to its own spare tie, which belongs to no group, and the old
+tie keeps a net of its own with no load. The run record of the
+metal change lists, for each configuration, every spare that the change
+uses and its function.
 
 RTL freeze
 ----------

@@ -1417,6 +1417,94 @@ module tsmux_tb;
     end
   endtask
 
+  // RATE commands taken during an egress reset are lost with it, so they
+  // must not hold back a RATE written in the first cycle after the reset.
+  // Streams 0 to 14 are written late in the reset and stream 15 after it,
+  // and every departure of stream 15 is checked to the clk_eg cycle.
+  task automatic rates_during_egress_reset();
+    config_packet lost[2];
+    config_packet fresh;
+    int counts[STREAMS];
+    int sum;
+
+    // Reset the egress, then write streams 0 to 14
+    wait_config_idle();
+    to_phase(random_range(0, 3));
+    rst_eg_n = 1'b0;
+    note("egress reset with RATE commands on streams 0 to 14 during it");
+    core_cycles(32);
+    block_rates.clear();
+    for (int half = 0; half < 2; half++) begin
+      lost[half] = new_config();
+      for (int s = 8 * half; s < 8 * half + 8 && s < STREAMS - 1; s++) begin
+        add_command(lost[half], OP_RATE, s, 64'(4000 + s));
+      end
+      foreach (lost[half].rate_streams[i]) begin
+        lost[half].rate_streams[i] = -1;
+      end
+      queue_config(lost[half]);
+    end
+
+    // Release two edges after the first packet's last beat, so that the
+    // domain leaves reset soon after the last of the 15 commands is decoded.
+    // Each clk_eg cycle in between sends one of them on, and too few then
+    // remain to hold stream 15 back past its first slot boundary.
+    do begin
+      @(negedge clk_core);
+    end while (lost[0].last_beat_cycle < 0 || core_cycle < lost[0].last_beat_cycle + 3);
+
+    // Release, with stream 15 written in the first cycle after the reset
+    block_rates.clear();
+    fresh = rate_packet(STREAMS - 1, 32768, sum);
+    fresh.exclusive = 1'b1;
+    fresh.not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    fresh.lifts_transport_ban = 1'b1;
+    queue_config(fresh);
+    foreach (due_rate[s]) begin
+      due_rate[s] = 0;
+    end
+    due_rate[STREAMS - 1] = 32768;
+    due_seen_edge.delete();
+    due_seen_stream.delete();
+    due_active = 1'b1;
+    transport_forbidden = 1'b1;
+    rst_eg_n = 1'b1;
+    at_divided_release(4, fresh);
+
+    // Stream 15 is due every second slot from its first boundary
+    wait_reply(fresh);
+    note($sformatf("RATE on streams 0 to 14 taken up to cycle %0d, on stream 15 at cycle %0d",
+                   lost[1].last_beat_cycle, fresh.last_beat_cycle));
+    if (lost[1].last_beat_cycle + 3 > fresh.last_beat_cycle) begin
+      fail($sformatf("the last RATE of the egress reset, taken at cycle %0d, was not decoded before the reset ended",
+                     lost[1].last_beat_cycle));
+    end
+    core_cycles(16 * SLOT_EDGES);
+    due_active = 1'b0;
+    void'(due_check(core_cycle, counts));
+    note($sformatf("stream 15: %0d departures after the egress reset, RATE sent at cycle %0d",
+                   due_seen_edge.size(), rate_launch[STREAMS - 1]));
+    if (due_seen_edge.size() < 4) begin
+      fail($sformatf("stream 15: %0d departures in 16 slots at rate 32768 after the egress reset",
+                     due_seen_edge.size()));
+    end
+  endtask
+
+  // A core reset alone clears the misaligned bit that a pulse has set
+  task automatic misaligned_at_core_reset();
+    logic [63:0] status;
+    int misaligned;
+    wait_config_idle();
+    misaligned = (3 + random_range(0, 2)) % 4;
+    note($sformatf("div_sync pulse sampled in phase %0d, then a core reset alone", misaligned));
+    div_sync_pulse(misaligned);
+    core_reset_alone(8);
+    read_status(status);
+    if (status[STATUS_MISALIGNED] !== 1'b0) begin
+      fail($sformatf("misaligned bit %b after a core reset alone, expected 0", status[STATUS_MISALIGNED]));
+    end
+  endtask
+
   task automatic run_resets();
     logic [63:0] status;
     raw_segment orphan;
@@ -1462,6 +1550,8 @@ module tsmux_tb;
     wait_ns(2000.0);
     drain(60000.0);
     kept_rates();
+    rates_during_egress_reset();
+    misaligned_at_core_reset();
   endtask
 
   // With +sweeps=N the sweep repeats, each time with the draws of the next seed

@@ -60,19 +60,30 @@ top = listing.get("design")
 mutants = listing.get("mutant", [])
 if not top or not mutants:
     fail(f"{args.list} needs a [design] table and at least one [[mutant]]")
-KEYS = {"number", "change", "expect", "edits", "proof", "start", "unit", "harness", "budget"}
+KEYS = {"number", "name", "change", "expect", "edits", "proof", "start", "unit", "harness", "budget"}
+
+
+def label_of(mutant):
+    """A mutant's draw number, or the name of one made by hand."""
+    return mutant.get("number", mutant.get("name", "?"))
+
+
 for mutant in mutants:
     if set(mutant) - KEYS:
-        fail(f"mutant {mutant.get('number', '?')} in {args.list} has unknown keys {sorted(set(mutant) - KEYS)}")
-    for key in ("number", "change", "expect", "edits"):
+        fail(f"mutant {label_of(mutant)} in {args.list} has unknown keys {sorted(set(mutant) - KEYS)}")
+    if ("number" in mutant) == ("name" in mutant):
+        fail(f"mutant {label_of(mutant)} in {args.list} needs a number or a name, not both")
+    if "name" in mutant and not re.fullmatch(r"[A-Za-z][A-Za-z0-9_-]*", str(mutant["name"])):
+        fail(f"mutant name {mutant['name']!r} in {args.list} must be a word of letters, digits, - and _")
+    for key in ("change", "expect", "edits"):
         if key not in mutant:
-            fail(f"mutant {mutant.get('number', '?')} in {args.list} has no {key}")
+            fail(f"mutant {label_of(mutant)} in {args.list} has no {key}")
     if mutant["expect"] not in ("equivalent", "open"):
-        fail(f"mutant {mutant['number']}: expect must be equivalent or open, not {mutant['expect']}")
+        fail(f"mutant {label_of(mutant)}: expect must be equivalent or open, not {mutant['expect']}")
     if mutant.get("proof", "checker") not in ("checker", "miter"):
-        fail(f"mutant {mutant['number']}: proof must be checker or miter")
+        fail(f"mutant {label_of(mutant)}: proof must be checker or miter")
     if mutant.get("start", "power_up") not in ("power_up", "reset"):
-        fail(f"mutant {mutant['number']}: start must be power_up or reset")
+        fail(f"mutant {label_of(mutant)}: start must be power_up or reset")
 for path in (Path(args.netlist), Path(args.stages)):
     if not path.exists():
         fail(f"missing {path}")
@@ -301,7 +312,7 @@ for (module, start, harness), mutant in sorted(baselines.items()):
 errors = 0
 rows = []
 for mutant in mutants:
-    number = mutant["number"]
+    number = label_of(mutant)
     scope = scope_of(mutant)
     harness = mutant.get("harness", "")
     print(f"mutant {number}: {mutant['change']}; proof on {claim(mutant)}", flush=True)
@@ -319,14 +330,15 @@ for mutant in mutants:
 
 # Summarize
 print()
-print(f"{'mutant':>6}  {'expected':<11} {'result':<29} {'time':>6}  detail")
+width = max(6, *(len(str(row[0])) for row in rows))
+print(f"{'mutant':>{width}}  {'expected':<11} {'result':<29} {'time':>6}  detail")
 missed = 0
 for number, expect, outcome, detail, seconds in rows:
     mark = ""
     if expect == "equivalent" and not outcome.startswith("equivalent"):
         missed += 1
         mark = "  << expected equivalent"
-    print(f"{number:>6}  {expect:<11} {outcome:<29} {seconds:>5.0f}s  {detail}{mark}")
+    print(f"{number:>{width}}  {expect:<11} {outcome:<29} {seconds:>5.0f}s  {detail}{mark}")
 print(f"mutant proofs took {time.monotonic() - started:.0f} s")
 if errors or missed:
     fail(f"{missed} expected equivalent and not proved, {errors} runs failed")

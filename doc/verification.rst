@@ -462,8 +462,10 @@ ports gives equality at the block's ports, because the rest of the block is
 unchanged. A difference at a unit's ports shows only that the unit can differ
 under inputs that the block may never give. The target fails unless every
 mutant listed as equivalent is proved so, and ``make mutant-proofs-case``
-shows it failing on two mutants that the bench catches. One run takes about 14
-minutes, and ``make signoff`` runs it.
+shows it failing on two mutants that the bench catches. The list also holds
+one mutant made by hand, named ``hand-rate-valid`` in place of a draw number:
+``rate_valid_q`` without its egress reset, which no bench run can show (see
+below). One run takes about 17 minutes, and ``make signoff`` runs it.
 
 .. list-table::
    :header-rows: 1
@@ -489,6 +491,17 @@ minutes, and ``make signoff`` runs it.
      - equivalent
      - PCR stamper in a harness whose ``clk_stc`` edges come at least 14
        clk_pkt cycles apart, the PCR compared only while valid, miter
+   * - ``hand-rate-valid``
+     - equivalent
+     - configuration controller in a harness whose egress reset changes only
+       at clk_eg edges, the rate launch compared only while valid, miter
+
+The hand-made mutant is equivalent only because of the clocking.
+``rate_valid_q`` loads only in eg_last cycles, ``eg_in_reset`` comes from a
+clk_eg register and so never rises at the start of one, and the first cycle
+of the reset clears ``rate_dirty_q``, so every eg_last cycle within the
+reset loads the valid bit with 0, as the reset does. With the reset free to
+change at any clk_core edge the miter finds a difference after 3 cycles.
 
 Mutant 106 is equivalent only because of the clock ratio: with ``clk_stc``
 edges 5 clk_pkt cycles apart the pending tick count wraps and the PCR

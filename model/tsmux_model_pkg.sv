@@ -15,7 +15,6 @@ package tsmux_model_pkg;
   localparam int BEAT_BYTES     = 16;
   localparam int PACKET_BEATS   = 12;
   localparam int SLOT_CYCLES    = 12;
-  localparam int SLOT_NS        = 60;
   localparam int PACKET_BITS    = 1504;
   localparam int RING_SRAMS     = 8;
   localparam int SEGMENT_BEATS  = 8;
@@ -23,7 +22,35 @@ package tsmux_model_pkg;
   localparam int REPLY_DEPTH    = 4;
   localparam int RATE_ONE       = 65536;
   localparam int RATE_SUM_LIMIT = 65408;
-  localparam real SWEEP_NS      = 240.0;
+  localparam int SWEEP_CYCLES   = 192;
+
+  // Clock periods of the run, from the clk_core period that the bench
+  // simulates. A slot is 12 clk_eg cycles and a sweep 192 clk_core cycles.
+  localparam int  STC_PERIOD_PS = 37037;
+  localparam real STC_PERIOD_NS = 37.037;
+  int  core_ps;
+  int  pkt_ps;
+  int  eg_ps;
+  int  slot_ps;
+  int  sweep_ps;
+  real core_ns;
+  real pkt_ns;
+  real eg_ns;
+  real slot_ns;
+  real sweep_ns;
+
+  function automatic void set_core_period(int period_ps);
+    core_ps  = period_ps;
+    pkt_ps   = 2 * period_ps;
+    eg_ps    = 4 * period_ps;
+    slot_ps  = SLOT_CYCLES * eg_ps;
+    sweep_ps = SWEEP_CYCLES * period_ps;
+    core_ns  = core_ps / 1000.0;
+    pkt_ns   = pkt_ps / 1000.0;
+    eg_ns    = eg_ps / 1000.0;
+    slot_ns  = slot_ps / 1000.0;
+    sweep_ns = sweep_ps / 1000.0;
+  endfunction
 
   // System time modulus, 300 x 2^33 ticks of 27 MHz
   localparam longint unsigned PCR_MODULUS = 64'd2576980377600;

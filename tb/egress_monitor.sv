@@ -72,14 +72,14 @@ module egress_monitor
                      packet.number, egr_tdata[127:64], packet.data));
     end
     if (packet.offset_write) begin
-      base_window_end = $realtime + 2000.0;
+      base_window_end = $realtime + 400.0 * eg_ns;
     end
     if (packet.moved != null) begin
       packet.moved.pid_write_answered = 1'b1;
     end
 
     // Time since it could first leave, in slots
-    waited = ($realtime - ((packet.sent_ns > last_reply_ns) ? packet.sent_ns : last_reply_ns)) / SLOT_NS;
+    waited = ($realtime - ((packet.sent_ns > last_reply_ns) ? packet.sent_ns : last_reply_ns)) / slot_ns;
     last_reply_ns = $realtime;
     if (int'(waited) > longest_reply_slots) begin
       longest_reply_slots = int'(waited);
@@ -95,7 +95,7 @@ module egress_monitor
     logic [12:0] pid;
     bit tolerated;
     pid = assembling.pid();
-    tolerated = departure_ns >= pkt_fall_ns - 60.0 && departure_ns <= pkt_fall_ns + 25.0;
+    tolerated = departure_ns >= pkt_fall_ns - slot_ns && departure_ns <= pkt_fall_ns + 5.0 * eg_ns;
     if (transport_forbidden) begin
       fail($sformatf("stream %0d sends a packet before its rate is written again", packet_stream));
     end

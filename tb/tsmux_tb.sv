@@ -6,6 +6,10 @@ module tsmux_tb;
   import tsmux_tb_pkg::*;
 
   // Clocks
+  // The bench simulates the given clk_core period with its half period
+  // rounded down to a whole picosecond, which the time precision holds
+  // without drift, and judges every window and edge by that period_ns.
+  real  given_period_ns;
   real  period_ns;
   real  stc_start_ns;
   logic clk_core = 1'b0;
@@ -53,6 +57,10 @@ module tsmux_tb;
   int          sweeps;
   string       test;
   real         watchdog_ns;
+
+  // Inputs change 0.24 or 0.16 clk_core cycle after an edge
+  real drive_delay_ns;
+  real sync_delay_ns;
 
   tsmux dut (
     .clk_core   (clk_core),
@@ -168,6 +176,8 @@ module tsmux_tb;
   real    stc_rise_ns = -1.0;
   real    pkt_edge_ns = -1.0;
   bit     stc_rise_tied = 1'b0;
+  int     tied_rises = 0;
+  longint tied_last_edge = -1;
   bit     pkt_parity;
   longint tick_edges[$];
   bit     tick_tied[$];
@@ -177,6 +187,26 @@ module tsmux_tb;
     late = $realtime - period_ns / 2.0;
     stc_rise_tied = (late - period_ns * $floor(late / period_ns + 0.5)) ** 2 < 1.0e-8;
     stc_rise_ns = $realtime;
+    if (stc_rise_tied) begin
+      tied_rises++;
+      tied_last_edge = longint'($floor(late / period_ns + 0.5));
+    end
+  end
+
+  // clk_core must rise where the bench predicts, or the time precision does
+  // not hold the period
+  longint core_rises = 0;
+  bit     core_rise_late = 1'b0;
+
+  always @(posedge clk_core) begin
+    real expected;
+    expected = period_ns / 2.0 + real'(core_rises) * period_ns;
+    if (!core_rise_late && ($realtime - expected) ** 2 >= 1.0e-8) begin
+      core_rise_late = 1'b1;
+      fail($sformatf("clk_core edge %0d rose at %0.4f ns, the bench predicts %0.4f ns", core_rises,
+                     $realtime, expected));
+    end
+    core_rises++;
   end
 
   always @(posedge clk_core) begin
@@ -253,7 +283,7 @@ module tsmux_tb;
     do begin
       @(posedge clk_core);
     end while (int'(phase) != (target + 3) % 4);
-    #0.3;
+    #(drive_delay_ns);
   endtask
 
   // Set a packet to start at the clk_core edge that releases a divided domain
@@ -452,8 +482,9 @@ module tsmux_tb;
       end
       stamper_edge += 2;
 
-      // Its tick is the first whose edge 3 is at or after that edge
-      core_cycles(60);
+      // Its tick is the first whose edge 3 is at or after that edge, seen
+      // within two clk_stc periods
+      core_cycles((2 * STC_PERIOD_PS + core_ps - 1) / core_ps);
       found = 1'b0;
       foreach (tick_edges[i]) begin
         if (!found && tick_edges[i] + 6 >= stamper_edge) begin
@@ -486,7 +517,7 @@ module tsmux_tb;
       end
       note($sformatf("offset taken at cycle %0d, stamper at %0d, tick edge 0 at %0d, valid from %0d, reply at %0d",
                      packet.last_beat_cycle, stamper_edge, tick, valid_edge, packet.answer_cycle));
-      if (valid_edge - packet.answer_cycle > 2 * REPLY_TO_VALID_PKT_CYCLES) begin
+      if (valid_edge - packet.answer_cycle > 2 * reply_to_valid_pkt_cycles) begin
         fail($sformatf("time base valid %0d clk_core cycles after the reply to STC_OFFSET",
                        valid_edge - packet.answer_cycle));
       end
@@ -640,16 +671,16 @@ module tsmux_tb;
     rst_eg_n   = 1'b0;
     rst_stc_n  = 1'b0;
     core_cycles(20);
-    #0.2;
+    #(sync_delay_ns);
     div_sync = 1'b1;
     core_cycles(1);
-    #0.2;
+    #(sync_delay_ns);
     div_sync = 1'b0;
     core_cycles(48);
     while ($realtime < 340.0) begin
       core_cycles(1);
     end
-    #0.3;
+    #(drive_delay_ns);
     rst_core_n = 1'b1;
     rst_pkt_n  = 1'b1;
     rst_eg_n   = 1'b1;
@@ -735,7 +766,7 @@ module tsmux_tb;
     to_phase(at_phase);
     rst_pkt_n = 1'b0;
     pkt_fall_ns = $realtime;
-    base_invalidate(40.0, 1'b0);
+    base_invalidate(8.0 * eg_ns, 1'b0);
     foreach (boards[p]) begin
       if (boards[p] != null) begin
         boards[p].gap_allowance = 4;
@@ -826,7 +857,7 @@ module tsmux_tb;
     wait_config_idle();
     @(negedge clk_stc);
     rst_stc_n = 1'b0;
-    base_invalidate(6.0 * 37.037 + 30.0, 1'b1);
+    base_invalidate(6.0 * STC_PERIOD_NS + 6.0 * eg_ns, 1'b1);
     note($sformatf("system time reset for %0d clk_stc cycles", length));
     repeat (length) @(negedge clk_stc);
     rst_stc_n = 1'b1;
@@ -852,7 +883,7 @@ module tsmux_tb;
     wait_config_idle();
     @(negedge clk_stc);
     @(posedge clk_core);
-    #0.3;
+    #(drive_delay_ns);
     rst_core_n = 1'b0;
     rst_pkt_n  = 1'b0;
     rst_eg_n   = 1'b0;
@@ -860,7 +891,7 @@ module tsmux_tb;
     pkt_fall_ns = $realtime;
     note("all four resets at their minimum lengths");
     retire_boards();
-    base_invalidate(40.0, 1'b1);
+    base_invalidate(8.0 * eg_ns, 1'b1);
     block_rates.clear();
     settings = make_context(0, 0, pcr_count > 0, generation_count);
     board = open_board(0, settings);
@@ -881,7 +912,7 @@ module tsmux_tb;
         rst_eg_n = 1'b1;
       end
       begin
-        #(8.0 * 37.037);
+        #(8.0 * STC_PERIOD_NS);
         rst_stc_n = 1'b1;
       end
     join
@@ -903,10 +934,10 @@ module tsmux_tb;
     do begin
       @(posedge clk_core);
     end while (int'(phase) != (sampled_phase + 2) % 4);
-    #0.2;
+    #(sync_delay_ns);
     div_sync = 1'b1;
     @(posedge clk_core);
-    #0.2;
+    #(sync_delay_ns);
     div_sync = 1'b0;
   endtask
 
@@ -949,11 +980,11 @@ module tsmux_tb;
   task automatic pulse_at(longint sample_edge);
     do begin
       @(posedge clk_core);
-      #0.2;
+      #(sync_delay_ns);
     end while (core_cycle < sample_edge);
     div_sync = 1'b1;
     @(posedge clk_core);
-    #0.2;
+    #(sync_delay_ns);
     div_sync = 1'b0;
   endtask
 
@@ -970,7 +1001,7 @@ module tsmux_tb;
       wait_config_idle();
       hold_data = 1'b1;
       core_cycles(24);
-      #0.3;
+      #(drive_delay_ns);
 
       // Plan the beat so that the register holds the pulse in the wanted phase
       taken = core_cycle + 16;
@@ -1080,7 +1111,7 @@ module tsmux_tb;
                        s, served, slots, block_rates.rates[s], expected));
       end
     end
-    wait_reply(probe, real'(reply_wait_limit) * SLOT_NS);
+    wait_reply(probe, real'(reply_wait_limit) * slot_ns);
   endtask
 
   // An egress reset while RATE commands are on their way to the egress
@@ -1108,7 +1139,7 @@ module tsmux_tb;
       rst_eg_n = 1'b1;
 
       // A due of a rate from before the reset would leave within 5 slots
-      wait_ns(20.0 * SLOT_NS);
+      wait_ns(20.0 * slot_ns);
       wait_reply(packet);
       uniform_rates(3000, 1'b1);
     end
@@ -1131,7 +1162,7 @@ module tsmux_tb;
       end
       set_rates(rates, 1'b1);
       wait_config_idle();
-      wait_ns(8.0 * SLOT_NS);
+      wait_ns(8.0 * slot_ns);
       packet = new_config();
       for (int s = 0; s < STREAMS; s++) begin
         add_command(packet, OP_RATE, s, 64'd4000);
@@ -1141,14 +1172,14 @@ module tsmux_tb;
 
       // Assert the reset in the cycle after the reply is seen
       start = $realtime;
-      while (!packet.answered && $realtime - start < real'(reply_wait_limit) * SLOT_NS) begin
+      while (!packet.answered && $realtime - start < real'(reply_wait_limit) * slot_ns) begin
         core_cycles(1);
       end
       if (!packet.answered) begin
         fail("no reply to 16 RATE commands on idle streams");
         return;
       end
-      #0.3;
+      #(drive_delay_ns);
       rst_core_n = 1'b0;
       note($sformatf("core reset %0d cycles after the last RATE beat, as its reply leaves",
                      core_cycle - packet.last_beat_cycle));
@@ -1160,7 +1191,7 @@ module tsmux_tb;
       foreach (served[s]) begin
         served[s] = stream_packets[s] + stream_nulls[s];
       end
-      wait_ns(40.0 * SLOT_NS);
+      wait_ns(40.0 * slot_ns);
       foreach (served[s]) begin
         if (stream_packets[s] + stream_nulls[s] - served[s] < 1) begin
           fail($sformatf("stream %0d: %0d packets in 40 slots after a core reset, its kept rate 4000 gives 2",
@@ -1192,10 +1223,10 @@ module tsmux_tb;
       queue_config(packets[i]);
     end
     foreach (packets[i]) begin
-      wait_reply(packets[i], real'(reply_wait_limit) * SLOT_NS);
+      wait_reply(packets[i], real'(reply_wait_limit) * slot_ns);
       check_rate_reply(packets[i], streams[i], rates[i], sums[i]);
     end
-    wait_ns(20.0 * SLOT_NS);
+    wait_ns(20.0 * slot_ns);
     measure_rates(256);
 
     // Interface case: the full sum of 65408 kept through the reset
@@ -1204,7 +1235,7 @@ module tsmux_tb;
     core_reset_alone(8);
     packet = rate_packet(0, 8176, sums[0]);
     queue_config(packet);
-    wait_reply(packet, real'(reply_wait_limit) * SLOT_NS);
+    wait_reply(packet, real'(reply_wait_limit) * slot_ns);
     check_rate_reply(packet, 0, 8176, sums[0]);
 
     // Without a reply the egress has more dues than slots and no reply can
@@ -1235,7 +1266,7 @@ module tsmux_tb;
     rst_eg_n = 1'b1;
     at_divided_release(4, packets[0]);
     foreach (packets[i]) begin
-      wait_reply(packets[i], real'(reply_wait_limit) * SLOT_NS);
+      wait_reply(packets[i], real'(reply_wait_limit) * slot_ns);
       check_rate_reply(packets[i], streams[i], rates[i], sums[i]);
     end
     rates_at_egress_reset();
@@ -1291,6 +1322,20 @@ module tsmux_tb;
     note($sformatf("%0d programs on 16 streams at %0d/65536, PCR on %0d", programs, rate, pcr_count));
   endtask
 
+  // The goal follows the clock in whole MHz, 25,000 Mb/s at 800 MHz and
+  // 28,125 at 900 MHz, since a period such as 1.111 ns is itself rounded.
+  // The figure counts packets over simulated slots, so the floor scales the
+  // goal once more from the given period to the simulated one.
+  function automatic int egress_floor_mbps();
+    longint given_fs;
+    longint megahertz;
+    longint goal;
+    given_fs = longint'(given_period_ns * 1.0e6);
+    megahertz = longint'(1.0e9 / real'(given_fs));
+    goal = (25000 * megahertz + 799) / 800;
+    return int'((goal * given_fs + 1000 * core_ps - 1) / (1000 * core_ps));
+  endfunction
+
   task automatic run_workload();
     config_packet probes[2];
     int rates[STREAMS];
@@ -1314,7 +1359,7 @@ module tsmux_tb;
     end
     set_rates(rates, 1'b0);
     note("rates 15 x 4096 and 3968, sum 65408; warming up for 640 slots");
-    wait_ns(640.0 * SLOT_NS);
+    wait_ns(640.0 * slot_ns);
 
     // Two status reads must take the period's two free slots and no due slot
     note("measuring 1024 slots with two status reads outstanding");
@@ -1344,14 +1389,14 @@ module tsmux_tb;
         fail($sformatf("stream %0d: %0d null packets under full load", s, measure_null[s]));
       end
     end
-    mbps = int'((longint'(packets) * PACKET_BITS * 1000) / (1024 * SLOT_NS));
+    mbps = int'((longint'(packets) * PACKET_BITS * 1000000) / (1024 * longint'(slot_ps)));
     note($sformatf("%0d program packets and %0d replies in 1024 slots", packets, measure_replies));
     foreach (probes[i]) begin
-      wait_reply(probes[i], 2.0 * 1024 * SLOT_NS);
+      wait_reply(probes[i], 2.0 * 1024 * slot_ns);
     end
     $display("FIGURE egress_mbps %0d", mbps);
-    if (mbps < 25000) begin
-      fail($sformatf("egress throughput %0d Mb/s is below 25000", mbps));
+    if (mbps < egress_floor_mbps()) begin
+      fail($sformatf("egress throughput %0d Mb/s is below %0d", mbps, egress_floor_mbps()));
     end
     wait_config_idle();
   endtask
@@ -1747,7 +1792,7 @@ module tsmux_tb;
     write_contexts(programs, contexts);
     wait_config_idle();
     set_rate(0, RATE_SUM_LIMIT);
-    wait_ns(40.0 * SLOT_NS);
+    wait_ns(40.0 * slot_ns);
 
     // Offer a beat in every cycle until the waiting programs have spent their credits
     note($sformatf("programs %0d to %0d send 32 words each while programs %0d, %0d and %0d fill every slot",
@@ -1770,7 +1815,7 @@ module tsmux_tb;
     end while (sending_left && $realtime - start < 5000.0);
     core_cycles(SEGMENT_BEATS + 2);
     port_watch = 1'b0;
-    slots = int'(($realtime - start) / SLOT_NS);
+    slots = int'(($realtime - start) / slot_ns);
     note($sformatf("%0d of %0d beats taken, %0d windows of %0d cycles, at most %0d refused in one",
                    port_taken, port_offered, port_windows, SLOT_EDGES, port_worst));
 
@@ -2065,7 +2110,7 @@ module tsmux_tb;
     if (!rejected.answer[16 + RATE_SUM]) begin
       fail("a rate set above 65408 was not rejected");
     end
-    wait_ns(520.0 * SLOT_NS);
+    wait_ns(520.0 * slot_ns);
     measure(1024);
     carried = measure_program[3] + measure_null[3];
     if (carried < 63 || carried > 65) begin
@@ -2094,7 +2139,7 @@ module tsmux_tb;
     window_start = $realtime;
     wait_ns(24000.0);
     limited = board.packets - limited;
-    allowed = (376.0 + 12.0 * ($realtime - window_start) / SWEEP_NS) / PACKET_BYTES;
+    allowed = (376.0 + 12.0 * ($realtime - window_start) / sweep_ns) / PACKET_BYTES;
     note($sformatf("program 0 sent %0d packets in 24 us, its buckets allow %0.1f", limited, allowed));
     if (limited < int'(0.7 * allowed)) begin
       fail("program 0 sent far fewer packets than its buckets allow");
@@ -2883,7 +2928,7 @@ module tsmux_tb;
     end
     due_active = 1'b1;
     set_rates(rates, 1'b1);
-    wait_ns(720.0 * SLOT_NS);
+    wait_ns(720.0 * slot_ns);
     due_active = 1'b0;
 
     // Every departure in its slot, and a few on every stream in slot n + 3
@@ -3122,7 +3167,7 @@ module tsmux_tb;
     end
     set_rates(rates, 1'b1);
     wait_config_idle();
-    wait_ns(40.0 * SLOT_NS);
+    wait_ns(40.0 * slot_ns);
 
     // Switch while clk_core and clk_stc are low, so neither tree sees an edge
     if (clk_stc) begin
@@ -3202,9 +3247,13 @@ module tsmux_tb;
   // Run control
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.25;
+    if (!$value$plusargs("period_ns=%f", given_period_ns)) begin
+      given_period_ns = 1.25;
     end
+    set_core_period(2 * int'(longint'(given_period_ns * 1.0e6) / 2000));
+    period_ns = core_ns;
+    drive_delay_ns = (core_ps * 6 / 25) / 1000.0;
+    sync_delay_ns = (core_ps * 4 / 25) / 1000.0;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -3216,7 +3265,7 @@ module tsmux_tb;
     end
     random_seed(seed);
     data_seed = seed * 32'h2545F491;
-    stc_start_ns = real'(random_word() % 37037) / 1000.0;
+    stc_start_ns = real'(random_word() % STC_PERIOD_PS) / 1000.0;
     bench_init();
 
     // About twice each run's simulated length
@@ -3260,8 +3309,8 @@ module tsmux_tb;
       end
     join_none
 
-    note($sformatf("run %s, seed %0d, clk_core %0.3f ns, clk_stc phase %0.3f ns",
-                   test, seed, period_ns, stc_start_ns));
+    note($sformatf("run %s, seed %0d, clk_core %0.3f ns for %0.3f ns given, clk_pkt %0.3f ns, clk_eg %0.3f ns, slot %0.3f ns, sweep %0.3f ns, clk_stc phase %0.3f ns",
+                   test, seed, period_ns, given_period_ns, pkt_ns, eg_ns, slot_ns, sweep_ns, stc_start_ns));
     power_up();
     case (test)
       "workload":      run_workload();
@@ -3287,8 +3336,20 @@ module tsmux_tb;
     if (config_waiting.size() > 0) begin
       fail($sformatf("%0d configuration packets still wait for a reply", config_waiting.size()));
     end
-    note($sformatf("%0d program packets, %0d null packets, %0d replies, %0d PCRs checked, %0d left out",
-                   program_packets_total, null_total, replies, pcr_valid_seen, pcr_invalid_seen));
+    if (pcr_misses > 0) begin
+      note($sformatf("%0d PCRs outside one clk_eg cycle (%0.3f ns) of departure, the worst %0.3f ns %s it",
+                     pcr_misses, eg_ns, (pcr_worst_ns < 0.0) ? -pcr_worst_ns : pcr_worst_ns,
+                     (pcr_worst_ns < 0.0) ? "behind" : "ahead of"));
+    end
+    if ($test$plusargs("pcr_errors")) begin
+      note($sformatf("PCR errors from %0.3f ns behind departure to %0.3f ns ahead of it",
+                     pcr_behind_ns, pcr_ahead_ns));
+    end
+    note($sformatf("%0d program packets, %0d null packets, %0d replies, %0d PCRs checked, %0d left out, %s",
+                   program_packets_total, null_total, replies, pcr_valid_seen, pcr_invalid_seen,
+                   (tied_rises == 0) ? "no clk_stc rise on a clk_core edge"
+                                     : $sformatf("%0d clk_stc rise%s on a clk_core edge, the last at edge %0d",
+                                                 tied_rises, (tied_rises == 1) ? "" : "s", tied_last_edge)));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -422,6 +422,10 @@ package tsmux_tb_pkg;
 
   pcr_check pcr_pending[$];
 
+  // A PCR is judged 0.4 clk_core cycle after its window closes, so that a
+  // clk_stc edge on the window's last instant is counted first
+  real pcr_settle_ns;
+
   // A valid PCR: count wraps and, where asked, the PTS lead over it
   function automatic void pcr_accepted(pcr_check check);
     longint unsigned value;
@@ -445,7 +449,7 @@ package tsmux_tb_pkg;
 
   function automatic bit pcr_matches(time_base base, pcr_check check);
     longint unsigned counts[$];
-    stc_counts_between(check.departure_ns - 5.0, check.departure_ns + 5.0, base.continued, base.shift,
+    stc_counts_between(check.departure_ns - eg_ns, check.departure_ns + eg_ns, base.continued, base.shift,
                        counts);
     if (!base.valid) begin
       return check.flags == 8'h00 && check.field == 48'hFFFF_FFFF_FFFF;
@@ -461,11 +465,77 @@ package tsmux_tb_pkg;
     return 1'b0;
   endfunction
 
+  // Distance from departure to the nearest instant at which the system time
+  // equals the PCR, positive when the PCR is ahead. found is clear when no
+  // tick that the bench keeps carries the PCR's value.
+  function automatic real pcr_error_ns(time_base base, pcr_check check, output bit found);
+    longint unsigned count;
+    real from;
+    real to;
+    int first;
+    found = 1'b0;
+    first = (stc_edges > 16) ? stc_edges - 16 : 0;
+    for (int i = first; i < stc_edges; i++) begin
+      count = base.continued ? stc_edge_total[i % 16] + base.shift : stc_edge_count[i % 16];
+      if (pcr_field(system_time(count, base.offset)) == check.field) begin
+        found = 1'b1;
+        from = stc_edge_ns[i % 16];
+        to = (i + 1 < stc_edges) ? stc_edge_ns[(i + 1) % 16] : $realtime;
+        if (check.departure_ns < from) begin
+          return from - check.departure_ns;
+        end
+        if (check.departure_ns >= to) begin
+          return to - check.departure_ns;
+        end
+        return 0.0;
+      end
+    end
+    return 0.0;
+  endfunction
+
+  // Largest PCR errors ahead of and behind departure, and the PCRs outside
+  // the window with the largest error among them
+  real pcr_ahead_ns = 0.0;
+  real pcr_behind_ns = 0.0;
+  int  pcr_misses = 0;
+  real pcr_worst_ns = 0.0;
+
+  function automatic real pcr_error(time_base base, pcr_check check, output bit found);
+    real error;
+    error = pcr_error_ns(base, check, found);
+    if (found && error > pcr_ahead_ns) begin
+      pcr_ahead_ns = error;
+    end
+    if (found && -error > pcr_behind_ns) begin
+      pcr_behind_ns = -error;
+    end
+    return error;
+  endfunction
+
+  function automatic string pcr_error_text(pcr_check check);
+    real error;
+    bit found;
+    if (!base_now.valid || (check.flags & 8'h7F) != PCR_FLAG) begin
+      return "";
+    end
+    error = pcr_error(base_now, check, found);
+    if (!found) begin
+      return ", no tick in the last 16 carries its value";
+    end
+    pcr_misses++;
+    if (error * error > pcr_worst_ns * pcr_worst_ns) begin
+      pcr_worst_ns = error;
+    end
+    return $sformatf(", PCR %0.3f ns %s departure", (error < 0.0) ? -error : error,
+                     (error < 0.0) ? "behind" : "ahead of");
+  endfunction
+
   function automatic void pcr_evaluate(pcr_check check);
     longint unsigned counts[$];
     bit discontinuity;
     bit in_window;
-    stc_counts_between(check.departure_ns - 5.0, check.departure_ns + 5.0, 1'b0, 0, counts);
+    bit found;
+    stc_counts_between(check.departure_ns - eg_ns, check.departure_ns + eg_ns, 1'b0, 0, counts);
     discontinuity = check.flags[7];
     in_window = check.departure_ns < base_window_end && !base_new_seen && base_before != null;
     if (pcr_matches(base_now, check)) begin
@@ -476,6 +546,7 @@ package tsmux_tb_pkg;
                          check.stream, check.program_number, discontinuity, base_now.discontinuity));
         end
         base_now.discontinuity = 1'b0;
+        void'(pcr_error(base_now, check, found));
         pcr_accepted(check);
       end else begin
         pcr_invalid_seen++;
@@ -491,6 +562,7 @@ package tsmux_tb_pkg;
                          check.stream, check.program_number, discontinuity));
         end
         base_before.discontinuity = 1'b0;
+        void'(pcr_error(base_before, check, found));
         pcr_accepted(check);
       end else begin
         pcr_invalid_seen++;
@@ -504,12 +576,13 @@ package tsmux_tb_pkg;
       fail({$sformatf("stream %0d program %0d: PCR flags %02h field %012h (value %0d) departing at %0.3f ns, ",
                       check.stream, check.program_number, check.flags, check.field, pcr_value(check.field),
                       check.departure_ns),
-            $sformatf("time base %s, system time within 5 ns:%s", base_now.valid ? "valid" : "invalid", seen)});
+            $sformatf("time base %s, system time within %0.3f ns:%s%s", base_now.valid ? "valid" : "invalid",
+                      eg_ns, seen, pcr_error_text(check))});
     end
   endfunction
 
   function automatic void pcr_service();
-    while (pcr_pending.size() > 0 && pcr_pending[0].departure_ns + 5.5 < $realtime) begin
+    while (pcr_pending.size() > 0 && pcr_pending[0].departure_ns + pcr_settle_ns < $realtime) begin
       pcr_evaluate(pcr_pending.pop_front());
     end
   endfunction
@@ -590,7 +663,7 @@ package tsmux_tb_pkg;
   endfunction
 
   function automatic real limit_due_ns(program_board board);
-    return real'(limit_needed(board)) * 256.0 / real'(board.limit_leak) * SWEEP_NS;
+    return real'(limit_needed(board)) * 256.0 / real'(board.limit_leak) * sweep_ns;
   endfunction
 
   // Follow one bucket of a program from its first packet on. Once the bucket
@@ -614,7 +687,7 @@ package tsmux_tb_pkg;
       if (elapsed - due > board.limit_worst_ns || due - elapsed > board.limit_worst_ns) begin
         board.limit_worst_ns = (elapsed > due) ? elapsed - due : due - elapsed;
       end
-      if (elapsed < due - 3.0 * SWEEP_NS || elapsed > due + 3.0 * SWEEP_NS) begin
+      if (elapsed < due - 3.0 * sweep_ns || elapsed > due + 3.0 * sweep_ns) begin
         fail($sformatf("program %0d: packet %0d leaves %0.0f ns after the first, its %s leak refills it in %0.0f ns",
                        board.program_number, board.limit_packets, elapsed, bucket_name(board.limit_bucket), due));
       end
@@ -632,7 +705,7 @@ package tsmux_tb_pkg;
       return;
     end
     elapsed = $realtime - board.limit_origin_ns;
-    if (elapsed > limit_due_ns(board) + 4.0 * SWEEP_NS + 4.0 * SLOT_NS) begin
+    if (elapsed > limit_due_ns(board) + 4.0 * sweep_ns + 4.0 * slot_ns) begin
       fail($sformatf("program %0d: packet %0d is overdue, its %s buffer refilled %0.0f ns after the first",
                      board.program_number, board.limit_packets, bucket_name(board.limit_bucket),
                      limit_due_ns(board)));
@@ -691,12 +764,16 @@ package tsmux_tb_pkg;
   localparam int DUE_LAG_EDGES   = 3 * SLOT_EDGES;
   localparam int RATE_LAG_EDGES  = 8;
   localparam int PORT_LAG_EDGES  = 4;
-  localparam int SWEEP_CYCLES    = 192;
 
-  // clk_pkt cycles from edge 0 of the offset's tick to a valid time base,
-  // and at most from the reply's departure
-  localparam int TIME_BASE_PKT_CYCLES      = 43;
-  localparam int REPLY_TO_VALID_PKT_CYCLES = 46;
+  // clk_pkt cycles from edge 0 of the offset's tick to a valid time base.
+  // The reply leaves 12 clk_pkt cycles after the port takes the beat at the
+  // earliest, and the tick comes at most one tick spacing later (15 clk_pkt
+  // cycles at 2.5 ns, 17 at 2.222 ns), so the time base is valid at most
+  // 43 + spacing - 12 clk_pkt cycles after the reply departs.
+  localparam int TIME_BASE_PKT_CYCLES = 43;
+  localparam int REPLY_LEAD_PKT_CYCLES = 12;
+  int tick_pkt_cycles;
+  int reply_to_valid_pkt_cycles;
 
   // RATE commands on their way to the egress. The bench follows the
   // configuration controller: one changed stream a clk_eg cycle, lowest first.
@@ -974,7 +1051,7 @@ package tsmux_tb_pkg;
     // Bucket bound
     begin
       longint sweeps;
-      sweeps = longint'(($realtime - board.bucket_origin_ns) / SWEEP_NS) + 1;
+      sweeps = longint'(($realtime - board.bucket_origin_ns) / sweep_ns) + 1;
       board.buckets.sweep(sweeps - board.bucket_sweeps);
       board.bucket_sweeps = sweeps;
       board.buckets.charge(expected.chunk, expected.first);
@@ -997,6 +1074,9 @@ package tsmux_tb_pkg;
 
   // Reset of every bench structure at the start of a run
   function automatic void bench_init();
+    tick_pkt_cycles = (STC_PERIOD_PS + pkt_ps - 1) / pkt_ps;
+    reply_to_valid_pkt_cycles = TIME_BASE_PKT_CYCLES + tick_pkt_cycles - REPLY_LEAD_PKT_CYCLES;
+    pcr_settle_ns = (eg_ps + core_ps * 2 / 5) / 1000.0;
     block_rates = new();
     block_rates.clear();
     base_now = new();

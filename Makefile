@@ -572,6 +572,35 @@ programs-case:
 	@echo "== program count check on tests/cases/programs_low_egress.log, which must fail"
 	$(call expect_failure,python3 scripts/check_programs.py --programs 56 --log workload=tests/cases/programs_low_egress.log --out build/checks/programs_case)
 
+# Planted fault of the bench's PCR check
+# A copy of the RTL with tests/faults/egress_late_departure.patch sends every
+# packet one clk_eg cycle late. Its pcr run at the 900 MHz grade's 1.111 ns
+# must fail on a PCR behind departure. The released stamper already puts some
+# PCRs more than a clk_eg cycle ahead of departure at that period, so errors
+# ahead of departure do not count here.
+PCR_CASE_OUT := build/checks/pcr_case
+PCR_CASE_RUN := +test=pcr +seed=2 +period_ns=1.111 +pcr_errors
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+
+.PHONY: bench-pcr-case
+bench-pcr-case:
+	@echo "== pcr run at 1.111 ns with every departure one clk_eg cycle late, which must fail"
+	@test -n "$(KIT_MODELS)" || { echo "Error: no cell models under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
+	rm -rf $(PCR_CASE_OUT)
+	mkdir -p $(PCR_CASE_OUT)
+	cp --parents $(BLOCK_RTL) $(PCR_CASE_OUT)
+	patch -p1 -d $(PCR_CASE_OUT) < tests/faults/egress_late_departure.patch
+	printf '%s\n' $(addprefix $(PCR_CASE_OUT)/,$(BLOCK_RTL)) tb/macros/*.sv $(BENCH_FILES) $(KIT_MODELS) \
+	  > $(PCR_CASE_OUT)/sources.f
+	$(SIMULATE) tsmux_tb $(PCR_CASE_OUT)/sources.f $(BENCH_OPTIONS) $(PCR_CASE_RUN) > $(PCR_CASE_OUT)/pcr.log 2>&1 || true
+	@grep -E 'run pcr|ERROR|PCR errors|PCRs outside|^BENCH' $(PCR_CASE_OUT)/pcr.log | head -n 12
+	@if grep -q '^BENCH FAIL' $(PCR_CASE_OUT)/pcr.log && grep -q 'PCR flags .* behind departure' $(PCR_CASE_OUT)/pcr.log; then \
+	  echo "The PCR check failed on a PCR behind departure, as it must"; \
+	else \
+	  echo "Error: no PCR behind departure failed the run, log in $(PCR_CASE_OUT)/pcr.log"; exit 1; \
+	fi
+
 # Continuous integration
 CI_STEPS := function place equivalence early floorplan-check floorplan-check-case programs programs-case log-warnings-case \
 	derivative-function

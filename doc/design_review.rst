@@ -10,10 +10,11 @@ of release 1.1 (R14 to R16), the plan of the 64-program derivative
 its spare groups and revision field (R19 to R26). Two defects of release 1.3
 that a reading of its RTL against the interface found (R27 and R28) were
 fixed by metal revision 1, and its change lists and RTL fix were reviewed
-before the change was signed off (R29 to R33). Each fault below was shown
-by a failing case, and the design carries the fix. The last column names the
-test or run that covers the case. A run named there that has not yet passed
-is listed in the project's pending items.
+before the change was signed off (R29 to R33). The plan of a 900 MHz speed
+grade was reviewed as well, and its findings have a table of their own. Each
+fault below was shown by a failing case, and the design carries the fix. The
+last column names the test or run that covers the case. A run named there
+that has not yet passed is listed in the project's pending items.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +397,63 @@ is listed in the project's pending items.
        runs/tsmux_p64/metal_paths.rst), and no slew or capacitance limit is
        missed.
      - slack and electrical checks of ``signoff-14`` and ``signoff-15``
+
+Speed grade 900
+---------------
+
+The plan of the 900 MHz speed grade was reviewed against the RTL, testbench,
+model, constraints and worst paths of release 1.4, for what breaks or is
+judged wrongly when the same RTL runs with clk_core at 900 MHz. Its findings
+are numbered S1 to S5 within this table, and the rows below are those that
+the testbench answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S2
+     - The bench divided the workload's packets by a fixed slot of 60 ns, so
+       at 900 MHz it reported 25,018 Mb/s, and a goal of 28,000 Mb/s would
+       have passed five lost packets in 1,024 slots (1,017 against 1,022).
+     - high
+     - The bench counts packets over the slots of the period that it
+       simulates. Its floor is 25,000 Mb/s scaled with the clock, 28,125 at
+       900 MHz as the grade's goal, and scaled again to the simulated
+       period, so that one lost packet fails at either clock.
+     - bench run ``workload``, 25,017 Mb/s at 1.25 ns and 28,173 Mb/s
+       against a floor of 28,151 at 1.111 ns (run ``bench-1.4.1``)
+   * - S3
+     - The bench bounded the time base's valid delay after the reply to
+       ``STC_OFFSET`` at 46 clk_pkt cycles, which assumes that ``clk_stc``
+       ticks come at most 15 clk_pkt cycles apart. At 2,222 ps they come 17
+       apart, so an offset just after a tick would fail the bench falsely.
+       The documents gave the bound for 800 MHz alone.
+     - high
+     - The bench takes the tick spacing as the ``clk_stc`` period over the
+       clk_pkt period, rounded up, and the bound as 43 cycles plus that
+       spacing less 12 (48 clk_pkt cycles at 900 MHz). The interface and the
+       specification give this and every other figure in nanoseconds or in
+       cycles of one clock against another for both grades.
+     - bench run ``pcr`` at 1.25 ns, and at 1.111 ns on a copy of the RTL
+       whose stamper takes 2,222 ps (run ``bench-1.4.1``); interface, PCR
+       section
+   * - S5
+     - At a 1 ps time precision a half period of 555.5 ps rounds, while the
+       bench predicted clk_core edges from 1.111 ns, so its detector of
+       ``clk_stc`` rises on a clk_core edge drifted within a few dozen cycles
+       and missed coincident edges.
+     - high
+     - The bench simulates the given period with its half period rounded
+       down to a whole picosecond (1.110 ns for 1.111 ns) and judges every
+       window and edge by that period. A run fails if clk_core rises off the
+       predicted edge, and its last note counts the marked ``clk_stc`` rises.
+     - bench run ``review_au`` at 1.111 ns, which marks 139 rises, the
+       last at clk_core edge 139,114 (run ``bench-1.4.1``)
 
 Checked with no fault
 ---------------------

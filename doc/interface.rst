@@ -8,6 +8,11 @@ configuration replies to the IP encapsulator. This page gives what you see at
 those ports, fully enough to build a sender, a receiver or a testbench. Byte
 ``k`` of a beat is always ``tdata[8k+7:8k]``.
 
+The block comes in two speed grades, with ``clk_core`` at 800 MHz and at
+900 MHz. Cycle counts of one clock are the same in both. Where a figure is
+in nanoseconds or counts the cycles of one clock against another's, this page
+gives it for both grades.
+
 Ports
 -----
 
@@ -22,7 +27,7 @@ Ports
    * - ``clk_core``
      - in
      - 
-     - 800 MHz clock from the chip PLL
+     - 800 MHz clock from the chip PLL, 900 MHz in the faster grade
    * - ``clk_stc``
      - in
      - 
@@ -129,14 +134,14 @@ edges.
      - Minimum low time
      - Why
    * - ``rst_core_n``
-     - 8 clk_core cycles (10 ns)
+     - 8 clk_core cycles (10 ns at 800 MHz, 8.9 ns at 900 MHz)
      - synchronizer, one cycle of synchronous clear, and the packetizer and
        egress seeing the reset
    * - ``rst_pkt_n``
-     - 8 clk_pkt cycles (20 ns)
+     - 8 clk_pkt cycles (20 ns at 800 MHz, 17.8 ns at 900 MHz)
      - the same, seen by the core so that it re-issues unreleased jobs
    * - ``rst_eg_n``
-     - 8 clk_eg cycles (40 ns)
+     - 8 clk_eg cycles (40 ns at 800 MHz, 35.6 ns at 900 MHz)
      - the same, seen by the core and the configuration controller
    * - ``rst_stc_n``
      - 8 clk_stc cycles (296 ns)
@@ -313,8 +318,9 @@ not use go back to the free pool at once, and a descriptor takes one word.
 Because credits count whole segments, beats in flight in the NoC never
 overrun a ring, whatever the round trip. The round trip does limit a
 program's rate to 512 bytes per credit round trip. One program that carries
-a whole stream needs about 195 bytes a microsecond, so round trips up to
-about 2.6 us lose no throughput.
+a whole stream needs about 195 bytes a microsecond at 800 MHz and 220 at
+900 MHz, so round trips up to about 2.6 us (2.3 us at 900 MHz) lose no
+throughput.
 
 Only ``ing_tready`` stops a beat at the port. It falls when a ring write
 meets a packetizer read on the same SRAM, while a configuration packet is
@@ -426,8 +432,8 @@ is under way.
    * - others
      - 0
 
-A sweep is the 192 clk_core cycles (240 ns) in which every program's buckets
-leak once.
+A sweep is the 192 clk_core cycles (240 ns at 800 MHz, 213 ns at 900 MHz) in
+which every program's buckets leak once.
 
 .. list-table:: Status word, returned by ``STATUS``
    :header-rows: 1
@@ -470,7 +476,8 @@ differs in two cases, which the integration notes give under Metal revision
 Egress
 ------
 
-The egress link has a slot of 12 clk_eg cycles (60 ns). In each slot it
+The egress link has a slot of 12 clk_eg cycles (60 ns at 800 MHz, 53.3 ns at
+900 MHz). In each slot it
 sends exactly one of these, starting in the slot's first cycle:
 
 - a transport packet of a due stream: 12 beats with ``egr_tvalid`` high,
@@ -560,8 +567,8 @@ clk_eg edge at which its first beat is taken from the port. The system time
 is the count of ``clk_stc`` ticks plus the offset, modulo 300 x 2^33, where
 the count is 0 while the stc domain is in reset and becomes 1 on the fourth
 rising edge of ``clk_stc`` at which ``rst_stc_n`` is high. A PCR is correct
-when it equals the system time at some instant within one clk_eg cycle (5 ns)
-of the departure edge.
+when it equals the system time at some instant within one clk_eg cycle of the
+departure edge (5 ns at 800 MHz, 4.44 ns at 900 MHz).
 
 Until ``STC_OFFSET`` has been written after the last reset of clk_pkt or
 clk_stc, the time base is invalid. A packet that would carry a PCR then has
@@ -572,7 +579,10 @@ valid has the discontinuity bit set.
 The time base becomes valid a fixed number of clk_pkt cycles after a tick of
 ``clk_stc``. Edge 0 of a tick is the first clk_pkt edge after its rising
 ``clk_stc`` edge. This holds in simulation, where the system time count has
-no wire delay. In silicon it can be the clk_pkt edge after that one.
+no wire delay. In silicon the Gray count's bits arrive up to 2.5 ns after the
+``clk_stc`` edge in both grades, so edge 0 can be the clk_pkt edge after that
+one, and at 900 MHz, where 2.5 ns is more than a clk_pkt cycle, the edge after
+that.
 
 .. list-table:: Time base after ``STC_OFFSET``
    :header-rows: 1
@@ -589,13 +599,15 @@ no wire delay. In silicon it can be the clk_pkt edge after that one.
    * - The time base is valid
      - clk_pkt edge 43 of that tick (edge V)
 
-So the time base is valid 43 to 58 clk_pkt cycles after edge W. A ``STATUS``
-command reads it valid when the port takes its beat at clk_core edge V - 2 or
-later, and invalid when the port takes it earlier. The reply to
-``STC_OFFSET`` does not wait for the time base. It leaves at the earliest 24
-clk_core cycles after edge W, so the time base is valid at most 46 clk_pkt
-cycles (115 ns) after the reply departs. It can be valid before the reply
-leaves, when the reply waits for a slot without a due.
+Ticks come at most 15 clk_pkt cycles apart at 800 MHz and 17 at 900 MHz, so
+the time base is valid 43 to 58 clk_pkt cycles after edge W at 800 MHz and 43
+to 60 at 900 MHz. A ``STATUS`` command reads it valid when the port takes its
+beat at clk_core edge V - 2 or later, and invalid when the port takes it
+earlier. The reply to ``STC_OFFSET`` does not wait for the time base. It
+leaves at the earliest 24 clk_core cycles after edge W, so the time base is
+valid at most 46 clk_pkt cycles (115 ns) after the reply departs at 800 MHz,
+and 48 (107 ns) at 900 MHz. It can be valid before the reply leaves, when the
+reply waits for a slot without a due.
 
 Replies
 ~~~~~~~

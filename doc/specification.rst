@@ -7,7 +7,9 @@ and combines them into 16 multiple-program transport streams of 188-byte
 packets for the IP encapsulator. It is one flat block in ASAP7 at 800 MHz,
 with 13 SRAM macros. What is seen at the ports is given in the interface
 document; this page gives how the block works inside, its clocks and
-timing, and its floorplan.
+timing, and its floorplan. A faster speed grade runs ``clk_core`` at
+900 MHz, and where a figure is in nanoseconds or counts the cycles of one
+clock against another's, this page gives it for both grades.
 
 Data flow
 ---------
@@ -75,22 +77,32 @@ Clocks
 
    * - Clock
      - Source
-     - Period
-     - Setup uncertainty
+     - Period at 800 MHz
+     - Setup uncertainty at 800 MHz
+     - Period at 900 MHz
+     - Setup uncertainty at 900 MHz
    * - clk_core
      - port ``clk_core``
      - 1.250 ns
      - 38 ps
+     - 1.111 ns
+     - 34 ps
    * - clk_pkt
      - clk_core divided by 2
      - 2.500 ns
      - 75 ps, 38 ps from clk_core
+     - 2.222 ns
+     - 67 ps, 34 ps from clk_core
    * - clk_eg
      - clk_core divided by 4
      - 5.000 ns
      - 150 ps, 38 ps from clk_core
+     - 4.444 ns
+     - 134 ps, 34 ps from clk_core
    * - clk_stc
      - port ``clk_stc``
+     - 37.037 ns
+     - 1.111 ns
      - 37.037 ns
      - 1.111 ns
 
@@ -167,6 +179,7 @@ Paths between clocks
 ~~~~~~~~~~~~~~~~~~~~
 
 Every path between clk_core and a divided clock is timed as synchronous.
+Where the table gives two times, the second is that of the 900 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -176,12 +189,12 @@ Every path between clk_core and a divided clock is timed as synchronous.
      - Timing
      - Rule
    * - Ring read data, ring SRAM (clk_core) to packetizer (clk_pkt)
-     - single cycle, 1.25 ns
+     - single cycle, 1.25 ns (1.111 ns)
      - The SRAM samples the read at the clk_core edge in the middle of a
        clk_pkt cycle, and the packetizer captures the data at the next
        clk_pkt edge.
    * - Ring read request, packetizer to ring SRAM pins
-     - single cycle, 1.25 ns
+     - single cycle, 1.25 ns (1.111 ns)
      - The request is held for a whole clk_pkt cycle, and the ring presents
        it to the SRAM only in the ``pkt_first`` cycle.
    * - Jobs, clk_core to clk_pkt
@@ -194,30 +207,31 @@ Every path between clk_core and a divided clock is timed as synchronous.
      - multicycle 4
      - Launch registers load only in ``eg_last`` cycles
    * - Releases, job accept, reset state, clk_pkt to clk_core
-     - single cycle, 1.25 ns
+     - single cycle, 1.25 ns (1.111 ns)
      - clk_core logic takes a clk_pkt pulse only in a ``pkt_first`` cycle,
        so it counts once
    * - Dues, reply taken, underruns, reset state, clk_eg to clk_core
-     - single cycle, 1.25 ns
+     - single cycle, 1.25 ns (1.111 ns)
      - clk_core logic takes a clk_eg pulse only in an ``eg_first`` cycle
    * - Phase, clk_core to clk_pkt and clk_eg
-     - single cycle, 1.25 ns
+     - single cycle, 1.25 ns (1.111 ns)
      - ``phase_q`` is read directly
    * - Staging read data, staging SRAM (clk_pkt) to egress (clk_eg)
-     - single cycle, 2.5 ns
+     - single cycle, 2.5 ns (2.222 ns)
      - The read is issued on the clk_pkt edge before a clk_eg edge
    * - Staging read start and stream, clk_eg to clk_pkt
-     - single cycle, 2.5 ns
+     - single cycle, 2.5 ns (2.222 ns)
      - 
    * - Staging ready, clk_pkt to clk_eg
-     - single cycle, 2.5 ns
+     - single cycle, 2.5 ns (2.222 ns)
      - 
    * - Gray count and valid, clk_stc to clk_pkt
-     - asynchronous, at most 2.5 ns
+     - asynchronous, at most 2.5 ns in both grades
      - Two-flop synchronizers, ``set_max_delay -ignore_clock_latency`` 2.5
-       ns with ``set_false_path -hold``
+       ns with ``set_false_path -hold``. That is one clk_pkt cycle at
+       800 MHz and 1.125 cycles at 900 MHz.
    * - Reset ports to their synchronizers
-     - asynchronous, at most 2.5 ns
+     - asynchronous, at most 2.5 ns in both grades
      - Two-flop synchronizers
 
 Launch registers hold for a whole cycle of the capturing clock, so pulses
@@ -750,7 +764,7 @@ at the slot boundary. The decision for a slot is made in the slot before it.
 
 A packet departs at the clk_eg edge that ends cycle 0 of its slot, where the
 encapsulator takes beat 0. That is 10 ns after beats 0 and 1 are captured
-and 12.5 ns after they are read.
+and 12.5 ns after they are read (8.9 and 11.1 ns at 900 MHz).
 
 Staging frames its reads in pairs of clk_eg cycles. The first clk_pkt cycle
 of every other clk_eg cycle is a read slot, and ``wr_ready`` is low in it
@@ -817,8 +831,8 @@ The count's lowest bit toggles on every tick, so the stamper sees a tick as
 that bit changing in the binary count register. The mirror advances on the
 next edge and the tick age (clk_pkt cycles since that edge) restarts at 0.
 The output register then loads the mirror plus one tick when the tick age is
-at least 4, and the mirror alone below that. The staging mux uses the output
-register in the cycle after it loads.
+at least the age threshold, and the mirror alone below that. The staging mux
+uses the output register in the cycle after it loads.
 
 .. list-table:: Latency from the first synchronizer stage
    :header-rows: 1
@@ -839,12 +853,22 @@ register in the cycle after it loads.
    * - 10 + m
      - Beat 0 departs.
 
-The tick reaches edge 0 between 0 and 5 ns after its clk_stc edge, and the
-prediction takes the middle, 2.5 ns. The departure is then 11 + m clk_pkt
-cycles after the tick, and the next tick falls before it when (11 + m) x
-2.5 ns is at least the nominal clk_stc period of 37.037 ns, that is from
-m = 4. In RTL simulation, where the Gray count has no wire delay, every PCR
-is 0 to 2.5 ns ahead of the system time at departure.
+The tick reaches edge 0 after up to 2.5 ns of arrival spread and up to one
+clk_pkt cycle more, so between 0 and 5 ns after its clk_stc edge at 800 MHz
+and between 0 and 4.72 ns at 900 MHz. The prediction takes one clk_pkt
+cycle, about the middle. The departure is then 11 + m clk_pkt cycles after
+the tick, and the next tick falls before it once 11 + m clk_pkt cycles reach
+the nominal clk_stc period of 37.037 ns. The age threshold is therefore 4 at
+800 MHz (15 cycles of 2.5 ns) and 6 at 900 MHz (17 cycles of 2.222 ns). In
+RTL simulation, where the Gray count has no wire delay, every PCR is then 0
+to one clk_pkt cycle ahead of the system time at departure (2.5 ns at
+800 MHz, 2.2 ns at 900 MHz).
+
+The stamper computes the threshold from the two periods, and the RTL of
+release 1.4 holds the clk_pkt period at 2.5 ns, so it uses 4 at any clock.
+At 900 MHz it then switches to the next tick two clk_pkt cycles early, and
+its PCRs run up to 6 ns ahead of departure, outside the window of one clk_eg
+cycle (4.44 ns).
 
 Reload
 ~~~~~~
@@ -856,7 +880,9 @@ bits a cycle for 33 cycles. The low 33 bits of the quotient are the base and
 the remainder is the extension, which is ``(count + offset) mod (300 x
 2^33)`` in the PCR's own form. The ticks that pass meanwhile are applied one
 a cycle. The time base becomes valid, with the discontinuity flag set, at
-most 60 clk_pkt cycles (150 ns) after the write. The flag is cleared when the
+most 60 clk_pkt cycles (150 ns) after the write at 800 MHz. At 900 MHz the
+wait for a tick can be two clk_pkt cycles longer, so the bound is 62 cycles
+(138 ns). The flag is cleared when the
 first PCR with it passes the staging mux.
 
 An offset written while the stc domain is in reset is kept, and the reload
@@ -868,9 +894,10 @@ PCR error budget
 
 The stamper sees a tick between two and three clk_pkt cycles after it
 happens, so the time since the last tick is known to one clk_pkt cycle (2.5
-ns). The synchronizer and the Gray bits' arrival spread add at most 2.5 ns.
-Centring the prediction on that 5 ns window leaves each side within 2.5 ns,
-inside the 5 ns of one clk_eg cycle.
+ns at 800 MHz, 2.222 ns at 900 MHz). The synchronizer and the Gray bits'
+arrival spread add at most 2.5 ns. Centring the prediction on that window of
+5 ns (4.72 ns at 900 MHz) leaves each side within 2.5 ns (2.36 ns), inside
+one clk_eg cycle of 5 ns (4.44 ns).
 
 Floorplan
 ---------
@@ -941,20 +968,24 @@ Port budgets
      - pick read, sweep read and configuration access in a three-cycle frame
    * - Egress link
      - 12 clk_eg cycles a slot
-     - one 188-byte packet (1,504 bits in 60 ns, 25.07 Gb/s)
+     - one 188-byte packet (1,504 bits in 60 ns, 25.07 Gb/s, at 800 MHz and in
+       53.3 ns, 28.2 Gb/s, at 900 MHz)
 
 Each packetizer read holds an ingress write to the same ring SRAM for one
 clk_core cycle, and ingress takes one beat fewer at the port. At full load,
 with a packet in every slot and every packet read from the SRAM that all
 ingress writes go to, ingress takes at least 35 beats a slot on average, or
-560 bytes in 60 ns (74.7 Gb/s). This is an average over slots and not a bound
+560 bytes in 60 ns (74.7 Gb/s) at 800 MHz and in 53.3 ns (84.0 Gb/s) at
+900 MHz. This is an average over slots and not a bound
 on every 48 cycles. A packet that waits for a staging buffer spreads its reads
 over two slots, and a packet built ahead of its slot can put the reads of two
 packets into one, so up to 24 cycles of a 48-cycle window can go to reads.
 
 With the rates at their largest accepted sum of 65,408/65,536, program
 packets leave at 25,066.7 x 65,408 / 65,536 = 25,017.7 Mb/s, above the
-25,000 Mb/s that the workload run must show.
+25,000 Mb/s that the workload run must show. At 900 MHz the link carries
+28,200 Mb/s and program packets leave at 28,144.9 Mb/s, above that grade's
+28,125 Mb/s.
 
 Clock gates, scan and test
 --------------------------

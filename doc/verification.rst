@@ -39,8 +39,15 @@ Testbench
      - Top: clocks, resets, ``div_sync``, the block and the runs
 
 ``clk_core`` runs at the period given by ``+period_ns`` (1.25 ns by
-default). ``clk_stc`` runs at 37.037 ns from a start phase drawn from the
-seed. ``scan_en`` and ``scan_in`` are held at 0, and so is ``test_mode``
+default), with its half period rounded down to a whole picosecond so that
+the bench's 1 ps time precision holds it without drift: 1.110 ns for the
+900 MHz grade's 1.111 ns. The bench derives every window, rate and count
+that depends on a clock from that simulated period, with clk_pkt and clk_eg
+at two and four times it, a slot of 12 clk_eg cycles and a sweep of 192
+clk_core cycles, or from the 37.037 ns of ``clk_stc``. The first note of a
+run gives these periods, and the last counts the ``clk_stc`` rises that fell
+on a clk_core edge. ``clk_stc`` runs at 37.037 ns from a start phase drawn
+from the seed. ``scan_en`` and ``scan_in`` are held at 0, and so is ``test_mode``
 outside the capture windows of the ``test_mode`` run. The bench derives the
 egress clock itself, as the encapsulator does. It registers ``div_sync``,
 counts ``clk_core`` edges from the common edge that the interface document
@@ -95,7 +102,11 @@ The same file list runs in the simulator of ``tools/``.
      - Seed of every random choice: data, lengths, segment sizes, reset
        lengths and phases, the ``clk_stc`` phase (default 1)
    * - ``+period_ns=T``
-     - ``clk_core`` period in ns (default 1.25)
+     - ``clk_core`` period in ns (default 1.25), simulated with its half
+       period rounded down to a whole picosecond
+   * - ``+pcr_errors``
+     - Notes at the end of the run the largest PCR error ahead of and
+       behind departure
    * - ``+sweeps=N``
      - Runs of ``reset_sweep`` in a row, the k-th with the draws of the
        seed plus k - 1 (default 1)
@@ -128,7 +139,9 @@ but fails none.
        slots). After 640 slots it counts the packets of one whole period,
        with two status reads outstanding, and prints
        ``FIGURE egress_mbps N`` (program packets of 1,504 bits over 1,024
-       slots of 60 ns). Fails below 25,000, on any null packet in the
+       simulated slots, 60 ns at 1.25 ns). Fails below 25,000 at 1.25 ns,
+       a floor that scales with the clock (28,125 at 1.111 ns, and 28,151
+       over the slots of the simulated 1.110 ns), on any null packet in the
        period, or when a stream's packets differ by more than one from its
        rate. Its activity gives power.
      - 101 us
@@ -357,8 +370,9 @@ These hold in every run.
        and DTS, payload. So every access unit arrives whole, in order and
        in packets of the sizes that the interface document gives.
    * - PCR
-     - Equal to the bench's system time at some instant within 5 ns of the
-       departure edge. The bench counts its own ``clk_stc`` edges from the
+     - Equal to the bench's system time at some instant within one clk_eg
+       cycle of the departure edge (5 ns at 1.25 ns). A failure gives how
+       far the PCR is ahead of or behind departure. The bench counts its own ``clk_stc`` edges from the
        release of ``rst_stc_n`` as the interface document defines the count.
        The flag is clear and the six bytes are 0xFF while the time base is
        invalid. The first PCR after each ``STC_OFFSET`` carries the
@@ -426,8 +440,8 @@ The ``schedule`` run adds these checks to those above.
        when the leak has refilled the charges of the packets before it, less
        the size's excess over the threshold (188 for transport, 184
        otherwise), at the rate of the context word in 8.8 fixed point. It
-       must leave within three sweeps (720 ns) of that time, and none may be
-       overdue when the phase ends. Each bucket is 64 bytes above its
+       must leave within three sweeps (720 ns at 1.25 ns) of that time, and
+       none may be overdue when the phase ends. Each bucket is 64 bytes above its
        threshold, so that the leak is never cut at the size while a packet
        waits for its due.
 
@@ -443,8 +457,10 @@ the reload from its own record of ``clk_stc`` rises and clk_pkt edges. It then
 sends two ``STATUS`` commands whose beats the port takes at V - 3 and V - 2,
 where V is edge 43 of that tick. The first must read the time base invalid
 and the second valid, and the beats must be taken where they were planned.
-The time base must also be valid no more than 46 clk_pkt cycles after the
-reply to ``STC_OFFSET`` leaves. A tick whose ``clk_stc`` rise falls on a
+The time base must also be valid no more than 43 clk_pkt cycles plus the
+tick spacing less 12 after the reply to ``STC_OFFSET`` leaves, where the
+tick spacing is the ``clk_stc`` period in clk_pkt cycles rounded up: 46
+cycles at 1.25 ns and 48 at 1.111 ns. A tick whose ``clk_stc`` rise falls on a
 clk_core edge cannot be placed, since the order of the two in one time step is
 not defined, and the offset is then written again.
 
@@ -564,7 +580,8 @@ What is not checked
   and the stability of the multicycle launch registers, which the RTL's own
   assertions check.
 - Outside the ``pcr`` run, the time base after ``STC_OFFSET`` is checked only
-  through the PCRs, which may be left out until 2 us after the reply.
+  through the PCRs, which may be left out until 400 clk_eg cycles (2 us at
+  1.25 ns) after the reply.
 - Which ring words the packetizer reads for a packet. No document limits
   them beyond 13 reads a packet, and ``full_load`` counts the beats that
   they cost only while alike packets are built one a slot. Where packets are
@@ -573,6 +590,11 @@ What is not checked
 - A ``RATE`` command taken while the egress is still in reset. The
   interface document does not give its outcome, and every run writes rates
   from the first cycle after the egress leaves reset.
+- A departure one clk_eg cycle later than the PCR stamper predicts. The PCR
+  window of one clk_eg cycle takes it in, so the ``pcr`` run passes a copy
+  of the RTL with that fault, and ``make bench-pcr-case``, which expects it
+  to fail, fails. Two cycles late fail the run at 1.25 ns, and at 1.111 ns
+  only three do, because the stamper of release 1.4 runs ahead there.
 - The PCR mirror while a reload runs. The time base is invalid then and the
   mirror is loaded again before it becomes valid, so the surviving mutant
   that advances the mirror during a reload changes nothing at the ports.

@@ -95,6 +95,9 @@ module egress_monitor
     logic [12:0] pid;
     bit tolerated;
     pid = assembling.pid();
+
+    // A packet that the packetizer reset can cut departs from one slot
+    // before the reset to five clk_eg cycles after it
     tolerated = departure_ns >= pkt_fall_ns - slot_ns && departure_ns <= pkt_fall_ns + 5.0 * eg_ns;
     if (transport_forbidden) begin
       fail($sformatf("stream %0d sends a packet before its rate is written again", packet_stream));

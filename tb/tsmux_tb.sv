@@ -58,7 +58,8 @@ module tsmux_tb;
   string       test;
   real         watchdog_ns;
 
-  // Inputs change 0.24 or 0.16 clk_core cycle after an edge
+  // Inputs change 0.24 or 0.16 clk_core cycle after an edge (0.3 and 0.2 ns
+  // at 1.25 ns)
   real drive_delay_ns;
   real sync_delay_ns;
 
@@ -3331,25 +3332,32 @@ module tsmux_tb;
   end
 
   task automatic finish_run();
+    string ties;
     wait_ns(20.0);
     pcr_service();
     if (config_waiting.size() > 0) begin
       fail($sformatf("%0d configuration packets still wait for a reply", config_waiting.size()));
     end
-    if (pcr_misses > 0) begin
-      note($sformatf("%0d PCRs outside one clk_eg cycle (%0.3f ns) of departure, the worst %0.3f ns %s it",
-                     pcr_misses, eg_ns, (pcr_worst_ns < 0.0) ? -pcr_worst_ns : pcr_worst_ns,
-                     (pcr_worst_ns < 0.0) ? "behind" : "ahead of"));
+    if (pcr_misses > 0 && pcr_worst_ns < 0.0) begin
+      note($sformatf("%0d PCRs outside one clk_eg cycle (%0.3f ns) of departure, the worst %0.3f ns behind it",
+                     pcr_misses, eg_ns, -pcr_worst_ns));
+    end else if (pcr_misses > 0) begin
+      note($sformatf("%0d PCRs outside one clk_eg cycle (%0.3f ns) of departure, the worst %0.3f ns ahead of it",
+                     pcr_misses, eg_ns, pcr_worst_ns));
     end
     if ($test$plusargs("pcr_errors")) begin
       note($sformatf("PCR errors from %0.3f ns behind departure to %0.3f ns ahead of it",
                      pcr_behind_ns, pcr_ahead_ns));
     end
+    if (tied_rises == 0) begin
+      ties = "no clk_stc rise on a clk_core edge";
+    end else if (tied_rises == 1) begin
+      ties = $sformatf("1 clk_stc rise on a clk_core edge, at edge %0d", tied_last_edge);
+    end else begin
+      ties = $sformatf("%0d clk_stc rises on a clk_core edge, the last at edge %0d", tied_rises, tied_last_edge);
+    end
     note($sformatf("%0d program packets, %0d null packets, %0d replies, %0d PCRs checked, %0d left out, %s",
-                   program_packets_total, null_total, replies, pcr_valid_seen, pcr_invalid_seen,
-                   (tied_rises == 0) ? "no clk_stc rise on a clk_core edge"
-                                     : $sformatf("%0d clk_stc rise%s on a clk_core edge, the last at edge %0d",
-                                                 tied_rises, (tied_rises == 1) ? "" : "s", tied_last_edge)));
+                   program_packets_total, null_total, replies, pcr_valid_seen, pcr_invalid_seen, ties));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

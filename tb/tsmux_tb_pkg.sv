@@ -526,8 +526,10 @@ package tsmux_tb_pkg;
     if (error * error > pcr_worst_ns * pcr_worst_ns) begin
       pcr_worst_ns = error;
     end
-    return $sformatf(", PCR %0.3f ns %s departure", (error < 0.0) ? -error : error,
-                     (error < 0.0) ? "behind" : "ahead of");
+    if (error < 0.0) begin
+      return $sformatf(", PCR %0.3f ns behind departure", -error);
+    end
+    return $sformatf(", PCR %0.3f ns ahead of departure", error);
   endfunction
 
   function automatic void pcr_evaluate(pcr_check check);

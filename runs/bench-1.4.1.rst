@@ -291,6 +291,159 @@ enabled but never written), so its survival does not come from the change.
 In the Verilator build, which starts from random values, no run sees
 program 59 of the derivative taken as enabled.
 
+Hand-made reset mutants
+-----------------------
+
+Three hand-made mutants of the release 1.4 fix were still open after run
+``bench-1.4c``. The ``resets`` run now ends with two more cases, which
+follow the interface document (Power-up and resets, Commands, Streams and
+slots). The RTL is unchanged.
+
+- Rates during an egress reset. ``rst_eg_n`` is held low for 32 clk_core
+  cycles, and ``RATE`` commands for streams 0 to 14 are taken in the last
+  cycles of the reset, which is released two edges after the first packet's
+  last beat. ``RATE`` 32,768 on stream 15 is taken in the first cycle after
+  the reset. The 15 rates must be replied to as accepted and then lost, so
+  no other stream may send, and every due of stream 15 must leave in the
+  clk_eg cycle that the documented ``RATE`` timing gives.
+- Misaligned bit at a core reset. A ``div_sync`` pulse in a misaligned phase
+  sets the bit, a core reset alone of 8 cycles follows, and the next
+  ``STATUS`` must report the bit clear.
+
+The new cases add about 1.3 us to the run (182.5 us in place of 181.2 us).
+
+
+``rate_dirty_q`` without its egress reset (G). The commands taken during the
+reset stay marked, and after it the controller sends them to the egress one
+a clk_eg cycle, lowest first, with the cleared value 0. That changes no rate,
+but it holds back a ``RATE`` written just after the reset. In the two-state
+run from random start 1, 10 of the 15 were still marked when the reset
+ended. Stream 15 reached the egress 9 clk_eg cycles late, past its first
+slot boundary, and each of its dues left one slot late. Every two-state run
+from random starts 1, 2 and 3 failed with::
+
+    [182386.875 ns] ERROR: stream 15: due of the boundary at cycle 145086 should leave at cycle 145234, stream 15 left at cycle 145282
+
+In four-state simulation the mutant cannot be caught by a wrong value.
+The register is unknown from power-up and stays so, because
+``~rate_dirty_q + 1`` is all X while any bit is X, so each clk_eg cycle turns
+the set bits back to X. The egress never takes a rate, no transport packet
+leaves in any of the 12 runs, and all 12 fail. The new case fails there too
+(162 failed checks, against 160 with the bench before the change, with stream 15 showing 0 departures), but
+its lines come after the bench's first 40 printed errors.
+
+``misaligned_q`` without its core reset (I). The four-state run failed with
+the X line from before and then the new line::
+
+    [6123.125 ns] ERROR: misaligned bit x before any div_sync pulse outside reset
+    [182445.625 ns] ERROR: misaligned bit 1 after a core reset alone, expected 0
+
+Each two-state run from random starts 1, 2 and 3 failed with the same new
+line. Random start 2 also left the bit at 1 before any pulse,
+which the old check reported as ``misaligned bit 1 before any div_sync pulse
+outside reset``.
+
+``rate_valid_q`` without its egress reset (H). This mutant still survives, and
+no legal test can catch it. ``rate_valid_q`` is loaded only in an eg_last
+cycle, which ends at a clk_eg edge, and the egress reset comes from a clk_eg
+register, so it never rises at the start of an eg_last cycle.
+``rate_dirty_q`` is cleared in the first cycle of the reset, so within the
+reset the mutant loads the valid bit with 0, as the reset does. The stream
+and value keep their old contents in place of 0, but the egress reads them
+only with the valid bit. A difference needs test mode (where clk_eg rises at
+every clk_core edge) and an egress reset of only a few cycles, below the
+minimum of 8.
+
+The mutant is now in the mutant proof list as ``hand-rate-valid``. A
+harness (``scripts/config_ctrl_proof.sv``) gives the configuration
+controller the phase with any reload and an egress reset that changes only
+where the phase wraps from 3 to 0, and compares the rate launch's stream and
+value only while its valid bit is high. ``make mutant-proofs`` proves it
+equivalent in 23 s for the block and 16 s for the derivative. With the
+reset free to change at any clk_core edge the miter shows a difference
+after 3 cycles, and without the valid mask after 5, so both rules carry the
+proof. The proof starts from every register at 0, as the list's other
+miters do, and covers the unit's ports, not the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - Four-state, now
+     - Two-state from random starts, now
+   * - G, ``rate_dirty_q`` without egress reset
+     - caught only by its X
+     - caught only by its X
+     - caught by the new case, 3 of 3
+   * - I, ``misaligned_q`` without core reset
+     - caught only by its X
+     - caught by the new case
+     - caught by the new case, 3 of 3
+   * - H, ``rate_valid_q`` without egress reset
+     - survives
+     - survives, proved equivalent
+     - survives, 3 of 3 runs pass
+
+The other seven hand-made mutants were run again through all 12 runs in
+four-state simulation, and every one is still caught. Both ``misaligned_clear``
+mutants fail ``resets`` and ``full_load``. ``rate_q`` without its egress reset
+fails all 12 runs. The clear-first mutant and the three with ``rst`` added
+back fail ``resets``. With no mutant, all 12 runs pass in four-state
+simulation in both configurations, and the block's ``resets`` run passes
+from random two-state starts 1, 2 and 3.
+
+
+Runs ``mut-a`` (block) and ``mut-b`` (derivative), ``--only lock,design,bench,mutants,coverage`` on the release 1.4 bench with the two cases added, passed every selected check. These figures are from their reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsmux`` (``mut-a``)
+     - ``tsmux_p64`` (``mut-b``)
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - Time of the 12 runs (``rtl_simulation_s``)
+     - 32.8 s
+     - 36.2 s
+   * - Time of the ``resets`` run
+     - 2.7 s
+     - 3.8 s
+   * - Lines covered
+     - 99.29%
+     - 99.13%
+   * - Branches covered
+     - 98.81%
+     - 98.64%
+   * - Mutants caught
+     - 29 of 30
+     - 29 of 30
+   * - Control mutants caught
+     - 19 of 20
+     - 19 of 20
+
+::
+
+    SIGNOFF PARTIAL tsmux (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+    SIGNOFF PARTIAL tsmux_p64 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+The survivors are the two known ones, 15 (``pes_header``) and 106
+(``pcr_stamper``). The bench times are within the 40 s budget, and the
+machine was shared with other jobs.
+
+With the period changes and these cases together (commit d3b5ce3), run
+``bench-1.4.1e`` (block: lock, design, bench, coverage and mutants) passed
+with 12 of 12 runs in 33.1 s, lines 99.3% and branches 98.8%, and 29 of 30
+mutants and 19 of 20 in the control logic caught, and run ``bench-1.4.1f``
+(derivative: design and bench) with 12 of 12 runs in 40.4 s, just over
+the 40 s above which the sign-off command notes that its gate-level and
+mutant runs grow slow, on a machine that also ran a sign-off. Their logs
+differ from release 1.4's in the two lines above, and the ``resets`` run
+in the new cases' lines and in its closing counts (1,760 null packets and
+102 replies, against 1,752 and 98).
+
 Not changed or not checked
 --------------------------
 
@@ -298,3 +451,14 @@ Not changed or not checked
 - Release 1.4's stamper fails at 1.111 ns, as above.
 - The run lengths in nanoseconds hold for periods up to 1.25 ns only.
 - ``BENCH_OPTIONS`` and ``design.json``'s timescale keep 1 ps.
+- Runs ``bench-1.4.1a`` to ``bench-1.4.1d`` and the runs at 1.111 ns were
+  made before the two reset cases joined the ``resets`` run.
+- The ``rate_dirty_q`` case catches its mutant with a margin of one clk_eg
+  cycle: it needs at least 10 of the 15 lost commands still marked when
+  the reset ends, and with 9 the mutant passes. It caught the mutant from
+  all six two-state starts tried.
+- In four-state simulation the ``rate_dirty_q`` mutant stays unknown from
+  power-up, so it is caught there only through that unknown, and the new
+  case's lines come after the bench's first 40 printed errors.
+- In the derivative no run notices program 59 taken as enabled (the enable
+  mutant drawn in the first attempt of run d).

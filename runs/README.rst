@@ -589,3 +589,53 @@ run that decided something stands beside this table.
      - 0
      - 62,040 cells, 45,037 core
      - ``signoff-15.rst``
+   * - period-block
+     - 49a7bad
+     - constraints from the configuration's clock period: synthesis, placement and views compared with 1.4, sign-off ``--only timing``, clock and exception reports, own clock checks
+     - +72.2
+     - 0
+     - +6.4
+     - 
+     - 
+     - layouts of release 1.4 to the byte
+     - ``period-1.rst``
+   * - metal-1d, metal-1e (derivative)
+     - db6c28a
+     - metal change attempts 2 and 3 on the 1.3 base, spare check, touched paths, sign-off ``--only`` frozen (and timing and DRC for metal-1e)
+     - +79.7 (metal-1e)
+     - 0
+     - +6.7 (metal-1e)
+     - 
+     - 0
+     - reach 19.7 um, 4 spares in use (metal-1e, kept)
+     - ``tsmux_p64/metal-1.rst``
+   * - bench-1.4.1a to bench-1.4.1f, mut-a, mut-b
+     - d3b5ce3 and working trees before it
+     - lock, design, bench, coverage and mutants of both configurations with the period-following bench and the new reset cases; runs at 1.111 ns, planted fault
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench-1.4.1.rst``
+   * - signoff-16 (release 1.4.1, block)
+     - d3b5ce3
+     - clean checkout, GDS, whole sign-off with the frozen check, own checks, records
+     - +72.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 54,083 cells, 42,674 core
+     - ``signoff-16.rst``
+   * - signoff-17 (release 1.4.1, derivative)
+     - a70d470
+     - clean checkout, GDS, whole sign-off with the frozen check, own checks, records
+     - +79.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 62,040 cells, 45,037 core
+     - ``signoff-17.rst``

@@ -29,5 +29,9 @@ reason = "Metal revision 1 changes only the M1 to M4 and V0 to V3 masks of relea
 # Structure
 [[allow]]
 what = "constant_output"
-names = ["ing_space[48]", "ing_space[49]", "ing_space[5*]", "ing_space[6*]"]
+names = [
+  "ing_space[48]", "ing_space[49]", "ing_space[50]", "ing_space[51]", "ing_space[52]", "ing_space[53]",
+  "ing_space[54]", "ing_space[55]", "ing_space[56]", "ing_space[57]", "ing_space[58]", "ing_space[59]",
+  "ing_space[60]", "ing_space[61]", "ing_space[62]", "ing_space[63]",
+]
 reason = "With 48 programs the space bits of programs 48 to 63 have no ring behind them and stay low."

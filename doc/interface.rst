@@ -120,7 +120,8 @@ Power-up and resets
 Each of the four resets clears its own clock domain. A reset is taken on its
 own domain's clock through a two-flop synchronizer and a register stage, so
 the domain enters reset at the third edge of its clock after the port falls,
-its registers are cleared at the fourth, and it leaves reset at the third
+its registers are cleared at the fourth (the system time count at the fifth,
+one cycle after its valid bit), and it leaves reset at the third
 edge after the port rises. The port handshake signals of a domain
 (``ing_tready`` and ``ing_space`` for clk_core, ``egr_tvalid`` for clk_eg)
 are the AND of their registers and the register stage, so they fall at the
@@ -211,8 +212,17 @@ What a reset of one domain alone does:
        Other packets in staging leave at their streams' next due slots. The underrun count
        restarts at 0.
    * - ``rst_stc_n``
-     - Restarts the system time count at 0. The time base is lost, so PCRs
-       are left out until ``STC_OFFSET`` is written again.
+     - Restarts the system time count at 0. The PCR stamper sees the valid
+       bit fall at clk_pkt edge 4 of the fourth ``clk_stc`` edge after
+       ``rst_stc_n`` falls (edge 0 as `PCR`_ defines it for a tick), and the
+       time base is lost at edge 5. That is within 6 clk_pkt cycles of the
+       ``clk_stc`` edge in simulation. In silicon allow 7 at 800 MHz and 8 at
+       900 MHz, because the valid bit arrives up to 2.5 ns late like the Gray
+       count. PCRs written before then are on the old time base, and their
+       packets depart before the count clears. An
+       ``STC_OFFSET`` that the stamper takes (edge O of `PCR`_) before edge 4
+       is cancelled, and PCRs are left out until ``STC_OFFSET`` is written
+       again.
 
 No port accepts or offers a transfer while the logic behind it is in reset,
 and a transfer in the first cycle after a reset ends is taken normally.
@@ -565,8 +575,9 @@ A program with its PCR bit set carries a PCR in the first packet of every
 access unit. The PCR is the system time at the packet's departure: the
 clk_eg edge at which its first beat is taken from the port. The system time
 is the count of ``clk_stc`` ticks plus the offset, modulo 300 x 2^33, where
-the count is 0 while the stc domain is in reset and becomes 1 on the fourth
-rising edge of ``clk_stc`` at which ``rst_stc_n`` is high. A PCR is correct
+the count is 0 from the fifth rising edge of ``clk_stc`` after ``rst_stc_n``
+falls and becomes 1 on the fourth rising edge of ``clk_stc`` at which
+``rst_stc_n`` is high. A PCR is correct
 when it equals the system time at some instant within one clk_eg cycle of the
 departure edge (5 ns at 800 MHz, 4.44 ns at 900 MHz).
 

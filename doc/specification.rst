@@ -885,9 +885,11 @@ wait for a tick can be two clk_pkt cycles longer, so the bound is 62 cycles
 (138 ns). The flag is cleared when the
 first PCR with it passes the staging mux.
 
-An offset written while the stc domain is in reset is kept, and the reload
-runs when the count restarts. The valid bit falling cancels a reload that is
-under way.
+The valid bit falling cancels a reload that is under way. The stamper sees
+it fall at clk_pkt edge 4, as the latency table under `Prediction`_ numbers
+the edges. An offset that the stamper takes before that edge is cancelled
+with the reload. One taken at that edge or later is kept, and the reload runs
+when the count restarts.
 
 PCR error budget
 ~~~~~~~~~~~~~~~~

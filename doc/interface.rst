@@ -326,11 +326,23 @@ credits until the two counts agree.
 A credit stands for 8 ring words. When a segment arrives, the words it did
 not use go back to the free pool at once, and a descriptor takes one word.
 Because credits count whole segments, beats in flight in the NoC never
-overrun a ring, whatever the round trip. The round trip does limit a
-program's rate to 512 bytes per credit round trip. One program that carries
-a whole stream needs about 195 bytes a microsecond at 800 MHz and 220 at
-900 MHz, so round trips up to about 2.6 us (2.3 us at 900 MHz) lose no
-throughput.
+overrun a ring, whatever the round trip. The round trip of a credit runs
+from the toggle of ``ing_space[p]`` to the last beat of the segment that
+spends that credit, and it does limit a program's rate. A credit returns only
+while ``32 - occupied - 8 x outstanding`` is at least 8, and the words of a
+packet that the scheduler has picked stay occupied until the packetizer reads
+them, so far fewer than 512 bytes of a program are in flight. A program alone
+on a stream at 4,088/65,536, with data always waiting and full segments of 8
+beats, gets no null packet for round trips up to 1.4 us at 800 MHz (1.2 us at
+900 MHz). The figure holds for full segments only, because a shorter segment
+spends a whole credit.
+
+One program with data always waiting sustains 4,088/65,536 of the link. A
+stream at a higher rate needs one program with data for every 4,088/65,536 of
+its rate.
+Fewer programs leave it short of ready words and give it null packets,
+because the words of their picked packets stay occupied while the due queue
+is long.
 
 Only ``ing_tready`` stops a beat at the port. It falls when a ring write
 meets a packetizer read on the same SRAM, while a configuration packet is

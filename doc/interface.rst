@@ -422,7 +422,8 @@ any other effect.
 Commands of one packet take effect in order. The block decodes a command in
 the clk_core cycle that begins two edges after the port takes its beat, when
 no earlier beat waits in ingress and no context access of an earlier command
-is under way.
+is under way. Data beats ahead of the packet that wait for ring writes behind
+packetizer reads can delay the decode by up to 5 clk_core cycles.
 
 .. list-table:: Context word
    :header-rows: 1
@@ -533,9 +534,10 @@ the due before it.
 
 A new rate reaches the egress as follows. The configuration controller sends
 the egress one changed stream a clk_eg cycle, the lowest first, from the first
-clk_eg edge that comes four or more clk_core edges after the port takes the
-``RATE`` beat. The egress adds the rate from the first slot boundary that is
-two or more clk_eg cycles after the edge at which its stream was sent.
+clk_eg edge that comes two or more clk_core edges after the start of the
+cycle in which the ``RATE`` command is decoded. The egress adds the rate from
+the first slot boundary that is two or more clk_eg cycles after the edge at
+which its stream was sent.
 
 Transport packets
 ~~~~~~~~~~~~~~~~~
@@ -615,8 +617,11 @@ that.
      - Clock edge
    * - The port takes the command's beat
      - clk_core edge W
+   * - The block decodes the command
+     - the clk_core cycle that begins at edge D, which is W + 2 when nothing
+       holds the command in ingress
    * - The PCR stamper takes the offset
-     - the second clk_pkt edge at or after clk_core edge W + 4 (edge O)
+     - the second clk_pkt edge at or after clk_core edge D + 2 (edge O)
    * - The tick that starts the reload
      - the first tick whose edge 0 is at or after clk_pkt edge O - 3
    * - The time base is valid
@@ -624,10 +629,10 @@ that.
 
 Ticks come at most 15 clk_pkt cycles apart at 800 MHz and 17 at 900 MHz, so
 the time base is valid 43 to 58 clk_pkt cycles after edge W at 800 MHz and 43
-to 60 at 900 MHz. A ``STATUS`` command reads it valid when the port takes its
-beat at clk_core edge V - 2 or later, and invalid when the port takes it
-earlier. The reply to ``STC_OFFSET`` does not wait for the time base. It
-leaves at the earliest 24 clk_core cycles after edge W, so the time base is
+to 60 at 900 MHz, when D is W + 2. A ``STATUS`` command reads it valid when
+it is decoded in the clk_core cycle that begins at edge V or later, and
+invalid when it is decoded earlier. The reply to ``STC_OFFSET`` does not wait
+for the time base. It leaves at the earliest 24 clk_core cycles after edge W, so the time base is
 valid at most 46 clk_pkt cycles (115 ns) after the reply departs at 800 MHz,
 and 48 (107 ns) at 900 MHz. It can be valid before the reply leaves, when the
 reply waits for a slot without a due.

@@ -418,7 +418,8 @@ configuration packets outstanding (sent and not yet answered).
 
 An unknown opcode (0x08 and above) sets the reply's ``bad opcode`` bit, and
 a program index at or above ``NUM_PROGRAMS`` sets ``bad index``. Neither has
-any other effect.
+any other effect. A refused ``CTX_READ`` leaves the reply's data as the
+packet's earlier commands set it.
 Commands of one packet take effect in order. The block decodes a command in
 the clk_core cycle that begins two edges after the port takes its beat, when
 no earlier beat waits in ingress and no context access of an earlier command
@@ -632,7 +633,8 @@ the time base is valid 43 to 58 clk_pkt cycles after edge W at 800 MHz and 43
 to 60 at 900 MHz, when D is W + 2. A ``STATUS`` command reads it valid when
 it is decoded in the clk_core cycle that begins at edge V or later, and
 invalid when it is decoded earlier. The reply to ``STC_OFFSET`` does not wait
-for the time base. It leaves at the earliest 24 clk_core cycles after edge W, so the time base is
+for the time base. Its beat departs (the encapsulator takes it) at the
+earliest 24 clk_core cycles after edge W, so the time base is
 valid at most 46 clk_pkt cycles (115 ns) after the reply departs at 800 MHz,
 and 48 (107 ns) at 900 MHz. It can be valid before the reply leaves, when the
 reply waits for a slot without a due.
@@ -646,7 +648,7 @@ Replies
    * - Bits
      - Field
    * - ``[7:0]``
-     - Number of commands in the packet
+     - Number of commands in the packet, modulo 256
    * - ``[15:8]``
      - Tag of the packet's last command
    * - ``[23:16]``
@@ -658,7 +660,10 @@ Replies
      - Data of the packet's last ``CTX_READ``, ``STATUS`` or ``IDENTITY``,
        else 0
 
-Replies leave in the order in which their packets arrived.
+Replies leave in the order in which their packets arrived. When no earlier
+reply waits, a reply leaves at the latest in the first slot with no due whose
+boundary is at least 32 clk_core cycles after its packet's last command is
+decoded.
 
 Requests that meet
 ------------------

@@ -237,7 +237,8 @@ An access unit reaches the block as one or more segments. A segment is one
 AXI4-Stream packet of at most 8 beats (128 bytes) with ``ing_tuser[0]`` low,
 for the program given by ``ing_tdest``. The beats of one segment are
 contiguous: a sender may interleave segments of different programs, but not
-their beats. ``ing_tdest`` and ``ing_tuser`` must hold the same value on
+their beats. Idle cycles (``ing_tvalid`` low) between the beats of a segment
+are allowed. ``ing_tdest`` and ``ing_tuser`` must hold the same value on
 every beat of a segment, and the block reads them on the first beat.
 
 The first segment of an access unit has ``ing_tuser[1]`` high, and its first
@@ -305,8 +306,8 @@ count of the status reply.
 A dropped segment of a program below ``NUM_PROGRAMS`` still returns its
 credit. Each case counts once for each
 segment in which it occurs, so a segment that shows several cases adds one
-for each. A descriptor with the DTS bit but not the PTS bit counts as having
-neither, with no error.
+for each. A dropped segment counts no ``ing_tkeep`` case. A descriptor with
+the DTS bit but not the PTS bit counts as having neither, with no error.
 
 Segment credits
 ~~~~~~~~~~~~~~~
@@ -475,6 +476,13 @@ which every program's buckets leak once.
    * - ``[63:34]``
      - 0
 
+A ``STATUS`` counts the errors of every segment whose last beat the port took
+before the ``STATUS`` beat. It counts those of no later segment, except that a
+``STATUS`` that ends its packet and directly follows a ``CTX_WRITE`` or
+``CTX_READ`` can also count a segment of one beat that comes next at the
+port, because that segment is checked while the ``STATUS`` waits for the
+context access.
+
 .. list-table:: Identity word, returned by ``IDENTITY``
    :header-rows: 1
 
@@ -523,9 +531,12 @@ Each accumulator is 0 after ``rst_eg_n``, and a ``RATE`` command leaves it as
 it is. One stream falls due at most once a slot and all 16 can fall due in the
 same slot. A stream's due is served with its oldest staged packet if one is
 ready, and with a null packet otherwise. A null packet counts as an underrun
-when the scheduler had issued a job for that stream that has not been sent. A
-reply leaves only in a slot in which no due is served. Since the rates sum to
-at most 65,408/65,536, at least one slot in 512 is free.
+when the scheduler had issued a job for that stream that has not been sent.
+A job whose packet a reset of clk_pkt loses still counts as not sent, so
+every later null packet of its stream counts as an underrun until
+``rst_eg_n`` or ``rst_core_n``. A reply leaves only in a slot in which no
+due is served. Since the rates sum to at most 65,408/65,536, at least one slot
+in 512 is free.
 
 Dues are served one a slot, in the order of their boundaries and in stream
 order within one boundary. A due of boundary n is served in slot n + 3 when no
@@ -713,6 +724,10 @@ Requests that meet
        ``rst_core_n`` falls)
      - The rate is taken and reaches the egress, and its packet gets no
        reply.
+   * - A ``CTX_WRITE`` command decoded in that first cycle of a clk_core
+       reset
+     - The write is lost, the context SRAM keeps its earlier word, and the
+       packet gets no reply.
    * - A ``STATUS`` command decoded in the clk_core cycle that begins at
        the edge that samples an ignored ``div_sync`` pulse
      - The reply reports only earlier pulses. That pulse leaves the

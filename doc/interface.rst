@@ -120,7 +120,8 @@ Power-up and resets
 Each of the four resets clears its own clock domain. A reset is taken on its
 own domain's clock through a two-flop synchronizer and a register stage, so
 the domain enters reset at the third edge of its clock after the port falls,
-its registers are cleared at the fourth, and it leaves reset at the third
+its registers are cleared at the fourth (the system time count at the fifth,
+one cycle after its valid bit), and it leaves reset at the third
 edge after the port rises. The port handshake signals of a domain
 (``ing_tready`` and ``ing_space`` for clk_core, ``egr_tvalid`` for clk_eg)
 are the AND of their registers and the register stage, so they fall at the
@@ -211,8 +212,17 @@ What a reset of one domain alone does:
        Other packets in staging leave at their streams' next due slots. The underrun count
        restarts at 0.
    * - ``rst_stc_n``
-     - Restarts the system time count at 0. The time base is lost, so PCRs
-       are left out until ``STC_OFFSET`` is written again.
+     - Restarts the system time count at 0. The PCR stamper sees the valid
+       bit fall at clk_pkt edge 4 of the fourth ``clk_stc`` edge after
+       ``rst_stc_n`` falls (edge 0 as `PCR`_ defines it for a tick), and the
+       time base is lost at edge 5. That is within 6 clk_pkt cycles of the
+       ``clk_stc`` edge in simulation. In silicon allow 7 at 800 MHz and 8 at
+       900 MHz, because the valid bit arrives up to 2.5 ns late like the Gray
+       count. PCRs written before then are on the old time base, and their
+       packets depart before the count clears. An
+       ``STC_OFFSET`` that the stamper takes (edge O of `PCR`_) before edge 4
+       is cancelled, and PCRs are left out until ``STC_OFFSET`` is written
+       again.
 
 No port accepts or offers a transfer while the logic behind it is in reset,
 and a transfer in the first cycle after a reset ends is taken normally.
@@ -227,7 +237,8 @@ An access unit reaches the block as one or more segments. A segment is one
 AXI4-Stream packet of at most 8 beats (128 bytes) with ``ing_tuser[0]`` low,
 for the program given by ``ing_tdest``. The beats of one segment are
 contiguous: a sender may interleave segments of different programs, but not
-their beats. ``ing_tdest`` and ``ing_tuser`` must hold the same value on
+their beats. Idle cycles (``ing_tvalid`` low) between the beats of a segment
+are allowed. ``ing_tdest`` and ``ing_tuser`` must hold the same value on
 every beat of a segment, and the block reads them on the first beat.
 
 The first segment of an access unit has ``ing_tuser[1]`` high, and its first
@@ -295,8 +306,8 @@ count of the status reply.
 A dropped segment of a program below ``NUM_PROGRAMS`` still returns its
 credit. Each case counts once for each
 segment in which it occurs, so a segment that shows several cases adds one
-for each. A descriptor with the DTS bit but not the PTS bit counts as having
-neither, with no error.
+for each. A dropped segment counts no ``ing_tkeep`` case. A descriptor with
+the DTS bit but not the PTS bit counts as having neither, with no error.
 
 Segment credits
 ~~~~~~~~~~~~~~~
@@ -316,11 +327,23 @@ credits until the two counts agree.
 A credit stands for 8 ring words. When a segment arrives, the words it did
 not use go back to the free pool at once, and a descriptor takes one word.
 Because credits count whole segments, beats in flight in the NoC never
-overrun a ring, whatever the round trip. The round trip does limit a
-program's rate to 512 bytes per credit round trip. One program that carries
-a whole stream needs about 195 bytes a microsecond at 800 MHz and 220 at
-900 MHz, so round trips up to about 2.6 us (2.3 us at 900 MHz) lose no
-throughput.
+overrun a ring, whatever the round trip. The round trip of a credit runs
+from the toggle of ``ing_space[p]`` to the last beat of the segment that
+spends that credit, and it does limit a program's rate. A credit returns only
+while ``32 - occupied - 8 x outstanding`` is at least 8, and the words of a
+packet that the scheduler has picked stay occupied until the packetizer reads
+them, so far fewer than 512 bytes of a program are in flight. A program alone
+on a stream at 4,088/65,536, with data always waiting and full segments of 8
+beats, gets no null packet for round trips up to 1.4 us at 800 MHz (1.2 us at
+900 MHz). The figure holds for full segments only, because a shorter segment
+spends a whole credit.
+
+One program with data always waiting sustains 4,088/65,536 of the link. A
+stream at a higher rate needs one program with data for every 4,088/65,536 of
+its rate.
+Fewer programs leave it short of ready words and give it null packets,
+because the words of their picked packets stay occupied while the due queue
+is long.
 
 Only ``ing_tready`` stops a beat at the port. It falls when a ring write
 meets a packetizer read on the same SRAM, while a configuration packet is
@@ -396,11 +419,13 @@ configuration packets outstanding (sent and not yet answered).
 
 An unknown opcode (0x08 and above) sets the reply's ``bad opcode`` bit, and
 a program index at or above ``NUM_PROGRAMS`` sets ``bad index``. Neither has
-any other effect.
+any other effect. A refused ``CTX_READ`` leaves the reply's data as the
+packet's earlier commands set it.
 Commands of one packet take effect in order. The block decodes a command in
 the clk_core cycle that begins two edges after the port takes its beat, when
 no earlier beat waits in ingress and no context access of an earlier command
-is under way.
+is under way. Data beats ahead of the packet that wait for ring writes behind
+packetizer reads can delay the decode by up to 5 clk_core cycles.
 
 .. list-table:: Context word
    :header-rows: 1
@@ -451,6 +476,13 @@ which every program's buckets leak once.
    * - ``[63:34]``
      - 0
 
+A ``STATUS`` counts the errors of every segment whose last beat the port took
+before the ``STATUS`` beat. It counts those of no later segment, except that a
+``STATUS`` that ends its packet and directly follows a ``CTX_WRITE`` or
+``CTX_READ`` can also count a segment of one beat that comes next at the
+port, because that segment is checked while the ``STATUS`` waits for the
+context access.
+
 .. list-table:: Identity word, returned by ``IDENTITY``
    :header-rows: 1
 
@@ -499,9 +531,12 @@ Each accumulator is 0 after ``rst_eg_n``, and a ``RATE`` command leaves it as
 it is. One stream falls due at most once a slot and all 16 can fall due in the
 same slot. A stream's due is served with its oldest staged packet if one is
 ready, and with a null packet otherwise. A null packet counts as an underrun
-when the scheduler had issued a job for that stream that has not been sent. A
-reply leaves only in a slot in which no due is served. Since the rates sum to
-at most 65,408/65,536, at least one slot in 512 is free.
+when the scheduler had issued a job for that stream that has not been sent.
+A job whose packet a reset of clk_pkt loses still counts as not sent, so
+every later null packet of its stream counts as an underrun until
+``rst_eg_n`` or ``rst_core_n``. A reply leaves only in a slot in which no
+due is served. Since the rates sum to at most 65,408/65,536, at least one slot
+in 512 is free.
 
 Dues are served one a slot, in the order of their boundaries and in stream
 order within one boundary. A due of boundary n is served in slot n + 3 when no
@@ -511,9 +546,10 @@ the due before it.
 
 A new rate reaches the egress as follows. The configuration controller sends
 the egress one changed stream a clk_eg cycle, the lowest first, from the first
-clk_eg edge that comes four or more clk_core edges after the port takes the
-``RATE`` beat. The egress adds the rate from the first slot boundary that is
-two or more clk_eg cycles after the edge at which its stream was sent.
+clk_eg edge that comes two or more clk_core edges after the start of the
+cycle in which the ``RATE`` command is decoded. The egress adds the rate from
+the first slot boundary that is two or more clk_eg cycles after the edge at
+which its stream was sent.
 
 Transport packets
 ~~~~~~~~~~~~~~~~~
@@ -565,8 +601,9 @@ A program with its PCR bit set carries a PCR in the first packet of every
 access unit. The PCR is the system time at the packet's departure: the
 clk_eg edge at which its first beat is taken from the port. The system time
 is the count of ``clk_stc`` ticks plus the offset, modulo 300 x 2^33, where
-the count is 0 while the stc domain is in reset and becomes 1 on the fourth
-rising edge of ``clk_stc`` at which ``rst_stc_n`` is high. A PCR is correct
+the count is 0 from the fifth rising edge of ``clk_stc`` after ``rst_stc_n``
+falls and becomes 1 on the fourth rising edge of ``clk_stc`` at which
+``rst_stc_n`` is high. A PCR is correct
 when it equals the system time at some instant within one clk_eg cycle of the
 departure edge (5 ns at 800 MHz, 4.44 ns at 900 MHz).
 
@@ -592,8 +629,11 @@ that.
      - Clock edge
    * - The port takes the command's beat
      - clk_core edge W
+   * - The block decodes the command
+     - the clk_core cycle that begins at edge D, which is W + 2 when nothing
+       holds the command in ingress
    * - The PCR stamper takes the offset
-     - the second clk_pkt edge at or after clk_core edge W + 4 (edge O)
+     - the second clk_pkt edge at or after clk_core edge D + 2 (edge O)
    * - The tick that starts the reload
      - the first tick whose edge 0 is at or after clk_pkt edge O - 3
    * - The time base is valid
@@ -601,10 +641,11 @@ that.
 
 Ticks come at most 15 clk_pkt cycles apart at 800 MHz and 17 at 900 MHz, so
 the time base is valid 43 to 58 clk_pkt cycles after edge W at 800 MHz and 43
-to 60 at 900 MHz. A ``STATUS`` command reads it valid when the port takes its
-beat at clk_core edge V - 2 or later, and invalid when the port takes it
-earlier. The reply to ``STC_OFFSET`` does not wait for the time base. It
-leaves at the earliest 24 clk_core cycles after edge W, so the time base is
+to 60 at 900 MHz, when D is W + 2. A ``STATUS`` command reads it valid when
+it is decoded in the clk_core cycle that begins at edge V or later, and
+invalid when it is decoded earlier. The reply to ``STC_OFFSET`` does not wait
+for the time base. Its beat departs (the encapsulator takes it) at the
+earliest 24 clk_core cycles after edge W, so the time base is
 valid at most 46 clk_pkt cycles (115 ns) after the reply departs at 800 MHz,
 and 48 (107 ns) at 900 MHz. It can be valid before the reply leaves, when the
 reply waits for a slot without a due.
@@ -618,7 +659,7 @@ Replies
    * - Bits
      - Field
    * - ``[7:0]``
-     - Number of commands in the packet
+     - Number of commands in the packet, modulo 256
    * - ``[15:8]``
      - Tag of the packet's last command
    * - ``[23:16]``
@@ -630,7 +671,10 @@ Replies
      - Data of the packet's last ``CTX_READ``, ``STATUS`` or ``IDENTITY``,
        else 0
 
-Replies leave in the order in which their packets arrived.
+Replies leave in the order in which their packets arrived. When no earlier
+reply waits, a reply leaves at the latest in the first slot with no due whose
+boundary is at least 32 clk_core cycles after its packet's last command is
+decoded.
 
 Requests that meet
 ------------------
@@ -680,6 +724,10 @@ Requests that meet
        ``rst_core_n`` falls)
      - The rate is taken and reaches the egress, and its packet gets no
        reply.
+   * - A ``CTX_WRITE`` command decoded in that first cycle of a clk_core
+       reset
+     - The write is lost, the context SRAM keeps its earlier word, and the
+       packet gets no reply.
    * - A ``STATUS`` command decoded in the clk_core cycle that begins at
        the edge that samples an ignored ``div_sync`` pulse
      - The reply reports only earlier pulses. That pulse leaves the

@@ -493,17 +493,16 @@ context access.
    * - ``[7]``
      - 0
    * - ``[15:8]``
-     - Major revision of the RTL, 0x01
+     - Major revision of the RTL, 0x02 (0x01 in releases 1.3 to 1.4.1)
    * - ``[19:16]``
-     - Metal revision, 1 in release 1.4 and 0 in release 1.3. A metal-only
-       change of the layout sets it, as the specification describes under
-       Metal revision.
+     - Metal revision, 0. A metal-only change of the layout sets it, as the
+       specification describes under Metal revision.
    * - ``[63:20]``
      - 0
 
-This page describes metal revision 1. A chip that reads metal revision 0
-differs in two cases, which the integration notes give under Metal revision
-0 with what software must do about them.
+This page describes major revision 2, metal revision 0. A chip that reads
+major revision 1 differs in the cases that the integration notes give under
+Earlier revisions.
 
 Egress
 ------

@@ -606,7 +606,7 @@ Metal revision
 package's ``MAJOR_REVISION`` and four metal revision bits. Each bit is driven
 by a tie cell of its own in ``metal_revision`` (instance ``u_metal_revision``
 of the top), and a spare tie of the other value stands beside it with its
-output open. In the base layout, release 1.3, every bit is 0.
+output open. In a base layout every bit is 0.
 
 .. list-table:: Metal revisions
    :header-rows: 1
@@ -617,13 +617,17 @@ output open. In the base layout, release 1.3, every bit is 0.
      - Change
    * - 0
      - 1.3
-     - The base layout of both configurations
+     - The base layout of both configurations, major revision 1
    * - 1
      - 1.4
      - Fixes D1 (`Configuration`_) and D2 (`Divider and phase`_) and sets
        bit 0. Only the M1 to M4 and V0 to V3 masks change (the wires use
        V1 to V3), on the routed layouts of release 1.3. Every layer from V4 up, the base layers, the pins and
        the outline stay as they were.
+   * - 0
+     - 1.5
+     - The base layout of both configurations, major revision 2, laid out
+       anew from its RTL
 
 The ``bit_tie_k`` cells are TIELOx1_ASAP7_75t_R and the ``bit_alt_k`` cells
 TIEHIx1_ASAP7_75t_R. In each revision the cell of a pair that does not drive

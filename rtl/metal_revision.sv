@@ -7,9 +7,8 @@ module metal_revision (
   // Tie each bit, with a spare tie of the other value beside it
   // A metal-only change sets a bit by moving its net to the spare's output,
   // so the spare's output stays open here.
-  // Metal revision 1 moved bit 0 to its spare
-  TIELOx1_ASAP7_75t_R bit_tie_0 (.L ());
-  TIEHIx1_ASAP7_75t_R bit_alt_0 (.H (revision[0]));
+  TIELOx1_ASAP7_75t_R bit_tie_0 (.L (revision[0]));
+  TIEHIx1_ASAP7_75t_R bit_alt_0 (.H ());
 
   TIELOx1_ASAP7_75t_R bit_tie_1 (.L (revision[1]));
   TIEHIx1_ASAP7_75t_R bit_alt_1 (.H ());

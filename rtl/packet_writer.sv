@@ -229,30 +229,35 @@ module packet_writer
   // packet take at most 16 clk_pkt cycles. A reset ends the packet and the
   // check. After a reset of either side the staging reader frames again at
   // its first read, which can hold the writer in two of three cycles once, so
-  // a packet that sees such a gap is excused too.
+  // a packet that sees such a gap is excused too. The gap counts from the
+  // edge at which it completes, where excuse_q still holds its old value,
+  // because it can fall in the packet's last cycle.
   logic       first_written;
   logic       last_written;
   logic       ready_q;
   logic       ready_qq;
+  logic       double_gap;
   logic [3:0] excuse_q;
 
   assign first_written = st_wr_valid_q & st_wr_ready & (st_wr_beat_q == 4'd0);
   assign last_written  = st_wr_valid_q & st_wr_ready & (st_wr_beat_q == LAST_BEAT);
+  assign double_gap    = ~st_wr_ready & (~ready_q | ~ready_qq);
 
   always_ff @(posedge clk) begin
     ready_q  <= st_wr_ready;
     ready_qq <= ready_q;
-    if (rst || (!st_wr_ready && (!ready_q || !ready_qq))) begin
+    if (rst || double_gap) begin
       excuse_q <= 4'd15;
     end else if (excuse_q != 4'd0) begin
       excuse_q <= excuse_q - 4'd1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst || (excuse_q != 4'd0))
+  assert property (@(posedge clk) disable iff (rst)
     $past($past(first_written, 8), 7)
       |-> (last_written || $past(last_written, 1) || $past(last_written, 2)
-           || $past(last_written, 3) || $past(last_written, 4)))
+           || $past(last_written, 3) || $past(last_written, 4)
+           || double_gap || (excuse_q != 4'd0)))
     else $error("staging beats of one packet took more than 16 cycles");
 
 endmodule

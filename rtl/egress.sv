@@ -28,6 +28,12 @@ module egress
   output logic [3:0]   st_rd_stream,
   input  logic [15:0]  st_ready,
   input  logic [255:0] st_rd_data,
+  input  logic         st_rd_discontinuity,
+  input  logic [5:0]   st_rd_program,
+  output logic         st_port_discontinuity,
+  output logic [5:0]   st_port_program,
+  output logic         st_sent,
+  output logic [5:0]   st_sent_program,
 
   // Port
   output logic [127:0] egr_tdata,
@@ -118,6 +124,13 @@ module egress
 
   logic         capture;
   logic [255:0] capture_q;
+
+  logic         next_discontinuity_q;
+  logic [5:0]   next_program_q;
+  logic         port_discontinuity_q;
+  logic [5:0]   port_program_q;
+  logic         sent_q;
+  logic [5:0]   sent_program_q;
 
   logic [3:0]   upcoming_beat;
   slot_kind_t   upcoming_kind;
@@ -381,6 +394,40 @@ module egress
       capture_q <= st_rd_data;
     end
   end
+
+  // Follow a packet with a discontinuity bit to its last beat
+  // Staging clears the program's bit only when the whole packet has left, so
+  // a packet cut by a reset of either side leaves it set.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_discontinuity_q <= 1'b0;
+      port_discontinuity_q <= 1'b0;
+      sent_q               <= 1'b0;
+    end else begin
+      if (slot_q == FIRST_CAPTURE) begin
+        next_discontinuity_q <= (next_kind_q == SLOT_PACKET) & st_rd_discontinuity;
+      end
+      if (slot_end) begin
+        port_discontinuity_q <= next_discontinuity_q & ~next_lost_q;
+      end
+      sent_q <= slot_end & port_discontinuity_q & ~lost_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_q == FIRST_CAPTURE) begin
+      next_program_q <= st_rd_program;
+    end
+    if (slot_end) begin
+      port_program_q <= next_program_q;
+      sent_program_q <= port_program_q;
+    end
+  end
+
+  assign st_port_discontinuity = port_discontinuity_q;
+  assign st_port_program       = port_program_q;
+  assign st_sent               = sent_q;
+  assign st_sent_program       = sent_program_q;
 
   // Beat of the next cycle
   assign upcoming_beat   = slot_end ? 4'd0 : slot_q + 4'd1;

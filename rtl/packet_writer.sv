@@ -17,6 +17,7 @@ module packet_writer
   input  logic [12:0]  pid,
   input  logic [3:0]   cc,
   input  logic         pcr,
+  input  logic [5:0]   program_number,
 
   input  logic [15:0]  st_free,
   output logic         st_wr_valid,
@@ -71,6 +72,7 @@ module packet_writer
   logic [12:0] pid_q;
   logic [3:0]  cc_q;
   logic        pcr_q;
+  logic [5:0]  program_q;
 
   // Pair the words into beats
   // A packet is 13 words. The first only fills the previous-word register,
@@ -108,6 +110,7 @@ module packet_writer
       pid_q          <= pid;
       cc_q           <= cc;
       pcr_q          <= pcr;
+      program_q      <= program_number;
     end
   end
 
@@ -165,7 +168,9 @@ module packet_writer
   end
 
   // The adaptation field is the bytes from 4 up to the start offset. The
-  // flags byte stays 0 and the PCR bytes 0xFF until the stamper fills them.
+  // flags byte stays 0 and the PCR bytes 0xFF until the stamper fills them,
+  // except the first PCR byte, which carries the program number to the
+  // staging read path.
   assign field_length = start_offset_q - 8'd5;
 
   always_comb begin
@@ -177,6 +182,9 @@ module packet_writer
       header_lanes[31:24] = {2'b00, (start_offset_q != 8'd4), 1'b1, cc_q};
       header_lanes[39:32] = field_length;
       header_lanes[47:40] = 8'h00;
+      if (pcr_q) begin
+        header_lanes[55:48] = {2'b00, program_q};
+      end
     end
   end
 

@@ -370,6 +370,7 @@ module packetizer
     .pid          (job_q.pid),
     .cc           (job_q.cc),
     .pcr          (pcr_field_q),
+    .program_number (job_q.program_number),
     .st_free      (st_free),
     .st_wr_valid  (st_wr_valid),
     .st_wr_stream (st_wr_stream),

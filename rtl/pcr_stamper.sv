@@ -1,6 +1,10 @@
 // PCR time base and departure prediction
 
-module pcr_stamper (
+module pcr_stamper
+  import tsmux_pkg::*;
+#(
+  parameter int NUM_PROGRAMS = PROGRAMS_DEFAULT
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic [63:0] stc_gray,
@@ -10,8 +14,9 @@ module pcr_stamper (
   output logic [32:0] pcr_base,
   output logic [8:0]  pcr_ext,
   output logic        pcr_valid,
-  output logic        pcr_discontinuity,
-  input  logic        pcr_taken,
+  output logic [NUM_PROGRAMS-1:0] pcr_discontinuity,
+  input  logic        pcr_sent,
+  input  logic [5:0]  pcr_sent_program,
   output logic        time_base_valid
 );
 
@@ -105,7 +110,7 @@ module pcr_stamper (
   logic          plus_wraps;
 
   logic          base_valid_q;
-  logic          discontinuity_q;
+  logic [NUM_PROGRAMS-1:0] discontinuity_q;
   logic [32:0]   pcr_base_q;
   logic [8:0]    pcr_ext_q;
   logic          pcr_valid_q;
@@ -301,13 +306,22 @@ module pcr_stamper (
     end
   end
 
+  // Discontinuity bit of each program
+  // Staging reports a packet that carried its program's bit once the packet
+  // has left whole, 28 cycles after the egress captured its beat 0. A packet
+  // stamped on the old time base is reported at most 29 cycles after a new
+  // offset, and the reload sets the bits 39 cycles after it at the earliest.
   always_ff @(posedge clk) begin
     if (rst) begin
-      discontinuity_q <= 1'b0;
+      discontinuity_q <= '0;
     end else if (reload_done) begin
-      discontinuity_q <= 1'b1;
-    end else if (pcr_taken && pcr_valid_q) begin
-      discontinuity_q <= 1'b0;
+      discontinuity_q <= '1;
+    end else if (pcr_sent) begin
+      for (int number = 0; number < NUM_PROGRAMS; number++) begin
+        if (pcr_sent_program == 6'(number)) begin
+          discontinuity_q[number] <= 1'b0;
+        end
+      end
     end
   end
 

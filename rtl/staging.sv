@@ -2,7 +2,9 @@
 
 module staging
   import tsmux_pkg::*;
-(
+#(
+  parameter int NUM_PROGRAMS = PROGRAMS_DEFAULT
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic [1:0]   phase,
@@ -24,13 +26,22 @@ module staging
   input  logic [3:0]   rd_stream,
   output logic [15:0]  ready,
   output logic [255:0] rd_data,
+  output logic         rd_discontinuity,
+  output logic [5:0]   rd_program,
+
+  // Discontinuity bits on the port
+  input  logic         port_discontinuity,
+  input  logic [5:0]   port_program,
+  input  logic         sent,
+  input  logic [5:0]   sent_program,
 
   // PCR insertion
   input  logic [32:0]  pcr_base,
   input  logic [8:0]   pcr_ext,
   input  logic         pcr_valid,
-  input  logic         pcr_discontinuity,
-  output logic         pcr_taken
+  input  logic [NUM_PROGRAMS-1:0] pcr_discontinuity,
+  output logic         pcr_sent,
+  output logic [5:0]   pcr_sent_program
 );
 
   localparam logic [3:0] LAST_BEAT = 4'd11;
@@ -71,6 +82,15 @@ module staging
   logic [47:0]  pcr_field;
   logic [47:0]  pcr_bytes;
   logic [127:0] stamped_even;
+
+  logic         port_discontinuity_q;
+  logic [5:0]   port_program_q;
+  logic         sent_q;
+  logic [5:0]   sent_program_q;
+  logic [5:0]   read_program;
+  logic         program_discontinuity;
+  logic         held;
+  logic         discontinuity;
 
   // Half of the clk_eg cycle
   // Sample the XOR of the phase bits, which is the same just before and just
@@ -156,8 +176,6 @@ module staging
     end
   end
 
-  assign pcr_taken = pcr_insert_q;
-
   // Buffer state
   // A write never meets the end of a read, because the read ends in a read
   // slot, where the writer has no cycle.
@@ -229,13 +247,56 @@ module staging
   assign pair_even = {rdata[1], rdata[0]};
   assign pair_odd  = {rdata[3], rdata[2]};
 
+  // Take the port state in the first half
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_discontinuity_q <= 1'b0;
+      sent_q               <= 1'b0;
+    end else if (!second_half_q) begin
+      port_discontinuity_q <= port_discontinuity;
+      sent_q               <= sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!second_half_q) begin
+      port_program_q <= port_program;
+      sent_program_q <= sent_program;
+    end
+  end
+
+  assign pcr_sent         = second_half_q & sent_q;
+  assign pcr_sent_program = sent_program_q;
+
+  // Discontinuity bit of the packet's program
+  // The writer puts the program number in the first PCR byte, which this
+  // path always replaces, so the buffers need no program tag of their own.
+  assign read_program = pair_even[53:48];
+
+  always_comb begin
+    program_discontinuity = 1'b0;
+    for (int number = 0; number < NUM_PROGRAMS; number++) begin
+      if (read_program == 6'(number)) begin
+        program_discontinuity = pcr_discontinuity[number];
+      end
+    end
+  end
+
+  // Hold the bit back while a packet of the same program carries it on the
+  // port. If that packet is lost to an egress reset, so is this one, because
+  // its read has begun.
+  assign held          = port_discontinuity_q & (port_program_q == read_program);
+  assign discontinuity = pcr_valid & program_discontinuity & ~held;
+
   always_comb begin
     stamped_even        = pair_even;
-    stamped_even[47]    = pcr_valid & pcr_discontinuity;
+    stamped_even[47]    = discontinuity;
     stamped_even[44]    = pcr_valid;
     stamped_even[95:48] = pcr_bytes;
   end
 
-  assign rd_data = {pair_odd, pcr_insert_q ? stamped_even : pair_even};
+  assign rd_data          = {pair_odd, pcr_insert_q ? stamped_even : pair_even};
+  assign rd_discontinuity = pcr_insert_q & discontinuity;
+  assign rd_program       = read_program;
 
 endmodule

@@ -120,6 +120,12 @@ module tsmux
   logic [3:0]   st_rd_stream;
   logic [15:0]  st_ready;
   logic [255:0] st_rd_data;
+  logic         st_rd_discontinuity;
+  logic [5:0]   st_rd_program;
+  logic         st_port_discontinuity;
+  logic [5:0]   st_port_program;
+  logic         st_sent;
+  logic [5:0]   st_sent_program;
 
   // PCR
   logic [63:0] stc_gray;
@@ -127,8 +133,9 @@ module tsmux
   logic [32:0] pcr_base;
   logic [8:0]  pcr_ext;
   logic        pcr_valid;
-  logic        pcr_discontinuity;
-  logic        pcr_taken;
+  logic [NUM_PROGRAMS-1:0] pcr_discontinuity;
+  logic        pcr_sent;
+  logic [5:0]  pcr_sent_program;
 
   clock_gen u_clock_gen (
     .clk_core         (clk_core),
@@ -300,7 +307,7 @@ module tsmux
     .st_wr_ready   (st_wr_ready)
   );
 
-  staging u_staging (
+  staging #(.NUM_PROGRAMS(NUM_PROGRAMS)) u_staging (
     .clk               (clk_pkt),
     .rst               (rst_pkt[0]),
     .phase             (phase),
@@ -316,14 +323,21 @@ module tsmux
     .rd_stream         (st_rd_stream),
     .ready             (st_ready),
     .rd_data           (st_rd_data),
+    .rd_discontinuity  (st_rd_discontinuity),
+    .rd_program        (st_rd_program),
+    .port_discontinuity (st_port_discontinuity),
+    .port_program      (st_port_program),
+    .sent              (st_sent),
+    .sent_program      (st_sent_program),
     .pcr_base          (pcr_base),
     .pcr_ext           (pcr_ext),
     .pcr_valid         (pcr_valid),
     .pcr_discontinuity (pcr_discontinuity),
-    .pcr_taken         (pcr_taken)
+    .pcr_sent          (pcr_sent),
+    .pcr_sent_program  (pcr_sent_program)
   );
 
-  pcr_stamper u_pcr (
+  pcr_stamper #(.NUM_PROGRAMS(NUM_PROGRAMS)) u_pcr (
     .clk               (clk_pkt),
     .rst               (rst_pkt[0]),
     .stc_gray          (stc_gray),
@@ -334,7 +348,8 @@ module tsmux
     .pcr_ext           (pcr_ext),
     .pcr_valid         (pcr_valid),
     .pcr_discontinuity (pcr_discontinuity),
-    .pcr_taken         (pcr_taken),
+    .pcr_sent          (pcr_sent),
+    .pcr_sent_program  (pcr_sent_program),
     .time_base_valid   (time_base_valid)
   );
 
@@ -365,6 +380,12 @@ module tsmux
     .st_rd_stream   (st_rd_stream),
     .st_ready       (st_ready),
     .st_rd_data     (st_rd_data),
+    .st_rd_discontinuity   (st_rd_discontinuity),
+    .st_rd_program         (st_rd_program),
+    .st_port_discontinuity (st_port_discontinuity),
+    .st_port_program       (st_port_program),
+    .st_sent               (st_sent),
+    .st_sent_program       (st_sent_program),
     .egr_tdata      (egr_tdata),
     .egr_tkeep      (egr_tkeep),
     .egr_tdest      (egr_tdest),

@@ -5,17 +5,20 @@
 // clk_stc (37.037 ns) is more than 14 clk_pkt periods (2.5 ns). Staging
 // reads pcr_base and pcr_ext only through pcr_valid, so they are compared
 // only while it is high.
-module pcr_stamper_proof (
+module pcr_stamper_proof
+  import tsmux_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        stc_edge,
   input  logic        stc_rst,
   input  logic        offset_valid,
   input  logic [63:0] offset_value,
-  input  logic        pcr_taken,
+  input  logic        pcr_sent,
+  input  logic [5:0]  pcr_sent_program,
   output logic [41:0] pcr_seen,
   output logic        pcr_valid,
-  output logic        pcr_discontinuity,
+  output logic [PROGRAMS_DEFAULT-1:0] pcr_discontinuity,
   output logic        time_base_valid
 );
 
@@ -60,7 +63,8 @@ module pcr_stamper_proof (
     .pcr_ext           (pcr_ext),
     .pcr_valid         (pcr_valid),
     .pcr_discontinuity (pcr_discontinuity),
-    .pcr_taken         (pcr_taken),
+    .pcr_sent          (pcr_sent),
+    .pcr_sent_program  (pcr_sent_program),
     .time_base_valid   (time_base_valid)
   );
 

@@ -141,6 +141,11 @@ module packetizer_tb;
       end
     end
 
+    // The first PCR byte carries the program number to staging
+    if (j.start && j.pcr) begin
+      e.bytes[6] = {2'b00, j.program_number};
+    end
+
     if (j.start) begin
       pes_length = 3 + (h - 9) + length;
       if (pes_length > 65535) begin

@@ -1,6 +1,7 @@
 // PCR stamper unit test
 
 module pcr_stamper_tb;
+  import tsmux_pkg::*;
 
   localparam logic [65:0] PCR_MODULUS = 66'd300 << 33;
   localparam real         PKT_PERIOD  = 2.5;
@@ -35,8 +36,9 @@ module pcr_stamper_tb;
   logic [32:0] pcr_base;
   logic [8:0]  pcr_ext;
   logic        pcr_valid;
-  logic        pcr_discontinuity;
-  logic        pcr_taken = 1'b0;
+  logic [PROGRAMS_DEFAULT-1:0] pcr_discontinuity;
+  logic        pcr_sent = 1'b0;
+  logic [5:0]  pcr_sent_program = 6'd0;
   logic        time_base_valid;
 
   // System time model
@@ -77,7 +79,8 @@ module pcr_stamper_tb;
     .pcr_ext           (pcr_ext),
     .pcr_valid         (pcr_valid),
     .pcr_discontinuity (pcr_discontinuity),
-    .pcr_taken         (pcr_taken),
+    .pcr_sent          (pcr_sent),
+    .pcr_sent_program  (pcr_sent_program),
     .time_base_valid   (time_base_valid)
   );
 
@@ -221,13 +224,21 @@ module pcr_stamper_tb;
     failures++;
   endtask
 
-  task automatic take_pcr();
+  // Report a packet of one program sent with its discontinuity bit
+  task automatic send_pcr(int program_number);
     @(posedge clk_pkt);
     #(SETTLE);
-    pcr_taken = 1'b1;
+    pcr_sent         = 1'b1;
+    pcr_sent_program = 6'(program_number);
     @(posedge clk_pkt);
     #(SETTLE);
-    pcr_taken = 1'b0;
+    pcr_sent = 1'b0;
+  endtask
+
+  task automatic expect_bits(string label, logic [PROGRAMS_DEFAULT-1:0] bits);
+    if (pcr_discontinuity !== bits) begin
+      fail($sformatf("%s: discontinuity bits %h, expected %h", label, pcr_discontinuity, bits));
+    end
   endtask
 
   // Wait for the time base, at most the reload bound
@@ -244,8 +255,8 @@ module pcr_stamper_tb;
       $display("%s: time base valid after %0d cycles", label, cycles);
       offset_known = 1'b1;
     end
-    if (pcr_valid && !pcr_discontinuity) begin
-      fail($sformatf("%s: first valid PCR without the discontinuity flag", label));
+    if (pcr_valid && pcr_discontinuity !== '1) begin
+      fail($sformatf("%s: time base valid with discontinuity bits %h", label, pcr_discontinuity));
     end
   endtask
 
@@ -274,6 +285,7 @@ module pcr_stamper_tb;
 
   initial begin
     logic [63:0] random_offset;
+    logic [PROGRAMS_DEFAULT-1:0] bits_left;
     failures     = 0;
     checked      = 0;
     worst_ahead  = 0.0;
@@ -290,25 +302,32 @@ module pcr_stamper_tb;
 
     // No time base before the offset
     expect_invalid_for("before the offset", 400);
-    take_pcr();
-    if (pcr_discontinuity) begin
-      fail("discontinuity set without a reload");
-    end
+    send_pcr(3);
+    expect_bits("no reload yet", '0);
 
     // Load just below the modulus and cross it
     $display("offset 5M - count - 3, crossing the modulus");
     write_offset(offset_below_modulus(3));
     expect_valid("below the modulus");
     run_ticks(10);
-    take_pcr();
-    @(posedge clk_pkt);
-    if (pcr_discontinuity) begin
-      fail("discontinuity still set after a PCR was taken");
-    end
 
-    // Exact multiple of the modulus
+    // Each program's bit clears alone
+    $display("discontinuity bits of programs 0, 5 and the last cleared");
+    send_pcr(5);
+    send_pcr(0);
+    send_pcr(PROGRAMS_DEFAULT - 1);
+    send_pcr(63);
+    @(posedge clk_pkt);
+    bits_left = '1;
+    bits_left[5] = 1'b0;
+    bits_left[0] = 1'b0;
+    bits_left[PROGRAMS_DEFAULT - 1] = 1'b0;
+    expect_bits("three programs sent", bits_left);
+
+    // A new base sets every bit again, kept or cleared
     $display("offset 7158278M, the largest multiple below 2^64");
     write_offset(64'(PCR_MODULUS * 66'd7158278));
+    expect_bits("reload under way", bits_left);
     expect_valid("multiple of the modulus");
     run_ticks(20);
 
@@ -341,14 +360,18 @@ module pcr_stamper_tb;
       run_ticks(30);
     end
 
-    // Reset of clk_stc drops the time base
+    // Reset of clk_stc drops the time base and keeps the bits
     $display("reset of clk_stc");
+    send_pcr(9);
+    bits_left = '1;
+    bits_left[9] = 1'b0;
     rst_stc_n = 1'b0;
     offset_known = 1'b0;
     #(8.0 * stc_period);
     if (pcr_valid) begin
       fail("time base still valid 8 clk_stc cycles into its reset");
     end
+    expect_bits("clk_stc in reset", bits_left);
     rst_stc_n = 1'b1;
     expect_invalid_for("after the clk_stc reset", 400);
 
@@ -372,6 +395,7 @@ module pcr_stamper_tb;
     repeat (8) @(posedge clk_pkt);
     #(SETTLE);
     rst_pkt = 1'b0;
+    expect_bits("after the clk_pkt reset", '0);
     expect_invalid_for("after the clk_pkt reset", 400);
     write_offset(offset_below_modulus(3));
     expect_valid("after the clk_pkt reset");

@@ -100,9 +100,18 @@ module staging_egress_tb;
   logic [32:0] pcr_base;
   logic [8:0]  pcr_ext;
   logic        pcr_valid;
-  logic        pcr_discontinuity;
-  logic        pcr_taken;
+  logic [PROGRAMS_DEFAULT-1:0] pcr_discontinuity;
+  logic        pcr_sent;
+  logic [5:0]  pcr_sent_program;
   logic        time_base_valid;
+
+  // Discontinuity bits between staging and egress
+  logic        rd_discontinuity;
+  logic [5:0]  rd_program;
+  logic        port_discontinuity;
+  logic [5:0]  port_program;
+  logic        sent;
+  logic [5:0]  sent_program;
 
   // Core side
   logic         due_valid;
@@ -141,11 +150,18 @@ module staging_egress_tb;
     .rd_stream         (st_rd_stream),
     .ready             (st_ready),
     .rd_data           (st_rd_data),
+    .rd_discontinuity  (rd_discontinuity),
+    .rd_program        (rd_program),
+    .port_discontinuity (port_discontinuity),
+    .port_program      (port_program),
+    .sent              (sent),
+    .sent_program      (sent_program),
     .pcr_base          (pcr_base),
     .pcr_ext           (pcr_ext),
     .pcr_valid         (pcr_valid),
     .pcr_discontinuity (pcr_discontinuity),
-    .pcr_taken         (pcr_taken)
+    .pcr_sent          (pcr_sent),
+    .pcr_sent_program  (pcr_sent_program)
   );
 
   pcr_stamper u_pcr (
@@ -159,7 +175,8 @@ module staging_egress_tb;
     .pcr_ext           (pcr_ext),
     .pcr_valid         (pcr_valid),
     .pcr_discontinuity (pcr_discontinuity),
-    .pcr_taken         (pcr_taken),
+    .pcr_sent          (pcr_sent),
+    .pcr_sent_program  (pcr_sent_program),
     .time_base_valid   (time_base_valid)
   );
 
@@ -196,6 +213,12 @@ module staging_egress_tb;
     .st_rd_stream   (st_rd_stream),
     .st_ready       (st_ready),
     .st_rd_data     (st_rd_data),
+    .st_rd_discontinuity   (rd_discontinuity),
+    .st_rd_program         (rd_program),
+    .st_port_discontinuity (port_discontinuity),
+    .st_port_program       (port_program),
+    .st_sent               (sent),
+    .st_sent_program       (sent_program),
     .egr_tdata      (egr_tdata),
     .egr_tkeep      (egr_tkeep),
     .egr_tdest      (egr_tdest),
@@ -336,7 +359,10 @@ module staging_egress_tb;
   logic [63:0]  offset_before;
   real          offset_time = -1.0e9;
   real          time_base_lost = 0.0;
-  bit           discontinuity_due;
+  bit           discontinuity_due [64];
+  int           discontinuity_seen;
+  int           discontinuity_held;
+  bit           carries_discontinuity;
 
   // Load the clk_eg launch registers at the end of eg_last cycles
   always @(posedge clk_core) begin
@@ -380,7 +406,19 @@ module staging_egress_tb;
       offset_before     = offset_now;
       offset_now        = offset_value;
       offset_time       = $realtime;
-      discontinuity_due = 1'b1;
+      // A packet that left with the old base's bit clears nothing of the new one
+      foreach (discontinuity_due[number]) begin
+        discontinuity_due[number] = 1'b1;
+      end
+      carries_discontinuity = 1'b0;
+    end
+  end
+
+  // Count the bits held back behind a packet of the same program on the port
+  always @(posedge clk_pkt) begin
+    if (!rst_pkt && u_staging.pcr_insert_q && u_staging.pcr_valid && u_staging.held
+        && u_staging.program_discontinuity) begin
+      discontinuity_held++;
     end
   end
 
@@ -417,6 +455,11 @@ module staging_egress_tb;
   packet_t current;
   int      write_cycles;
 
+  // Three programs a stream, four packets of one program in a row
+  function automatic int program_of(int stream, int number);
+    return stream + NUM_STREAMS * ((number / 4) % 3);
+  endfunction
+
   function automatic logic [127:0] packet_beat(int stream, int number, bit pcr, int beat);
     logic [127:0] data;
     for (int position = 0; position < 16; position++) begin
@@ -430,7 +473,7 @@ module staging_egress_tb;
       data[39:32] = 8'd7;
       data[47:40] = pcr ? 8'h50 : 8'h40;
       if (pcr) begin
-        data[95:48] = {6{8'hA5}};
+        data[95:48] = {{5{8'hA5}}, 8'(program_of(stream, number))};
       end
     end
     return data;
@@ -602,12 +645,21 @@ module staging_egress_tb;
         end else begin
           data = packet_beat(slot_expect.packet.stream, slot_expect.packet.number,
                              slot_expect.packet.pcr, beat);
+          if (beat == 0) begin
+            carries_discontinuity = 1'b0;
+          end
           if (beat == 0 && slot_expect.packet.pcr) begin
             check_pcr(slot_expect, data);
           end else if (egr_tdata !== data) begin
             fail($sformatf("slot %0d stream %0d packet %0d beat %0d data %h expected %h",
                            slot_expect.slot, slot_expect.stream, slot_expect.packet.number,
                            beat, egr_tdata, data));
+          end
+
+          // A program's bit stays due until a whole packet has carried it
+          if (beat == 11 && carries_discontinuity) begin
+            discontinuity_due[program_of(slot_expect.stream, slot_expect.packet.number)] = 1'b0;
+            discontinuity_seen++;
           end
         end
       end
@@ -636,6 +688,7 @@ module staging_egress_tb;
     logic [8:0]  extension;
     check_t      entry;
     real         mux_time;
+    int          number;
     mux_time = $realtime - 10.0;
     pcr_seen++;
     if ({egr_tdata[127:96], egr_tdata[39:0]} !== {written[127:96], written[39:0]}
@@ -653,11 +706,13 @@ module staging_egress_tb;
         fail("PCR flag set with no time base");
       end
       if (mux_time > offset_time + 5.0) begin
-        if (egr_tdata[47] !== discontinuity_due) begin
-          fail($sformatf("discontinuity flag %b, expected %b", egr_tdata[47], discontinuity_due));
+        number = program_of(slot_expect.stream, slot_expect.packet.number);
+        if (egr_tdata[47] !== discontinuity_due[number]) begin
+          fail($sformatf("program %0d discontinuity flag %b, expected %b", number, egr_tdata[47],
+                         discontinuity_due[number]));
         end
-        discontinuity_due = 1'b0;
       end
+      carries_discontinuity = egr_tdata[47];
       pcr_stream_seen[slot_expect.stream]++;
       entry.pcr       = 42'(base) * 42'd300 + 42'(extension);
       entry.offset    = offset_at($realtime);
@@ -846,7 +901,11 @@ module staging_egress_tb;
     worst_write_cycles = 0;
     issue_mask         = 16'd0;
     reply_count        = 0;
-    discontinuity_due  = 1'b0;
+    foreach (discontinuity_due[number]) begin
+      discontinuity_due[number] = 1'b0;
+    end
+    discontinuity_seen = 0;
+    discontinuity_held = 0;
     relaxed            = 1'b0;
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       feed[stream]          = FEED_ON;
@@ -901,6 +960,27 @@ module staging_egress_tb;
     feed[14] = FEED_ON;
     feed[15] = FEED_ON;
     wait_ns(2000.0);
+
+    // New time base in traffic, with some programs still holding the bit
+    $display("second system time offset written");
+    write_offset(64'h0000_1234_0000_5678);
+    wait_ns(6000.0);
+
+    // Stream 3 at a high rate, so packets of one program leave back to back
+    $display("stream 3 at 40,000/65,536 and a third offset");
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      set_rate(stream, (stream == 3) ? 40000 : 1000);
+    end
+    wait_ns(1500.0);
+    write_offset(64'h0000_0000_0BAD_F00D);
+    wait_ns(3000.0);
+
+    // Time base valid, then the egress reset takes the first packets with the bit
+    $display("fourth offset, egress reset 40 ns after the time base is valid");
+    write_offset(64'h00FF_0000_00FF_0000);
+    @(negedge time_base_valid);
+    @(posedge time_base_valid);
+    wait_ns(40.0);
 
     // Reset the egress alone, then run at the highest rate sum
     $display("egress reset, then 16 streams at 65,408/65,536");
@@ -963,6 +1043,8 @@ module staging_egress_tb;
              pcr_seen, pcr_invalid_seen, pcr_checked, worst_ahead, (worst_behind < 0.0) ? -worst_behind : 0.0);
     $display("deepest due queue %0d, slowest packet write %0d cycles, %0d packets cut by the staging reset",
              worst_queue, worst_write_cycles, packets_cut);
+    $display("%0d packets carried a discontinuity bit, %0d bits held back behind a packet on the port",
+             discontinuity_seen, discontinuity_held);
     // Simulation has no wire delay, so the tick reaches the synchronizer in
     // the first half of the window that the prediction centres on, and every
     // PCR is ahead of its departure by less than half the window.
@@ -976,7 +1058,7 @@ module staging_egress_tb;
       end
     end
     if (pcr_checked < 300 || nulls_seen < 5 || replies_seen < 10 || underruns_expected < 2
-        || worst_queue < 12 || packets_cut < 1) begin
+        || worst_queue < 12 || packets_cut < 1 || discontinuity_seen < 100 || discontinuity_held < 1) begin
       fail("the run missed part of its coverage");
     end
     if (failures == 0) begin

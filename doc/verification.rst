@@ -375,8 +375,9 @@ These hold in every run.
        far the PCR is ahead of or behind departure. The bench counts its own ``clk_stc`` edges from the
        release of ``rst_stc_n`` as the interface document defines the count.
        The flag is clear and the six bytes are 0xFF while the time base is
-       invalid. The first PCR after each ``STC_OFFSET`` carries the
-       discontinuity bit, and no other does.
+       invalid. The first PCR of each program after each ``STC_OFFSET``
+       carries the discontinuity bit, and no later PCR of that program
+       does.
    * - Replies
      - In order, with the number of commands, the last tag, the status bits
        and the data of the last read that the model expects. Each arrives

@@ -368,7 +368,7 @@ package tsmux_tb_pkg;
   class time_base;
     bit              valid;
     longint unsigned offset;
-    bit              discontinuity;
+    bit              discontinuity [64];
     bit              continued;
     longint unsigned shift;
   endclass
@@ -404,7 +404,9 @@ package tsmux_tb_pkg;
     base_now = new();
     base_now.valid = 1'b1;
     base_now.offset = offset;
-    base_now.discontinuity = 1'b1;
+    foreach (base_now.discontinuity[number]) begin
+      base_now.discontinuity[number] = 1'b1;
+    end
     base_window_end = 1.0e12;
     base_new_seen = 1'b0;
   endfunction
@@ -543,11 +545,12 @@ package tsmux_tb_pkg;
     if (pcr_matches(base_now, check)) begin
       base_new_seen = 1'b1;
       if (base_now.valid) begin
-        if (discontinuity != base_now.discontinuity) begin
+        if (discontinuity != base_now.discontinuity[check.program_number]) begin
           fail($sformatf("stream %0d program %0d: PCR discontinuity bit %0d, expected %0d",
-                         check.stream, check.program_number, discontinuity, base_now.discontinuity));
+                         check.stream, check.program_number, discontinuity,
+                         base_now.discontinuity[check.program_number]));
         end
-        base_now.discontinuity = 1'b0;
+        base_now.discontinuity[check.program_number] = 1'b0;
         void'(pcr_error(base_now, check, found));
         pcr_accepted(check);
       end else begin
@@ -559,11 +562,11 @@ package tsmux_tb_pkg;
       pcr_invalid_seen++;
     end else if (in_window && pcr_matches(base_before, check)) begin
       if (base_before.valid) begin
-        if (discontinuity != base_before.discontinuity) begin
+        if (discontinuity != base_before.discontinuity[check.program_number]) begin
           fail($sformatf("stream %0d program %0d: PCR discontinuity bit %0d under the old offset",
                          check.stream, check.program_number, discontinuity));
         end
-        base_before.discontinuity = 1'b0;
+        base_before.discontinuity[check.program_number] = 1'b0;
         void'(pcr_error(base_before, check, found));
         pcr_accepted(check);
       end else begin

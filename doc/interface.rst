@@ -573,8 +573,11 @@ departure edge (5 ns at 800 MHz, 4.44 ns at 900 MHz).
 Until ``STC_OFFSET`` has been written after the last reset of clk_pkt or
 clk_stc, the time base is invalid. A packet that would carry a PCR then has
 its PCR flag clear and 0xFF in the six PCR bytes, and the length of its
-adaptation field is unchanged. The first PCR after the time base becomes
-valid has the discontinuity bit set.
+adaptation field is unchanged. After the time base becomes valid, the first
+PCR of each program that leaves the block whole has the discontinuity bit
+set, and the program's later PCRs have it clear. A packet that a reset of
+clk_eg or clk_pkt cuts or loses does not count, so that program's next PCR
+carries the bit.
 
 The time base becomes valid a fixed number of clk_pkt cycles after a tick of
 ``clk_stc``. Edge 0 of a tick is the first clk_pkt edge after its rising

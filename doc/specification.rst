@@ -216,9 +216,13 @@ Where the table gives two times, the second is that of the 900 MHz grade.
    * - Phase, clk_core to clk_pkt and clk_eg
      - single cycle, 1.25 ns (1.111 ns)
      - ``phase_q`` is read directly
-   * - Staging read data, staging SRAM (clk_pkt) to egress (clk_eg)
+   * - Staging read data, discontinuity flag and program, staging SRAM (clk_pkt) to egress (clk_eg)
      - single cycle, 2.5 ns (2.222 ns)
      - The read is issued on the clk_pkt edge before a clk_eg edge
+   * - Discontinuity flag on the port and packet sent, with their programs, clk_eg to clk_pkt
+     - single cycle, 2.5 ns (2.222 ns)
+     - Staging takes them in the first half of the clk_eg cycle, so the
+       sent pulse counts once
    * - Staging read start and stream, clk_eg to clk_pkt
      - single cycle, 2.5 ns (2.222 ns)
      - 
@@ -698,8 +702,9 @@ byte and the remaining length. A continuation job consumes what its chunk
 says: ``(first byte + chunk) div 16`` words, plus one at the access-unit end
 unless the chunk ends on a word boundary, and the next byte is ``(first byte
 + chunk) mod 16``, or 0 at the end. The packetizer writes the adaptation
-field's flags byte as 0x00 and the PCR bytes as 0xFF, and staging sets the
-PCR and discontinuity bits on the read path. A job that saw clk_core in
+field's flags byte as 0x00, the program number in the first PCR byte and the
+other PCR bytes as 0xFF, and staging writes the PCR and sets the PCR and
+discontinuity bits on the read path. A job that saw clk_core in
 reset at any time before its release sends no release, because a release
 that lands after the reset would corrupt the new ring state.
 
@@ -722,6 +727,8 @@ clk_pkt cycles, issued on the clk_pkt edge before a clk_eg edge, and the
 egress holds the odd beat for one clk_eg cycle. So the six reads of a packet
 take 12 clk_eg cycles, one slot. The PCR stamper's PCR replaces bytes 6 to 11
 of beat 0, and the PCR and discontinuity flags of byte 5, on that read path.
+The discontinuity flag is the bit of the program whose number byte 6 held
+(`Discontinuity bits`_).
 The packet's first beat leaves at most three clk_eg cycles after its read.
 
 The egress keeps a slot counter of 12 clk_eg cycles. At each slot boundary
@@ -879,15 +886,55 @@ halves of the 64-bit add, then divides the 65-bit sum by 300, two quotient
 bits a cycle for 33 cycles. The low 33 bits of the quotient are the base and
 the remainder is the extension, which is ``(count + offset) mod (300 x
 2^33)`` in the PCR's own form. The ticks that pass meanwhile are applied one
-a cycle. The time base becomes valid, with the discontinuity flag set, at
-most 60 clk_pkt cycles (150 ns) after the write at 800 MHz. At 900 MHz the
-wait for a tick can be two clk_pkt cycles longer, so the bound is 62 cycles
-(138 ns). The flag is cleared when the
-first PCR with it passes the staging mux.
+a cycle. The time base becomes valid, with every program's discontinuity bit
+set, at most 60 clk_pkt cycles (150 ns) after the write at 800 MHz. At
+900 MHz the wait for a tick can be two clk_pkt cycles longer, so the bound is
+62 cycles (138 ns).
 
 An offset written while the stc domain is in reset is kept, and the reload
 runs when the count restarts. The valid bit falling cancels a reload that is
 under way.
+
+Discontinuity bits
+~~~~~~~~~~~~~~~~~~
+
+The stamper keeps one discontinuity bit for each program. The end of a
+reload sets every bit, including those still set from the reload before. A
+program's bit is cleared once a packet of that program has carried it to the
+encapsulator whole:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Slot cycle
+     - Event
+   * - 10
+     - Staging reads beat 0 and takes the program number from byte 6. The
+       flag of byte 5 is the program's bit, and the egress captures it with
+       the program at the end of the cycle.
+   * - 11, one slot later
+     - The encapsulator takes beat 11 at the end of the cycle, and the
+       egress registers the sent report.
+   * - 0, two slots later
+     - Staging takes the report in the first half, and the stamper clears
+       the bit at the end of the cycle, 28 clk_pkt cycles after the egress
+       captured beat 0.
+
+A packet that a reset of clk_eg or clk_pkt loses or cuts leaves the bit set,
+and the program's next PCR carries it. While a packet with the flag is on the
+port, a packet of the same program read for the next slot has the flag
+clear. An egress reset that cut the first packet would also lose the second,
+because its read has begun.
+
+The last packet stamped on the old time base is captured at most one clk_pkt
+cycle after the stamper takes a new offset, so its bit is cleared at most 29
+cycles after that. The reload sets the bits 39 cycles after the offset at the
+earliest, so the clear never removes a bit of the new time base.
+
+A reset of clk_pkt clears every bit. While the time base is invalid after a
+reset of clk_stc or an ``STC_OFFSET`` write, the bits keep their values but no
+PCR is written, and the next reload sets them all.
 
 PCR error budget
 ~~~~~~~~~~~~~~~~

@@ -17,6 +17,7 @@ module packet_writer
   input  logic [12:0]  pid,
   input  logic [3:0]   cc,
   input  logic         pcr,
+  input  logic [5:0]   program_number,
 
   input  logic [15:0]  st_free,
   output logic         st_wr_valid,
@@ -71,6 +72,7 @@ module packet_writer
   logic [12:0] pid_q;
   logic [3:0]  cc_q;
   logic        pcr_q;
+  logic [5:0]  program_q;
 
   // Pair the words into beats
   // A packet is 13 words. The first only fills the previous-word register,
@@ -108,6 +110,7 @@ module packet_writer
       pid_q          <= pid;
       cc_q           <= cc;
       pcr_q          <= pcr;
+      program_q      <= program_number;
     end
   end
 
@@ -165,7 +168,9 @@ module packet_writer
   end
 
   // The adaptation field is the bytes from 4 up to the start offset. The
-  // flags byte stays 0 and the PCR bytes 0xFF until the stamper fills them.
+  // flags byte stays 0 and the PCR bytes 0xFF until the stamper fills them,
+  // except the first PCR byte, which carries the program number to the
+  // staging read path.
   assign field_length = start_offset_q - 8'd5;
 
   always_comb begin
@@ -177,6 +182,9 @@ module packet_writer
       header_lanes[31:24] = {2'b00, (start_offset_q != 8'd4), 1'b1, cc_q};
       header_lanes[39:32] = field_length;
       header_lanes[47:40] = 8'h00;
+      if (pcr_q) begin
+        header_lanes[55:48] = {2'b00, program_q};
+      end
     end
   end
 
@@ -229,30 +237,35 @@ module packet_writer
   // packet take at most 16 clk_pkt cycles. A reset ends the packet and the
   // check. After a reset of either side the staging reader frames again at
   // its first read, which can hold the writer in two of three cycles once, so
-  // a packet that sees such a gap is excused too.
+  // a packet that sees such a gap is excused too. The gap counts from the
+  // edge at which it completes, where excuse_q still holds its old value,
+  // because it can fall in the packet's last cycle.
   logic       first_written;
   logic       last_written;
   logic       ready_q;
   logic       ready_qq;
+  logic       double_gap;
   logic [3:0] excuse_q;
 
   assign first_written = st_wr_valid_q & st_wr_ready & (st_wr_beat_q == 4'd0);
   assign last_written  = st_wr_valid_q & st_wr_ready & (st_wr_beat_q == LAST_BEAT);
+  assign double_gap    = ~st_wr_ready & (~ready_q | ~ready_qq);
 
   always_ff @(posedge clk) begin
     ready_q  <= st_wr_ready;
     ready_qq <= ready_q;
-    if (rst || (!st_wr_ready && (!ready_q || !ready_qq))) begin
+    if (rst || double_gap) begin
       excuse_q <= 4'd15;
     end else if (excuse_q != 4'd0) begin
       excuse_q <= excuse_q - 4'd1;
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst || (excuse_q != 4'd0))
+  assert property (@(posedge clk) disable iff (rst)
     $past($past(first_written, 8), 7)
       |-> (last_written || $past(last_written, 1) || $past(last_written, 2)
-           || $past(last_written, 3) || $past(last_written, 4)))
+           || $past(last_written, 3) || $past(last_written, 4)
+           || double_gap || (excuse_q != 4'd0)))
     else $error("staging beats of one packet took more than 16 cycles");
 
 endmodule

@@ -186,8 +186,9 @@ What a reset of one domain alone does:
        Every program is disabled until its context is written again (the
        context SRAM keeps its contents, but they are not used). ``ing_tready`` and all of ``ing_space`` are low
        during the reset. After it, each program again has 4 credits, and
-       the sender must restart its own credit counts from 4. The packetizer
-       finishes the job that it has started and takes no other. Packets
+       the sender must restart its own credit counts from 4. The packet
+       that the packetizer is building when the reset begins is dropped, so
+       a program's last packets before the reset can be missing. Packets
        already staged still leave, and the egress sends null packets for
        due streams with nothing staged. Stream rates and the system time
        offset are kept, and a ``RATE`` after the reset is checked against

@@ -335,7 +335,8 @@ that it has not handed over:
   releases it. While clk_pkt is in reset it offers no job, and after the
   reset it offers again every job that was not released, in order.
 - The packetizer offers no release and takes no job while clk_core is in
-  reset, and finishes the job that it has started.
+  reset, and drops the packet that it is building, because ingress writes
+  the rings again from their start after the reset.
 - ``config_ctrl`` keeps each reply until the egress reports it sent, and
   offers it again after a reset of clk_eg. It clears its copy of the stream
   rates only while clk_eg is in reset (`Configuration`_).
@@ -699,9 +700,13 @@ says: ``(first byte + chunk) div 16`` words, plus one at the access-unit end
 unless the chunk ends on a word boundary, and the next byte is ``(first byte
 + chunk) mod 16``, or 0 at the end. The packetizer writes the adaptation
 field's flags byte as 0x00 and the PCR bytes as 0xFF, and staging sets the
-PCR and discontinuity bits on the read path. A job that saw clk_core in
-reset at any time before its release sends no release, because a release
-that lands after the reset would corrupt the new ring state.
+PCR and discontinuity bits on the read path.
+
+While clk_core is in reset the packetizer clears its reader and writer as in
+a reset of its own, from a register of the reset level, one clk_pkt cycle
+after it sees the reset. The job and its packet are lost, beats already
+written to staging included, because the words that the job has still to
+read can hold the next access unit once ingress writes again.
 
 The packetizer releases a job after its last ring read, so a packet that
 was released but not yet staged is lost in a reset of clk_pkt and shows as a

@@ -49,7 +49,23 @@ module packetizer
   logic   offered;
   logic   accept;
   logic   job_accept_q;
-  logic   stale_q;
+  logic   core_reset_q;
+  logic   flush;
+
+  // Drop the packet in hand while the core is in reset
+  // Ingress writes every ring again from its start after a core reset, so
+  // the words that the job has still to read can belong to another access
+  // unit. The reader and the writer are cleared as in a reset of their own,
+  // from the registered level, which arrives early in the cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_reset_q <= 1'b0;
+    end else begin
+      core_reset_q <= core_in_reset;
+    end
+  end
+
+  assign flush = rst | core_reset_q;
 
   // Take a job
   // The job registers follow every offer while the reader is idle, so that
@@ -57,7 +73,7 @@ module packetizer
   // The core loads the next job one clk_pkt cycle after it sees an accept,
   // so job_valid still shows the accepted job while job_accept is high.
   assign offered = (state_q == IDLE) & job_valid;
-  assign accept  = offered & ~job_accept_q & ~core_in_reset;
+  assign accept  = offered & ~job_accept_q & ~core_in_reset & ~core_reset_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -70,15 +86,6 @@ module packetizer
   always_ff @(posedge clk) begin
     if (offered) begin
       job_q <= job;
-    end
-  end
-
-  // Mark a job that saw a core reset, which sends no release
-  always_ff @(posedge clk) begin
-    if (rst || accept) begin
-      stale_q <= 1'b0;
-    end else if (core_in_reset) begin
-      stale_q <= 1'b1;
     end
   end
 
@@ -240,7 +247,7 @@ module packetizer
 
   // Step the reader
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (flush) begin
       state_q <= IDLE;
     end else if (accept) begin
       state_q <= job.start ? DESCRIPTOR : PARSE;
@@ -270,7 +277,7 @@ module packetizer
   logic [7:0] ring_rd_addr_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (flush) begin
       ring_rd_valid_q <= 1'b0;
     end else begin
       ring_rd_valid_q <= (accept & job.start) | issue_ring;
@@ -291,7 +298,7 @@ module packetizer
 
   // Follow the items in flight
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (flush) begin
       item_valid_q    <= 1'b0;
       capture_valid_q <= 1'b0;
     end else begin
@@ -305,17 +312,17 @@ module packetizer
     capture_kind_q <= item_kind_q;
   end
 
-  // Release the job after its last ring read
+  // Release the job after its last ring read, never into a core reset
   logic     rel_valid_q;
   release_t rel_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (flush) begin
       last_read_q <= 1'b0;
       rel_valid_q <= 1'b0;
     end else begin
       last_read_q <= last_read;
-      rel_valid_q <= last_read_q & ~stale_q & ~core_in_reset;
+      rel_valid_q <= last_read_q & ~core_in_reset;
     end
   end
 
@@ -359,7 +366,7 @@ module packetizer
 
   packet_writer u_writer (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (flush),
     .push         (capture_valid_q),
     .push_data    (push_data),
     .fill         (fill),

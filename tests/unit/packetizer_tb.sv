@@ -567,6 +567,14 @@ module packetizer_tb;
     if (accepted != 1 + 11 + 32 + 64 + 64) begin
       fail("job taken during a core reset");
     end
+
+    // The job in hand is dropped with the beats that it wrote
+    checks++;
+    if (pending_packets.size() != 1) begin
+      fail("the packet of the job in hand was finished in the core reset");
+    end
+    pending_packets.delete();
+    beat_expected = 0;
     core_in_reset <= 1'b0;
     wait_idle(2000);
     if (pending_releases.size() != 0) begin

@@ -501,8 +501,13 @@ it is. One stream falls due at most once a slot and all 16 can fall due in the
 same slot. A stream's due is served with its oldest staged packet if one is
 ready, and with a null packet otherwise. A null packet counts as an underrun
 when the scheduler had issued a job for that stream that has not been sent. A
-reply leaves only in a slot in which no due is served. Since the rates sum to
-at most 65,408/65,536, at least one slot in 512 is free.
+reply leaves only in a slot in which no due is served. A packet of a stream
+whose rate is 0 is dropped, and its program's continuity counter shows the
+gap, when both staging buffers of the stream are full and no due of the
+stream waits, from three slots after the last ``RATE`` or ``rst_eg_n``. Such
+packets remain from jobs whose dues were served with null packets or
+cleared by a reset. Since the rates sum to at most 65,408/65,536, at least
+one slot in 512 is free.
 
 Dues are served one a slot, in the order of their boundaries and in stream
 order within one boundary. A due of boundary n is served in slot n + 3 when no

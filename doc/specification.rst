@@ -219,7 +219,7 @@ Where the table gives two times, the second is that of the 900 MHz grade.
    * - Staging read data, staging SRAM (clk_pkt) to egress (clk_eg)
      - single cycle, 2.5 ns (2.222 ns)
      - The read is issued on the clk_pkt edge before a clk_eg edge
-   * - Staging read start and stream, clk_eg to clk_pkt
+   * - Staging read start and stream, open dues, clk_eg to clk_pkt
      - single cycle, 2.5 ns (2.222 ns)
      - 
    * - Staging ready, clk_pkt to clk_eg
@@ -712,7 +712,9 @@ The packetizer releases a job after its last ring read, so a packet that
 was released but not yet staged is lost in a reset of clk_pkt and shows as a
 continuity counter gap.
 
-If both staging buffers of the job's stream are full, the packetizer waits.
+If both staging buffers of the job's stream are full, the packetizer waits
+while the stream has a due open, and otherwise writes the packet for staging
+to drop (`Staging and egress`_).
 
 Staging and egress
 ------------------
@@ -780,6 +782,21 @@ writer one cycle once, and the writer's rate assertion excuses the packet
 that sees that gap. Staging finds the half of the clk_eg cycle from
 ``phase[1] ^ phase[0]``, which is steady across every clk_pkt edge, where
 either bit alone changes.
+
+The egress reports through a register on clk_eg which streams have a due
+open. A stream has one while a due of it waits in the egress or its packet
+is being sent, while its rate is above 0, and during and for three slots
+after an egress reset or a ``RATE`` that reaches the egress, so that rates
+written again after a reset count. The due queue keeps a used bit for each
+entry, so that the masks that an egress reset leaves in it are not counted.
+Staging shows the writer a stream as free when its write buffer is empty or
+no due is open. A packet whose beat 0 finds the buffer still full is
+dropped whole. None of its beats is written, and the buffer bits stay as
+they are. Such a packet belongs to a job whose due was served with a null
+packet or cleared by a reset, and it would otherwise hold the packetizer,
+and the jobs of every other stream behind it, for as long as the stream
+stays at rate 0. A stream whose rate is above 0 still holds the packetizer
+with such a packet until its next due.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and

@@ -27,6 +27,7 @@ module egress
   output logic         st_rd_start,
   output logic [3:0]   st_rd_stream,
   input  logic [15:0]  st_ready,
+  output logic [15:0]  due_open,
   input  logic [255:0] st_rd_data,
 
   // Port
@@ -239,6 +240,68 @@ module egress
       queue_count_q <= queue_count_q - 5'd1;
     end
   end
+
+  // Streams with a due open
+  // A stream has a due open while one of its dues waits or its packet is
+  // being sent, while its rate is above 0, and for a few slots after a reset
+  // or a RATE, so that the rates written after a reset count. Staging drops a
+  // packet of a stream that has both buffers full and no due open. Served
+  // entries of the queue are cleared, and the used bits leave out what a
+  // reset left in the others.
+  localparam logic [1:0] SETTLE_SLOTS = 2'd3;
+
+  logic [QUEUE_DEPTH-1:0] entry_used_q;
+  logic [1:0]             settle_q;
+  logic [15:0]            queued;
+  logic [15:0]            waiting;
+  logic [15:0]            rated;
+  logic [15:0]            serving;
+  logic [15:0]            sending;
+  logic [15:0]            due_open_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_used_q <= '0;
+    end else if (push) begin
+      entry_used_q[tail_q] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rate_valid) begin
+      settle_q <= SETTLE_SLOTS;
+    end else if (slot_end && settle_q != 2'd0) begin
+      settle_q <= settle_q - 2'd1;
+    end
+  end
+
+  always_comb begin
+    queued  = 16'd0;
+    waiting = 16'd0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queued = queued | (queue_q[entry] & {16{entry_used_q[entry]}});
+    end
+    for (int age = 0; age < DUE_LAG_SLOTS - 1; age++) begin
+      waiting = waiting | waiting_q[age];
+    end
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      rated[stream] = (rate_q[stream] != 16'd0);
+    end
+  end
+
+  assign serving = serve_valid_q ? (16'd1 << serve_stream_q) : 16'd0;
+  assign sending = ((next_kind_q == SLOT_PACKET) ? (16'd1 << next_stream_q) : 16'd0)
+                 | ((slot_kind_q == SLOT_PACKET) ? (16'd1 << slot_stream_q) : 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      due_open_q <= 16'hFFFF;
+    end else begin
+      due_open_q <= waiting | queued | serving | sending | rated | {16{settle_q != 2'd0}};
+    end
+  end
+
+  assign due_open = due_open_q;
 
   queue_room: assert property (@(posedge clk) disable iff (rst)
     push |-> (queue_count_q != 5'(QUEUE_DEPTH)));

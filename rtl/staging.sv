@@ -18,6 +18,7 @@ module staging
   input  logic         wr_pcr,
   output logic         wr_ready,
   output logic [15:0]  free,
+  input  logic [15:0]  due_open,
 
   // Reader
   input  logic         rd_start,
@@ -59,6 +60,10 @@ module staging
 
   logic        write_fire;
   logic        write_buffer;
+  logic        write_full;
+  logic        drop;
+  logic        drop_q;
+  logic        write_kept;
   logic [7:0]  write_address;
   logic [7:0]  read_address;
   logic [7:0]  address;
@@ -163,6 +168,22 @@ module staging
   // slot, where the writer has no cycle.
   assign write_fire   = wr_valid & wr_ready_q;
   assign write_buffer = write_index_q[wr_stream];
+  assign write_full   = full_q[wr_stream][write_buffer];
+
+  // Drop a packet whose first beat finds the buffer still full
+  // The writer takes such a packet only for a stream with no due open,
+  // whose full buffers no read will empty. Its beats are not written, so
+  // the packetizer is free for the jobs of other streams.
+  assign drop       = (wr_beat == 4'd0) ? write_full : drop_q;
+  assign write_kept = write_fire & ~drop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_q <= 1'b0;
+    end else if (write_fire && wr_beat == 4'd0) begin
+      drop_q <= write_full;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -173,10 +194,10 @@ module staging
       write_index_q <= '0;
       read_index_q  <= '0;
     end else begin
-      if (write_fire && wr_beat == 4'd0) begin
+      if (write_kept && wr_beat == 4'd0) begin
         pcr_q[wr_stream][write_buffer] <= wr_pcr;
       end
-      if (write_fire && wr_beat == LAST_BEAT) begin
+      if (write_kept && wr_beat == LAST_BEAT) begin
         full_q[wr_stream][write_buffer] <= 1'b1;
         write_index_q[wr_stream]        <= ~write_buffer;
       end
@@ -190,7 +211,7 @@ module staging
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       ready[stream] = full_q[stream][read_index_q[stream]];
-      free[stream]  = ~full_q[stream][write_index_q[stream]];
+      free[stream]  = ~full_q[stream][write_index_q[stream]] | ~due_open[stream];
     end
   end
 
@@ -198,8 +219,8 @@ module staging
   assign write_address = {wr_stream, write_buffer, wr_beat[3:1]};
   assign read_address  = {read_stream_q, read_buffer_q, read_beat_q};
   assign address       = read_ce_q ? read_address : write_address;
-  assign pair_ce[0]    = read_ce_q | (write_fire & ~wr_beat[0]);
-  assign pair_ce[1]    = read_ce_q | (write_fire & wr_beat[0]);
+  assign pair_ce[0]    = read_ce_q | (write_kept & ~wr_beat[0]);
+  assign pair_ce[1]    = read_ce_q | (write_kept & wr_beat[0]);
   assign we            = ~read_ce_q;
 
   for (genvar sram = 0; sram < 4; sram++) begin : g_sram

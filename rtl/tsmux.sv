@@ -120,6 +120,7 @@ module tsmux
   logic [3:0]   st_rd_stream;
   logic [15:0]  st_ready;
   logic [255:0] st_rd_data;
+  logic [15:0]  due_open;
 
   // PCR
   logic [63:0] stc_gray;
@@ -312,6 +313,7 @@ module tsmux
     .wr_pcr            (st_wr_pcr),
     .wr_ready          (st_wr_ready),
     .free              (st_free),
+    .due_open          (due_open),
     .rd_start          (st_rd_start),
     .rd_stream         (st_rd_stream),
     .ready             (st_ready),
@@ -365,6 +367,7 @@ module tsmux
     .st_rd_stream   (st_rd_stream),
     .st_ready       (st_ready),
     .st_rd_data     (st_rd_data),
+    .due_open       (due_open),
     .egr_tdata      (egr_tdata),
     .egr_tkeep      (egr_tkeep),
     .egr_tdest      (egr_tdest),

@@ -57,6 +57,7 @@ module staging_egress_tb;
   real worst_behind;
   int  worst_queue;
   int  worst_write_cycles;
+  int  dropped;
   int  underruns_expected;
 
   // Clocks
@@ -91,6 +92,7 @@ module staging_egress_tb;
   logic [3:0]   st_rd_stream;
   logic [15:0]  st_ready;
   logic [255:0] st_rd_data;
+  logic [15:0]  due_open;
 
   // Time base
   logic [63:0] stc_gray;
@@ -137,6 +139,7 @@ module staging_egress_tb;
     .wr_pcr            (wr_pcr),
     .wr_ready          (wr_ready),
     .free              (st_free),
+    .due_open          (due_open),
     .rd_start          (st_rd_start),
     .rd_stream         (st_rd_stream),
     .ready             (st_ready),
@@ -196,6 +199,7 @@ module staging_egress_tb;
     .st_rd_stream   (st_rd_stream),
     .st_ready       (st_ready),
     .st_rd_data     (st_rd_data),
+    .due_open       (due_open),
     .egr_tdata      (egr_tdata),
     .egr_tkeep      (egr_tkeep),
     .egr_tdest      (egr_tdest),
@@ -414,6 +418,7 @@ module staging_egress_tb;
   real     decided_times [NUM_STREAMS][$];
   int      next_sequence [NUM_STREAMS];
   bit      writing;
+  bit      dropping;
   packet_t current;
   int      write_cycles;
 
@@ -455,9 +460,21 @@ module staging_egress_tb;
     end else if (writing) begin
       write_cycles++;
       if (wr_valid && wr_ready) begin
+        // A packet that finds both buffers full is dropped whole
+        if (wr_beat == 4'd0) begin
+          dropping = u_staging.drop;
+          if (dropping && (in_staging(current.stream) < 2 || due_open[current.stream])) begin
+            fail($sformatf("stream %0d drops a packet with a buffer free or a due left", current.stream));
+          end
+          if (dropping) begin
+            dropped++;
+          end
+        end
         if (wr_beat == 4'd11) begin
           current.done = $realtime;
-          staged[current.stream].push_back(current);
+          if (!dropping) begin
+            staged[current.stream].push_back(current);
+          end
           if (write_cycles > worst_write_cycles) begin
             worst_write_cycles = write_cycles;
           end
@@ -475,8 +492,9 @@ module staging_egress_tb;
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
         if (!writing && job_times[stream].size() > 0 && job_times[stream][0] <= $realtime
             && st_free[stream]) begin
-          if (in_staging(stream) > 1) begin
-            fail($sformatf("stream %0d shows a free buffer with two packets in staging", stream));
+          if (in_staging(stream) > 1 && due_open[stream]) begin
+            fail($sformatf("stream %0d shows a free buffer with two packets in staging and a due left",
+                           stream));
           end
           void'(job_times[stream].pop_front());
           current.stream   = stream;
@@ -517,7 +535,7 @@ module staging_egress_tb;
           fail("a read clocked off the edge 2.5 ns before a clk_eg edge");
         end
       end
-      if (wr_valid && wr_ready && u_staging.pair_ce == 2'b00) begin
+      if (wr_valid && wr_ready && !u_staging.drop && u_staging.pair_ce == 2'b00) begin
         fail("a write that reached no SRAM");
       end
       if (started && $realtime > realign_until
@@ -840,6 +858,7 @@ module staging_egress_tb;
 
   initial begin
     failures           = 0;
+    dropped            = 0;
     worst_ahead        = 0.0;
     worst_behind       = 0.0;
     worst_queue        = 0;
@@ -963,6 +982,7 @@ module staging_egress_tb;
              pcr_seen, pcr_invalid_seen, pcr_checked, worst_ahead, (worst_behind < 0.0) ? -worst_behind : 0.0);
     $display("deepest due queue %0d, slowest packet write %0d cycles, %0d packets cut by the staging reset",
              worst_queue, worst_write_cycles, packets_cut);
+    $display("%0d packets dropped for streams with no due left", dropped);
     // Simulation has no wire delay, so the tick reaches the synchronizer in
     // the first half of the window that the prediction centres on, and every
     // PCR is ahead of its departure by less than half the window.

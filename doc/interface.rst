@@ -187,8 +187,9 @@ What a reset of one domain alone does:
        Every program is disabled until its context is written again (the
        context SRAM keeps its contents, but they are not used). ``ing_tready`` and all of ``ing_space`` are low
        during the reset. After it, each program again has 4 credits, and
-       the sender must restart its own credit counts from 4. The packetizer
-       finishes the job that it has started and takes no other. Packets
+       the sender must restart its own credit counts from 4. The packet
+       that the packetizer is building when the reset begins is dropped, so
+       a program's last packets before the reset can be missing. Packets
        already staged still leave, and the egress sends null packets for
        due streams with nothing staged. Stream rates and the system time
        offset are kept, and a ``RATE`` after the reset is checked against
@@ -534,8 +535,12 @@ when the scheduler had issued a job for that stream that has not been sent.
 A job whose packet a reset of clk_pkt loses still counts as not sent, so
 every later null packet of its stream counts as an underrun until
 ``rst_eg_n`` or ``rst_core_n``. A reply leaves only in a slot in which no
-due is served. Since the rates sum to at most 65,408/65,536, at least one slot
-in 512 is free.
+due is served. A packet of a stream whose rate is 0 is dropped, and its
+program's continuity counter shows the gap, when both staging buffers of the
+stream are full and no due of the stream waits, from three slots after the
+last ``RATE`` or ``rst_eg_n``. Such packets remain from jobs whose dues were
+served with null packets or cleared by a reset. Since the rates sum to at
+most 65,408/65,536, at least one slot in 512 is free.
 
 Dues are served one a slot, in the order of their boundaries and in stream
 order within one boundary. A due of boundary n is served in slot n + 3 when no

@@ -223,7 +223,7 @@ Where the table gives two times, the second is that of the 900 MHz grade.
      - single cycle, 2.5 ns (2.222 ns)
      - Staging takes them in the first half of the clk_eg cycle, so the
        sent pulse counts once
-   * - Staging read start and stream, clk_eg to clk_pkt
+   * - Staging read start and stream, open dues, clk_eg to clk_pkt
      - single cycle, 2.5 ns (2.222 ns)
      - 
    * - Staging ready, clk_pkt to clk_eg
@@ -339,7 +339,8 @@ that it has not handed over:
   releases it. While clk_pkt is in reset it offers no job, and after the
   reset it offers again every job that was not released, in order.
 - The packetizer offers no release and takes no job while clk_core is in
-  reset, and finishes the job that it has started.
+  reset, and drops the packet that it is building, because ingress writes
+  the rings again from their start after the reset.
 - ``config_ctrl`` keeps each reply until the egress reports it sent, and
   offers it again after a reset of clk_eg. It clears its copy of the stream
   rates only while clk_eg is in reset (`Configuration`_).
@@ -708,15 +709,21 @@ unless the chunk ends on a word boundary, and the next byte is ``(first byte
 + chunk) mod 16``, or 0 at the end. The packetizer writes the adaptation
 field's flags byte as 0x00, the program number in the first PCR byte and the
 other PCR bytes as 0xFF, and staging writes the PCR and sets the PCR and
-discontinuity bits on the read path. A job that saw clk_core in
-reset at any time before its release sends no release, because a release
-that lands after the reset would corrupt the new ring state.
+discontinuity bits on the read path.
+
+While clk_core is in reset the packetizer clears its reader and writer as in
+a reset of its own, from a register of the reset level, one clk_pkt cycle
+after it sees the reset. The job and its packet are lost, beats already
+written to staging included, because the words that the job has still to
+read can hold the next access unit once ingress writes again.
 
 The packetizer releases a job after its last ring read, so a packet that
 was released but not yet staged is lost in a reset of clk_pkt and shows as a
 continuity counter gap.
 
-If both staging buffers of the job's stream are full, the packetizer waits.
+If both staging buffers of the job's stream are full, the packetizer waits
+while the stream has a due open, and otherwise writes the packet for staging
+to drop (`Staging and egress`_).
 
 Staging and egress
 ------------------
@@ -786,6 +793,21 @@ writer one cycle once, and the writer's rate assertion excuses the packet
 that sees that gap. Staging finds the half of the clk_eg cycle from
 ``phase[1] ^ phase[0]``, which is steady across every clk_pkt edge, where
 either bit alone changes.
+
+The egress reports through a register on clk_eg which streams have a due
+open. A stream has one while a due of it waits in the egress or its packet
+is being sent, while its rate is above 0, and during and for three slots
+after an egress reset or a ``RATE`` that reaches the egress, so that rates
+written again after a reset count. The due queue keeps a used bit for each
+entry, so that the masks that an egress reset leaves in it are not counted.
+Staging shows the writer a stream as free when its write buffer is empty or
+no due is open. A packet whose beat 0 finds the buffer still full is
+dropped whole. None of its beats is written, and the buffer bits stay as
+they are. Such a packet belongs to a job whose due was served with a null
+packet or cleared by a reset, and it would otherwise hold the packetizer,
+and the jobs of every other stream behind it, for as long as the stream
+stays at rate 0. A stream whose rate is above 0 still holds the packetizer
+with such a packet until its next due.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and

@@ -191,7 +191,7 @@ FINAL_VIEWS := $(addprefix $(RESULTS)/,final.odb final.def final.v final_pg.v ts
 views: $(RESULTS)/final.gds $(RESULTS)/tsmux_slow.lib $(RESULTS)/tsmux_fast.lib
 gds: $(RESULTS)/final.gds
 
-$(FINAL_VIEWS) &: $(RESULTS)/metal.odb flow/finish.tcl $(BACKEND_TCL)
+$(FINAL_VIEWS) &: $(RESULTS)/eco.odb flow/finish.tcl $(BACKEND_TCL)
 	@echo "== final views"
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 

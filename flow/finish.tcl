@@ -7,7 +7,7 @@ set results $::env(FLOW_RESULTS)
 set_thread_count $::env(FLOW_THREADS)
 
 read_corners
-read_db $results/metal.odb
+read_db $results/eco.odb
 set ::clock_tree_built 1
 read_modes
 read_wire_models

@@ -49,14 +49,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan place cts route eco base base-case metal gds views signoff \
+.PHONY: all synth floorplan pdn scan place cts route eco gds views signoff \
 	function equivalence early floorplan-check floorplan-check-case image ci clean \
 	check-xprop check-xprop-netlist check-scan-shift check-clocks check-gray-spread \
 	check-vt-share check-utilization check-spares check-views checks \
 	check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case \
 	check-vt-share-case check-utilization-case check-spares-case check-views-case check-cases programs programs-case derive \
 	clock-report clock-report-case timing-exceptions timing-exceptions-case \
-	records cell-classes sram-margin worst-paths worst-paths-case touched-paths \
+	records cell-classes sram-margin worst-paths worst-paths-case \
 	mutant-proofs mutant-proofs-case log-warnings log-warnings-case derivative-function
 
 all: place
@@ -124,67 +124,6 @@ $(RESULTS)/eco.odb $(RESULTS)/eco.def &: $(RESULTS)/route.odb flow/eco.tcl $(BAC
 	@echo "== timing ECO"
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-# Layout of release 1.3
-# Metal revision 1 is a change of the metal layers alone on the routed
-# layout of release 1.3. That layout is built again from the release's own
-# commit, in a tree of its own, and must match the hashes that its record
-# gives to the byte.
-BASE_COMMIT := 243afc4
-BASE_TREE := build/base-1.3/src
-BASE_RESULTS := $(BASE_TREE)/build/$(CONFIG)
-BASE_RECORD := runs/base-2.rst
-BASE_NAME_tsmux := block
-BASE_NAME_tsmux_p64 := derivative
-
-# Compare a DEF and a GDS with the hashes of the record
-define check_base_hashes
-	@for pair in final.def=$(1) final.gds=$(2); do \
-	  file=$${pair%%=*}; path=$${pair#*=}; \
-	  want=$$(awk -v name=$(BASE_NAME_$(CONFIG)) -v file=$$file '$$1 == name && $$2 == file {print $$3}' $(BASE_RECORD)); \
-	  have=$$(sha256sum $$path | cut -d' ' -f1); \
-	  if [ -z "$$want" ]; then echo "Error: $(BASE_RECORD) gives no hash of $$file for the $(BASE_NAME_$(CONFIG))"; exit 1; fi; \
-	  if [ "$$have" != "$$want" ]; then echo "Error: $$path is $$have, release 1.3 recorded $$want"; exit 1; fi; \
-	  echo "$$path matches release 1.3 ($$want)"; \
-	done
-endef
-
-base: $(BASE_RESULTS)/final.gds
-
-# Extract into a folder of its own and move it in place, so that builds of
-# both configurations can start side by side.
-$(BASE_TREE)/Makefile:
-	@echo "== sources of release 1.3, commit $(BASE_COMMIT)"
-	@mkdir -p $(dir $(BASE_TREE))
-	tree=$$(mktemp -d $(BASE_TREE).XXXXXX) && git archive $(BASE_COMMIT) | tar -x -C $$tree && \
-	  { mv -T $$tree $(BASE_TREE) 2>/dev/null || rm -rf $$tree; }
-	test -f $@
-
-$(BASE_RESULTS)/final.gds $(BASE_RESULTS)/final.def $(BASE_RESULTS)/final.odb &: $(BASE_TREE)/Makefile
-	@echo "== layout of release 1.3"
-	$(MAKE) -C $(BASE_TREE) gds CONFIG=$(CONFIG)
-	$(call check_base_hashes,$(BASE_RESULTS)/final.def,$(BASE_RESULTS)/final.gds)
-
-# Show the comparison failing on files that are not the release's
-base-case: $(BASE_RESULTS)/final.gds
-	@echo "== release 1.3 hashes with the DEF and GDS swapped, which must fail"
-	$(call expect_failure,$(MAKE) --no-print-directory base-compare BASE_DEF=$(BASE_RESULTS)/final.gds BASE_GDS=$(BASE_RESULTS)/final.def)
-
-base-compare:
-	$(call check_base_hashes,$(BASE_DEF),$(BASE_GDS))
-
-# Metal revision 1
-# The change list moves pins between nets and onto spare cells. Only the
-# nets that it touches are routed again, on M2 to M4.
-METAL_CHANGES := flow/metal_rev1/$(CONFIG).changes
-metal: $(RESULTS)/metal.odb
-
-$(RESULTS)/metal.odb $(RESULTS)/metal.def &: $(BASE_RESULTS)/final.gds $(METAL_CHANGES) flow/metal_eco.tcl \
-	flow/metal_eco_splice.py $(SETTINGS)
-	@mkdir -p $(LOGS)
-	@echo "== metal revision 1"
-	FLOW_BASE_DEF=$(BASE_RESULTS)/final.def FLOW_BASE_ODB=$(BASE_RESULTS)/final.odb FLOW_METAL_CHANGES=$(METAL_CHANGES) \
-	  $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(LOGS)/metal.log
-
 # Hand-off views
 FINAL_VIEWS := $(addprefix $(RESULTS)/,final.odb final.def final.v final_pg.v tsmux.lef \
 	tsmux_slow.spef tsmux_fast.spef tsmux_func.sdc tsmux_shift.sdc gds_inputs.txt)
@@ -212,30 +151,11 @@ signoff: views $(RESULTS)/synth.v
 	exit $$status
 
 # Run records of the routed layout and its sign-off run
-records: cell-classes sram-margin worst-paths worst-paths-case touched-paths
+records: cell-classes sram-margin worst-paths worst-paths-case
 
-# Worst paths through the pins of the metal change, before and after
-# Both layouts are timed on the flow's own parasitics, one corner a session.
-TOUCHED_DIR := $(RESULTS)/touched
-touched-paths: $(RESULTS)/final.gds $(BASE_RESULTS)/final.gds
-	@echo "== paths through the metal change"
-	@mkdir -p $(TOUCHED_DIR)
-	for layout in base new; do \
-	  dir=$$([ $$layout = base ] && echo $(BASE_RESULTS) || echo $(RESULTS)); \
-	  for corner in SS FF; do \
-	    spef=$$([ $$corner = SS ] && echo slow || echo fast); \
-	    TOUCH_CORNER=$$corner TOUCH_DB=$$dir/final.odb TOUCH_SPEF=$$dir/tsmux_$$spef.spef TOUCH_CHANGES=$(METAL_CHANGES) \
-	      TOUCH_OUT=$(TOUCHED_DIR)/$${layout}_$$corner.tsv $(LAYOUT) scripts/report_touched_paths.tcl \
-	      > $(TOUCHED_DIR)/$${layout}_$$corner.log 2>&1 || { tail -5 $(TOUCHED_DIR)/$${layout}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	python3 scripts/touched_paths_table.py --title "Paths through metal revision 1, $(BASE_NAME_$(CONFIG))" \
-	  --base-setup $(TOUCHED_DIR)/base_SS.tsv --base-hold $(TOUCHED_DIR)/base_FF.tsv \
-	  --new-setup $(TOUCHED_DIR)/new_SS.tsv --new-hold $(TOUCHED_DIR)/new_FF.tsv --out $(RECORDS)/metal_paths.rst
-
-cell-classes: $(RESULTS)/final.odb $(BASE_RESULTS)/final.gds $(RESULTS)/tsmux_fast.spef
+cell-classes: $(RESULTS)/final.odb $(RESULTS)/synth.v $(RESULTS)/tsmux_fast.spef
 	@echo "== cells by class"
-	CLASS_DB=$(RESULTS)/final.odb CLASS_NETLIST=$(BASE_RESULTS)/synth.v CLASS_SPEF=$(RESULTS)/tsmux_fast.spef \
+	CLASS_DB=$(RESULTS)/final.odb CLASS_NETLIST=$(RESULTS)/synth.v CLASS_SPEF=$(RESULTS)/tsmux_fast.spef \
 	  CLASS_OUT=$(RECORDS)/cell_classes.csv $(LAYOUT) scripts/count_cell_classes.tcl 2>&1 | tee $(LOGS)/cell_classes.log
 
 SRAM_MARGIN_DIR := $(CHECKS_DIR)/sram_margin
@@ -354,9 +274,9 @@ check-xprop-netlist: $(FINAL_NETLIST)
 	@echo "== unknown control outputs after reset, $(FINAL_NETLIST)"
 	python3 scripts/check_xprop.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/xprop_netlist
 
-check-scan-shift: $(FINAL_NETLIST) $(BASE_RESULTS)/final.gds
+check-scan-shift: $(FINAL_NETLIST) $(RESULTS)/reports/scan_chains.txt
 	@echo "== scan shift through every chain of $(FINAL_NETLIST)"
-	python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(BASE_RESULTS)/reports/scan_chains.txt \
+	python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(RESULTS)/reports/scan_chains.txt \
 	  --out $(CHECKS_DIR)/scan_shift
 
 check-clocks:
@@ -371,9 +291,9 @@ check-vt-share:
 	@echo "== SLVT share of the final netlist"
 	python3 scripts/check_vt_share.py $(RESULTS)/final.v
 
-check-utilization: $(BASE_RESULTS)/final.gds
-	@echo "== starting utilization of the release 1.3 layout"
-	python3 scripts/check_utilization.py --netlist $(BASE_RESULTS)/synth.v --def $(BASE_RESULTS)/floorplan.def
+check-utilization: $(RESULTS)/synth.v $(RESULTS)/floorplan.odb
+	@echo "== starting utilization"
+	python3 scripts/check_utilization.py --netlist $(RESULTS)/synth.v --def $(RESULTS)/floorplan.def
 
 # Spare cells of the routed layout
 # The record also gives the spares' power, from the sign-off run's table.
@@ -381,7 +301,6 @@ check-spares:
 	@echo "== spare cells of $(RESULTS)/final.odb"
 	@mkdir -p $(LOGS)
 	SPARE_RECORD=$(RECORDS)/spare_cells.rst SPARE_POWER=$(SIGNOFF_RUN)/power/instances.tsv \
-	  SPARE_LISTING=$(BASE_RESULTS)/reports/spare_cells.txt \
 	  $(LAYOUT) scripts/check_spares.tcl 2>&1 | tee $(LOGS)/check_spares.log
 
 VIEWS_CHECK_OUT := $(CHECKS_DIR)/views
@@ -405,13 +324,11 @@ timing-exceptions:
 
 # Warnings of the synthesis and layout logs
 # Every warning must be listed for its log in tools/warnings.rst.
-# The layout stages up to the timing ECO are those of release 1.3.
-BASE_LOGS := floorplan pdn scan place cts route eco
-FLOW_LOGS := synth metal finish timing_view_slow timing_view_fast gds
+FLOW_LOGS := synth floorplan pdn scan place cts route eco finish timing_view_slow timing_view_fast gds
 
 log-warnings:
 	@echo "== warnings of the flow logs in $(LOGS)"
-	$(LOG_WARNINGS) $(foreach log,$(BASE_LOGS),$(BASE_RESULTS)/logs/$(log).log) $(foreach log,$(FLOW_LOGS),$(LOGS)/$(log).log)
+	$(LOG_WARNINGS) $(foreach log,$(FLOW_LOGS),$(LOGS)/$(log).log)
 
 # The mutant proofs answer the survivors of both configurations' mutant
 # tables, each on its own netlist.
@@ -469,7 +386,7 @@ SPARES_CASE_MISSES := 'spare listed by placement is in the layout' 'keeps its pl
 check-spares-case:
 	@echo "== spare check with tests/cases/spares_faults.tcl and spares_power_faults.tsv, which must fail"
 	@mkdir -p $(SPARES_CASE_OUT)
-	$(call expect_failure,SPARE_CASE=tests/cases/spares_faults.tcl SPARE_POWER=tests/cases/spares_power_faults.tsv SPARE_LISTING=$(BASE_RESULTS)/reports/spare_cells.txt $(LAYOUT) scripts/check_spares.tcl | tee $(SPARES_CASE_OUT)/check.log)
+	$(call expect_failure,SPARE_CASE=tests/cases/spares_faults.tcl SPARE_POWER=tests/cases/spares_power_faults.tsv $(LAYOUT) scripts/check_spares.tcl | tee $(SPARES_CASE_OUT)/check.log)
 	@for miss in $(SPARES_CASE_MISSES); do \
 	  grep -q "^FAIL .*$$miss" $(SPARES_CASE_OUT)/check.log || { echo "Error: the check did not report: $$miss"; exit 1; }; \
 	done; \
@@ -534,7 +451,7 @@ log-warnings-case:
 	echo "The check reported both faults of the case"
 
 CHECK_CASES := check-xprop-case check-scan-shift-case check-clocks-case check-gray-spread-case check-vt-share-case check-utilization-case \
-	check-spares-case check-views-case clock-report-case timing-exceptions-case mutant-proofs-case log-warnings-case base-case
+	check-spares-case check-views-case clock-report-case timing-exceptions-case mutant-proofs-case log-warnings-case
 check-cases:
 	@failed=0; \
 	for case in $(CHECK_CASES); do \

@@ -19,13 +19,6 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { SHIFT_PERIOD_PS = "10000" }
 
-# Metal revision 1 on the routed layout of release 1.3
-[frozen]
-start = "build/base-1.3/src/build/tsmux/final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "Metal revision 1 changes only the M1 to M4 and V0 to V3 masks of release 1.3."
-
 # Structure
 [[allow]]
 what = "constant_output"

@@ -625,6 +625,14 @@ output open. In the base layout, release 1.3, every bit is 0.
        V1 to V3), on the routed layouts of release 1.3. Every layer from V4 up, the base layers, the pins and
        the outline stay as they were.
 
+Both configurations are laid out from the RTL by the flow, and a new
+layout takes its revision bits from ``metal_revision`` as synthesized. The
+scripts and change lists of metal revision 1 (``flow/metal_eco.tcl``,
+``flow/metal_eco_splice.py`` and ``flow/metal_rev1/``) stay in the tree but
+are no part of the build. They apply only to the routed layouts of release
+1.3, and the Makefile of commit ce33ed8 is the last that runs them
+(``make metal``, after ``make base`` has rebuilt those layouts).
+
 The ``bit_tie_k`` cells are TIELOx1_ASAP7_75t_R and the ``bit_alt_k`` cells
 TIEHIx1_ASAP7_75t_R. In each revision the cell of a pair that does not drive
 the bit is its spare, with its output open.

@@ -639,3 +639,13 @@ run that decided something stands beside this table.
      - 0
      - 62,040 cells, 45,037 core
      - ``signoff-17.rst``
+   * - fresh-1 (block and derivative)
+     - cc13a56
+     - both laid out anew from the RTL to GDS, sign-off layout and timing checks (``--only``), own checks of the block; the derivative misses the 50 ps setup target at div_sync and its die goal
+     - +68.9 and +18.4
+     - 0
+     - +6.2 and +6.9
+     - 0
+     - 0
+     - 54,245 and 63,698 cells, 42,696 and 45,267 core
+     - ``fresh-1.rst``

@@ -268,9 +268,17 @@ Not run
 
 - The whole sign-off (bench, coverage, mutants, equivalence, power, IR
   drop, goals and record among others) was not run on these layouts.
-- The mutant proofs were still running when this record was written, and
-  the known-bad cases (``make check-cases``) had not started. The records
-  that the checks publish (clock skew, exception counts, spare cells) were
-  not kept, because they describe a sign-off run without its power check.
+- The mutant proofs were stopped after 12 minutes, with mutant 15 proved
+  equivalent (664 s) and mutant 97 under proof, so they and the log check
+  after them did not finish in that run. The synthesized netlist that they
+  read comes from the same RTL as release 1.4.1's.
+- Of the known-bad cases, only those of the checks whose inputs this change
+  moves were run, each on its own: scan shift, utilization, spares, log
+  warnings and the SLVT share. Each failed as it must, and the spare and
+  log cases reported every fault of the case. The other seven cases were
+  not run.
+- The records that the checks publish (clock skew, exception counts, spare
+  cells) were not kept, because they describe a sign-off run without its
+  power check.
 - The derivative's own checks were not run, apart from the log check.
 - DRC judged a sample of windows of each die (89 of 441 and 97 of 484).

@@ -94,6 +94,18 @@ set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set ring_row_min [expr {8 * $ring_width + 4 * $ring_channel_min + 3 * $back_gap}]
 set core_width [snap_up [expr {max(sqrt($core_area), $ring_row_min)}] $site_width]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+
+# Keep the die within the outline goal
+# A netlist that has grown since the goal was set takes the tallest core
+# whose die still meets it, at a slightly higher starting utilization.
+if {[info exists ::env(DIE_AREA_LIMIT_UM2)]} {
+  set die_limit $::env(DIE_AREA_LIMIT_UM2)
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  if {$die_width * ($core_height + 2 * $core_margin) > $die_limit} {
+    set core_height [expr {floor(($die_limit / $die_width - 2 * $core_margin) / $row_height) * $row_height}]
+    puts [format "Core height cut to %.3f um for the die area goal of %.0f um2" $core_height $die_limit]
+  }
+}
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]

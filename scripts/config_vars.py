@@ -20,18 +20,23 @@ def read(path, seen):
     if isinstance(included, str):
         included = [included]
     modes = list(data.get("mode", []))
+    goals = list(data.get("goal", []))
     for name in included:
-        modes += read(Path(name), seen)
-    return modes
+        more_modes, more_goals = read(Path(name), seen)
+        modes += more_modes
+        goals += more_goals
+    return modes, goals
 
 
-parser = argparse.ArgumentParser(description="Print the variables that the modes of a configuration set, as NAME=VALUE.")
+parser = argparse.ArgumentParser(description="Print the variables that the modes of a configuration set, and the "
+                                 "outline goal, as NAME=VALUE.")
 parser.add_argument("config", type=Path)
 arguments = parser.parse_args()
 
 # Gather every mode's variables
 variables = {}
-for mode in read(arguments.config, set()):
+modes, goals = read(arguments.config, set())
+for mode in modes:
     for name, value in mode.get("vars", {}).items():
         value = str(value)
         if not NAME.match(name) or not VALUE.match(value):
@@ -45,4 +50,9 @@ for mode in read(arguments.config, set()):
 
 if not variables:
     sys.exit(f"Error: no mode of {arguments.config} sets a variable")
+
+# Pass the die area goal to the floorplan
+for goal in goals:
+    if goal.get("figure") == "die_area_um2" and "max" in goal:
+        variables["DIE_AREA_LIMIT_UM2"] = str(goal["max"])
 print(" ".join(f"{name}={value}" for name, value in sorted(variables.items())))

@@ -153,7 +153,14 @@ but fails none.
        7,158,270 moduli plus that, so that the PCR wraps twice (review
        finding R7). Each of the three offsets is timed as `Time base
        timing`_ gives. Prints the PCRs checked on each stream and fails if a
-       stream has none.
+       stream has none. Then 32 programs with the PCR bit, two a stream at
+       4,000, with units of 1 to 180 bytes (up to 800 on every eighth
+       program): two offsets 10 us apart, then four more, each followed by
+       an ``rst_eg_n`` of 8 to 15 clk_eg cycles that falls 0 to 120
+       clk_core cycles after the time base becomes valid, so that the first
+       PCR packets on it are lost. Here the first PCR of every program on
+       each new time base must carry the discontinuity bit, and every
+       program must send one within 10 us.
      - 63 us
      - 1.0 s
    * - ``resets``
@@ -203,14 +210,26 @@ but fails none.
        lone ``rst_pkt_n`` in mid access unit; PCRs left out until the first
        offset is written again. After a drain every stream is stopped and
        every ring is filled: 4 segments of 8 words go in and no credit comes
-       back. Then the streams start again and every ring drains.
+       back. Then the streams start again and every ring drains. Last, 120
+       ``rst_pkt_n`` of 16 to 56 clk_core cycles, each followed by
+       ``STC_OFFSET`` in its first cycle out of reset, with the 16 programs
+       at 3,000 and units of 1 to 150 bytes. This legal input must not fire
+       the packet writer's rate assertion, which excuses the packet that
+       meets the staging frame set by the first read after a reset.
      - 183 us
      - 2.6 s
    * - ``review_ring``
      - Review finding R1: programs 0, 8, 16, 24, 32 and 40 all live in ring
        SRAM 0 and are the only traffic, at 8,192 each, so ingress writes meet
        packetizer reads. Fails if no ingress stall is seen or a null packet
-       appears in 512 slots. Ends with a drain.
+       appears in 512 slots. After a drain, stream 0 at 40,000 carries
+       programs 0 to 9 and streams 1 to 15 at 1,000 carry the other 38, all
+       with units of 1,500 to 5,000 bytes waiting. An ``rst_eg_n`` of 32
+       cycles follows, after which the rates of streams 1 to 15 are written
+       again and stream 0 stays at 0. Later an ``rst_pkt_n`` of 3 to 12
+       slots, during which ``RATE`` sets stream 0 to 0. In the 300 slots
+       after each reset, streams 1 to 15 must serve every due, with at most
+       one null packet each (see `Checks`_).
      - 47 us
      - 1.1 s
    * - ``full_load``
@@ -232,8 +251,17 @@ but fails none.
        after the aligned pulse and 1 after each other one, a last read must
        find it cleared, and every stream must send and a PCR be checked
        after each pulse. One more misaligned pulse, an ``IDENTITY`` read and
-       a status read follow, and the bit must still read 1. Ends with a
-       drain.
+       a status read follow, and the bit must still read 1. After a drain,
+       core resets while the packetizer holds a job whose ring the sender
+       fills again at once with its 4 new credits. Program 17 alone carries
+       stream 0 at 61,440 with units of 3,000 to 6,000 bytes in full
+       segments, and eight core resets of 8 to 12 cycles come at random
+       times. Eight more come 16 to 300 cycles into egress resets that end
+       200 to 2,000 cycles after them, with units of 1 to 48 bytes sent
+       after each. Last, 16 core resets each start 16 PCR programs on their
+       own streams at 2,048 again with units of 16 to 24 bytes, some before
+       the first packets of the set before have left. The data of each set
+       goes ahead of its contexts.
      - 29 us
      - 0.4 s
    * - ``review_au``
@@ -376,7 +404,9 @@ These hold in every run.
        release of ``rst_stc_n`` as the interface document defines the count.
        The flag is clear and the six bytes are 0xFF while the time base is
        invalid. The first PCR after each ``STC_OFFSET`` carries the
-       discontinuity bit, and no other does.
+       discontinuity bit, and a later one may carry it only as the first of
+       its program on that time base. The last cases of ``pcr`` require it
+       on the first PCR of every program.
    * - Replies
      - In order, with the number of commands, the last tag, the status bits
        and the data of the last read that the model expects. Each arrives
@@ -393,10 +423,21 @@ These hold in every run.
      - The packets of a program never exceed what its T-STD buckets allow,
        counting the leak up to each packet's departure and a slack of a few
        packets for the time between pick and departure.
+   * - Stopped stream
+     - In the last cases of ``review_ring``, each of streams 1 to 15 may
+       send one null packet in the 300 slots after the reset. A due of the
+       first slots can be decided before its own job is staged, because
+       that job waits behind the jobs that the reset left in the queue,
+       which the packetizer builds one a slot. Every later due finds its
+       packet staged, since its job is issued at its boundary and the
+       programs always have data. The window of the packetizer reset
+       starts two slots after ``rst_pkt_n`` rises, because dues decided
+       while staging is in reset get null packets.
 
 The reset outcomes checked are those of the reset table of the interface
 document. After ``rst_core_n`` at most 3 packets of each old program leave,
-streams keep being served at their rates, the error count reads 0, the time
+each checked against the access units of its own PID, which the bench keeps
+while the program starts again under a new PID. Streams keep being served at their rates, the error count reads 0, the time
 base stays valid, every program's continuity counter starts again at 0, and a
 program whose context is not yet written sends nothing. After ``rst_pkt_n``
 each program may lose packets once, seen as a gap of its continuity counter,
@@ -595,6 +636,10 @@ What is not checked
   of the RTL with that fault, and ``make bench-pcr-case``, which expects it
   to fail, fails. Two cycles late fail the run at 1.25 ns, and at 1.111 ns
   only three do, because the stamper of release 1.4 runs ahead there.
+- Outside the last cases of ``pcr``, that every program's first PCR on a
+  new time base carries the discontinuity bit. The other runs require it on
+  the first PCR of the time base only and accept it on the first of each
+  other program.
 - The PCR mirror while a reload runs. The time base is invalid then and the
   mirror is loaded again before it becomes valid, so the surviving mutant
   that advances the mirror during a reload changes nothing at the ports.

@@ -454,6 +454,30 @@ module tsmux_tb;
     wait_reply(packet);
   endtask
 
+  // The stamper takes an offset at the second clk_pkt edge from four clk_core
+  // edges after the port takes its beat
+  function automatic longint offset_stamper_edge(longint taken);
+    longint edge_number;
+    edge_number = taken + 4;
+    if (edge_number[0] != pkt_parity) begin
+      edge_number++;
+    end
+    return edge_number + 2;
+  endfunction
+
+  // The offset's tick is the first whose edge 3 is at or after the stamper's
+  // edge. Call it two clk_stc periods after the beat, so that the tick is seen.
+  function automatic bit offset_tick(longint stamper_edge, output longint tick, output bit tied);
+    foreach (tick_edges[i]) begin
+      if (tick_edges[i] + 6 >= stamper_edge) begin
+        tick = tick_edges[i];
+        tied = tick_tied[i];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Write an offset and find the clk_pkt edge at which the time base becomes
   // valid, as the interface document gives it. Two STATUS commands decoded in
   // the clk_core cycles that end and begin at that edge must read it invalid
@@ -476,24 +500,9 @@ module tsmux_tb;
         core_cycles(1);
       end
 
-      // The stamper takes the offset at the second clk_pkt edge from four clk_core edges on
-      stamper_edge = packet.last_beat_cycle + 4;
-      if (stamper_edge[0] != pkt_parity) begin
-        stamper_edge++;
-      end
-      stamper_edge += 2;
-
-      // Its tick is the first whose edge 3 is at or after that edge, seen
-      // within two clk_stc periods
+      stamper_edge = offset_stamper_edge(packet.last_beat_cycle);
       core_cycles((2 * STC_PERIOD_PS + core_ps - 1) / core_ps);
-      found = 1'b0;
-      foreach (tick_edges[i]) begin
-        if (!found && tick_edges[i] + 6 >= stamper_edge) begin
-          found = 1'b1;
-          tick = tick_edges[i];
-          tied = tick_tied[i];
-        end
-      end
+      found = offset_tick(stamper_edge, tick, tied);
       if (!found) begin
         fail("no system time tick after the offset");
         hold_data = 1'b0;
@@ -803,10 +812,40 @@ module tsmux_tb;
     end
   endfunction
 
+  // Release the egress with the rates written again in its first cycle out
+  // of reset, eight streams a packet. A stream at rate 0 is left out.
+  task automatic release_egress(int rates[STREAMS], output config_packet last);
+    config_packet packets[$];
+    config_packet packet;
+    block_rates.clear();
+    for (int half = 0; half < 2; half++) begin
+      packet = new_config();
+      for (int s = 8 * half; s < 8 * half + 8; s++) begin
+        if (rates[s] > 0) begin
+          add_command(packet, OP_RATE, s, 64'(rates[s]));
+        end
+      end
+      if (packet.beats.size() > 0) begin
+        packets.push_back(packet);
+      end
+    end
+    packets[0].exclusive = 1'b1;
+    packets[0].not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    packets[0].lifts_transport_ban = 1'b1;
+    foreach (packets[i]) begin
+      queue_config(packets[i]);
+    end
+    transport_forbidden = 1'b1;
+    rst_eg_n = 1'b1;
+    at_divided_release(4, packets[0]);
+    last = packets[packets.size() - 1];
+  endtask
+
   // Egress reset alone; rates are written again in the first cycle after it
   task automatic eg_reset(int length, int at_phase, int rate);
     config_packet status_probe;
-    config_packet packets[2];
+    config_packet last;
+    int rates[STREAMS];
     logic [63:0] status;
     wait_config_idle();
 
@@ -824,23 +863,12 @@ module tsmux_tb;
     // besides the one cut at the port
     spare_losses = 1;
     #(length * period_ns);
-    block_rates.clear();
-    for (int half = 0; half < 2; half++) begin
-      packets[half] = new_config();
-      for (int s = 8 * half; s < 8 * half + 8; s++) begin
-        add_command(packets[half], OP_RATE, s, 64'(rate));
-      end
+    foreach (rates[s]) begin
+      rates[s] = rate;
     end
-    packets[0].exclusive = 1'b1;
-    packets[0].not_before = 64'h7FFF_FFFF_FFFF_FFFF;
-    packets[0].lifts_transport_ban = 1'b1;
-    queue_config(packets[0]);
-    queue_config(packets[1]);
-    transport_forbidden = 1'b1;
-    rst_eg_n = 1'b1;
-    at_divided_release(4, packets[0]);
+    release_egress(rates, last);
     wait_reply(status_probe);
-    wait_reply(packets[1]);
+    wait_reply(last);
     wait_programs_served(20000.0);
     spare_losses = 0;
     read_status(status);
@@ -1406,6 +1434,7 @@ module tsmux_tb;
     longint unsigned offset;
     logic [63:0] status;
     int wraps_before;
+    int programs[$];
     note("PCR: a PCR program on every stream");
     for (int p = 0; p < 32; p++) begin
       unit_min[p] = 120;
@@ -1460,6 +1489,112 @@ module tsmux_tb;
       if (pcr_checked[s] == 0) begin
         fail($sformatf("stream %0d: no PCR checked", s));
       end
+    end
+
+    // The discontinuity bit on the first PCR of every program
+    drain(30000.0);
+    discontinuity_each_program = 1'b1;
+    pcr_programs(programs);
+    discontinuity_offsets(programs);
+    discontinuity_egress_resets(programs, 4);
+  endtask
+
+  // Two packets a stream at 4,000 take about 2 us, so every program of the
+  // discontinuity cases has sent a PCR within 10 us
+  localparam real DISCONTINUITY_WAIT_NS = 10000.0;
+
+  // Programs 0 to 31, each with the PCR bit, two a stream at 4,000, with
+  // units of 1 to 180 bytes and up to 800 on every eighth program
+  task automatic pcr_programs(ref int programs[$]);
+    program_context contexts[$];
+    program_board board;
+    programs.delete();
+    for (int p = 0; p < 32; p++) begin
+      unit_min[p] = 1;
+      unit_max[p] = (p % 8 == 7) ? 800 : 180;
+      unit_budget[p] = -1;
+      board = start_program(p, p % STREAMS, 1'b1);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    uniform_rates(4000, 1'b1);
+  endtask
+
+  // Every program must have sent a PCR on the time base by now
+  function automatic void pcr_programs_seen(int programs[$], string what);
+    int owed;
+    owed = discontinuity_owed(programs);
+    note($sformatf("%s: %0d of %0d programs sent their first PCR on the time base",
+                   what, programs.size() - owed, programs.size()));
+    if (owed > 0) begin
+      fail($sformatf("%s: %0d programs sent no PCR on the new time base", what, owed));
+    end
+  endfunction
+
+  // Two offsets 10 us apart, each a new time base on which the first PCR of
+  // every program must carry the discontinuity bit
+  task automatic discontinuity_offsets(int programs[$]);
+    note("two new time bases under 32 PCR programs");
+    for (int k = 0; k < 2; k++) begin
+      set_offset({24'd0, random_word(), 8'(seed)});
+      wait_ns(DISCONTINUITY_WAIT_NS);
+      pcr_programs_seen(programs, $sformatf("offset %0d", k + 1));
+    end
+  endtask
+
+  // An egress reset 0 to 120 clk_core cycles after the time base becomes
+  // valid and 8 to 15 clk_eg cycles long, so that the first PCR packets on it
+  // are lost at the port or in staging. The first PCR of each program that
+  // reaches the link must still carry the discontinuity bit.
+  task automatic discontinuity_egress_resets(int programs[$], int trials);
+    config_packet packet;
+    config_packet last;
+    int rates[STREAMS];
+    longint stamper_edge;
+    longint tick;
+    longint valid_edge;
+    bit tied;
+    int delay;
+    int length;
+    note("egress resets just after the time base becomes valid");
+    foreach (rates[s]) begin
+      rates[s] = 4000;
+    end
+    for (int trial = 0; trial < trials; trial++) begin
+      wait_config_idle();
+      hold_data = 1'b1;
+      core_cycles(24);
+      packet = offset_packet({24'd0, random_word(), 8'(seed)});
+      queue_config(packet);
+      while (packet.last_beat_cycle < 0) begin
+        core_cycles(1);
+      end
+      hold_data = 1'b0;
+      stamper_edge = offset_stamper_edge(packet.last_beat_cycle);
+      core_cycles((2 * STC_PERIOD_PS + core_ps - 1) / core_ps);
+      if (!offset_tick(stamper_edge, tick, tied)) begin
+        fail("no system time tick after the offset");
+        return;
+      end
+      valid_edge = tick + 2 * TIME_BASE_PKT_CYCLES;
+      delay = random_range(0, 120);
+      length = random_range(8, 15);
+      while (core_cycle < valid_edge + delay) begin
+        core_cycles(1);
+      end
+      #(drive_delay_ns);
+      rst_eg_n = 1'b0;
+      spare_losses = 1;
+      #(4 * length * period_ns);
+      release_egress(rates, last);
+      wait_reply(packet);
+      wait_reply(last);
+      wait_ns(DISCONTINUITY_WAIT_NS);
+      spare_losses = 0;
+      pcr_programs_seen(programs, $sformatf("egress reset %0d cycles after the time base became valid, %0d clk_eg cycles long",
+                                            delay, length));
     end
   endtask
 
@@ -1644,6 +1779,8 @@ module tsmux_tb;
     drain(60000.0);
   endtask
 
+  localparam int PKT_RESET_REPEATS = 120;
+
   task automatic run_pkt_resets();
     int rates[STREAMS];
     int invalid_before;
@@ -1689,6 +1826,30 @@ module tsmux_tb;
     end
     uniform_rates(4088, 1'b1);
     drain(40000.0);
+    offset_after_short_resets(PKT_RESET_REPEATS);
+  endtask
+
+  // Packetizer resets of 16 to 56 clk_core cycles, each followed by
+  // STC_OFFSET in its first cycle out of reset, under 16 PCR programs at
+  // 3,000 with units of 1 to 150 bytes. The first read command after each
+  // reset sets the staging frame, and no assertion of the block may fire.
+  task automatic offset_after_short_resets(int count);
+    note($sformatf("%0d short packetizer resets, each followed by STC_OFFSET", count));
+    for (int p = 0; p < 16; p++) begin
+      unit_min[p] = 1;
+      unit_max[p] = 150;
+      unit_budget[p] = -1;
+    end
+    random_segments = 1'b1;
+    uniform_rates(3000, 1'b1);
+    wait_ns(2000.0);
+    for (int i = 0; i < count; i++) begin
+      pkt_reset(random_range(16, 56), random_range(0, 3), 1'b0);
+      wait_ns(real'(random_range(100, 600)));
+    end
+    wait_programs_served(20000.0);
+    clear_gap_allowances();
+    note("short packetizer resets done");
   endtask
 
   task automatic run_review_ring();
@@ -1734,6 +1895,139 @@ module tsmux_tb;
       end
     end
     drain(30000.0);
+    stopped_stream(3);
+  endtask
+
+  // Stream 0 at 40,000 carries programs 0 to 9 and streams 1 to 15 at 1,500
+  // carry the other 38, every program with units of 1,500 to 5,000 bytes
+  // waiting. Stream 0 is then stopped by a reset, and the others must go on
+  // sending their programs' packets.
+  localparam int STOPPED_RATE  = 40000;
+  localparam int OTHER_RATE    = 1500;
+  localparam int STOPPED_SLOTS = 150;
+
+  task automatic stopped_stream_setup(ref int rates[STREAMS]);
+    int programs[$];
+    program_context contexts[$];
+    program_board board;
+    for (int p = 0; p < 48; p++) begin
+      unit_min[p] = 1500;
+      unit_max[p] = 5000;
+      unit_budget[p] = -1;
+      board = start_program(p, (p < 10) ? 0 : 1 + (p - 10) % 15, 1'b0);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    uniform_rates(0, 1'b1);
+    foreach (rates[s]) begin
+      rates[s] = (s == 0) ? STOPPED_RATE : OTHER_RATE;
+    end
+    set_rates(rates, 1'b1);
+    wait_ns(60.0 * slot_ns);
+  endtask
+
+  // Count the packets of streams 1 to 15 over the window. Every due must be
+  // served, and each stream may send one null packet: a due of the first
+  // slots after the reset can be decided before its own job is staged,
+  // because that job waits behind the jobs that the reset left in the
+  // queue, one packet a slot. Every later due finds its job staged three
+  // slots after its boundary, since the programs always have data.
+  task automatic stopped_stream_served(int rates[STREAMS], string what);
+    int expected;
+    int served;
+    int packets;
+    int nulls;
+    measure(STOPPED_SLOTS);
+    packets = 0;
+    nulls = 0;
+    for (int s = 1; s < STREAMS; s++) begin
+      served = measure_program[s] + measure_null[s];
+      expected = (rates[s] * STOPPED_SLOTS) / RATE_ONE;
+      packets += measure_program[s];
+      nulls += measure_null[s];
+      if (served < expected - 1) begin
+        fail($sformatf("stream %0d: %0d dues served in %0d slots after %s, its rate gives %0d",
+                       s, served, STOPPED_SLOTS, what, expected));
+      end
+      if (measure_null[s] > 1) begin
+        fail($sformatf("stream %0d: %0d null packets in %0d slots after %s, with programs ready",
+                       s, measure_null[s], STOPPED_SLOTS, what));
+      end
+    end
+    note($sformatf("streams 1 to 15: %0d program and %0d null packets in %0d slots after %s",
+                   packets, nulls, STOPPED_SLOTS, what));
+  endtask
+
+  // An egress reset of 32 cycles, after which stream 0 keeps rate 0
+  task automatic stopped_stream_egress(int rates[STREAMS]);
+    config_packet last;
+    int stopped[STREAMS];
+    wait_config_idle();
+    to_phase(random_range(0, 3));
+    rst_eg_n = 1'b0;
+    spare_losses = 1;
+    note("egress reset of 32 cycles, stream 0 left at rate 0");
+    #(32 * period_ns);
+    stopped = rates;
+    stopped[0] = 0;
+    release_egress(stopped, last);
+    wait_reply(last);
+    stopped_stream_served(stopped, "the egress reset");
+    spare_losses = 0;
+  endtask
+
+  // A packetizer reset of 3 to 12 slots, during which RATE stops stream 0
+  task automatic stopped_stream_packetizer(int rates[STREAMS]);
+    config_packet packet;
+    int sum;
+    int slots;
+    real start;
+    wait_config_idle();
+    slots = random_range(3, 12);
+    to_phase(random_range(0, 3));
+    rst_pkt_n = 1'b0;
+    start = $realtime;
+    pkt_fall_ns = start;
+    base_invalidate(8.0 * eg_ns, 1'b0);
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        boards[p].gap_allowance = 4;
+      end
+    end
+    note($sformatf("packetizer reset of %0d slots, RATE 0 on stream 0 during it", slots));
+    core_cycles(8);
+    packet = rate_packet(0, 0, sum);
+    queue_config(packet);
+    while (packet.last_beat_cycle < 0) begin
+      core_cycles(1);
+    end
+    wait_ns(start + real'(slots) * slot_ns - $realtime);
+    rst_pkt_n = 1'b1;
+    rates[0] = 0;
+    wait_ns(2.0 * slot_ns);
+    stopped_stream_served(rates, "the packetizer reset");
+    wait_reply(packet);
+  endtask
+
+  // Each reset comes while stream 0 runs, and its rate comes back after
+  // the window
+  task automatic stopped_stream(int trials);
+    int rates[STREAMS];
+    note("stream 0 stopped by a reset while it holds the packetizer");
+    stopped_stream_setup(rates);
+    for (int trial = 0; trial < trials; trial++) begin
+      stopped_stream_egress(rates);
+      set_rate(0, STOPPED_RATE);
+      wait_ns(40.0 * slot_ns);
+    end
+    for (int trial = 0; trial < trials; trial++) begin
+      stopped_stream_packetizer(rates);
+      set_rate(0, STOPPED_RATE);
+      wait_ns(40.0 * slot_ns);
+      clear_gap_allowances();
+    end
   endtask
 
   // Rate of one stream alone, so that the reply needs only one free slot
@@ -1842,6 +2136,10 @@ module tsmux_tb;
     wait_config_idle();
   endtask
 
+  // Load of the held-job cases. Stream 0 leaves one slot in 42 free, so that
+  // replies need not wait for the one free slot in 512 of the rate limit.
+  localparam int HELD_JOB_RATE = 64000;
+
   // div_sync pulses at each phase while every stream runs (review finding R11)
   task automatic div_sync_traffic();
     int programs[$];
@@ -1910,10 +2208,171 @@ module tsmux_tb;
     end
   endtask
 
+  // Open program p's board again after a core reset and queue its context,
+  // so that the sender starts its next unit with 4 new credits. The data
+  // goes ahead of the context, which waits until the given cycle.
+  task automatic reopen_program(int p, int stream, bit pcr, longint context_at);
+    program_board board;
+    board = start_program(p, stream, pcr);
+    write_context(p, board.settings);
+    config_queue[config_queue.size() - 1].not_before = context_at;
+  endtask
+
+  // Stop 0 to 24 cycles after a slot boundary, where a stream due in every
+  // slot has a job held in the packetizer until its oldest staged packet has
+  // been read, in cycle 8 of the slot
+  task automatic after_boundary(int latest);
+    longint target;
+    target = boundary_from(core_cycle + 1) + random_range(0, latest);
+    while (core_cycle < target) begin
+      core_cycles(1);
+    end
+    #(drive_delay_ns);
+  endtask
+
+  // Core resets alone while the packetizer holds a job of program p, which
+  // carries stream 0 alone with units of 3,000 to 6,000 bytes in full
+  // segments. After each reset the sender refills the ring at once. The job
+  // may finish after the reset, but its packet must carry its own unit.
+  task automatic held_job_core(int p, int trials);
+    program_board board;
+    int length;
+    note($sformatf("core resets while the packetizer holds a job of program %0d on stream 0", p));
+    unit_min[p] = 3000;
+    unit_max[p] = 6000;
+    unit_budget[p] = -1;
+    board = start_program(p, 0, 1'b0);
+    write_context(p, board.settings);
+    uniform_rates(0, 1'b1);
+    set_rate(0, HELD_JOB_RATE);
+    for (int trial = 0; trial < trials; trial++) begin
+      wait_config_idle();
+      wait_ns(real'(random_range(20, 40)) * slot_ns);
+      length = random_range(8, 12);
+      after_boundary(12);
+      rst_core_n = 1'b0;
+      board = boards[p];
+      retire_boards();
+      reopen_program(p, 0, 1'b0, core_cycle + length + 24);
+      #(length * period_ns);
+      rst_core_n = 1'b1;
+      wait_ns(8.0 * slot_ns);
+      note($sformatf("core reset %0d of %0d cycles, %0d packets of unit %0d left after it",
+                     trial + 1, length, board.leftovers, (board.units.size() > 0) ? board.units[0].number : -1));
+    end
+    wait_config_idle();
+  endtask
+
+  // Core and egress resets together under the same load. The egress reset
+  // clears the rates, so staging stays full and the job held at the reset
+  // reads the ring only once the stream falls due again, 32 to 2,000 cycles
+  // later, while the sender has filled the ring with short units.
+  task automatic held_job_core_egress(int p, int trials);
+    int rates[STREAMS];
+    program_board board;
+    config_packet last;
+    int core_length;
+    int egress_length;
+    note($sformatf("core and egress resets together while program %0d fills stream 0", p));
+    foreach (rates[s]) begin
+      rates[s] = (s == 0) ? HELD_JOB_RATE : 0;
+    end
+    for (int trial = 0; trial < trials; trial++) begin
+      wait_config_idle();
+      unit_min[p] = 3000;
+      unit_max[p] = 6000;
+      wait_ns(real'(random_range(20, 40)) * slot_ns);
+      core_length = random_range(8, 16);
+      egress_length = random_range(32, 2000);
+      after_boundary(24);
+      rst_core_n = 1'b0;
+      rst_eg_n = 1'b0;
+      spare_losses = 1;
+      board = boards[p];
+      retire_boards();
+      unit_min[p] = 1;
+      unit_max[p] = 48;
+      reopen_program(p, 0, 1'b0, core_cycle);
+      #(core_length * period_ns);
+      rst_core_n = 1'b1;
+      #((egress_length - core_length) * period_ns);
+      release_egress(rates, last);
+      wait_reply(last);
+      wait_ns(8.0 * slot_ns);
+      spare_losses = 0;
+      note($sformatf("core reset of %0d and egress reset of %0d cycles, %0d packets of unit %0d left after them",
+                     core_length, egress_length, board.leftovers,
+                     (board.units.size() > 0) ? board.units[0].number : -1));
+    end
+    wait_config_idle();
+  endtask
+
+  // Core resets before the first packet of program p has left. Each reset
+  // comes with an egress reset of 32 to 64 cycles, which clears the rates,
+  // and starts program p again with the PCR bit and units of 16 to 24
+  // bytes, whose first units lie at the start of its ring, where the units
+  // sent after the next reset are written. Stream 0 then gets its rate
+  // again, and the next resets fall from its first due to 12 cycles into
+  // the third slot after it, before the first packet leaves.
+  task automatic held_job_first_packets(int p, int trials);
+    program_board board;
+    int core_length;
+    int egress_length;
+    int delay;
+    longint first_due;
+    note($sformatf("core resets before the first packet of program %0d has left", p));
+    unit_budget[p] = -1;
+    for (int trial = 0; trial <= trials; trial++) begin
+      wait_config_idle();
+      core_length = random_range(8, 12);
+      egress_length = random_range(32, 64);
+      if (trial == 0) begin
+        to_phase(random_range(0, 3));
+      end else begin
+        delay = random_range(0, 2 * SLOT_EDGES + 12);
+        while (core_cycle < first_due + delay) begin
+          core_cycles(1);
+        end
+        #(drive_delay_ns);
+      end
+      rst_core_n = 1'b0;
+      rst_eg_n = 1'b0;
+      spare_losses = 1;
+      board = boards[p];
+      retire_boards();
+      unit_min[p] = 16;
+      unit_max[p] = 24;
+      reopen_program(p, 0, 1'b1, core_cycle + core_length + 24);
+      block_rates.clear();
+      #(core_length * period_ns);
+      rst_core_n = 1'b1;
+      #((egress_length - core_length) * period_ns);
+      transport_forbidden = 1'b1;
+      rst_eg_n = 1'b1;
+      if (trial > 0) begin
+        note($sformatf("core reset %0d of %0d cycles, %0d cycles after the first due, %0d packets of program %0d had left",
+                       trial, core_length, delay, board.packets, p));
+      end
+      wait_config_idle();
+      wait_ns(4.0 * slot_ns);
+      spare_losses = 0;
+
+      // The accumulator starts at 0, so the stream first falls due at the
+      // second boundary that adds its rate
+      set_rate(0, HELD_JOB_RATE);
+      first_due = boundary_from(rate_launch[0] + RATE_LAG_EDGES) + SLOT_EDGES;
+    end
+    wait_config_idle();
+    wait_ns(16.0 * slot_ns);
+  endtask
+
   task automatic run_full_load();
     ring_bandwidth();
     div_sync_traffic();
     drain(40000.0);
+    held_job_core(17, 10);
+    held_job_core_egress(17, 8);
+    held_job_first_packets(6, 10);
   endtask
 
   task automatic run_review_au();
@@ -3272,12 +3731,12 @@ module tsmux_tb;
     // About twice each run's simulated length
     case (test)
       "workload":      watchdog_ns = 250000.0;
-      "pcr":           watchdog_ns = 150000.0;
+      "pcr":           watchdog_ns = 300000.0;
       "resets":        watchdog_ns = 400000.0;
       "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
-      "pkt_resets":    watchdog_ns = 400000.0;
-      "review_ring":   watchdog_ns = 150000.0;
-      "full_load":     watchdog_ns = 100000.0;
+      "pkt_resets":    watchdog_ns = 600000.0;
+      "review_ring":   watchdog_ns = 250000.0;
+      "full_load":     watchdog_ns = 250000.0;
       "review_au":     watchdog_ns = 250000.0;
       "review_config": watchdog_ns = 500000.0;
       "schedule":      watchdog_ns = 400000.0;

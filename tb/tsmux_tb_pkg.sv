@@ -369,9 +369,15 @@ package tsmux_tb_pkg;
     bit              valid;
     longint unsigned offset;
     bit              discontinuity;
+    bit              owed[PROGRAMS];
     bit              continued;
     longint unsigned shift;
   endclass
+
+  // With this set, the first PCR of every program on a new time base must
+  // carry the discontinuity bit. Without it only the first PCR of the time
+  // base must, and a later one may carry it only as its program's first.
+  bit discontinuity_each_program = 1'b0;
 
   time_base        base_now;
   time_base        base_before;
@@ -405,6 +411,9 @@ package tsmux_tb_pkg;
     base_now.valid = 1'b1;
     base_now.offset = offset;
     base_now.discontinuity = 1'b1;
+    foreach (base_now.owed[p]) begin
+      base_now.owed[p] = 1'b1;
+    end
     base_window_end = 1.0e12;
     base_new_seen = 1'b0;
   endfunction
@@ -532,22 +541,48 @@ package tsmux_tb_pkg;
     return $sformatf(", PCR %0.3f ns ahead of departure", error);
   endfunction
 
+  // Discontinuity bit of a valid PCR against the time base it carries
+  function automatic void discontinuity_check(time_base base, pcr_check check, string where);
+    bit seen;
+    bit owed;
+    seen = check.flags[7];
+    owed = base.owed[check.program_number];
+    if (base.discontinuity && !seen) begin
+      fail($sformatf("stream %0d program %0d: first PCR %s has no discontinuity bit",
+                     check.stream, check.program_number, where));
+    end else if (discontinuity_each_program && owed && !seen) begin
+      fail($sformatf("stream %0d program %0d: the program's first PCR %s has no discontinuity bit",
+                     check.stream, check.program_number, where));
+    end else if (seen && !owed) begin
+      fail($sformatf("stream %0d program %0d: PCR discontinuity bit on a later PCR %s",
+                     check.stream, check.program_number, where));
+    end
+    base.discontinuity = 1'b0;
+    base.owed[check.program_number] = 1'b0;
+  endfunction
+
+  // Programs whose first PCR on the current time base has not been seen
+  function automatic int discontinuity_owed(int programs[$]);
+    int count;
+    count = 0;
+    foreach (programs[i]) begin
+      if (base_now.owed[programs[i]]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void pcr_evaluate(pcr_check check);
     longint unsigned counts[$];
-    bit discontinuity;
     bit in_window;
     bit found;
     stc_counts_between(check.departure_ns - eg_ns, check.departure_ns + eg_ns, 1'b0, 0, counts);
-    discontinuity = check.flags[7];
     in_window = check.departure_ns < base_window_end && !base_new_seen && base_before != null;
     if (pcr_matches(base_now, check)) begin
       base_new_seen = 1'b1;
       if (base_now.valid) begin
-        if (discontinuity != base_now.discontinuity) begin
-          fail($sformatf("stream %0d program %0d: PCR discontinuity bit %0d, expected %0d",
-                         check.stream, check.program_number, discontinuity, base_now.discontinuity));
-        end
-        base_now.discontinuity = 1'b0;
+        discontinuity_check(base_now, check, "on the time base");
         void'(pcr_error(base_now, check, found));
         pcr_accepted(check);
       end else begin
@@ -559,11 +594,7 @@ package tsmux_tb_pkg;
       pcr_invalid_seen++;
     end else if (in_window && pcr_matches(base_before, check)) begin
       if (base_before.valid) begin
-        if (discontinuity != base_before.discontinuity) begin
-          fail($sformatf("stream %0d program %0d: PCR discontinuity bit %0d under the old offset",
-                         check.stream, check.program_number, discontinuity));
-        end
-        base_before.discontinuity = 1'b0;
+        discontinuity_check(base_before, check, "under the old offset");
         void'(pcr_error(base_before, check, found));
         pcr_accepted(check);
       end else begin

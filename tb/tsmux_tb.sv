@@ -1514,11 +1514,15 @@ module tsmux_tb;
       unit_max[p] = (p % 8 == 7) ? 800 : 180;
       unit_budget[p] = -1;
       board = start_program(p, p % STREAMS, 1'b1);
+      sending[p] = 1'b0;
       programs.push_back(p);
       contexts.push_back(board.settings);
     end
     write_contexts(programs, contexts);
     wait_config_idle();
+    foreach (programs[i]) begin
+      sending[programs[i]] = 1'b1;
+    end
     uniform_rates(4000, 1'b1);
   endtask
 
@@ -1915,11 +1919,17 @@ module tsmux_tb;
       unit_max[p] = 5000;
       unit_budget[p] = -1;
       board = start_program(p, (p < 10) ? 0 : 1 + (p - 10) % 15, 1'b0);
+      sending[p] = 1'b0;
       programs.push_back(p);
       contexts.push_back(board.settings);
     end
+
+    // Send data only once the new contexts hold, or the old stream picks it
     write_contexts(programs, contexts);
     wait_config_idle();
+    foreach (programs[i]) begin
+      sending[programs[i]] = 1'b1;
+    end
     uniform_rates(0, 1'b1);
     foreach (rates[s]) begin
       rates[s] = (s == 0) ? STOPPED_RATE : OTHER_RATE;
@@ -2242,7 +2252,10 @@ module tsmux_tb;
     unit_max[p] = 6000;
     unit_budget[p] = -1;
     board = start_program(p, 0, 1'b0);
+    sending[p] = 1'b0;
     write_context(p, board.settings);
+    wait_config_idle();
+    sending[p] = 1'b1;
     uniform_rates(0, 1'b1);
     set_rate(0, HELD_JOB_RATE);
     for (int trial = 0; trial < trials; trial++) begin

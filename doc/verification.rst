@@ -223,13 +223,14 @@ but fails none.
        SRAM 0 and are the only traffic, at 8,192 each, so ingress writes meet
        packetizer reads. Fails if no ingress stall is seen or a null packet
        appears in 512 slots. After a drain, stream 0 at 40,000 carries
-       programs 0 to 9 and streams 1 to 15 at 1,000 carry the other 38, all
-       with units of 1,500 to 5,000 bytes waiting. An ``rst_eg_n`` of 32
-       cycles follows, after which the rates of streams 1 to 15 are written
-       again and stream 0 stays at 0. Later an ``rst_pkt_n`` of 3 to 12
-       slots, during which ``RATE`` sets stream 0 to 0. In the 300 slots
-       after each reset, streams 1 to 15 must serve every due, with at most
-       one null packet each (see `Checks`_).
+       programs 0 to 9 and streams 1 to 15 at 1,500 carry the other 38, all
+       with units of 1,500 to 5,000 bytes waiting. Three times an
+       ``rst_eg_n`` of 32 cycles, after which the rates of streams 1 to 15
+       are written again and stream 0 stays at 0, and then three times an
+       ``rst_pkt_n`` of 3 to 12 slots, during which ``RATE`` sets stream 0
+       to 0. Stream 0 gets its rate back after each. In the 150 slots after
+       each reset, streams 1 to 15 must serve every due, with at most one
+       null packet each (see `Checks`_).
      - 47 us
      - 1.1 s
    * - ``full_load``
@@ -254,14 +255,16 @@ but fails none.
        a status read follow, and the bit must still read 1. After a drain,
        core resets while the packetizer holds a job whose ring the sender
        fills again at once with its 4 new credits. Program 17 alone carries
-       stream 0 at 61,440 with units of 3,000 to 6,000 bytes in full
-       segments, and eight core resets of 8 to 12 cycles come at random
-       times. Eight more come 16 to 300 cycles into egress resets that end
-       200 to 2,000 cycles after them, with units of 1 to 48 bytes sent
-       after each. Last, 16 core resets each start 16 PCR programs on their
-       own streams at 2,048 again with units of 16 to 24 bytes, some before
-       the first packets of the set before have left. The data of each set
-       goes ahead of its contexts.
+       stream 0 at 64,000 with units of 3,000 to 6,000 bytes in full
+       segments. Ten core resets of 8 to 12 cycles fall 0 to 12 cycles after
+       a slot boundary, where a job waits for a staging buffer. Eight core
+       resets fall together with egress resets of 32 to 2,000 cycles, after
+       which the job waits for a due, and units of 1 to 48 bytes follow
+       each. Last, ten core and egress resets together restart program 6
+       with the PCR bit and units of 16 to 24 bytes, each from the first
+       due of the program started by the one before to 12 cycles into the
+       third slot after it, so before its first packet has left. The data
+       after a core reset goes ahead of the context.
      - 29 us
      - 0.4 s
    * - ``review_au``
@@ -425,7 +428,7 @@ These hold in every run.
        packets for the time between pick and departure.
    * - Stopped stream
      - In the last cases of ``review_ring``, each of streams 1 to 15 may
-       send one null packet in the 300 slots after the reset. A due of the
+       send one null packet in the 150 slots after the reset. A due of the
        first slots can be decided before its own job is staged, because
        that job waits behind the jobs that the reset left in the queue,
        which the packetizer builds one a slot. Every later due finds its

@@ -1924,13 +1924,14 @@ module tsmux_tb;
       contexts.push_back(board.settings);
     end
 
-    // Send data only once the new contexts hold, or the old stream picks it
+    // Send data only once the new contexts hold, or the old stream picks
+    // it. Stop the streams first, so that the replies find free slots.
+    uniform_rates(0, 1'b1);
     write_contexts(programs, contexts);
     wait_config_idle();
     foreach (programs[i]) begin
       sending[programs[i]] = 1'b1;
     end
-    uniform_rates(0, 1'b1);
     foreach (rates[s]) begin
       rates[s] = (s == 0) ? STOPPED_RATE : OTHER_RATE;
     end

@@ -435,7 +435,8 @@ These hold in every run.
        packet staged, since its job is issued at its boundary and the
        programs always have data. The window of the packetizer reset
        starts two slots after ``rst_pkt_n`` rises, because dues decided
-       while staging is in reset get null packets.
+       while staging is in reset get null packets. The programs of stream 0
+       may lose packets while it is at rate 0, seen as continuity gaps.
 
 The reset outcomes checked are those of the reset table of the interface
 document. After ``rst_core_n`` at most 3 packets of each old program leave,

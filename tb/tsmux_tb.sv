@@ -1504,14 +1504,16 @@ module tsmux_tb;
   localparam real DISCONTINUITY_WAIT_NS = 10000.0;
 
   // Programs 0 to 31, each with the PCR bit, two a stream at 4,000, with
-  // units of 1 to 180 bytes and up to 800 on every eighth program
+  // units of 1 to 180 bytes and up to 800 on programs 7 and 24. Those two
+  // share no stream, so that no program waits more than about six packets
+  // of its stream for its next PCR.
   task automatic pcr_programs(ref int programs[$]);
     program_context contexts[$];
     program_board board;
     programs.delete();
     for (int p = 0; p < 32; p++) begin
       unit_min[p] = 1;
-      unit_max[p] = (p % 8 == 7) ? 800 : 180;
+      unit_max[p] = (p == 7 || p == 24) ? 800 : 180;
       unit_budget[p] = -1;
       board = start_program(p, p % STREAMS, 1'b1);
       sending[p] = 1'b0;
@@ -1532,8 +1534,10 @@ module tsmux_tb;
     owed = discontinuity_owed(programs);
     note($sformatf("%s: %0d of %0d programs sent their first PCR on the time base",
                    what, programs.size() - owed, programs.size()));
-    if (owed > 0) begin
-      fail($sformatf("%s: %0d programs sent no PCR on the new time base", what, owed));
+    foreach (programs[i]) begin
+      if (base_now.owed[programs[i]]) begin
+        fail($sformatf("%s: program %0d sent no PCR on the new time base", what, programs[i]));
+      end
     end
   endfunction
 
@@ -1848,7 +1852,18 @@ module tsmux_tb;
     uniform_rates(3000, 1'b1);
     wait_ns(2000.0);
     for (int i = 0; i < count; i++) begin
+      int allowance[PROGRAMS];
+
+      // A program that sends nothing between two resets may lose packets in both
+      foreach (boards[p]) begin
+        allowance[p] = (boards[p] != null) ? boards[p].gap_allowance : 0;
+      end
       pkt_reset(random_range(16, 56), random_range(0, 3), 1'b0);
+      foreach (boards[p]) begin
+        if (boards[p] != null && allowance[p] > 0 && boards[p].gap_allowance > 0) begin
+          boards[p].gap_allowance = smaller(boards[p].gap_allowance + allowance[p], 15);
+        end
+      end
       wait_ns(real'(random_range(100, 600)));
     end
     wait_programs_served(20000.0);
@@ -1971,6 +1986,14 @@ module tsmux_tb;
                    packets, nulls, STOPPED_SLOTS, what));
   endtask
 
+  // Packets of a stream at rate 0 whose staging is full may be dropped, and
+  // their programs' continuity counters then show the gap
+  function automatic void stopped_stream_losses();
+    for (int p = 0; p < 10; p++) begin
+      boards[p].gap_allowance = 15;
+    end
+  endfunction
+
   // An egress reset of 32 cycles, after which stream 0 keeps rate 0
   task automatic stopped_stream_egress(int rates[STREAMS]);
     config_packet last;
@@ -1979,6 +2002,7 @@ module tsmux_tb;
     to_phase(random_range(0, 3));
     rst_eg_n = 1'b0;
     spare_losses = 1;
+    stopped_stream_losses();
     note("egress reset of 32 cycles, stream 0 left at rate 0");
     #(32 * period_ns);
     stopped = rates;
@@ -2007,6 +2031,7 @@ module tsmux_tb;
         boards[p].gap_allowance = 4;
       end
     end
+    stopped_stream_losses();
     note($sformatf("packetizer reset of %0d slots, RATE 0 on stream 0 during it", slots));
     core_cycles(8);
     packet = rate_packet(0, 0, sum);

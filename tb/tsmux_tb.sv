@@ -1856,12 +1856,17 @@ module tsmux_tb;
 
       // A program that sends nothing between two resets may lose packets in both
       foreach (boards[p]) begin
-        allowance[p] = (boards[p] != null) ? boards[p].gap_allowance : 0;
+        allowance[p] = 0;
+        if (boards[p] != null) begin
+          allowance[p] = boards[p].gap_allowance;
+        end
       end
       pkt_reset(random_range(16, 56), random_range(0, 3), 1'b0);
       foreach (boards[p]) begin
-        if (boards[p] != null && allowance[p] > 0 && boards[p].gap_allowance > 0) begin
-          boards[p].gap_allowance = smaller(boards[p].gap_allowance + allowance[p], 15);
+        if (boards[p] != null) begin
+          if (allowance[p] > 0 && boards[p].gap_allowance > 0) begin
+            boards[p].gap_allowance = smaller(boards[p].gap_allowance + allowance[p], 15);
+          end
         end
       end
       wait_ns(real'(random_range(100, 600)));
@@ -1987,10 +1992,11 @@ module tsmux_tb;
   endtask
 
   // Packets of a stream at rate 0 whose staging is full may be dropped, and
-  // their programs' continuity counters then show the gap
+  // their programs' continuity counters then show the gap. The drops can
+  // follow packets that left whole, so they stay allowed to the end.
   function automatic void stopped_stream_losses();
     for (int p = 0; p < 10; p++) begin
-      boards[p].gap_allowance = 15;
+      boards[p].lossy = 1'b1;
     end
   endfunction
 

@@ -85,6 +85,7 @@ package tsmux_tb_pkg;
     int             packets;
     int             units_done;
     int             gap_allowance;
+    bit             lossy;
     bit             retired;
     int             leftovers;
     int             pcr_packets;
@@ -1000,7 +1001,7 @@ package tsmux_tb_pkg;
       return;
     end
     if (gap != 0) begin
-      if (gap <= board.gap_allowance) begin
+      if (gap <= board.gap_allowance || board.lossy) begin
         note($sformatf("program %0d: %0d packets lost to the reset (continuity %0d to %0d)",
                        board.program_number, gap, board.cc, cc));
         for (int i = 0; i < gap && board.units.size() > 0; i++) begin

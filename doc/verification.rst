@@ -124,6 +124,10 @@ same kind on a busier machine, where it took 3.3 s against 1.5 s for the
 run without those cases. There the derivative's twelve runs took 42 s
 together, over the budget, which slows the mutant and gate-level checks
 but fails none.
+The times of ``full_load``, ``pcr``, ``pkt_resets`` and ``review_ring``
+include their last cases and come from a build of the same kind on a busy
+machine, where the twelve runs took 50 s together. The 120 packetizer
+resets of ``pkt_resets`` take 4 s of that run.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +165,8 @@ but fails none.
        PCR packets on it are lost. Here the first PCR of every program on
        each new time base must carry the discontinuity bit, and every
        program must send one within 10 us.
-     - 63 us
-     - 1.0 s
+     - 144 us
+     - 2.8 s
    * - ``resets``
      - Each reset alone in mid-traffic, from a random phase and length,
        with an access in the first cycle after it ends: the context of
@@ -215,9 +219,12 @@ but fails none.
        ``STC_OFFSET`` in its first cycle out of reset, with the 16 programs
        at 3,000 and units of 1 to 150 bytes. This legal input must not fire
        the packet writer's rate assertion, which excuses the packet that
-       meets the staging frame set by the first read after a reset.
-     - 183 us
-     - 2.6 s
+       meets the staging frame set by the first read after a reset. A
+       program that sends nothing between two of these resets can lose
+       packets in both, so here any forward continuity gap is taken as
+       lost.
+     - 317 us
+     - 7.9 s
    * - ``review_ring``
      - Review finding R1: programs 0, 8, 16, 24, 32 and 40 all live in ring
        SRAM 0 and are the only traffic, at 8,192 each, so ingress writes meet
@@ -231,8 +238,8 @@ but fails none.
        to 0. Stream 0 gets its rate back after each. In the 150 slots after
        each reset, streams 1 to 15 must serve every due, with at most one
        null packet each (see `Checks`_).
-     - 47 us
-     - 1.1 s
+     - 125 us
+     - 3.0 s
    * - ``full_load``
      - The ingress bandwidth of the specification's port budgets. Programs
        0, 8 and 16 of ring SRAM 0 carry stream 0 alone at 65,408 with access
@@ -265,8 +272,8 @@ but fails none.
        due of the program started by the one before to 12 cycles into the
        third slot after it, so before its first packet has left. The data
        after a core reset goes ahead of the context.
-     - 29 us
-     - 0.4 s
+     - 105 us
+     - 2.6 s
    * - ``review_au``
      - Review finding R2: program 5 alone on stream 5 at 8,192 sends one
        20,000-byte access unit while the other 15 streams stay saturated at
@@ -435,8 +442,10 @@ These hold in every run.
        packet staged, since its job is issued at its boundary and the
        programs always have data. The window of the packetizer reset
        starts two slots after ``rst_pkt_n`` rises, because dues decided
-       while staging is in reset get null packets. The programs of stream 0
-       may lose packets while it is at rate 0, seen as continuity gaps.
+       while staging is in reset get null packets. From the first of these
+       resets on, the programs of stream 0 may show continuity gaps,
+       because a packet of a stream at rate 0 whose staging is full can be
+       dropped.
 
 The reset outcomes checked are those of the reset table of the interface
 document. After ``rst_core_n`` at most 3 packets of each old program leave,

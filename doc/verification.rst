@@ -124,6 +124,10 @@ same kind on a busier machine, where it took 3.3 s against 1.5 s for the
 run without those cases. There the derivative's twelve runs took 42 s
 together, over the budget, which slows the mutant and gate-level checks
 but fails none.
+The times of ``full_load``, ``pcr``, ``pkt_resets`` and ``review_ring``
+include their last cases and come from a build of the same kind on a busy
+machine, where the twelve runs took 50 s together. The 120 packetizer
+resets of ``pkt_resets`` take 4 s of that run.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +157,16 @@ but fails none.
        7,158,270 moduli plus that, so that the PCR wraps twice (review
        finding R7). Each of the three offsets is timed as `Time base
        timing`_ gives. Prints the PCRs checked on each stream and fails if a
-       stream has none.
-     - 63 us
-     - 1.0 s
+       stream has none. Then 32 programs with the PCR bit, two a stream at
+       4,000, with units of 1 to 180 bytes (up to 800 on every eighth
+       program): two offsets 10 us apart, then four more, each followed by
+       an ``rst_eg_n`` of 8 to 15 clk_eg cycles that falls 0 to 120
+       clk_core cycles after the time base becomes valid, so that the first
+       PCR packets on it are lost. Here the first PCR of every program on
+       each new time base must carry the discontinuity bit, and every
+       program must send one within 10 us.
+     - 144 us
+     - 2.8 s
    * - ``resets``
      - Each reset alone in mid-traffic, from a random phase and length,
        with an access in the first cycle after it ends: the context of
@@ -203,16 +214,32 @@ but fails none.
        lone ``rst_pkt_n`` in mid access unit; PCRs left out until the first
        offset is written again. After a drain every stream is stopped and
        every ring is filled: 4 segments of 8 words go in and no credit comes
-       back. Then the streams start again and every ring drains.
-     - 183 us
-     - 2.6 s
+       back. Then the streams start again and every ring drains. Last, 120
+       ``rst_pkt_n`` of 16 to 56 clk_core cycles, each followed by
+       ``STC_OFFSET`` in its first cycle out of reset, with the 16 programs
+       at 3,000 and units of 1 to 150 bytes. This legal input must not fire
+       the packet writer's rate assertion, which excuses the packet that
+       meets the staging frame set by the first read after a reset. A
+       program that sends nothing between two of these resets can lose
+       packets in both, so here any forward continuity gap is taken as
+       lost.
+     - 317 us
+     - 7.9 s
    * - ``review_ring``
      - Review finding R1: programs 0, 8, 16, 24, 32 and 40 all live in ring
        SRAM 0 and are the only traffic, at 8,192 each, so ingress writes meet
        packetizer reads. Fails if no ingress stall is seen or a null packet
-       appears in 512 slots. Ends with a drain.
-     - 47 us
-     - 1.1 s
+       appears in 512 slots. After a drain, stream 0 at 40,000 carries
+       programs 0 to 9 and streams 1 to 15 at 1,500 carry the other 38, all
+       with units of 1,500 to 5,000 bytes waiting. Three times an
+       ``rst_eg_n`` of 32 cycles, after which the rates of streams 1 to 15
+       are written again and stream 0 stays at 0, and then three times an
+       ``rst_pkt_n`` of 3 to 12 slots, during which ``RATE`` sets stream 0
+       to 0. Stream 0 gets its rate back after each. In the 150 slots after
+       each reset, streams 1 to 15 must serve every due, with at most one
+       null packet each (see `Checks`_).
+     - 125 us
+     - 3.0 s
    * - ``full_load``
      - The ingress bandwidth of the specification's port budgets. Programs
        0, 8 and 16 of ring SRAM 0 carry stream 0 alone at 65,408 with access
@@ -232,10 +259,21 @@ but fails none.
        after the aligned pulse and 1 after each other one, a last read must
        find it cleared, and every stream must send and a PCR be checked
        after each pulse. One more misaligned pulse, an ``IDENTITY`` read and
-       a status read follow, and the bit must still read 1. Ends with a
-       drain.
-     - 29 us
-     - 0.4 s
+       a status read follow, and the bit must still read 1. After a drain,
+       core resets while the packetizer holds a job whose ring the sender
+       fills again at once with its 4 new credits. Program 17 alone carries
+       stream 0 at 64,000 with units of 3,000 to 6,000 bytes in full
+       segments. Ten core resets of 8 to 12 cycles fall 0 to 12 cycles after
+       a slot boundary, where a job waits for a staging buffer. Eight core
+       resets fall together with egress resets of 32 to 2,000 cycles, after
+       which the job waits for a due, and units of 1 to 48 bytes follow
+       each. Last, ten core and egress resets together restart program 6
+       with the PCR bit and units of 16 to 24 bytes, each from the first
+       due of the program started by the one before to 12 cycles into the
+       third slot after it, so before its first packet has left. The data
+       after a core reset goes ahead of the context.
+     - 105 us
+     - 2.6 s
    * - ``review_au``
      - Review finding R2: program 5 alone on stream 5 at 8,192 sends one
        20,000-byte access unit while the other 15 streams stay saturated at
@@ -394,10 +432,24 @@ These hold in every run.
      - The packets of a program never exceed what its T-STD buckets allow,
        counting the leak up to each packet's departure and a slack of a few
        packets for the time between pick and departure.
+   * - Stopped stream
+     - In the last cases of ``review_ring``, each of streams 1 to 15 may
+       send one null packet in the 150 slots after the reset. A due of the
+       first slots can be decided before its own job is staged, because
+       that job waits behind the jobs that the reset left in the queue,
+       which the packetizer builds one a slot. Every later due finds its
+       packet staged, since its job is issued at its boundary and the
+       programs always have data. The window of the packetizer reset
+       starts two slots after ``rst_pkt_n`` rises, because dues decided
+       while staging is in reset get null packets. From the first of these
+       resets on, the programs of stream 0 may show continuity gaps,
+       because a packet of a stream at rate 0 whose staging is full can be
+       dropped.
 
 The reset outcomes checked are those of the reset table of the interface
 document. After ``rst_core_n`` at most 3 packets of each old program leave,
-streams keep being served at their rates, the error count reads 0, the time
+each checked against the access units of its own PID, which the bench keeps
+while the program starts again under a new PID. Streams keep being served at their rates, the error count reads 0, the time
 base stays valid, every program's continuity counter starts again at 0, and a
 program whose context is not yet written sends nothing. After ``rst_pkt_n``
 each program may lose packets once, seen as a gap of its continuity counter,

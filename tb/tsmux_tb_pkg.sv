@@ -85,6 +85,7 @@ package tsmux_tb_pkg;
     int             packets;
     int             units_done;
     int             gap_allowance;
+    bit             lossy;
     bit             retired;
     int             leftovers;
     int             pcr_packets;
@@ -534,13 +535,23 @@ package tsmux_tb_pkg;
     return $sformatf(", PCR %0.3f ns ahead of departure", error);
   endfunction
 
+  // Programs whose first PCR on the current time base has not been seen
+  function automatic int discontinuity_owed(int programs[$]);
+    int count;
+    count = 0;
+    foreach (programs[i]) begin
+      if (base_now.discontinuity[programs[i]]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void pcr_evaluate(pcr_check check);
     longint unsigned counts[$];
-    bit discontinuity;
     bit in_window;
     bit found;
     stc_counts_between(check.departure_ns - eg_ns, check.departure_ns + eg_ns, 1'b0, 0, counts);
-    discontinuity = check.flags[7];
     in_window = check.departure_ns < base_window_end && !base_new_seen && base_before != null;
     if (pcr_matches(base_now, check)) begin
       base_new_seen = 1'b1;
@@ -972,7 +983,7 @@ package tsmux_tb_pkg;
       return;
     end
     if (gap != 0) begin
-      if (gap <= board.gap_allowance) begin
+      if (gap <= board.gap_allowance || board.lossy) begin
         note($sformatf("program %0d: %0d packets lost to the reset (continuity %0d to %0d)",
                        board.program_number, gap, board.cc, cc));
         for (int i = 0; i < gap && board.units.size() > 0; i++) begin

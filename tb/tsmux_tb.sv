@@ -1917,6 +1917,7 @@ module tsmux_tb;
   localparam int STOPPED_RATE  = 40000;
   localparam int OTHER_RATE    = 1500;
   localparam int STOPPED_SLOTS = 150;
+  localparam int SLOWED_RATE   = 400;
 
   task automatic stopped_stream_setup(ref int rates[STREAMS]);
     int programs[$];
@@ -2007,8 +2008,9 @@ module tsmux_tb;
     spare_losses = 0;
   endtask
 
-  // A packetizer reset of 3 to 12 slots, during which RATE stops stream 0
-  task automatic stopped_stream_packetizer(int rates[STREAMS]);
+  // A packetizer reset of 3 to 12 slots, during which RATE stops stream 0 or
+  // slows it to a rate whose next due is far away
+  task automatic stopped_stream_packetizer(int rates[STREAMS], int slow_rate);
     config_packet packet;
     int sum;
     int slots;
@@ -2026,25 +2028,29 @@ module tsmux_tb;
       end
     end
     stopped_stream_losses();
-    note($sformatf("packetizer reset of %0d slots, RATE 0 on stream 0 during it", slots));
+    note($sformatf("packetizer reset of %0d slots, RATE %0d on stream 0 during it", slots, slow_rate));
     core_cycles(8);
-    packet = rate_packet(0, 0, sum);
+    packet = rate_packet(0, slow_rate, sum);
     queue_config(packet);
     while (packet.last_beat_cycle < 0) begin
       core_cycles(1);
     end
     wait_ns(start + real'(slots) * slot_ns - $realtime);
     rst_pkt_n = 1'b1;
-    rates[0] = 0;
+    rates[0] = slow_rate;
     wait_ns(2.0 * slot_ns);
     stopped_stream_served(rates, "the packetizer reset");
     wait_reply(packet);
   endtask
 
   // Each reset comes while stream 0 runs, and its rate comes back after
-  // the window
+  // the window. With +slowed_stream the packetizer resets are run again
+  // with stream 0 slowed to SLOWED_RATE instead of stopped, a case that the
+  // block does not yet serve.
   task automatic stopped_stream(int trials);
     int rates[STREAMS];
+    bit slowed;
+    slowed = $test$plusargs("slowed_stream");
     note("stream 0 stopped by a reset while it holds the packetizer");
     stopped_stream_setup(rates);
     for (int trial = 0; trial < trials; trial++) begin
@@ -2052,8 +2058,8 @@ module tsmux_tb;
       set_rate(0, STOPPED_RATE);
       wait_ns(40.0 * slot_ns);
     end
-    for (int trial = 0; trial < trials; trial++) begin
-      stopped_stream_packetizer(rates);
+    for (int trial = 0; trial < (slowed ? 2 : 1) * trials; trial++) begin
+      stopped_stream_packetizer(rates, (trial < trials) ? 0 : SLOWED_RATE);
       set_rate(0, STOPPED_RATE);
       wait_ns(40.0 * slot_ns);
       clear_gap_allowances();

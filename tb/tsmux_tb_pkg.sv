@@ -549,9 +549,11 @@ package tsmux_tb_pkg;
 
   function automatic void pcr_evaluate(pcr_check check);
     longint unsigned counts[$];
+    bit discontinuity;
     bit in_window;
     bit found;
     stc_counts_between(check.departure_ns - eg_ns, check.departure_ns + eg_ns, 1'b0, 0, counts);
+    discontinuity = check.flags[7];
     in_window = check.departure_ns < base_window_end && !base_new_seen && base_before != null;
     if (pcr_matches(base_now, check)) begin
       base_new_seen = 1'b1;

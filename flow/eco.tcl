@@ -95,10 +95,10 @@ puts "ECO: [llength $early_gates] SRAM and crossing gates stand too far ahead of
 # derivative's scan input u_pick_tree.group_select_q[36] came out at
 # +5.1 ps here and +3.4 ps in sign-off. The SRAM checks rest on
 # typical-only views, derated by 10%, and sign-off read a ring SRAM data
-# pin 6.3 ps below this stage's figure (-1.4 ps against +4.9 ps in the
-# block's run p48-5), so SRAM inputs keep 12 ps.
+# pin up to 10.6 ps below this stage's figure (+3.8 ps against +14.4 ps in
+# the derivative's run fresh-2), so SRAM inputs keep 17 ps.
 set hold_margin 8
-set sram_hold_margin 12
+set sram_hold_margin 17
 set sram_hold_cell HB1xp67_ASAP7_75t_R
 
 # Return the SRAM inputs short of a hold margin

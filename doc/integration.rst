@@ -172,18 +172,50 @@ at 4 for every program whenever ``rst_core_n`` is asserted. A ``RATE`` whose
 reply has not arrived when ``rst_core_n`` is asserted may or may not have
 taken effect, so write it again after the reset.
 
-Metal revision 0
-----------------
+Earlier revisions
+-----------------
 
-Release 1.4 is metal revision 1 of both configurations. It changes only the
+Release 1.5 is major revision 2, metal revision 0, of both configurations,
+laid out anew from its RTL. The ``IDENTITY`` reply gives the major revision
+in data bits ``[15:8]`` and the metal revision in bits ``[19:16]``. Chips of
+major revision 1 read metal revision 1 (release 1.4) or 0 (release 1.3), and
+differ from major revision 2 in the three cases below. No software measure
+against them has been checked, so the table gives only what you will see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Behaviour at major revision 1
+   * - ``rst_core_n`` while the packetizer holds a job
+     - The packetizer finishes the job, and the packet can carry bytes of
+       the program's next access unit from a ring word boundary on, once
+       the sender writes new segments.
+   * - A stream left at rate 0 by ``rst_eg_n``, or set to 0 while
+       ``rst_pkt_n`` is low, with packets staged and jobs queued
+     - The next job of that stream holds the packetizer, and the other
+       streams' dues get null packets until the stream has a rate again.
+   * - A new time base with several PCR programs
+     - Only the first PCR packet of the block carries the discontinuity
+       bit, and an egress reset can lose that packet, so the other
+       programs' first PCRs on the new base have the bit clear.
+
+Both revisions keep the packets of a stream whose rate stays above 0, so a
+stream whose rate is lowered while ``rst_pkt_n`` is low can still hold the
+packetizer until its next due (interface, Streams and slots).
+
+The packet writer's rate assertion of release 1.4 also fires on legal input
+after a short ``rst_pkt_n``. It is a check of the RTL only and has no effect
+on a chip.
+
+Release 1.4 is metal revision 1 of major revision 1. It changes only the
 metal layers M1 to M4 and the vias V0 to V3 of the routed layouts of release
 1.3, and keeps their pins and outline. It fixes two defects of the
 configuration logic of release 1.3, which the specification describes under
-Configuration (D1) and Divider and phase (D2). Software tells the two apart
-by the metal revision field of the ``IDENTITY`` reply (data bits
-``[19:16]``), which reads 1 in release 1.4 and 0 in release 1.3. On a chip
-that reads 0, software must cover both defects as the table below gives. On
-metal revision 1 neither is needed.
+Configuration (D1) and Divider and phase (D2). On a chip that reads major
+revision 1 and metal revision 0, software must cover both defects as the
+table below gives. Later chips need neither.
 
 .. list-table::
    :header-rows: 1

@@ -1219,6 +1219,11 @@ would clear the ``misaligned`` bit on every read.
 The freeze moved again to commit f745bed, which fixes D1 and D2
 (`Configuration`_ and `Divider and phase`_), which metal revision 1 carries
 into the layouts of release 1.3.
+It moved again to commit 31dcdfe, major revision 2, which drops the
+packetizer's packet at a core reset, drops the packets of a stopped stream
+that would hold the packetizer, keeps a discontinuity bit for each program
+and excuses the writer's first gap after a reset in its rate assertion.
+Both configurations are laid out anew from it.
 
 Size
 ----

@@ -649,3 +649,13 @@ run that decided something stands beside this table.
      - 0
      - 54,245 and 63,698 cells, 42,696 and 45,267 core
      - ``fresh-1.rst``
+   * - fresh-2 (block and derivative)
+     - ba3877d
+     - both laid out from the mended RTL (major revision 2), die held to its goal, 17 ps of hold kept at SRAM inputs; partial sign-off runs with ``--record``
+     - +92.1 and +55.4
+     - 0
+     - +6.1 and +6.7
+     - 0
+     - 0
+     - 42,696 and 45,152 core
+     - ``fresh-2.rst``

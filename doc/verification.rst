@@ -158,12 +158,13 @@ resets of ``pkt_resets`` take 4 s of that run.
        finding R7). Each of the three offsets is timed as `Time base
        timing`_ gives. Prints the PCRs checked on each stream and fails if a
        stream has none. Then 32 programs with the PCR bit, two a stream at
-       4,000, with units of 1 to 180 bytes (up to 800 on every eighth
-       program): two offsets 10 us apart, then four more, each followed by
+       4,000, with units of 1 to 180 bytes (up to 800 on programs 7 and
+       24): two offsets 10 us apart, then four more, each followed by
        an ``rst_eg_n`` of 8 to 15 clk_eg cycles that falls 0 to 120
        clk_core cycles after the time base becomes valid, so that the first
-       PCR packets on it are lost. Here the first PCR of every program on
-       each new time base must carry the discontinuity bit, and every
+       PCR packets on it are lost. The block's other programs then take
+       two more offsets the same way. Here the first PCR of every program
+       on each new time base must carry the discontinuity bit, and every
        program must send one within 10 us.
      - 144 us
      - 2.8 s

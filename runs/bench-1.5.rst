@@ -77,6 +77,28 @@ the four runs that gained a case changed; the other eight print what they
 printed before. ``reset_sweep`` and ``resets`` count five and one fewer
 program packets than before, the packets dropped at core resets.
 
+Mutants of the discontinuity bits
+---------------------------------
+
+The release runs' draws held mutants that keep one program's bit from
+clearing: mutant 94 of the block (the compare with program 47 stuck at 0)
+and mutants 2 and 96 of the derivative. They survived because the time-base
+cases of ``pcr`` took programs 0 to 31 only, and no run sent two PCRs of a
+higher program on one time base. The ``pcr`` run now gives the block's
+other programs, one or two a stream, two more time bases after the first
+case. On the mended RTL the block's twelve runs pass with it ("two new time
+bases under 16 PCR programs ... offset 2: 16 of 16 programs sent their
+first PCR on the time base"). On a copy of the RTL in which program 47's
+bit never clears, ``pcr`` fails::
+
+    [168463.125 ns] ERROR: stream 15 program 47: PCR discontinuity bit 1, expected 0
+
+A first form that took all 48 programs at once, three a stream, failed on
+the mended RTL: at 4,000 a stream, some programs sent no PCR within the 10
+us that the case allows. The release runs ``signoff-18`` and ``signoff-19``
+ran the bench before this change; CI runs both configurations' mutant
+draws on it.
+
 Wall time
 ---------
 

@@ -1491,26 +1491,32 @@ module tsmux_tb;
       end
     end
 
-    // The discontinuity bit on the first PCR of every program
+    // The discontinuity bit on the first PCR of every program, programs 0 to
+    // 31 first, then the rest of the block's under two more time bases
     drain(30000.0);
-    pcr_programs(programs);
+    pcr_programs(programs, 0, 31);
     discontinuity_offsets(programs);
     discontinuity_egress_resets(programs, 4);
+    if (PROGRAM_COUNT > 32) begin
+      drain(30000.0);
+      pcr_programs(programs, 32, PROGRAM_COUNT - 1);
+      discontinuity_offsets(programs);
+    end
   endtask
 
   // Two packets a stream at 4,000 take about 2 us, so every program of the
   // discontinuity cases has sent a PCR within 10 us
   localparam real DISCONTINUITY_WAIT_NS = 10000.0;
 
-  // Programs 0 to 31, each with the PCR bit, two a stream at 4,000, with
-  // units of 1 to 180 bytes and up to 800 on programs 7 and 24. Those two
-  // share no stream, so that no program waits more than about six packets
-  // of its stream for its next PCR.
-  task automatic pcr_programs(ref int programs[$]);
+  // Programs first to last, each with the PCR bit, at most two a stream at
+  // 4,000, with units of 1 to 180 bytes and up to 800 on programs 7 and 24.
+  // Those two share no stream, so that no program waits more than about six
+  // packets of its stream for its next PCR.
+  task automatic pcr_programs(ref int programs[$], input int first, input int last);
     program_context contexts[$];
     program_board board;
     programs.delete();
-    for (int p = 0; p < 32; p++) begin
+    for (int p = first; p <= last; p++) begin
       unit_min[p] = 1;
       unit_max[p] = (p == 7 || p == 24) ? 800 : 180;
       unit_budget[p] = -1;
@@ -1543,7 +1549,7 @@ module tsmux_tb;
   // Two offsets 10 us apart, each a new time base on which the first PCR of
   // every program must carry the discontinuity bit
   task automatic discontinuity_offsets(int programs[$]);
-    note("two new time bases under 32 PCR programs");
+    note($sformatf("two new time bases under %0d PCR programs", programs.size()));
     for (int k = 0; k < 2; k++) begin
       set_offset({24'd0, random_word(), 8'(seed)});
       wait_ns(DISCONTINUITY_WAIT_NS);

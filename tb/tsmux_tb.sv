@@ -3860,6 +3860,14 @@ module tsmux_tb;
     end else begin
       ties = $sformatf("%0d clk_stc rises on a clk_core edge, the last at edge %0d", tied_rises, tied_last_edge);
     end
+    // Give each stream's count of the pcr run again, since its last cases
+    // check PCRs after the first counts, so that the counts add up to the
+    // closing total
+    if (test == "pcr") begin
+      for (int s = 0; s < STREAMS; s++) begin
+        note($sformatf("stream %0d: %0d PCRs checked in all", s, pcr_checked[s]));
+      end
+    end
     note($sformatf("%0d program packets, %0d null packets, %0d replies, %0d PCRs checked, %0d left out, %s",
                    program_packets_total, null_total, replies, pcr_valid_seen, pcr_invalid_seen, ties));
     if (failures == 0) begin

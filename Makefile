@@ -187,7 +187,7 @@ worst-paths:
 # inputs are the same, and runs them again otherwise.
 WORST_PATHS_CASE_OUT := $(WORST_PATHS_DIR)/case
 WORST_PATHS_CASE_MISSES := 'unexpected set_timing_derate at tests/cases/worst_paths_extra_derate.sdc:9' \
-	'func.setup.core_to_pkt: path u_ring.read_sram_q' 'note func.setup.core_to_pkt 1 of tests/cases/worst_paths_stale_note.toml'
+	'error: func.setup.core_to_pkt: path ' 'note func.setup.core_to_pkt 1 of tests/cases/worst_paths_stale_note.toml'
 worst-paths-case:
 	@echo "== worst paths with tests/cases/worst_paths_extra_derate.sdc and worst_paths_stale_note.toml, which must fail"
 	@mkdir -p $(WORST_PATHS_CASE_OUT)

@@ -659,3 +659,23 @@ run that decided something stands beside this table.
      - 0
      - 42,696 and 45,152 core
      - ``fresh-2.rst``
+   * - signoff-18 (release 1.5, block)
+     - ef9cd12
+     - clean checkout, layout from the RTL to GDS, whole sign-off, own checks, records
+     - +92.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 55,696 cells, 42,696 core
+     - ``signoff-18.rst``
+   * - signoff-19 (release 1.5, derivative)
+     - b08f84a
+     - clean checkout, layout from the RTL to GDS, whole sign-off, own checks, records
+     - +55.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 63,021 cells, 45,152 core
+     - ``signoff-19.rst``

@@ -72,7 +72,7 @@ every ``IDENTITY`` reply, whose major revision reads 1.
 
 On the mended RTL all twelve runs pass in both configurations, with
 25,017 Mb/s in ``workload``; the release runs' bench checks are in
-runs/signoff-18.rst and runs/tsmux_p64/signoff-19.rst. The last lines of
+runs/signoff-18.rst and runs/signoff-19.rst. The last lines of
 the four runs that gained a case changed; the other eight print what they
 printed before. ``reset_sweep`` and ``resets`` count five and one fewer
 program packets than before, the packets dropped at core resets.

@@ -121,9 +121,10 @@ one core. The twelve runs of ``design.json`` took 29.1 s together, against
 the sign-off command's budget of 40 s. The ``resets`` run has since gained
 the kept rates and the status sweep. Its time is from a later build of the
 same kind on a busier machine, where it took 3.3 s against 1.5 s for the
-run without those cases. There the derivative's twelve runs took 42 s
-together, over the budget, which slows the mutant and gate-level checks
-but fails none.
+run without those cases. With the cases of release 1.5 the twelve runs
+took 49 s in the block's release run ``signoff-18`` and 64 s in the
+derivative's ``signoff-19``, over the budget, which slows the mutant and
+gate-level checks but fails none.
 The times of ``full_load``, ``pcr``, ``pkt_resets`` and ``review_ring``
 include their last cases and come from a build of the same kind on a busy
 machine, where the twelve runs took 50 s together. The 120 packetizer

@@ -192,18 +192,15 @@ against them has been checked, so the table gives only what you will see.
      - The packetizer finishes the job, and the packet can carry bytes of
        the program's next access unit from a ring word boundary on, once
        the sender writes new segments.
-   * - A stream left at rate 0 by ``rst_eg_n``, or set to 0 while
-       ``rst_pkt_n`` is low, with packets staged and jobs queued
+   * - A stream left at rate 0 by ``rst_eg_n``, or set to 0 or lowered
+       while ``rst_pkt_n`` is low, with packets staged and jobs queued
      - The next job of that stream holds the packetizer, and the other
-       streams' dues get null packets until the stream has a rate again.
+       streams' dues get null packets until the stream has a rate again or,
+       if lowered, until its next due.
    * - A new time base with several PCR programs
      - Only the first PCR packet of the block carries the discontinuity
        bit, and an egress reset can lose that packet, so the other
        programs' first PCRs on the new base have the bit clear.
-
-Both revisions keep the packets of a stream whose rate stays above 0, so a
-stream whose rate is lowered while ``rst_pkt_n`` is low can still hold the
-packetizer until its next due (interface, Streams and slots).
 
 The packet writer's rate assertion of release 1.4 also fires on legal input
 after a short ``rst_pkt_n``. It is a check of the RTL only and has no effect

@@ -538,12 +538,11 @@ every later null packet of its stream counts as an underrun until
 due is served. A packet of a stream whose rate is 0 is dropped, and its
 program's continuity counter shows the gap, when both staging buffers of the
 stream are full and no due of the stream waits, from three slots after the
-last ``RATE`` or ``rst_eg_n``. Such packets remain from jobs whose dues were
-served with null packets or cleared by a reset. A stream whose rate stays
-above 0 keeps such packets, so one whose rate is lowered while ``rst_pkt_n``
-is low can hold the packetizer until its next due, and the other streams get
-null packets meanwhile. Since the rates sum to at most 65,408/65,536, at
-least one slot in 512 is free.
+last ``RATE`` or ``rst_eg_n``. For 63 slots after ``rst_pkt_n`` the same
+holds for a stream whose next due is more than 8 slot boundaries away,
+whatever its rate. Such packets remain from jobs whose dues were served with
+null packets or cleared by a reset. Since the rates sum to at most
+65,408/65,536, at least one slot in 512 is free.
 
 Dues are served one a slot, in the order of their boundaries and in stream
 order within one boundary. A due of boundary n is served in slot n + 3 when no

@@ -806,7 +806,10 @@ The egress reports through a register on clk_eg which streams have a due
 open. A stream has one while a due of it waits in the egress or its packet
 is being sent, while its rate is above 0, and during and for three slots
 after an egress reset or a ``RATE`` that reaches the egress, so that rates
-written again after a reset count. The due queue keeps a used bit for each
+written again after a reset count. During a packetizer reset and for 63
+slots after it, the time that the packetizer needs for the 32 jobs of the
+queue, a rate above 0 counts only if the stream's accumulator carries
+within 8 boundaries (accumulator + 8 x rate reaches 65,536). The due queue keeps a used bit for each
 entry, so that the masks that an egress reset leaves in it are not counted.
 Staging shows the writer a stream as free when its write buffer is empty or
 no due is open. A packet whose beat 0 finds the buffer still full is
@@ -814,8 +817,9 @@ dropped whole. None of its beats is written, and the buffer bits stay as
 they are. Such a packet belongs to a job whose due was served with a null
 packet or cleared by a reset, and it would otherwise hold the packetizer,
 and the jobs of every other stream behind it, for as long as the stream
-stays at rate 0. A stream whose rate is above 0 still holds the packetizer
-with such a packet until its next due.
+stays at rate 0, or, after a packetizer reset, until a slow stream's next
+due. Outside that window a stream whose rate is above 0 keeps such a packet
+until its next due.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and

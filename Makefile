@@ -518,26 +518,6 @@ bench-pcr-case:
 	  echo "Error: no PCR behind departure failed the run, log in $(PCR_CASE_OUT)/pcr.log"; exit 1; \
 	fi
 
-# Packetizer resets that slow a stream rather than stop it
-# review_ring's stopped-stream case with +slowed_stream: RATE slows stream 0
-# to 400 during a packetizer reset. Jobs of stream 0 whose dues the reset
-# served with null packets then hold the packetizer until its next due, and
-# the other streams get null packets. The block does not serve this case
-# yet, so the target fails.
-SLOWED_CASE_OUT := build/checks/slowed_stream
-.PHONY: bench-slowed-stream
-bench-slowed-stream:
-	@echo "== review_ring with a stream slowed during packetizer resets"
-	@test -n "$(KIT_MODELS)" || { echo "Error: no cell models under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
-	rm -rf $(SLOWED_CASE_OUT)
-	mkdir -p $(SLOWED_CASE_OUT)
-	printf '%s\n' $(RTL) tb/macros/*.sv $(BENCH_FILES) $(KIT_MODELS) > $(SLOWED_CASE_OUT)/sources.f
-	$(SIMULATE) tsmux_tb $(SLOWED_CASE_OUT)/sources.f $(BENCH_OPTIONS) +test=review_ring +seed=6 +slowed_stream \
-	  > $(SLOWED_CASE_OUT)/review_ring.log 2>&1 || true
-	@grep -E 'packetizer reset|streams 1 to 15|ERROR|^BENCH' $(SLOWED_CASE_OUT)/review_ring.log | head -n 20
-	@grep -q '^BENCH PASS' $(SLOWED_CASE_OUT)/review_ring.log || \
-	  { echo "Error: the slowed stream held the packetizer, log in $(SLOWED_CASE_OUT)/review_ring.log"; exit 1; }
-
 # Continuous integration
 CI_STEPS := function place equivalence early floorplan-check floorplan-check-case programs programs-case log-warnings-case \
 	derivative-function

@@ -125,9 +125,11 @@ run without those cases. With the cases of release 1.5 the twelve runs
 took 49 s in the block's release run ``signoff-18`` and 64 s in the
 derivative's ``signoff-19``, over the budget, which slows the mutant and
 gate-level checks but fails none.
-The times of ``full_load``, ``pcr``, ``pkt_resets`` and ``review_ring``
-include their last cases and come from a build of the same kind on a busy
-machine, where the twelve runs took 50 s together. The 120 packetizer
+The times of ``full_load``, ``pcr`` and ``pkt_resets`` include their last
+cases and come from a build of the same kind on a busy machine, where the
+twelve runs took 50 s together; that of ``review_ring``, with its
+slowed-stream cases, comes from a bench check of the block beside the
+derivative's, where they took 43 s. The 120 packetizer
 resets of ``pkt_resets`` take 4 s of that run.
 
 .. list-table::
@@ -237,11 +239,12 @@ resets of ``pkt_resets`` take 4 s of that run.
        ``rst_eg_n`` of 32 cycles, after which the rates of streams 1 to 15
        are written again and stream 0 stays at 0, and then three times an
        ``rst_pkt_n`` of 3 to 12 slots, during which ``RATE`` sets stream 0
-       to 0. Stream 0 gets its rate back after each. In the 150 slots after
-       each reset, streams 1 to 15 must serve every due, with at most one
-       null packet each (see `Checks`_).
-     - 125 us
-     - 3.0 s
+       to 0, and three more during which it slows stream 0 to 400, whose
+       next due is then about 164 slots away. Stream 0 gets its rate back
+       after each. In the 150 slots after each reset, streams 1 to 15 must
+       serve every due, with at most one null packet each (see `Checks`_).
+     - 161 us
+     - 2.7 s
    * - ``full_load``
      - The ingress bandwidth of the specification's port budgets. Programs
        0, 8 and 16 of ring SRAM 0 carry stream 0 alone at 65,408 with access
@@ -445,8 +448,9 @@ These hold in every run.
        starts two slots after ``rst_pkt_n`` rises, because dues decided
        while staging is in reset get null packets. From the first of these
        resets on, the programs of stream 0 may show continuity gaps,
-       because a packet of a stream at rate 0 whose staging is full can be
-       dropped.
+       because a packet of a stream at rate 0, or after a packetizer reset
+       of a stream whose next due is far, can be dropped when its staging
+       is full.
 
 The reset outcomes checked are those of the reset table of the interface
 document. After ``rst_core_n`` at most 3 packets of each old program leave,

@@ -2050,13 +2050,10 @@ module tsmux_tb;
   endtask
 
   // Each reset comes while stream 0 runs, and its rate comes back after
-  // the window. With +slowed_stream the packetizer resets are run again
-  // with stream 0 slowed to SLOWED_RATE instead of stopped, a case that the
-  // block does not yet serve.
+  // the window. The packetizer resets are run again with stream 0 slowed to
+  // SLOWED_RATE instead of stopped.
   task automatic stopped_stream(int trials);
     int rates[STREAMS];
-    bit slowed;
-    slowed = $test$plusargs("slowed_stream");
     note("stream 0 stopped by a reset while it holds the packetizer");
     stopped_stream_setup(rates);
     for (int trial = 0; trial < trials; trial++) begin
@@ -2064,7 +2061,7 @@ module tsmux_tb;
       set_rate(0, STOPPED_RATE);
       wait_ns(40.0 * slot_ns);
     end
-    for (int trial = 0; trial < (slowed ? 2 : 1) * trials; trial++) begin
+    for (int trial = 0; trial < 2 * trials; trial++) begin
       stopped_stream_packetizer(rates, (trial < trials) ? 0 : SLOWED_RATE);
       set_rate(0, STOPPED_RATE);
       wait_ns(40.0 * slot_ns);

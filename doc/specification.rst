@@ -1226,8 +1226,10 @@ into the layouts of release 1.3.
 It moved again to commit 31dcdfe, major revision 2, which drops the
 packetizer's packet at a core reset, drops the packets of a stopped stream
 that would hold the packetizer, keeps a discontinuity bit for each program
-and excuses the writer's first gap after a reset in its rate assertion.
-Both configurations are laid out anew from it.
+and excuses the writer's first gap after a reset in its rate assertion,
+and then to commit c6de35f, which after a packetizer reset also drops the
+leftover packets of a stream whose next due is far. Both configurations
+are laid out anew from it.
 
 Size
 ----

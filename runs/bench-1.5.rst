@@ -110,25 +110,37 @@ runs took, block and derivative: ``full_load`` 2.6 and 3.4 s, ``pcr`` 2.8 and
 120 resets of ``pkt_resets`` take about 4 s; the assertion fired at about
 the 67th on the released RTL.
 
-Not met
--------
+Slowed stream
+-------------
 
-A stream whose rate is lowered, not stopped, during a packetizer reset
-still holds the packetizer. ``make bench-slowed-stream`` runs
-``review_ring`` with ``+slowed_stream``, which repeats the packetizer resets
-with ``RATE`` 400 on stream 0 instead of 0. The jobs whose dues the reset
-served with null packets wait for stream 0's next due, 164 slots away, and
-it fails::
+A stream whose rate is lowered, not stopped, during a packetizer reset held
+the packetizer on the RTL of commit 5dc3fe7: the jobs whose dues the reset
+served with null packets waited for stream 0's next due, 164 slots away at
+400. ``review_ring`` now repeats its packetizer resets with ``RATE`` 400 on
+stream 0 (formerly only with ``+slowed_stream``). On that RTL it fails in
+both configurations::
 
     [124517.175 ns] packetizer reset of 7 slots, RATE 400 on stream 0 during it
     [134116.875 ns] ERROR: stream 1: 3 null packets in 150 slots after the packetizer reset, with programs ready
 
-Dropping such packets whenever no due of their stream is open, whatever
-its rate, was tried: the slowed case then passed, but ``pcr`` and
-``reset_sweep`` lost packets of streams with rates above 0 in normal
-operation (``ERROR: stream 8 program 8: continuity counter 5, expected
-4``), so the open-due test cannot tell those packets apart. The case stays
-out of the default runs as a listed miss.
+At 64 programs streams 1 to 10 show 3 or 4 null packets each. Dropping such
+packets whenever no due of their stream is open, whatever its rate, was
+tried first: the slowed case then passed, but ``pcr`` and ``reset_sweep``
+lost packets of streams with rates above 0 in normal operation (``ERROR:
+stream 8 program 8: continuity counter 5, expected 4``).
+
+Commit c6de35f mends it in the egress: for 63 slots after a packetizer
+reset, a rate counts toward an open due only if the stream's accumulator
+carries within 8 boundaries, so the leftover packet of a slow stream is
+dropped by the staging drop of the stopped stream. With it ``review_ring``
+passes in both configurations, at most one null packet a stream::
+
+    [124517.175 ns] packetizer reset of 7 slots, RATE 400 on stream 0 during it
+    [134116.875 ns] streams 1 to 15: 45 program and 10 null packets in 150 slots after the packetizer reset
+
+and the other eleven runs print the same packet, null, reply and PCR
+counts as before the mend, in both configurations (bench checks of
+``signoff run --only lock,design,bench`` on the RTL of commit c6de35f).
 
 Weaknesses
 ----------
@@ -146,8 +158,14 @@ Weaknesses
 - New ways to lose a packet, each shown by a continuity gap: the packet in
   hand at a core reset, even one that has read all its words and waits for
   staging; a packet of a stream at rate 0 with both buffers full and no due
-  open; and, when rates are written more than three slots after
-  ``rst_eg_n``, the leftover packets of streams still at 0.
+  open; in the 63 slots after a packetizer reset, such a packet of a stream
+  whose next due is more than 8 boundaries away; and, when rates are
+  written more than three slots after ``rst_eg_n``, the leftover packets of
+  streams still at 0.
+- After a packetizer reset a stream whose next due is within 8 boundaries
+  keeps its leftover packets, so a job of it can still hold the packetizer
+  for up to about 11 slots; the window of 63 slots assumes that the
+  packetizer takes the 32 jobs of the queue in that time.
 - The core reset mend relies on the minimum core reset of 8 cycles: the
   reads that the old job issues in the clk_pkt cycle before the flush reach
   the SRAM while ingress is still in reset.

@@ -114,9 +114,84 @@ proc pick_port_references {} {
       if {[regexp {^set [a-z_]+ } $line] || [regexp {^set_(input|output)_delay } $line]} {
         uplevel #0 $line
       }
+      if {[regexp {^set ([a-z_]+) \[at_mean_arrival ([a-z_]+)\]} $line -> name clock]} {
+        keep_own_reference $name $clock
+      }
     }
   }
   set_mode func
+}
+
+# Keep a port budget's reference on a register of its own clock
+# In this tool's session the pick can land on a register of a divided clock,
+# which the master clock reaches too: in the block's layout of the egress
+# mend it was a clk_pkt register of the packetizer, whose arrival the timer
+# then counted from the divided clock's gate, about 230 ps early. Every
+# input of clk_core then read about 120 ps of hold short at the fast corner,
+# and the ECO gave the inputs a thousand delay cells that sign-off, which
+# picks among clk_core's own registers, shows them not to need. A pick that
+# the clock does not reach by its own name is replaced by the register of
+# that clock whose arrival lies nearest the mean at both corners.
+proc keep_own_reference {name clock} {
+  upvar #0 $name words
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    return
+  }
+  set head "($clock ^) r "
+  set chosen [lindex $words [expr {$at + 1}]]
+  if {[own_arrivals $chosen $head] ne ""} {
+    return
+  }
+  set times {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set arrivals [own_arrivals $pin $head]
+    if {$arrivals ne ""} {
+      dict set times [get_full_name $pin] [list $pin $arrivals]
+    }
+  }
+  if {![dict size $times]} {
+    error "keep_own_reference: no register of $clock shows its own arrival"
+  }
+  set means {}
+  foreach scene {slow fast} index {0 1} {
+    set sum 0.0
+    dict for {label entry} $times {
+      set sum [expr {$sum + [lindex $entry 1 $index]}]
+    }
+    lappend means [expr {$sum / [dict size $times]}]
+  }
+  set best ""
+  set best_off 0.0
+  foreach label [lsort [dict keys $times]] {
+    set arrivals [lindex [dict get $times $label] 1]
+    set off [expr {max(abs([lindex $arrivals 0] - [lindex $means 0]), abs([lindex $arrivals 1] - [lindex $means 1]))}]
+    if {$best eq "" || $off < $best_off} {
+      set best $label
+      set best_off $off
+    }
+  }
+  set pin [lindex [dict get $times $best] 0]
+  puts "Port budget $name: [get_full_name $chosen] shows no arrival of $clock, $best taken instead"
+  set words [list -clock $clock -reference_pin $pin]
+}
+
+# A register clock pin's own-clock arrival midpoints at the slow and fast
+# corners, or empty where the clock does not reach it by its own name
+proc own_arrivals {pin head} {
+  set result {}
+  foreach scene {slow fast} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      return ""
+    }
+    lappend result [expr {($early + $late) / 2.0}]
+  }
+  return $result
 }
 
 # Return the count of slew, capacitance and fanout misses

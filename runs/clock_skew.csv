@@ -1,97 +1,97 @@
 mode,corner,figure,clock_or_launch,capture,count,min_ps,mean_ps,max_ps,judged_ps,limit_ps,result,where
-func,slow,insertion,clk_core,,13531,203.7,229.3,264.9,264.9,350.0,pass,u_ingress.out_q[78]$_DFF_P_/CLK
-func,slow,skew,clk_core,,13531,203.7,229.3,264.9,61.2,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.out_q[78]$_DFF_P_/CLK
-func,slow,insertion,clk_eg,,1418,226.5,229.8,235.7,235.7,420.0,pass,u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
-func,slow,skew,clk_eg,,1418,226.5,229.8,235.7,9.2,80.0,pass,u_egress.rate_q[11][9]$_SDFFE_PP0P_/CLK to u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
-func,slow,insertion,clk_pkt,,2067,212.8,221.1,227.7,227.7,420.0,pass,u_packetizer.start_offset_q[1]$_DFFE_PP_/CLK
-func,slow,skew,clk_pkt,,2067,212.8,221.1,227.7,14.9,80.0,pass,u_pcr.u_sync.meta_q[58]$_DFF_P_/CLK to u_packetizer.start_offset_q[1]$_DFFE_PP_/CLK
-func,slow,insertion,clk_stc,,133,236.7,241.3,249.7,249.7,,reported,u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
-func,slow,skew,clk_stc,,133,236.7,241.3,249.7,13.1,80.0,pass,u_stc.count_q[17]$_DFF_P_/CLK to u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
-func,slow,sram_offset,clk_core,,9,203.7,226.8,259.6,30.2,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk
-func,slow,sram_offset,clk_pkt,,4,213.7,214.7,216.4,7.4,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk
-func,slow,crossing_data,clk_core,clk_pkt,1764,-43.5,,12.6,43.5,,reported,u_ring.gen_ram[5].u_ram.u_macro/clk to u_packetizer.capture_q[35]$_DFF_P_/CLK
-func,slow,crossing_scan,clk_core,clk_pkt,22,-47.4,,0.0,47.4,,reported,u_ingress.out_q[77]$_DFF_P_/CLK to u_packetizer.rotation_q[1]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_core,clk_pkt,1786,-47.4,,12.6,47.4,80.0,pass,u_ingress.out_q[77]$_DFF_P_/CLK to u_packetizer.rotation_q[1]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_pkt,clk_core,731,-7.0,,41.1,41.1,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.reply_fifo_q[2][33]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_pkt,clk_core,23,-3.0,,28.6,28.6,,reported,u_rst_pkt.u_sync.sync_q$_DFF_P_/CLK to u_clock_gen.div_sync_q$_DFF_P_/CLK
-func,slow,crossing_gate,clk_pkt,clk_core,40,-61.6,,-13.4,61.6,80.0,pass,u_packetizer.job_q[21]$_DFFE_PP_/CLK to u_ring.gen_ram[3].u_ram.u_gate.u_icg/CLK
-func,slow,crossing_registers,clk_pkt,clk_core,754,-7.0,,41.1,41.1,80.0,pass,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.reply_fifo_q[2][33]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_core,clk_eg,1837,-11.7,,21.4,21.4,,reported,u_scheduler.issued_streams_q[15]$_DFFE_PP_/CLK to u_egress.job_count_q[15][3]$_SDFFE_PP0P_/CLK
-func,slow,crossing_scan,clk_core,clk_eg,9,-10.6,,17.0,17.0,,reported,u_scheduler.issued_streams_q[4]$_DFFE_PP_/CLK to u_egress.job_count_q[1][0]$_SDFFE_PP0P_/CLK
-func,slow,crossing_registers,clk_core,clk_eg,1846,-11.7,,21.4,21.4,80.0,pass,u_scheduler.issued_streams_q[15]$_DFFE_PP_/CLK to u_egress.job_count_q[15][3]$_SDFFE_PP0P_/CLK
-func,slow,crossing_data,clk_eg,clk_core,1025,-19.4,,11.3,19.4,,reported,u_egress.underruns_q[2]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][18]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_eg,clk_core,7,-17.0,,9.0,17.0,,reported,u_egress.capture_q[29]$_DFFE_PP_/CLK to u_config.reply_fifo_q[3][40]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_eg,clk_core,1032,-19.4,,11.3,19.4,80.0,pass,u_egress.underruns_q[2]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][18]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_pkt,clk_eg,6148,1.5,,21.5,21.5,,reported,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.job_count_q[15][3]$_SDFFE_PP0P_/CLK
-func,slow,crossing_scan,clk_pkt,clk_eg,2,4.2,,5.2,5.2,,reported,u_staging.full_q[0][0]$_DFFE_PP_/CLK to u_egress.st_rd_start_q$_SDFF_PP0_/CLK
-func,slow,crossing_registers,clk_pkt,clk_eg,6150,1.5,,21.5,21.5,80.0,pass,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.job_count_q[15][3]$_SDFFE_PP0P_/CLK
-func,slow,crossing_data,clk_eg,clk_pkt,7203,-11.7,,0.7,11.7,,reported,u_egress.due_open_q[0]$_SDFF_PP1_/CLK to u_packetizer.u_writer.previous_q[68]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_eg,clk_pkt,3,-10.6,,-3.2,10.6,,reported,u_egress.capture_q[94]$_DFFE_PP_/CLK to u_packetizer.u_writer.st_wr_data_q[106]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_eg,clk_pkt,7206,-11.7,,0.7,11.7,80.0,pass,u_egress.due_open_q[0]$_SDFF_PP1_/CLK to u_packetizer.u_writer.previous_q[68]$_DFFE_PP_/CLK
-func,typical,insertion,clk_core,,13531,152.9,174.2,204.3,204.3,350.0,pass,u_ingress.out_q[78]$_DFF_P_/CLK
-func,typical,skew,clk_core,,13531,152.9,174.2,204.3,51.4,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.out_q[78]$_DFF_P_/CLK
-func,typical,insertion,clk_eg,,1418,173.7,177.2,183.3,183.3,420.0,pass,u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
-func,typical,skew,clk_eg,,1418,173.7,177.2,183.3,9.6,80.0,pass,u_egress.rate_q[11][9]$_SDFFE_PP0P_/CLK to u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
-func,typical,insertion,clk_pkt,,2067,160.4,166.7,173.9,173.9,420.0,pass,u_packetizer.start_offset_q[1]$_DFFE_PP_/CLK
-func,typical,skew,clk_pkt,,2067,160.4,166.7,173.9,13.5,80.0,pass,u_packetizer.u_writer.fifo_q[0][50]$_DFFE_PP_/CLK to u_packetizer.start_offset_q[1]$_DFFE_PP_/CLK
-func,typical,insertion,clk_stc,,133,183.5,188.3,197.0,197.0,,reported,u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
-func,typical,skew,clk_stc,,133,183.5,188.3,197.0,13.4,80.0,pass,u_stc.count_q[17]$_DFF_P_/CLK to u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
-func,typical,sram_offset,clk_core,,9,152.9,175.4,198.7,24.4,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk
-func,typical,sram_offset,clk_pkt,,4,160.4,161.4,163.0,6.3,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk
-func,typical,crossing_data,clk_core,clk_pkt,1764,-37.8,,11.2,37.8,,reported,u_ring.gen_ram[5].u_ram.u_macro/clk to u_packetizer.capture_q[35]$_DFF_P_/CLK
-func,typical,crossing_scan,clk_core,clk_pkt,22,-42.5,,0.8,42.5,,reported,u_ingress.out_q[30]$_DFF_P_/CLK to u_packetizer.u_writer.fifo_q[3][31]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_core,clk_pkt,1786,-42.5,,11.2,42.5,80.0,pass,u_ingress.out_q[30]$_DFF_P_/CLK to u_packetizer.u_writer.fifo_q[3][31]$_DFFE_PP_/CLK
-func,typical,crossing_data,clk_pkt,clk_core,731,-4.6,,35.3,35.3,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.reply_fifo_q[2][33]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_pkt,clk_core,23,-2.2,,24.9,24.9,,reported,u_rst_pkt.u_sync.sync_q$_DFF_P_/CLK to u_clock_gen.div_sync_q$_DFF_P_/CLK
-func,typical,crossing_gate,clk_pkt,clk_core,40,-40.1,,-3.7,40.1,80.0,pass,u_packetizer.job_q[21]$_DFFE_PP_/CLK to u_ingress.u_out_gate.u_icg/CLK
-func,typical,crossing_registers,clk_pkt,clk_core,754,-4.6,,35.3,35.3,80.0,pass,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.reply_fifo_q[2][33]$_DFFE_PP_/CLK
-func,typical,crossing_data,clk_core,clk_eg,1837,-11.9,,20.8,20.8,,reported,u_config.rate_stream_q[1]$_DFFE_PP_/CLK to u_egress.rate_q[11][9]$_SDFFE_PP0P_/CLK
-func,typical,crossing_scan,clk_core,clk_eg,9,-10.6,,16.5,16.5,,reported,u_scheduler.issued_streams_q[4]$_DFFE_PP_/CLK to u_egress.job_count_q[1][0]$_SDFFE_PP0P_/CLK
-func,typical,crossing_registers,clk_core,clk_eg,1846,-11.9,,20.8,20.8,80.0,pass,u_config.rate_stream_q[1]$_DFFE_PP_/CLK to u_egress.rate_q[11][9]$_SDFFE_PP0P_/CLK
-func,typical,crossing_data,clk_eg,clk_core,1025,-19.8,,11.4,19.8,,reported,u_egress.underruns_q[2]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][18]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_eg,clk_core,7,-17.3,,9.3,17.3,,reported,u_egress.capture_q[29]$_DFFE_PP_/CLK to u_config.reply_fifo_q[3][40]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_eg,clk_core,1032,-19.8,,11.4,19.8,80.0,pass,u_egress.underruns_q[2]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][18]$_DFFE_PP_/CLK
-func,typical,crossing_data,clk_pkt,clk_eg,6148,3.2,,22.0,22.0,,reported,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.job_count_q[15][3]$_SDFFE_PP0P_/CLK
-func,typical,crossing_scan,clk_pkt,clk_eg,2,5.6,,6.4,6.4,,reported,u_staging.full_q[0][0]$_DFFE_PP_/CLK to u_egress.st_rd_start_q$_SDFF_PP0_/CLK
-func,typical,crossing_registers,clk_pkt,clk_eg,6150,3.2,,22.0,22.0,80.0,pass,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.job_count_q[15][3]$_SDFFE_PP0P_/CLK
-func,typical,crossing_data,clk_eg,clk_pkt,7203,-14.9,,-1.0,14.9,,reported,u_egress.due_open_q[0]$_SDFF_PP1_/CLK to u_packetizer.u_writer.previous_q[68]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_eg,clk_pkt,3,-11.5,,-4.2,11.5,,reported,u_egress.capture_q[94]$_DFFE_PP_/CLK to u_packetizer.u_writer.st_wr_data_q[106]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_eg,clk_pkt,7206,-14.9,,-1.0,14.9,80.0,pass,u_egress.due_open_q[0]$_SDFF_PP1_/CLK to u_packetizer.u_writer.previous_q[68]$_DFFE_PP_/CLK
-func,fast,insertion,clk_core,,13531,126.0,145.2,171.9,171.9,350.0,pass,u_ingress.out_q[78]$_DFF_P_/CLK
-func,fast,skew,clk_core,,13531,126.0,145.2,171.9,45.9,80.0,pass,u_scheduler.g_program[23].state_q[45]$_SDFF_PP0_/CLK to u_ingress.out_q[78]$_DFF_P_/CLK
-func,fast,insertion,clk_eg,,1418,145.4,149.1,155.4,155.4,420.0,pass,u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
-func,fast,skew,clk_eg,,1418,145.4,149.1,155.4,10.0,80.0,pass,u_egress.rate_q[11][9]$_SDFFE_PP0P_/CLK to u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
-func,fast,insertion,clk_pkt,,2067,131.2,138.1,145.6,145.6,420.0,pass,u_packetizer.start_offset_q[1]$_DFFE_PP_/CLK
-func,fast,skew,clk_pkt,,2067,131.2,138.1,145.6,14.3,80.0,pass,u_packetizer.u_writer.fifo_q[0][50]$_DFFE_PP_/CLK to u_packetizer.start_offset_q[1]$_DFFE_PP_/CLK
-func,fast,insertion,clk_stc,,133,154.6,159.4,168.1,168.1,,reported,u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
-func,fast,skew,clk_stc,,133,154.6,159.4,168.1,13.5,80.0,pass,u_stc.count_q[17]$_DFF_P_/CLK to u_rst_stc.u_sync.sync_q$_DFF_P_/CLK
-func,fast,sram_offset,clk_core,,9,126.0,148.9,167.3,22.1,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk
-func,fast,sram_offset,clk_pkt,,4,132.3,133.2,134.8,5.8,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk
-func,fast,crossing_data,clk_core,clk_pkt,1764,-35.5,,9.9,35.5,,reported,u_ring.gen_ram[5].u_ram.u_macro/clk to u_packetizer.capture_q[35]$_DFF_P_/CLK
-func,fast,crossing_scan,clk_core,clk_pkt,22,-39.4,,0.6,39.4,,reported,u_ingress.out_q[30]$_DFF_P_/CLK to u_packetizer.u_writer.fifo_q[3][31]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_core,clk_pkt,1786,-39.4,,9.9,39.4,80.0,pass,u_ingress.out_q[30]$_DFF_P_/CLK to u_packetizer.u_writer.fifo_q[3][31]$_DFFE_PP_/CLK
-func,fast,crossing_data,clk_pkt,clk_core,731,-2.8,,32.8,32.8,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.value_q[33]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_pkt,clk_core,23,-1.3,,26.0,26.0,,reported,u_packetizer.rel_q[15]$_DFFE_PP_/CLK to u_scheduler.g_program[45].state_q[37]$_SDFF_PP0_/CLK
-func,fast,crossing_gate,clk_pkt,clk_core,40,-31.2,,2.4,31.2,80.0,pass,u_packetizer.job_q[21]$_DFFE_PP_/CLK to u_ingress.u_out_gate.u_icg/CLK
-func,fast,crossing_registers,clk_pkt,clk_core,754,-2.8,,32.8,32.8,80.0,pass,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.value_q[33]$_DFFE_PP_/CLK
-func,fast,crossing_data,clk_core,clk_eg,1837,-13.5,,19.8,19.8,,reported,u_config.rate_stream_q[1]$_DFFE_PP_/CLK to u_egress.rate_q[11][9]$_SDFFE_PP0P_/CLK
-func,fast,crossing_scan,clk_core,clk_eg,9,-11.8,,15.4,15.4,,reported,u_scheduler.issued_streams_q[4]$_DFFE_PP_/CLK to u_egress.job_count_q[1][0]$_SDFFE_PP0P_/CLK
-func,fast,crossing_registers,clk_core,clk_eg,1846,-13.5,,19.8,19.8,80.0,pass,u_config.rate_stream_q[1]$_DFFE_PP_/CLK to u_egress.rate_q[11][9]$_SDFFE_PP0P_/CLK
-func,fast,crossing_data,clk_eg,clk_core,1025,-19.4,,12.5,19.4,,reported,u_egress.underruns_q[2]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][18]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_eg,clk_core,7,-16.6,,10.8,16.6,,reported,u_egress.capture_q[29]$_DFFE_PP_/CLK to u_config.reply_fifo_q[3][40]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_eg,clk_core,1032,-19.4,,12.5,19.4,80.0,pass,u_egress.underruns_q[2]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][18]$_DFFE_PP_/CLK
-func,fast,crossing_data,clk_pkt,clk_eg,6148,3.7,,21.9,21.9,,reported,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.job_count_q[15][3]$_SDFFE_PP0P_/CLK
-func,fast,crossing_scan,clk_pkt,clk_eg,2,6.0,,6.6,6.6,,reported,u_staging.full_q[0][0]$_DFFE_PP_/CLK to u_egress.st_rd_start_q$_SDFF_PP0_/CLK
-func,fast,crossing_registers,clk_pkt,clk_eg,6150,3.7,,21.9,21.9,80.0,pass,u_staging.full_q[9][0]$_DFFE_PP_/CLK to u_egress.job_count_q[15][3]$_SDFFE_PP0P_/CLK
-func,fast,crossing_data,clk_eg,clk_pkt,7203,-16.2,,-1.4,16.2,,reported,u_egress.due_open_q[0]$_SDFF_PP1_/CLK to u_packetizer.u_writer.previous_q[68]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_eg,clk_pkt,3,-11.6,,-4.4,11.6,,reported,u_egress.capture_q[94]$_DFFE_PP_/CLK to u_packetizer.u_writer.st_wr_data_q[106]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_eg,clk_pkt,7206,-16.2,,-1.4,16.2,80.0,pass,u_egress.due_open_q[0]$_SDFF_PP1_/CLK to u_packetizer.u_writer.previous_q[68]$_DFFE_PP_/CLK
-shift,slow,insertion,clk_core,,17149,203.7,228.3,264.9,264.9,350.0,pass,u_ingress.out_q[78]$_DFF_P_/CLK
-shift,slow,skew,clk_core,,17149,203.7,228.3,264.9,61.2,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.out_q[78]$_DFF_P_/CLK
-shift,slow,sram_offset,clk_core,,13,203.7,223.1,259.6,31.3,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk
-shift,typical,insertion,clk_core,,17149,152.9,173.6,204.3,204.3,350.0,pass,u_ingress.out_q[78]$_DFF_P_/CLK
-shift,typical,skew,clk_core,,17149,152.9,173.6,204.3,51.4,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.out_q[78]$_DFF_P_/CLK
-shift,typical,sram_offset,clk_core,,13,152.9,171.1,198.7,25.1,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk
-shift,fast,insertion,clk_core,,17149,126.0,144.7,171.9,171.9,350.0,pass,u_ingress.out_q[78]$_DFF_P_/CLK
-shift,fast,skew,clk_core,,17149,126.0,144.7,171.9,45.9,80.0,pass,u_scheduler.g_program[23].state_q[45]$_SDFF_PP0_/CLK to u_ingress.out_q[78]$_DFF_P_/CLK
-shift,fast,sram_offset,clk_core,,13,126.0,144.0,167.3,22.6,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk
+func,slow,insertion,clk_core,,13531,189.9,229.2,267.2,267.2,350.0,pass,u_ingress.spill_q[132]$_DFF_P_/CLK
+func,slow,skew,clk_core,,13531,189.9,229.2,267.2,77.3,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.spill_q[132]$_DFF_P_/CLK
+func,slow,insertion,clk_eg,,1424,231.6,235.0,240.1,240.1,420.0,pass,u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,slow,skew,clk_eg,,1424,231.6,235.0,240.1,8.6,80.0,pass,u_egress.accumulator_q[13][11]$_SDFFE_PP0P_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,slow,insertion,clk_pkt,,2067,213.5,220.7,228.6,228.6,420.0,pass,u_pcr.u_sync.sync_q[45]$_DFF_P_/CLK
+func,slow,skew,clk_pkt,,2067,213.5,220.7,228.6,15.1,80.0,pass,u_packetizer.rel_q[15]$_DFFE_PP_/CLK to u_pcr.u_sync.sync_q[45]$_DFF_P_/CLK
+func,slow,insertion,clk_stc,,133,235.9,238.2,245.2,245.2,,reported,u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
+func,slow,skew,clk_stc,,133,235.9,238.2,245.2,9.3,80.0,pass,u_stc.gray_q[12]$_DFF_P_/CLK to u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
+func,slow,sram_offset,clk_core,,9,189.9,233.6,257.7,39.3,80.0,pass,u_scheduler.u_context.u_macro/clk
+func,slow,sram_offset,clk_pkt,,4,223.4,224.7,226.5,5.8,80.0,pass,u_staging.g_sram[1].u_ram.u_macro/clk
+func,slow,crossing_data,clk_core,clk_pkt,1764,-42.6,,13.6,42.6,,reported,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[4]$_DFF_P_/CLK
+func,slow,crossing_scan,clk_core,clk_pkt,9,-33.3,,13.4,33.3,,reported,u_scheduler.pick_stream_q[2]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.fifo_q[0][47]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_core,clk_pkt,1773,-42.6,,13.6,42.6,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[4]$_DFF_P_/CLK
+func,slow,crossing_data,clk_pkt,clk_core,731,-16.5,,42.6,42.6,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.value_q[33]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_pkt,clk_core,12,-11.1,,38.2,38.2,,reported,u_staging.second_half_q$_DFF_P_/CLK to u_config.offset_value_q[39]$_DFFE_PP_/CLK
+func,slow,crossing_gate,clk_pkt,clk_core,40,-62.4,,-12.0,62.4,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
+func,slow,crossing_registers,clk_pkt,clk_core,743,-16.5,,42.6,42.6,80.0,pass,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.value_q[33]$_DFFE_PP_/CLK
+func,slow,crossing_data,clk_core,clk_eg,1837,-17.0,,29.5,29.5,,reported,u_config.rate_value_q[7]$_DFFE_PP_/CLK to u_egress.rate_q[9][7]$_SDFFE_PP0P_/CLK
+func,slow,crossing_scan,clk_core,clk_eg,10,-14.9,,29.3,29.3,,reported,u_config.rate_dirty_q[12]$_SDFF_PP0_/CLK to u_egress.accumulator_q[9][13]$_SDFFE_PP0P_/CLK
+func,slow,crossing_registers,clk_core,clk_eg,1847,-17.0,,29.5,29.5,80.0,pass,u_config.rate_value_q[7]$_DFFE_PP_/CLK to u_egress.rate_q[9][7]$_SDFFE_PP0P_/CLK
+func,slow,crossing_data,clk_eg,clk_core,1010,-33.2,,15.3,33.2,,reported,u_egress.underruns_q[14]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][30]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_eg,clk_core,6,-25.9,,12.3,25.9,,reported,u_egress.capture_q[25]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[45][11]$_DFF_P_/CLK
+func,slow,crossing_registers,clk_eg,clk_core,1016,-33.2,,15.3,33.2,80.0,pass,u_egress.underruns_q[14]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][30]$_DFFE_PP_/CLK
+func,slow,crossing_data,clk_pkt,clk_eg,6154,8.5,,25.1,25.1,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_egress.capture_q[50]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_pkt,clk_eg,1,11.8,,11.8,11.8,,reported,u_staging.port_discontinuity_q$_DFFE_PP_/CLK to u_egress.queue_q[15][14]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_pkt,clk_eg,6155,8.5,,25.1,25.1,80.0,pass,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_egress.capture_q[50]$_DFFE_PP_/CLK
+func,slow,crossing_data,clk_eg,clk_pkt,7203,-21.2,,-5.5,21.2,,reported,u_egress.due_open_q[11]$_SDFF_PP1_/CLK to u_packetizer.u_writer.stream_q[3]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_eg,clk_pkt,4,-22.8,,-10.8,22.8,,reported,u_egress.capture_q[0]$_DFFE_PP_/CLK to u_pcr.u_sync.sync_q[55]$_DFF_P_/CLK
+func,slow,crossing_registers,clk_eg,clk_pkt,7207,-22.8,,-5.5,22.8,80.0,pass,u_egress.capture_q[0]$_DFFE_PP_/CLK to u_pcr.u_sync.sync_q[55]$_DFF_P_/CLK
+func,typical,insertion,clk_core,,13531,142.2,174.4,206.6,206.6,350.0,pass,u_ingress.spill_q[132]$_DFF_P_/CLK
+func,typical,skew,clk_core,,13531,142.2,174.4,206.6,64.4,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.spill_q[132]$_DFF_P_/CLK
+func,typical,insertion,clk_eg,,1424,178.6,181.9,187.6,187.6,420.0,pass,u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,typical,skew,clk_eg,,1424,178.6,181.9,187.6,8.9,80.0,pass,u_egress.accumulator_q[13][11]$_SDFFE_PP0P_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,typical,insertion,clk_pkt,,2067,160.3,166.8,173.6,173.6,420.0,pass,u_pcr.u_sync.sync_q[45]$_DFF_P_/CLK
+func,typical,skew,clk_pkt,,2067,160.3,166.8,173.6,13.3,80.0,pass,u_packetizer.rel_q[15]$_DFFE_PP_/CLK to u_pcr.u_sync.sync_q[45]$_DFF_P_/CLK
+func,typical,insertion,clk_stc,,133,182.6,185.2,192.9,192.9,,reported,u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
+func,typical,skew,clk_stc,,133,182.6,185.2,192.9,10.3,80.0,pass,u_stc.gray_q[9]$_DFF_P_/CLK to u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
+func,typical,sram_offset,clk_core,,9,142.2,180.4,199.1,32.2,80.0,pass,u_scheduler.u_context.u_macro/clk
+func,typical,sram_offset,clk_pkt,,4,167.3,168.5,170.2,3.4,80.0,pass,u_staging.g_sram[1].u_ram.u_macro/clk
+func,typical,crossing_data,clk_core,clk_pkt,1764,-37.6,,11.3,37.6,,reported,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[4]$_DFF_P_/CLK
+func,typical,crossing_scan,clk_core,clk_pkt,9,-35.9,,10.2,35.9,,reported,u_scheduler.pick_stream_q[2]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.fifo_q[0][47]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_core,clk_pkt,1773,-37.6,,11.3,37.6,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[4]$_DFF_P_/CLK
+func,typical,crossing_data,clk_pkt,clk_core,731,-13.0,,37.4,37.4,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.value_q[33]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_pkt,clk_core,12,-9.0,,32.9,32.9,,reported,u_staging.second_half_q$_DFF_P_/CLK to u_config.offset_value_q[39]$_DFFE_PP_/CLK
+func,typical,crossing_gate,clk_pkt,clk_core,40,-45.2,,-1.8,45.2,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
+func,typical,crossing_registers,clk_pkt,clk_core,743,-13.0,,37.4,37.4,80.0,pass,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.value_q[33]$_DFFE_PP_/CLK
+func,typical,crossing_data,clk_core,clk_eg,1837,-18.9,,27.1,27.1,,reported,u_config.rate_value_q[6]$_DFFE_PP_/CLK to u_egress.rate_q[2][6]$_SDFFE_PP0P_/CLK
+func,typical,crossing_scan,clk_core,clk_eg,10,-16.6,,27.7,27.7,,reported,u_config.rate_dirty_q[12]$_SDFF_PP0_/CLK to u_egress.accumulator_q[9][13]$_SDFFE_PP0P_/CLK
+func,typical,crossing_registers,clk_core,clk_eg,1847,-18.9,,27.7,27.7,80.0,pass,u_clock_gen.div_sync_q$_DFF_P_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,typical,crossing_data,clk_eg,clk_core,1010,-31.9,,17.2,31.9,,reported,u_egress.underruns_q[14]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][30]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_eg,clk_core,6,-25.2,,14.2,25.2,,reported,u_egress.capture_q[25]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[45][11]$_DFF_P_/CLK
+func,typical,crossing_registers,clk_eg,clk_core,1016,-31.9,,17.2,31.9,80.0,pass,u_egress.underruns_q[14]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][30]$_DFFE_PP_/CLK
+func,typical,crossing_data,clk_pkt,clk_eg,6154,10.1,,26.2,26.2,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_egress.capture_q[50]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_pkt,clk_eg,1,13.5,,13.5,13.5,,reported,u_staging.port_discontinuity_q$_DFFE_PP_/CLK to u_egress.queue_q[15][14]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_pkt,clk_eg,6155,10.1,,26.2,26.2,80.0,pass,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_egress.capture_q[50]$_DFFE_PP_/CLK
+func,typical,crossing_data,clk_eg,clk_pkt,7203,-21.8,,-7.8,21.8,,reported,u_egress.due_open_q[11]$_SDFF_PP1_/CLK to u_packetizer.u_writer.stream_q[3]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_eg,clk_pkt,4,-22.4,,-12.0,22.4,,reported,u_egress.capture_q[0]$_DFFE_PP_/CLK to u_pcr.u_sync.sync_q[55]$_DFF_P_/CLK
+func,typical,crossing_registers,clk_eg,clk_pkt,7207,-22.4,,-7.8,22.4,80.0,pass,u_egress.capture_q[0]$_DFFE_PP_/CLK to u_pcr.u_sync.sync_q[55]$_DFF_P_/CLK
+func,fast,insertion,clk_core,,13531,116.8,145.5,173.9,173.9,350.0,pass,u_ingress.spill_q[132]$_DFF_P_/CLK
+func,fast,skew,clk_core,,13531,116.8,145.5,173.9,57.1,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.spill_q[132]$_DFF_P_/CLK
+func,fast,insertion,clk_eg,,1424,150.3,153.4,159.4,159.4,420.0,pass,u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,fast,skew,clk_eg,,1424,150.3,153.4,159.4,9.1,80.0,pass,u_egress.accumulator_q[13][11]$_SDFFE_PP0P_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,fast,insertion,clk_pkt,,2067,132.3,138.5,145.1,145.1,420.0,pass,u_packetizer.u_writer.unit_start_q$_DFFE_PP_/CLK
+func,fast,skew,clk_pkt,,2067,132.3,138.5,145.1,12.8,80.0,pass,u_packetizer.rel_q[15]$_DFFE_PP_/CLK to u_packetizer.u_writer.unit_start_q$_DFFE_PP_/CLK
+func,fast,insertion,clk_stc,,133,153.5,156.2,164.3,164.3,,reported,u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
+func,fast,skew,clk_stc,,133,153.5,156.2,164.3,10.8,80.0,pass,u_stc.gray_q[9]$_DFF_P_/CLK to u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
+func,fast,sram_offset,clk_core,,9,116.8,152.6,168.3,28.6,80.0,pass,u_scheduler.u_context.u_macro/clk
+func,fast,sram_offset,clk_pkt,,4,137.7,138.9,140.5,2.0,80.0,pass,u_staging.g_sram[1].u_ram.u_macro/clk
+func,fast,crossing_data,clk_core,clk_pkt,1764,-35.0,,10.2,35.0,,reported,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[79]$_DFF_P_/CLK
+func,fast,crossing_scan,clk_core,clk_pkt,9,-37.4,,9.4,37.4,,reported,u_scheduler.pick_stream_q[2]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.fifo_q[0][47]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_core,clk_pkt,1773,-37.4,,10.2,37.4,80.0,pass,u_scheduler.pick_stream_q[2]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.fifo_q[0][47]$_DFFE_PP_/CLK
+func,fast,crossing_data,clk_pkt,clk_core,731,-11.4,,34.6,34.6,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.value_q[33]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_pkt,clk_core,12,-8.2,,34.7,34.7,,reported,u_staging.second_half_q$_DFF_P_/CLK to u_config.offset_value_q[39]$_DFFE_PP_/CLK
+func,fast,crossing_gate,clk_pkt,clk_core,40,-36.8,,4.0,36.8,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
+func,fast,crossing_registers,clk_pkt,clk_core,743,-11.4,,34.7,34.7,80.0,pass,u_staging.pcr_q[8][0]$_DFFE_PP_/CLK to u_scheduler.due_head_q[2]$_SDFF_PP0_/CLK
+func,fast,crossing_data,clk_core,clk_eg,1837,-20.7,,25.3,25.3,,reported,u_config.rate_value_q[6]$_DFFE_PP_/CLK to u_egress.rate_q[2][6]$_SDFFE_PP0P_/CLK
+func,fast,crossing_scan,clk_core,clk_eg,10,-18.1,,26.2,26.2,,reported,u_config.rate_dirty_q[12]$_SDFF_PP0_/CLK to u_egress.accumulator_q[9][13]$_SDFFE_PP0P_/CLK
+func,fast,crossing_registers,clk_core,clk_eg,1847,-20.7,,26.2,26.2,80.0,pass,u_clock_gen.div_sync_q$_DFF_P_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,fast,crossing_data,clk_eg,clk_core,1010,-30.6,,19.0,30.6,,reported,u_egress.underruns_q[14]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][30]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_eg,clk_core,6,-24.7,,15.9,24.7,,reported,u_egress.capture_q[25]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[45][11]$_DFF_P_/CLK
+func,fast,crossing_registers,clk_eg,clk_core,1016,-30.6,,19.0,30.6,80.0,pass,u_egress.underruns_q[14]$_SDFFE_PP0P_/CLK to u_config.reply_fifo_q[2][30]$_DFFE_PP_/CLK
+func,fast,crossing_data,clk_pkt,clk_eg,6154,10.1,,26.4,26.4,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_egress.capture_q[50]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_pkt,clk_eg,1,13.6,,13.6,13.6,,reported,u_staging.port_discontinuity_q$_DFFE_PP_/CLK to u_egress.queue_q[15][14]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_pkt,clk_eg,6155,10.1,,26.4,26.4,80.0,pass,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_egress.capture_q[50]$_DFFE_PP_/CLK
+func,fast,crossing_data,clk_eg,clk_pkt,7203,-21.7,,-8.0,21.7,,reported,u_egress.due_open_q[11]$_SDFF_PP1_/CLK to u_packetizer.u_writer.stream_q[3]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_eg,clk_pkt,4,-21.2,,-11.7,21.2,,reported,u_egress.capture_q[0]$_DFFE_PP_/CLK to u_pcr.u_sync.sync_q[55]$_DFF_P_/CLK
+func,fast,crossing_registers,clk_eg,clk_pkt,7207,-21.7,,-8.0,21.7,80.0,pass,u_egress.due_open_q[11]$_SDFF_PP1_/CLK to u_packetizer.u_writer.stream_q[3]$_DFFE_PP_/CLK
+shift,slow,insertion,clk_core,,17155,189.9,228.6,267.2,267.2,350.0,pass,u_ingress.spill_q[132]$_DFF_P_/CLK
+shift,slow,skew,clk_core,,17155,189.9,228.6,267.2,77.3,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.spill_q[132]$_DFF_P_/CLK
+shift,slow,sram_offset,clk_core,,13,189.9,230.9,257.7,38.7,80.0,pass,u_scheduler.u_context.u_macro/clk
+shift,typical,insertion,clk_core,,17155,142.2,174.0,206.6,206.6,350.0,pass,u_ingress.spill_q[132]$_DFF_P_/CLK
+shift,typical,skew,clk_core,,17155,142.2,174.0,206.6,64.4,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.spill_q[132]$_DFF_P_/CLK
+shift,typical,sram_offset,clk_core,,13,142.2,176.7,199.1,31.8,80.0,pass,u_scheduler.u_context.u_macro/clk
+shift,fast,insertion,clk_core,,17155,116.8,145.3,173.9,173.9,350.0,pass,u_ingress.spill_q[132]$_DFF_P_/CLK
+shift,fast,skew,clk_core,,17155,116.8,145.3,173.9,57.1,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.spill_q[132]$_DFF_P_/CLK
+shift,fast,sram_offset,clk_core,,13,116.8,148.4,168.3,28.4,80.0,pass,u_scheduler.u_context.u_macro/clk

@@ -1,97 +1,97 @@
 mode,corner,figure,clock_or_launch,capture,count,min_ps,mean_ps,max_ps,judged_ps,limit_ps,result,where
-func,slow,insertion,clk_core,,16459,220.9,241.8,294.1,294.1,350.0,pass,u_ingress.segment_au_end_q$_DFF_P_/CLK
-func,slow,skew,clk_core,,16459,220.9,241.8,294.1,73.2,80.0,pass,u_scheduler.u_pick_tree.group_select_q[24]$_DFF_P_/CLK to u_ingress.segment_au_end_q$_DFF_P_/CLK
-func,slow,insertion,clk_eg,,1418,248.4,251.6,255.7,255.7,420.0,pass,u_egress.underruns_q[8]$_DFFE_PP_/CLK
-func,slow,skew,clk_eg,,1418,248.4,251.6,255.7,7.4,80.0,pass,u_egress.reply_taken_q$_DFF_P_/CLK to u_egress.underruns_q[8]$_DFFE_PP_/CLK
-func,slow,insertion,clk_pkt,,2083,233.1,239.0,246.1,246.1,420.0,pass,u_pcr.mirror_ext_q[5]$_DFFE_PP_/CLK
-func,slow,skew,clk_pkt,,2083,233.1,239.0,246.1,13.0,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_pcr.mirror_ext_q[5]$_DFFE_PP_/CLK
-func,slow,insertion,clk_stc,,133,243.5,245.2,250.2,250.2,,reported,u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
-func,slow,skew,clk_stc,,133,243.5,245.2,250.2,6.7,80.0,pass,u_stc.count_q[44]$_DFF_P_/CLK to u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
-func,slow,sram_offset,clk_core,,9,233.3,248.1,271.3,29.4,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk
-func,slow,sram_offset,clk_pkt,,4,239.0,240.7,243.8,4.9,80.0,pass,u_staging.g_sram[3].u_ram.u_macro/clk
-func,slow,crossing_data,clk_core,clk_pkt,1780,-37.4,,7.4,37.4,,reported,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[116]$_DFF_P_/CLK
-func,slow,crossing_scan,clk_core,clk_pkt,15,-31.8,,10.3,31.8,,reported,u_ingress.out_q[30]$_DFF_P_/CLK to u_packetizer.u_writer.rotate_data_q[3]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_core,clk_pkt,1795,-37.4,,10.3,37.4,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[116]$_DFF_P_/CLK
-func,slow,crossing_data,clk_pkt,clk_core,731,-11.1,,51.5,51.5,,reported,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.seg_q[11]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_pkt,clk_core,15,-14.4,,33.8,33.8,,reported,u_rst_pkt.u_sync.sync_q$_DFF_P_/CLK to u_config.staging_q[6]$_SDFFE_PP0P_/CLK
-func,slow,crossing_gate,clk_pkt,clk_core,40,-62.6,,-20.1,62.6,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
-func,slow,crossing_registers,clk_pkt,clk_core,746,-14.4,,51.5,51.5,80.0,pass,u_packetizer.rel_q[33]$_DFFE_PP_/CLK to u_ingress.release_program_q[0]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_core,clk_eg,1837,-23.4,,13.0,23.4,,reported,u_rst_core.rst_q[0]$_DFF_P_/CLK to u_egress.due_valid_q$_SDFF_PP0_/CLK
-func,slow,crossing_scan,clk_core,clk_eg,9,-7.1,,23.8,23.8,,reported,u_scheduler.u_job_queue.g_entry[20].entry[33]$_DFF_P_/CLK to u_egress.capture_q[36]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_core,clk_eg,1846,-23.4,,23.8,23.8,80.0,pass,u_scheduler.remainder_ring_q[6][8]$_DFF_P_/CLK to u_egress.capture_q[175]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_eg,clk_core,1025,-10.7,,25.7,25.7,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[39]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_eg,clk_core,9,-24.0,,7.3,24.0,,reported,u_egress.capture_q[244]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[4][8]$_DFF_P_/CLK
-func,slow,crossing_registers,clk_eg,clk_core,1034,-24.0,,25.7,25.7,80.0,pass,u_egress.reply_taken_q$_DFF_P_/CLK to u_config.cfg_ready_q$_SDFF_PP0_/CLK
-func,slow,crossing_data,clk_pkt,clk_eg,6180,5.1,,22.6,22.6,,reported,u_staging.g_sram[3].u_ram.u_macro/clk to u_egress.capture_q[192]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_pkt,clk_eg,3,13.1,,17.1,17.1,,reported,u_staging.full_q[12][0]$_DFFE_PP_/CLK to u_egress.slot_q[2]$_DFF_P_/CLK
-func,slow,crossing_registers,clk_pkt,clk_eg,6183,5.1,,22.6,22.6,80.0,pass,u_staging.g_sram[3].u_ram.u_macro/clk to u_egress.capture_q[192]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_eg,clk_pkt,7203,-19.2,,-5.3,19.2,,reported,u_egress.due_open_q[8]$_DFF_P_/CLK to u_packetizer.u_writer.stream_q[1]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_eg,clk_pkt,3,-17.6,,-14.4,17.6,,reported,u_egress.job_count_q[4][1]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.fifo_q[1][34]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_eg,clk_pkt,7206,-19.2,,-5.3,19.2,80.0,pass,u_egress.due_open_q[8]$_DFF_P_/CLK to u_packetizer.u_writer.stream_q[1]$_DFFE_PP_/CLK
-func,typical,insertion,clk_core,,16459,169.5,185.2,230.0,230.0,350.0,pass,u_ingress.segment_au_end_q$_DFF_P_/CLK
-func,typical,skew,clk_core,,16459,169.5,185.2,230.0,60.5,80.0,pass,u_scheduler.g_program[54].state_q[5]$_SDFF_PP0_/CLK to u_ingress.segment_au_end_q$_DFF_P_/CLK
-func,typical,insertion,clk_eg,,1418,190.9,194.4,198.1,198.1,420.0,pass,u_egress.underruns_q[8]$_DFFE_PP_/CLK
-func,typical,skew,clk_eg,,1418,190.9,194.4,198.1,7.3,80.0,pass,u_egress.reply_taken_q$_DFF_P_/CLK to u_egress.underruns_q[8]$_DFFE_PP_/CLK
-func,typical,insertion,clk_pkt,,2083,175.1,180.8,187.1,187.1,420.0,pass,u_pcr.mirror_ext_q[5]$_DFFE_PP_/CLK
-func,typical,skew,clk_pkt,,2083,175.1,180.8,187.1,12.1,80.0,pass,u_packetizer.pts_q[9]$_DFFE_PP_/CLK to u_pcr.mirror_ext_q[5]$_DFFE_PP_/CLK
-func,typical,insertion,clk_stc,,133,189.4,191.2,197.3,197.3,,reported,u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
-func,typical,skew,clk_stc,,133,189.4,191.2,197.3,7.9,80.0,pass,u_stc.count_q[44]$_DFF_P_/CLK to u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
-func,typical,sram_offset,clk_core,,9,181.2,193.6,211.4,26.2,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk
-func,typical,sram_offset,clk_pkt,,4,179.9,181.1,182.9,2.1,80.0,pass,u_staging.g_sram[3].u_ram.u_macro/clk
-func,typical,crossing_data,clk_core,clk_pkt,1780,-35.7,,1.9,35.7,,reported,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[116]$_DFF_P_/CLK
-func,typical,crossing_scan,clk_core,clk_pkt,15,-28.3,,8.1,28.3,,reported,u_ingress.out_q[30]$_DFF_P_/CLK to u_packetizer.u_writer.rotate_data_q[3]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_core,clk_pkt,1795,-35.7,,8.1,35.7,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[116]$_DFF_P_/CLK
-func,typical,crossing_data,clk_pkt,clk_core,731,-5.3,,45.8,45.8,,reported,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.seg_q[11]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_pkt,clk_core,15,-8.4,,29.3,29.3,,reported,u_rst_pkt.u_sync.sync_q$_DFF_P_/CLK to u_config.staging_q[6]$_SDFFE_PP0P_/CLK
-func,typical,crossing_gate,clk_pkt,clk_core,40,-44.0,,-6.1,44.0,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
-func,typical,crossing_registers,clk_pkt,clk_core,746,-8.4,,45.8,45.8,80.0,pass,u_packetizer.rel_q[33]$_DFFE_PP_/CLK to u_ingress.release_program_q[0]$_DFFE_PP_/CLK
-func,typical,crossing_data,clk_core,clk_eg,1837,-18.0,,13.5,18.0,,reported,u_rst_core.rst_q[0]$_DFF_P_/CLK to u_egress.due_valid_q$_SDFF_PP0_/CLK
-func,typical,crossing_scan,clk_core,clk_eg,9,-1.3,,21.4,21.4,,reported,u_scheduler.u_job_queue.g_entry[9].entry[36]$_DFF_P_/CLK to u_egress.capture_q[3]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_core,clk_eg,1846,-18.0,,21.4,21.4,80.0,pass,u_scheduler.remainder_ring_q[6][8]$_DFF_P_/CLK to u_egress.capture_q[175]$_DFFE_PP_/CLK
-func,typical,crossing_data,clk_eg,clk_core,1025,-10.8,,20.7,20.7,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[39]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_eg,clk_core,9,-22.6,,1.4,22.6,,reported,u_egress.capture_q[92]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[63][8]$_DFF_P_/CLK
-func,typical,crossing_registers,clk_eg,clk_core,1034,-22.6,,20.7,22.6,80.0,pass,u_egress.capture_q[92]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[63][8]$_DFF_P_/CLK
-func,typical,crossing_data,clk_pkt,clk_eg,6180,6.9,,22.4,22.4,,reported,u_pcr.pcr_base_q[31]$_DFF_P_/CLK to u_egress.capture_q[54]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_pkt,clk_eg,3,13.2,,16.8,16.8,,reported,u_staging.full_q[12][0]$_DFFE_PP_/CLK to u_egress.slot_q[2]$_DFF_P_/CLK
-func,typical,crossing_registers,clk_pkt,clk_eg,6183,6.9,,22.4,22.4,80.0,pass,u_pcr.pcr_base_q[31]$_DFF_P_/CLK to u_egress.capture_q[54]$_DFFE_PP_/CLK
-func,typical,crossing_data,clk_eg,clk_pkt,7203,-18.2,,-7.3,18.2,,reported,u_egress.due_open_q[8]$_DFF_P_/CLK to u_packetizer.u_writer.stream_q[1]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_eg,clk_pkt,3,-18.8,,-14.4,18.8,,reported,u_egress.job_count_q[4][1]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.fifo_q[1][34]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_eg,clk_pkt,7206,-18.8,,-7.3,18.8,80.0,pass,u_egress.job_count_q[4][1]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.fifo_q[1][34]$_DFFE_PP_/CLK
-func,fast,insertion,clk_core,,16459,139.9,155.5,197.3,197.3,350.0,pass,u_ingress.segment_au_end_q$_DFF_P_/CLK
-func,fast,skew,clk_core,,16459,139.9,155.5,197.3,57.4,80.0,pass,u_scheduler.g_program[47].state_q[37]$_SDFF_PP0_/CLK to u_ingress.segment_au_end_q$_DFF_P_/CLK
-func,fast,insertion,clk_eg,,1418,159.9,163.7,167.3,167.3,420.0,pass,u_egress.underruns_q[8]$_DFFE_PP_/CLK
-func,fast,skew,clk_eg,,1418,159.9,163.7,167.3,7.3,80.0,pass,u_egress.reply_taken_q$_DFF_P_/CLK to u_egress.underruns_q[8]$_DFFE_PP_/CLK
-func,fast,insertion,clk_pkt,,2083,144.6,150.6,156.5,156.5,420.0,pass,u_pcr.mirror_ext_q[5]$_DFFE_PP_/CLK
-func,fast,skew,clk_pkt,,2083,144.6,150.6,156.5,11.9,80.0,pass,u_packetizer.u_writer.fifo_q[1][63]$_DFFE_PP_/CLK to u_pcr.mirror_ext_q[5]$_DFFE_PP_/CLK
-func,fast,insertion,clk_stc,,133,159.8,161.6,168.3,168.3,,reported,u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
-func,fast,skew,clk_stc,,133,159.8,161.6,168.3,8.5,80.0,pass,u_stc.count_q[44]$_DFF_P_/CLK to u_rst_stc.u_sync.meta_q$_DFF_P_/CLK
-func,fast,sram_offset,clk_core,,9,151.1,165.3,180.4,24.9,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk
-func,fast,sram_offset,clk_pkt,,4,148.8,149.6,150.4,1.8,80.0,pass,u_staging.g_sram[0].u_ram.u_macro/clk
-func,fast,crossing_data,clk_core,clk_pkt,1780,-35.1,,1.0,35.1,,reported,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[116]$_DFF_P_/CLK
-func,fast,crossing_scan,clk_core,clk_pkt,15,-25.3,,7.1,25.3,,reported,u_ingress.out_q[30]$_DFF_P_/CLK to u_packetizer.u_writer.rotate_data_q[3]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_core,clk_pkt,1795,-35.1,,7.1,35.1,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk to u_packetizer.capture_q[116]$_DFF_P_/CLK
-func,fast,crossing_data,clk_pkt,clk_core,731,-3.2,,43.5,43.5,,reported,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.seg_q[3]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_pkt,clk_core,15,-5.5,,27.4,27.4,,reported,u_rst_pkt.u_sync.sync_q$_DFF_P_/CLK to u_config.staging_q[6]$_SDFFE_PP0P_/CLK
-func,fast,crossing_gate,clk_pkt,clk_core,40,-34.7,,1.8,34.7,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
-func,fast,crossing_registers,clk_pkt,clk_core,746,-5.5,,43.5,43.5,80.0,pass,u_packetizer.rel_q[33]$_DFFE_PP_/CLK to u_ingress.release_program_q[0]$_DFFE_PP_/CLK
-func,fast,crossing_data,clk_core,clk_eg,1837,-16.9,,13.1,16.9,,reported,u_rst_core.rst_q[0]$_DFF_P_/CLK to u_egress.due_valid_q$_SDFF_PP0_/CLK
-func,fast,crossing_scan,clk_core,clk_eg,9,0.8,,19.5,19.5,,reported,u_scheduler.u_job_queue.g_entry[9].entry[36]$_DFF_P_/CLK to u_egress.capture_q[3]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_core,clk_eg,1846,-16.9,,19.5,19.5,80.0,pass,u_scheduler.remainder_ring_q[0][21]$_DFF_P_/CLK to u_egress.capture_q[25]$_DFFE_PP_/CLK
-func,fast,crossing_data,clk_eg,clk_core,1025,-10.1,,19.9,19.9,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[39]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_eg,clk_core,9,-21.9,,-0.8,21.9,,reported,u_egress.capture_q[92]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[63][8]$_DFF_P_/CLK
-func,fast,crossing_registers,clk_eg,clk_core,1034,-21.9,,19.9,21.9,80.0,pass,u_egress.capture_q[92]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[63][8]$_DFF_P_/CLK
-func,fast,crossing_data,clk_pkt,clk_eg,6180,6.7,,21.3,21.3,,reported,u_pcr.pcr_base_q[31]$_DFF_P_/CLK to u_egress.capture_q[54]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_pkt,clk_eg,3,12.2,,15.8,15.8,,reported,u_staging.full_q[12][0]$_DFFE_PP_/CLK to u_egress.slot_q[2]$_DFF_P_/CLK
-func,fast,crossing_registers,clk_pkt,clk_eg,6183,6.7,,21.3,21.3,80.0,pass,u_pcr.pcr_base_q[31]$_DFF_P_/CLK to u_egress.capture_q[54]$_DFFE_PP_/CLK
-func,fast,crossing_data,clk_eg,clk_pkt,7203,-17.2,,-7.1,17.2,,reported,u_egress.due_open_q[8]$_DFF_P_/CLK to u_packetizer.u_writer.previous_q[125]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_eg,clk_pkt,3,-18.7,,-13.3,18.7,,reported,u_egress.job_count_q[4][1]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.fifo_q[1][34]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_eg,clk_pkt,7206,-18.7,,-7.1,18.7,80.0,pass,u_egress.job_count_q[4][1]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.fifo_q[1][34]$_DFFE_PP_/CLK
-shift,slow,insertion,clk_core,,20093,220.9,242.1,294.1,294.1,350.0,pass,u_ingress.segment_au_end_q$_DFF_P_/CLK
-shift,slow,skew,clk_core,,20093,220.9,242.1,294.1,73.2,80.0,pass,u_scheduler.u_pick_tree.group_select_q[24]$_DFF_P_/CLK to u_ingress.segment_au_end_q$_DFF_P_/CLK
-shift,slow,sram_offset,clk_core,,13,233.3,245.8,271.3,29.1,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk
-shift,typical,insertion,clk_core,,20093,169.5,185.3,230.0,230.0,350.0,pass,u_ingress.segment_au_end_q$_DFF_P_/CLK
-shift,typical,skew,clk_core,,20093,169.5,185.3,230.0,60.5,80.0,pass,u_scheduler.g_program[54].state_q[5]$_SDFF_PP0_/CLK to u_ingress.segment_au_end_q$_DFF_P_/CLK
-shift,typical,sram_offset,clk_core,,13,179.9,189.8,211.4,26.1,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk
-shift,fast,insertion,clk_core,,20093,139.9,155.5,197.3,197.3,350.0,pass,u_ingress.segment_au_end_q$_DFF_P_/CLK
-shift,fast,skew,clk_core,,20093,139.9,155.5,197.3,57.4,80.0,pass,u_scheduler.g_program[47].state_q[37]$_SDFF_PP0_/CLK to u_ingress.segment_au_end_q$_DFF_P_/CLK
-shift,fast,sram_offset,clk_core,,13,148.8,160.5,180.4,24.9,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk
+func,slow,insertion,clk_core,,16459,208.9,234.4,279.2,279.2,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
+func,slow,skew,clk_core,,16459,208.9,234.4,279.2,70.3,80.0,pass,u_config.offset_value_q[53]$_DFFE_PP_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
+func,slow,insertion,clk_eg,,1424,201.8,207.3,216.7,216.7,420.0,pass,u_rst_eg.rst_q[1]$_DFF_P_/CLK
+func,slow,skew,clk_eg,,1424,201.8,207.3,216.7,15.0,80.0,pass,u_rst_eg.u_sync.meta_q$_DFF_P_/CLK to u_rst_eg.rst_q[1]$_DFF_P_/CLK
+func,slow,insertion,clk_pkt,,2083,211.4,222.6,236.6,236.6,420.0,pass,u_pcr.prefix_q[43]$_DFF_P_/CLK
+func,slow,skew,clk_pkt,,2083,211.4,222.6,236.6,25.2,80.0,pass,u_packetizer.rel_q[17]$_DFFE_PP_/CLK to u_pcr.prefix_q[43]$_DFF_P_/CLK
+func,slow,insertion,clk_stc,,133,240.5,243.6,245.2,245.2,,reported,u_stc.gray_q[53]$_DFF_P_/CLK
+func,slow,skew,clk_stc,,133,240.5,243.6,245.2,4.7,80.0,pass,u_stc.gray_q[39]$_DFF_P_/CLK to u_stc.gray_q[53]$_DFF_P_/CLK
+func,slow,sram_offset,clk_core,,9,215.7,236.2,251.1,18.7,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk
+func,slow,sram_offset,clk_pkt,,4,211.5,212.1,213.1,11.1,80.0,pass,u_staging.g_sram[1].u_ram.u_macro/clk
+func,slow,crossing_data,clk_core,clk_pkt,1780,-39.5,,25.8,39.5,,reported,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
+func,slow,crossing_scan,clk_core,clk_pkt,19,-44.9,,17.2,44.9,,reported,u_ingress.out_q[77]$_DFF_P_/CLK to u_pcr.state_q[2]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_core,clk_pkt,1799,-44.9,,25.8,44.9,80.0,pass,u_ingress.out_q[77]$_DFF_P_/CLK to u_pcr.state_q[2]$_DFFE_PP_/CLK
+func,slow,crossing_data,clk_pkt,clk_core,731,-8.7,,35.7,35.7,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.value_q[33]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_pkt,clk_core,21,-22.9,,43.7,43.7,,reported,u_pcr.count_q[59]$_DFF_P_/CLK to u_config.offset_hold_q[57]$_DFFE_PP_/CLK
+func,slow,crossing_gate,clk_pkt,clk_core,40,-58.0,,-24.0,58.0,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ring.gen_ram[0].u_ram.u_gate.u_icg/CLK
+func,slow,crossing_registers,clk_pkt,clk_core,752,-22.9,,43.7,43.7,80.0,pass,u_pcr.count_q[59]$_DFF_P_/CLK to u_config.offset_hold_q[57]$_DFFE_PP_/CLK
+func,slow,crossing_data,clk_core,clk_eg,1837,-21.7,,-3.6,21.7,,reported,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,slow,crossing_scan,clk_core,clk_eg,9,-19.1,,-2.7,19.1,,reported,u_config.reply_fifo_q[2][14]$_DFFE_PP_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,slow,crossing_registers,clk_core,clk_eg,1846,-21.7,,-2.7,21.7,80.0,pass,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,slow,crossing_data,clk_eg,clk_core,1025,-2.1,,21.1,21.1,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[159]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_eg,clk_core,7,2.3,,59.7,59.7,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[113]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_eg,clk_core,1032,-2.1,,59.7,59.7,80.0,pass,u_egress.queue_q[11][12]$_DFFE_PP_/CLK to u_scheduler.u_job_queue.g_entry[7].entry[40]$_DFF_P_/CLK
+func,slow,crossing_data,clk_pkt,clk_eg,6186,-25.9,,5.1,25.9,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[14]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_pkt,clk_eg,4,-12.9,,-9.4,12.9,,reported,u_staging.full_q[1][0]$_DFFE_PP_/CLK to u_egress.due_open_q[1]$_DFF_P_/CLK
+func,slow,crossing_registers,clk_pkt,clk_eg,6190,-25.9,,5.1,25.9,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[14]$_DFFE_PP_/CLK
+func,slow,crossing_data,clk_eg,clk_pkt,7203,7.3,,25.5,25.5,,reported,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_eg,clk_pkt,6,8.4,,18.1,18.1,,reported,u_egress.sent_program_q[3]$_DFFE_PP_/CLK to u_staging.sent_program_q[5]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_eg,clk_pkt,7209,7.3,,25.5,25.5,80.0,pass,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
+func,typical,insertion,clk_core,,16459,160.1,179.4,214.6,214.6,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
+func,typical,skew,clk_core,,16459,160.1,179.4,214.6,54.6,80.0,pass,u_config.offset_value_q[53]$_DFFE_PP_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
+func,typical,insertion,clk_eg,,1424,152.5,156.4,165.1,165.1,420.0,pass,u_rst_eg.rst_q[1]$_DFF_P_/CLK
+func,typical,skew,clk_eg,,1424,152.5,156.4,165.1,12.6,80.0,pass,u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK to u_rst_eg.rst_q[1]$_DFF_P_/CLK
+func,typical,insertion,clk_pkt,,2083,156.9,168.3,182.2,182.2,420.0,pass,u_pcr.prefix_q[43]$_DFF_P_/CLK
+func,typical,skew,clk_pkt,,2083,156.9,168.3,182.2,25.3,80.0,pass,u_packetizer.rel_q[17]$_DFFE_PP_/CLK to u_pcr.prefix_q[43]$_DFF_P_/CLK
+func,typical,insertion,clk_stc,,133,185.1,188.5,190.2,190.2,,reported,u_stc.gray_q[53]$_DFF_P_/CLK
+func,typical,skew,clk_stc,,133,185.1,188.5,190.2,5.1,80.0,pass,u_stc.gray_q[39]$_DFF_P_/CLK to u_stc.gray_q[53]$_DFF_P_/CLK
+func,typical,sram_offset,clk_core,,9,164.1,186.5,201.3,21.8,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk
+func,typical,sram_offset,clk_pkt,,4,157.9,158.6,159.6,10.4,80.0,pass,u_staging.g_sram[1].u_ram.u_macro/clk
+func,typical,crossing_data,clk_core,clk_pkt,1780,-44.2,,20.4,44.2,,reported,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
+func,typical,crossing_scan,clk_core,clk_pkt,19,-39.3,,13.7,39.3,,reported,u_ingress.out_q[23]$_DFF_P_/CLK to u_packetizer.u_writer.rotate_data_q[51]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_core,clk_pkt,1799,-44.2,,20.4,44.2,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
+func,typical,crossing_data,clk_pkt,clk_core,731,-8.2,,40.1,40.1,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_scheduler.u_job_queue.offer_q[1]$_SDFFE_PP0P_/CLK
+func,typical,crossing_scan,clk_pkt,clk_core,21,-18.0,,38.1,38.1,,reported,u_pcr.count_q[59]$_DFF_P_/CLK to u_config.offset_hold_q[57]$_DFFE_PP_/CLK
+func,typical,crossing_gate,clk_pkt,clk_core,40,-37.9,,-3.0,37.9,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
+func,typical,crossing_registers,clk_pkt,clk_core,752,-18.0,,40.1,40.1,80.0,pass,u_packetizer.ring_rd_addr_q[1]$_DFFE_PP_/CLK to u_ring.gen_ram[4].u_ram.u_macro/clk
+func,typical,crossing_data,clk_core,clk_eg,1837,-18.9,,-4.3,18.9,,reported,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,typical,crossing_scan,clk_core,clk_eg,9,-16.9,,-3.7,16.9,,reported,u_config.reply_fifo_q[2][14]$_DFFE_PP_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,typical,crossing_registers,clk_core,clk_eg,1846,-18.9,,-3.7,18.9,80.0,pass,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,typical,crossing_data,clk_eg,clk_core,1025,-1.0,,18.7,18.7,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[159]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_eg,clk_core,7,3.6,,51.6,51.6,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[113]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_eg,clk_core,1032,-1.0,,51.6,51.6,80.0,pass,u_egress.queue_q[11][12]$_DFFE_PP_/CLK to u_scheduler.u_job_queue.g_entry[7].entry[40]$_DFF_P_/CLK
+func,typical,crossing_data,clk_pkt,clk_eg,6186,-21.1,,6.8,21.1,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,typical,crossing_scan,clk_pkt,clk_eg,4,-9.9,,-6.7,9.9,,reported,u_staging.full_q[1][0]$_DFFE_PP_/CLK to u_egress.due_open_q[1]$_DFF_P_/CLK
+func,typical,crossing_registers,clk_pkt,clk_eg,6190,-21.1,,6.8,21.1,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,typical,crossing_data,clk_eg,clk_pkt,7203,4.2,,21.2,21.2,,reported,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_eg,clk_pkt,6,5.4,,14.8,14.8,,reported,u_egress.sent_program_q[3]$_DFFE_PP_/CLK to u_staging.sent_program_q[5]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_eg,clk_pkt,7209,4.2,,21.2,21.2,80.0,pass,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
+func,fast,insertion,clk_core,,16459,132.8,150.5,180.1,180.1,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
+func,fast,skew,clk_core,,16459,132.8,150.5,180.1,47.3,80.0,pass,u_scheduler.g_program[32].state_q[63]$_SDFF_PP0_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
+func,fast,insertion,clk_eg,,1424,126.0,129.7,137.9,137.9,420.0,pass,u_rst_eg.rst_q[1]$_DFF_P_/CLK
+func,fast,skew,clk_eg,,1424,126.0,129.7,137.9,11.9,80.0,pass,u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK to u_rst_eg.rst_q[1]$_DFF_P_/CLK
+func,fast,insertion,clk_pkt,,2083,127.7,139.7,153.8,153.8,420.0,pass,u_pcr.prefix_q[43]$_DFF_P_/CLK
+func,fast,skew,clk_pkt,,2083,127.7,139.7,153.8,26.1,80.0,pass,u_packetizer.rel_q[17]$_DFFE_PP_/CLK to u_pcr.prefix_q[43]$_DFF_P_/CLK
+func,fast,insertion,clk_stc,,133,155.1,158.4,160.1,160.1,,reported,u_stc.gray_q[53]$_DFF_P_/CLK
+func,fast,skew,clk_stc,,133,155.1,158.4,160.1,5.1,80.0,pass,u_stc.gray_q[39]$_DFF_P_/CLK to u_stc.gray_q[53]$_DFF_P_/CLK
+func,fast,sram_offset,clk_core,,9,136.0,161.1,176.5,26.0,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk
+func,fast,sram_offset,clk_pkt,,4,129.5,130.2,131.2,10.3,80.0,pass,u_staging.g_sram[1].u_ram.u_macro/clk
+func,fast,crossing_data,clk_core,clk_pkt,1780,-48.7,,17.8,48.7,,reported,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
+func,fast,crossing_scan,clk_core,clk_pkt,19,-37.0,,12.1,37.0,,reported,u_scheduler.u_job_queue.g_entry[22].entry[35]$_DFF_P_/CLK to u_staging.full_q[2][1]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_core,clk_pkt,1799,-48.7,,17.8,48.7,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
+func,fast,crossing_data,clk_pkt,clk_core,731,-7.3,,44.4,44.4,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_scheduler.u_job_queue.offer_q[1]$_SDFFE_PP0P_/CLK
+func,fast,crossing_scan,clk_pkt,clk_core,21,-15.8,,34.1,34.1,,reported,u_pcr.prefix_q[43]$_DFF_P_/CLK to u_config.staging_q[169]$_SDFFE_PP0P_/CLK
+func,fast,crossing_gate,clk_pkt,clk_core,40,-28.6,,10.2,28.6,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
+func,fast,crossing_registers,clk_pkt,clk_core,752,-15.8,,44.4,44.4,80.0,pass,u_packetizer.ring_rd_addr_q[1]$_DFFE_PP_/CLK to u_ring.gen_ram[4].u_ram.u_macro/clk
+func,fast,crossing_data,clk_core,clk_eg,1837,-18.0,,-4.6,18.0,,reported,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,fast,crossing_scan,clk_core,clk_eg,9,-16.1,,-3.9,16.1,,reported,u_config.reply_fifo_q[2][14]$_DFFE_PP_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
+func,fast,crossing_registers,clk_core,clk_eg,1846,-18.0,,-3.9,18.0,80.0,pass,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,fast,crossing_data,clk_eg,clk_core,1025,-0.2,,18.0,18.0,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[159]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_eg,clk_core,7,4.4,,47.5,47.5,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[113]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_eg,clk_core,1032,-0.2,,47.5,47.5,80.0,pass,u_egress.queue_q[11][12]$_DFFE_PP_/CLK to u_scheduler.u_job_queue.g_entry[7].entry[40]$_DFF_P_/CLK
+func,fast,crossing_data,clk_pkt,clk_eg,6186,-19.2,,8.0,19.2,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,fast,crossing_scan,clk_pkt,clk_eg,4,-7.9,,-5.1,7.9,,reported,u_staging.full_q[1][0]$_DFFE_PP_/CLK to u_egress.due_open_q[1]$_DFF_P_/CLK
+func,fast,crossing_registers,clk_pkt,clk_eg,6190,-19.2,,8.0,19.2,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
+func,fast,crossing_data,clk_eg,clk_pkt,7203,2.2,,19.1,19.1,,reported,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_eg,clk_pkt,6,3.4,,12.9,12.9,,reported,u_egress.sent_program_q[3]$_DFFE_PP_/CLK to u_staging.sent_program_q[5]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_eg,clk_pkt,7209,2.2,,19.1,19.1,80.0,pass,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
+shift,slow,insertion,clk_core,,20099,201.8,231.2,279.2,279.2,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
+shift,slow,skew,clk_core,,20099,201.8,231.2,279.2,77.4,80.0,pass,u_rst_eg.u_sync.meta_q$_DFF_P_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
+shift,slow,sram_offset,clk_core,,13,211.5,228.8,251.1,19.9,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk
+shift,typical,insertion,clk_core,,20099,152.5,176.6,214.6,214.6,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
+shift,typical,skew,clk_core,,20099,152.5,176.6,214.6,62.1,80.0,pass,u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
+shift,typical,sram_offset,clk_core,,13,157.9,177.9,201.3,24.7,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk
+shift,fast,insertion,clk_core,,20099,126.0,147.9,180.1,180.1,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
+shift,fast,skew,clk_core,,20099,126.0,147.9,180.1,54.1,80.0,pass,u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
+shift,fast,sram_offset,clk_core,,13,129.5,151.6,176.5,28.6,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk

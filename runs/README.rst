@@ -679,3 +679,33 @@ run that decided something stands beside this table.
      - 0
      - 63,021 cells, 45,152 core
      - ``signoff-19.rst``
+   * - fresh-3 (block and derivative)
+     - e143172, 2b3941e
+     - both laid out with the egress mend; first build stopped: the flow's port budgets picked a clk_pkt register and the ECO over-repaired the inputs (block setup +41.2 at sign-off, record check failed); rebuilt with the budgets kept on clk_core registers, partial sign-off runs with ``--record``
+     - +118.1 and +90.6
+     - 0
+     - +6.1 and +5.3
+     - 0
+     - 0
+     - 42,685 and 45,140 core
+     - ``fresh-3.rst``
+   * - signoff-20 (release 1.5, block)
+     - 2b9695f
+     - clean checkout, layout from the RTL to GDS, whole sign-off, own checks, records
+     - +118.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 54,997 cells, 42,685 core
+     - ``signoff-20.rst``
+   * - signoff-21 (release 1.5, derivative)
+     - 2b9695f
+     - clean checkout, layout from the RTL to GDS, whole sign-off, own checks, records
+     - +90.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 63,499 cells, 45,140 core
+     - ``signoff-21.rst``

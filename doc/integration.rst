@@ -28,7 +28,7 @@ pin sides and constraints, so a chip takes one set or the other.
        on datatype 2 of its metal layer.
    * - Abstract
      - ``tsmux.lef``
-     - A ``CLASS BLOCK`` macro of 208.818 x 208.71 um (214.488 x 214.38 um
+     - A ``CLASS BLOCK`` macro of 209.358 x 208.17 um (215.136 x 214.11 um
        for the derivative) with the signal pins,
        the ``VDD`` and ``VSS`` mesh, and a blockage over the whole outline on
        M1 to M9
@@ -81,9 +81,9 @@ What the views leave out
   their wire delay to 2.5 ns and check no hold. The resets enter two-flop
   synchronizers, and ``scan_in[15]`` carries no data while ``scan_en`` is
   low, so you can time these ports as asynchronous in the functional mode.
-- The ``area`` of the Liberty cell is that of its cells and SRAMs (25,432
-  um2, and 27,210 um2 for the derivative), not the outline of 43,582 um2
-  (45,982 um2) that the abstract gives.
+- The ``area`` of the Liberty cell is that of its cells and SRAMs (25,747
+  um2, and 27,534 um2 for the derivative, in the views of release 1.5), not
+  the outline of 43,582 um2 (46,063 um2) that the abstract gives.
 
 Checking the views
 ~~~~~~~~~~~~~~~~~~

@@ -1297,9 +1297,10 @@ the per-program state of ingress (3,694 flops against 3,038), and the
 context and ring SRAMs with every row in use. The clk_pkt and clk_eg units, configuration included, have the same
 flops as at 48. The pick loop keeps its three-cycle frame at any count.
 
-The outline is the 56% rectangle of the 64-program netlist: 9,638 um2 of
-cells and the same 15,601 um2 of SRAMs give a core of 212.328 x 212.220 um
-and a die of 214.488 x 214.380 um (45,982 um2). The floorplan is the
+The outline is the 56% rectangle of the 64-program netlist, its height cut
+to the die goal of 46,100 um2: in release 1.5, 9,790 um2 of cells and the
+same 15,601 um2 of SRAMs give a core of 212.976 x 211.950 um (56.2%) and a
+die of 215.136 x 214.110 um (46,063 um2). The floorplan is the
 block's, found by the same queries: the ring row along the north edge, the
 staging and context SRAMs along the south, ingress pins west, egress east
 and clocks south. runs/derivative.rst gives where the units were placed and

@@ -122,8 +122,8 @@ the sign-off command's budget of 40 s. The ``resets`` run has since gained
 the kept rates and the status sweep. Its time is from a later build of the
 same kind on a busier machine, where it took 3.3 s against 1.5 s for the
 run without those cases. With the cases of release 1.5 the twelve runs
-took 49 s in the block's release run ``signoff-18`` and 64 s in the
-derivative's ``signoff-19``, over the budget, which slows the mutant and
+took 44 s in the block's release run ``signoff-20`` and 55 s in the
+derivative's ``signoff-21``, over the budget, which slows the mutant and
 gate-level checks but fails none.
 The times of ``full_load``, ``pcr`` and ``pkt_resets`` include their last
 cases and come from a build of the same kind on a busy machine, where the

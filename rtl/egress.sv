@@ -256,31 +256,19 @@ module egress
 
   // Streams with a due open
   // A stream has a due open while one of its dues waits or its packet is
-  // being sent, while its rate is above 0, and for a few slots after a reset
-  // or a RATE, so that the rates written after a reset count. Staging drops a
-  // packet of a stream that has both buffers full and no due open. Served
-  // entries of the queue are cleared, and the used bits leave out what a
-  // reset left in the others.
-  //
-  // The jobs that the core offers again after a packetizer reset lost their
-  // dues to null packets. For 63 slots after the packetizer reset, time for
-  // the packetizer to take every job of the queue, a rate counts only if the
-  // stream's next due comes within 2^FAR_SHIFT boundaries, so that such a job
-  // of a slow stream, which finds both buffers full, is dropped and does not
-  // hold the packetizer until then.
+  // being sent, and every stream has one during and for a few slots after a
+  // reset or a RATE, so that the first dues of the rates written after a
+  // reset can fall. Staging drops a packet of a stream that has both buffers
+  // full and no due open: its own due was cleared by a reset or served with a
+  // null packet, and waiting for a due still to fall would hold the jobs of
+  // every other stream. Served entries of the queue are cleared, and the used
+  // bits leave out what a reset left in the others.
   localparam logic [1:0] SETTLE_SLOTS = 2'd3;
-  localparam int         FAR_SHIFT    = 3;
-  localparam int         ORPHAN_BITS  = $clog2(2 * JOB_DEPTH);
-  localparam logic [ORPHAN_BITS-1:0] ORPHAN_SLOTS = '1;
 
   logic [QUEUE_DEPTH-1:0] entry_used_q;
   logic [1:0]             settle_q;
   logic [15:0]            queued;
   logic [15:0]            waiting;
-  logic [15:0]            rated;
-  logic [15:0]            near;
-  logic [16:0]            near_sum [NUM_STREAMS];
-  logic [ORPHAN_BITS-1:0] orphan_q;
   logic [15:0]            serving;
   logic [15:0]            sending;
   logic [15:0]            due_open_q;
@@ -301,16 +289,6 @@ module egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      orphan_q <= '0;
-    end else if (pkt_in_reset) begin
-      orphan_q <= ORPHAN_SLOTS;
-    end else if (slot_end && orphan_q != '0) begin
-      orphan_q <= orphan_q - 1'b1;
-    end
-  end
-
   always_comb begin
     queued  = 16'd0;
     waiting = 16'd0;
@@ -319,13 +297,6 @@ module egress
     end
     for (int age = 0; age < DUE_LAG_SLOTS - 1; age++) begin
       waiting = waiting | waiting_q[age];
-    end
-    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      rated[stream] = (rate_q[stream] != 16'd0);
-      // The accumulator carries within 2^FAR_SHIFT boundaries
-      near_sum[stream] = {1'b0, accumulator_q[stream]}
-                       + {1'b0, rate_q[stream][15-FAR_SHIFT:0], FAR_SHIFT'(0)};
-      near[stream]     = (rate_q[stream][15:16-FAR_SHIFT] != '0) | near_sum[stream][16];
     end
   end
 
@@ -337,8 +308,7 @@ module egress
     if (rst) begin
       due_open_q <= 16'hFFFF;
     end else begin
-      due_open_q <= waiting | queued | serving | sending
-                  | (rated & (near | {16{orphan_q == '0}})) | {16{settle_q != 2'd0}};
+      due_open_q <= waiting | queued | serving | sending | {16{settle_q != 2'd0}};
     end
   end
 

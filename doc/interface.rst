@@ -199,7 +199,9 @@ What a reset of one domain alone does:
        system time offset. Packets that were staged and not yet sent are
        lost, and the programs' continuity counters then show a gap. The core
        keeps every job that the packetizer has not released and issues each
-       of them again, once, after the reset. No ring space is lost. PCRs are
+       of them again, once, after the reset. No ring space is lost. A due
+       that is served during the reset gets a null packet, so the packet
+       of its job can be dropped after the reset (`Streams and slots`_). PCRs are
        left out until ``STC_OFFSET`` is written again.
    * - ``rst_eg_n``
      - Clears the egress, including the stream rates, so no stream falls due
@@ -210,8 +212,9 @@ What a reset of one domain alone does:
        configuration controller and is sent after the reset. The packet
        being sent and the packet whose staging read has begun for the next
        slot are lost, and their programs' continuity counters show the gap.
-       Other packets in staging leave at their streams' next due slots. The underrun count
-       restarts at 0.
+       Other packets in staging leave at their streams' next due slots.
+       The packets of jobs whose dues the reset cleared can be dropped
+       (`Streams and slots`_). The underrun count restarts at 0.
    * - ``rst_stc_n``
      - Restarts the system time count at 0. The PCR stamper sees the valid
        bit fall at clk_pkt edge 4 of the fourth ``clk_stc`` edge after
@@ -494,16 +497,17 @@ context access.
    * - ``[7]``
      - 0
    * - ``[15:8]``
-     - Major revision of the RTL, 0x02 (0x01 in releases 1.3 to 1.4.1)
+     - Major revision of the RTL, 0x03 (0x02 in release 1.5, 0x01 in
+       releases 1.3 to 1.4.1)
    * - ``[19:16]``
      - Metal revision, 0. A metal-only change of the layout sets it, as the
        specification describes under Metal revision.
    * - ``[63:20]``
      - 0
 
-This page describes major revision 2, metal revision 0. A chip that reads
-major revision 1 differs in the cases that the integration notes give under
-Earlier revisions.
+This page describes major revision 3, metal revision 0. A chip that reads
+major revision 2 or 1 differs in the cases that the integration notes give
+under Earlier revisions.
 
 Egress
 ------
@@ -535,14 +539,17 @@ when the scheduler had issued a job for that stream that has not been sent.
 A job whose packet a reset of clk_pkt loses still counts as not sent, so
 every later null packet of its stream counts as an underrun until
 ``rst_eg_n`` or ``rst_core_n``. A reply leaves only in a slot in which no
-due is served. A packet of a stream whose rate is 0 is dropped, and its
-program's continuity counter shows the gap, when both staging buffers of the
-stream are full and no due of the stream waits, from three slots after the
-last ``RATE`` or ``rst_eg_n``. For 63 slots after ``rst_pkt_n`` the same
-holds for a stream whose next due is more than 8 slot boundaries away,
-whatever its rate. Such packets remain from jobs whose dues were served with
-null packets or cleared by a reset. Since the rates sum to at most
-65,408/65,536, at least one slot in 512 is free.
+due is served. Since the rates sum to at most 65,408/65,536, at least one
+slot in 512 is free.
+
+A packet is dropped, and its program's continuity counter shows the gap,
+when both staging buffers of its stream are full and no due of the stream
+waits to be served or is being served. Such a packet belongs to a job whose
+due a reset cleared or served with a null packet, and it would otherwise
+hold the jobs of every other stream until its own stream's next due. During
+``rst_eg_n``, and up to the third slot boundary after it or after a
+``RATE`` reaches the egress, no packet is dropped, so that a stream whose
+rate is written back at once can take such packets at its first dues.
 
 Dues are served one a slot, in the order of their boundaries and in stream
 order within one boundary. A due of boundary n is served in slot n + 3 when no

@@ -633,6 +633,10 @@ output open. In a base layout every bit is 0.
      - 1.5
      - The base layout of both configurations, major revision 2, laid out
        anew from its RTL
+   * - 0
+     - 1.6
+     - The base layout of both configurations, major revision 3, laid out
+       anew from its RTL
 
 Both configurations are laid out from the RTL by the flow, and a new
 layout takes its revision bits from ``metal_revision`` as synthesized. The
@@ -804,22 +808,20 @@ either bit alone changes.
 
 The egress reports through a register on clk_eg which streams have a due
 open. A stream has one while a due of it waits in the egress or its packet
-is being sent, while its rate is above 0, and during and for three slots
-after an egress reset or a ``RATE`` that reaches the egress, so that rates
-written again after a reset count. During a packetizer reset and for 63
-slots after it, the time that the packetizer needs for the 32 jobs of the
-queue, a rate above 0 counts only if the stream's accumulator carries
-within 8 boundaries (accumulator + 8 x rate reaches 65,536). The due queue keeps a used bit for each
-entry, so that the masks that an egress reset leaves in it are not counted.
+is being sent. Every stream has one during an egress reset and up to the
+third slot boundary after it or after a ``RATE`` that reaches the egress,
+so that a stream whose rate is written back at once can take its leftover
+packets at its first dues. The due queue keeps a used bit for each entry,
+so that the masks that an egress reset leaves in it are not counted.
 Staging shows the writer a stream as free when its write buffer is empty or
 no due is open. A packet whose beat 0 finds the buffer still full is
 dropped whole. None of its beats is written, and the buffer bits stay as
 they are. Such a packet belongs to a job whose due was served with a null
-packet or cleared by a reset, and it would otherwise hold the packetizer,
-and the jobs of every other stream behind it, for as long as the stream
-stays at rate 0, or, after a packetizer reset, until a slow stream's next
-due. Outside that window a stream whose rate is above 0 keeps such a packet
-until its next due.
+packet or cleared by a reset. Waiting for the stream's next due would hold
+the packetizer, and the jobs of every other stream behind it, for up to
+65,536 slots at a rate of 1. A job of a stream with a due open waits at
+most until that due is served, which empties one of the stream's
+buffers.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and
@@ -1207,29 +1209,11 @@ uses and its function.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 5d2571c, after the first whole sign-off runs,
-and the freeze moved to commit 9757493, which clocks each SRAM through a
-gate of its own for the power that the sign-off run charged to ungated
-SRAM clocks (runs/recovery.rst). It moved again to commit d3bc387, whose
-pick nodes compare all six pairs at once, for the setup path that the
-derivative's route report of run p64-1 showed (runs/derivative.rst). A
-later change to anything under ``rtl/`` needs a reason from a report, a
-review or a failing test, and is recorded in the run records.
-The freeze moved again to commit dd679ec, which adds the ``IDENTITY``
-command and the metal revision ties, for the base of metal-only changes
-that the review of its plan worked through (design review R22 and R26).
-The identity has a command of its own because fields in the status word
-would clear the ``misaligned`` bit on every read.
-The freeze moved again to commit f745bed, which fixes D1 and D2
-(`Configuration`_ and `Divider and phase`_), which metal revision 1 carries
-into the layouts of release 1.3.
-It moved again to commit 31dcdfe, major revision 2, which drops the
-packetizer's packet at a core reset, drops the packets of a stopped stream
-that would hold the packetizer, keeps a discontinuity bit for each program
-and excuses the writer's first gap after a reset in its rate assertion,
-and then to commit c6de35f, which after a packetizer reset also drops the
-leftover packets of a stream whose next due is far. Both configurations
-are laid out anew from it.
+The RTL is frozen at commit fa18c3e, major revision 3, from which both
+configurations are laid out. A change to anything under ``rtl/`` needs a
+reason from a report, a review or a failing test, and is recorded in the
+run records. The ``IDENTITY`` command has a code of its own because fields
+in the status word would clear the ``misaligned`` bit on every read.
 
 Size
 ----

@@ -108,7 +108,8 @@ Ports
      - Egress valid. There is no ``egr_tready``.
 
 Every ingress input is registered at the port, and ``ing_tready`` and
-``ing_space`` come straight from registers. Every egress output is
+``ing_space`` come from registers through the gate that holds them low
+during ``rst_core_n``. Every egress output is
 registered on ``clk_eg`` (``egr_tvalid`` also passes the reset gate), the on-block divide-by-4 of ``clk_core`` whose
 rising edges coincide with every fourth rising edge of ``clk_core``. The
 encapsulator divides the same PLL clock and aligns to the same

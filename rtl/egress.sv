@@ -254,23 +254,29 @@ module egress
     end
   end
 
-  // Streams with a due open
-  // A stream has a due open while one of its dues waits or its packet is
-  // being sent, and every stream has one during and for a few slots after a
-  // reset or a RATE, so that the first dues of the rates written after a
-  // reset can fall. Staging drops a packet of a stream that has both buffers
-  // full and no due open: its own due was cleared by a reset or served with a
-  // null packet, and waiting for a due still to fall would hold the jobs of
-  // every other stream. Served entries of the queue are cleared, and the used
-  // bits leave out what a reset left in the others.
+  // Streams with a due open for the next packet
+  // Each due is open from its boundary until the read of its packet ends in
+  // cycle 8 of its slot, or until it is decided as a null packet. The two
+  // staged packets of a stream take its two oldest open dues, so a packet
+  // that finds both buffers full has a due of its own only when three or
+  // more are open, and staging drops it otherwise. Its due was cleared by a
+  // reset or served with a null packet, and waiting for the stream's next
+  // due would hold the jobs of every other stream. Every stream has a due
+  // open during and for a few slots after a reset or a RATE, so that the
+  // first dues of rates written after a reset can take leftover packets.
+  // Served entries of the queue are cleared, and the used bits leave out
+  // what a reset left in the others.
   localparam logic [1:0] SETTLE_SLOTS = 2'd3;
+  localparam int         OPEN_SOURCES = (DUE_LAG_SLOTS - 1) + QUEUE_DEPTH + 3;
 
   logic [QUEUE_DEPTH-1:0] entry_used_q;
   logic [1:0]             settle_q;
-  logic [15:0]            queued;
-  logic [15:0]            waiting;
   logic [15:0]            serving;
-  logic [15:0]            sending;
+  logic [15:0]            deciding;
+  logic [15:0]            reading;
+  logic [15:0]            open_masks [OPEN_SOURCES];
+  logic [1:0]             open_count [NUM_STREAMS];
+  logic [15:0]            beyond_staged;
   logic [15:0]            due_open_q;
 
   always_ff @(posedge clk) begin
@@ -289,26 +295,41 @@ module egress
     end
   end
 
+  // Stages of a served due, one at a time
+  assign serving  = (serve_valid_q && slot_q == DECIDE_CYCLE) ? (16'd1 << serve_stream_q) : 16'd0;
+  assign deciding = (next_kind_q == SLOT_PACKET && slot_q > DECIDE_CYCLE) ? (16'd1 << next_stream_q) : 16'd0;
+  assign reading  = (slot_kind_q == SLOT_PACKET && slot_q <= DECIDE_CYCLE) ? (16'd1 << slot_stream_q) : 16'd0;
+
   always_comb begin
-    queued  = 16'd0;
-    waiting = 16'd0;
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      queued = queued | (queue_q[entry] & {16{entry_used_q[entry]}});
-    end
     for (int age = 0; age < DUE_LAG_SLOTS - 1; age++) begin
-      waiting = waiting | waiting_q[age];
+      open_masks[age] = waiting_q[age];
     end
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      open_masks[DUE_LAG_SLOTS - 1 + entry] = queue_q[entry] & {16{entry_used_q[entry]}};
+    end
+    open_masks[OPEN_SOURCES - 3] = serving;
+    open_masks[OPEN_SOURCES - 2] = deciding;
+    open_masks[OPEN_SOURCES - 1] = reading;
   end
 
-  assign serving = serve_valid_q ? (16'd1 << serve_stream_q) : 16'd0;
-  assign sending = ((next_kind_q == SLOT_PACKET) ? (16'd1 << next_stream_q) : 16'd0)
-                 | ((slot_kind_q == SLOT_PACKET) ? (16'd1 << slot_stream_q) : 16'd0);
+  // Count open dues up to three
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      open_count[stream] = 2'd0;
+      for (int source = 0; source < OPEN_SOURCES; source++) begin
+        if (open_masks[source][stream] && open_count[stream] != 2'd3) begin
+          open_count[stream] = open_count[stream] + 2'd1;
+        end
+      end
+      beyond_staged[stream] = (open_count[stream] == 2'd3);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       due_open_q <= 16'hFFFF;
     end else begin
-      due_open_q <= waiting | queued | serving | sending | {16{settle_q != 2'd0}};
+      due_open_q <= beyond_staged | {16{settle_q != 2'd0}};
     end
   end
 

@@ -202,7 +202,8 @@ What a reset of one domain alone does:
        keeps every job that the packetizer has not released and issues each
        of them again, once, after the reset. No ring space is lost. A due
        that is served during the reset gets a null packet, so the packet
-       of its job can be dropped after the reset (`Streams and slots`_). PCRs are
+       of its job, or a later packet of its stream, can be dropped after
+       the reset (`Streams and slots`_). PCRs are
        left out until ``STC_OFFSET`` is written again.
    * - ``rst_eg_n``
      - Clears the egress, including the stream rates, so no stream falls due
@@ -214,8 +215,9 @@ What a reset of one domain alone does:
        being sent and the packet whose staging read has begun for the next
        slot are lost, and their programs' continuity counters show the gap.
        Other packets in staging leave at their streams' next due slots.
-       The packets of jobs whose dues the reset cleared can be dropped
-       (`Streams and slots`_). The underrun count restarts at 0.
+       The packets of jobs whose dues the reset cleared, or later packets
+       of the same streams, can be dropped (`Streams and slots`_). The
+       underrun count restarts at 0.
    * - ``rst_stc_n``
      - Restarts the system time count at 0. The PCR stamper sees the valid
        bit fall at clk_pkt edge 4 of the fourth ``clk_stc`` edge after
@@ -543,14 +545,18 @@ every later null packet of its stream counts as an underrun until
 due is served. Since the rates sum to at most 65,408/65,536, at least one
 slot in 512 is free.
 
-A packet is dropped, and its program's continuity counter shows the gap,
-when both staging buffers of its stream are full and no due of the stream
-waits to be served or is being served. Such a packet belongs to a job whose
-due a reset cleared or served with a null packet, and it would otherwise
-hold the jobs of every other stream until its own stream's next due. During
-``rst_eg_n``, and up to the third slot boundary after it or after a
-``RATE`` reaches the egress, no packet is dropped, so that a stream whose
-rate is written back at once can take such packets at its first dues.
+A stream's staged packets take its oldest open dues. A due is open from its
+slot boundary until its packet has been read from staging, or until it is
+served with a null packet. A packet that finds both staging buffers of its
+stream full waits only while three or more dues of the stream are open, so
+that one is left for it, and is otherwise dropped, and its program's
+continuity counter shows the gap. Waiting for a due that has not yet fallen
+would hold the jobs of every other stream. Packets staged without a due of
+their own come from jobs whose dues a reset cleared or served with null
+packets. They leave at the stream's next dues, and the stream can then drop
+up to as many later packets, until it sends one packet for each due again.
+During ``rst_eg_n``, and up to the third slot boundary after it or after a
+``RATE`` reaches the egress, no packet is dropped.
 
 Dues are served one a slot, in the order of their boundaries and in stream
 order within one boundary. A due of boundary n is served in slot n + 3 when no

@@ -807,21 +807,28 @@ that sees that gap. Staging finds the half of the clk_eg cycle from
 either bit alone changes.
 
 The egress reports through a register on clk_eg which streams have a due
-open. A stream has one while a due of it waits in the egress or its packet
-is being sent. Every stream has one during an egress reset and up to the
-third slot boundary after it or after a ``RATE`` that reaches the egress,
-so that a stream whose rate is written back at once can take its leftover
-packets at its first dues. The due queue keeps a used bit for each entry,
-so that the masks that an egress reset leaves in it are not counted.
+open for the next packet. It counts each due of a stream, up to three, in
+one stage at a time: in the two slots before it enters the due queue, in
+the queue, in cycle 8 of the slot in which it is served, from cycle 9 to
+the end of that slot once it is decided as a packet, and in cycles 0 to 8
+of the packet's slot, whose sixth read empties the buffer. A due decided as
+a null packet leaves the count. The two staged packets of a stream take its
+two oldest open dues, so the stream has a due open for the next packet when
+three are counted. Every stream has one during an egress reset and up to
+the third slot boundary after it or after a ``RATE`` that reaches the
+egress, so that a stream whose rate is written back at once can take its
+leftover packets at its first dues. The due queue keeps a used bit for each
+entry, so that the masks that an egress reset leaves in it are not counted.
 Staging shows the writer a stream as free when its write buffer is empty or
 no due is open. A packet whose beat 0 finds the buffer still full is
 dropped whole. None of its beats is written, and the buffer bits stay as
-they are. Such a packet belongs to a job whose due was served with a null
-packet or cleared by a reset. Waiting for the stream's next due would hold
-the packetizer, and the jobs of every other stream behind it, for up to
-65,536 slots at a rate of 1. A job of a stream with a due open waits at
-most until that due is served, which empties one of the stream's
-buffers.
+they are. A job of a stream with a due open waits at most until the oldest
+of them is served, which empties one of the stream's buffers. Waiting for a
+due that has not yet fallen would hold the packetizer, and the jobs of every
+other stream behind it, for up to 65,536 slots at a rate of 1. A stream that
+staged leftover packets, whose dues a reset cleared or served with null
+packets, sends them at its next dues and drops later packets that find no
+due of their own, until it has one staged packet for each open due again.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and
@@ -1209,7 +1216,7 @@ uses and its function.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fa18c3e, major revision 3, from which both
+The RTL is frozen at commit cbe7dae, major revision 3, from which both
 configurations are laid out. A change to anything under ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in the
 run records. The ``IDENTITY`` command has a code of its own because fields

@@ -27,7 +27,7 @@ module egress
   output logic         st_rd_start,
   output logic [3:0]   st_rd_stream,
   input  logic [15:0]  st_ready,
-  output logic [15:0]  due_open,
+  output logic [31:0]  open_dues,
   input  logic [255:0] st_rd_data,
   input  logic         st_rd_discontinuity,
   input  logic [5:0]   st_rd_program,
@@ -254,18 +254,17 @@ module egress
     end
   end
 
-  // Streams with a due open for the next packet
+  // Open dues of each stream
   // Each due is open from its boundary until the read of its packet ends in
-  // cycle 8 of its slot, or until it is decided as a null packet. The two
-  // staged packets of a stream take its two oldest open dues, so a packet
-  // that finds both buffers full has a due of its own only when three or
-  // more are open, and staging drops it otherwise. Its due was cleared by a
-  // reset or served with a null packet, and waiting for the stream's next
-  // due would hold the jobs of every other stream. Every stream has a due
-  // open during and for a few slots after a reset or a RATE, so that the
-  // first dues of rates written after a reset can take leftover packets.
-  // Served entries of the queue are cleared, and the used bits leave out
-  // what a reset left in the others.
+  // cycle 8 of its slot, or until it is decided as a null packet. Staging
+  // keeps a packet only while its stream has more open dues than staged
+  // packets, so that the packet has a due of its own, and drops it
+  // otherwise. Its due was cleared by a reset or served with a null packet,
+  // and waiting for the stream's next due would hold the jobs of every other
+  // stream. Every stream counts as having three during and for a few slots
+  // after a reset or a RATE, so that the first dues of rates written after a
+  // reset can take leftover packets. Served entries of the queue are
+  // cleared, and the used bits leave out what a reset left in the others.
   localparam logic [1:0] SETTLE_SLOTS = 2'd3;
   localparam int         OPEN_SOURCES = (DUE_LAG_SLOTS - 1) + QUEUE_DEPTH + 3;
 
@@ -276,8 +275,7 @@ module egress
   logic [15:0]            reading;
   logic [15:0]            open_masks [OPEN_SOURCES];
   logic [1:0]             open_count [NUM_STREAMS];
-  logic [15:0]            beyond_staged;
-  logic [15:0]            due_open_q;
+  logic [31:0]            open_dues_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -321,19 +319,20 @@ module egress
           open_count[stream] = open_count[stream] + 2'd1;
         end
       end
-      beyond_staged[stream] = (open_count[stream] == 2'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      due_open_q <= 16'hFFFF;
-    end else begin
-      due_open_q <= beyond_staged | {16{settle_q != 2'd0}};
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      if (rst || settle_q != 2'd0) begin
+        open_dues_q[2*stream+:2] <= 2'd3;
+      end else begin
+        open_dues_q[2*stream+:2] <= open_count[stream];
+      end
     end
   end
 
-  assign due_open = due_open_q;
+  assign open_dues = open_dues_q;
 
   queue_room: assert property (@(posedge clk) disable iff (rst)
     push |-> (queue_count_q != 5'(QUEUE_DEPTH)));

@@ -20,7 +20,7 @@ module staging
   input  logic         wr_pcr,
   output logic         wr_ready,
   output logic [15:0]  free,
-  input  logic [15:0]  due_open,
+  input  logic [31:0]  open_dues,
 
   // Reader
   input  logic         rd_start,
@@ -74,6 +74,9 @@ module staging
   logic        write_full;
   logic        drop;
   logic        drop_q;
+  logic [1:0]  staged [NUM_STREAMS];
+  logic [15:0] keep;
+  logic        write_dropped;
   logic        write_kept;
   logic [7:0]  write_address;
   logic [7:0]  read_address;
@@ -188,18 +191,20 @@ module staging
   assign write_buffer = write_index_q[wr_stream];
   assign write_full   = full_q[wr_stream][write_buffer];
 
-  // Drop a packet whose first beat finds the buffer still full
-  // The writer takes such a packet only for a stream with no due open,
-  // whose full buffers no read will empty. Its beats are not written, so
-  // the packetizer is free for the jobs of other streams.
-  assign drop       = (wr_beat == 4'd0) ? write_full : drop_q;
-  assign write_kept = write_fire & ~drop;
+  // Drop a packet whose stream has no open due left for it
+  // A stream keeps a packet only while it has more open dues than staged
+  // packets. The writer waits for a full buffer only for such a packet, so
+  // one whose first beat finds the buffer still full, or no due left, is
+  // not written, and the packetizer is free for the jobs of other streams.
+  assign write_dropped = write_full | ~keep[wr_stream];
+  assign drop          = (wr_beat == 4'd0) ? write_dropped : drop_q;
+  assign write_kept    = write_fire & ~drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_q <= 1'b0;
     end else if (write_fire && wr_beat == 4'd0) begin
-      drop_q <= write_full;
+      drop_q <= write_dropped;
     end
   end
 
@@ -228,8 +233,10 @@ module staging
 
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      ready[stream] = full_q[stream][read_index_q[stream]];
-      free[stream]  = ~full_q[stream][write_index_q[stream]] | ~due_open[stream];
+      staged[stream] = {1'b0, full_q[stream][0]} + {1'b0, full_q[stream][1]};
+      keep[stream]   = (open_dues[2*stream+:2] > staged[stream]);
+      ready[stream]  = full_q[stream][read_index_q[stream]];
+      free[stream]   = ~full_q[stream][write_index_q[stream]] | ~keep[stream];
     end
   end
 

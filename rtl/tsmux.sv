@@ -126,7 +126,7 @@ module tsmux
   logic [5:0]   st_port_program;
   logic         st_sent;
   logic [5:0]   st_sent_program;
-  logic [15:0]  due_open;
+  logic [31:0]  open_dues;
 
   // PCR
   logic [63:0] stc_gray;
@@ -320,7 +320,7 @@ module tsmux
     .wr_pcr            (st_wr_pcr),
     .wr_ready          (st_wr_ready),
     .free              (st_free),
-    .due_open          (due_open),
+    .open_dues         (open_dues),
     .rd_start          (st_rd_start),
     .rd_stream         (st_rd_stream),
     .ready             (st_ready),
@@ -388,7 +388,7 @@ module tsmux
     .st_port_program       (st_port_program),
     .st_sent               (st_sent),
     .st_sent_program       (st_sent_program),
-    .due_open       (due_open),
+    .open_dues      (open_dues),
     .egr_tdata      (egr_tdata),
     .egr_tkeep      (egr_tkeep),
     .egr_tdest      (egr_tdest),

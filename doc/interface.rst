@@ -545,18 +545,19 @@ every later null packet of its stream counts as an underrun until
 due is served. Since the rates sum to at most 65,408/65,536, at least one
 slot in 512 is free.
 
-A stream's staged packets take its oldest open dues. A due is open from its
-slot boundary until its packet has been read from staging, or until it is
-served with a null packet. A packet that finds both staging buffers of its
-stream full waits only while three or more dues of the stream are open, so
-that one is left for it, and is otherwise dropped, and its program's
-continuity counter shows the gap. Waiting for a due that has not yet fallen
-would hold the jobs of every other stream. Packets staged without a due of
-their own come from jobs whose dues a reset cleared or served with null
-packets. They leave at the stream's next dues, and the stream can then drop
-up to as many later packets, until it sends one packet for each due again.
-During ``rst_eg_n``, and up to the third slot boundary after it or after a
-``RATE`` reaches the egress, no packet is dropped.
+A due is open from its slot boundary until its packet has been read from
+staging, or until it is served with a null packet, and each staged packet
+of a stream takes one of the stream's open dues. A packet is kept only
+while its stream has more open dues than staged packets, so that one is
+left for it, and only then does it wait for a full staging buffer.
+Otherwise it is dropped, and its program's continuity counter shows the
+gap, because waiting for a due that has not yet fallen would hold the jobs
+of every other stream. Such packets come from jobs whose dues a reset
+cleared or served with null packets. A packet that was already staged when
+its due was lost leaves at its stream's next due, and the packet of that
+due's own job is dropped instead. During ``rst_eg_n``, and up to the third
+slot boundary after it or after a ``RATE`` reaches the egress, no packet is
+dropped.
 
 Dues are served one a slot, in the order of their boundaries and in stream
 order within one boundary. A due of boundary n is served in slot n + 3 when no

@@ -734,8 +734,8 @@ was released but not yet staged is lost in a reset of clk_pkt and shows as a
 continuity counter gap.
 
 If both staging buffers of the job's stream are full, the packetizer waits
-while the stream has a due open, and otherwise writes the packet for staging
-to drop (`Staging and egress`_).
+while a due of the stream is left for the packet. If none is left, it
+writes the packet for staging to drop (`Staging and egress`_).
 
 Staging and egress
 ------------------
@@ -806,29 +806,30 @@ that sees that gap. Staging finds the half of the clk_eg cycle from
 ``phase[1] ^ phase[0]``, which is steady across every clk_pkt edge, where
 either bit alone changes.
 
-The egress reports through a register on clk_eg which streams have a due
-open for the next packet. It counts each due of a stream, up to three, in
-one stage at a time: in the two slots before it enters the due queue, in
-the queue, in cycle 8 of the slot in which it is served, from cycle 9 to
-the end of that slot once it is decided as a packet, and in cycles 0 to 8
-of the packet's slot, whose sixth read empties the buffer. A due decided as
-a null packet leaves the count. The two staged packets of a stream take its
-two oldest open dues, so the stream has a due open for the next packet when
-three are counted. Every stream has one during an egress reset and up to
-the third slot boundary after it or after a ``RATE`` that reaches the
-egress, so that a stream whose rate is written back at once can take its
+The egress reports to staging, through a register on clk_eg, how many dues
+of each stream are open, up to three. It counts each due in one stage at a
+time: in the two slots before it enters the due queue, in the queue, in
+cycle 8 of the slot in which it is served, from cycle 9 to the end of that
+slot once it is decided as a packet, and in cycles 0 to 8 of the packet's
+slot, whose sixth read empties the buffer. A due decided as a null packet
+leaves the count. During an egress reset and up to the third slot boundary
+after it or after a ``RATE`` that reaches the egress, every stream reports
+three, so that a stream whose rate is written back at once can take its
 leftover packets at its first dues. The due queue keeps a used bit for each
 entry, so that the masks that an egress reset leaves in it are not counted.
-Staging shows the writer a stream as free when its write buffer is empty or
-no due is open. A packet whose beat 0 finds the buffer still full is
-dropped whole. None of its beats is written, and the buffer bits stay as
-they are. A job of a stream with a due open waits at most until the oldest
-of them is served, which empties one of the stream's buffers. Waiting for a
-due that has not yet fallen would hold the packetizer, and the jobs of every
-other stream behind it, for up to 65,536 slots at a rate of 1. A stream that
-staged leftover packets, whose dues a reset cleared or served with null
-packets, sends them at its next dues and drops later packets that find no
-due of their own, until it has one staged packet for each open due again.
+
+Staging keeps a packet of a stream when the stream's open dues outnumber
+its full buffers, so that each staged packet has a due. It shows the writer
+a stream as free when its write buffer is empty or no due is left for the
+next packet. A packet whose beat 0 finds the buffer still full, or no due
+left, is dropped whole. None of its beats is written, and the buffer bits
+stay as they are. A packet with a due left waits at most until the oldest
+open due of its stream is served, which empties one of the buffers. Waiting
+for a due that has not yet fallen would hold the packetizer, and the jobs of
+every other stream behind it, for up to 65,536 slots at a rate of 1. A
+packet staged before its due was cleared by a reset, or served with a null
+packet because it was late, takes the stream's next due, and the packet of
+that due's job is then dropped.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and
@@ -1216,7 +1217,7 @@ uses and its function.
 RTL freeze
 ----------
 
-The RTL is frozen at commit cbe7dae, major revision 3, from which both
+The RTL is frozen at commit 72081a0, major revision 3, from which both
 configurations are laid out. A change to anything under ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in the
 run records. The ``IDENTITY`` command has a code of its own because fields

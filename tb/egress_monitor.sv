@@ -95,6 +95,7 @@ module egress_monitor
     logic [12:0] pid;
     bit tolerated;
     pid = assembling.pid();
+    leftover_departure(packet_stream, departure_ns);
 
     // A packet that the packetizer reset can cut departs from one slot
     // before the reset to five clk_eg cycles after it

@@ -131,6 +131,21 @@ module tsmux_tb;
     end
   end
 
+  // Leftover jobs of the divided domains' resets
+  always @(negedge rst_eg_n) begin
+    leftover_reset(1'b0);
+  end
+
+  always @(negedge rst_pkt_n) begin
+    leftover_reset(1'b1);
+  end
+
+  always @(posedge rst_eg_n or posedge rst_pkt_n) begin
+    if (rst_eg_n && rst_pkt_n) begin
+      leftover_release();
+    end
+  end
+
   // Edge that last sampled div_sync high, and the phase of the cycle in
   // which the port register holds it
   longint pulse_edge  = -1;

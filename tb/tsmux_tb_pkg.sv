@@ -85,6 +85,7 @@ package tsmux_tb_pkg;
     int             packets;
     int             units_done;
     int             gap_allowance;
+    int             reset_losses;
     bit             lossy;
     bit             retired;
     int             leftovers;
@@ -633,6 +634,7 @@ package tsmux_tb_pkg;
     board.bucket_slack = 4 * PACKET_BYTES;
     if (previous != null && !previous.retired) begin
       board.cc = previous.cc;
+      board.reset_losses = previous.reset_losses;
     end
     boards[program_number] = board;
     pid_owner[int'(settings.pid)] = board;
@@ -896,6 +898,98 @@ package tsmux_tb_pkg;
   int pes_length_zero = 0;
   int pes_length_full = 0;
 
+  // Leftover jobs of egress and packetizer resets
+  // A job whose due rst_eg_n cleared, or rst_pkt_n served with a null
+  // packet, is dropped if it finds both staging buffers of its stream full
+  // and no due of the stream open. Each program may lose as many packets as
+  // its stream can have had such dues. At rst_eg_n those are the dues still
+  // waiting, which fell in the last DUE_WAIT_SLOTS boundaries (three slots of
+  // lag and the 16 entries of the due queue). At rst_pkt_n they also include
+  // the dues decided during the reset and in the LEFTOVER_SLOTS after it,
+  // the time in which the packetizer passes the 32 jobs that its queue can
+  // hold. A later reset opens the window again for every grant still held.
+  // Packets built after the window must not be lost. A packet that leaves as
+  // its stream's LEFTOVER_DEPARTURES-th after the window was built after it,
+  // because the two staging buffers hold at most two built before, so the
+  // program's allowance ends with that packet.
+  localparam int DUE_WAIT_SLOTS      = 19;
+  localparam int LEFTOVER_SLOTS      = 64;
+  localparam int LEFTOVER_DEPARTURES = 3;
+
+  real          leftover_end_ns = -1.0e9;
+  real          leftover_fall_ns;
+  bit           leftover_egress = 1'b0;
+  bit           leftover_packetizer = 1'b0;
+  int           leftover_rates[STREAMS];
+  int           leftover_departures[STREAMS];
+  bit           leftover_program[PROGRAMS];
+  int           leftover_generation;
+
+  function automatic int dues_within(int rate, int slots);
+    return rate * slots / RATE_ONE + 1;
+  endfunction
+
+  // Note the programs and rates at the reset, and open the window
+  function automatic void leftover_reset(bit packetizer);
+    if (!leftover_egress && !leftover_packetizer) begin
+      leftover_fall_ns = $realtime;
+      leftover_generation = generation_count;
+      foreach (leftover_rates[s]) begin
+        leftover_rates[s] = 0;
+      end
+      foreach (leftover_program[p]) begin
+        leftover_program[p] = 1'b0;
+      end
+    end
+    leftover_egress |= !packetizer;
+    leftover_packetizer |= packetizer;
+    foreach (leftover_rates[s]) begin
+      if (block_rates != null && block_rates.rates[s] > leftover_rates[s]) begin
+        leftover_rates[s] = block_rates.rates[s];
+      end
+    end
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        leftover_program[p] = 1'b1;
+      end
+    end
+    leftover_end_ns = 1.0e18;
+    foreach (leftover_departures[s]) begin
+      leftover_departures[s] = 0;
+    end
+  endfunction
+
+  // Grant each program its stream's dues, once both domains are out of
+  // reset. A program that a core reset started again has no leftover jobs.
+  function automatic void leftover_release();
+    program_board board;
+    int rate;
+    int slots;
+    slots = DUE_WAIT_SLOTS + int'($ceil(($realtime - leftover_fall_ns) / slot_ns)) + LEFTOVER_SLOTS;
+    foreach (leftover_program[p]) begin
+      board = boards[p];
+      if (!leftover_program[p] || board == null || board.generation > leftover_generation) begin
+        continue;
+      end
+      rate = leftover_rates[int'(board.settings.stream)];
+      if (leftover_egress) begin
+        board.reset_losses += dues_within(rate, DUE_WAIT_SLOTS);
+      end
+      if (leftover_packetizer) begin
+        board.reset_losses += dues_within(rate, slots);
+      end
+    end
+    leftover_egress = 1'b0;
+    leftover_packetizer = 1'b0;
+    leftover_end_ns = $realtime + real'(LEFTOVER_SLOTS) * slot_ns;
+  endfunction
+
+  function automatic void leftover_departure(int stream, real departure_ns);
+    if (departure_ns > leftover_end_ns) begin
+      leftover_departures[stream]++;
+    end
+  endfunction
+
   // Expected packet check
   function automatic string field_name(int index, ts_packet expected);
     int field;
@@ -985,7 +1079,10 @@ package tsmux_tb_pkg;
       return;
     end
     if (gap != 0) begin
-      if (gap <= board.gap_allowance || board.lossy) begin
+      if (gap <= board.gap_allowance + board.reset_losses || board.lossy) begin
+        if (gap > board.gap_allowance && !board.lossy) begin
+          board.reset_losses -= gap - board.gap_allowance;
+        end
         note($sformatf("program %0d: %0d packets lost to the reset (continuity %0d to %0d)",
                        board.program_number, gap, board.cc, cc));
         for (int i = 0; i < gap && board.units.size() > 0; i++) begin
@@ -1033,6 +1130,9 @@ package tsmux_tb_pkg;
       return;
     end
     board.gap_allowance = 0;
+    if (leftover_departures[stream] >= LEFTOVER_DEPARTURES) begin
+      board.reset_losses = 0;
+    end
     if (mismatch < 0 && expected.first && pes_packet_length(unit) == 0) begin
       pes_length_zero++;
     end

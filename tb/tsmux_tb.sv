@@ -1940,6 +1940,17 @@ module tsmux_tb;
   localparam int STOPPED_SLOTS = 150;
   localparam int SLOWED_RATE   = 400;
 
+  // Rates of stream 0 after an egress reset that leaves jobs of it without
+  // dues, its next due then about 455, 65,536, 32 and 8 boundaries away
+  localparam int LEFTOVER_RATES [4] = '{144, 1, 2048, 8192};
+  localparam int LOWERED_RATE = 144;
+
+  // Streams 1 to 15 at this rate first fall due 66 boundaries after an
+  // egress reset, later than the 63 slots in which the packetizer takes
+  // every job left in its queue, so none of their dues may then get a null
+  // packet.
+  localparam int LEFTOVER_OTHER_RATE = 1000;
+
   task automatic stopped_stream_setup(ref int rates[STREAMS]);
     int programs[$];
     program_context contexts[$];
@@ -1970,12 +1981,12 @@ module tsmux_tb;
   endtask
 
   // Count the packets of streams 1 to 15 over the window. Every due must be
-  // served, and each stream may send one null packet: a due of the first
-  // slots after the reset can be decided before its own job is staged,
+  // served, and each stream may send null_limit null packets: a due of the
+  // first slots after the reset can be decided before its own job is staged,
   // because that job waits behind the jobs that the reset left in the
   // queue, one packet a slot. Every later due finds its job staged three
   // slots after its boundary, since the programs always have data.
-  task automatic stopped_stream_served(int rates[STREAMS], string what);
+  task automatic stopped_stream_served(int rates[STREAMS], string what, int null_limit);
     int expected;
     int served;
     int packets;
@@ -1992,7 +2003,7 @@ module tsmux_tb;
         fail($sformatf("stream %0d: %0d dues served in %0d slots after %s, its rate gives %0d",
                        s, served, STOPPED_SLOTS, what, expected));
       end
-      if (measure_null[s] > 1) begin
+      if (measure_null[s] > null_limit) begin
         fail($sformatf("stream %0d: %0d null packets in %0d slots after %s, with programs ready",
                        s, measure_null[s], STOPPED_SLOTS, what));
       end
@@ -2010,23 +2021,46 @@ module tsmux_tb;
     end
   endfunction
 
-  // An egress reset of 32 cycles, after which stream 0 keeps rate 0
-  task automatic stopped_stream_egress(int rates[STREAMS]);
+  // An egress reset of 32 cycles, after which the rates are written again
+  // with stream 0 at busy_rate
+  task automatic stopped_stream_egress(int rates[STREAMS], int busy_rate, int null_limit);
     config_packet last;
-    int stopped[STREAMS];
+    int after[STREAMS];
+    string what;
     wait_config_idle();
     to_phase(random_range(0, 3));
     rst_eg_n = 1'b0;
     spare_losses = 1;
     stopped_stream_losses();
-    note("egress reset of 32 cycles, stream 0 left at rate 0");
+    if (busy_rate == 0) begin
+      what = "the egress reset";
+      note("egress reset of 32 cycles, stream 0 left at rate 0");
+    end else begin
+      what = $sformatf("the egress reset, stream 0 at %0d", busy_rate);
+      note($sformatf("egress reset of 32 cycles, stream 0 at %0d after it", busy_rate));
+    end
     #(32 * period_ns);
-    stopped = rates;
-    stopped[0] = 0;
-    release_egress(stopped, last);
+    after = rates;
+    after[0] = busy_rate;
+    release_egress(after, last);
     wait_reply(last);
-    stopped_stream_served(stopped, "the egress reset");
+    stopped_stream_served(after, what, null_limit);
     spare_losses = 0;
+  endtask
+
+  // An egress reset after which stream 0 gets its rate back, then RATE
+  // lowers it while its jobs that lost their dues to the reset may still
+  // wait for its staging buffers. A due of another stream just after the
+  // RATE can find its job behind those, so one null packet a stream is
+  // allowed there.
+  task automatic stopped_stream_lowered(int rates[STREAMS], int low_rate);
+    int lowered[STREAMS];
+    stopped_stream_egress(rates, rates[0], 0);
+    note($sformatf("RATE %0d on stream 0", low_rate));
+    set_rate(0, low_rate);
+    lowered = rates;
+    lowered[0] = low_rate;
+    stopped_stream_served(lowered, $sformatf("RATE %0d on stream 0", low_rate), 1);
   endtask
 
   // A packetizer reset of 3 to 12 slots, during which RATE stops stream 0 or
@@ -2060,19 +2094,21 @@ module tsmux_tb;
     rst_pkt_n = 1'b1;
     rates[0] = slow_rate;
     wait_ns(2.0 * slot_ns);
-    stopped_stream_served(rates, "the packetizer reset");
+    stopped_stream_served(rates, "the packetizer reset", 1);
     wait_reply(packet);
   endtask
 
   // Each reset comes while stream 0 runs, and its rate comes back after
   // the window. The packetizer resets are run again with stream 0 slowed to
-  // SLOWED_RATE instead of stopped.
+  // SLOWED_RATE instead of stopped. Then the other streams slow down and the
+  // egress resets are run again with stream 0 at each of LEFTOVER_RATES, and
+  // once at its own rate before RATE lowers it.
   task automatic stopped_stream(int trials);
     int rates[STREAMS];
     note("stream 0 stopped by a reset while it holds the packetizer");
     stopped_stream_setup(rates);
     for (int trial = 0; trial < trials; trial++) begin
-      stopped_stream_egress(rates);
+      stopped_stream_egress(rates, 0, 1);
       set_rate(0, STOPPED_RATE);
       wait_ns(40.0 * slot_ns);
     end
@@ -2082,6 +2118,20 @@ module tsmux_tb;
       wait_ns(40.0 * slot_ns);
       clear_gap_allowances();
     end
+
+    // Leftover jobs of stream 0 after an egress reset
+    note($sformatf("streams 1 to 15 at %0d, stream 0 at %0d", LEFTOVER_OTHER_RATE, rates[0]));
+    for (int s = 1; s < STREAMS; s++) begin
+      rates[s] = LEFTOVER_OTHER_RATE;
+    end
+    set_rates(rates, 1'b1);
+    wait_ns(60.0 * slot_ns);
+    foreach (LEFTOVER_RATES[i]) begin
+      stopped_stream_egress(rates, LEFTOVER_RATES[i], 0);
+      set_rate(0, STOPPED_RATE);
+      wait_ns(40.0 * slot_ns);
+    end
+    stopped_stream_lowered(rates, LOWERED_RATE);
   endtask
 
   // Rate of one stream alone, so that the reply needs only one free slot
@@ -3792,7 +3842,7 @@ module tsmux_tb;
       "resets":        watchdog_ns = 400000.0;
       "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
       "pkt_resets":    watchdog_ns = 600000.0;
-      "review_ring":   watchdog_ns = 250000.0;
+      "review_ring":   watchdog_ns = 500000.0;
       "full_load":     watchdog_ns = 250000.0;
       "review_au":     watchdog_ns = 250000.0;
       "review_config": watchdog_ns = 500000.0;

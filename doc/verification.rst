@@ -124,7 +124,9 @@ same kind on a busier machine, where it took 3.3 s against 1.5 s for the
 run without those cases. With the cases of release 1.5 the twelve runs
 took 44 s in the block's release run ``signoff-20`` and 55 s in the
 derivative's ``signoff-21``, over the budget, which slows the mutant and
-gate-level checks but fails none.
+gate-level checks but fails none. With the cases of release 1.6 they
+took 52 s in the block and 66 s in the derivative (partial bench runs of
+commit 64103cb).
 The times of ``full_load``, ``pcr`` and ``pkt_resets`` include their last
 cases and come from a build of the same kind on a busy machine, where the
 twelve runs took 50 s together; that of ``review_ring``, with its
@@ -243,6 +245,11 @@ resets of ``pkt_resets`` take 4 s of that run.
        next due is then about 164 slots away. Stream 0 gets its rate back
        after each. In the 150 slots after each reset, streams 1 to 15 must
        serve every due, with at most one null packet each (see `Checks`_).
+       Then streams 1 to 15 slow to 1,000, and six more ``rst_eg_n`` of 32
+       cycles write stream 0 back at 144, 1, 2,048, 8,192 and 40,000, and
+       once at 40,000 followed by ``RATE`` 144. After each, streams 1 to 15
+       must serve every due with no null packet (one each after the
+       ``RATE``).
      - 161 us
      - 2.7 s
    * - ``full_load``
@@ -448,9 +455,8 @@ These hold in every run.
        starts two slots after ``rst_pkt_n`` rises, because dues decided
        while staging is in reset get null packets. From the first of these
        resets on, the programs of stream 0 may show continuity gaps,
-       because a packet of a stream at rate 0, or after a packetizer reset
-       of a stream whose next due is far, can be dropped when its staging
-       is full.
+       because a packet of a stream with no open due left for it is
+       dropped.
 
 The reset outcomes checked are those of the reset table of the interface
 document. After ``rst_core_n`` at most 3 packets of each old program leave,
@@ -459,7 +465,13 @@ while the program starts again under a new PID. Streams keep being served at the
 base stays valid, every program's continuity counter starts again at 0, and a
 program whose context is not yet written sends nothing. After ``rst_pkt_n``
 each program may lose packets once, seen as a gap of its continuity counter,
-and the data stays exact otherwise. After ``rst_eg_n`` no transport packet
+and the data stays exact otherwise. After ``rst_eg_n`` or ``rst_pkt_n``
+each program live at the reset may also lose the packets that the reset
+left without a due: up to its stream's rate times 19 boundaries over
+65,536, plus one, and after ``rst_pkt_n`` also the dues of the reset and of
+the 64 slots after it. The allowance ends with the program's first packet
+that leaves as its stream's third after those 64 slots, and gaps must be
+forward. After ``rst_eg_n`` no transport packet
 leaves until ``RATE`` is written, the status read outstanding at the reset is
 answered once, and the underrun count is at most the null packets since. A
 packet that is leaving the port when ``rst_pkt_n`` asserts is taken as lost if

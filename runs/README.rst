@@ -709,3 +709,13 @@ run that decided something stands beside this table.
      - 0
      - 63,499 cells, 45,140 core
      - ``signoff-21.rst``
+   * - fresh-4 (block and derivative)
+     - fd2f1d5 (RTL of 72081a0)
+     - both laid out with the open due count, clean checkouts, partial sign-off runs with ``--record`` (bench failed on the bench before its leftover allowance); two earlier forms of the mend dropped
+     - +90.3 and +58.0
+     - 0
+     - +6.4 and +5.6
+     - 0
+     - 0
+     - 42,695 and 45,175 core
+     - ``fresh-4.rst``

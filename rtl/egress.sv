@@ -263,27 +263,21 @@ module egress
   // and waiting for the stream's next due would hold the jobs of every other
   // stream. Every stream counts as having three during and for a few slots
   // after a reset or a RATE, so that the first dues of rates written after a
-  // reset can take leftover packets. Served entries of the queue are
-  // cleared, and the used bits leave out what a reset left in the others.
+  // reset can take leftover packets.
+  // A stream's dues in the waiting stages and the due queue are counted as
+  // they fall and as the queue serves them: at most 2 waiting and 16 queued.
+  // The served due is open in one of three stages after it, one at a time.
   localparam logic [1:0] SETTLE_SLOTS = 2'd3;
-  localparam int         OPEN_SOURCES = (DUE_LAG_SLOTS - 1) + QUEUE_DEPTH + 3;
 
-  logic [QUEUE_DEPTH-1:0] entry_used_q;
-  logic [1:0]             settle_q;
-  logic [15:0]            serving;
-  logic [15:0]            deciding;
-  logic [15:0]            reading;
-  logic [15:0]            open_masks [OPEN_SOURCES];
-  logic [1:0]             open_count [NUM_STREAMS];
-  logic [31:0]            open_dues_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_used_q <= '0;
-    end else if (push) begin
-      entry_used_q[tail_q] <= 1'b1;
-    end
-  end
+  logic [1:0]  settle_q;
+  logic [4:0]  queued_q [NUM_STREAMS];
+  logic [15:0] served;
+  logic [15:0] serving;
+  logic [15:0] deciding;
+  logic [15:0] reading;
+  logic [1:0]  in_flight [NUM_STREAMS];
+  logic [1:0]  open_count [NUM_STREAMS];
+  logic [31:0] open_dues_q;
 
   always_ff @(posedge clk) begin
     if (rst || rate_valid) begin
@@ -293,31 +287,36 @@ module egress
     end
   end
 
+  // A due falls at a slot end, and the queue serves one in cycle 7 of a slot
+  assign served = serve ? (16'd1 << head_stream) : 16'd0;
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      if (rst) begin
+        queued_q[stream] <= 5'd0;
+      end else if (slot_end && carries[stream]) begin
+        queued_q[stream] <= queued_q[stream] + 5'd1;
+      end else if (served[stream]) begin
+        queued_q[stream] <= queued_q[stream] - 5'd1;
+      end
+    end
+  end
+
   // Stages of a served due, one at a time
   assign serving  = (serve_valid_q && slot_q == DECIDE_CYCLE) ? (16'd1 << serve_stream_q) : 16'd0;
   assign deciding = (next_kind_q == SLOT_PACKET && slot_q > DECIDE_CYCLE) ? (16'd1 << next_stream_q) : 16'd0;
   assign reading  = (slot_kind_q == SLOT_PACKET && slot_q <= DECIDE_CYCLE) ? (16'd1 << slot_stream_q) : 16'd0;
 
-  always_comb begin
-    for (int age = 0; age < DUE_LAG_SLOTS - 1; age++) begin
-      open_masks[age] = waiting_q[age];
-    end
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      open_masks[DUE_LAG_SLOTS - 1 + entry] = queue_q[entry] & {16{entry_used_q[entry]}};
-    end
-    open_masks[OPEN_SOURCES - 3] = serving;
-    open_masks[OPEN_SOURCES - 2] = deciding;
-    open_masks[OPEN_SOURCES - 1] = reading;
-  end
-
   // Count open dues up to three
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      open_count[stream] = 2'd0;
-      for (int source = 0; source < OPEN_SOURCES; source++) begin
-        if (open_masks[source][stream] && open_count[stream] != 2'd3) begin
-          open_count[stream] = open_count[stream] + 2'd1;
-        end
+      in_flight[stream] = {1'b0, serving[stream]} + {1'b0, deciding[stream]} + {1'b0, reading[stream]};
+      if (queued_q[stream] >= 5'd3) begin
+        open_count[stream] = 2'd3;
+      end else if ({1'b0, queued_q[stream][1:0]} + {1'b0, in_flight[stream]} >= 3'd3) begin
+        open_count[stream] = 2'd3;
+      end else begin
+        open_count[stream] = queued_q[stream][1:0] + in_flight[stream];
       end
     end
   end

@@ -815,8 +815,10 @@ slot, whose sixth read empties the buffer. A due decided as a null packet
 leaves the count. During an egress reset and up to the third slot boundary
 after it or after a ``RATE`` that reaches the egress, every stream reports
 three, so that a stream whose rate is written back at once can take its
-leftover packets at its first dues. The due queue keeps a used bit for each
-entry, so that the masks that an egress reset leaves in it are not counted.
+leftover packets at its first dues. The dues in the two waiting stages and
+the queue are held as a five-bit count for each stream (at most 2 and 16),
+raised when a due falls at a slot boundary and lowered when the queue
+serves one in cycle 7, and an egress reset clears it.
 
 Staging keeps a packet of a stream when the stream's open dues outnumber
 its full buffers, so that each staged packet has a due. It shows the writer
@@ -1217,7 +1219,7 @@ uses and its function.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 72081a0, major revision 3, from which both
+The RTL is frozen at commit 6d83fa6, major revision 3, from which both
 configurations are laid out. A change to anything under ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in the
 run records. The ``IDENTITY`` command has a code of its own because fields

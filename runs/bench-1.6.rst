@@ -3,8 +3,9 @@ Bench of release 1.6: leftover jobs after a reset
 
 Release 1.5 let a job whose due a reset had cleared wait in the packet
 writer for its stream's next due, however far, while the jobs of every
-other stream waited behind it. Release 1.6 (RTL of commit 72081a0) counts
-each stream's open dues in the egress, and staging keeps a packet only while
+other stream waited behind it. Release 1.6 (RTL of commit 72081a0, and of
+commit 6d83fa6 with a smaller count of the same value) counts each
+stream's open dues in the egress, and staging keeps a packet only while
 its stream has more open dues than staged packets. A packet without a due
 of its own is dropped as it reaches staging.
 
@@ -82,6 +83,27 @@ dropped on purpose 150 slots after the last egress reset of ``pcr`` fails
 with ``[145763.125 ns] ERROR: stream 15 program 31: continuity counter 6,
 expected 5`` (both on the first form of the mend, commit fa18c3e, block).
 The model's ``IDENTITY`` word expects major revision 3 (commit 76fd7f8).
+
+A smaller count of the same value
+--------------------------------
+
+The count of commit 72081a0 added each stream's bits over the two waiting
+stages, the 16 entries of the due queue and the three stages of a served
+due, and with the core cut to the die goal the block started at 56.62%
+against the 56% (within 0.5%) of the floorplan check. Commit 6d83fa6 keeps
+the waiting and queued dues as a five-bit count for each stream, raised
+when a due falls and lowered when the queue serves one, and adds the three
+stages as before. The block starts at 56.33%.
+
+- A scratch copy of commit 6d83fa6 (not committed) kept the former count
+  beside the new one and stopped the run at the first cycle in which they
+  differed. It ran the twelve bench runs of both configurations through
+  the sign-off command's bench check: every run passed and compared every
+  clk_eg cycle out of reset, 480,960 in the block and 485,026 in the
+  derivative, with no difference.
+- The bench check of ``make function`` on commit 6d83fa6 (block, 16 of 16
+  items) gave logs that differ from those of commit 25bad58 (RTL of
+  72081a0) only in their paths and wall-clock times, in all twelve runs.
 
 Forms of the mend that were dropped
 -----------------------------------

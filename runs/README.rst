@@ -719,3 +719,13 @@ run that decided something stands beside this table.
      - 0
      - 42,695 and 45,175 core
      - ``fresh-4.rst``
+   * - fresh-5 (block and derivative)
+     - 6d83fa6
+     - both laid out with the smaller count of open dues, clean checkouts, partial sign-off runs with ``--record``, every check passed
+     - +78.7 and +87.3
+     - 0
+     - +6.4 and +6.3
+     - 0
+     - 0
+     - 42,696 and 45,152 core
+     - ``fresh-5.rst``

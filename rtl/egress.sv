@@ -27,7 +27,10 @@ module egress
   output logic         st_rd_start,
   output logic [3:0]   st_rd_stream,
   input  logic [15:0]  st_ready,
-  output logic [31:0]  open_dues,
+  output logic [15:0]  open_streams,
+  output logic [15:0]  owed_streams,
+  input  logic         st_owed_drop,
+  input  logic [3:0]   st_owed_stream,
   input  logic [255:0] st_rd_data,
   input  logic         st_rd_discontinuity,
   input  logic [5:0]   st_rd_program,
@@ -254,38 +257,35 @@ module egress
     end
   end
 
-  // Open dues of each stream
-  // Each due is open from its boundary until the read of its packet ends in
+  // Open dues and owed packets of each stream
+  // A due is open from its boundary until the read of its packet ends in
   // cycle 8 of its slot, or until it is decided as a null packet. Staging
-  // keeps a packet only while its stream has more open dues than staged
-  // packets, so that the packet has a due of its own, and drops it
-  // otherwise. Its due was cleared by a reset or served with a null packet,
-  // and waiting for the stream's next due would hold the jobs of every other
-  // stream. Every stream counts as having three during and for a few slots
-  // after a reset or a RATE, so that the first dues of rates written after a
-  // reset can take leftover packets.
+  // lets a packet wait for a full buffer only while its stream has an open
+  // due, which empties a buffer when it is served, and drops it otherwise.
+  // A stream owes a packet for each due that a reset took from one of its
+  // jobs: a due that an egress reset cleared while the stream had a job not
+  // yet sent, or a due served with a null packet during a packetizer reset
+  // while the stream had more such jobs than it owed. Staging drops the next
+  // packet of a stream that owes one, whether it is the packet of that job
+  // or a later one, so the stream's later packets keep their own dues and no
+  // leftover waits for a due. A packet that is only late for its due is kept
+  // and leaves at the stream's next due.
   // A stream's dues in the waiting stages and the due queue are counted as
   // they fall and as the queue serves them: at most 2 waiting and 16 queued.
-  // The served due is open in one of three stages after it, one at a time.
-  localparam logic [1:0] SETTLE_SLOTS = 2'd3;
+  localparam logic [3:0] OWED_LIMIT = 4'd15;
 
-  logic [1:0]  settle_q;
   logic [4:0]  queued_q [NUM_STREAMS];
   logic [15:0] served;
   logic [15:0] serving;
   logic [15:0] deciding;
   logic [15:0] reading;
-  logic [1:0]  in_flight [NUM_STREAMS];
-  logic [1:0]  open_count [NUM_STREAMS];
-  logic [31:0] open_dues_q;
-
-  always_ff @(posedge clk) begin
-    if (rst || rate_valid) begin
-      settle_q <= SETTLE_SLOTS;
-    end else if (slot_end && settle_q != 2'd0) begin
-      settle_q <= settle_q - 2'd1;
-    end
-  end
+  logic [5:0]  pending [NUM_STREAMS];
+  logic [5:0]  cleared [NUM_STREAMS];
+  logic [3:0]  owed_q [NUM_STREAMS];
+  logic [15:0] taken_in_reset;
+  logic [15:0] owed_drop;
+  logic [15:0] open_q;
+  logic [15:0] owed_flags_q;
 
   // A due falls at a slot end, and the queue serves one in cycle 7 of a slot
   assign served = serve ? (16'd1 << head_stream) : 16'd0;
@@ -307,31 +307,63 @@ module egress
   assign deciding = (next_kind_q == SLOT_PACKET && slot_q > DECIDE_CYCLE) ? (16'd1 << next_stream_q) : 16'd0;
   assign reading  = (slot_kind_q == SLOT_PACKET && slot_q <= DECIDE_CYCLE) ? (16'd1 << slot_stream_q) : 16'd0;
 
-  // Count open dues up to three
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      if (rst) begin
+        open_q[stream] <= 1'b0;
+      end else begin
+        open_q[stream] <= (queued_q[stream] != 5'd0) | serving[stream] | deciding[stream] | reading[stream];
+      end
+    end
+  end
+
+  // Dues that an egress reset clears: those waiting, queued or taken from
+  // the queue and not yet decided. Each one that has a job not yet sent is
+  // owed. The counts still hold their values in the first cycle of the
+  // reset, and are 0 in the later ones.
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      in_flight[stream] = {1'b0, serving[stream]} + {1'b0, deciding[stream]} + {1'b0, reading[stream]};
-      if (queued_q[stream] >= 5'd3) begin
-        open_count[stream] = 2'd3;
-      end else if ({1'b0, queued_q[stream][1:0]} + {1'b0, in_flight[stream]} >= 3'd3) begin
-        open_count[stream] = 2'd3;
-      end else begin
-        open_count[stream] = queued_q[stream][1:0] + in_flight[stream];
+      pending[stream] = {1'b0, queued_q[stream]} + {5'd0, serving[stream]};
+      cleared[stream] = (job_count_q[stream] < pending[stream]) ? job_count_q[stream] : pending[stream];
+      owed_drop[stream] = st_owed_drop & (st_owed_stream == 4'(stream)) & (owed_q[stream] != 4'd0);
+    end
+  end
+
+  // A due served with a null packet because the packetizer is in reset
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      taken_in_reset[stream] = decide & serve_valid_q & pkt_in_reset & (serve_stream_q == 4'(stream))
+                             & (job_count_q[stream] > {2'b00, owed_q[stream]});
+    end
+  end
+
+  // The core forgets its jobs in its own reset, and with them what they owe
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      if (core_reset_q) begin
+        owed_q[stream] <= 4'd0;
+      end else if (rst) begin
+        if ({2'b00, owed_q[stream]} + cleared[stream] >= {2'b00, OWED_LIMIT}) begin
+          owed_q[stream] <= OWED_LIMIT;
+        end else begin
+          owed_q[stream] <= owed_q[stream] + cleared[stream][3:0] - {3'd0, owed_drop[stream]};
+        end
+      end else if (taken_in_reset[stream] && owed_q[stream] != OWED_LIMIT) begin
+        owed_q[stream] <= owed_q[stream] + 4'd1;
+      end else if (owed_drop[stream]) begin
+        owed_q[stream] <= owed_q[stream] - 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      if (rst || settle_q != 2'd0) begin
-        open_dues_q[2*stream+:2] <= 2'd3;
-      end else begin
-        open_dues_q[2*stream+:2] <= open_count[stream];
-      end
+      owed_flags_q[stream] <= (owed_q[stream] != 4'd0);
     end
   end
 
-  assign open_dues = open_dues_q;
+  assign open_streams = open_q;
+  assign owed_streams = owed_flags_q;
 
   queue_room: assert property (@(posedge clk) disable iff (rst)
     push |-> (queue_count_q != 5'(QUEUE_DEPTH)));

@@ -20,7 +20,10 @@ module staging
   input  logic         wr_pcr,
   output logic         wr_ready,
   output logic [15:0]  free,
-  input  logic [31:0]  open_dues,
+  input  logic [15:0]  open_streams,
+  input  logic [15:0]  owed_streams,
+  output logic         owed_drop,
+  output logic [3:0]   owed_stream,
 
   // Reader
   input  logic         rd_start,
@@ -74,9 +77,10 @@ module staging
   logic        write_full;
   logic        drop;
   logic        drop_q;
-  logic [1:0]  staged [NUM_STREAMS];
-  logic [15:0] keep;
+  logic        write_owed;
   logic        write_dropped;
+  logic [1:0]  owed_drop_q;
+  logic [3:0]  owed_stream_q;
   logic        write_kept;
   logic [7:0]  write_address;
   logic [7:0]  read_address;
@@ -191,12 +195,14 @@ module staging
   assign write_buffer = write_index_q[wr_stream];
   assign write_full   = full_q[wr_stream][write_buffer];
 
-  // Drop a packet whose stream has no open due left for it
-  // A stream keeps a packet only while it has more open dues than staged
-  // packets. The writer waits for a full buffer only for such a packet, so
-  // one whose first beat finds the buffer still full, or no due left, is
-  // not written, and the packetizer is free for the jobs of other streams.
-  assign write_dropped = write_full | ~keep[wr_stream];
+  // Drop a packet that its stream owes, or that finds its buffer full
+  // A stream owes packets for dues that a reset took from its jobs, and the
+  // first packets that reach staging pay them. The writer waits for a full
+  // buffer only while the stream has an open due, whose read empties one. A
+  // packet whose first beat finds the buffer still full is not written, so
+  // the packetizer is free for the jobs of other streams.
+  assign write_owed    = owed_streams[wr_stream];
+  assign write_dropped = write_full | write_owed;
   assign drop          = (wr_beat == 4'd0) ? write_dropped : drop_q;
   assign write_kept    = write_fire & ~drop;
 
@@ -207,6 +213,25 @@ module staging
       drop_q <= write_dropped;
     end
   end
+
+  // Tell the egress of an owed packet dropped, for two clk_pkt cycles, so
+  // that exactly one clk_eg edge takes it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_drop_q <= 2'b00;
+    end else begin
+      owed_drop_q <= {owed_drop_q[0], write_fire & (wr_beat == 4'd0) & write_owed};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_fire && wr_beat == 4'd0) begin
+      owed_stream_q <= wr_stream;
+    end
+  end
+
+  assign owed_drop   = |owed_drop_q;
+  assign owed_stream = owed_stream_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -233,10 +258,8 @@ module staging
 
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      staged[stream] = {1'b0, full_q[stream][0]} + {1'b0, full_q[stream][1]};
-      keep[stream]   = (open_dues[2*stream+:2] > staged[stream]);
       ready[stream]  = full_q[stream][read_index_q[stream]];
-      free[stream]   = ~full_q[stream][write_index_q[stream]] | ~keep[stream];
+      free[stream]   = ~full_q[stream][write_index_q[stream]] | owed_streams[stream] | ~open_streams[stream];
     end
   end
 

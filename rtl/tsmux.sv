@@ -126,7 +126,10 @@ module tsmux
   logic [5:0]   st_port_program;
   logic         st_sent;
   logic [5:0]   st_sent_program;
-  logic [31:0]  open_dues;
+  logic [15:0]  open_streams;
+  logic [15:0]  owed_streams;
+  logic         owed_drop;
+  logic [3:0]   owed_stream;
 
   // PCR
   logic [63:0] stc_gray;
@@ -320,7 +323,10 @@ module tsmux
     .wr_pcr            (st_wr_pcr),
     .wr_ready          (st_wr_ready),
     .free              (st_free),
-    .open_dues         (open_dues),
+    .open_streams      (open_streams),
+    .owed_streams      (owed_streams),
+    .owed_drop         (owed_drop),
+    .owed_stream       (owed_stream),
     .rd_start          (st_rd_start),
     .rd_stream         (st_rd_stream),
     .ready             (st_ready),
@@ -388,7 +394,10 @@ module tsmux
     .st_port_program       (st_port_program),
     .st_sent               (st_sent),
     .st_sent_program       (st_sent_program),
-    .open_dues      (open_dues),
+    .open_streams   (open_streams),
+    .owed_streams   (owed_streams),
+    .st_owed_drop   (owed_drop),
+    .st_owed_stream (owed_stream),
     .egr_tdata      (egr_tdata),
     .egr_tkeep      (egr_tkeep),
     .egr_tdest      (egr_tdest),

@@ -27,7 +27,7 @@ module egress
   output logic         st_rd_start,
   output logic [3:0]   st_rd_stream,
   input  logic [15:0]  st_ready,
-  output logic [15:0]  open_streams,
+  output logic [15:0]  wait_streams,
   output logic [15:0]  owed_streams,
   input  logic         st_owed_drop,
   input  logic [3:0]   st_owed_stream,
@@ -122,7 +122,7 @@ module egress
 
   logic        core_reset_q;
   logic [15:0] issued;
-  logic [15:0] sent;
+  logic [15:0] decided;
   logic [5:0]  job_count_q [NUM_STREAMS];
   logic [15:0] underruns_q;
 
@@ -257,83 +257,50 @@ module egress
     end
   end
 
-  // Open dues and owed packets of each stream
-  // A due is open from its boundary until the read of its packet ends in
-  // cycle 8 of its slot, or until it is decided as a null packet. Staging
-  // lets a packet wait for a full buffer only while its stream has an open
-  // due, which empties a buffer when it is served, and drops it otherwise.
-  // A stream owes a packet for each due that a reset took from one of its
-  // jobs: a due that an egress reset cleared while the stream had a job not
-  // yet sent, or a due served with a null packet during a packetizer reset
-  // while the stream had more such jobs than it owed. Staging drops the next
-  // packet of a stream that owes one, whether it is the packet of that job
-  // or a later one, so the stream's later packets keep their own dues and no
-  // leftover waits for a due. A packet that is only late for its due is kept
-  // and leaves at the stream's next due.
-  // A stream's dues in the waiting stages and the due queue are counted as
-  // they fall and as the queue serves them: at most 2 waiting and 16 queued.
+  // Waiting streams and owed packets
+  // Staging lets a packet wait for a full buffer only while its stream has
+  // a job whose due has not been served, or a packet decided and not yet
+  // read, either of which empties a buffer, and drops it otherwise.
+  // A stream owes a packet for each job counted at an egress reset, whose
+  // due the reset clears, and for each due served with a null packet during
+  // a packetizer reset while a job is counted. Staging drops the next
+  // packets of a stream that owes, whether they are the packets of those
+  // jobs or later ones, so the stream's later packets keep their own dues
+  // and no leftover waits for a due. A packet that is only late for its due
+  // is kept and leaves at the stream's next due.
   localparam logic [3:0] OWED_LIMIT = 4'd15;
 
-  logic [4:0]  queued_q [NUM_STREAMS];
-  logic [15:0] served;
-  logic [15:0] serving;
   logic [15:0] deciding;
   logic [15:0] reading;
-  logic [5:0]  pending [NUM_STREAMS];
-  logic [5:0]  cleared [NUM_STREAMS];
   logic [3:0]  owed_q [NUM_STREAMS];
-  logic [15:0] taken_in_reset;
+  logic [3:0]  jobs_owed [NUM_STREAMS];
+  logic [3:0]  owed_base [NUM_STREAMS];
+  logic        null_with_job;
+  logic [15:0] owed_more;
   logic [15:0] owed_drop;
-  logic [15:0] open_q;
-  logic [15:0] owed_flags_q;
 
-  // A due falls at a slot end, and the queue serves one in cycle 7 of a slot
-  assign served = serve ? (16'd1 << head_stream) : 16'd0;
-
-  always_ff @(posedge clk) begin
-    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      if (rst) begin
-        queued_q[stream] <= 5'd0;
-      end else if (slot_end && carries[stream]) begin
-        queued_q[stream] <= queued_q[stream] + 5'd1;
-      end else if (served[stream]) begin
-        queued_q[stream] <= queued_q[stream] - 5'd1;
-      end
-    end
-  end
-
-  // Stages of a served due, one at a time
-  assign serving  = (serve_valid_q && slot_q == DECIDE_CYCLE) ? (16'd1 << serve_stream_q) : 16'd0;
+  // Packets decided and not yet read
   assign deciding = (next_kind_q == SLOT_PACKET && slot_q > DECIDE_CYCLE) ? (16'd1 << next_stream_q) : 16'd0;
   assign reading  = (slot_kind_q == SLOT_PACKET && slot_q <= DECIDE_CYCLE) ? (16'd1 << slot_stream_q) : 16'd0;
 
-  always_ff @(posedge clk) begin
+  // Owe the counted jobs at an egress reset, up to the limit, and the jobs
+  // that the scheduler reports during it. The job counts still hold their
+  // values in the first cycle of the reset, and are 0 in the later ones,
+  // which keep what the first one took.
+  always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      if (rst) begin
-        open_q[stream] <= 1'b0;
-      end else begin
-        open_q[stream] <= (queued_q[stream] != 5'd0) | serving[stream] | deciding[stream] | reading[stream];
-      end
+      jobs_owed[stream] = (job_count_q[stream][5:4] != 2'd0) ? OWED_LIMIT : job_count_q[stream][3:0];
+      owed_base[stream] = (jobs_owed[stream] != 4'd0) ? jobs_owed[stream] : owed_q[stream];
     end
   end
 
-  // Dues that an egress reset clears: those waiting, queued or taken from
-  // the queue and not yet decided. Each one that has a job not yet sent is
-  // owed. The counts still hold their values in the first cycle of the
-  // reset, and are 0 in the later ones.
+  // Owe a due served with a null packet during a packetizer reset
+  assign null_with_job = decide & serve_valid_q & ~stream_ready & (job_count_q[serve_stream_q] != 6'd0);
+
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      pending[stream] = {1'b0, queued_q[stream]} + {5'd0, serving[stream]};
-      cleared[stream] = (job_count_q[stream] < pending[stream]) ? job_count_q[stream] : pending[stream];
+      owed_more[stream] = null_with_job & pkt_in_reset & (serve_stream_q == 4'(stream)) & (owed_q[stream] != OWED_LIMIT);
       owed_drop[stream] = st_owed_drop & (st_owed_stream == 4'(stream)) & (owed_q[stream] != 4'd0);
-    end
-  end
-
-  // A due served with a null packet because the packetizer is in reset
-  always_comb begin
-    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      taken_in_reset[stream] = decide & serve_valid_q & pkt_in_reset & (serve_stream_q == 4'(stream))
-                             & (job_count_q[stream] > {2'b00, owed_q[stream]});
     end
   end
 
@@ -342,13 +309,13 @@ module egress
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       if (core_reset_q) begin
         owed_q[stream] <= 4'd0;
-      end else if (rst) begin
-        if ({2'b00, owed_q[stream]} + cleared[stream] >= {2'b00, OWED_LIMIT}) begin
+      end else if (rst && (jobs_owed[stream] != 4'd0 || issued[stream])) begin
+        if (jobs_owed[stream] == OWED_LIMIT || owed_base[stream] == OWED_LIMIT) begin
           owed_q[stream] <= OWED_LIMIT;
         end else begin
-          owed_q[stream] <= owed_q[stream] + cleared[stream][3:0] - {3'd0, owed_drop[stream]};
+          owed_q[stream] <= owed_base[stream] + {3'd0, issued[stream]};
         end
-      end else if (taken_in_reset[stream] && owed_q[stream] != OWED_LIMIT) begin
+      end else if (owed_more[stream]) begin
         owed_q[stream] <= owed_q[stream] + 4'd1;
       end else if (owed_drop[stream]) begin
         owed_q[stream] <= owed_q[stream] - 4'd1;
@@ -356,14 +323,12 @@ module egress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      owed_flags_q[stream] <= (owed_q[stream] != 4'd0);
+      wait_streams[stream] = (job_count_q[stream] != 6'd0) | deciding[stream] | reading[stream];
+      owed_streams[stream] = (owed_q[stream] != 4'd0);
     end
   end
-
-  assign open_streams = open_q;
-  assign owed_streams = owed_flags_q;
 
   queue_room: assert property (@(posedge clk) disable iff (rst)
     push |-> (queue_count_q != 5'(QUEUE_DEPTH)));
@@ -457,7 +422,9 @@ module egress
   end
 
   // Job counts
-  // The core forgets its jobs in its own reset, so the counts restart with it.
+  // A stream's count rises for each job issued and falls for each of its dues
+  // served, so it counts the jobs whose dues have not yet been served. The
+  // core forgets its jobs in its own reset, so the counts restart with it.
   // The reset is registered first because it arrives 1.25 ns before the edge.
   always_ff @(posedge clk) begin
     core_reset_q <= core_in_reset;
@@ -465,8 +432,8 @@ module egress
 
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      issued[stream] = issued_valid & issued_streams[stream];
-      sent[stream]   = decide & send_packet & (serve_stream_q == 4'(stream));
+      issued[stream]  = issued_valid & issued_streams[stream];
+      decided[stream] = decide & serve_valid_q & (serve_stream_q == 4'(stream));
     end
   end
 
@@ -474,9 +441,9 @@ module egress
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       if (rst || core_reset_q) begin
         job_count_q[stream] <= 6'd0;
-      end else if (issued[stream] && !sent[stream] && job_count_q[stream] != JOB_COUNT_LIMIT) begin
+      end else if (issued[stream] && !decided[stream] && job_count_q[stream] != JOB_COUNT_LIMIT) begin
         job_count_q[stream] <= job_count_q[stream] + 6'd1;
-      end else if (sent[stream] && !issued[stream] && job_count_q[stream] != 6'd0) begin
+      end else if (decided[stream] && !issued[stream] && job_count_q[stream] != 6'd0) begin
         job_count_q[stream] <= job_count_q[stream] - 6'd1;
       end
     end
@@ -486,9 +453,7 @@ module egress
   always_ff @(posedge clk) begin
     if (rst) begin
       underruns_q <= 16'd0;
-    end else if (decide && serve_valid_q && !stream_ready
-                 && job_count_q[serve_stream_q] != 6'd0
-                 && underruns_q != UNDERRUN_LIMIT) begin
+    end else if (null_with_job && underruns_q != UNDERRUN_LIMIT) begin
       underruns_q <= underruns_q + 16'd1;
     end
   end

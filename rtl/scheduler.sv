@@ -711,8 +711,10 @@ module scheduler
   assign issue_new = pick_reserve ? (16'd1 << pick_stream_q) : '0;
 
   // Hold a second job of one stream for the next clk_eg cycle
+  // Jobs picked as the egress enters reset are still reported, so that the
+  // egress can count them as owed.
   always_ff @(posedge clk) begin
-    if (rst || eg_in_reset) begin
+    if (rst) begin
       issued_pending_q <= '0;
       issued_extra_q   <= '0;
     end else if (eg_last) begin
@@ -726,7 +728,7 @@ module scheduler
 
   always_ff @(posedge clk) begin
     if (eg_last) begin
-      if (rst || eg_in_reset) begin
+      if (rst) begin
         issued_valid_q   <= 1'b0;
         issued_streams_q <= '0;
       end else begin

@@ -20,7 +20,7 @@ module staging
   input  logic         wr_pcr,
   output logic         wr_ready,
   output logic [15:0]  free,
-  input  logic [15:0]  open_streams,
+  input  logic [15:0]  wait_streams,
   input  logic [15:0]  owed_streams,
   output logic         owed_drop,
   output logic [3:0]   owed_stream,
@@ -80,7 +80,6 @@ module staging
   logic        write_owed;
   logic        write_dropped;
   logic [1:0]  owed_drop_q;
-  logic [3:0]  owed_stream_q;
   logic        write_kept;
   logic [7:0]  write_address;
   logic [7:0]  read_address;
@@ -198,9 +197,9 @@ module staging
   // Drop a packet that its stream owes, or that finds its buffer full
   // A stream owes packets for dues that a reset took from its jobs, and the
   // first packets that reach staging pay them. The writer waits for a full
-  // buffer only while the stream has an open due, whose read empties one. A
-  // packet whose first beat finds the buffer still full is not written, so
-  // the packetizer is free for the jobs of other streams.
+  // buffer only while the egress shows that a due of the stream will empty
+  // one. A packet whose first beat finds the buffer still full is not
+  // written, so the packetizer is free for the jobs of other streams.
   assign write_owed    = owed_streams[wr_stream];
   assign write_dropped = write_full | write_owed;
   assign drop          = (wr_beat == 4'd0) ? write_dropped : drop_q;
@@ -224,14 +223,9 @@ module staging
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_fire && wr_beat == 4'd0) begin
-      owed_stream_q <= wr_stream;
-    end
-  end
-
+  // The writer holds the stream for the rest of the packet
   assign owed_drop   = |owed_drop_q;
-  assign owed_stream = owed_stream_q;
+  assign owed_stream = wr_stream;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -259,7 +253,7 @@ module staging
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       ready[stream]  = full_q[stream][read_index_q[stream]];
-      free[stream]   = ~full_q[stream][write_index_q[stream]] | owed_streams[stream] | ~open_streams[stream];
+      free[stream]   = ~full_q[stream][write_index_q[stream]] | owed_streams[stream] | ~wait_streams[stream];
     end
   end
 

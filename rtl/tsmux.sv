@@ -126,7 +126,7 @@ module tsmux
   logic [5:0]   st_port_program;
   logic         st_sent;
   logic [5:0]   st_sent_program;
-  logic [15:0]  open_streams;
+  logic [15:0]  wait_streams;
   logic [15:0]  owed_streams;
   logic         owed_drop;
   logic [3:0]   owed_stream;
@@ -323,7 +323,7 @@ module tsmux
     .wr_pcr            (st_wr_pcr),
     .wr_ready          (st_wr_ready),
     .free              (st_free),
-    .open_streams      (open_streams),
+    .wait_streams      (wait_streams),
     .owed_streams      (owed_streams),
     .owed_drop         (owed_drop),
     .owed_stream       (owed_stream),
@@ -394,7 +394,7 @@ module tsmux
     .st_port_program       (st_port_program),
     .st_sent               (st_sent),
     .st_sent_program       (st_sent_program),
-    .open_streams   (open_streams),
+    .wait_streams   (wait_streams),
     .owed_streams   (owed_streams),
     .st_owed_drop   (owed_drop),
     .st_owed_stream (owed_stream),

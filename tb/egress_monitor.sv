@@ -117,6 +117,7 @@ module egress_monitor
       end
       pick_order(packet_stream, -1);
       stream_nulls[packet_stream]++;
+      window_null(packet_stream, departure_ns);
       null_total++;
       null_since_eg_reset++;
       if (in_measure(packet_slot)) begin
@@ -264,6 +265,7 @@ module egress_monitor
         departure_ns = $realtime;
         packet_slot = slot;
         due_departure(packet_stream, core_cycle);
+        stream_departures[packet_stream]++;
         for (int i = 0; i < BEAT_BYTES; i++) begin
           assembling.bytes[i] = egr_tdata[8*i +: 8];
         end

@@ -89,6 +89,7 @@ package tsmux_tb_pkg;
     bit             lossy;
     bit             retired;
     int             leftovers;
+    int             departure_index;
     int             pcr_packets;
     int             timed_from;
     bit             quiet;
@@ -122,6 +123,7 @@ package tsmux_tb_pkg;
       bucket_sweeps       = 0;
       bucket_slack        = 4 * PACKET_BYTES;
       limit_bucket        = -1;
+      departure_index     = -1;
     endfunction
 
     function bit idle();
@@ -301,6 +303,19 @@ package tsmux_tb_pkg;
   int     spare_losses = 0;
   real    pkt_fall_ns = -1.0e9;
   real    last_reply_ns = 0.0;
+
+  // Departures and losses of each stream, for the reset cases. A stream's
+  // departures are numbered from 0 at its first packet or null packet, and a
+  // loss is dated by the departure of its program's packet before the gap.
+  int     stream_departures[STREAMS];
+  int     stream_losses[STREAMS];
+  int     loss_latest_index[STREAMS];
+  real    null_window_start_ns = 1.0e18;
+  real    null_window_end_ns = 1.0e18;
+  int     window_nulls[STREAMS];
+  int     window_first_index[STREAMS];
+  int     reset_cuts[STREAMS];
+  real    last_null_ns[STREAMS];
 
   // Measurement window, in slots
   int     measure_request = 0;
@@ -990,6 +1005,29 @@ package tsmux_tb_pkg;
     end
   endfunction
 
+  // Count losses and null packets from here on
+  function automatic void loss_count_start();
+    foreach (stream_losses[s]) begin
+      stream_losses[s] = 0;
+      loss_latest_index[s] = -1;
+      window_nulls[s] = 0;
+      window_first_index[s] = -1;
+      reset_cuts[s] = 0;
+    end
+    null_window_start_ns = 1.0e18;
+    null_window_end_ns = 1.0e18;
+  endfunction
+
+  function automatic void window_null(int stream, real departure_ns);
+    last_null_ns[stream] = departure_ns;
+    if (departure_ns >= null_window_start_ns && departure_ns <= null_window_end_ns) begin
+      if (window_nulls[stream] == 0) begin
+        window_first_index[stream] = stream_departures[stream] - 1;
+      end
+      window_nulls[stream]++;
+    end
+  endfunction
+
   // Expected packet check
   function automatic string field_name(int index, ts_packet expected);
     int field;
@@ -1076,6 +1114,7 @@ package tsmux_tb_pkg;
     if (corrupt_tolerated && gap != 0) begin
       note($sformatf("stream %0d: packet in flight at the reset has continuity %0d, taken as lost",
                      stream, cc));
+      reset_cuts[stream]++;
       return;
     end
     if (gap != 0) begin
@@ -1085,6 +1124,10 @@ package tsmux_tb_pkg;
         end
         note($sformatf("program %0d: %0d packets lost to the reset (continuity %0d to %0d)",
                        board.program_number, gap, board.cc, cc));
+        stream_losses[stream] += gap;
+        if (board.departure_index > loss_latest_index[stream]) begin
+          loss_latest_index[stream] = board.departure_index;
+        end
         for (int i = 0; i < gap && board.units.size() > 0; i++) begin
           unit = board.units[0];
           board.offset += unit.chunk_at(board.offset, board.settings.pcr);
@@ -1126,6 +1169,7 @@ package tsmux_tb_pkg;
     if (mismatch >= 0 && corrupt_tolerated) begin
       note($sformatf("stream %0d: packet in flight at the reset differs at byte %0d, taken as lost",
                      stream, mismatch));
+      reset_cuts[stream]++;
       board.gap_allowance++;
       return;
     end
@@ -1180,6 +1224,7 @@ package tsmux_tb_pkg;
     end
 
     // Advance
+    board.departure_index = stream_departures[stream] - 1;
     board.packets++;
     board.cc = board.cc + 4'd1;
     board.offset += expected.chunk;
@@ -1215,6 +1260,7 @@ package tsmux_tb_pkg;
     for (int s = 0; s < STREAMS; s++) begin
       stream_packets[s]  = 0;
       stream_nulls[s]    = 0;
+      stream_departures[s] = 0;
       pcr_checked[s]     = 0;
       measure_program[s] = 0;
       measure_null[s]    = 0;

@@ -828,21 +828,26 @@ module tsmux_tb;
   endfunction
 
   // Release the egress with the rates written again in its first cycle out
-  // of reset, eight streams a packet. A stream at rate 0 is left out.
-  task automatic release_egress(int rates[STREAMS], output config_packet last);
+  // of reset, eight streams a packet or all in one. A stream at rate 0 is
+  // left out.
+  task automatic release_egress(int rates[STREAMS], output config_packet last, input bit one_packet = 1'b0);
     config_packet packets[$];
     config_packet packet;
     block_rates.clear();
-    for (int half = 0; half < 2; half++) begin
-      packet = new_config();
-      for (int s = 8 * half; s < 8 * half + 8; s++) begin
-        if (rates[s] > 0) begin
-          add_command(packet, OP_RATE, s, 64'(rates[s]));
+    packet = new_config();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s == 8 && !one_packet) begin
+        if (packet.beats.size() > 0) begin
+          packets.push_back(packet);
         end
+        packet = new_config();
       end
-      if (packet.beats.size() > 0) begin
-        packets.push_back(packet);
+      if (rates[s] > 0) begin
+        add_command(packet, OP_RATE, s, 64'(rates[s]));
       end
+    end
+    if (packet.beats.size() > 0) begin
+      packets.push_back(packet);
     end
     packets[0].exclusive = 1'b1;
     packets[0].not_before = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1809,6 +1814,16 @@ module tsmux_tb;
 
   localparam int PKT_RESET_REPEATS = 120;
 
+  // Full load for the packetizer reset
+  localparam int FULL_LOAD_RATE        = 4088;
+  localparam int FULL_LOAD_SLOTS       = 200;
+  localparam int FULL_LOAD_AFTER_SLOTS = 160;
+  localparam int PKT_RESET_STAGED      = 2;
+
+  // A late packet leaves at its stream's next due, so a stream with no null
+  // packet in this many slots holds none
+  localparam int SETTLED_SLOTS = 100;
+
   task automatic run_pkt_resets();
     int rates[STREAMS];
     int invalid_before;
@@ -1855,6 +1870,7 @@ module tsmux_tb;
     uniform_rates(4088, 1'b1);
     drain(40000.0);
     offset_after_short_resets(PKT_RESET_REPEATS);
+    pkt_reset_full_load();
   endtask
 
   // Packetizer resets of 16 to 56 clk_core cycles, each followed by
@@ -1883,6 +1899,197 @@ module tsmux_tb;
     wait_programs_served(20000.0);
     clear_gap_allowances();
     note("short packetizer resets done");
+  endtask
+
+  // Every rate in one packet, so that the streams start at the same boundary
+  function automatic config_packet rates_packet(int rates[STREAMS]);
+    config_packet packet;
+    packet = new_config();
+    foreach (rates[s]) begin
+      if (rates[s] > 0) begin
+        add_command(packet, OP_RATE, s, 64'(rates[s]));
+      end
+    end
+    packet.lifts_transport_ban = 1'b1;
+    return packet;
+  endfunction
+
+  // Clear the accumulators with an egress reset while every stream is at
+  // rate 0, and write the rates in one packet, so that streams of equal rate
+  // fall due together
+  task automatic aligned_rates(int rates[STREAMS]);
+    config_packet packet;
+    to_phase(random_range(0, 3));
+    rst_eg_n = 1'b0;
+    #(32 * period_ns);
+    release_egress(rates, packet, 1'b1);
+    wait_reply(packet);
+  endtask
+
+  // Stop every stream and restart the core, so that a case starts from
+  // empty rings with new programs. Packets left in staging leave as the old
+  // programs' last ones once the new rates are written.
+  task automatic core_restart();
+    foreach (sending[p]) begin
+      sending[p] = 1'b0;
+    end
+    uniform_rates(0, 1'b1);
+    wait_config_idle();
+    to_phase(random_range(0, 3));
+    rst_core_n = 1'b0;
+    retire_boards();
+    #(8 * period_ns);
+    rst_core_n = 1'b1;
+    core_cycles(16);
+  endtask
+
+  // Every program on stream p mod 16 with units of 1,500 to 5,000 bytes
+  // always waiting, and its buckets never limiting
+  task automatic saturated_programs();
+    int programs[$];
+    program_context contexts[$];
+    program_board board;
+    core_restart();
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 1500;
+      unit_max[p] = 5000;
+      unit_budget[p] = -1;
+      board = start_program(p, p % STREAMS, 1'b0);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+  endtask
+
+  // Packetizer reset of low to high slots
+  task automatic pkt_reset_slots(int low, int high, output real fall_ns, output real rise_ns);
+    int slots;
+    slots = random_range(low, high);
+    to_phase(random_range(0, 3));
+    rst_pkt_n = 1'b0;
+    fall_ns = $realtime;
+    pkt_fall_ns = fall_ns;
+    base_invalidate(8.0 * eg_ns, 1'b0);
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        boards[p].gap_allowance = 4;
+      end
+    end
+    null_window_start_ns = fall_ns;
+    note($sformatf("packetizer reset of %0d slots", slots));
+    wait_ns(real'(slots) * slot_ns);
+    rst_pkt_n = 1'b1;
+    rise_ns = $realtime;
+
+    // Dues decided while staging is in reset leave up to a slot after it
+    null_window_end_ns = rise_ns + slot_ns;
+  endtask
+
+  // Losses of each stream after a packetizer reset: its staged packets, the
+  // packet being built and at most one for each due served with a null packet
+  // during the reset. Every staged packet has an open due, and a reset longer
+  // than DUE_WAIT_SLOTS decides every due open at its start. So a stream that
+  // kept no late packet before such a reset (settled) had no more staged than
+  // the dues that the reset served with null packets or cut at the port.
+  // Only one stream has a packet being built. With N such dues the last loss
+  // is the packet of a due no later than the (N + 3)-th from the first of
+  // them, and its program's packet before the gap left at most two dues
+  // after that one, from the two staging buffers.
+  function automatic int pkt_reset_losses(int streams[$], int fall_index[STREAMS], bit settled[STREAMS],
+                                          string what);
+    int first;
+    int latest;
+    int staged;
+    int total;
+    int building;
+    bit  long_reset;
+    total = 0;
+    building = 0;
+    long_reset = null_window_end_ns - null_window_start_ns > real'(DUE_WAIT_SLOTS + 1) * slot_ns;
+    foreach (streams[i]) begin
+      int s;
+      s = streams[i];
+      first = (window_nulls[s] > 0) ? window_first_index[s] : fall_index[s];
+      latest = first + window_nulls[s] + 2 + 2;
+      staged = PKT_RESET_STAGED;
+      if (long_reset && settled[s] && window_nulls[s] + reset_cuts[s] < staged) begin
+        staged = window_nulls[s] + reset_cuts[s];
+      end
+      total += stream_losses[s];
+      note($sformatf("%s: stream %0d served %0d dues with null packets during the reset, %0d cut, and lost %0d packets, the last before departure %0d (bounds %0d and %0d)",
+                     what, s, window_nulls[s], reset_cuts[s], stream_losses[s], loss_latest_index[s] - first,
+                     staged + window_nulls[s], latest - first));
+      if (stream_losses[s] == staged + window_nulls[s] + 1 && building == 0) begin
+        building = 1;
+      end else if (stream_losses[s] > staged + window_nulls[s]) begin
+        fail($sformatf("%s: stream %0d lost %0d packets, at most %0d staged, %0d for its dues in the reset and one being built on one stream",
+                       what, s, stream_losses[s], staged, window_nulls[s]));
+      end
+      if (loss_latest_index[s] > latest) begin
+        fail($sformatf("%s: stream %0d lost a packet after its departure %0d from the reset, at most %0d allowed",
+                       what, s, loss_latest_index[s] - first, latest - first));
+      end
+    end
+    return total;
+  endfunction
+
+  // Packetizer reset under full load: every stream at 4,088 and every
+  // program's data always waiting
+  task automatic pkt_reset_full_load();
+    int rates[STREAMS];
+    int fall_index[STREAMS];
+    int nulls_settled[STREAMS];
+    bit settled[STREAMS];
+    int streams[$];
+    config_packet packet;
+    int nulls_before;
+    int nulls;
+    int lost;
+    real fall_ns;
+    real rise_ns;
+    note($sformatf("packetizer reset under full load: %0d programs, every stream at %0d", PROGRAM_COUNT,
+                   FULL_LOAD_RATE));
+    saturated_programs();
+    foreach (rates[s]) begin
+      rates[s] = FULL_LOAD_RATE;
+    end
+    packet = rates_packet(rates);
+    queue_config(packet);
+    wait_reply(packet);
+    wait_ns(real'(FULL_LOAD_SLOTS - SETTLED_SLOTS) * slot_ns);
+    foreach (nulls_settled[s]) begin
+      nulls_settled[s] = stream_nulls[s];
+    end
+    wait_ns(real'(SETTLED_SLOTS) * slot_ns);
+    foreach (settled[s]) begin
+      settled[s] = stream_nulls[s] == nulls_settled[s];
+    end
+    loss_count_start();
+    foreach (fall_index[s]) begin
+      fall_index[s] = stream_departures[s];
+      streams.push_back(s);
+    end
+    nulls_before = null_total;
+    pkt_reset_slots(24, 24, fall_ns, rise_ns);
+    wait_ns(real'(FULL_LOAD_AFTER_SLOTS) * slot_ns);
+
+    // Every program sends once more, so that each loss shows as a gap
+    wait_programs_served(20000.0);
+    nulls = 0;
+    foreach (window_nulls[s]) begin
+      nulls += window_nulls[s];
+    end
+    lost = pkt_reset_losses(streams, fall_index, settled, "full load");
+    note($sformatf("full load: %0d dues served with null packets during the reset, %0d null packets after it, %0d packets lost",
+                   nulls, null_total - nulls_before - nulls, lost));
+
+    // The packetizer builds one packet at a time
+    if (lost > STREAMS * PKT_RESET_STAGED + 1 + nulls) begin
+      fail($sformatf("full load: %0d packets lost, at most %0d staged, 1 being built and %0d for the dues in the reset",
+                     lost, STREAMS * PKT_RESET_STAGED, nulls));
+    end
+    clear_gap_allowances();
   endtask
 
   task automatic run_review_ring();
@@ -1929,6 +2136,9 @@ module tsmux_tb;
     end
     drain(30000.0);
     stopped_stream(3);
+    busy_stream_reset(1'b0);
+    busy_stream_reset(1'b1);
+    rates_after_egress_reset();
   endtask
 
   // Stream 0 at 40,000 carries programs 0 to 9 and streams 1 to 15 at 1,500
@@ -2132,6 +2342,277 @@ module tsmux_tb;
       wait_ns(40.0 * slot_ns);
     end
     stopped_stream_lowered(rates, LOWERED_RATE);
+  endtask
+
+  // One busy stream among fifteen slow ones, all sixteen rates in one
+  // packet so that the slow streams fall due at the same boundaries. The busy
+  // stream has fewer programs than its rate needs, so it gets null packets.
+  localparam int BUSY_SLOTS          = 300;
+  localparam int BUSY_EGRESS_STREAM  = 8;
+  localparam int BUSY_EGRESS_RATE    = 49538;
+  localparam int SLOW_EGRESS_RATE    = 457;
+  localparam int BUSY_PACKET_STREAM  = 6;
+  localparam int BUSY_PACKET_RATE    = 48982;
+  localparam int SLOW_PACKET_RATE    = 397;
+
+  // Dues of the slow streams after a reset of the egress or the packetizer
+  // must all carry program packets. The slow streams must lose no packet
+  // beyond what the reset itself takes, and the busy stream no more than it
+  // owes.
+  task automatic busy_stream_reset(bit packetizer);
+    int rates[STREAMS];
+    int fall_index[STREAMS];
+    int busy;
+    int slow_rate;
+    int slow_streams[$];
+    int busy_streams[$];
+    int departures[STREAMS];
+    int nulls[STREAMS];
+    bit settled[STREAMS];
+    int owed;
+    int spare;
+    int slow_nulls;
+    int slow_lost;
+    int last_slow;
+    real fall_ns;
+    real rise_ns;
+    config_packet packet;
+    busy = packetizer ? BUSY_PACKET_STREAM : BUSY_EGRESS_STREAM;
+    slow_rate = packetizer ? SLOW_PACKET_RATE : SLOW_EGRESS_RATE;
+    foreach (rates[s]) begin
+      rates[s] = (s == busy) ? (packetizer ? BUSY_PACKET_RATE : BUSY_EGRESS_RATE) : slow_rate;
+      if (s != busy) begin
+        slow_streams.push_back(s);
+      end
+    end
+    busy_streams.push_back(busy);
+    note($sformatf("stream %0d at %0d and fifteen at %0d, then %s", busy, rates[busy], slow_rate,
+                   packetizer ? "a packetizer reset" : "an egress reset"));
+    saturated_programs();
+    aligned_rates(rates);
+    foreach (nulls[s]) begin
+      nulls[s] = stream_nulls[s];
+    end
+    wait_ns(real'(BUSY_SLOTS) * slot_ns);
+    if (packetizer) begin
+
+      // Start the reset 40 slots after a slow due, so that none falls in it
+      last_slow = stream_departures[slow_streams[0]];
+      while (stream_departures[slow_streams[0]] == last_slow) begin
+        core_cycles(4);
+      end
+      wait_ns(40.0 * slot_ns);
+    end
+    wait_config_idle();
+    loss_count_start();
+    foreach (fall_index[s]) begin
+      fall_index[s] = stream_departures[s];
+    end
+    foreach (settled[s]) begin
+      settled[s] = stream_nulls[s] == nulls[s];
+    end
+    if (packetizer) begin
+      pkt_reset_slots(3, 12, fall_ns, rise_ns);
+    end else begin
+      to_phase(random_range(0, 3));
+      rst_eg_n = 1'b0;
+      spare_losses = 1;
+      note("egress reset of 32 cycles, the sixteen rates written again");
+      #(32 * period_ns);
+      release_egress(rates, packet, 1'b1);
+      wait_reply(packet);
+      rise_ns = $realtime;
+    end
+    foreach (departures[s]) begin
+      departures[s] = stream_departures[s];
+      nulls[s] = stream_nulls[s];
+    end
+
+    // Two dues of every slow stream after the reset, served one a slot
+    wait_ns((2.0 * real'(RATE_ONE) / real'(slow_rate) + 24.0) * slot_ns);
+    spare_losses = 0;
+    slow_nulls = 0;
+    slow_lost = 0;
+    foreach (slow_streams[i]) begin
+      int s;
+      s = slow_streams[i];
+      slow_nulls += stream_nulls[s] - nulls[s];
+      slow_lost += stream_losses[s];
+      if (stream_departures[s] - departures[s] < 2) begin
+        fail($sformatf("stream %0d: %0d dues served after the reset, its rate gives 2", s,
+                       stream_departures[s] - departures[s]));
+      end
+      if (stream_nulls[s] > nulls[s]) begin
+        fail($sformatf("stream %0d: %0d null packets after the reset while its programs have data, the last %0.0f slots after it",
+                       s, stream_nulls[s] - nulls[s], (last_null_ns[s] - rise_ns) / slot_ns));
+      end
+    end
+    note($sformatf("slow streams: %0d null packets and %0d packets lost after the reset", slow_nulls, slow_lost));
+    if (packetizer) begin
+      void'(pkt_reset_losses(slow_streams, fall_index, settled, "slow streams"));
+      void'(pkt_reset_losses(busy_streams, fall_index, settled, "busy stream"));
+    end else begin
+
+      // A stream owes at most one packet for each due that can have waited
+      // at the reset, and its last loss is the packet of the due as many
+      // dues after the rates. Only the packet cut at the port and the one
+      // read for the next slot are lost besides.
+      spare = 2;
+      foreach (rates[s]) begin
+        owed = dues_within(rates[s], DUE_WAIT_SLOTS);
+        if (stream_losses[s] > owed) begin
+          spare -= stream_losses[s] - owed;
+        end
+        if (stream_losses[s] > 0) begin
+          note($sformatf("stream %0d: %0d packets lost, at most %0d owed, the last before departure %0d after the rates",
+                         s, stream_losses[s], owed, loss_latest_index[s] - departures[s]));
+        end
+        if (loss_latest_index[s] > departures[s] + owed + 1) begin
+          fail($sformatf("stream %0d lost a packet after its departure %0d from the rates, at most %0d allowed", s,
+                         loss_latest_index[s] - departures[s], owed + 1));
+        end
+      end
+      if (spare < 0) begin
+        fail($sformatf("%0d packets lost to the egress reset beyond those owed, at most 2 allowed", 2 - spare));
+      end
+    end
+    clear_gap_allowances();
+  endtask
+
+  // RATE commands after an egress reset that leaves a busy stream at rate 0:
+  // RATE on stream 6 every two slots, alternating between two values, must
+  // not hold the jobs of the other streams behind a leftover of stream 13
+  localparam int HELD_STREAM      = 13;
+  localparam int HELD_RATE        = 40000;
+  localparam int HELD_OTHER_RATE  = 1000;
+  localparam int HELD_RATE_STREAM = 6;
+  localparam int HELD_SLOTS       = 150;
+
+  // The other streams fall due together 66 and 132 boundaries after their
+  // rates, so the reset comes after their first dues have been served, and
+  // no due of theirs is open for it to clear.
+  localparam int HELD_WARM_SLOTS  = 96;
+
+  task automatic rates_after_egress_reset();
+    int rates[STREAMS];
+    int others[$];
+    int programs[$];
+    int seen[PROGRAMS];
+    int at_reset[PROGRAMS];
+    int nulls;
+    int lost;
+    logic [63:0] status;
+    program_context contexts[$];
+    program_board board;
+    config_packet packet;
+    config_packet commands[$];
+    real start;
+    bit waiting;
+    note($sformatf("stream %0d at %0d, RATE commands on stream %0d after an egress reset", HELD_STREAM, HELD_RATE,
+                   HELD_RATE_STREAM));
+    core_restart();
+    foreach (rates[s]) begin
+      rates[s] = (s == HELD_STREAM) ? HELD_RATE : HELD_OTHER_RATE;
+      if (s != HELD_STREAM) begin
+        others.push_back(s);
+      end
+    end
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 1500;
+      unit_max[p] = 5000;
+      unit_budget[p] = -1;
+      board = start_program(p, (p < 10) ? HELD_STREAM : others[(p - 10) % others.size()], 1'b0);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    aligned_rates(rates);
+    wait_ns(real'(HELD_WARM_SLOTS) * slot_ns);
+
+    // Egress reset, and stream 13 left at 0
+    wait_config_idle();
+    loss_count_start();
+    foreach (at_reset[p]) begin
+      at_reset[p] = (boards[p] != null) ? boards[p].packets : 0;
+    end
+    to_phase(random_range(0, 3));
+    rst_eg_n = 1'b0;
+    spare_losses = 1;
+    note($sformatf("egress reset of 32 cycles, stream %0d left at rate 0", HELD_STREAM));
+    #(32 * period_ns);
+    rates[HELD_STREAM] = 0;
+    release_egress(rates, packet, 1'b1);
+
+    // RATE on stream 6 every two slots from the release through the window
+    measure_done = 1'b0;
+    measure_request = HELD_SLOTS;
+    for (int i = 0; !measure_done; i++) begin
+      packet = new_config();
+      add_command(packet, OP_RATE, HELD_RATE_STREAM, 64'(HELD_OTHER_RATE + i % 2));
+      packet.lifts_transport_ban = 1'b1;
+      queue_config(packet);
+      commands.push_back(packet);
+      wait_ns(2.0 * slot_ns);
+    end
+    spare_losses = 0;
+    nulls = 0;
+    foreach (others[i]) begin
+      int s;
+      int expected;
+      s = others[i];
+      expected = (HELD_OTHER_RATE * HELD_SLOTS) / RATE_ONE;
+      nulls += measure_null[s];
+      if (measure_program[s] + measure_null[s] < expected - 1) begin
+        fail($sformatf("stream %0d: %0d dues served in %0d slots after the egress reset, its rate gives %0d", s,
+                       measure_program[s] + measure_null[s], HELD_SLOTS, expected));
+      end
+      if (measure_null[s] > 0) begin
+        fail($sformatf("stream %0d: %0d null packets in %0d slots after the egress reset, with programs ready", s,
+                       measure_null[s], HELD_SLOTS));
+      end
+    end
+    wait_config_idle();
+    note($sformatf("%0d RATE commands on stream %0d answered", commands.size(), HELD_RATE_STREAM));
+
+    // Every program of the other streams that sent in the window sends once
+    // more, so that each loss shows as a gap. Equal keys always pick the
+    // lowest program of a stream, so the others may send nothing.
+    foreach (seen[p]) begin
+      seen[p] = (boards[p] != null) ? boards[p].packets : 0;
+    end
+    start = $realtime;
+    do begin
+      core_cycles(16);
+      waiting = 1'b0;
+      for (int p = 10; p < PROGRAM_COUNT; p++) begin
+        if (seen[p] > at_reset[p] && boards[p].packets == seen[p]) begin
+          waiting = 1'b1;
+        end
+      end
+    end while (waiting && $realtime - start < 20000.0);
+    for (int p = 10; p < PROGRAM_COUNT; p++) begin
+      if (seen[p] > at_reset[p] && boards[p].packets == seen[p]) begin
+        fail($sformatf("program %0d on stream %0d sent nothing in 20 us after the window", p,
+                       boards[p].settings.stream));
+      end
+    end
+
+    // Only the packet cut at the port and the one read for the next slot may be lost
+    lost = 0;
+    foreach (others[i]) begin
+      lost += stream_losses[others[i]];
+    end
+    if (lost > 2) begin
+      fail($sformatf("streams other than %0d lost %0d packets to the egress reset, at most 2 allowed", HELD_STREAM,
+                     lost));
+    end
+    read_status(status);
+    note($sformatf("other streams: %0d null packets in %0d slots, %0d packets lost, %0d underruns counted", nulls,
+                   HELD_SLOTS, lost, status[31:16]));
+    if (status[31:16] != 16'd0) begin
+      fail($sformatf("%0d underruns counted while stream %0d is stopped", status[31:16], HELD_STREAM));
+    end
   endtask
 
   // Rate of one stream alone, so that the reply needs only one free slot

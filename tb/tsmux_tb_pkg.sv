@@ -914,19 +914,21 @@ package tsmux_tb_pkg;
   int pes_length_full = 0;
 
   // Leftover jobs of egress and packetizer resets
-  // A job whose due rst_eg_n cleared, or rst_pkt_n served with a null
-  // packet, is dropped if it finds both staging buffers of its stream full
-  // and no due of the stream open. Each program may lose as many packets as
-  // its stream can have had such dues. At rst_eg_n those are the dues still
-  // waiting, which fell in the last DUE_WAIT_SLOTS boundaries (three slots of
-  // lag and the 16 entries of the due queue). At rst_pkt_n they also include
-  // the dues decided during the reset and in the LEFTOVER_SLOTS after it,
-  // the time in which the packetizer passes the 32 jobs that its queue can
-  // hold. A later reset opens the window again for every grant still held.
-  // Packets built after the window must not be lost. A packet that leaves as
-  // its stream's LEFTOVER_DEPARTURES-th after the window was built after it,
-  // because the two staging buffers hold at most two built before, so the
-  // program's allowance ends with that packet.
+  // A stream owes a packet for each due that rst_eg_n cleared while it had a
+  // job not yet sent, and for each due that rst_pkt_n served with a null
+  // packet, and staging drops its next packets to pay them. At rst_eg_n
+  // those are the dues still waiting, which fell in the last DUE_WAIT_SLOTS
+  // boundaries (three slots of lag and the 16 entries of the due queue). At
+  // rst_pkt_n they are the dues decided during the reset, those waiting at
+  // its start and those that fall in it. Each program may lose that many
+  // packets, and its stream no more than that in all. A later reset opens
+  // the window again for every grant still held. Packets built after the
+  // window must not be lost. A packet that leaves as its stream's
+  // LEFTOVER_DEPARTURES-th after the window was built after it, because the
+  // two staging buffers hold at most two built before, so the program's
+  // allowance ends with that packet. The window lasts LEFTOVER_SLOTS after
+  // the reset, the time in which the packetizer passes the 32 jobs that its
+  // queue can hold.
   localparam int DUE_WAIT_SLOTS      = 19;
   localparam int LEFTOVER_SLOTS      = 64;
   localparam int LEFTOVER_DEPARTURES = 3;
@@ -939,6 +941,7 @@ package tsmux_tb_pkg;
   int           leftover_departures[STREAMS];
   bit           leftover_program[PROGRAMS];
   int           leftover_generation;
+  int           leftover_pool[STREAMS];
 
   function automatic int dues_within(int rate, int slots);
     return rate * slots / RATE_ONE + 1;
@@ -980,18 +983,30 @@ package tsmux_tb_pkg;
     program_board board;
     int rate;
     int slots;
-    slots = DUE_WAIT_SLOTS + int'($ceil(($realtime - leftover_fall_ns) / slot_ns)) + LEFTOVER_SLOTS;
+    int grant[STREAMS];
+    bit granted[STREAMS];
+    slots = DUE_WAIT_SLOTS + int'($ceil(($realtime - leftover_fall_ns) / slot_ns));
+    foreach (grant[s]) begin
+      grant[s] = 0;
+      granted[s] = 1'b0;
+      if (leftover_egress) begin
+        grant[s] += dues_within(leftover_rates[s], DUE_WAIT_SLOTS);
+      end
+      if (leftover_packetizer) begin
+        grant[s] += dues_within(leftover_rates[s], slots);
+      end
+    end
     foreach (leftover_program[p]) begin
       board = boards[p];
       if (!leftover_program[p] || board == null || board.generation > leftover_generation) begin
         continue;
       end
-      rate = leftover_rates[int'(board.settings.stream)];
-      if (leftover_egress) begin
-        board.reset_losses += dues_within(rate, DUE_WAIT_SLOTS);
-      end
-      if (leftover_packetizer) begin
-        board.reset_losses += dues_within(rate, slots);
+      board.reset_losses += grant[int'(board.settings.stream)];
+      granted[int'(board.settings.stream)] = 1'b1;
+    end
+    foreach (granted[s]) begin
+      if (granted[s]) begin
+        leftover_pool[s] += grant[s];
       end
     end
     leftover_egress = 1'b0;
@@ -1028,6 +1043,16 @@ package tsmux_tb_pkg;
     end
   endfunction
 
+  // A stream's pool closes with the allowance of its last program
+  function automatic void leftover_pool_close(int stream);
+    foreach (boards[p]) begin
+      if (boards[p] != null && int'(boards[p].settings.stream) == stream && boards[p].reset_losses > 0) begin
+        return;
+      end
+    end
+    leftover_pool[stream] = 0;
+  endfunction
+
   // Expected packet check
   function automatic string field_name(int index, ts_packet expected);
     int field;
@@ -1049,6 +1074,7 @@ package tsmux_tb_pkg;
     ts_packet expected;
     access_unit unit;
     int gap;
+    int owed;
     int mismatch;
     logic [12:0] expected_pid;
 
@@ -1118,9 +1144,11 @@ package tsmux_tb_pkg;
       return;
     end
     if (gap != 0) begin
-      if (gap <= board.gap_allowance + board.reset_losses || board.lossy) begin
+      owed = (board.reset_losses < leftover_pool[stream]) ? board.reset_losses : leftover_pool[stream];
+      if (gap <= board.gap_allowance + owed || board.lossy) begin
         if (gap > board.gap_allowance && !board.lossy) begin
           board.reset_losses -= gap - board.gap_allowance;
+          leftover_pool[stream] -= gap - board.gap_allowance;
         end
         note($sformatf("program %0d: %0d packets lost to the reset (continuity %0d to %0d)",
                        board.program_number, gap, board.cc, cc));
@@ -1174,8 +1202,9 @@ package tsmux_tb_pkg;
       return;
     end
     board.gap_allowance = 0;
-    if (leftover_departures[stream] >= LEFTOVER_DEPARTURES) begin
+    if (leftover_departures[stream] >= LEFTOVER_DEPARTURES && board.reset_losses > 0) begin
       board.reset_losses = 0;
+      leftover_pool_close(stream);
     end
     if (mismatch < 0 && expected.first && pes_packet_length(unit) == 0) begin
       pes_length_zero++;

@@ -132,7 +132,14 @@ cases and come from a build of the same kind on a busy machine, where the
 twelve runs took 50 s together; that of ``review_ring``, with its
 slowed-stream cases, comes from a bench check of the block beside the
 derivative's, where they took 43 s. The 120 packetizer
-resets of ``pkt_resets`` take 4 s of that run.
+resets of ``pkt_resets`` take 4 s of that run. The cases of owed packets
+at the end of ``pkt_resets`` and ``review_ring`` add 31 us and 104 us of
+simulated time. Run one at a time from the sign-off command's build, the
+two runs took 4.6 s and 3.8 s in the block against 3.5 s and 2.5 s
+without those cases, and 5.2 s and 5.6 s in the derivative against 5.5 s
+and 3.7 s. In bench checks of both configurations the twelve runs took
+45 s in the block and 43 s in the derivative, and 48 s each without the
+cases, on a machine whose load varied.
 
 .. list-table::
    :header-rows: 1
@@ -228,9 +235,12 @@ resets of ``pkt_resets`` take 4 s of that run.
        meets the staging frame set by the first read after a reset. A
        program that sends nothing between two of these resets can lose
        packets in both, so here any forward continuity gap is taken as
-       lost.
-     - 317 us
-     - 7.9 s
+       lost. Last, every program on stream p mod 16 with units of 1,500
+       to 5,000 bytes always waiting, all 16 streams at 4,088 from one
+       configuration packet, and after 200 slots a ``rst_pkt_n`` of 24
+       slots. Each stream is held to its owed packets (see `Checks`_).
+     - 346 us
+     - 4.6 s
    * - ``review_ring``
      - Review finding R1: programs 0, 8, 16, 24, 32 and 40 all live in ring
        SRAM 0 and are the only traffic, at 8,192 each, so ingress writes meet
@@ -249,9 +259,25 @@ resets of ``pkt_resets`` take 4 s of that run.
        cycles write stream 0 back at 144, 1, 2,048, 8,192 and 40,000, and
        once at 40,000 followed by ``RATE`` 144. After each, streams 1 to 15
        must serve every due with no null packet (one each after the
-       ``RATE``).
-     - 161 us
-     - 2.7 s
+       ``RATE``). Then every program on stream p mod 16 with data always
+       waiting, one busy stream with fewer programs than its rate needs and
+       fifteen slow ones, the rates written in one packet after an egress
+       reset at rate 0 so that the slow streams fall due together. Stream 8
+       at 49,538 and the others at 457 take an ``rst_eg_n`` of 32 cycles
+       after 300 slots, and the sixteen rates are written again in one
+       packet. Stream 6 at 48,982 and the others at 397 take a ``rst_pkt_n``
+       of 3 to 12 slots that starts 40 slots after a slow due. In the two
+       slow dues after each reset every slow stream must send program
+       packets, and every stream is held to its owed packets. Last, stream
+       13 at 40,000 with programs 0 to 9 and the other fifteen at 1,000 with
+       the rest take an ``rst_eg_n`` of 32 cycles after 96 slots, after the
+       first dues of the fifteen have left. Their rates come back in one
+       packet with stream 13 left at 0, and a ``RATE`` on stream 6 follows
+       every two slots, alternating 1,000 and 1,001. Over 150 slots the
+       fifteen streams must serve every due with a program packet, lose no
+       packet besides the two that the reset cuts, and count no underrun.
+     - 335 us
+     - 3.8 s
    * - ``full_load``
      - The ingress bandwidth of the specification's port budgets. Programs
        0, 8 and 16 of ring SRAM 0 carry stream 0 alone at 65,408 with access
@@ -444,9 +470,30 @@ These hold in every run.
      - The packets of a program never exceed what its T-STD buckets allow,
        counting the leak up to each packet's departure and a slack of a few
        packets for the time between pick and departure.
+   * - Owed packets
+     - In the last cases of ``pkt_resets`` and ``review_ring`` the bench
+       counts, for each stream, the continuity gaps of its programs, the
+       null packets that leave from the fall of ``rst_pkt_n`` to one slot
+       after it rises, and the packets cut at the port. After ``rst_pkt_n``
+       a stream may lose its staged packets, at most two, the packet being
+       built, on one stream only, and one for each of those null packets.
+       A stream that sent no null packet in the 100 slots before a reset
+       longer than 20 slots had a packet staged only for a due that the
+       reset then served or cut, so its staged packets count at most those.
+       After ``rst_eg_n`` a stream may lose one packet for each of its dues
+       that fell in the last 19 slot boundaries, and the streams together
+       two more, the packet cut at the port and the one read for the next
+       slot. The bench dates a gap by the departure of the program's packet
+       before it, counted in the stream's dues. With N dues counted as
+       above, that packet must have left no later than the (N + 5)-th due
+       from the first null packet of a packetizer reset, or the (N + 2)-th
+       due after the rates are written again after an egress reset. The
+       last lost packet belongs to the (N + 3)-th or N-th of these dues at
+       the latest, and the program's packet before it can wait in staging
+       for two dues more. Each case prints these counts for every stream.
    * - Stopped stream
-     - In the last cases of ``review_ring``, each of streams 1 to 15 may
-       send one null packet in the 150 slots after the reset. A due of the
+     - In the cases of ``review_ring`` that stop stream 0, each of streams
+       1 to 15 may send one null packet in the 150 slots after the reset. A due of the
        first slots can be decided before its own job is staged, because
        that job waits behind the jobs that the reset left in the queue,
        which the packetizer builds one a slot. Every later due finds its
@@ -466,12 +513,13 @@ base stays valid, every program's continuity counter starts again at 0, and a
 program whose context is not yet written sends nothing. After ``rst_pkt_n``
 each program may lose packets once, seen as a gap of its continuity counter,
 and the data stays exact otherwise. After ``rst_eg_n`` or ``rst_pkt_n``
-each program live at the reset may also lose the packets that the reset
-left without a due: up to its stream's rate times 19 boundaries over
-65,536, plus one, and after ``rst_pkt_n`` also the dues of the reset and of
-the 64 slots after it. The allowance ends with the program's first packet
-that leaves as its stream's third after those 64 slots, and gaps must be
-forward. After ``rst_eg_n`` no transport packet
+each program live at the reset may also lose the packets that its stream
+owes: up to its stream's rate times 19 boundaries over 65,536, plus one,
+and after ``rst_pkt_n`` also the dues that fall during the reset. The
+programs of one stream share that count, since the stream owes at most one
+packet for each due. The allowance ends with the program's first packet
+that leaves as its stream's third after the 64 slots that follow the
+reset, and gaps must be forward. After ``rst_eg_n`` no transport packet
 leaves until ``RATE`` is written, the status read outstanding at the reset is
 answered once, and the underrun count is at most the null packets since. A
 packet that is leaving the port when ``rst_pkt_n`` asserts is taken as lost if

@@ -89,6 +89,7 @@ package tsmux_tb_pkg;
     bit             lossy;
     bit             retired;
     int             leftovers;
+    int             departure_index;
     int             pcr_packets;
     int             timed_from;
     bit             quiet;
@@ -122,6 +123,7 @@ package tsmux_tb_pkg;
       bucket_sweeps       = 0;
       bucket_slack        = 4 * PACKET_BYTES;
       limit_bucket        = -1;
+      departure_index     = -1;
     endfunction
 
     function bit idle();
@@ -301,6 +303,19 @@ package tsmux_tb_pkg;
   int     spare_losses = 0;
   real    pkt_fall_ns = -1.0e9;
   real    last_reply_ns = 0.0;
+
+  // Departures and losses of each stream, for the reset cases. A stream's
+  // departures are numbered from 0 at its first packet or null packet, and a
+  // loss is dated by the departure of its program's packet before the gap.
+  int     stream_departures[STREAMS];
+  int     stream_losses[STREAMS];
+  int     loss_latest_index[STREAMS];
+  real    null_window_start_ns = 1.0e18;
+  real    null_window_end_ns = 1.0e18;
+  int     window_nulls[STREAMS];
+  int     window_first_index[STREAMS];
+  int     reset_cuts[STREAMS];
+  real    last_null_ns[STREAMS];
 
   // Measurement window, in slots
   int     measure_request = 0;
@@ -899,19 +914,21 @@ package tsmux_tb_pkg;
   int pes_length_full = 0;
 
   // Leftover jobs of egress and packetizer resets
-  // A job whose due rst_eg_n cleared, or rst_pkt_n served with a null
-  // packet, is dropped if it finds both staging buffers of its stream full
-  // and no due of the stream open. Each program may lose as many packets as
-  // its stream can have had such dues. At rst_eg_n those are the dues still
-  // waiting, which fell in the last DUE_WAIT_SLOTS boundaries (three slots of
-  // lag and the 16 entries of the due queue). At rst_pkt_n they also include
-  // the dues decided during the reset and in the LEFTOVER_SLOTS after it,
-  // the time in which the packetizer passes the 32 jobs that its queue can
-  // hold. A later reset opens the window again for every grant still held.
-  // Packets built after the window must not be lost. A packet that leaves as
-  // its stream's LEFTOVER_DEPARTURES-th after the window was built after it,
-  // because the two staging buffers hold at most two built before, so the
-  // program's allowance ends with that packet.
+  // A stream owes a packet for each due that rst_eg_n cleared while it had a
+  // job not yet sent, and for each due that rst_pkt_n served with a null
+  // packet, and staging drops its next packets to pay them. At rst_eg_n
+  // those are the dues still waiting, which fell in the last DUE_WAIT_SLOTS
+  // boundaries (three slots of lag and the 16 entries of the due queue). At
+  // rst_pkt_n they are the dues decided during the reset, those waiting at
+  // its start and those that fall in it. Each program may lose that many
+  // packets, and its stream no more than that in all. A later reset opens
+  // the window again for every grant still held. Packets built after the
+  // window must not be lost. A packet that leaves as its stream's
+  // LEFTOVER_DEPARTURES-th after the window was built after it, because the
+  // two staging buffers hold at most two built before, so the program's
+  // allowance ends with that packet. The window lasts LEFTOVER_SLOTS after
+  // the reset, the time in which the packetizer passes the 32 jobs that its
+  // queue can hold.
   localparam int DUE_WAIT_SLOTS      = 19;
   localparam int LEFTOVER_SLOTS      = 64;
   localparam int LEFTOVER_DEPARTURES = 3;
@@ -924,6 +941,7 @@ package tsmux_tb_pkg;
   int           leftover_departures[STREAMS];
   bit           leftover_program[PROGRAMS];
   int           leftover_generation;
+  int           leftover_pool[STREAMS];
 
   function automatic int dues_within(int rate, int slots);
     return rate * slots / RATE_ONE + 1;
@@ -965,18 +983,30 @@ package tsmux_tb_pkg;
     program_board board;
     int rate;
     int slots;
-    slots = DUE_WAIT_SLOTS + int'($ceil(($realtime - leftover_fall_ns) / slot_ns)) + LEFTOVER_SLOTS;
+    int grant[STREAMS];
+    bit granted[STREAMS];
+    slots = DUE_WAIT_SLOTS + int'($ceil(($realtime - leftover_fall_ns) / slot_ns));
+    foreach (grant[s]) begin
+      grant[s] = 0;
+      granted[s] = 1'b0;
+      if (leftover_egress) begin
+        grant[s] += dues_within(leftover_rates[s], DUE_WAIT_SLOTS);
+      end
+      if (leftover_packetizer) begin
+        grant[s] += dues_within(leftover_rates[s], slots);
+      end
+    end
     foreach (leftover_program[p]) begin
       board = boards[p];
       if (!leftover_program[p] || board == null || board.generation > leftover_generation) begin
         continue;
       end
-      rate = leftover_rates[int'(board.settings.stream)];
-      if (leftover_egress) begin
-        board.reset_losses += dues_within(rate, DUE_WAIT_SLOTS);
-      end
-      if (leftover_packetizer) begin
-        board.reset_losses += dues_within(rate, slots);
+      board.reset_losses += grant[int'(board.settings.stream)];
+      granted[int'(board.settings.stream)] = 1'b1;
+    end
+    foreach (granted[s]) begin
+      if (granted[s]) begin
+        leftover_pool[s] += grant[s];
       end
     end
     leftover_egress = 1'b0;
@@ -988,6 +1018,39 @@ package tsmux_tb_pkg;
     if (departure_ns > leftover_end_ns) begin
       leftover_departures[stream]++;
     end
+  endfunction
+
+  // Count losses and null packets from here on
+  function automatic void loss_count_start();
+    foreach (stream_losses[s]) begin
+      stream_losses[s] = 0;
+      loss_latest_index[s] = -1;
+      window_nulls[s] = 0;
+      window_first_index[s] = -1;
+      reset_cuts[s] = 0;
+    end
+    null_window_start_ns = 1.0e18;
+    null_window_end_ns = 1.0e18;
+  endfunction
+
+  function automatic void window_null(int stream, real departure_ns);
+    last_null_ns[stream] = departure_ns;
+    if (departure_ns >= null_window_start_ns && departure_ns <= null_window_end_ns) begin
+      if (window_nulls[stream] == 0) begin
+        window_first_index[stream] = stream_departures[stream] - 1;
+      end
+      window_nulls[stream]++;
+    end
+  endfunction
+
+  // A stream's pool closes with the allowance of its last program
+  function automatic void leftover_pool_close(int stream);
+    foreach (boards[p]) begin
+      if (boards[p] != null && int'(boards[p].settings.stream) == stream && boards[p].reset_losses > 0) begin
+        return;
+      end
+    end
+    leftover_pool[stream] = 0;
   endfunction
 
   // Expected packet check
@@ -1011,6 +1074,7 @@ package tsmux_tb_pkg;
     ts_packet expected;
     access_unit unit;
     int gap;
+    int owed;
     int mismatch;
     logic [12:0] expected_pid;
 
@@ -1076,15 +1140,22 @@ package tsmux_tb_pkg;
     if (corrupt_tolerated && gap != 0) begin
       note($sformatf("stream %0d: packet in flight at the reset has continuity %0d, taken as lost",
                      stream, cc));
+      reset_cuts[stream]++;
       return;
     end
     if (gap != 0) begin
-      if (gap <= board.gap_allowance + board.reset_losses || board.lossy) begin
+      owed = (board.reset_losses < leftover_pool[stream]) ? board.reset_losses : leftover_pool[stream];
+      if (gap <= board.gap_allowance + owed || board.lossy) begin
         if (gap > board.gap_allowance && !board.lossy) begin
           board.reset_losses -= gap - board.gap_allowance;
+          leftover_pool[stream] -= gap - board.gap_allowance;
         end
         note($sformatf("program %0d: %0d packets lost to the reset (continuity %0d to %0d)",
                        board.program_number, gap, board.cc, cc));
+        stream_losses[stream] += gap;
+        if (board.departure_index > loss_latest_index[stream]) begin
+          loss_latest_index[stream] = board.departure_index;
+        end
         for (int i = 0; i < gap && board.units.size() > 0; i++) begin
           unit = board.units[0];
           board.offset += unit.chunk_at(board.offset, board.settings.pcr);
@@ -1126,12 +1197,14 @@ package tsmux_tb_pkg;
     if (mismatch >= 0 && corrupt_tolerated) begin
       note($sformatf("stream %0d: packet in flight at the reset differs at byte %0d, taken as lost",
                      stream, mismatch));
+      reset_cuts[stream]++;
       board.gap_allowance++;
       return;
     end
     board.gap_allowance = 0;
-    if (leftover_departures[stream] >= LEFTOVER_DEPARTURES) begin
+    if (leftover_departures[stream] >= LEFTOVER_DEPARTURES && board.reset_losses > 0) begin
       board.reset_losses = 0;
+      leftover_pool_close(stream);
     end
     if (mismatch < 0 && expected.first && pes_packet_length(unit) == 0) begin
       pes_length_zero++;
@@ -1180,6 +1253,7 @@ package tsmux_tb_pkg;
     end
 
     // Advance
+    board.departure_index = stream_departures[stream] - 1;
     board.packets++;
     board.cc = board.cc + 4'd1;
     board.offset += expected.chunk;
@@ -1215,6 +1289,7 @@ package tsmux_tb_pkg;
     for (int s = 0; s < STREAMS; s++) begin
       stream_packets[s]  = 0;
       stream_nulls[s]    = 0;
+      stream_departures[s] = 0;
       pcr_checked[s]     = 0;
       measure_program[s] = 0;
       measure_null[s]    = 0;

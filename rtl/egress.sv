@@ -29,8 +29,8 @@ module egress
   input  logic [15:0]  st_ready,
   output logic [15:0]  wait_streams,
   output logic [15:0]  owed_streams,
-  input  logic         st_owed_drop,
-  input  logic [3:0]   st_owed_stream,
+  input  logic         st_dropped,
+  input  logic [3:0]   st_dropped_stream,
   input  logic [255:0] st_rd_data,
   input  logic         st_rd_discontinuity,
   input  logic [5:0]   st_rd_program,
@@ -122,7 +122,8 @@ module egress
 
   logic        core_reset_q;
   logic [15:0] issued;
-  logic [15:0] decided;
+  logic [15:0] sent;
+  logic [6:0]  job_next [NUM_STREAMS];
   logic [5:0]  job_count_q [NUM_STREAMS];
   logic [15:0] underruns_q;
 
@@ -235,8 +236,14 @@ module egress
     end
   end
 
+  // An entry is 0 once its last due is served, and the reset clears them
+  // all, so an entry outside the queue holds no due.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (rst) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        queue_q[entry] <= 16'd0;
+      end
+    end else if (push) begin
       queue_q[tail_q] <= waiting_q[DUE_LAG_SLOTS-2];
     end else if (serve) begin
       queue_q[head_q] <= head_rest;
@@ -258,39 +265,68 @@ module egress
   end
 
   // Waiting streams and owed packets
-  // Staging lets a packet wait for a full buffer only while its stream has
-  // a job whose due has not been served, or a packet decided and not yet
-  // read, either of which empties a buffer, and drops it otherwise.
+  // Staging lets a packet wait for a full buffer only while its stream has a
+  // due that has fallen and not yet been served, or a packet decided and not
+  // yet read, either of which empties a buffer, and drops it otherwise.
   // A stream owes a packet for each job counted at an egress reset, whose
-  // due the reset clears, and for each due served with a null packet during
-  // a packetizer reset while a job is counted. Staging drops the next
-  // packets of a stream that owes, whether they are the packets of those
-  // jobs or later ones, so the stream's later packets keep their own dues
-  // and no leftover waits for a due. A packet that is only late for its due
-  // is kept and leaves at the stream's next due.
+  // due the reset clears or which is late for its due, and for each due
+  // served with a null packet during a packetizer reset while a job is
+  // counted. Staging drops the next packets of a stream that owes, whether
+  // they are the packets of those jobs or later ones, so the stream's later
+  // packets keep their own dues and no leftover waits for a due. A packet
+  // that is only late for its due is otherwise kept and leaves at the
+  // stream's next due.
   localparam logic [3:0] OWED_LIMIT = 4'd15;
 
+  logic [15:0] fallen;
+  logic [15:0] fallen_twice;
+  logic [15:0] cleared;
+  logic [15:0] cleared_twice;
+  logic [15:0] serving;
   logic [15:0] deciding;
   logic [15:0] reading;
   logic [3:0]  owed_q [NUM_STREAMS];
   logic [3:0]  jobs_owed [NUM_STREAMS];
-  logic [3:0]  owed_base [NUM_STREAMS];
   logic        null_with_job;
   logic [15:0] owed_more;
   logic [15:0] owed_drop;
+  logic [15:0] job_drop;
 
-  // Packets decided and not yet read
+  // Dues fallen and not yet decided, and packets decided and not yet read
+  always_comb begin
+    fallen = '0;
+    fallen_twice = '0;
+    for (int age = 0; age < DUE_LAG_SLOTS - 1; age++) begin
+      fallen_twice = fallen_twice | (fallen & waiting_q[age]);
+      fallen       = fallen | waiting_q[age];
+    end
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      fallen_twice = fallen_twice | (fallen & queue_q[entry]);
+      fallen       = fallen | queue_q[entry];
+    end
+  end
+
+  assign cleared  = fallen | serving;
+  assign cleared_twice = fallen_twice | (fallen & serving);
+  assign serving  = (serve_valid_q && slot_q == DECIDE_CYCLE) ? (16'd1 << serve_stream_q) : 16'd0;
   assign deciding = (next_kind_q == SLOT_PACKET && slot_q > DECIDE_CYCLE) ? (16'd1 << next_stream_q) : 16'd0;
   assign reading  = (slot_kind_q == SLOT_PACKET && slot_q <= DECIDE_CYCLE) ? (16'd1 << slot_stream_q) : 16'd0;
 
-  // Owe the counted jobs at an egress reset, up to the limit, and the jobs
-  // that the scheduler reports during it. The job counts still hold their
-  // values in the first cycle of the reset, and are 0 in the later ones,
-  // which keep what the first one took.
+  // Owe the counted jobs at an egress reset, up to the limit, if the reset
+  // clears two or more dues of the stream, and one if it clears one. A job
+  // whose packet a packetizer reset lost after its release stays counted,
+  // and a stream with few dues waiting would otherwise owe it too. The dues
+  // are still there in the first cycle of the reset, and a stream that owes
+  // then also owes the jobs that the scheduler reports during the reset.
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      jobs_owed[stream] = (job_count_q[stream][5:4] != 2'd0) ? OWED_LIMIT : job_count_q[stream][3:0];
-      owed_base[stream] = (jobs_owed[stream] != 4'd0) ? jobs_owed[stream] : owed_q[stream];
+      if (job_count_q[stream] == 6'd0) begin
+        jobs_owed[stream] = 4'd0;
+      end else if (!cleared_twice[stream]) begin
+        jobs_owed[stream] = 4'd1;
+      end else begin
+        jobs_owed[stream] = (job_count_q[stream][5:4] != 2'd0) ? OWED_LIMIT : job_count_q[stream][3:0];
+      end
     end
   end
 
@@ -299,8 +335,10 @@ module egress
 
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      owed_more[stream] = null_with_job & pkt_in_reset & (serve_stream_q == 4'(stream)) & (owed_q[stream] != OWED_LIMIT);
-      owed_drop[stream] = st_owed_drop & (st_owed_stream == 4'(stream)) & (owed_q[stream] != 4'd0);
+      owed_more[stream] = null_with_job & pkt_in_reset & (serve_stream_q == 4'(stream))
+                        & (job_count_q[stream] > {2'd0, owed_q[stream]}) & (owed_q[stream] != OWED_LIMIT);
+      owed_drop[stream] = st_dropped & (st_dropped_stream == 4'(stream)) & (owed_q[stream] != 4'd0);
+      job_drop[stream]  = st_dropped & (st_dropped_stream == 4'(stream));
     end
   end
 
@@ -309,11 +347,11 @@ module egress
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       if (core_reset_q) begin
         owed_q[stream] <= 4'd0;
-      end else if (rst && (jobs_owed[stream] != 4'd0 || issued[stream])) begin
-        if (jobs_owed[stream] == OWED_LIMIT || owed_base[stream] == OWED_LIMIT) begin
-          owed_q[stream] <= OWED_LIMIT;
-        end else begin
-          owed_q[stream] <= owed_base[stream] + {3'd0, issued[stream]};
+      end else if (rst && cleared[stream] && jobs_owed[stream] != 4'd0) begin
+        owed_q[stream] <= jobs_owed[stream];
+      end else if (rst && owed_q[stream] != 4'd0 && issued[stream]) begin
+        if (!owed_drop[stream] && owed_q[stream] != OWED_LIMIT) begin
+          owed_q[stream] <= owed_q[stream] + 4'd1;
         end
       end else if (owed_more[stream]) begin
         owed_q[stream] <= owed_q[stream] + 4'd1;
@@ -325,7 +363,7 @@ module egress
 
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      wait_streams[stream] = (job_count_q[stream] != 6'd0) | deciding[stream] | reading[stream];
+      wait_streams[stream] = fallen[stream] | serving[stream] | deciding[stream] | reading[stream];
       owed_streams[stream] = (owed_q[stream] != 4'd0);
     end
   end
@@ -422,9 +460,12 @@ module egress
   end
 
   // Job counts
-  // A stream's count rises for each job issued and falls for each of its dues
-  // served, so it counts the jobs whose dues have not yet been served. The
-  // core forgets its jobs in its own reset, so the counts restart with it.
+  // A stream's count rises for each job issued and falls for each packet
+  // sent or dropped, so it counts the jobs whose packets are still to come,
+  // owed ones included, and an egress reset keeps it. A job whose packet a
+  // packetizer reset lost is issued again by the core unless it was
+  // released. The core forgets its jobs in its own reset, so the counts
+  // restart with it.
   // The reset is registered first because it arrives 1.25 ns before the edge.
   always_ff @(posedge clk) begin
     core_reset_q <= core_in_reset;
@@ -433,18 +474,20 @@ module egress
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       issued[stream]  = issued_valid & issued_streams[stream];
-      decided[stream] = decide & serve_valid_q & (serve_stream_q == 4'(stream));
+      sent[stream] = (decide & send_packet & (serve_stream_q == 4'(stream)));
+      job_next[stream] = {1'b0, job_count_q[stream]} + {6'd0, issued[stream]}
+                       - {6'd0, sent[stream]} - {6'd0, job_drop[stream]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      if (rst || core_reset_q) begin
+      if (core_reset_q) begin
         job_count_q[stream] <= 6'd0;
-      end else if (issued[stream] && !decided[stream] && job_count_q[stream] != JOB_COUNT_LIMIT) begin
-        job_count_q[stream] <= job_count_q[stream] + 6'd1;
-      end else if (decided[stream] && !issued[stream] && job_count_q[stream] != 6'd0) begin
-        job_count_q[stream] <= job_count_q[stream] - 6'd1;
+      end else if (job_next[stream][6]) begin
+        job_count_q[stream] <= (job_count_q[stream] == JOB_COUNT_LIMIT) ? JOB_COUNT_LIMIT : 6'd0;
+      end else begin
+        job_count_q[stream] <= job_next[stream][5:0];
       end
     end
   end

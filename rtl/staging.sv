@@ -22,8 +22,8 @@ module staging
   output logic [15:0]  free,
   input  logic [15:0]  wait_streams,
   input  logic [15:0]  owed_streams,
-  output logic         owed_drop,
-  output logic [3:0]   owed_stream,
+  output logic         dropped,
+  output logic [3:0]   dropped_stream,
 
   // Reader
   input  logic         rd_start,
@@ -79,7 +79,7 @@ module staging
   logic        drop_q;
   logic        write_owed;
   logic        write_dropped;
-  logic [1:0]  owed_drop_q;
+  logic [1:0]  dropped_q;
   logic        write_kept;
   logic [7:0]  write_address;
   logic [7:0]  read_address;
@@ -213,19 +213,19 @@ module staging
     end
   end
 
-  // Tell the egress of an owed packet dropped, for two clk_pkt cycles, so
-  // that exactly one clk_eg edge takes it
+  // Tell the egress of a packet dropped, for two clk_pkt cycles, so that
+  // exactly one clk_eg edge takes it. The writer holds the stream for the
+  // rest of the packet.
   always_ff @(posedge clk) begin
     if (rst) begin
-      owed_drop_q <= 2'b00;
+      dropped_q <= 2'b00;
     end else begin
-      owed_drop_q <= {owed_drop_q[0], write_fire & (wr_beat == 4'd0) & write_owed};
+      dropped_q <= {dropped_q[0], write_fire & (wr_beat == 4'd0) & write_dropped};
     end
   end
 
-  // The writer holds the stream for the rest of the packet
-  assign owed_drop   = |owed_drop_q;
-  assign owed_stream = wr_stream;
+  assign dropped        = |dropped_q;
+  assign dropped_stream = wr_stream;
 
   always_ff @(posedge clk) begin
     if (rst) begin

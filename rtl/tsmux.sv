@@ -128,8 +128,8 @@ module tsmux
   logic [5:0]   st_sent_program;
   logic [15:0]  wait_streams;
   logic [15:0]  owed_streams;
-  logic         owed_drop;
-  logic [3:0]   owed_stream;
+  logic         st_dropped;
+  logic [3:0]   st_dropped_stream;
 
   // PCR
   logic [63:0] stc_gray;
@@ -325,8 +325,8 @@ module tsmux
     .free              (st_free),
     .wait_streams      (wait_streams),
     .owed_streams      (owed_streams),
-    .owed_drop         (owed_drop),
-    .owed_stream       (owed_stream),
+    .dropped           (st_dropped),
+    .dropped_stream    (st_dropped_stream),
     .rd_start          (st_rd_start),
     .rd_stream         (st_rd_stream),
     .ready             (st_ready),
@@ -396,8 +396,8 @@ module tsmux
     .st_sent_program       (st_sent_program),
     .wait_streams   (wait_streams),
     .owed_streams   (owed_streams),
-    .st_owed_drop   (owed_drop),
-    .st_owed_stream (owed_stream),
+    .st_dropped     (st_dropped),
+    .st_dropped_stream (st_dropped_stream),
     .egr_tdata      (egr_tdata),
     .egr_tkeep      (egr_tkeep),
     .egr_tdest      (egr_tdest),

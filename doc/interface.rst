@@ -192,19 +192,25 @@ What a reset of one domain alone does:
        that the packetizer is building when the reset begins is dropped, so
        a program's last packets before the reset can be missing. Packets
        already staged still leave, and the egress sends null packets for
-       due streams with nothing staged. Stream rates and the system time
-       offset are kept, and a ``RATE`` after the reset is checked against
-       the sum of the rates that the egress still uses.
+       due streams with nothing staged. The streams owe no packets after
+       the reset. Stream rates and the system time offset are kept, and a
+       ``RATE`` after the reset is checked against the sum of the rates
+       that the egress still uses.
    * - ``rst_pkt_n``
      - Clears the packetizer, staging and the PCR stamper, including the
        system time offset. Packets that were staged and not yet sent are
        lost, and the programs' continuity counters then show a gap. The core
        keeps every job that the packetizer has not released and issues each
        of them again, once, after the reset. No ring space is lost. A due
-       that is served during the reset gets a null packet, so the packet
-       of its job, or a later packet of its stream, can be dropped after
-       the reset (`Streams and slots`_). PCRs are
-       left out until ``STC_OFFSET`` is written again.
+       that is served during the reset gets a null packet, and the stream
+       owes a packet for it while it has more jobs whose packets are still
+       to come than packets owed, up to 15 (`Streams and slots`_). A stream that owes N
+       packets for the reset loses its staged packets, the packet being
+       built, and at most N more, the last of them no later than the packet
+       of its (N + 3)-th due counted from the first one served during the
+       reset. A packet that the reset makes late for its due is kept
+       (`Streams and slots`_). PCRs are left out until ``STC_OFFSET`` is
+       written again.
    * - ``rst_eg_n``
      - Clears the egress, including the stream rates, so no stream falls due
        until ``RATE`` is written again. A ``RATE`` taken during the reset is
@@ -215,9 +221,14 @@ What a reset of one domain alone does:
        being sent and the packet whose staging read has begun for the next
        slot are lost, and their programs' continuity counters show the gap.
        Other packets in staging leave at their streams' next due slots.
-       The packets of jobs whose dues the reset cleared, or later packets
-       of the same streams, can be dropped (`Streams and slots`_). The
-       underrun count restarts at 0.
+       A stream owes packets for the dues that the reset clears: one for a
+       single due, and for two or more one for each of its jobs whose
+       packet has not been sent or dropped, up to 15 (`Streams and
+       slots`_). These are the jobs whose dues the reset clears, jobs late
+       for their dues and jobs picked as the reset begins. Besides the two packets
+       above, a stream that owes N packets loses at most N, the last of
+       them no later than the packet of its N-th due after its rate is
+       written again. The underrun count restarts at 0.
    * - ``rst_stc_n``
      - Restarts the system time count at 0. The PCR stamper sees the valid
        bit fall at clk_pkt edge 4 of the fourth ``clk_stc`` edge after
@@ -532,32 +543,36 @@ Streams and slots
 
 Each stream has a rate as a 16-bit fraction of the link. A slot boundary is
 the clk_eg edge at which a slot's first beat is loaded into the port
-registers, and slot n begins at boundary n. At each boundary every stream adds
-its rate to a 16-bit accumulator and falls due at that boundary on the carry.
-Each accumulator is 0 after ``rst_eg_n``, and a ``RATE`` command leaves it as
-it is. One stream falls due at most once a slot and all 16 can fall due in the
-same slot. A stream's due is served with its oldest staged packet if one is
-ready, and with a null packet otherwise. A null packet counts as an underrun
-when the scheduler had issued a job for that stream that has not been sent.
-A job whose packet a reset of clk_pkt loses still counts as not sent, so
-every later null packet of its stream counts as an underrun until
-``rst_eg_n`` or ``rst_core_n``. A reply leaves only in a slot in which no
-due is served. Since the rates sum to at most 65,408/65,536, at least one
-slot in 512 is free.
+registers, and slot n begins at boundary n. At each boundary every stream
+adds its rate to a 16-bit accumulator and falls due at that boundary on the
+carry. Each accumulator is 0 after ``rst_eg_n``, and a ``RATE`` command
+leaves it as it is. One stream falls due at most once a slot and all 16 can
+fall due in the same slot. A stream's due is served with its oldest staged
+packet if one is ready, and with a null packet otherwise. A null packet
+counts as an underrun when the scheduler had issued a job for that stream
+whose packet has not yet been sent or dropped. A job whose packet a reset of
+clk_pkt loses after the packetizer released it still counts, so later null
+packets of its stream count as underruns until ``rst_core_n``. A reply
+leaves only in a slot in which no due is served. Since the rates sum to at
+most 65,408/65,536, at least one slot in 512 is free.
 
-A due is open from its slot boundary until its packet has been read from
-staging, or until it is served with a null packet, and each staged packet
-of a stream takes one of the stream's open dues. A packet is kept only
-while its stream has more open dues than staged packets, so that one is
-left for it, and only then does it wait for a full staging buffer.
-Otherwise it is dropped, and its program's continuity counter shows the
-gap, because waiting for a due that has not yet fallen would hold the jobs
-of every other stream. Such packets come from jobs whose dues a reset
-cleared or served with null packets. A packet that was already staged when
-its due was lost leaves at its stream's next due, and the packet of that
-due's own job is dropped instead. During ``rst_eg_n``, and up to the third
-slot boundary after it or after a ``RATE`` reaches the egress, no packet is
-dropped.
+A packet waits for a full staging buffer only while its stream has a due
+that has fallen and not yet been served, or a packet on its way out, because
+either empties a buffer. A packet that finds both buffers of its stream full
+otherwise is dropped, and its program's continuity counter shows the gap,
+because waiting for a due that has not yet fallen would hold the jobs of
+every other stream. A packet that is late for its due, because it was not
+yet staged when the due was served, is kept and leaves at its stream's next
+due, so the stream's later packets each leave one due after their own until
+a due of the stream has no job.
+
+A stream owes a packet for each job or due that a reset takes, as the reset
+table gives. The next packets of a stream that owes are dropped as they
+reach staging, one for each packet owed, whether or not a buffer is free.
+They are the packets of those jobs, or, for each packet left in staging by
+the reset, the packet of one of the stream's next dues, which the staged
+packet takes. So the stream's later packets leave at their own dues, and no
+packet left by a reset holds the jobs of other streams.
 
 Dues are served one a slot, in the order of their boundaries and in stream
 order within one boundary. A due of boundary n is served in slot n + 3 when no

@@ -223,12 +223,16 @@ Where the table gives two times, the second is that of the 900 MHz grade.
      - single cycle, 2.5 ns (2.222 ns)
      - Staging takes them in the first half of the clk_eg cycle, so the
        sent pulse counts once
-   * - Staging read start and stream, open dues, clk_eg to clk_pkt
+   * - Staging read start and stream, waiting and owing streams, clk_eg to clk_pkt
      - single cycle, 2.5 ns (2.222 ns)
      - 
    * - Staging ready, clk_pkt to clk_eg
      - single cycle, 2.5 ns (2.222 ns)
      - 
+   * - Packet dropped and its stream, clk_pkt to clk_eg
+     - single cycle, 2.5 ns (2.222 ns)
+     - Staging holds the pulse for two clk_pkt cycles, so exactly one
+       clk_eg edge takes it
    * - Gray count and valid, clk_stc to clk_pkt
      - asynchronous, at most 2.5 ns in both grades
      - Two-flop synchronizers, ``set_max_delay -ignore_clock_latency`` 2.5
@@ -760,7 +764,7 @@ queue in stream order and to the scheduler, and the egress chooses what the
 next slot carries: the head due if it is at least 3 slots old, with its
 stream's packet if staging reports it ready and a null packet if not, else a
 reply if one is offered, else nothing. It counts a job for each stream from
-the scheduler's issued streams and one less for each packet sent.
+the scheduler's issued streams and one less for each packet sent or dropped.
 
 Read and departure timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -806,32 +810,41 @@ that sees that gap. Staging finds the half of the clk_eg cycle from
 ``phase[1] ^ phase[0]``, which is steady across every clk_pkt edge, where
 either bit alone changes.
 
-The egress reports to staging, through a register on clk_eg, how many dues
-of each stream are open, up to three. It counts each due in one stage at a
-time: in the two slots before it enters the due queue, in the queue, in
-cycle 8 of the slot in which it is served, from cycle 9 to the end of that
-slot once it is decided as a packet, and in cycles 0 to 8 of the packet's
-slot, whose sixth read empties the buffer. A due decided as a null packet
-leaves the count. During an egress reset and up to the third slot boundary
-after it or after a ``RATE`` that reaches the egress, every stream reports
-three, so that a stream whose rate is written back at once can take its
-leftover packets at its first dues. The dues in the two waiting stages and
-the queue are held as a five-bit count for each stream (at most 2 and 16),
-raised when a due falls at a slot boundary and lowered when the queue
-serves one in cycle 7, and an egress reset clears it.
+The egress shows staging which streams may keep a packet waiting and which
+owe packets. A stream may keep one waiting while a due of it has fallen and
+not been decided, in the two waiting stages, in the queue or in cycle 8 of
+the slot in which it is served, or while a packet of it is decided and not
+yet read: from cycle 9 to the end of that slot, and in cycles 0 to 8 of the
+packet's own slot, whose sixth read empties the buffer. The egress finds
+whether one, or two or more, dues of a stream are waiting from the masks of
+the stages and queue entries, because an entry is 0 once its last due is
+served and an egress reset clears every entry.
 
-Staging keeps a packet of a stream when the stream's open dues outnumber
-its full buffers, so that each staged packet has a due. It shows the writer
-a stream as free when its write buffer is empty or no due is left for the
-next packet. A packet whose beat 0 finds the buffer still full, or no due
-left, is dropped whole. None of its beats is written, and the buffer bits
-stay as they are. A packet with a due left waits at most until the oldest
-open due of its stream is served, which empties one of the buffers. Waiting
-for a due that has not yet fallen would hold the packetizer, and the jobs of
-every other stream behind it, for up to 65,536 slots at a rate of 1. A
-packet staged before its due was cleared by a reset, or served with a null
-packet because it was late, takes the stream's next due, and the packet of
-that due's job is then dropped.
+Each stream has a four-bit count of owed packets, which stops at 15. In
+the first cycle of an egress reset, while the dues are still there, a
+stream with two or more dues that the reset clears (in the waiting stages,
+the queue, or served and not yet decided) takes its job count as its owed
+count, up to 15, and a stream with one such due owes one packet if its job
+count is above 0. The scheduler still reports the jobs that it picked as
+the reset began, and a stream that owes adds each one that the egress takes
+during the reset. Each owed packet that staging drops takes one off, and the
+core reset clears every count.
+
+During a packetizer reset, a due served with a null packet adds one to the
+stream's owed packets while its job count is above them.
+
+Staging drops a packet of a stream that owes packets, and a packet whose
+beat 0 finds the write buffer full. None of its beats is written, and the
+buffer bits stay as they are. For each dropped packet, staging raises
+the dropped pulse with the stream for two clk_pkt cycles, and at the clk_eg
+edge between the egress takes one off the stream's job count, and one off
+its owed count if it owes. Staging shows the writer a stream as free
+when its write buffer is empty, when it owes, or when it may not keep a
+packet waiting. So a packet waits for a full buffer only until a due of its
+stream that has fallen is served and read, and never for a due that has not
+yet fallen, which would hold the packetizer, and the jobs of every other
+stream behind it, for up to 65,536 slots at a rate of 1. A packet that is
+late for its due is written as usual and takes the stream's next due.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and
@@ -846,10 +859,13 @@ r x w + 1 times, so with the rates summing to less than one, fewer than
 w + 16 dues arrive while w - 1 are served. At most 16 dues wait at a
 decision, and the queue has 16 entries.
 
-Each stream's job count has 6 bits and stops at 0 and 63. The counts are
-held at 0 while clk_core is in reset, because the core forgets its jobs
-then. An underrun is counted when a null packet is decided for a stream
-whose count is above 0.
+Each stream's job count has 6 bits and stops at 0 and 63. It rises for
+each job issued and falls for each packet sent or dropped, so it counts the
+jobs whose packets are still to come, owed ones included, and an egress
+reset keeps it. The counts are held at 0 while
+clk_core is in reset, because the core forgets its jobs then. An underrun
+is counted when a null packet is decided for a stream whose count is above
+0.
 
 A reply decided in cycle 8 leaves in cycle 0 of the next slot, and
 ``reply_taken`` is high in that cycle. If the offer has gone by then, the
@@ -1219,7 +1235,7 @@ uses and its function.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6d83fa6, major revision 3, from which both
+The RTL is frozen at commit 0042923, major revision 3, from which both
 configurations are laid out. A change to anything under ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in the
 run records. The ``IDENTITY`` command has a code of its own because fields

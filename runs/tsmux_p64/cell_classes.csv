@@ -1,23 +1,25 @@
 # Cells by class, written by scripts/count_cell_classes.tcl from build/tsmux_p64/final.odb
 class,cells
-"clock tree clk_core",1065
-"clock tree clk_eg",40
-"clock tree clk_pkt",50
+"clock tree clk_core",1055
+"clock tree clk_eg",38
+"clock tree clk_pkt",48
 "clock tree clk_stc",14
-"hold: SRAM context data",231
-"hold: SRAM ring address",1
-"hold: SRAM staging data",132
-"hold: clk_core to none",8
-"hold: input port to clk_core",205
-"hold: inside clk_core",23
-"hold: no functional path to clk_pkt",25
-"hold: scan input",138
+"hold: SRAM context data",227
+"hold: SRAM ring address",6
+"hold: SRAM ring data",5
+"hold: SRAM staging data",29
+"hold: clk_pkt to clk_core",2
+"hold: clk_pkt to none",6
+"hold: input port to clk_core",232
+"hold: inside clk_core",97
+"hold: no functional path to clk_pkt",36
+"hold: scan input",171
 "port buffer",375
 "scan enable tree",344
 "scan stitch",48
-"setup repair",1673
+"setup repair",1883
 "setup repair, register copy",12
-"slew and capacitance repair",1219
-"spare cells",1207
-"synthesized",56382
-"total",63192
+"slew and capacitance repair",1187
+"spare cells",1224
+"synthesized",57109
+"total",64148

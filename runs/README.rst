@@ -729,3 +729,13 @@ run that decided something stands beside this table.
      - 0
      - 42,696 and 45,152 core
      - ``fresh-5.rst``
+   * - fresh-6 (block and derivative)
+     - 0042923
+     - both laid out with owed packets, clean checkouts, partial sign-off runs with ``--record``, every check passed
+     - +118.3 and +60.4
+     - 0
+     - +6.2 and +4.6
+     - 0
+     - 0
+     - 42,684 and 45,140 core
+     - ``fresh-6.rst``

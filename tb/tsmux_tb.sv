@@ -1871,6 +1871,7 @@ module tsmux_tb;
     drain(40000.0);
     offset_after_short_resets(PKT_RESET_REPEATS);
     pkt_reset_full_load();
+    pkt_reset_owed_dues();
   endtask
 
   // Packetizer resets of 16 to 56 clk_core cycles, each followed by
@@ -2089,6 +2090,130 @@ module tsmux_tb;
       fail($sformatf("full load: %0d packets lost, at most %0d staged, 1 being built and %0d for the dues in the reset",
                      lost, STREAMS * PKT_RESET_STAGED, nulls));
     end
+    clear_gap_allowances();
+  endtask
+
+  // Stop every stream, restart the core and clear staging, so that no
+  // packet of an earlier case is left to take a due of the next one
+  task automatic clean_restart();
+    core_restart();
+    pkt_reset(24, random_range(0, 3), 1'b0);
+  endtask
+
+  // Start every program of the given streams with units of 1,500 to 5,000
+  // bytes always waiting, each on its stream p mod 16
+  task automatic saturated_streams(int streams[$]);
+    int programs[$];
+    program_context contexts[$];
+    program_board board;
+    bit chosen[STREAMS];
+    foreach (streams[i]) begin
+      chosen[streams[i]] = 1'b1;
+    end
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      if (!chosen[p % STREAMS]) begin
+        continue;
+      end
+      unit_min[p] = 1500;
+      unit_max[p] = 5000;
+      unit_budget[p] = -1;
+      board = start_program(p, p % STREAMS, 1'b0);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+  endtask
+
+  // Several dues in one packetizer reset. Streams 12 to 15 at 8,192 fall due
+  // together every 8 slots, and the reset starts a slot after their packets
+  // of one boundary have left, before the next, so none of them has a
+  // packet staged or being built. Their programs hold at least six payloads
+  // in their rings, so a job is issued at every due, and each due served
+  // with a null packet during the reset adds one owed packet.
+  localparam int OWED_DUES_RATE  = 8192;
+  localparam int OWED_DUES_SLOTS = 34;
+
+  task automatic pkt_reset_owed_dues();
+    int streams[$] = '{12, 13, 14, 15};
+    int rates[STREAMS];
+    int fall_index[STREAMS];
+    int nulls_before[STREAMS];
+    int inner_nulls[STREAMS];
+    bit settled[STREAMS];
+    int last;
+    real fall_ns;
+    note($sformatf("streams 12 to 15 at %0d, a packetizer reset of %0d slots after their packets of one boundary",
+                   OWED_DUES_RATE, OWED_DUES_SLOTS));
+    clean_restart();
+    saturated_streams(streams);
+    foreach (rates[s]) begin
+      rates[s] = (s >= 12) ? OWED_DUES_RATE : 0;
+    end
+    aligned_rates(rates);
+    wait_ns(8.0 * slot_ns);
+    foreach (nulls_before[s]) begin
+      nulls_before[s] = stream_nulls[s];
+    end
+    wait_ns(40.0 * slot_ns);
+    foreach (settled[s]) begin
+      settled[s] = stream_nulls[s] == nulls_before[s];
+    end
+
+    // Start after the last packet of a boundary has left the port
+    last = stream_departures[15];
+    while (stream_departures[15] == last) begin
+      core_cycles(1);
+    end
+    wait_ns(1.25 * slot_ns);
+    loss_count_start();
+    foreach (fall_index[s]) begin
+      fall_index[s] = stream_departures[s];
+    end
+    to_phase(random_range(0, 3));
+    rst_pkt_n = 1'b0;
+    fall_ns = $realtime;
+    pkt_fall_ns = fall_ns;
+    null_window_start_ns = fall_ns;
+    base_invalidate(8.0 * eg_ns, 1'b0);
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        boards[p].gap_allowance = 4;
+      end
+    end
+    note($sformatf("packetizer reset of %0d slots", OWED_DUES_SLOTS));
+
+    // Count the null packets decided well inside the reset
+    wait_ns(2.0 * slot_ns);
+    foreach (inner_nulls[s]) begin
+      inner_nulls[s] = stream_nulls[s];
+    end
+    wait_ns(fall_ns + real'(OWED_DUES_SLOTS) * slot_ns - $realtime);
+    rst_pkt_n = 1'b1;
+    foreach (inner_nulls[s]) begin
+      inner_nulls[s] = stream_nulls[s] - inner_nulls[s];
+    end
+    null_window_end_ns = $realtime + slot_ns;
+    wait_ns(48.0 * slot_ns);
+    wait_programs_served(20000.0);
+
+    // Every owed packet is dropped, so a stream loses at least one packet
+    // for each of those dues, and no more than the upper bound allows
+    foreach (streams[i]) begin
+      int s;
+      s = streams[i];
+      note($sformatf("several dues: stream %0d served %0d dues with null packets inside the reset and lost %0d packets",
+                     s, inner_nulls[s], stream_losses[s]));
+      if (inner_nulls[s] < 2) begin
+        fail($sformatf("several dues: stream %0d served %0d dues with null packets well inside the reset, the case needs 2",
+                       s, inner_nulls[s]));
+      end
+      if (stream_losses[s] < inner_nulls[s]) begin
+        fail($sformatf("several dues: stream %0d lost %0d packets, but owes %0d for the dues served with null packets inside the reset",
+                       s, stream_losses[s], inner_nulls[s]));
+      end
+    end
+    void'(pkt_reset_losses(streams, fall_index, settled, "several dues"));
     clear_gap_allowances();
   endtask
 

@@ -2264,6 +2264,7 @@ module tsmux_tb;
     busy_stream_reset(1'b0);
     busy_stream_reset(1'b1);
     rates_after_egress_reset();
+    leftover_beside_new();
   endtask
 
   // Stream 0 at 40,000 carries programs 0 to 9 and streams 1 to 15 at 1,500
@@ -2738,6 +2739,116 @@ module tsmux_tb;
     if (status[31:16] != 16'd0) begin
       fail($sformatf("%0d underruns counted while stream %0d is stopped", status[31:16], HELD_STREAM));
     end
+  endtask
+
+  // A leftover beside streams started after an egress reset. Stream 15 at
+  // 49,152 carries programs 0 to 15, and streams 0 to 14 stand at rate 0
+  // with the data of the other programs waiting, so they have no job and
+  // owe nothing. The egress reset clears dues of stream 15, which then owes
+  // packets and stays at rate 0, so its staged packets stay. Streams 0 to
+  // 14 start at 4,000 and must serve every due with a program packet and
+  // lose nothing, whatever stream 15 owes.
+  localparam int LEFTOVER_BUSY_STREAM = 15;
+  localparam int LEFTOVER_BUSY_RATE   = 49152;
+  localparam int LEFTOVER_NEW_RATE    = 4000;
+  localparam int LEFTOVER_NEW_SLOTS   = 150;
+
+  task automatic leftover_beside_new();
+    int rates[STREAMS];
+    int programs[$];
+    int seen[PROGRAMS];
+    int at_reset[PROGRAMS];
+    int expected;
+    int nulls;
+    int lost;
+    program_context contexts[$];
+    program_board board;
+    config_packet packet;
+    real start;
+    bit waiting;
+    note($sformatf("stream %0d at %0d, then an egress reset after which only streams 0 to 14 run, at %0d",
+                   LEFTOVER_BUSY_STREAM, LEFTOVER_BUSY_RATE, LEFTOVER_NEW_RATE));
+    clean_restart();
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 1500;
+      unit_max[p] = 5000;
+      unit_budget[p] = -1;
+      board = start_program(p, (p < 16) ? LEFTOVER_BUSY_STREAM : (p - 16) % 15, 1'b0);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    foreach (rates[s]) begin
+      rates[s] = (s == LEFTOVER_BUSY_STREAM) ? LEFTOVER_BUSY_RATE : 0;
+    end
+    set_rates(rates, 1'b1);
+    wait_ns(60.0 * slot_ns);
+
+    // Egress reset, stream 15 left at 0
+    wait_config_idle();
+    loss_count_start();
+    foreach (at_reset[p]) begin
+      at_reset[p] = (boards[p] != null) ? boards[p].packets : 0;
+    end
+    to_phase(random_range(0, 3));
+    rst_eg_n = 1'b0;
+    spare_losses = 1;
+    note($sformatf("egress reset of 32 cycles, stream %0d left at rate 0", LEFTOVER_BUSY_STREAM));
+    #(32 * period_ns);
+    foreach (rates[s]) begin
+      rates[s] = (s == LEFTOVER_BUSY_STREAM) ? 0 : LEFTOVER_NEW_RATE;
+    end
+    release_egress(rates, packet, 1'b1);
+    wait_reply(packet);
+    measure(LEFTOVER_NEW_SLOTS);
+    spare_losses = 0;
+
+    // Every due of the new streams carries a program packet
+    nulls = 0;
+    expected = (LEFTOVER_NEW_RATE * LEFTOVER_NEW_SLOTS) / RATE_ONE;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s == LEFTOVER_BUSY_STREAM) begin
+        continue;
+      end
+      nulls += measure_null[s];
+      if (measure_program[s] + measure_null[s] < expected - 1) begin
+        fail($sformatf("stream %0d: %0d dues served in %0d slots after the egress reset, its rate gives %0d", s,
+                       measure_program[s] + measure_null[s], LEFTOVER_NEW_SLOTS, expected));
+      end
+      if (measure_null[s] > 0) begin
+        fail($sformatf("stream %0d: %0d null packets in %0d slots after the egress reset, with programs ready and nothing owed",
+                       s, measure_null[s], LEFTOVER_NEW_SLOTS));
+      end
+    end
+
+    // Every program of the new streams sends once more, so that each loss
+    // shows as a gap
+    foreach (seen[p]) begin
+      seen[p] = (boards[p] != null) ? boards[p].packets : 0;
+    end
+    start = $realtime;
+    do begin
+      core_cycles(16);
+      waiting = 1'b0;
+      for (int p = 16; p < PROGRAM_COUNT; p++) begin
+        if (seen[p] > at_reset[p] && boards[p].packets == seen[p]) begin
+          waiting = 1'b1;
+        end
+      end
+    end while (waiting && $realtime - start < 20000.0);
+    lost = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s != LEFTOVER_BUSY_STREAM) begin
+        lost += stream_losses[s];
+      end
+    end
+    note($sformatf("streams 0 to 14: %0d null packets in %0d slots and %0d packets lost; stream %0d lost %0d",
+                   nulls, LEFTOVER_NEW_SLOTS, lost, LEFTOVER_BUSY_STREAM, stream_losses[LEFTOVER_BUSY_STREAM]));
+    if (lost > 0) begin
+      fail($sformatf("streams 0 to 14 lost %0d packets, which owe none", lost));
+    end
+    clear_gap_allowances();
   endtask
 
   // Rate of one stream alone, so that the reply needs only one free slot

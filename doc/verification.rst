@@ -139,7 +139,12 @@ two runs took 4.6 s and 3.8 s in the block against 3.5 s and 2.5 s
 without those cases, and 5.2 s and 5.6 s in the derivative against 5.5 s
 and 3.7 s. In bench checks of both configurations the twelve runs took
 45 s in the block and 43 s in the derivative, and 48 s each without the
-cases, on a machine whose load varied.
+cases, on a machine whose load varied. The cases of several dues in one
+packetizer reset and of a leftover beside new streams add 11 us and 17 us
+of simulated time in the block, and 12 us and 17 us in the derivative.
+With them the twelve runs took 33 s in the block and 50 s in the
+derivative, against 44 s and 53 s in the sign-off run's function checks of
+RTL commit 0042923 without them.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +244,14 @@ cases, on a machine whose load varied.
        to 5,000 bytes always waiting, all 16 streams at 4,088 from one
        configuration packet, and after 200 slots a ``rst_pkt_n`` of 24
        slots. Each stream is held to its owed packets (see `Checks`_).
-     - 346 us
+       Last, streams 12 to 15 at 8,192 fall due together every 8 slots,
+       with their programs' data always waiting and the other streams
+       idle, and take a ``rst_pkt_n`` of 34 slots that starts a slot after
+       their packets of one boundary have left. None of them has a packet
+       staged or being built, so each stream owes one packet for each of
+       its dues that the reset serves, and the case fails unless each
+       stream has at least 2 such dues (see `Checks`_).
+     - 357 us
      - 4.6 s
    * - ``review_ring``
      - Review finding R1: programs 0, 8, 16, 24, 32 and 40 all live in ring
@@ -276,7 +288,13 @@ cases, on a machine whose load varied.
        every two slots, alternating 1,000 and 1,001. Over 150 slots the
        fifteen streams must serve every due with a program packet, lose no
        packet besides the two that the reset cuts, and count no underrun.
-     - 335 us
+       Last, stream 15 at 49,152 carries programs 0 to 15 while streams 0
+       to 14, idle with the other programs' data waiting, have no job. An
+       ``rst_eg_n`` of 32 cycles leaves stream 15 owing packets, and it
+       stays at rate 0 with its staged packets. Streams 0 to 14 then start
+       at 4,000, and over 150 slots they must serve every due with a
+       program packet and lose no packet, since they owe none.
+     - 352 us
      - 3.8 s
    * - ``full_load``
      - The ingress bandwidth of the specification's port budgets. Programs
@@ -471,7 +489,7 @@ These hold in every run.
        counting the leak up to each packet's departure and a slack of a few
        packets for the time between pick and departure.
    * - Owed packets
-     - In the last cases of ``pkt_resets`` and ``review_ring`` the bench
+     - In the owed-packet cases of ``pkt_resets`` and ``review_ring`` the bench
        counts, for each stream, the continuity gaps of its programs, the
        null packets that leave from the fall of ``rst_pkt_n`` to one slot
        after it rises, and the packets cut at the port. After ``rst_pkt_n``
@@ -491,6 +509,12 @@ These hold in every run.
        last lost packet belongs to the (N + 3)-th or N-th of these dues at
        the latest, and the program's packet before it can wait in staging
        for two dues more. Each case prints these counts for every stream.
+       In the case of several dues in ``pkt_resets`` a stream must also
+       lose at least one packet for each of its null packets that leaves
+       from two slots after ``rst_pkt_n`` falls until it rises. Those dues
+       were decided in the reset while a job of the stream was still to
+       come, because its programs hold more payloads than the reset has
+       dues, so the stream owes a packet for each.
    * - Stopped stream
      - In the cases of ``review_ring`` that stop stream 0, each of streams
        1 to 15 may send one null packet in the 150 slots after the reset. A due of the
@@ -646,6 +670,22 @@ It shows at the ports only as cycles with ``ing_tready`` low. In its
 ``full_load`` run with seed 10 the port takes only 34 beats in some 48
 cycles of an unbroken offer, against at least 35, where the original design
 takes at least 46.
+
+The draw at RTL commit 0042923 left two more survivors in each
+configuration, both in the owed-packet logic. One holds bit 1 at 0 in
+stream 13's owed count as a due served during a packetizer reset adds one
+(25 in the block, 26 in the derivative), so that over successive dues the
+count reads 1, 0, 1 instead of 1, 2, 3. The other sets bit 1 of the stream
+number with which staging looks up the owed flag (103 in the block, 101 in
+the derivative), so that stream 13 reads the flag of stream 15. The bench
+missed both, because its owed-packet cases held a stream only to an upper
+bound on its losses, and no stream that owed stood beside a running stream
+that differs from it in bit 1 alone. The last cases of ``pkt_resets`` and
+``review_ring`` now catch them. With the first change stream 13 loses 2
+packets for its 4 dues of the packetizer reset, and with the second it
+sends 8 null packets in the 150 slots after the egress reset. Copies of the
+RTL with either change fail those runs in both configurations, and the RTL
+of that commit passes them.
 
 Other program counts
 --------------------

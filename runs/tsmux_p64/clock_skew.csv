@@ -1,97 +1,100 @@
 mode,corner,figure,clock_or_launch,capture,count,min_ps,mean_ps,max_ps,judged_ps,limit_ps,result,where
-func,slow,insertion,clk_core,,16459,208.9,234.4,279.2,279.2,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
-func,slow,skew,clk_core,,16459,208.9,234.4,279.2,70.3,80.0,pass,u_config.offset_value_q[53]$_DFFE_PP_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
-func,slow,insertion,clk_eg,,1424,201.8,207.3,216.7,216.7,420.0,pass,u_rst_eg.rst_q[1]$_DFF_P_/CLK
-func,slow,skew,clk_eg,,1424,201.8,207.3,216.7,15.0,80.0,pass,u_rst_eg.u_sync.meta_q$_DFF_P_/CLK to u_rst_eg.rst_q[1]$_DFF_P_/CLK
-func,slow,insertion,clk_pkt,,2083,211.4,222.6,236.6,236.6,420.0,pass,u_pcr.prefix_q[43]$_DFF_P_/CLK
-func,slow,skew,clk_pkt,,2083,211.4,222.6,236.6,25.2,80.0,pass,u_packetizer.rel_q[17]$_DFFE_PP_/CLK to u_pcr.prefix_q[43]$_DFF_P_/CLK
-func,slow,insertion,clk_stc,,133,240.5,243.6,245.2,245.2,,reported,u_stc.gray_q[53]$_DFF_P_/CLK
-func,slow,skew,clk_stc,,133,240.5,243.6,245.2,4.7,80.0,pass,u_stc.gray_q[39]$_DFF_P_/CLK to u_stc.gray_q[53]$_DFF_P_/CLK
-func,slow,sram_offset,clk_core,,9,215.7,236.2,251.1,18.7,80.0,pass,u_ring.gen_ram[0].u_ram.u_macro/clk
-func,slow,sram_offset,clk_pkt,,4,211.5,212.1,213.1,11.1,80.0,pass,u_staging.g_sram[1].u_ram.u_macro/clk
-func,slow,crossing_data,clk_core,clk_pkt,1780,-39.5,,25.8,39.5,,reported,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
-func,slow,crossing_scan,clk_core,clk_pkt,19,-44.9,,17.2,44.9,,reported,u_ingress.out_q[77]$_DFF_P_/CLK to u_pcr.state_q[2]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_core,clk_pkt,1799,-44.9,,25.8,44.9,80.0,pass,u_ingress.out_q[77]$_DFF_P_/CLK to u_pcr.state_q[2]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_pkt,clk_core,731,-8.7,,35.7,35.7,,reported,u_pcr.pcr_valid_q$_DFF_P_/CLK to u_config.value_q[33]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_pkt,clk_core,21,-22.9,,43.7,43.7,,reported,u_pcr.count_q[59]$_DFF_P_/CLK to u_config.offset_hold_q[57]$_DFFE_PP_/CLK
-func,slow,crossing_gate,clk_pkt,clk_core,40,-58.0,,-24.0,58.0,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ring.gen_ram[0].u_ram.u_gate.u_icg/CLK
-func,slow,crossing_registers,clk_pkt,clk_core,752,-22.9,,43.7,43.7,80.0,pass,u_pcr.count_q[59]$_DFF_P_/CLK to u_config.offset_hold_q[57]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_core,clk_eg,1837,-21.7,,-3.6,21.7,,reported,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,slow,crossing_scan,clk_core,clk_eg,9,-19.1,,-2.7,19.1,,reported,u_config.reply_fifo_q[2][14]$_DFFE_PP_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
-func,slow,crossing_registers,clk_core,clk_eg,1846,-21.7,,-2.7,21.7,80.0,pass,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,slow,crossing_data,clk_eg,clk_core,1025,-2.1,,21.1,21.1,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[159]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_eg,clk_core,7,2.3,,59.7,59.7,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[113]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_eg,clk_core,1032,-2.1,,59.7,59.7,80.0,pass,u_egress.queue_q[11][12]$_DFFE_PP_/CLK to u_scheduler.u_job_queue.g_entry[7].entry[40]$_DFF_P_/CLK
-func,slow,crossing_data,clk_pkt,clk_eg,6186,-25.9,,5.1,25.9,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[14]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_pkt,clk_eg,4,-12.9,,-9.4,12.9,,reported,u_staging.full_q[1][0]$_DFFE_PP_/CLK to u_egress.due_open_q[1]$_DFF_P_/CLK
-func,slow,crossing_registers,clk_pkt,clk_eg,6190,-25.9,,5.1,25.9,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.underruns_q[14]$_DFFE_PP_/CLK
-func,slow,crossing_data,clk_eg,clk_pkt,7203,7.3,,25.5,25.5,,reported,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
-func,slow,crossing_scan,clk_eg,clk_pkt,6,8.4,,18.1,18.1,,reported,u_egress.sent_program_q[3]$_DFFE_PP_/CLK to u_staging.sent_program_q[5]$_DFFE_PP_/CLK
-func,slow,crossing_registers,clk_eg,clk_pkt,7209,7.3,,25.5,25.5,80.0,pass,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
-func,typical,insertion,clk_core,,16459,160.1,179.4,214.6,214.6,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
-func,typical,skew,clk_core,,16459,160.1,179.4,214.6,54.6,80.0,pass,u_config.offset_value_q[53]$_DFFE_PP_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
-func,typical,insertion,clk_eg,,1424,152.5,156.4,165.1,165.1,420.0,pass,u_rst_eg.rst_q[1]$_DFF_P_/CLK
-func,typical,skew,clk_eg,,1424,152.5,156.4,165.1,12.6,80.0,pass,u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK to u_rst_eg.rst_q[1]$_DFF_P_/CLK
-func,typical,insertion,clk_pkt,,2083,156.9,168.3,182.2,182.2,420.0,pass,u_pcr.prefix_q[43]$_DFF_P_/CLK
-func,typical,skew,clk_pkt,,2083,156.9,168.3,182.2,25.3,80.0,pass,u_packetizer.rel_q[17]$_DFFE_PP_/CLK to u_pcr.prefix_q[43]$_DFF_P_/CLK
-func,typical,insertion,clk_stc,,133,185.1,188.5,190.2,190.2,,reported,u_stc.gray_q[53]$_DFF_P_/CLK
-func,typical,skew,clk_stc,,133,185.1,188.5,190.2,5.1,80.0,pass,u_stc.gray_q[39]$_DFF_P_/CLK to u_stc.gray_q[53]$_DFF_P_/CLK
-func,typical,sram_offset,clk_core,,9,164.1,186.5,201.3,21.8,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk
-func,typical,sram_offset,clk_pkt,,4,157.9,158.6,159.6,10.4,80.0,pass,u_staging.g_sram[1].u_ram.u_macro/clk
-func,typical,crossing_data,clk_core,clk_pkt,1780,-44.2,,20.4,44.2,,reported,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
-func,typical,crossing_scan,clk_core,clk_pkt,19,-39.3,,13.7,39.3,,reported,u_ingress.out_q[23]$_DFF_P_/CLK to u_packetizer.u_writer.rotate_data_q[51]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_core,clk_pkt,1799,-44.2,,20.4,44.2,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
-func,typical,crossing_data,clk_pkt,clk_core,731,-8.2,,40.1,40.1,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_scheduler.u_job_queue.offer_q[1]$_SDFFE_PP0P_/CLK
-func,typical,crossing_scan,clk_pkt,clk_core,21,-18.0,,38.1,38.1,,reported,u_pcr.count_q[59]$_DFF_P_/CLK to u_config.offset_hold_q[57]$_DFFE_PP_/CLK
-func,typical,crossing_gate,clk_pkt,clk_core,40,-37.9,,-3.0,37.9,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
-func,typical,crossing_registers,clk_pkt,clk_core,752,-18.0,,40.1,40.1,80.0,pass,u_packetizer.ring_rd_addr_q[1]$_DFFE_PP_/CLK to u_ring.gen_ram[4].u_ram.u_macro/clk
-func,typical,crossing_data,clk_core,clk_eg,1837,-18.9,,-4.3,18.9,,reported,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,typical,crossing_scan,clk_core,clk_eg,9,-16.9,,-3.7,16.9,,reported,u_config.reply_fifo_q[2][14]$_DFFE_PP_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
-func,typical,crossing_registers,clk_core,clk_eg,1846,-18.9,,-3.7,18.9,80.0,pass,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,typical,crossing_data,clk_eg,clk_core,1025,-1.0,,18.7,18.7,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[159]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_eg,clk_core,7,3.6,,51.6,51.6,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[113]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_eg,clk_core,1032,-1.0,,51.6,51.6,80.0,pass,u_egress.queue_q[11][12]$_DFFE_PP_/CLK to u_scheduler.u_job_queue.g_entry[7].entry[40]$_DFF_P_/CLK
-func,typical,crossing_data,clk_pkt,clk_eg,6186,-21.1,,6.8,21.1,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,typical,crossing_scan,clk_pkt,clk_eg,4,-9.9,,-6.7,9.9,,reported,u_staging.full_q[1][0]$_DFFE_PP_/CLK to u_egress.due_open_q[1]$_DFF_P_/CLK
-func,typical,crossing_registers,clk_pkt,clk_eg,6190,-21.1,,6.8,21.1,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,typical,crossing_data,clk_eg,clk_pkt,7203,4.2,,21.2,21.2,,reported,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
-func,typical,crossing_scan,clk_eg,clk_pkt,6,5.4,,14.8,14.8,,reported,u_egress.sent_program_q[3]$_DFFE_PP_/CLK to u_staging.sent_program_q[5]$_DFFE_PP_/CLK
-func,typical,crossing_registers,clk_eg,clk_pkt,7209,4.2,,21.2,21.2,80.0,pass,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
-func,fast,insertion,clk_core,,16459,132.8,150.5,180.1,180.1,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
-func,fast,skew,clk_core,,16459,132.8,150.5,180.1,47.3,80.0,pass,u_scheduler.g_program[32].state_q[63]$_SDFF_PP0_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
-func,fast,insertion,clk_eg,,1424,126.0,129.7,137.9,137.9,420.0,pass,u_rst_eg.rst_q[1]$_DFF_P_/CLK
-func,fast,skew,clk_eg,,1424,126.0,129.7,137.9,11.9,80.0,pass,u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK to u_rst_eg.rst_q[1]$_DFF_P_/CLK
-func,fast,insertion,clk_pkt,,2083,127.7,139.7,153.8,153.8,420.0,pass,u_pcr.prefix_q[43]$_DFF_P_/CLK
-func,fast,skew,clk_pkt,,2083,127.7,139.7,153.8,26.1,80.0,pass,u_packetizer.rel_q[17]$_DFFE_PP_/CLK to u_pcr.prefix_q[43]$_DFF_P_/CLK
-func,fast,insertion,clk_stc,,133,155.1,158.4,160.1,160.1,,reported,u_stc.gray_q[53]$_DFF_P_/CLK
-func,fast,skew,clk_stc,,133,155.1,158.4,160.1,5.1,80.0,pass,u_stc.gray_q[39]$_DFF_P_/CLK to u_stc.gray_q[53]$_DFF_P_/CLK
-func,fast,sram_offset,clk_core,,9,136.0,161.1,176.5,26.0,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk
-func,fast,sram_offset,clk_pkt,,4,129.5,130.2,131.2,10.3,80.0,pass,u_staging.g_sram[1].u_ram.u_macro/clk
-func,fast,crossing_data,clk_core,clk_pkt,1780,-48.7,,17.8,48.7,,reported,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
-func,fast,crossing_scan,clk_core,clk_pkt,19,-37.0,,12.1,37.0,,reported,u_scheduler.u_job_queue.g_entry[22].entry[35]$_DFF_P_/CLK to u_staging.full_q[2][1]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_core,clk_pkt,1799,-48.7,,17.8,48.7,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk to u_packetizer.capture_q[34]$_DFF_P_/CLK
-func,fast,crossing_data,clk_pkt,clk_core,731,-7.3,,44.4,44.4,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_scheduler.u_job_queue.offer_q[1]$_SDFFE_PP0P_/CLK
-func,fast,crossing_scan,clk_pkt,clk_core,21,-15.8,,34.1,34.1,,reported,u_pcr.prefix_q[43]$_DFF_P_/CLK to u_config.staging_q[169]$_SDFFE_PP0P_/CLK
-func,fast,crossing_gate,clk_pkt,clk_core,40,-28.6,,10.2,28.6,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ingress.u_out_gate.u_icg/CLK
-func,fast,crossing_registers,clk_pkt,clk_core,752,-15.8,,44.4,44.4,80.0,pass,u_packetizer.ring_rd_addr_q[1]$_DFFE_PP_/CLK to u_ring.gen_ram[4].u_ram.u_macro/clk
-func,fast,crossing_data,clk_core,clk_eg,1837,-18.0,,-4.6,18.0,,reported,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,fast,crossing_scan,clk_core,clk_eg,9,-16.1,,-3.9,16.1,,reported,u_config.reply_fifo_q[2][14]$_DFFE_PP_/CLK to u_rst_eg.u_sync.sync_q$_DFF_P_/CLK
-func,fast,crossing_registers,clk_core,clk_eg,1846,-18.0,,-3.9,18.0,80.0,pass,u_scheduler.issued_valid_q$_DFFE_PP_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,fast,crossing_data,clk_eg,clk_core,1025,-0.2,,18.0,18.0,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[159]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_eg,clk_core,7,4.4,,47.5,47.5,,reported,u_rst_eg.rst_q[0]$_DFF_P_/CLK to u_config.rate_q[113]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_eg,clk_core,1032,-0.2,,47.5,47.5,80.0,pass,u_egress.queue_q[11][12]$_DFFE_PP_/CLK to u_scheduler.u_job_queue.g_entry[7].entry[40]$_DFF_P_/CLK
-func,fast,crossing_data,clk_pkt,clk_eg,6186,-19.2,,8.0,19.2,,reported,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,fast,crossing_scan,clk_pkt,clk_eg,4,-7.9,,-5.1,7.9,,reported,u_staging.full_q[1][0]$_DFFE_PP_/CLK to u_egress.due_open_q[1]$_DFF_P_/CLK
-func,fast,crossing_registers,clk_pkt,clk_eg,6190,-19.2,,8.0,19.2,80.0,pass,u_rst_pkt.rst_q$_DFF_P_/CLK to u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK
-func,fast,crossing_data,clk_eg,clk_pkt,7203,2.2,,19.1,19.1,,reported,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
-func,fast,crossing_scan,clk_eg,clk_pkt,6,3.4,,12.9,12.9,,reported,u_egress.sent_program_q[3]$_DFFE_PP_/CLK to u_staging.sent_program_q[5]$_DFFE_PP_/CLK
-func,fast,crossing_registers,clk_eg,clk_pkt,7209,2.2,,19.1,19.1,80.0,pass,u_egress.sent_program_q[0]$_DFFE_PP_/CLK to u_staging.sent_program_q[0]$_DFFE_PP_/CLK
-shift,slow,insertion,clk_core,,20099,201.8,231.2,279.2,279.2,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
-shift,slow,skew,clk_core,,20099,201.8,231.2,279.2,77.4,80.0,pass,u_rst_eg.u_sync.meta_q$_DFF_P_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
-shift,slow,sram_offset,clk_core,,13,211.5,228.8,251.1,19.9,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk
-shift,typical,insertion,clk_core,,20099,152.5,176.6,214.6,214.6,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
-shift,typical,skew,clk_core,,20099,152.5,176.6,214.6,62.1,80.0,pass,u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
-shift,typical,sram_offset,clk_core,,13,157.9,177.9,201.3,24.7,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk
-shift,fast,insertion,clk_core,,20099,126.0,147.9,180.1,180.1,350.0,pass,u_ingress.out_q[75]$_DFF_P_/CLK
-shift,fast,skew,clk_core,,20099,126.0,147.9,180.1,54.1,80.0,pass,u_egress.job_count_q[3][0]$_SDFFE_PP0P_/CLK to u_ingress.out_q[75]$_DFF_P_/CLK
-shift,fast,sram_offset,clk_core,,13,129.5,151.6,176.5,28.6,80.0,pass,u_ring.gen_ram[4].u_ram.u_macro/clk
+func,slow,insertion,clk_core,,16459,211.1,239.1,278.9,278.9,350.0,pass,u_ingress.spill_q[117]$_DFF_P_/CLK
+func,slow,skew,clk_core,,16459,211.1,239.1,278.9,67.8,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.spill_q[117]$_DFF_P_/CLK
+func,slow,insertion,clk_eg,,1448,202.9,212.0,215.2,215.2,420.0,pass,u_egress.job_count_q[2][4]$_SDFF_PP0_/CLK
+func,slow,skew,clk_eg,,1448,202.9,212.0,215.2,12.3,80.0,pass,u_rst_eg.u_sync.sync_q$_DFF_P_/CLK to u_egress.job_count_q[2][4]$_SDFF_PP0_/CLK
+func,slow,insertion,clk_pkt,,2085,213.2,225.4,235.5,235.5,420.0,pass,u_pcr.step_q[0]$_DFFE_PP_/CLK
+func,slow,skew,clk_pkt,,2085,213.2,225.4,235.5,22.3,80.0,pass,u_packetizer.rel_q[1]$_DFFE_PP_/CLK to u_pcr.step_q[0]$_DFFE_PP_/CLK
+func,slow,insertion,clk_stc,,133,236.3,237.9,243.9,243.9,,reported,u_rst_stc.rst_q$_DFF_P_/CLK
+func,slow,skew,clk_stc,,133,236.3,237.9,243.9,7.6,80.0,pass,u_stc.gray_q[0]$_DFF_P_/CLK to u_rst_stc.rst_q$_DFF_P_/CLK
+func,slow,sram_offset,clk_core,,9,211.1,240.4,263.6,27.9,80.0,pass,u_scheduler.u_context.u_macro/clk
+func,slow,sram_offset,clk_pkt,,4,219.7,220.9,222.1,5.7,80.0,pass,u_staging.g_sram[2].u_ram.u_macro/clk
+func,slow,crossing_data,clk_core,clk_pkt,1780,-39.9,,8.1,39.9,,reported,u_ring.gen_ram[5].u_ram.u_macro/clk to u_packetizer.capture_q[97]$_DFF_P_/CLK
+func,slow,crossing_scan,clk_core,clk_pkt,23,-26.9,,9.2,26.9,,reported,u_scheduler.g_program[20].state_q[28]$_SDFF_PP0_/CLK to u_packetizer.rel_q[9]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_core,clk_pkt,1803,-39.9,,9.2,39.9,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk to u_packetizer.capture_q[97]$_DFF_P_/CLK
+func,slow,crossing_data,clk_pkt,clk_core,731,-5.2,,39.7,39.7,,reported,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.release_tail_q[5]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_pkt,clk_core,22,-9.0,,38.2,38.2,,reported,u_packetizer.u_writer.previous_q[110]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[52][11]$_DFF_P_/CLK
+func,slow,crossing_gate,clk_pkt,clk_core,40,-61.2,,-9.1,61.2,80.0,pass,u_packetizer.job_q[22]$_DFFE_PP_/CLK to u_ingress.u_out_gate.u_icg/CLK
+func,slow,crossing_registers,clk_pkt,clk_core,753,-9.0,,39.7,39.7,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ring.gen_ram[5].u_ram.u_macro/clk
+func,slow,crossing_data,clk_core,clk_eg,1963,-28.3,,-10.2,28.3,,reported,u_config.reply_data_q[3]$_DFFE_PP_/CLK to u_egress.tdata_q[67]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_core,clk_eg,12,-31.5,,-15.9,31.5,,reported,u_scheduler.remainder_ring_q[18][15]$_DFF_P_/CLK to u_egress.tdata_q[73]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_core,clk_eg,1975,-31.5,,-10.2,31.5,80.0,pass,u_scheduler.remainder_ring_q[18][15]$_DFF_P_/CLK to u_egress.tdata_q[73]$_DFFE_PP_/CLK
+func,slow,crossing_data,clk_eg,clk_core,976,13.4,,32.8,32.8,,reported,u_egress.reply_taken_q$_SDFF_PP0_/CLK to u_config.reply_read_q[2]$_SDFFE_PP0P_/CLK
+func,slow,crossing_scan,clk_eg,clk_core,13,16.7,,29.1,29.1,,reported,u_egress.tdest_q[3]$_SDFF_PP0_/CLK to u_scheduler.remainder_ring_q[25][8]$_DFF_P_/CLK
+func,slow,crossing_registers,clk_eg,clk_core,989,13.4,,32.8,32.8,80.0,pass,u_egress.reply_taken_q$_SDFF_PP0_/CLK to u_config.reply_read_q[2]$_SDFFE_PP0P_/CLK
+func,slow,crossing_data,clk_pkt,clk_eg,10276,-23.4,,-3.7,23.4,,reported,u_staging.full_q[9][1]$_DFFE_PP_/CLK to u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
+func,slow,crossing_scan,clk_pkt,clk_eg,3,-11.5,,-4.7,11.5,,reported,u_pcr.pcr_base_q[17]$_DFF_P_/CLK to u_egress.capture_q[140]$_DFFE_PP_/CLK
+func,slow,crossing_registers,clk_pkt,clk_eg,10279,-23.4,,-3.7,23.4,80.0,pass,u_staging.full_q[9][1]$_DFFE_PP_/CLK to u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
+func,slow,crossing_data,clk_eg,clk_pkt,173000,2.2,,25.0,25.0,,reported,u_egress.next_kind_q[0]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.previous_q[126]$_DFFE_PP_/CLK
+func,slow,crossing_scan,clk_eg,clk_pkt,2,9.1,,13.7,13.7,,reported,u_egress.reply_taken_q$_SDFF_PP0_/CLK to u_staging.reading_q$_DFFE_PP_/CLK
+func,slow,crossing_gate,clk_eg,clk_pkt,256,-41.7,,-36.0,41.7,80.0,pass,u_egress.owed_q[14][1]$_SDFFE_PP0P_/CLK to u_staging.g_sram[2].u_ram.u_gate.u_icg/CLK
+func,slow,crossing_registers,clk_eg,clk_pkt,173002,2.2,,25.0,25.0,80.0,pass,u_egress.next_kind_q[0]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.previous_q[126]$_DFFE_PP_/CLK
+func,typical,insertion,clk_core,,16459,159.9,183.8,214.8,214.8,350.0,pass,u_ingress.spill_q[117]$_DFF_P_/CLK
+func,typical,skew,clk_core,,16459,159.9,183.8,214.8,54.8,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.spill_q[117]$_DFF_P_/CLK
+func,typical,insertion,clk_eg,,1448,153.2,160.5,163.1,163.1,420.0,pass,u_egress.job_count_q[2][4]$_SDFF_PP0_/CLK
+func,typical,skew,clk_eg,,1448,153.2,160.5,163.1,9.9,80.0,pass,u_rst_eg.u_sync.sync_q$_DFF_P_/CLK to u_egress.job_count_q[2][4]$_SDFF_PP0_/CLK
+func,typical,insertion,clk_pkt,,2085,160.2,170.5,180.0,180.0,420.0,pass,u_pcr.step_q[0]$_DFFE_PP_/CLK
+func,typical,skew,clk_pkt,,2085,160.2,170.5,180.0,19.8,80.0,pass,u_packetizer.rel_q[1]$_DFFE_PP_/CLK to u_pcr.step_q[0]$_DFFE_PP_/CLK
+func,typical,insertion,clk_stc,,133,183.8,185.2,191.1,191.1,,reported,u_rst_stc.rst_q$_DFF_P_/CLK
+func,typical,skew,clk_stc,,133,183.8,185.2,191.1,7.3,80.0,pass,u_stc.count_q[33]$_DFF_P_/CLK to u_rst_stc.rst_q$_DFF_P_/CLK
+func,typical,sram_offset,clk_core,,9,159.9,189.4,206.7,23.8,80.0,pass,u_scheduler.u_context.u_macro/clk
+func,typical,sram_offset,clk_pkt,,4,164.2,165.3,166.4,6.4,80.0,pass,u_staging.g_sram[2].u_ram.u_macro/clk
+func,typical,crossing_data,clk_core,clk_pkt,1780,-38.0,,6.5,38.0,,reported,u_ring.gen_ram[5].u_ram.u_macro/clk to u_packetizer.capture_q[97]$_DFF_P_/CLK
+func,typical,crossing_scan,clk_core,clk_pkt,23,-23.6,,6.7,23.6,,reported,u_scheduler.g_program[20].state_q[28]$_SDFF_PP0_/CLK to u_packetizer.rel_q[9]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_core,clk_pkt,1803,-38.0,,6.7,38.0,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk to u_packetizer.capture_q[97]$_DFF_P_/CLK
+func,typical,crossing_data,clk_pkt,clk_core,731,-3.8,,38.0,38.0,,reported,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.release_tail_q[5]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_pkt,clk_core,22,-6.4,,31.6,31.6,,reported,u_packetizer.u_writer.previous_q[110]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[52][11]$_DFF_P_/CLK
+func,typical,crossing_gate,clk_pkt,clk_core,40,-43.2,,3.3,43.2,80.0,pass,u_packetizer.job_q[22]$_DFFE_PP_/CLK to u_ingress.u_out_gate.u_icg/CLK
+func,typical,crossing_registers,clk_pkt,clk_core,753,-6.4,,38.0,38.0,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ring.gen_ram[5].u_ram.u_macro/clk
+func,typical,crossing_data,clk_core,clk_eg,1963,-25.6,,-11.4,25.6,,reported,u_config.reply_data_q[3]$_DFFE_PP_/CLK to u_egress.tdata_q[67]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_core,clk_eg,12,-26.6,,-14.3,26.6,,reported,u_scheduler.remainder_ring_q[18][15]$_DFF_P_/CLK to u_egress.tdata_q[73]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_core,clk_eg,1975,-26.6,,-11.4,26.6,80.0,pass,u_scheduler.remainder_ring_q[18][15]$_DFF_P_/CLK to u_egress.tdata_q[73]$_DFFE_PP_/CLK
+func,typical,crossing_data,clk_eg,clk_core,976,11.6,,28.0,28.0,,reported,u_egress.reply_taken_q$_SDFF_PP0_/CLK to u_config.reply_read_q[2]$_SDFFE_PP0P_/CLK
+func,typical,crossing_scan,clk_eg,clk_core,13,14.8,,24.6,24.6,,reported,u_egress.tdest_q[3]$_SDFF_PP0_/CLK to u_scheduler.remainder_ring_q[25][8]$_DFF_P_/CLK
+func,typical,crossing_registers,clk_eg,clk_core,989,11.6,,28.0,28.0,80.0,pass,u_egress.reply_taken_q$_SDFF_PP0_/CLK to u_config.reply_read_q[2]$_SDFFE_PP0P_/CLK
+func,typical,crossing_data,clk_pkt,clk_eg,10276,-18.4,,-1.5,18.4,,reported,u_staging.full_q[9][1]$_DFFE_PP_/CLK to u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
+func,typical,crossing_scan,clk_pkt,clk_eg,3,-9.2,,-4.3,9.2,,reported,u_pcr.pcr_base_q[17]$_DFF_P_/CLK to u_egress.capture_q[140]$_DFFE_PP_/CLK
+func,typical,crossing_registers,clk_pkt,clk_eg,10279,-18.4,,-1.5,18.4,80.0,pass,u_staging.full_q[9][1]$_DFFE_PP_/CLK to u_egress.underruns_q[0]$_SDFFE_PP0P_/CLK
+func,typical,crossing_data,clk_eg,clk_pkt,173000,-0.1,,21.5,21.5,,reported,u_egress.next_kind_q[0]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.previous_q[126]$_DFFE_PP_/CLK
+func,typical,crossing_scan,clk_eg,clk_pkt,2,6.6,,11.0,11.0,,reported,u_egress.reply_taken_q$_SDFF_PP0_/CLK to u_staging.reading_q$_DFFE_PP_/CLK
+func,typical,crossing_gate,clk_eg,clk_pkt,256,-31.8,,-25.7,31.8,80.0,pass,u_egress.owed_q[14][1]$_SDFFE_PP0P_/CLK to u_staging.g_sram[2].u_ram.u_gate.u_icg/CLK
+func,typical,crossing_registers,clk_eg,clk_pkt,173002,-0.1,,21.5,21.5,80.0,pass,u_egress.next_kind_q[0]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.previous_q[126]$_DFFE_PP_/CLK
+func,fast,insertion,clk_core,,16459,132.7,154.7,181.1,181.1,350.0,pass,u_ingress.spill_q[117]$_DFF_P_/CLK
+func,fast,skew,clk_core,,16459,132.7,154.7,181.1,48.4,80.0,pass,u_scheduler.u_context.u_macro/clk to u_ingress.spill_q[117]$_DFF_P_/CLK
+func,fast,insertion,clk_eg,,1448,126.9,133.4,136.1,136.1,420.0,pass,u_egress.rate_q[3][4]$_SDFFE_PP0P_/CLK
+func,fast,skew,clk_eg,,1448,126.9,133.4,136.1,9.2,80.0,pass,u_rst_eg.u_sync.sync_q$_DFF_P_/CLK to u_egress.rate_q[3][4]$_SDFFE_PP0P_/CLK
+func,fast,insertion,clk_pkt,,2085,132.5,141.8,151.1,151.1,420.0,pass,u_pcr.step_q[0]$_DFFE_PP_/CLK
+func,fast,skew,clk_pkt,,2085,132.5,141.8,151.1,18.6,80.0,pass,u_packetizer.rel_q[1]$_DFFE_PP_/CLK to u_pcr.step_q[0]$_DFFE_PP_/CLK
+func,fast,insertion,clk_stc,,133,154.5,156.1,161.8,161.8,,reported,u_rst_stc.rst_q$_DFF_P_/CLK
+func,fast,skew,clk_stc,,133,154.5,156.1,161.8,7.4,80.0,pass,u_stc.count_q[33]$_DFF_P_/CLK to u_rst_stc.rst_q$_DFF_P_/CLK
+func,fast,sram_offset,clk_core,,9,132.7,162.9,176.7,22.0,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk
+func,fast,sram_offset,clk_pkt,,4,134.9,136.0,137.0,7.0,80.0,pass,u_staging.g_sram[2].u_ram.u_macro/clk
+func,fast,crossing_data,clk_core,clk_pkt,1780,-36.8,,5.8,36.8,,reported,u_ring.gen_ram[5].u_ram.u_macro/clk to u_packetizer.capture_q[99]$_DFF_P_/CLK
+func,fast,crossing_scan,clk_core,clk_pkt,23,-21.9,,6.0,21.9,,reported,u_scheduler.g_program[20].state_q[28]$_SDFF_PP0_/CLK to u_packetizer.rel_q[9]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_core,clk_pkt,1803,-36.8,,6.0,36.8,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk to u_packetizer.capture_q[99]$_DFF_P_/CLK
+func,fast,crossing_data,clk_pkt,clk_core,731,-3.1,,36.8,36.8,,reported,u_packetizer.rel_valid_q$_SDFF_PP0_/CLK to u_scheduler.release_tail_q[5]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_pkt,clk_core,22,-5.8,,27.6,27.6,,reported,u_packetizer.u_writer.previous_q[110]$_DFFE_PP_/CLK to u_scheduler.remainder_ring_q[52][11]$_DFF_P_/CLK
+func,fast,crossing_gate,clk_pkt,clk_core,40,-33.6,,9.8,33.6,80.0,pass,u_packetizer.job_q[22]$_DFFE_PP_/CLK to u_ingress.u_out_gate.u_icg/CLK
+func,fast,crossing_registers,clk_pkt,clk_core,753,-5.8,,36.8,36.8,80.0,pass,u_packetizer.ring_rd_valid_q$_DFF_P_/CLK to u_ring.gen_ram[5].u_ram.u_macro/clk
+func,fast,crossing_data,clk_core,clk_eg,1963,-24.3,,-11.2,24.3,,reported,u_config.reply_data_q[3]$_DFFE_PP_/CLK to u_egress.tdata_q[67]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_core,clk_eg,12,-23.7,,-12.6,23.7,,reported,u_scheduler.remainder_ring_q[18][15]$_DFF_P_/CLK to u_egress.tdata_q[73]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_core,clk_eg,1975,-24.3,,-11.2,24.3,80.0,pass,u_config.reply_data_q[3]$_DFFE_PP_/CLK to u_egress.tdata_q[67]$_DFFE_PP_/CLK
+func,fast,crossing_data,clk_eg,clk_core,976,10.7,,25.8,25.8,,reported,u_egress.reply_taken_q$_SDFF_PP0_/CLK to u_config.reply_read_q[2]$_SDFFE_PP0P_/CLK
+func,fast,crossing_scan,clk_eg,clk_core,13,13.5,,22.0,22.0,,reported,u_egress.tdest_q[3]$_SDFF_PP0_/CLK to u_scheduler.remainder_ring_q[25][8]$_DFF_P_/CLK
+func,fast,crossing_registers,clk_eg,clk_core,989,10.7,,25.8,25.8,80.0,pass,u_egress.reply_taken_q$_SDFF_PP0_/CLK to u_config.reply_read_q[2]$_SDFFE_PP0P_/CLK
+func,fast,crossing_data,clk_pkt,clk_eg,10276,-16.6,,0.4,16.6,,reported,u_pcr.pcr_base_q[3]$_DFF_P_/CLK to u_egress.capture_q[74]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_pkt,clk_eg,3,-8.2,,-4.4,8.2,,reported,u_pcr.pcr_base_q[17]$_DFF_P_/CLK to u_egress.capture_q[140]$_DFFE_PP_/CLK
+func,fast,crossing_registers,clk_pkt,clk_eg,10279,-16.6,,0.4,16.6,80.0,pass,u_pcr.pcr_base_q[3]$_DFF_P_/CLK to u_egress.capture_q[74]$_DFFE_PP_/CLK
+func,fast,crossing_data,clk_eg,clk_pkt,173000,-1.7,,20.0,20.0,,reported,u_egress.next_kind_q[0]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.previous_q[126]$_DFFE_PP_/CLK
+func,fast,crossing_scan,clk_eg,clk_pkt,2,5.5,,9.8,9.8,,reported,u_egress.reply_taken_q$_SDFF_PP0_/CLK to u_staging.reading_q$_DFFE_PP_/CLK
+func,fast,crossing_gate,clk_eg,clk_pkt,256,-26.2,,-20.0,26.2,80.0,pass,u_egress.owed_q[14][1]$_SDFFE_PP0P_/CLK to u_staging.g_sram[2].u_ram.u_gate.u_icg/CLK
+func,fast,crossing_registers,clk_eg,clk_pkt,173002,-1.7,,20.0,20.0,80.0,pass,u_egress.next_kind_q[0]$_SDFFE_PP0P_/CLK to u_packetizer.u_writer.previous_q[126]$_DFFE_PP_/CLK
+shift,slow,insertion,clk_core,,20125,202.9,235.6,278.9,278.9,350.0,pass,u_ingress.spill_q[117]$_DFF_P_/CLK
+shift,slow,skew,clk_core,,20125,202.9,235.6,278.9,76.0,80.0,pass,u_rst_eg.u_sync.sync_q$_DFF_P_/CLK to u_ingress.spill_q[117]$_DFF_P_/CLK
+shift,slow,sram_offset,clk_core,,13,211.1,234.4,263.6,28.0,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk
+shift,typical,insertion,clk_core,,20125,153.2,180.6,214.8,214.8,350.0,pass,u_ingress.spill_q[117]$_DFF_P_/CLK
+shift,typical,skew,clk_core,,20125,153.2,180.6,214.8,61.5,80.0,pass,u_rst_eg.u_sync.sync_q$_DFF_P_/CLK to u_ingress.spill_q[117]$_DFF_P_/CLK
+shift,typical,sram_offset,clk_core,,13,159.9,182.0,206.7,26.1,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk
+shift,fast,insertion,clk_core,,20125,126.9,151.8,181.1,181.1,350.0,pass,u_ingress.spill_q[117]$_DFF_P_/CLK
+shift,fast,skew,clk_core,,20125,126.9,151.8,181.1,54.2,80.0,pass,u_rst_eg.u_sync.sync_q$_DFF_P_/CLK to u_ingress.spill_q[117]$_DFF_P_/CLK
+shift,fast,sram_offset,clk_core,,13,132.7,154.6,176.7,25.0,80.0,pass,u_ring.gen_ram[5].u_ram.u_macro/clk

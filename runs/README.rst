@@ -739,3 +739,23 @@ run that decided something stands beside this table.
      - 0
      - 42,684 and 45,140 core
      - ``fresh-6.rst``
+   * - signoff-22 (release 1.6, block)
+     - 25fd668
+     - clean checkout, views of the same RTL and flow, whole sign-off, own checks, records
+     - +118.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 56,235 cells, 42,684 core
+     - ``signoff-22.rst``
+   * - signoff-23 (release 1.6, derivative)
+     - 25fd668
+     - clean checkout, layout from the RTL to GDS, whole sign-off, own checks, records
+     - +60.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 64,148 cells, 45,140 core
+     - ``signoff-23.rst``

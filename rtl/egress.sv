@@ -27,6 +27,7 @@ module egress
   output logic         st_rd_start,
   output logic [3:0]   st_rd_stream,
   input  logic [15:0]  st_ready,
+  input  logic [15:0]  st_both_full,
   output logic [15:0]  wait_streams,
   output logic [15:0]  owed_streams,
   input  logic         st_dropped,
@@ -89,6 +90,7 @@ module egress
   logic        slot_end;
 
   logic [15:0] rate_q        [NUM_STREAMS];
+  logic [15:0] rate_set_q;
   logic [15:0] accumulator_q [NUM_STREAMS];
   logic [16:0] accumulator_sum [NUM_STREAMS];
   logic [15:0] carries;
@@ -111,6 +113,12 @@ module egress
   logic        stream_ready;
   logic        send_packet;
   logic        reply_usable;
+  logic [15:0] late;
+  logic        late_valid;
+  logic [3:0]  late_stream;
+  logic        catch_up;
+  logic        sending;
+  logic [3:0]  send_stream;
   slot_kind_t  next_kind_q;
   logic [3:0]  next_stream_q;
   logic        next_lost_q;
@@ -167,8 +175,10 @@ module egress
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
         rate_q[stream] <= 16'd0;
       end
+      rate_set_q <= 16'd0;
     end else if (rate_valid) begin
-      rate_q[rate_stream] <= rate_value;
+      rate_q[rate_stream]     <= rate_value;
+      rate_set_q[rate_stream] <= 1'b1;
     end
   end
 
@@ -265,17 +275,19 @@ module egress
   end
 
   // Waiting streams and owed packets
-  // Staging lets a packet wait for a full buffer only while its stream has a
-  // due that has fallen and not yet been served, or a packet decided and not
-  // yet read, either of which empties a buffer, and drops it otherwise.
+  // Staging lets a packet wait for a full buffer while its stream has a due
+  // that has fallen and not yet been served, a packet decided and not yet
+  // read, or a staged packet once its rate has been written, any of which
+  // empties a buffer. A stream sends nothing after an egress reset until its
+  // rate is written again, so until then its staged packets wait for dues.
   // A stream owes a packet for each job counted at an egress reset, whose
   // due the reset clears or which is late for its due, and for each due
   // served with a null packet during a packetizer reset while a job is
   // counted. Staging drops the next packets of a stream that owes, whether
   // they are the packets of those jobs or later ones, so the stream's later
   // packets keep their own dues and no leftover waits for a due. A packet
-  // that is only late for its due is otherwise kept and leaves at the
-  // stream's next due.
+  // that is only late for its due is otherwise kept and leaves in a free
+  // slot.
   localparam logic [3:0] OWED_LIMIT = 4'd15;
 
   logic [15:0] fallen;
@@ -363,7 +375,8 @@ module egress
 
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      wait_streams[stream] = fallen[stream] | serving[stream] | deciding[stream] | reading[stream];
+      wait_streams[stream] = fallen[stream] | serving[stream] | deciding[stream] | reading[stream]
+                           | (st_ready[stream] & rate_set_q[stream]);
       owed_streams[stream] = (owed_q[stream] != 4'd0);
     end
   end
@@ -385,11 +398,42 @@ module egress
     end
   end
 
+  // Find late packets
+  // A free decision has no due in the queue, so a stream's open dues are
+  // those of the last two boundaries and the packet being read. A stream
+  // that holds more staged packets than that holds a packet whose due was
+  // served with a null packet, or one that an egress reset left, and
+  // sends it in the free slot so that its later packets keep their own dues.
+  // A stream that owes keeps its staged packets for its next dues, whose
+  // own packets it drops.
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      late[stream] = ((st_ready[stream] & ~(fallen[stream] | reading[stream]))
+                   | (st_both_full[stream] & ~(fallen_twice[stream] | (fallen[stream] & reading[stream]))))
+                   & ~owed_streams[stream] & rate_set_q[stream];
+    end
+  end
+
+  always_comb begin
+    late_stream = 4'd0;
+    for (int stream = NUM_STREAMS - 1; stream >= 0; stream--) begin
+      if (late[stream]) begin
+        late_stream = 4'(stream);
+      end
+    end
+  end
+
+  assign late_valid = (late != 16'd0);
+
   // Decide the next slot
+  // Replies come first in a free slot, then late packets.
   assign decide       = (slot_q == DECIDE_CYCLE);
   assign stream_ready = st_ready[serve_stream_q] & ~pkt_in_reset;
   assign send_packet  = serve_valid_q & stream_ready;
   assign reply_usable = reply_valid & ~reply_taken_q;
+  assign catch_up     = ~serve_valid_q & ~reply_usable & late_valid & ~pkt_in_reset;
+  assign sending      = send_packet | catch_up;
+  assign send_stream  = serve_valid_q ? serve_stream_q : late_stream;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -399,6 +443,8 @@ module egress
         next_kind_q <= stream_ready ? SLOT_PACKET : SLOT_NULL;
       end else if (reply_usable) begin
         next_kind_q <= SLOT_REPLY;
+      end else if (catch_up) begin
+        next_kind_q <= SLOT_PACKET;
       end else begin
         next_kind_q <= SLOT_IDLE;
       end
@@ -407,7 +453,7 @@ module egress
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      next_stream_q <= serve_stream_q;
+      next_stream_q <= send_stream;
     end
   end
 
@@ -415,7 +461,7 @@ module egress
     if (rst) begin
       st_rd_start_q <= 1'b0;
     end else begin
-      st_rd_start_q <= decide & send_packet;
+      st_rd_start_q <= decide & sending;
     end
   end
 
@@ -474,7 +520,7 @@ module egress
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       issued[stream]  = issued_valid & issued_streams[stream];
-      sent[stream] = (decide & send_packet & (serve_stream_q == 4'(stream)));
+      sent[stream]    = decide & sending & (send_stream == 4'(stream));
       job_next[stream] = {1'b0, job_count_q[stream]} + {6'd0, issued[stream]}
                        - {6'd0, sent[stream]} - {6'd0, job_drop[stream]};
     end

@@ -114,6 +114,7 @@ module egress
   logic        send_packet;
   logic        reply_usable;
   logic [15:0] late;
+  logic [5:0]  open_dues [NUM_STREAMS];
   logic        late_valid;
   logic [3:0]  late_stream;
   logic        catch_up;
@@ -405,11 +406,19 @@ module egress
   // served with a null packet, or one that an egress reset left, and
   // sends it in the free slot so that its later packets keep their own dues.
   // A stream that owes keeps its staged packets for its next dues, whose
-  // own packets it drops.
+  // own packets it drops. A busy stream can be late by more packets than
+  // its two buffers hold, so a job count above its open dues also marks it.
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      open_dues[stream] = 6'(waiting_q[0][stream]) + 6'(waiting_q[1][stream]) + 6'(reading[stream]);
+    end
+  end
+
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       late[stream] = ((st_ready[stream] & ~(fallen[stream] | reading[stream]))
-                   | (st_both_full[stream] & ~(fallen_twice[stream] | (fallen[stream] & reading[stream]))))
+                   | (st_both_full[stream] & ~(fallen_twice[stream] | (fallen[stream] & reading[stream])))
+                   | (st_ready[stream] & (job_count_q[stream] > open_dues[stream])))
                    & ~owed_streams[stream] & rate_set_q[stream];
     end
   end

@@ -27,7 +27,6 @@ module egress
   output logic         st_rd_start,
   output logic [3:0]   st_rd_stream,
   input  logic [15:0]  st_ready,
-  input  logic [15:0]  st_both_full,
   output logic [15:0]  wait_streams,
   output logic [15:0]  owed_streams,
   input  logic         st_dropped,
@@ -114,7 +113,7 @@ module egress
   logic        send_packet;
   logic        reply_usable;
   logic [15:0] late;
-  logic [5:0]  open_dues [NUM_STREAMS];
+  logic [1:0]  open_dues [NUM_STREAMS];
   logic        late_valid;
   logic [3:0]  late_stream;
   logic        catch_up;
@@ -400,25 +399,16 @@ module egress
   end
 
   // Find late packets
-  // A free decision has no due in the queue, so a stream's open dues are
-  // those of the last two boundaries and the packet being read. A stream
-  // that holds more staged packets than that holds a packet whose due was
-  // served with a null packet, or one that an egress reset left, and
-  // sends it in the free slot so that its later packets keep their own dues.
-  // A stream that owes keeps its staged packets for its next dues, whose
-  // own packets it drops. A busy stream can be late by more packets than
-  // its two buffers hold, so a job count above its open dues also marks it.
+  // A free decision has no due in the queue, so a stream's undecided dues
+  // are those of the last two boundaries. A stream with more jobs counted
+  // than that holds the packet of a due served with a null packet, or one
+  // that an egress reset left, and sends its oldest staged packet in the
+  // free slot, so its later packets keep their own dues. A stream that owes
+  // keeps its staged packets for its next dues, whose own packets it drops.
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      open_dues[stream] = 6'(waiting_q[0][stream]) + 6'(waiting_q[1][stream]) + 6'(reading[stream]);
-    end
-  end
-
-  always_comb begin
-    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      late[stream] = ((st_ready[stream] & ~(fallen[stream] | reading[stream]))
-                   | (st_both_full[stream] & ~(fallen_twice[stream] | (fallen[stream] & reading[stream])))
-                   | (st_ready[stream] & (job_count_q[stream] > open_dues[stream])))
+      open_dues[stream] = {1'b0, waiting_q[0][stream]} + {1'b0, waiting_q[1][stream]};
+      late[stream] = st_ready[stream] & (job_count_q[stream] > {4'd0, open_dues[stream]})
                    & ~owed_streams[stream] & rate_set_q[stream];
     end
   end

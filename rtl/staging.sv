@@ -29,7 +29,6 @@ module staging
   input  logic         rd_start,
   input  logic [3:0]   rd_stream,
   output logic [15:0]  ready,
-  output logic [15:0]  both_full,
   output logic [255:0] rd_data,
   output logic         rd_discontinuity,
   output logic [5:0]   rd_program,
@@ -253,8 +252,7 @@ module staging
 
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      ready[stream]     = full_q[stream][read_index_q[stream]];
-      both_full[stream] = full_q[stream][0] & full_q[stream][1];
+      ready[stream]  = full_q[stream][read_index_q[stream]];
       free[stream]   = ~full_q[stream][write_index_q[stream]] | owed_streams[stream] | ~wait_streams[stream];
     end
   end

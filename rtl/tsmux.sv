@@ -119,7 +119,6 @@ module tsmux
   logic         st_rd_start;
   logic [3:0]   st_rd_stream;
   logic [15:0]  st_ready;
-  logic [15:0]  st_both_full;
   logic [255:0] st_rd_data;
   logic         st_rd_discontinuity;
   logic [5:0]   st_rd_program;
@@ -331,7 +330,6 @@ module tsmux
     .rd_start          (st_rd_start),
     .rd_stream         (st_rd_stream),
     .ready             (st_ready),
-    .both_full         (st_both_full),
     .rd_data           (st_rd_data),
     .rd_discontinuity  (st_rd_discontinuity),
     .rd_program        (st_rd_program),
@@ -389,7 +387,6 @@ module tsmux
     .st_rd_start    (st_rd_start),
     .st_rd_stream   (st_rd_stream),
     .st_ready       (st_ready),
-    .st_both_full   (st_both_full),
     .st_rd_data     (st_rd_data),
     .st_rd_discontinuity   (st_rd_discontinuity),
     .st_rd_program         (st_rd_program),

@@ -2265,6 +2265,7 @@ module tsmux_tb;
     busy_stream_reset(1'b1);
     rates_after_egress_reset();
     leftover_beside_new();
+    late_busy_egress();
   endtask
 
   // Stream 0 at 40,000 carries programs 0 to 9 and streams 1 to 15 at 1,500
@@ -2847,6 +2848,178 @@ module tsmux_tb;
                    nulls, LEFTOVER_NEW_SLOTS, lost, LEFTOVER_BUSY_STREAM, stream_losses[LEFTOVER_BUSY_STREAM]));
     if (lost > 0) begin
       fail($sformatf("streams 0 to 14 lost %0d packets, which owe none", lost));
+    end
+    clear_gap_allowances();
+  endtask
+
+  // A busy stream among fifteen slow ones that fall due together, as in
+  // busy_stream_reset, but with the busy stream's programs keeping up with
+  // its rate, so that a reset can leave it late while the slow streams fall
+  // due together again.
+  localparam int LATE_BUSY_EGRESS_STREAM = 15;
+  localparam int LATE_BUSY_EGRESS_RATE   = 45864;
+  localparam int LATE_SLOW_EGRESS_RATE   = 552;
+  localparam int LATE_BUSY_PACKET_STREAM = 8;
+  localparam int LATE_BUSY_PACKET_RATE   = 48272;
+  localparam int LATE_SLOW_PACKET_RATE   = 514;
+
+  // Slow dues before the reset, the reset's start after a slow boundary in
+  // slots, and the clk_core cycles from the egress release to the rates
+  localparam int LATE_WARM_DUES     = 3;
+  localparam int LATE_EGRESS_START  = 3;
+  localparam int LATE_RATE_DELAY    = 14;
+  localparam int LATE_PACKET_START  = 48;
+  localparam int LATE_PACKET_CYCLES = 528;
+
+  // Boundaries from the first that adds a rate to its n-th carry
+  function automatic longint carry_boundary(int rate, int n);
+    return (longint'(n) * RATE_ONE + rate - 1) / rate;
+  endfunction
+
+  // Wait for the given due of a stream whose accumulator counts from zero,
+  // and return the clk_core edge of that due's boundary and of the next one.
+  // The due must leave in slot n + 3, which holds for the first stream of a
+  // boundary when the dues before it leave in time.
+  task automatic after_due(int stream, int rate, int from, int due, output longint boundary,
+                           output longint next);
+    while (stream_departures[stream] < from + due) begin
+      core_cycles(1);
+      #(drive_delay_ns);
+    end
+    boundary = core_cycle - 1 - PORT_LAG_EDGES - DUE_LAG_EDGES;
+    next = boundary + (carry_boundary(rate, due + 1) - carry_boundary(rate, due)) * SLOT_EDGES;
+  endtask
+
+  task automatic to_edge(longint target);
+    do begin
+      @(posedge clk_core);
+    end while (core_cycle < target);
+    #(drive_delay_ns);
+  endtask
+
+  // Slow streams after a reset that leaves the busy stream late. Each due of
+  // a slow stream that no packet left by the reset answers must carry its
+  // program's packet, since its data waits. A packet that the egress reset
+  // left in staging leaves in a free slot before the stream's first due,
+  // and the packet owed for it is then that due's, so such a stream may
+  // serve that one due with a null packet.
+  function automatic void late_slow_dues(int slow_streams[$], int departures[STREAMS], int nulls[STREAMS],
+                                         int early[STREAMS], real rise_ns, string what);
+    int slow_nulls;
+    int slow_lost;
+    slow_nulls = 0;
+    slow_lost = 0;
+    foreach (slow_streams[i]) begin
+      int s;
+      s = slow_streams[i];
+      slow_nulls += stream_nulls[s] - nulls[s];
+      slow_lost += stream_losses[s];
+      if (stream_departures[s] - departures[s] - early[s] < 2) begin
+        fail($sformatf("%s: stream %0d served %0d dues after the reset, its rate gives 2", what, s,
+                       stream_departures[s] - departures[s] - early[s]));
+      end
+      if (stream_nulls[s] - nulls[s] > early[s]) begin
+        fail($sformatf("%s: stream %0d served %0d dues with null packets after the reset while its programs have data, the last %0.0f slots after it",
+                       what, s, stream_nulls[s] - nulls[s], (last_null_ns[s] - rise_ns) / slot_ns));
+      end
+    end
+    note($sformatf("%s: slow streams sent %0d null packets and lost %0d packets after the reset", what,
+                   slow_nulls, slow_lost));
+  endfunction
+
+  // Egress reset three slots after a boundary at which the slow streams fell
+  // due, while the packetizer builds their packets. The rates are written
+  // again 14 clk_core cycles after the release.
+  task automatic late_busy_egress();
+    int rates[STREAMS];
+    int slow_streams[$];
+    int departures[STREAMS];
+    int nulls[STREAMS];
+    int early[STREAMS];
+    int from;
+    int owed;
+    int spare;
+    longint boundary;
+    longint next;
+    real rise_ns;
+    config_packet packet;
+    foreach (rates[s]) begin
+      rates[s] = (s == LATE_BUSY_EGRESS_STREAM) ? LATE_BUSY_EGRESS_RATE : LATE_SLOW_EGRESS_RATE;
+      if (s != LATE_BUSY_EGRESS_STREAM) begin
+        slow_streams.push_back(s);
+      end
+    end
+    note($sformatf("stream %0d at %0d with programs that keep up, fifteen at %0d, then an egress reset",
+                   LATE_BUSY_EGRESS_STREAM, LATE_BUSY_EGRESS_RATE, LATE_SLOW_EGRESS_RATE));
+    saturated_programs();
+    aligned_rates(rates);
+    from = stream_departures[0];
+
+    // Reset from three slots after the next slow boundary
+    after_due(0, LATE_SLOW_EGRESS_RATE, from, LATE_WARM_DUES, boundary, next);
+    foreach (nulls[s]) begin
+      nulls[s] = stream_nulls[s];
+    end
+    to_edge(next + LATE_EGRESS_START * SLOT_EDGES);
+    loss_count_start();
+    rst_eg_n = 1'b0;
+    spare_losses = 1;
+    note($sformatf("egress reset of 32 cycles %0d slots after the slow boundary, the rates %0d cycles after it",
+                   LATE_EGRESS_START, LATE_RATE_DELAY));
+    foreach (slow_streams[i]) begin
+      if (stream_nulls[slow_streams[i]] != nulls[slow_streams[i]]) begin
+        fail($sformatf("stream %0d: null packet before the reset", slow_streams[i]));
+      end
+    end
+    #(32 * period_ns);
+
+    // Write the rates in one packet, 14 cycles after the release
+    block_rates.clear();
+    packet = rates_packet(rates);
+    packet.exclusive = 1'b1;
+    packet.not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    queue_config(packet);
+    transport_forbidden = 1'b1;
+    rst_eg_n = 1'b1;
+    at_divided_release(4, packet);
+    packet.not_before += LATE_RATE_DELAY;
+    wait_reply(packet);
+    rise_ns = $realtime;
+    foreach (departures[s]) begin
+      departures[s] = stream_departures[s];
+      nulls[s] = stream_nulls[s];
+    end
+
+    // Packets left in staging leave before the first slow due
+    wait_ns((real'(RATE_ONE) / real'(LATE_SLOW_EGRESS_RATE) - 4.0) * slot_ns);
+    foreach (early[s]) begin
+      early[s] = stream_departures[s] - departures[s];
+    end
+
+    // Two dues of every slow stream
+    wait_ns((real'(RATE_ONE) / real'(LATE_SLOW_EGRESS_RATE) + 28.0) * slot_ns);
+    spare_losses = 0;
+    late_slow_dues(slow_streams, departures, nulls, early, rise_ns, "late busy stream");
+
+    // Losses of the egress reset, as busy_stream_reset counts them
+    spare = 2;
+    foreach (rates[s]) begin
+      owed = dues_within(rates[s], DUE_WAIT_SLOTS);
+      if (stream_losses[s] > owed) begin
+        spare -= stream_losses[s] - owed;
+      end
+      if (stream_losses[s] > 0) begin
+        note($sformatf("late busy stream: stream %0d lost %0d packets, at most %0d owed, the last before departure %0d after the rates",
+                       s, stream_losses[s], owed, loss_latest_index[s] - departures[s]));
+      end
+      if (loss_latest_index[s] > departures[s] + owed + 1) begin
+        fail($sformatf("late busy stream: stream %0d lost a packet after its departure %0d from the rates, at most %0d allowed",
+                       s, loss_latest_index[s] - departures[s], owed + 1));
+      end
+    end
+    if (spare < 0) begin
+      fail($sformatf("late busy stream: %0d packets lost to the egress reset beyond those owed, at most 2 allowed",
+                     2 - spare));
     end
     clear_gap_allowances();
   endtask

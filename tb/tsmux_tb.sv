@@ -1872,6 +1872,8 @@ module tsmux_tb;
     offset_after_short_resets(PKT_RESET_REPEATS);
     pkt_reset_full_load();
     pkt_reset_owed_dues();
+    late_busy_packetizer();
+    late_stopped_stream();
   endtask
 
   // Packetizer resets of 16 to 56 clk_core cycles, each followed by
@@ -3022,6 +3024,175 @@ module tsmux_tb;
                      2 - spare));
     end
     clear_gap_allowances();
+  endtask
+
+  // Packetizer reset of 528 clk_core cycles, 48 slots after a boundary at
+  // which the slow streams fell due, so that no slow stream has a due,
+  // a staged packet or an owed packet in it. Every later due of the slow
+  // streams must carry its program's packet.
+  task automatic late_busy_packetizer();
+    int rates[STREAMS];
+    int slow_streams[$];
+    int busy_streams[$];
+    int fall_index[STREAMS];
+    int departures[STREAMS];
+    int nulls[STREAMS];
+    int early[STREAMS];
+    bit settled[STREAMS];
+    int from;
+    longint boundary;
+    longint next;
+    real rise_ns;
+    foreach (rates[s]) begin
+      rates[s] = (s == LATE_BUSY_PACKET_STREAM) ? LATE_BUSY_PACKET_RATE : LATE_SLOW_PACKET_RATE;
+      if (s != LATE_BUSY_PACKET_STREAM) begin
+        slow_streams.push_back(s);
+      end
+      early[s] = 0;
+      settled[s] = 1'b0;
+    end
+    busy_streams.push_back(LATE_BUSY_PACKET_STREAM);
+    note($sformatf("stream %0d at %0d with programs that keep up, fifteen at %0d, then a packetizer reset",
+                   LATE_BUSY_PACKET_STREAM, LATE_BUSY_PACKET_RATE, LATE_SLOW_PACKET_RATE));
+    saturated_programs();
+    aligned_rates(rates);
+    from = stream_departures[0];
+    after_due(0, LATE_SLOW_PACKET_RATE, from, LATE_WARM_DUES - 1, boundary, next);
+    to_edge(boundary + LATE_PACKET_START * SLOT_EDGES);
+    loss_count_start();
+    foreach (fall_index[s]) begin
+      fall_index[s] = stream_departures[s];
+      nulls[s] = stream_nulls[s];
+    end
+    rst_pkt_n = 1'b0;
+    pkt_fall_ns = $realtime;
+    null_window_start_ns = pkt_fall_ns;
+    base_invalidate(8.0 * eg_ns, 1'b0);
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        boards[p].gap_allowance = 4;
+      end
+    end
+    note($sformatf("packetizer reset of %0d cycles %0d slots after the slow boundary", LATE_PACKET_CYCLES,
+                   LATE_PACKET_START));
+    #(LATE_PACKET_CYCLES * period_ns);
+    rst_pkt_n = 1'b1;
+    rise_ns = $realtime;
+    null_window_end_ns = rise_ns + slot_ns;
+    foreach (departures[s]) begin
+      departures[s] = stream_departures[s];
+      if (stream_nulls[s] != nulls[s] && s != LATE_BUSY_PACKET_STREAM) begin
+        fail($sformatf("late busy stream: stream %0d served a due with a null packet during the reset", s));
+      end
+    end
+
+    // Two dues of every slow stream after the reset
+    wait_ns((2.0 * real'(RATE_ONE) / real'(LATE_SLOW_PACKET_RATE) - real'(LATE_PACKET_START) + 16.0) * slot_ns);
+    late_slow_dues(slow_streams, departures, nulls, early, rise_ns, "late busy stream");
+    void'(pkt_reset_losses(slow_streams, fall_index, settled, "late busy stream, slow streams"));
+    void'(pkt_reset_losses(busy_streams, fall_index, settled, "late busy stream"));
+    clear_gap_allowances();
+  endtask
+
+  // Packetizer resets during which RATE stops stream 13, whose programs 0 to
+  // 9 keep up with 40,000. The stream must lose no more than its staged
+  // packets, the packet being built and one for each due served with a null
+  // packet in the reset, though no due is left to send its late packets.
+  localparam int STOPPED_LATE_STREAM = 13;
+  localparam int STOPPED_LATE_RATE   = 40000;
+  localparam int STOPPED_LATE_OTHER  = 1000;
+  localparam int STOPPED_LATE_TRIALS = 8;
+  localparam int STOPPED_LATE_SLOTS  = 120;
+  localparam int STOPPED_LATE_AFTER  = 60;
+
+  task automatic late_stopped_stream();
+    int rates[STREAMS];
+    int others[$];
+    int streams[$];
+    int programs[$];
+    int fall_index[STREAMS];
+    bit settled[STREAMS];
+    int slots;
+    int lead;
+    int sum;
+    int from;
+    int due;
+    longint first;
+    longint boundary;
+    real fall_ns;
+    program_context contexts[$];
+    program_board board;
+    config_packet packet;
+    foreach (rates[s]) begin
+      rates[s] = (s == STOPPED_LATE_STREAM) ? STOPPED_LATE_RATE : STOPPED_LATE_OTHER;
+      if (s != STOPPED_LATE_STREAM) begin
+        others.push_back(s);
+      end
+      streams.push_back(s);
+      settled[s] = 1'b0;
+    end
+    note($sformatf("stream %0d at %0d, stopped by RATE in %0d packetizer resets", STOPPED_LATE_STREAM,
+                   STOPPED_LATE_RATE, STOPPED_LATE_TRIALS));
+    core_restart();
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 1500;
+      unit_max[p] = 5000;
+      unit_budget[p] = -1;
+      board = start_program(p, (p < 10) ? STOPPED_LATE_STREAM : others[(p - 10) % others.size()], 1'b0);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    aligned_rates(rates);
+    from = stream_departures[0];
+    after_due(0, STOPPED_LATE_OTHER, from, 1, first, boundary);
+    due = 1;
+    for (int trial = 0; trial < STOPPED_LATE_TRIALS; trial++) begin
+      wait_config_idle();
+      slots = random_range(3, 12);
+      lead = random_range(0, 3);
+
+      // Start in the slot after a boundary at which the other streams fall
+      // due, so that dues of stream 13 wait behind theirs
+      do begin
+        due++;
+        boundary = first + (carry_boundary(STOPPED_LATE_OTHER, due) - carry_boundary(STOPPED_LATE_OTHER, 1)) *
+                   SLOT_EDGES;
+      end while (boundary < core_cycle + 2 * SLOT_EDGES);
+      to_edge(boundary + SLOT_EDGES + random_range(0, SLOT_EDGES - 1));
+      loss_count_start();
+      foreach (fall_index[s]) begin
+        fall_index[s] = stream_departures[s];
+      end
+      rst_pkt_n = 1'b0;
+      fall_ns = $realtime;
+      pkt_fall_ns = fall_ns;
+      null_window_start_ns = fall_ns;
+      base_invalidate(8.0 * eg_ns, 1'b0);
+      foreach (boards[p]) begin
+        if (boards[p] != null) begin
+          boards[p].gap_allowance = 4;
+        end
+      end
+      note($sformatf("packetizer reset of %0d slots, RATE 0 on stream %0d %0d slots into it", slots,
+                     STOPPED_LATE_STREAM, lead));
+      wait_ns(real'(lead) * slot_ns);
+      packet = rate_packet(STOPPED_LATE_STREAM, 0, sum);
+      packet.lifts_transport_ban = 1'b1;
+      queue_config(packet);
+      wait_ns(fall_ns + real'(slots) * slot_ns - $realtime);
+      rst_pkt_n = 1'b1;
+      null_window_end_ns = $realtime + slot_ns;
+      wait_reply(packet);
+      wait_ns(real'(STOPPED_LATE_SLOTS) * slot_ns);
+
+      // The rate comes back, so that each loss shows as a gap
+      set_rate(STOPPED_LATE_STREAM, STOPPED_LATE_RATE);
+      wait_ns(real'(STOPPED_LATE_AFTER) * slot_ns);
+      void'(pkt_reset_losses(streams, fall_index, settled, $sformatf("stopped late stream, reset %0d", trial + 1)));
+      clear_gap_allowances();
+    end
   endtask
 
   // Rate of one stream alone, so that the reply needs only one free slot

@@ -1872,8 +1872,6 @@ module tsmux_tb;
     offset_after_short_resets(PKT_RESET_REPEATS);
     pkt_reset_full_load();
     pkt_reset_owed_dues();
-    late_busy_packetizer();
-    late_stopped_stream();
   endtask
 
   // Packetizer resets of 16 to 56 clk_core cycles, each followed by
@@ -2267,7 +2265,6 @@ module tsmux_tb;
     busy_stream_reset(1'b1);
     rates_after_egress_reset();
     leftover_beside_new();
-    late_busy_egress();
   endtask
 
   // Stream 0 at 40,000 carries programs 0 to 9 and streams 1 to 15 at 1,500
@@ -2852,6 +2849,13 @@ module tsmux_tb;
       fail($sformatf("streams 0 to 14 lost %0d packets, which owe none", lost));
     end
     clear_gap_allowances();
+  endtask
+
+  // Streams that a reset leaves late for their dues
+  task automatic run_late_streams();
+    late_busy_egress();
+    late_busy_packetizer();
+    late_stopped_stream();
   endtask
 
   // A busy stream among fifteen slow ones that fall due together, as in
@@ -4904,6 +4908,7 @@ module tsmux_tb;
       "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
       "pkt_resets":    watchdog_ns = 600000.0;
       "review_ring":   watchdog_ns = 500000.0;
+      "late_streams":  watchdog_ns = 700000.0;
       "full_load":     watchdog_ns = 250000.0;
       "review_au":     watchdog_ns = 250000.0;
       "review_config": watchdog_ns = 500000.0;
@@ -4947,6 +4952,7 @@ module tsmux_tb;
       "reset_sweep":   run_reset_sweep();
       "pkt_resets":    run_pkt_resets();
       "review_ring":   run_review_ring();
+      "late_streams":  run_late_streams();
       "full_load":     run_full_load();
       "review_au":     run_review_au();
       "review_config": run_review_config();

@@ -518,6 +518,39 @@ bench-pcr-case:
 	  echo "Error: no PCR behind departure failed the run, log in $(PCR_CASE_OUT)/pcr.log"; exit 1; \
 	fi
 
+# Cases of streams that a reset leaves late
+# The late_streams run stays out of the bench lists because the released RTL
+# fails it. This target runs it at 48 and 64 programs, each on a copy of the
+# package sized by scripts/derive_programs.py, and fails when either fails.
+# Both counts run at once under make -j2.
+LATE_CASE_OUT := build/checks/late_case
+LATE_CASE_RUN := +test=late_streams +seed=1
+LATE_CASE_COUNTS := 48 64
+
+.PHONY: bench-late-case
+bench-late-case: $(addprefix bench-late-case-,$(LATE_CASE_COUNTS))
+	@failed=0; \
+	for count in $(LATE_CASE_COUNTS); do \
+	  log=$(LATE_CASE_OUT)/$$count/late_streams.log; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "late_streams at $$count programs: PASS"; \
+	  else \
+	    echo "late_streams at $$count programs: FAIL, log in $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+bench-late-case-%:
+	@echo "== late_streams run at $* programs"
+	@test -n "$(KIT_MODELS)" || { echo "Error: no cell models under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
+	rm -rf $(LATE_CASE_OUT)/$*
+	python3 scripts/derive_programs.py --programs $* --out $(LATE_CASE_OUT)/$*
+	printf '%s\n' $(patsubst rtl/tsmux_pkg.sv,$(LATE_CASE_OUT)/$*/rtl/tsmux_pkg.sv,$(BLOCK_RTL)) tb/macros/*.sv \
+	  $(BENCH_FILES) $(KIT_MODELS) > $(LATE_CASE_OUT)/$*/sources.f
+	$(SIMULATE) tsmux_tb $(LATE_CASE_OUT)/$*/sources.f $(BENCH_OPTIONS) $(LATE_CASE_RUN) \
+	  > $(LATE_CASE_OUT)/$*/late_streams.log 2>&1 || true
+	@grep -E 'run late_streams|ERROR|^BENCH' $(LATE_CASE_OUT)/$*/late_streams.log | head -n 16
+
 # Continuous integration
 CI_STEPS := function place equivalence early floorplan-check floorplan-check-case programs programs-case log-warnings-case \
 	derivative-function

@@ -3106,8 +3106,11 @@ module tsmux_tb;
   localparam int STOPPED_LATE_RATE   = 40000;
   localparam int STOPPED_LATE_OTHER  = 1000;
   localparam int STOPPED_LATE_TRIALS = 8;
-  localparam int STOPPED_LATE_SLOTS  = 120;
+  localparam int STOPPED_LATE_SLOTS  = 300;
   localparam int STOPPED_LATE_AFTER  = 60;
+
+  // Slots after a boundary of the other streams before their dues are served
+  localparam int STOPPED_LATE_CLEAR  = 20;
 
   task automatic late_stopped_stream();
     int rates[STREAMS];
@@ -3157,14 +3160,16 @@ module tsmux_tb;
       slots = random_range(3, 12);
       lead = random_range(0, 3);
 
-      // Start in the slot after a boundary at which the other streams fall
-      // due, so that dues of stream 13 wait behind theirs
+      // Start once the other streams have sent the packets of their last
+      // boundary, so that the egress decides the dues of stream 13 in the
+      // reset and the reset ends before their next boundary
       do begin
         due++;
         boundary = first + (carry_boundary(STOPPED_LATE_OTHER, due) - carry_boundary(STOPPED_LATE_OTHER, 1)) *
                    SLOT_EDGES;
-      end while (boundary < core_cycle + 2 * SLOT_EDGES);
-      to_edge(boundary + SLOT_EDGES + random_range(0, SLOT_EDGES - 1));
+      end while (boundary + STOPPED_LATE_CLEAR * SLOT_EDGES < core_cycle + 2 * SLOT_EDGES);
+      to_edge(boundary + (STOPPED_LATE_CLEAR + random_range(0, STOPPED_LATE_CLEAR)) * SLOT_EDGES +
+              random_range(0, SLOT_EDGES - 1));
       loss_count_start();
       foreach (fall_index[s]) begin
         fall_index[s] = stream_departures[s];

@@ -2851,6 +2851,359 @@ module tsmux_tb;
     clear_gap_allowances();
   endtask
 
+  // Streams that a reset leaves late for their dues
+  task automatic run_late_streams();
+    late_busy_egress();
+    late_busy_packetizer();
+    late_stopped_stream();
+  endtask
+
+  // A busy stream among fifteen slow ones that fall due together, as in
+  // busy_stream_reset, but with the busy stream's programs keeping up with
+  // its rate, so that a reset can leave it late while the slow streams fall
+  // due together again.
+  localparam int LATE_BUSY_EGRESS_STREAM = 15;
+  localparam int LATE_BUSY_EGRESS_RATE   = 45864;
+  localparam int LATE_SLOW_EGRESS_RATE   = 552;
+  localparam int LATE_BUSY_PACKET_STREAM = 8;
+  localparam int LATE_BUSY_PACKET_RATE   = 48272;
+  localparam int LATE_SLOW_PACKET_RATE   = 514;
+
+  // Slow dues before the reset, the reset's start after a slow boundary in
+  // slots, and the clk_core cycles from the egress release to the rates
+  localparam int LATE_WARM_DUES     = 3;
+  localparam int LATE_EGRESS_START  = 3;
+  localparam int LATE_RATE_DELAY    = 14;
+  localparam int LATE_PACKET_START  = 48;
+  localparam int LATE_PACKET_CYCLES = 528;
+
+  // Boundaries from the first that adds a rate to its n-th carry
+  function automatic longint carry_boundary(int rate, int n);
+    return (longint'(n) * RATE_ONE + rate - 1) / rate;
+  endfunction
+
+  // Wait for the given due of a stream whose accumulator counts from zero,
+  // and return the clk_core edge of that due's boundary and of the next one.
+  // The due must leave in slot n + 3, which holds for the first stream of a
+  // boundary when the dues before it leave in time.
+  task automatic after_due(int stream, int rate, int from, int due, output longint boundary,
+                           output longint next);
+    while (stream_departures[stream] < from + due) begin
+      core_cycles(1);
+      #(drive_delay_ns);
+    end
+    boundary = core_cycle - 1 - PORT_LAG_EDGES - DUE_LAG_EDGES;
+    next = boundary + (carry_boundary(rate, due + 1) - carry_boundary(rate, due)) * SLOT_EDGES;
+  endtask
+
+  task automatic to_edge(longint target);
+    do begin
+      @(posedge clk_core);
+    end while (core_cycle < target);
+    #(drive_delay_ns);
+  endtask
+
+  // Slow streams after a reset that leaves the busy stream late. Each due of
+  // a slow stream that no packet left by the reset answers must carry its
+  // program's packet, since its data waits. A packet that the egress reset
+  // left in staging leaves in a free slot before the stream's first due,
+  // and the packet owed for it is then that due's, so such a stream may
+  // serve that one due with a null packet.
+  function automatic void late_slow_dues(int slow_streams[$], int departures[STREAMS], int nulls[STREAMS],
+                                         int early[STREAMS], real rise_ns, string what);
+    int slow_nulls;
+    int slow_lost;
+    slow_nulls = 0;
+    slow_lost = 0;
+    foreach (slow_streams[i]) begin
+      int s;
+      s = slow_streams[i];
+      slow_nulls += stream_nulls[s] - nulls[s];
+      slow_lost += stream_losses[s];
+      if (stream_departures[s] - departures[s] - early[s] < 2) begin
+        fail($sformatf("%s: stream %0d served %0d dues after the reset, its rate gives 2", what, s,
+                       stream_departures[s] - departures[s] - early[s]));
+      end
+      if (stream_nulls[s] - nulls[s] > early[s]) begin
+        fail($sformatf("%s: stream %0d served %0d dues with null packets after the reset while its programs have data, the last %0.0f slots after it",
+                       what, s, stream_nulls[s] - nulls[s], (last_null_ns[s] - rise_ns) / slot_ns));
+      end
+    end
+    note($sformatf("%s: slow streams sent %0d null packets and lost %0d packets after the reset", what,
+                   slow_nulls, slow_lost));
+  endfunction
+
+  // Egress reset three slots after a boundary at which the slow streams fell
+  // due, while the packetizer builds their packets. The rates are written
+  // again 14 clk_core cycles after the release.
+  task automatic late_busy_egress();
+    int rates[STREAMS];
+    int slow_streams[$];
+    int departures[STREAMS];
+    int nulls[STREAMS];
+    int early[STREAMS];
+    int from;
+    int owed;
+    int spare;
+    longint boundary;
+    longint next;
+    real rise_ns;
+    config_packet packet;
+    foreach (rates[s]) begin
+      rates[s] = (s == LATE_BUSY_EGRESS_STREAM) ? LATE_BUSY_EGRESS_RATE : LATE_SLOW_EGRESS_RATE;
+      if (s != LATE_BUSY_EGRESS_STREAM) begin
+        slow_streams.push_back(s);
+      end
+    end
+    note($sformatf("stream %0d at %0d with programs that keep up, fifteen at %0d, then an egress reset",
+                   LATE_BUSY_EGRESS_STREAM, LATE_BUSY_EGRESS_RATE, LATE_SLOW_EGRESS_RATE));
+    saturated_programs();
+    aligned_rates(rates);
+    from = stream_departures[0];
+
+    // Reset from three slots after the next slow boundary
+    after_due(0, LATE_SLOW_EGRESS_RATE, from, LATE_WARM_DUES, boundary, next);
+    foreach (nulls[s]) begin
+      nulls[s] = stream_nulls[s];
+    end
+    to_edge(next + LATE_EGRESS_START * SLOT_EDGES);
+    loss_count_start();
+    rst_eg_n = 1'b0;
+    spare_losses = 1;
+    note($sformatf("egress reset of 32 cycles %0d slots after the slow boundary, the rates %0d cycles after it",
+                   LATE_EGRESS_START, LATE_RATE_DELAY));
+    foreach (slow_streams[i]) begin
+      if (stream_nulls[slow_streams[i]] != nulls[slow_streams[i]]) begin
+        fail($sformatf("stream %0d: null packet before the reset", slow_streams[i]));
+      end
+    end
+    #(32 * period_ns);
+
+    // Write the rates in one packet, 14 cycles after the release
+    block_rates.clear();
+    packet = rates_packet(rates);
+    packet.exclusive = 1'b1;
+    packet.not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    queue_config(packet);
+    transport_forbidden = 1'b1;
+    rst_eg_n = 1'b1;
+    at_divided_release(4, packet);
+    packet.not_before += LATE_RATE_DELAY;
+    wait_reply(packet);
+    rise_ns = $realtime;
+    foreach (departures[s]) begin
+      departures[s] = stream_departures[s];
+      nulls[s] = stream_nulls[s];
+    end
+
+    // Packets left in staging leave before the first slow due
+    wait_ns((real'(RATE_ONE) / real'(LATE_SLOW_EGRESS_RATE) - 4.0) * slot_ns);
+    foreach (early[s]) begin
+      early[s] = stream_departures[s] - departures[s];
+    end
+
+    // Two dues of every slow stream
+    wait_ns((real'(RATE_ONE) / real'(LATE_SLOW_EGRESS_RATE) + 28.0) * slot_ns);
+    spare_losses = 0;
+    late_slow_dues(slow_streams, departures, nulls, early, rise_ns, "late busy stream");
+
+    // Losses of the egress reset, as busy_stream_reset counts them
+    spare = 2;
+    foreach (rates[s]) begin
+      owed = dues_within(rates[s], DUE_WAIT_SLOTS);
+      if (stream_losses[s] > owed) begin
+        spare -= stream_losses[s] - owed;
+      end
+      if (stream_losses[s] > 0) begin
+        note($sformatf("late busy stream: stream %0d lost %0d packets, at most %0d owed, the last before departure %0d after the rates",
+                       s, stream_losses[s], owed, loss_latest_index[s] - departures[s]));
+      end
+      if (loss_latest_index[s] > departures[s] + owed + 1) begin
+        fail($sformatf("late busy stream: stream %0d lost a packet after its departure %0d from the rates, at most %0d allowed",
+                       s, loss_latest_index[s] - departures[s], owed + 1));
+      end
+    end
+    if (spare < 0) begin
+      fail($sformatf("late busy stream: %0d packets lost to the egress reset beyond those owed, at most 2 allowed",
+                     2 - spare));
+    end
+    clear_gap_allowances();
+  endtask
+
+  // Packetizer reset of 528 clk_core cycles, 48 slots after a boundary at
+  // which the slow streams fell due, so that no slow stream has a due,
+  // a staged packet or an owed packet in it. Every later due of the slow
+  // streams must carry its program's packet.
+  task automatic late_busy_packetizer();
+    int rates[STREAMS];
+    int slow_streams[$];
+    int busy_streams[$];
+    int fall_index[STREAMS];
+    int departures[STREAMS];
+    int nulls[STREAMS];
+    int early[STREAMS];
+    bit settled[STREAMS];
+    int from;
+    longint boundary;
+    longint next;
+    real rise_ns;
+    foreach (rates[s]) begin
+      rates[s] = (s == LATE_BUSY_PACKET_STREAM) ? LATE_BUSY_PACKET_RATE : LATE_SLOW_PACKET_RATE;
+      if (s != LATE_BUSY_PACKET_STREAM) begin
+        slow_streams.push_back(s);
+      end
+      early[s] = 0;
+      settled[s] = 1'b0;
+    end
+    busy_streams.push_back(LATE_BUSY_PACKET_STREAM);
+    note($sformatf("stream %0d at %0d with programs that keep up, fifteen at %0d, then a packetizer reset",
+                   LATE_BUSY_PACKET_STREAM, LATE_BUSY_PACKET_RATE, LATE_SLOW_PACKET_RATE));
+    saturated_programs();
+    aligned_rates(rates);
+    from = stream_departures[0];
+    after_due(0, LATE_SLOW_PACKET_RATE, from, LATE_WARM_DUES - 1, boundary, next);
+    to_edge(boundary + LATE_PACKET_START * SLOT_EDGES);
+    loss_count_start();
+    foreach (fall_index[s]) begin
+      fall_index[s] = stream_departures[s];
+      nulls[s] = stream_nulls[s];
+    end
+    rst_pkt_n = 1'b0;
+    pkt_fall_ns = $realtime;
+    null_window_start_ns = pkt_fall_ns;
+    base_invalidate(8.0 * eg_ns, 1'b0);
+    foreach (boards[p]) begin
+      if (boards[p] != null) begin
+        boards[p].gap_allowance = 4;
+      end
+    end
+    note($sformatf("packetizer reset of %0d cycles %0d slots after the slow boundary", LATE_PACKET_CYCLES,
+                   LATE_PACKET_START));
+    #(LATE_PACKET_CYCLES * period_ns);
+    rst_pkt_n = 1'b1;
+    rise_ns = $realtime;
+    null_window_end_ns = rise_ns + slot_ns;
+    foreach (departures[s]) begin
+      departures[s] = stream_departures[s];
+      if (stream_nulls[s] != nulls[s] && s != LATE_BUSY_PACKET_STREAM) begin
+        fail($sformatf("late busy stream: stream %0d served a due with a null packet during the reset", s));
+      end
+    end
+
+    // Two dues of every slow stream after the reset
+    wait_ns((2.0 * real'(RATE_ONE) / real'(LATE_SLOW_PACKET_RATE) - real'(LATE_PACKET_START) + 16.0) * slot_ns);
+    late_slow_dues(slow_streams, departures, nulls, early, rise_ns, "late busy stream");
+    void'(pkt_reset_losses(slow_streams, fall_index, settled, "late busy stream, slow streams"));
+    void'(pkt_reset_losses(busy_streams, fall_index, settled, "late busy stream"));
+    clear_gap_allowances();
+  endtask
+
+  // Packetizer resets during which RATE stops stream 13, whose programs 0 to
+  // 9 keep up with 40,000. The stream must lose no more than its staged
+  // packets, the packet being built and one for each due served with a null
+  // packet in the reset, though no due is left to send its late packets.
+  localparam int STOPPED_LATE_STREAM = 13;
+  localparam int STOPPED_LATE_RATE   = 40000;
+  localparam int STOPPED_LATE_OTHER  = 1000;
+  localparam int STOPPED_LATE_TRIALS = 8;
+  localparam int STOPPED_LATE_SLOTS  = 300;
+  localparam int STOPPED_LATE_AFTER  = 60;
+
+  // Slots after a boundary of the other streams before their dues are served
+  localparam int STOPPED_LATE_CLEAR  = 20;
+
+  task automatic late_stopped_stream();
+    int rates[STREAMS];
+    int others[$];
+    int streams[$];
+    int programs[$];
+    int fall_index[STREAMS];
+    bit settled[STREAMS];
+    int slots;
+    int lead;
+    int sum;
+    int from;
+    int due;
+    longint first;
+    longint boundary;
+    real fall_ns;
+    program_context contexts[$];
+    program_board board;
+    config_packet packet;
+    foreach (rates[s]) begin
+      rates[s] = (s == STOPPED_LATE_STREAM) ? STOPPED_LATE_RATE : STOPPED_LATE_OTHER;
+      if (s != STOPPED_LATE_STREAM) begin
+        others.push_back(s);
+      end
+      streams.push_back(s);
+      settled[s] = 1'b0;
+    end
+    note($sformatf("stream %0d at %0d, stopped by RATE in %0d packetizer resets", STOPPED_LATE_STREAM,
+                   STOPPED_LATE_RATE, STOPPED_LATE_TRIALS));
+    core_restart();
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 1500;
+      unit_max[p] = 5000;
+      unit_budget[p] = -1;
+      board = start_program(p, (p < 10) ? STOPPED_LATE_STREAM : others[(p - 10) % others.size()], 1'b0);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+    aligned_rates(rates);
+    from = stream_departures[0];
+    after_due(0, STOPPED_LATE_OTHER, from, 1, first, boundary);
+    due = 1;
+    for (int trial = 0; trial < STOPPED_LATE_TRIALS; trial++) begin
+      wait_config_idle();
+      slots = random_range(3, 12);
+      lead = random_range(0, 3);
+
+      // Start once the other streams have sent the packets of their last
+      // boundary, so that the egress decides the dues of stream 13 in the
+      // reset and the reset ends before their next boundary
+      do begin
+        due++;
+        boundary = first + (carry_boundary(STOPPED_LATE_OTHER, due) - carry_boundary(STOPPED_LATE_OTHER, 1)) *
+                   SLOT_EDGES;
+      end while (boundary + STOPPED_LATE_CLEAR * SLOT_EDGES < core_cycle + 2 * SLOT_EDGES);
+      to_edge(boundary + (STOPPED_LATE_CLEAR + random_range(0, STOPPED_LATE_CLEAR)) * SLOT_EDGES +
+              random_range(0, SLOT_EDGES - 1));
+      loss_count_start();
+      foreach (fall_index[s]) begin
+        fall_index[s] = stream_departures[s];
+      end
+      rst_pkt_n = 1'b0;
+      fall_ns = $realtime;
+      pkt_fall_ns = fall_ns;
+      null_window_start_ns = fall_ns;
+      base_invalidate(8.0 * eg_ns, 1'b0);
+      foreach (boards[p]) begin
+        if (boards[p] != null) begin
+          boards[p].gap_allowance = 4;
+        end
+      end
+      note($sformatf("packetizer reset of %0d slots, RATE 0 on stream %0d %0d slots into it", slots,
+                     STOPPED_LATE_STREAM, lead));
+      wait_ns(real'(lead) * slot_ns);
+      packet = rate_packet(STOPPED_LATE_STREAM, 0, sum);
+      packet.lifts_transport_ban = 1'b1;
+      queue_config(packet);
+      wait_ns(fall_ns + real'(slots) * slot_ns - $realtime);
+      rst_pkt_n = 1'b1;
+      null_window_end_ns = $realtime + slot_ns;
+      wait_reply(packet);
+      wait_ns(real'(STOPPED_LATE_SLOTS) * slot_ns);
+
+      // The rate comes back, so that each loss shows as a gap
+      set_rate(STOPPED_LATE_STREAM, STOPPED_LATE_RATE);
+      wait_ns(real'(STOPPED_LATE_AFTER) * slot_ns);
+      void'(pkt_reset_losses(streams, fall_index, settled, $sformatf("stopped late stream, reset %0d", trial + 1)));
+      clear_gap_allowances();
+    end
+  endtask
+
   // Rate of one stream alone, so that the reply needs only one free slot
   task automatic set_rate(int stream, int rate);
     config_packet packet;
@@ -4560,6 +4913,7 @@ module tsmux_tb;
       "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
       "pkt_resets":    watchdog_ns = 600000.0;
       "review_ring":   watchdog_ns = 500000.0;
+      "late_streams":  watchdog_ns = 700000.0;
       "full_load":     watchdog_ns = 250000.0;
       "review_au":     watchdog_ns = 250000.0;
       "review_config": watchdog_ns = 500000.0;
@@ -4603,6 +4957,7 @@ module tsmux_tb;
       "reset_sweep":   run_reset_sweep();
       "pkt_resets":    run_pkt_resets();
       "review_ring":   run_review_ring();
+      "late_streams":  run_late_streams();
       "full_load":     run_full_load();
       "review_au":     run_review_au();
       "review_config": run_review_config();

@@ -519,10 +519,10 @@ bench-pcr-case:
 	fi
 
 # Cases of streams that a reset leaves late
-# The late_streams run stays out of the bench lists because the released RTL
-# fails it. This target runs it at 48 and 64 programs, each on a copy of the
-# package sized by scripts/derive_programs.py, and fails when either fails.
-# Both counts run at once under make -j2.
+# The bench lists hold the late_streams run. This target runs it alone at 48
+# and 64 programs, each on a copy of the package sized by
+# scripts/derive_programs.py, and fails when either fails. Both counts run at
+# once under make -j2.
 LATE_CASE_OUT := build/checks/late_case
 LATE_CASE_RUN := +test=late_streams +seed=1
 LATE_CASE_COUNTS := 48 64

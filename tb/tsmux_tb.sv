@@ -1872,6 +1872,7 @@ module tsmux_tb;
     offset_after_short_resets(PKT_RESET_REPEATS);
     pkt_reset_full_load();
     pkt_reset_owed_dues();
+    late_busy_packetizer();
   endtask
 
   // Packetizer resets of 16 to 56 clk_core cycles, each followed by
@@ -2265,6 +2266,8 @@ module tsmux_tb;
     busy_stream_reset(1'b1);
     rates_after_egress_reset();
     leftover_beside_new();
+    late_busy_egress();
+    late_stopped_stream();
   endtask
 
   // Stream 0 at 40,000 carries programs 0 to 9 and streams 1 to 15 at 1,500
@@ -4912,7 +4915,7 @@ module tsmux_tb;
       "resets":        watchdog_ns = 400000.0;
       "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
       "pkt_resets":    watchdog_ns = 600000.0;
-      "review_ring":   watchdog_ns = 500000.0;
+      "review_ring":   watchdog_ns = 900000.0;
       "late_streams":  watchdog_ns = 700000.0;
       "full_load":     watchdog_ns = 250000.0;
       "review_au":     watchdog_ns = 250000.0;

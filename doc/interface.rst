@@ -208,9 +208,9 @@ What a reset of one domain alone does:
        packets for the reset loses its staged packets, the packet being
        built, and at most N more, the last of them no later than the packet
        of its (N + 3)-th due counted from the first one served during the
-       reset. A packet that the reset makes late for its due is kept
-       (`Streams and slots`_). PCRs are left out until ``STC_OFFSET`` is
-       written again.
+       reset. A packet that the reset makes late for its due is kept and
+       leaves in a free slot (`Streams and slots`_). PCRs are left out until
+       ``STC_OFFSET`` is written again.
    * - ``rst_eg_n``
      - Clears the egress, including the stream rates, so no stream falls due
        until ``RATE`` is written again. A ``RATE`` taken during the reset is
@@ -220,7 +220,9 @@ What a reset of one domain alone does:
        configuration controller and is sent after the reset. The packet
        being sent and the packet whose staging read has begun for the next
        slot are lost, and their programs' continuity counters show the gap.
-       Other packets in staging leave at their streams' next due slots.
+       Other packets in staging leave at their streams' next due slots,
+       or, for a stream that owes nothing, in a free slot once its rate
+       has been written again.
        A stream owes packets for the dues that the reset clears: one for a
        single due, and for two or more one for each of its jobs whose
        packet has not been sent or dropped, up to 15 (`Streams and
@@ -530,7 +532,7 @@ The egress link has a slot of 12 clk_eg cycles (60 ns at 800 MHz, 53.3 ns at
 900 MHz). In each slot it
 sends exactly one of these, starting in the slot's first cycle:
 
-- a transport packet of a due stream: 12 beats with ``egr_tvalid`` high,
+- a transport packet of a due stream, or a late packet in a free slot: 12 beats with ``egr_tvalid`` high,
   beats 0 to 10 with 16 bytes and beat 11 with 12 bytes
   (``egr_tkeep`` = 0x0FFF) and ``egr_tlast``, ``egr_tdest`` the stream and
   ``egr_tuser`` low. The packet is a program's packet or a null packet.
@@ -556,15 +558,22 @@ packets of its stream count as underruns until ``rst_core_n``. A reply
 leaves only in a slot in which no due is served. Since the rates sum to at
 most 65,408/65,536, at least one slot in 512 is free.
 
-A packet waits for a full staging buffer only while its stream has a due
-that has fallen and not yet been served, or a packet on its way out, because
-either empties a buffer. A packet that finds both buffers of its stream full
-otherwise is dropped, and its program's continuity counter shows the gap,
-because waiting for a due that has not yet fallen would hold the jobs of
-every other stream. A packet that is late for its due, because it was not
-yet staged when the due was served, is kept and leaves at its stream's next
-due, so the stream's later packets each leave one due after their own until
-a due of the stream has no job.
+A packet that is late for its due, because it was not yet staged when the
+due was served, is kept and leaves in a free slot, one in which no due is
+served and no reply leaves. At the decision for a free slot the egress
+looks for a stream that has a packet staged and more jobs counted than dues
+of the last two boundaries, which are the only dues not yet decided when
+no due waits, and sends that stream's oldest staged packet, the lowest
+stream first. So a late stream gets back to its own dues, losing nothing,
+whether or not its programs keep up with its rate, and also when its rate
+is then set to 0. A stream that owes packets, or whose rate has not been
+written since ``rst_eg_n``, sends nothing in free slots.
+
+A packet waits for a full staging buffer while its stream has a due that
+has fallen and not yet been served, a packet on its way out, or a staged
+packet and a rate written since ``rst_eg_n``, because each of these empties
+a buffer. A packet that finds both buffers of its stream full otherwise is
+dropped, and its program's continuity counter shows the gap.
 
 A stream owes a packet for each job or due that a reset takes, as the reset
 table gives. The next packets of a stream that owes are dropped as they

@@ -763,8 +763,14 @@ each stream adds its rate to its accumulator, the carries go into the due
 queue in stream order and to the scheduler, and the egress chooses what the
 next slot carries: the head due if it is at least 3 slots old, with its
 stream's packet if staging reports it ready and a null packet if not, else a
-reply if one is offered, else nothing. It counts a job for each stream from
-the scheduler's issued streams and one less for each packet sent or dropped.
+reply if one is offered, else the oldest staged packet of the lowest stream
+that is late, else nothing. It counts a job for each stream from the
+scheduler's issued streams and one less for each packet sent or dropped. A
+stream is late when staging reports a packet ready, its job count exceeds
+its dues in the last two boundaries, it owes nothing and its rate has been
+written since the egress reset. The waiting flag of a stream to staging is
+the OR of its undecided dues, its decided packet and, once its rate has been
+written, its ready flag.
 
 Read and departure timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -841,10 +847,12 @@ edge between the egress takes one off the stream's job count, and one off
 its owed count if it owes. Staging shows the writer a stream as free
 when its write buffer is empty, when it owes, or when it may not keep a
 packet waiting. So a packet waits for a full buffer only until a due of its
-stream that has fallen is served and read, and never for a due that has not
-yet fallen, which would hold the packetizer, and the jobs of every other
-stream behind it, for up to 65,536 slots at a rate of 1. A packet that is
-late for its due is written as usual and takes the stream's next due.
+stream that has fallen is served and read, or a free slot sends a staged
+packet of its stream, and never for a due that has not yet fallen, which
+would hold the packetizer, and the jobs of every other stream behind it,
+for up to 65,536 slots at a rate of 1. A packet that is late for its due is
+written as usual and leaves in a free slot, since its job keeps the
+stream's job count above its undecided dues.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and

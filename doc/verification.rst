@@ -250,7 +250,12 @@ RTL commit 0042923 without them.
        their packets of one boundary have left. None of them has a packet
        staged or being built, so each stream owes one packet for each of
        its dues that the reset serves, and the case fails unless each
-       stream has at least 2 such dues (see `Checks`_).
+       stream has at least 2 such dues (see `Checks`_). Last, stream 8 at
+       48,272 with programs that keep up and the fifteen others at 514,
+       with data always waiting, take a ``rst_pkt_n`` of 528 cycles 48
+       slots after the slow streams fell due. The slow streams had nothing
+       due, staged or owed in the reset, and must serve their next two
+       dues with program packets, although the reset leaves stream 8 late.
      - 357 us
      - 4.6 s
    * - ``review_ring``
@@ -288,6 +293,15 @@ RTL commit 0042923 without them.
        every two slots, alternating 1,000 and 1,001. Over 150 slots the
        fifteen streams must serve every due with a program packet, lose no
        packet besides the two that the reset cuts, and count no underrun.
+       Then stream 15 at 45,864 with programs that keep up and the others
+       at 552 take an ``rst_eg_n`` of 32 cycles three slots after the slow
+       streams fell due, the rates coming back 14 cycles after it, and the
+       slow streams must serve their next two dues with program packets.
+       Last, stream 13 at 40,000 with programs 0 to 9 takes eight
+       ``rst_pkt_n`` of 3 to 12 slots with ``RATE`` 0 written in each,
+       and must lose no more than the reset table gives. The three cases
+       also run alone as ``late_streams`` (``make bench-late-case``), which
+       is not in the bench lists.
        Last, stream 15 at 49,152 carries programs 0 to 15 while streams 0
        to 14, idle with the other programs' data waiting, have no job. An
        ``rst_eg_n`` of 32 cycles leaves stream 15 owing packets, and it

@@ -759,3 +759,13 @@ run that decided something stands beside this table.
      - 0
      - 64,148 cells, 45,140 core
      - ``signoff-23.rst``
+   * - late-1 (block and derivative)
+     - drafts over 0042923 (``late-1/catch_up.patch``)
+     - simulator runs of two drafts of a late-packet mend; synthesis and floorplan check of the second, block 56.56% (fails), derivative 56.43%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,651 and 45,174 core
+     - ``late-1.rst``

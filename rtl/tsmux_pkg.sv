@@ -41,7 +41,7 @@ package tsmux_pkg;
   localparam logic [7:0] OP_IDENTITY   = 8'h07;
 
   // Identity word
-  localparam logic [7:0] MAJOR_REVISION = 8'h03;
+  localparam logic [7:0] MAJOR_REVISION = 8'h04;
 
   // Reply status bits
   localparam int ST_BAD_OPCODE = 0;

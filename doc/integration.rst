@@ -175,24 +175,37 @@ taken effect, so write it again after the reset.
 Earlier revisions
 -----------------
 
-Release 1.6 is major revision 3, metal revision 0, of both configurations,
+Release 1.7 is major revision 4, metal revision 0, of both configurations,
 laid out anew from its RTL. The ``IDENTITY`` reply gives the major revision
 in data bits ``[15:8]`` and the metal revision in bits ``[19:16]``. Chips of
-major revision 2 (release 1.5) read metal revision 0, and those of major
-revision 1 read metal revision 1 (release 1.4) or 0 (release 1.3). They
-differ from major revision 3 in the cases below. No software measure against
-them has been checked, so the table gives only what you will see.
+major revision 3 (release 1.6) and 2 (release 1.5) read metal revision 0,
+and those of major revision 1 read metal revision 1 (release 1.4) or 0
+(release 1.3). They differ from major revision 4 in the cases below. No
+software measure against them has been checked, so the table gives only
+what you will see.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 37 37
+   :widths: 22 26 26 26
 
    * - Case
+     - Major revision 3
      - Major revision 2
      - Major revision 1
+   * - A stream whose due a reset served with a null packet or cleared
+       while a job of the stream that it does not owe was on its way
+     - The job's packet leaves at the stream's next due, and the stream
+       stays a due late while its programs keep up. Its later jobs can
+       wait in the packet writer for a staging buffer, so dues of other
+       streams that fall behind them get null packets with data waiting,
+       and those streams stay a due late too. Set to rate 0, such a stream
+       can lose more packets than the reset table gives.
+     - Not simulated
+     - Not simulated
    * - A stream at a rate above 0 with more jobs than its two staging
        buffers hold, whose dues ``rst_eg_n`` cleared or ``rst_pkt_n``
        served with null packets
+     - As major revision 4, besides the case above
      - The next job of that stream holds the packetizer, and the other
        streams' dues get null packets, until the stream's next due, which
        is up to 65,536 slots away at a rate of 1. In the 63 slots after
@@ -201,16 +214,19 @@ them has been checked, so the table gives only what you will see.
      - As major revision 2, and in the 63 slots after ``rst_pkt_n`` too
    * - The same with the stream left at rate 0 by ``rst_eg_n``, or set to
        0 while ``rst_pkt_n`` is low
-     - As major revision 3: the packets are dropped
+     - As major revision 4, besides the case above
+     - As major revision 4: the packets are dropped
      - The next job of that stream holds the packetizer, and the other
        streams' dues get null packets, until the stream has a rate again
    * - ``rst_core_n`` while the packetizer holds a job
-     - As major revision 3
+     - As major revision 4
+     - As major revision 4
      - The packetizer finishes the job, and the packet can carry bytes of
        the program's next access unit from a ring word boundary on, once
        the sender writes new segments.
    * - A new time base with several PCR programs
-     - As major revision 3
+     - As major revision 4
+     - As major revision 4
      - Only the first PCR packet of the block carries the discontinuity
        bit, and an egress reset can lose that packet, so the other
        programs' first PCRs on the new base have the bit clear.

@@ -513,16 +513,16 @@ context access.
    * - ``[7]``
      - 0
    * - ``[15:8]``
-     - Major revision of the RTL, 0x03 (0x02 in release 1.5, 0x01 in
-       releases 1.3 to 1.4.1)
+     - Major revision of the RTL, 0x04 (0x03 in release 1.6, 0x02 in
+       release 1.5, 0x01 in releases 1.3 to 1.4.1)
    * - ``[19:16]``
      - Metal revision, 0. A metal-only change of the layout sets it, as the
        specification describes under Metal revision.
    * - ``[63:20]``
      - 0
 
-This page describes major revision 3, metal revision 0. A chip that reads
-major revision 2 or 1 differs in the cases that the integration notes give
+This page describes major revision 4, metal revision 0. A chip that reads
+major revision 3, 2 or 1 differs in the cases that the integration notes give
 under Earlier revisions.
 
 Egress

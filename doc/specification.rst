@@ -641,6 +641,10 @@ output open. In a base layout every bit is 0.
      - 1.6
      - The base layout of both configurations, major revision 3, laid out
        anew from its RTL
+   * - 0
+     - 1.7
+     - The base layout of both configurations, major revision 4, laid out
+       anew from its RTL
 
 Both configurations are laid out from the RTL by the flow, and a new
 layout takes its revision bits from ``metal_revision`` as synthesized. The
@@ -1243,7 +1247,7 @@ uses and its function.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0042923, major revision 3, from which both
+The RTL is frozen at commit 0909059, major revision 4, from which both
 configurations are laid out. A change to anything under ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in the
 run records. The ``IDENTITY`` command has a code of its own because fields

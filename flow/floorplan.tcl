@@ -96,14 +96,28 @@ set core_width [snap_up [expr {max(sqrt($core_area), $ring_row_min)}] $site_widt
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 
 # Keep the die within the outline goal
-# A netlist that has grown since the goal was set takes the tallest core
-# whose die still meets it, at a slightly higher starting utilization.
+# A netlist that has grown since the goal was set takes the largest core
+# whose die still meets it, at a slightly higher starting utilization. The
+# height is cut to whole rows, so a few widths a site or more narrower than
+# the square are tried as well, and the one with the most core area wins.
 if {[info exists ::env(DIE_AREA_LIMIT_UM2)]} {
   set die_limit $::env(DIE_AREA_LIMIT_UM2)
   set die_width [expr {$core_width + 2 * $core_margin}]
   if {$die_width * ($core_height + 2 * $core_margin) > $die_limit} {
-    set core_height [expr {floor(($die_limit / $die_width - 2 * $core_margin) / $row_height) * $row_height}]
-    puts [format "Core height cut to %.3f um for the die area goal of %.0f um2" $core_height $die_limit]
+    set best_area 0.0
+    for {set narrower 0} {$narrower <= 20} {incr narrower} {
+      set width [expr {(round($core_width / $site_width) - $narrower) * $site_width}]
+      if {$width < $ring_row_min} break
+      set height [expr {floor(($die_limit / ($width + 2 * $core_margin) - 2 * $core_margin) / $row_height) * $row_height}]
+      if {$width * $height > $best_area + 0.01} {
+        set best_area [expr {$width * $height}]
+        set best_width $width
+        set best_height $height
+      }
+    }
+    set core_width $best_width
+    set core_height $best_height
+    puts [format "Core cut to %.3f x %.3f um for the die area goal of %.0f um2" $core_width $core_height $die_limit]
   }
 }
 set core_left $core_margin

@@ -1053,7 +1053,11 @@ clk_core enters, so that the three synchronous trees start from one point.
 All six SRAM pin channels carry soft placement blockages, which in a trial
 global route cut the first-pass overflow from 13,183 to 7,621 tracks. The
 outline at the first synthesis came to 206.4 x 206.6 um of core (42,641
-um2).
+um2). A netlist that has grown since then is held to the die goal of
+43,600 um2: the floorplan cuts the core to whole rows under it, trying the
+square's width and up to 20 sites less, and keeps the largest core. In
+release 1.7 the 24,119 um2 of cells and SRAMs give a core of 206.712 x
+206.550 um (56.49%).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -1319,10 +1323,10 @@ the per-program state of ingress (3,694 flops against 3,038), and the
 context and ring SRAMs with every row in use. The clk_pkt and clk_eg units, configuration included, have the same
 flops as at 48. The pick loop keeps its three-cycle frame at any count.
 
-The outline is the 56% rectangle of the 64-program netlist, its height cut
-to the die goal of 46,100 um2: in release 1.5, 9,790 um2 of cells and the
-same 15,601 um2 of SRAMs give a core of 212.976 x 211.950 um (56.2%) and a
-die of 215.136 x 214.110 um (46,063 um2). The floorplan is the
+The outline is the 56% rectangle of the 64-program netlist, cut to the die
+goal of 46,100 um2 in the same way as the block's: in release 1.7, 9,868
+um2 of cells and the same 15,601 um2 of SRAMs give a core of 212.598 x
+212.490 um (56.38%) and a die of 214.758 x 214.650 um (46,098 um2). The floorplan is the
 block's, found by the same queries: the ring row along the north edge, the
 staging and context SRAMs along the south, ingress pins west, egress east
 and clocks south. runs/derivative.rst gives where the units were placed and

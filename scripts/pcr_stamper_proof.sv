@@ -3,8 +3,8 @@
 // The system time counter runs here on clk_pkt, and an edge of clk_stc is a
 // cycle with stc_edge high. Edges come at least 14 cycles apart, because
 // clk_stc (37.037 ns) is more than 14 clk_pkt periods (2.5 ns). Staging
-// reads pcr_base and pcr_ext only through pcr_valid, so they are compared
-// only while it is high.
+// reads pcr_base, pcr_ext and the discontinuity bits only through pcr_valid,
+// so they are compared only while it is high.
 module pcr_stamper_proof
   import tsmux_pkg::*;
 (
@@ -18,7 +18,7 @@ module pcr_stamper_proof
   input  logic [5:0]  pcr_sent_program,
   output logic [41:0] pcr_seen,
   output logic        pcr_valid,
-  output logic [PROGRAMS_DEFAULT-1:0] pcr_discontinuity,
+  output logic [PROGRAMS_DEFAULT-1:0] discontinuity_seen,
   output logic        time_base_valid
 );
 
@@ -31,6 +31,7 @@ module pcr_stamper_proof
   logic        stc_valid;
   logic [32:0] pcr_base;
   logic [8:0]  pcr_ext;
+  logic [PROGRAMS_DEFAULT-1:0] pcr_discontinuity;
 
   // Space the clk_stc edges
   assign stc_tick = stc_edge & (gap_q >= EDGE_GAP);
@@ -68,7 +69,8 @@ module pcr_stamper_proof
     .time_base_valid   (time_base_valid)
   );
 
-  assign pcr_seen = pcr_valid ? {pcr_base, pcr_ext} : {42{1'b1}};
+  assign pcr_seen           = pcr_valid ? {pcr_base, pcr_ext} : {42{1'b1}};
+  assign discontinuity_seen = pcr_valid ? pcr_discontinuity : '0;
 
 endmodule
 

@@ -638,7 +638,8 @@ mutant listed as equivalent is proved so, and ``make mutant-proofs-case``
 shows it failing on two mutants that the bench catches. The list also holds
 one mutant made by hand, named ``hand-rate-valid`` in place of a draw number:
 ``rate_valid_q`` without its egress reset, which no bench run can show (see
-below). One run takes about 17 minutes, and ``make signoff`` runs it.
+below), and mutant 91 of the derivative's draw (see `Other program counts`_).
+One run takes about 17 minutes, and ``make signoff`` runs it.
 
 .. list-table::
    :header-rows: 1
@@ -660,10 +661,14 @@ below). One run takes about 17 minutes, and ``make signoff`` runs it.
    * - 104
      - not equivalent on the packetizer, caught by ``full_load``
      - equivalence checker after reset
+   * - 91
+     - equivalent
+     - PCR stamper in the harness of mutant 106, miter
    * - 106
      - equivalent
      - PCR stamper in a harness whose ``clk_stc`` edges come at least 14
-       clk_pkt cycles apart, the PCR compared only while valid, miter
+       clk_pkt cycles apart, the PCR and the discontinuity bits compared only
+       while the PCR is valid, miter
    * - ``hand-rate-valid``
      - equivalent
      - configuration controller in a harness whose egress reset changes only
@@ -738,6 +743,17 @@ without a credit into each, the third looked up while the count is below
 zero. Copies of the RTL with either change fail those runs at 64 programs,
 and at 48 where the program exists.
 
+Mutant 91 of the derivative's draw also survives the bench. It holds
+``offset_valid`` at 0 in the stamper's ``reload_done``, so an offset that
+the stamper takes in the last cycle of a reload's catch-up sets every
+discontinuity bit, although that reload never ends. No bench run can show
+it. The offset makes the time base invalid, so no packet carries a PCR or
+its bit until the next reload ends, and that end sets every bit in both
+designs. ``make mutant-proofs`` proves it equivalent on the stamper's
+harness, which compares the bits only while the PCR is valid, as staging
+reads them. Compared without that mask the miter finds a difference after
+84 cycles.
+
 What is not checked
 -------------------
 
@@ -771,3 +787,7 @@ What is not checked
 - The PCR mirror while a reload runs. The time base is invalid then and the
   mirror is loaded again before it becomes valid, so the surviving mutant
   that advances the mirror during a reload changes nothing at the ports.
+- The discontinuity bits while the time base is invalid. No PCR carries
+  them then, and the end of the next reload sets them all, so mutant 91,
+  which sets them at an offset that cancels a reload, changes nothing at
+  the ports.

@@ -751,8 +751,9 @@ it. The offset makes the time base invalid, so no packet carries a PCR or
 its bit until the next reload ends, and that end sets every bit in both
 designs. ``make mutant-proofs`` proves it equivalent on the stamper's
 harness, which compares the bits only while the PCR is valid, as staging
-reads them. Compared without that mask the miter finds a difference after
-84 cycles.
+reads them. Compared without that mask the miter finds a difference after 84
+cycles. The block's draw holds the same mutant under the same number, and
+there the sign-off command proves it equivalent itself.
 
 What is not checked
 -------------------

@@ -769,3 +769,13 @@ run that decided something stands beside this table.
      - 
      - 42,651 and 45,174 core
      - ``late-1.rst``
+   * - fresh-7 (block and derivative)
+     - 92a5223
+     - both laid out with late packets sent in free slots (major revision 4), core cut to the largest under the die goal, clean checkouts, partial sign-off runs with ``--record``, every check passed; a first build of 0909059 failed the floorplan check (56.55%)
+     - +87.3 and +90.6
+     - 0
+     - +6.4 and +6.1
+     - 0
+     - 0
+     - 42,696 and 45,175 core
+     - ``fresh-7.rst``

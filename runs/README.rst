@@ -770,7 +770,7 @@ run that decided something stands beside this table.
      - 42,651 and 45,174 core
      - ``late-1.rst``
    * - fresh-7 (block and derivative)
-     - 92a5223
+     - 3553a58
      - both laid out with late packets sent in free slots (major revision 4), core cut to the largest under the die goal, clean checkouts, partial sign-off runs with ``--record``, every check passed; a first build of 0909059 failed the floorplan check (56.55%)
      - +87.3 and +90.6
      - 0

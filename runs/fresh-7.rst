@@ -4,12 +4,12 @@ Both configurations laid out with late packets sent in free slots
 Run ``fresh-7`` lays the block and its derivative out from the RTL of major
 revision 4, in which the egress sends a packet that a reset left late in a
 free slot (runs/late-1.rst). Each configuration was built by ``make views``
-on a clean checkout of commit 92a5223, which holds that RTL, and judged by
+on a clean checkout of commit 3553a58, which holds that RTL, and judged by
 a partial sign-off run with ``--record`` (size, placement, routing, power,
 ir, slack, electrical, clocks, sdc, constrained, exceptions and structure)
 in ``build/so-record`` of each checkout. The bench was left out of these
 runs because the model's identity word still read major revision 3 at
-92a5223. ``make cell-classes`` and ``make image`` ran on the same builds.
+3553a58. ``make cell-classes`` and ``make image`` ran on the same builds.
 
 Outline
 -------
@@ -26,7 +26,7 @@ and the square core, one site wider than before, lost a row to the cut. From com
 and keeps the largest core whose die meets the goal. The first build was
 stopped after its partial sign-off run and is not recorded further.
 
-``make check-utilization`` on commit 92a5223::
+``make check-utilization`` on commit 3553a58::
 
     PASS  utilization: starting utilization 56.49% (24119 um2 in 42696 um2), target 56% within 0.5 points
     PASS  utilization: starting utilization 56.38% (25469 um2 in 45175 um2), target 56% within 0.5 points

@@ -779,3 +779,23 @@ run that decided something stands beside this table.
      - 0
      - 42,696 and 45,175 core
      - ``fresh-7.rst``
+   * - signoff-24 (release 1.7, block)
+     - 12de8e7, again at 0541a49
+     - clean checkout, layout from the RTL to GDS, whole sign-off, own checks; records failed on stale path notes (renewed after); sign-off command again at 0541a49, SIGNOFF PASS
+     - +87.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 56,280 cells, 42,696 core
+     - ``signoff-24.rst``
+   * - signoff-25 (release 1.7, derivative)
+     - 0541a49
+     - clean checkout, layout from the RTL to GDS, whole sign-off, own checks, records
+     - +90.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 64,878 cells, 45,175 core
+     - ``signoff-25.rst``

@@ -2946,8 +2946,6 @@ module tsmux_tb;
     int nulls[STREAMS];
     int early[STREAMS];
     int from;
-    int owed;
-    int spare;
     longint boundary;
     longint next;
     real rise_ns;
@@ -3010,7 +3008,14 @@ module tsmux_tb;
     spare_losses = 0;
     late_slow_dues(slow_streams, departures, nulls, early, rise_ns, "late busy stream");
 
-    // Losses of the egress reset, as busy_stream_reset counts them
+    egress_reset_losses(rates, departures, "late busy stream");
+    clear_gap_allowances();
+  endtask
+
+  // Losses of an egress reset, as busy_stream_reset counts them
+  function automatic void egress_reset_losses(int rates[STREAMS], int departures[STREAMS], string what);
+    int owed;
+    int spare;
     spare = 2;
     foreach (rates[s]) begin
       owed = dues_within(rates[s], DUE_WAIT_SLOTS);
@@ -3018,20 +3023,19 @@ module tsmux_tb;
         spare -= stream_losses[s] - owed;
       end
       if (stream_losses[s] > 0) begin
-        note($sformatf("late busy stream: stream %0d lost %0d packets, at most %0d owed, the last before departure %0d after the rates",
-                       s, stream_losses[s], owed, loss_latest_index[s] - departures[s]));
+        note($sformatf("%s: stream %0d lost %0d packets, at most %0d owed, the last before departure %0d after the rates",
+                       what, s, stream_losses[s], owed, loss_latest_index[s] - departures[s]));
       end
       if (loss_latest_index[s] > departures[s] + owed + 1) begin
-        fail($sformatf("late busy stream: stream %0d lost a packet after its departure %0d from the rates, at most %0d allowed",
-                       s, loss_latest_index[s] - departures[s], owed + 1));
+        fail($sformatf("%s: stream %0d lost a packet after its departure %0d from the rates, at most %0d allowed",
+                       what, s, loss_latest_index[s] - departures[s], owed + 1));
       end
     end
     if (spare < 0) begin
-      fail($sformatf("late busy stream: %0d packets lost to the egress reset beyond those owed, at most 2 allowed",
-                     2 - spare));
+      fail($sformatf("%s: %0d packets lost to the egress reset beyond those owed, at most 2 allowed",
+                     what, 2 - spare));
     end
-    clear_gap_allowances();
-  endtask
+  endfunction
 
   // Packetizer reset of 528 clk_core cycles, 48 slots after a boundary at
   // which the slow streams fell due, so that no slow stream has a due,

@@ -844,20 +844,20 @@ package tsmux_tb_pkg;
     end
   endfunction
 
-  // Check the departures up to a cycle against the dues. Returns how many
-  // left in slot n + 3, with each stream's share in counts.
-  function automatic int due_check(longint last_edge, ref int counts[STREAMS]);
+  // Port edges of the dues up to a cycle, in the order in which they are
+  // served, with the stream and boundary of each
+  function automatic void due_edges(longint last_edge, ref longint edges[$], ref int streams[$],
+                                    ref longint boundaries[$]);
     longint dues[$];
     longint boundary;
     longint departure;
     longint previous;
-    int stream;
-    int seen;
-    int prompt;
 
     // Every carry of every stream, keyed by boundary and then stream
+    edges.delete();
+    streams.delete();
+    boundaries.delete();
     for (int s = 0; s < STREAMS; s++) begin
-      counts[s] = 0;
       if (due_rate[s] == 0) begin
         continue;
       end
@@ -872,12 +872,9 @@ package tsmux_tb_pkg;
     dues.sort();
 
     // Serve them one a slot, from three slots after their boundary
-    seen = 0;
-    prompt = 0;
     previous = -SLOT_EDGES;
     foreach (dues[i]) begin
       boundary = dues[i] / STREAMS;
-      stream = int'(dues[i] % STREAMS);
       departure = boundary + DUE_LAG_EDGES;
       if (departure < previous + SLOT_EDGES) begin
         departure = previous + SLOT_EDGES;
@@ -886,19 +883,40 @@ package tsmux_tb_pkg;
       if (departure + PORT_LAG_EDGES > last_edge) begin
         break;
       end
+      edges.push_back(departure + PORT_LAG_EDGES);
+      streams.push_back(int'(dues[i] % STREAMS));
+      boundaries.push_back(boundary);
+    end
+  endfunction
+
+  // Check the departures up to a cycle against the dues. Returns how many
+  // left in slot n + 3, with each stream's share in counts.
+  function automatic int due_check(longint last_edge, ref int counts[STREAMS]);
+    longint edges[$];
+    int streams[$];
+    longint boundaries[$];
+    int seen;
+    int prompt;
+    foreach (counts[s]) begin
+      counts[s] = 0;
+    end
+    due_edges(last_edge, edges, streams, boundaries);
+    seen = 0;
+    prompt = 0;
+    foreach (edges[i]) begin
       if (seen >= due_seen_edge.size()) begin
         fail($sformatf("stream %0d: due of the boundary at cycle %0d did not leave (expected at cycle %0d)",
-                       stream, boundary, departure + PORT_LAG_EDGES));
+                       streams[i], boundaries[i], edges[i]));
         return prompt;
       end
-      if (due_seen_stream[seen] != stream || due_seen_edge[seen] != departure + PORT_LAG_EDGES) begin
+      if (due_seen_stream[seen] != streams[i] || due_seen_edge[seen] != edges[i]) begin
         fail($sformatf("stream %0d: due of the boundary at cycle %0d should leave at cycle %0d, stream %0d left at cycle %0d",
-                       stream, boundary, departure + PORT_LAG_EDGES, due_seen_stream[seen], due_seen_edge[seen]));
+                       streams[i], boundaries[i], edges[i], due_seen_stream[seen], due_seen_edge[seen]));
         return prompt;
       end
-      if (departure == boundary + DUE_LAG_EDGES) begin
+      if (edges[i] == boundaries[i] + DUE_LAG_EDGES + PORT_LAG_EDGES) begin
         prompt++;
-        counts[stream]++;
+        counts[streams[i]]++;
       end
       seen++;
     end

@@ -31,6 +31,7 @@ module egress_monitor
   int       packet_stream;
   real      departure_ns;
   longint   packet_slot;
+  longint   packet_edge;
   ts_packet assembling;
 
   function automatic longint slot_of(longint cycle);
@@ -96,6 +97,7 @@ module egress_monitor
     bit tolerated;
     pid = assembling.pid();
     leftover_departure(packet_stream, departure_ns);
+    log_departure(packet_stream, packet_edge, pid == NULL_PID);
 
     // A packet that the packetizer reset can cut departs from one slot
     // before the reset to five clk_eg cycles after it
@@ -264,6 +266,7 @@ module egress_monitor
         packet_stream = int'(egr_tdest);
         departure_ns = $realtime;
         packet_slot = slot;
+        packet_edge = core_cycle;
         due_departure(packet_stream, core_cycle);
         stream_departures[packet_stream]++;
         for (int i = 0; i < BEAT_BYTES; i++) begin

@@ -3221,6 +3221,211 @@ module tsmux_tb;
     wait_reply(packet);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Dues beside late streams
+
+  // One program with data always waiting keeps up with this share of the link
+  localparam int PROGRAM_RATE = 4088;
+
+  function automatic int stream_programs(int stream);
+    int count;
+    count = 0;
+    foreach (boards[p]) begin
+      if (boards[p] != null && !boards[p].retired && boards[p].settings.enable &&
+          int'(boards[p].settings.stream) == stream) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Streams behind their dues, for messages
+  function automatic string behind_text(int behind[STREAMS], int stream);
+    string text;
+    text = "";
+    foreach (behind[s]) begin
+      if (s != stream && behind[s] > 0) begin
+        text = {text, (text == "") ? "" : ", ", $sformatf("%0d (%0d)", s, behind[s])};
+      end
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // Port edge of a stream's n-th due at or after an edge, or the last edge
+  // given when it has fewer
+  function automatic longint nth_due_edge(longint edges[$], int streams[$], int stream, longint from, int n,
+                                          longint last_edge);
+    int seen;
+    seen = 0;
+    foreach (edges[i]) begin
+      if (streams[i] == stream && edges[i] >= from) begin
+        seen++;
+        if (seen == n) begin
+          return edges[i];
+        end
+      end
+    end
+    return last_edge;
+  endfunction
+
+  // Judge the logged departures from first_edge to last_edge against the
+  // dues of due_rate. Every due must leave in its own slot, and a free slot
+  // may carry only a program packet of a stream that served an earlier due
+  // with a null packet and has not yet sent that packet late. A packet left
+  // in staging by an egress reset may also leave in a free slot up to
+  // early_edge, and each such packet lets one later due go without. Besides
+  // those and the dues up to excuse_edge, a stream serves at most
+  // null_limit of its dues with null packets (no limit when negative).
+  // behind holds the dues of each stream still to be caught up, before and
+  // after. Returns the null packets at each stream's dues in due_nulls.
+  function automatic void judge_dues(string what, string since, longint first_edge, longint last_edge,
+                                     longint origin, int null_limit[STREAMS], longint excuse_edge[STREAMS],
+                                     longint early_edge[STREAMS], ref int behind[STREAMS],
+                                     output int due_nulls[STREAMS]);
+    longint edges[$];
+    int streams[$];
+    longint boundaries[$];
+    int due_at[longint];
+    bit served[longint];
+    int dues[STREAMS];
+    int caught_up[STREAMS];
+    int early[STREAMS];
+    int spare[STREAMS];
+    int missed[STREAMS];
+    int stray[STREAMS];
+    longint missed_edge[STREAMS];
+    longint stray_edge[STREAMS];
+    string missed_behind[STREAMS];
+    string stray_behind[STREAMS];
+    int wrong;
+    int unserved;
+    int free_nulls;
+    longint port_edge;
+    int s;
+    foreach (dues[k]) begin
+      dues[k] = 0;
+      due_nulls[k] = 0;
+      caught_up[k] = 0;
+      early[k] = 0;
+      spare[k] = 0;
+      missed[k] = 0;
+      stray[k] = 0;
+    end
+    wrong = 0;
+    unserved = 0;
+    free_nulls = 0;
+
+    // Dues in the window
+    due_edges(last_edge, edges, streams, boundaries);
+    foreach (edges[i]) begin
+      if (edges[i] >= first_edge) begin
+        due_at[edges[i]] = streams[i];
+      end
+    end
+
+    // Sort each departure into a due or a free slot
+    foreach (departure_log_edge[i]) begin
+      port_edge = departure_log_edge[i];
+      s = departure_log_stream[i];
+      if (port_edge < first_edge || port_edge > last_edge) begin
+        continue;
+      end
+      if (due_at.exists(port_edge)) begin
+        served[port_edge] = 1'b1;
+        if (due_at[port_edge] != s) begin
+          wrong++;
+          if (wrong == 1) begin
+            fail($sformatf("%s: stream %0d left at cycle %0d, %0d slots after %s, in the slot of a due of stream %0d",
+                           what, s, port_edge, (port_edge - origin) / SLOT_EDGES, since, due_at[port_edge]));
+          end
+          continue;
+        end
+        dues[s]++;
+        if (!departure_log_null[i]) begin
+          continue;
+        end
+        due_nulls[s]++;
+        behind[s]++;
+        if (null_limit[s] < 0 || port_edge <= excuse_edge[s]) begin
+          continue;
+        end
+        if (spare[s] > 0) begin
+          spare[s]--;
+          continue;
+        end
+        missed[s]++;
+        if (missed[s] == null_limit[s] + 1) begin
+          missed_edge[s] = port_edge;
+          missed_behind[s] = behind_text(behind, s);
+        end
+      end else if (departure_log_null[i]) begin
+        free_nulls++;
+        if (free_nulls == 1) begin
+          fail($sformatf("%s: stream %0d sent a null packet in a free slot at cycle %0d, %0d slots after %s",
+                         what, s, port_edge, (port_edge - origin) / SLOT_EDGES, since));
+        end
+      end else if (port_edge <= early_edge[s]) begin
+        early[s]++;
+        spare[s]++;
+      end else if (behind[s] > 0) begin
+        behind[s]--;
+        caught_up[s]++;
+      end else begin
+        stray[s]++;
+        if (stray[s] == 1) begin
+          stray_edge[s] = port_edge;
+          stray_behind[s] = behind_text(behind, s);
+        end
+      end
+    end
+
+    // Dues that did not leave
+    foreach (edges[i]) begin
+      if (edges[i] >= first_edge && !served.exists(edges[i])) begin
+        unserved++;
+        if (unserved == 1) begin
+          fail($sformatf("%s: the due of stream %0d at cycle %0d, %0d slots after %s, did not leave", what,
+                         streams[i], edges[i], (edges[i] - origin) / SLOT_EDGES, since));
+        end
+      end
+    end
+    if (wrong + unserved + free_nulls > 1) begin
+      fail($sformatf("%s: %0d departures in the slot of another stream's due, %0d dues not sent and %0d null packets in free slots",
+                     what, wrong, unserved, free_nulls));
+    end
+
+    // Each stream's dues and free slots
+    foreach (dues[k]) begin
+      note($sformatf("%s: stream %0d at %0d with %0d programs served %0d dues, %0d with null packets, and sent %0d late packets and %0d left by the reset in free slots",
+                     what, k, due_rate[k], stream_programs(k), dues[k], due_nulls[k], caught_up[k] + stray[k],
+                     early[k]));
+      if (null_limit[k] >= 0 && missed[k] > null_limit[k]) begin
+        fail($sformatf("%s: stream %0d, whose programs keep up, served %0d of its dues with null packets after the losses that the reset table allows (%0d allowed) and sent %0d of its packets late in free slots; the first such due left %0d slots after %s, when streams %s were behind by that many dues",
+                       what, k, missed[k], null_limit[k], caught_up[k], (missed_edge[k] - origin) / SLOT_EDGES,
+                       since, missed_behind[k]));
+      end
+      if (stray[k] > 0) begin
+        fail($sformatf("%s: stream %0d sent %0d of its packets in free slots while it was not late for a due already served; the first left %0d slots after %s, when streams %s were behind by that many dues",
+                       what, k, stray[k], (stray_edge[k] - origin) / SLOT_EDGES, since, stray_behind[k]));
+      end
+    end
+  endfunction
+
+  // Null packets that a stream whose programs keep up may serve at its dues
+  // after a reset: none when it served none before, otherwise as many as it
+  // served in as many slots before. A stream with too few programs has its
+  // own null packets and no limit.
+  function automatic void keep_up_limits(int rates[STREAMS], int before_nulls[STREAMS], longint before_edges,
+                                         longint after_edges, output int null_limit[STREAMS]);
+    foreach (null_limit[s]) begin
+      if (stream_programs(s) * PROGRAM_RATE < rates[s]) begin
+        null_limit[s] = -1;
+      end else begin
+        null_limit[s] = int'((longint'(before_nulls[s]) * after_edges + before_edges - 1) / before_edges);
+      end
+    end
+  endfunction
+
   // Ingress bandwidth that the ring reads leave at full egress load
   task automatic ring_bandwidth();
     int sharing;

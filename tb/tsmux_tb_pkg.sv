@@ -927,6 +927,21 @@ package tsmux_tb_pkg;
     return prompt;
   endfunction
 
+  // Departures in port order, each with its first edge and whether it was a
+  // null packet, for judging dues and free slots afterwards
+  bit     departure_log_on = 1'b0;
+  longint departure_log_edge[$];
+  int     departure_log_stream[$];
+  bit     departure_log_null[$];
+
+  function automatic void log_departure(int stream, longint port_edge, bit is_null);
+    if (departure_log_on) begin
+      departure_log_edge.push_back(port_edge);
+      departure_log_stream.push_back(stream);
+      departure_log_null.push_back(is_null);
+    end
+  endfunction
+
   // PES headers seen at the limits of PES_packet_length
   int pes_length_zero = 0;
   int pes_length_full = 0;

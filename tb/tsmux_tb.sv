@@ -2861,6 +2861,10 @@ module tsmux_tb;
     late_stopped_stream();
   endtask
 
+  task automatic run_late_dues();
+    late_two_busy_egress();
+  endtask
+
   // A busy stream among fifteen slow ones that fall due together, as in
   // busy_stream_reset, but with the busy stream's programs keeping up with
   // its rate, so that a reset can leave it late while the slow streams fall
@@ -3425,6 +3429,125 @@ module tsmux_tb;
       end
     end
   endfunction
+
+  // Streams 9 and 1 busy beside fourteen slow streams at a rate sum of
+  // 63,527, so that 3% of slots are free. Stream 9 has fewer programs than
+  // its rate needs, so it gets null packets of its own and is late at most
+  // of its dues. The fourteen slow streams fall due together.
+  localparam int TWO_BUSY_STREAM   = 9;
+  localparam int TWO_BUSY_RATE     = 45423;
+  localparam int TWO_SECOND_STREAM = 1;
+  localparam int TWO_SECOND_RATE   = 12000;
+  localparam int TWO_SLOW_RATE     = 436;
+
+  // Slow due of stream 0 cut by the reset, the clk_core cycles from the
+  // egress release to the rates, and the slots judged after the reset
+  localparam int TWO_CUT_DUE       = 2;
+  localparam int TWO_RATE_DELAY    = 13;
+  localparam int TWO_AFTER_SLOTS   = 480;
+
+  // Egress reset as stream 0's second slow due leaves, with the rates
+  // written again just after it. Each due of a stream whose programs keep up
+  // must then carry its program's packet, once its owed packets are paid,
+  // as it did before the reset.
+  task automatic late_two_busy_egress();
+    int rates[STREAMS];
+    int null_limit[STREAMS];
+    int before_nulls[STREAMS];
+    int after_nulls[STREAMS];
+    int departures[STREAMS];
+    int behind[STREAMS];
+    longint excuse_edge[STREAMS];
+    longint early_edge[STREAMS];
+    longint edges[$];
+    int streams[$];
+    longint boundaries[$];
+    longint start_edge;
+    longint cut_edge;
+    longint rise_edge;
+    longint leftover_edge;
+    config_packet packet;
+    foreach (rates[s]) begin
+      rates[s] = TWO_SLOW_RATE;
+    end
+    rates[TWO_BUSY_STREAM] = TWO_BUSY_RATE;
+    rates[TWO_SECOND_STREAM] = TWO_SECOND_RATE;
+    note($sformatf("stream %0d at %0d and stream %0d at %0d, fourteen at %0d, then an egress reset",
+                   TWO_BUSY_STREAM, TWO_BUSY_RATE, TWO_SECOND_STREAM, TWO_SECOND_RATE, TWO_SLOW_RATE));
+    saturated_programs();
+    note($sformatf("stream %0d has %0d programs, %0d keep up with its rate", TWO_BUSY_STREAM,
+                   stream_programs(TWO_BUSY_STREAM), (TWO_BUSY_RATE + PROGRAM_RATE - 1) / PROGRAM_RATE));
+
+    // Log from the rates on
+    foreach (due_rate[s]) begin
+      due_rate[s] = rates[s];
+    end
+    departure_log_edge.delete();
+    departure_log_stream.delete();
+    departure_log_null.delete();
+    departure_log_on = 1'b1;
+    aligned_rates(rates);
+    start_edge = core_cycle;
+    core_cycles(2 * SLOT_EDGES);
+
+    // Reset as stream 0's packet of the cut due starts on the port
+    due_edges(core_cycle + 400 * SLOT_EDGES, edges, streams, boundaries);
+    cut_edge = nth_due_edge(edges, streams, 0, start_edge, TWO_CUT_DUE, -1);
+    foreach (early_edge[s]) begin
+      early_edge[s] = nth_due_edge(edges, streams, s, start_edge, 1, -1);
+      excuse_edge[s] = -1;
+      null_limit[s] = -1;
+      behind[s] = 0;
+    end
+    to_edge(cut_edge - PORT_LAG_EDGES);
+    loss_count_start();
+    rst_eg_n = 1'b0;
+    spare_losses = 1;
+    note($sformatf("egress reset of 32 cycles as stream 0's due %0d leaves, the rates %0d cycles after it",
+                   TWO_CUT_DUE, TWO_RATE_DELAY));
+    judge_dues("two busy streams, before the reset", "the rates", start_edge, cut_edge - SLOT_EDGES,
+               start_edge, null_limit, excuse_edge, early_edge, behind, before_nulls);
+    #(32 * period_ns);
+
+    // Write the rates in one packet just after the release
+    block_rates.clear();
+    packet = rates_packet(rates);
+    packet.exclusive = 1'b1;
+    packet.not_before = 64'h7FFF_FFFF_FFFF_FFFF;
+    queue_config(packet);
+    transport_forbidden = 1'b1;
+    rst_eg_n = 1'b1;
+    rise_edge = core_cycle;
+    leftover_edge = rise_edge + LEFTOVER_SLOTS * SLOT_EDGES;
+    at_divided_release(4, packet);
+    packet.not_before += TWO_RATE_DELAY;
+    wait_reply(packet);
+    foreach (departures[s]) begin
+      departures[s] = stream_departures[s];
+    end
+    wait_ns(real'(TWO_AFTER_SLOTS) * slot_ns);
+    spare_losses = 0;
+
+    // Owed packets are paid as they reach staging, which the packetizer's
+    // leftover jobs all do within LEFTOVER_SLOTS of the reset. The reset
+    // turns late jobs into owed ones, so no stream is behind after it.
+    due_edges(core_cycle, edges, streams, boundaries);
+    foreach (early_edge[s]) begin
+      behind[s] = 0;
+      early_edge[s] = nth_due_edge(edges, streams, s, rise_edge, 1, core_cycle);
+      excuse_edge[s] = nth_due_edge(edges, streams, s, rise_edge, dues_within(rates[s], DUE_WAIT_SLOTS),
+                                    core_cycle);
+      if (excuse_edge[s] > leftover_edge) begin
+        excuse_edge[s] = leftover_edge;
+      end
+    end
+    keep_up_limits(rates, before_nulls, cut_edge - SLOT_EDGES - start_edge, core_cycle - rise_edge, null_limit);
+    judge_dues("two busy streams, after the reset", "the reset", rise_edge, core_cycle - SLOT_EDGES, rise_edge,
+               null_limit, excuse_edge, early_edge, behind, after_nulls);
+    egress_reset_losses(rates, departures, "two busy streams");
+    departure_log_on = 1'b0;
+    clear_gap_allowances();
+  endtask
 
   // Ingress bandwidth that the ring reads leave at full egress load
   task automatic ring_bandwidth();
@@ -5126,6 +5249,7 @@ module tsmux_tb;
       "pkt_resets":    watchdog_ns = 600000.0;
       "review_ring":   watchdog_ns = 900000.0;
       "late_streams":  watchdog_ns = 700000.0;
+      "late_dues":     watchdog_ns = 700000.0;
       "full_load":     watchdog_ns = 250000.0;
       "review_au":     watchdog_ns = 250000.0;
       "review_config": watchdog_ns = 500000.0;
@@ -5170,6 +5294,7 @@ module tsmux_tb;
       "pkt_resets":    run_pkt_resets();
       "review_ring":   run_review_ring();
       "late_streams":  run_late_streams();
+      "late_dues":     run_late_dues();
       "full_load":     run_full_load();
       "review_au":     run_review_au();
       "review_config": run_review_config();

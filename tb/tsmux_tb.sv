@@ -2863,6 +2863,7 @@ module tsmux_tb;
 
   task automatic run_late_dues();
     late_two_busy_egress();
+    lost_job_packetizer();
   endtask
 
   // A busy stream among fifteen slow ones that fall due together, as in
@@ -3547,6 +3548,186 @@ module tsmux_tb;
     egress_reset_losses(rates, departures, "two busy streams");
     departure_log_on = 1'b0;
     clear_gap_allowances();
+  endtask
+
+  // Programs 0 to 9 on stream 12 at 40,000 and the others in turn from
+  // stream 13 on the fifteen streams at 1,000, a rate sum of 55,000
+  localparam int LOST_JOB_STREAM     = 12;
+  localparam int LOST_JOB_RATE       = 40000;
+  localparam int LOST_JOB_OTHER_RATE = 1000;
+  localparam int LOST_JOB_WARM_SLOTS = 700;
+  localparam int LOST_JOB_SLOTS      = 620;
+
+  // Start of each reset in slots after a boundary of the streams at 1,000.
+  // Soon after it the packetizer builds their packets, and later those of
+  // stream 12 alone.
+  localparam int LOST_JOB_STARTS [6] = '{1, 10, 2, 20, 0, 14};
+
+  // Packetizer resets of 8, 3 and then 3 to 12 slots, each followed by 620
+  // slots. A job
+  // whose packet a reset lost must neither make its stream late nor cost it
+  // a due, so no stream may send a packet in a free slot ahead of its due,
+  // and every due after the reset's losses carries a program packet.
+  // Judge the departures from a packetizer reset to last_edge. A stream
+  // with N dues in the reset loses its last packet no later than its
+  // (N + 3)-th due from the reset, and the reset's late packets leave
+  // within LEFTOVER_SLOTS of it.
+  function automatic void lost_job_window(string what, longint fall_edge, longint rise_edge, longint last_edge,
+                                          int null_limit[STREAMS], ref int behind[STREAMS]);
+    longint edges[$];
+    int streams[$];
+    longint boundaries[$];
+    int window_dues[STREAMS];
+    int nulls[STREAMS];
+    longint excuse_edge[STREAMS];
+    longint early_edge[STREAMS];
+    due_edges(last_edge, edges, streams, boundaries);
+    foreach (window_dues[s]) begin
+      window_dues[s] = 0;
+      early_edge[s] = -1;
+    end
+    foreach (edges[i]) begin
+      if (edges[i] >= fall_edge && edges[i] <= rise_edge + SLOT_EDGES) begin
+        window_dues[streams[i]]++;
+      end
+    end
+    foreach (excuse_edge[s]) begin
+      excuse_edge[s] = nth_due_edge(edges, streams, s, fall_edge, window_dues[s] + 3, last_edge);
+      if (excuse_edge[s] < rise_edge + LEFTOVER_SLOTS * SLOT_EDGES) begin
+        excuse_edge[s] = rise_edge + LEFTOVER_SLOTS * SLOT_EDGES;
+      end
+    end
+    judge_dues(what, "the reset", fall_edge, last_edge, fall_edge, null_limit, excuse_edge, early_edge, behind,
+               nulls);
+  endfunction
+
+  task automatic lost_job_packetizer();
+    int rates[STREAMS];
+    int others[$];
+    int streams[$];
+    int programs[$];
+    int fall_index[STREAMS];
+    bit settled[STREAMS];
+    int null_limit[STREAMS];
+    int before_nulls[STREAMS];
+    int behind[STREAMS];
+    longint excuse_edge[STREAMS];
+    longint early_edge[STREAMS];
+    longint edges[$];
+    int due_streams[$];
+    longint boundaries[$];
+    longint start_edge;
+    longint fall_edge;
+    longint rise_edge;
+    longint last_fall_edge;
+    longint last_rise_edge;
+    longint boundary;
+    string what;
+    string last_what;
+    int slots;
+    program_context contexts[$];
+    program_board board;
+    foreach (rates[s]) begin
+      rates[s] = (s == LOST_JOB_STREAM) ? LOST_JOB_RATE : LOST_JOB_OTHER_RATE;
+      streams.push_back(s);
+      behind[s] = 0;
+    end
+    for (int k = 1; k < STREAMS; k++) begin
+      others.push_back((LOST_JOB_STREAM + k) % STREAMS);
+    end
+    note($sformatf("stream %0d at %0d with programs 0 to 9, fifteen at %0d, then packetizer resets",
+                   LOST_JOB_STREAM, LOST_JOB_RATE, LOST_JOB_OTHER_RATE));
+    core_restart();
+    for (int p = 0; p < PROGRAM_COUNT; p++) begin
+      unit_min[p] = 1500;
+      unit_max[p] = 5000;
+      unit_budget[p] = -1;
+      board = start_program(p, (p < 10) ? LOST_JOB_STREAM : others[(p - 10) % others.size()], 1'b0);
+      programs.push_back(p);
+      contexts.push_back(board.settings);
+    end
+    write_contexts(programs, contexts);
+    wait_config_idle();
+
+    // Log from the rates on
+    foreach (due_rate[s]) begin
+      due_rate[s] = rates[s];
+    end
+    departure_log_edge.delete();
+    departure_log_stream.delete();
+    departure_log_null.delete();
+    departure_log_on = 1'b1;
+    aligned_rates(rates);
+    start_edge = core_cycle;
+    wait_ns(real'(LOST_JOB_WARM_SLOTS) * slot_ns);
+
+    for (int trial = 0; trial < $size(LOST_JOB_STARTS); trial++) begin
+      what = $sformatf("lost jobs, reset %0d", trial + 1);
+      slots = (trial == 0) ? 8 : (trial == 1) ? 3 : random_range(3, 12);
+
+      // Start from the next boundary of stream 0
+      due_edges(core_cycle + 100 * SLOT_EDGES, edges, due_streams, boundaries);
+      boundary = -1;
+      foreach (edges[i]) begin
+        if (due_streams[i] == 0 && boundaries[i] > core_cycle && boundary < 0) begin
+          boundary = boundaries[i];
+        end
+      end
+      to_edge(boundary + LOST_JOB_STARTS[trial] * SLOT_EDGES);
+      if (trial > 0) begin
+        void'(pkt_reset_losses(streams, fall_index, settled, last_what));
+        clear_gap_allowances();
+      end
+
+      // Reset
+      loss_count_start();
+      foreach (fall_index[s]) begin
+        fall_index[s] = stream_departures[s];
+      end
+      fall_edge = core_cycle;
+      rst_pkt_n = 1'b0;
+      pkt_fall_ns = $realtime;
+      null_window_start_ns = pkt_fall_ns;
+      base_invalidate(8.0 * eg_ns, 1'b0);
+      foreach (boards[p]) begin
+        if (boards[p] != null) begin
+          boards[p].gap_allowance = 4;
+        end
+      end
+      note($sformatf("packetizer reset of %0d slots, %0d slots after a boundary of the streams at %0d", slots,
+                     LOST_JOB_STARTS[trial], LOST_JOB_OTHER_RATE));
+      wait_ns(real'(slots) * slot_ns);
+      rst_pkt_n = 1'b1;
+      rise_edge = core_cycle;
+      null_window_end_ns = $realtime + slot_ns;
+
+      // Judge up to the reset, whose departures have all ended by now. Packets
+      // left from earlier cases leave before each stream's first due.
+      if (trial == 0) begin
+        due_edges(fall_edge, edges, due_streams, boundaries);
+        foreach (early_edge[s]) begin
+          early_edge[s] = nth_due_edge(edges, due_streams, s, start_edge, 1, fall_edge);
+          excuse_edge[s] = -1;
+          null_limit[s] = -1;
+        end
+        judge_dues("lost jobs, before the resets", "the rates", start_edge, fall_edge - 1, start_edge, null_limit,
+                   excuse_edge, early_edge, behind, before_nulls);
+        foreach (settled[s]) begin
+          settled[s] = before_nulls[s] == 0;
+        end
+        keep_up_limits(rates, before_nulls, fall_edge - start_edge, LOST_JOB_SLOTS * SLOT_EDGES, null_limit);
+      end else begin
+        lost_job_window(last_what, last_fall_edge, last_rise_edge, fall_edge - 1, null_limit, behind);
+      end
+      last_what = what;
+      last_fall_edge = fall_edge;
+      last_rise_edge = rise_edge;
+      wait_ns(real'(LOST_JOB_SLOTS) * slot_ns);
+    end
+    lost_job_window(last_what, last_fall_edge, last_rise_edge, core_cycle - SLOT_EDGES, null_limit, behind);
+    void'(pkt_reset_losses(streams, fall_index, settled, last_what));
+    clear_gap_allowances();
+    departure_log_on = 1'b0;
   endtask
 
   // Ingress bandwidth that the ring reads leave at full egress load

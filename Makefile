@@ -551,6 +551,39 @@ bench-late-case-%:
 	  > $(LATE_CASE_OUT)/$*/late_streams.log 2>&1 || true
 	@grep -E 'run late_streams|ERROR|^BENCH' $(LATE_CASE_OUT)/$*/late_streams.log | head -n 16
 
+# Cases of dues beside late streams
+# The late_dues run holds two cases: an egress reset beside two busy streams
+# at a rate sum of 63,527, and packetizer resets that lose jobs after their
+# release. This target runs it at 48 and 64 programs, as bench-late-case
+# does, and fails when either fails.
+LATE_DUES_CASE_OUT := build/checks/late_dues_case
+LATE_DUES_CASE_RUN := +test=late_dues +seed=1
+LATE_DUES_CASE_COUNTS := 48 64
+
+.PHONY: bench-late-dues-case
+bench-late-dues-case: $(addprefix bench-late-dues-case-,$(LATE_DUES_CASE_COUNTS))
+	@failed=0; \
+	for count in $(LATE_DUES_CASE_COUNTS); do \
+	  log=$(LATE_DUES_CASE_OUT)/$$count/late_dues.log; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "late_dues at $$count programs: PASS"; \
+	  else \
+	    echo "late_dues at $$count programs: FAIL, log in $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+bench-late-dues-case-%:
+	@echo "== late_dues run at $* programs"
+	@test -n "$(KIT_MODELS)" || { echo "Error: no cell models under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
+	rm -rf $(LATE_DUES_CASE_OUT)/$*
+	python3 scripts/derive_programs.py --programs $* --out $(LATE_DUES_CASE_OUT)/$*
+	printf '%s\n' $(patsubst rtl/tsmux_pkg.sv,$(LATE_DUES_CASE_OUT)/$*/rtl/tsmux_pkg.sv,$(BLOCK_RTL)) tb/macros/*.sv \
+	  $(BENCH_FILES) $(KIT_MODELS) > $(LATE_DUES_CASE_OUT)/$*/sources.f
+	$(SIMULATE) tsmux_tb $(LATE_DUES_CASE_OUT)/$*/sources.f $(BENCH_OPTIONS) $(LATE_DUES_CASE_RUN) \
+	  > $(LATE_DUES_CASE_OUT)/$*/late_dues.log 2>&1 || true
+	@grep -E 'run late_dues|ERROR|^BENCH' $(LATE_DUES_CASE_OUT)/$*/late_dues.log | head -n 24
+
 # Continuous integration
 CI_STEPS := function place equivalence early floorplan-check floorplan-check-case programs programs-case log-warnings-case \
 	derivative-function

@@ -1873,6 +1873,7 @@ module tsmux_tb;
     pkt_reset_full_load();
     pkt_reset_owed_dues();
     late_busy_packetizer();
+    lost_job_packetizer();
   endtask
 
   // Packetizer resets of 16 to 56 clk_core cycles, each followed by
@@ -2268,6 +2269,7 @@ module tsmux_tb;
     leftover_beside_new();
     late_busy_egress();
     late_stopped_stream();
+    late_two_busy_egress();
   endtask
 
   // Stream 0 at 40,000 carries programs 0 to 9 and streams 1 to 15 at 1,500
@@ -5427,7 +5429,7 @@ module tsmux_tb;
       "pcr":           watchdog_ns = 300000.0;
       "resets":        watchdog_ns = 400000.0;
       "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
-      "pkt_resets":    watchdog_ns = 600000.0;
+      "pkt_resets":    watchdog_ns = 1400000.0;
       "review_ring":   watchdog_ns = 900000.0;
       "late_streams":  watchdog_ns = 700000.0;
       "late_dues":     watchdog_ns = 700000.0;

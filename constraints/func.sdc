@@ -98,10 +98,10 @@ set_multicycle_path 2 -setup -start -from $packet_launch -to [get_clocks clk_pkt
 set_multicycle_path 1 -hold -start -from $packet_launch -to [get_clocks clk_pkt]
 
 # Core to egress clock
-# The issued streams, stream rate and reply registers load only in eg_last cycles (phase 3), so
+# The issued and released streams, stream rate and reply registers load only in eg_last cycles (phase 3), so
 # they change at clk_eg edges and hold for the whole clk_eg cycle that captures them. Assertions
 # in scheduler and config_ctrl check this.
-set egress_launch [get_cells {u_scheduler.issued_valid_q* u_scheduler.issued_streams_q* u_config.rate_valid_q* u_config.rate_stream_q* u_config.rate_value_q* u_config.reply_valid_q* u_config.reply_data_q*}]
+set egress_launch [get_cells {u_scheduler.issued_valid_q* u_scheduler.issued_streams_q* u_scheduler.released_valid_q* u_scheduler.released_stream_q* u_config.rate_valid_q* u_config.rate_stream_q* u_config.rate_value_q* u_config.reply_valid_q* u_config.reply_data_q*}]
 set_multicycle_path 4 -setup -start -from $egress_launch -to [get_clocks clk_eg]
 # Keep the hold check at the common edge, where the eg_last load does change these registers.
 set_multicycle_path 3 -hold -start -from $egress_launch -to [get_clocks clk_eg]

@@ -92,9 +92,10 @@ Counting the endpoints describes, and what makes it safe.
        changes the registers at that edge.
      - As above.
    * - ``set_multicycle_path 4 -setup -start``
-     - issued streams (``issued_valid_q``, ``issued_streams_q``), stream
-       rates (``rate_valid_q``, ``rate_stream_q``, ``rate_value_q``) and
-       replies (``reply_valid_q``, ``reply_data_q``)
+     - issued streams (``issued_valid_q``, ``issued_streams_q``), released
+       jobs (``released_valid_q``, ``released_stream_q``), stream rates
+       (``rate_valid_q``, ``rate_stream_q``, ``rate_value_q``) and replies
+       (``reply_valid_q``, ``reply_data_q``)
      - clk_eg
      - |func core to egress clock multicycle setup|
      - The launch registers load only in ``eg_last`` cycles (phase 3), so

@@ -75,7 +75,7 @@ package tsmux_model_pkg;
   localparam int STATUS_TIME_VALID = 33;
 
   // Identity word revisions
-  localparam logic [7:0] MAJOR_REVISION = 8'h04;
+  localparam logic [7:0] MAJOR_REVISION = 8'h05;
   localparam logic [3:0] METAL_REVISION = 4'h0;
 
   function automatic logic [63:0] identity_word(int programs);

@@ -14,6 +14,8 @@ module egress
   output logic [15:0]  due_streams,
   input  logic         issued_valid,
   input  logic [15:0]  issued_streams,
+  input  logic         released_valid,
+  input  logic [3:0]   released_stream,
 
   // Configuration
   input  logic         rate_valid,
@@ -95,6 +97,7 @@ module egress
   logic [15:0] carries;
   logic [15:0] waiting_q [DUE_LAG_SLOTS - 1];
   logic        due_valid_q;
+  logic [15:0] due_pick_q;
 
   logic [15:0] queue_q [QUEUE_DEPTH];
   logic [3:0]  head_q;
@@ -113,7 +116,7 @@ module egress
   logic        send_packet;
   logic        reply_usable;
   logic [15:0] late;
-  logic [1:0]  open_dues [NUM_STREAMS];
+  logic [15:0] ahead;
   logic        late_valid;
   logic [3:0]  late_stream;
   logic        catch_up;
@@ -133,6 +136,10 @@ module egress
   logic [15:0] sent;
   logic [6:0]  job_next [NUM_STREAMS];
   logic [5:0]  job_count_q [NUM_STREAMS];
+  logic [15:0] released;
+  logic [3:0]  unsent_q [NUM_STREAMS];
+  logic [4:0]  unsent_next [NUM_STREAMS];
+  logic [6:0]  job_less [NUM_STREAMS];
   logic [15:0] underruns_q;
 
   logic         capture;
@@ -219,16 +226,24 @@ module egress
   end
 
   // Dues to the scheduler
+  // A stream with more jobs counted than open dues serves its next due with
+  // the packet of a job already counted, so the scheduler picks no job for
+  // it. A late stream then gets back to its dues without a free slot, and its
+  // packets never wait for a full buffer in front of other streams' jobs.
   always_ff @(posedge clk) begin
     if (rst) begin
       due_valid_q <= 1'b0;
+      due_pick_q  <= 16'd0;
     end else begin
       due_valid_q <= slot_end & ~core_in_reset;
+      if (slot_end) begin
+        due_pick_q <= carries & ~ahead;
+      end
     end
   end
 
   assign due_valid   = due_valid_q;
-  assign due_streams = waiting_q[0];
+  assign due_streams = due_pick_q;
 
   // Due queue, served in order and in stream order within a mask
   assign push  = slot_end & (waiting_q[DUE_LAG_SLOTS-2] != 16'd0);
@@ -290,6 +305,9 @@ module egress
   // slot.
   localparam logic [3:0] OWED_LIMIT = 4'd15;
 
+  localparam logic [4:0] OPEN_LIMIT = 5'(QUEUE_DEPTH + DUE_LAG_SLOTS - 1);
+
+  logic [4:0]  open_q [NUM_STREAMS];
   logic [15:0] fallen;
   logic [15:0] fallen_twice;
   logic [15:0] cleared;
@@ -304,19 +322,35 @@ module egress
   logic [15:0] owed_drop;
   logic [15:0] job_drop;
 
-  // Dues fallen and not yet decided, and packets decided and not yet read
-  always_comb begin
-    fallen = '0;
-    fallen_twice = '0;
-    for (int age = 0; age < DUE_LAG_SLOTS - 1; age++) begin
-      fallen_twice = fallen_twice | (fallen & waiting_q[age]);
-      fallen       = fallen | waiting_q[age];
-    end
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      fallen_twice = fallen_twice | (fallen & queue_q[entry]);
-      fallen       = fallen | queue_q[entry];
+  // Count each stream's dues fallen and not yet served
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      if (rst) begin
+        open_q[stream] <= 5'd0;
+      end else begin
+        open_q[stream] <= open_q[stream] + {4'd0, slot_end & carries[stream]}
+                        - {4'd0, serve & (head_stream == 4'(stream))};
+      end
     end
   end
+
+  always_comb begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      fallen[stream]       = (open_q[stream] != 5'd0);
+      fallen_twice[stream] = (open_q[stream] > 5'd1);
+    end
+  end
+
+  logic open_over;
+
+  always_comb begin
+    open_over = 1'b0;
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      open_over = open_over | (open_q[stream] > OPEN_LIMIT);
+    end
+  end
+
+  open_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !open_over);
 
   assign cleared  = fallen | serving;
   assign cleared_twice = fallen_twice | (fallen & serving);
@@ -399,17 +433,15 @@ module egress
   end
 
   // Find late packets
-  // A free decision has no due in the queue, so a stream's undecided dues
-  // are those of the last two boundaries. A stream with more jobs counted
-  // than that holds the packet of a due served with a null packet, or one
-  // that an egress reset left, and sends its oldest staged packet in the
-  // free slot, so its later packets keep their own dues. A stream that owes
-  // keeps its staged packets for its next dues, whose own packets it drops.
+  // A stream with more jobs counted than open dues holds the packet of a due
+  // served with a null packet, or one that an egress reset left. It sends
+  // its oldest staged packet in a free slot, or at its next due. A stream
+  // that owes keeps its staged packets for its next dues, whose own packets
+  // it drops.
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      open_dues[stream] = {1'b0, waiting_q[0][stream]} + {1'b0, waiting_q[1][stream]};
-      late[stream] = st_ready[stream] & (job_count_q[stream] > {4'd0, open_dues[stream]})
-                   & ~owed_streams[stream] & rate_set_q[stream];
+      ahead[stream] = (job_count_q[stream] > {1'b0, open_q[stream]}) & ~owed_streams[stream];
+      late[stream]  = st_ready[stream] & ahead[stream] & rate_set_q[stream];
     end
   end
 
@@ -508,34 +540,70 @@ module egress
   // A stream's count rises for each job issued and falls for each packet
   // sent or dropped, so it counts the jobs whose packets are still to come,
   // owed ones included, and an egress reset keeps it. A job whose packet a
-  // packetizer reset lost is issued again by the core unless it was
-  // released. The core forgets its jobs in its own reset, so the counts
-  // restart with it.
+  // packetizer reset loses is issued again by the core unless it was
+  // released, so the count drops the released jobs whose packets are not
+  // yet sent or dropped when that reset begins, and those released during
+  // it. The core forgets its jobs in its own reset, so the counts restart
+  // with it.
   // The reset is registered first because it arrives 1.25 ns before the edge.
   always_ff @(posedge clk) begin
     core_reset_q <= core_in_reset;
   end
 
+  // Released jobs not yet sent or dropped
+  // A packet dropped at its first beat can be dropped before its job's
+  // release is reported, so the count is signed. A packet that a core reset
+  // left staged is sent or dropped with no job counted, and changes neither
+  // count.
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      issued[stream]  = issued_valid & issued_streams[stream];
-      sent[stream]    = decide & sending & (send_stream == 4'(stream));
-      job_next[stream] = {1'b0, job_count_q[stream]} + {6'd0, issued[stream]}
-                       - {6'd0, sent[stream]} - {6'd0, job_drop[stream]};
+      issued[stream]   = issued_valid & issued_streams[stream];
+      sent[stream]     = decide & sending & (send_stream == 4'(stream));
+      released[stream] = released_valid & (released_stream == 4'(stream));
+      unsent_next[stream] = {unsent_q[stream][3], unsent_q[stream]} + {4'd0, released[stream]}
+                          - {4'd0, sent[stream]} - {4'd0, job_drop[stream]};
+      if (pkt_in_reset) begin
+        job_less[stream] = {{3{unsent_q[stream][3]}}, unsent_q[stream]} + {6'd0, released[stream]};
+      end else begin
+        job_less[stream] = {6'd0, sent[stream]} + {6'd0, job_drop[stream]};
+      end
+      job_next[stream] = {1'b0, job_count_q[stream]} + {6'd0, issued[stream]} - job_less[stream];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      if (core_reset_q || pkt_in_reset) begin
+        unsent_q[stream] <= 4'd0;
+      end else if (!job_next[stream][6]) begin
+        unsent_q[stream] <= unsent_next[stream][3:0];
+      end
+    end
+  end
+
+  // Stop the counts at 0 and 63
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       if (core_reset_q) begin
         job_count_q[stream] <= 6'd0;
       end else if (job_next[stream][6]) begin
-        job_count_q[stream] <= (job_count_q[stream] == JOB_COUNT_LIMIT) ? JOB_COUNT_LIMIT : 6'd0;
+        job_count_q[stream] <= job_next[stream][5] ? 6'd0 : JOB_COUNT_LIMIT;
       end else begin
         job_count_q[stream] <= job_next[stream][5:0];
       end
     end
   end
+
+  logic unsent_over;
+
+  always_comb begin
+    unsent_over = 1'b0;
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      unsent_over = unsent_over | ($signed(unsent_q[stream]) < -4'sd7) | ($signed(unsent_q[stream]) > 4'sd6);
+    end
+  end
+
+  unsent_range: assert property (@(posedge clk) disable iff (core_reset_q !== 1'b0) !unsent_over);
 
   // Underruns
   always_ff @(posedge clk) begin

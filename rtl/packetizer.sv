@@ -329,6 +329,7 @@ module packetizer
   always_ff @(posedge clk) begin
     if (last_read_q) begin
       rel_q.program_number <= job_q.program_number;
+      rel_q.stream         <= job_q.stream;
       rel_q.words          <= release_words_q;
       rel_q.start          <= job_q.start;
       rel_q.au_left        <= au_left_q;

@@ -15,6 +15,8 @@ module scheduler
   input  logic [15:0]  due_streams,
   output logic         issued_valid,
   output logic [15:0]  issued_streams,
+  output logic         released_valid,
+  output logic [3:0]   released_stream,
   input  logic         seg_valid,
   input  segment_t     seg,
   input  logic         rel_valid,
@@ -741,10 +743,51 @@ module scheduler
   assign issued_valid   = issued_valid_q;
   assign issued_streams = issued_streams_q;
 
+  // Released jobs
+  // The egress takes a job off its stream's count when a packetizer reset
+  // loses its packet after the release, since the core does not issue it
+  // again. Releases come at most once in two clk_pkt cycles, so one report
+  // a clk_eg cycle is enough.
+  logic       job_released;
+  logic       released_pending_q;
+  logic [3:0] released_pending_stream_q;
+  logic       released_valid_q;
+  logic [3:0] released_stream_q;
+
+  assign job_released = pkt_first && rel_valid && !rst;
+
+  always_ff @(posedge clk) begin
+    if (rst || eg_last) begin
+      released_pending_q <= 1'b0;
+    end else if (job_released) begin
+      released_pending_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_released) begin
+      released_pending_stream_q <= rel.stream;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eg_last) begin
+      released_valid_q  <= released_pending_q && !rst;
+      released_stream_q <= released_pending_stream_q;
+    end
+  end
+
+  assign released_valid  = released_valid_q;
+  assign released_stream = released_stream_q;
+
   // Checks
 
   // Launch registers toward clk_eg change only at its edges
   assert property (@(posedge clk) !eg_last |=> $stable(issued_valid_q) && $stable(issued_streams_q));
+  assert property (@(posedge clk) !eg_last |=> $stable(released_valid_q) && $stable(released_stream_q));
+
+  // A release never finds an earlier one still waiting for its report
+  assert property (@(posedge clk) job_released |-> !eg_last && !released_pending_q);
 
   // A slot's dues are served before the slot after next arrives
   assert property (@(posedge clk) disable iff (rst || eg_in_reset)

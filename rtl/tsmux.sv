@@ -84,6 +84,8 @@ module tsmux
   logic [15:0] due_streams;
   logic        issued_valid;
   logic [15:0] issued_streams;
+  logic        released_valid;
+  logic [3:0]  released_stream;
 
   // Context port
   logic         ctx_req;
@@ -237,6 +239,8 @@ module tsmux
     .due_streams    (due_streams),
     .issued_valid   (issued_valid),
     .issued_streams (issued_streams),
+    .released_valid (released_valid),
+    .released_stream (released_stream),
     .seg_valid      (seg_valid),
     .seg            (seg),
     .rel_valid      (rel_valid),
@@ -378,6 +382,8 @@ module tsmux
     .due_streams    (due_streams),
     .issued_valid   (issued_valid),
     .issued_streams (issued_streams),
+    .released_valid (released_valid),
+    .released_stream (released_stream),
     .rate_valid     (rate_valid),
     .rate_stream    (rate_stream),
     .rate_value     (rate_value),

@@ -41,7 +41,7 @@ package tsmux_pkg;
   localparam logic [7:0] OP_IDENTITY   = 8'h07;
 
   // Identity word
-  localparam logic [7:0] MAJOR_REVISION = 8'h04;
+  localparam logic [7:0] MAJOR_REVISION = 8'h05;
 
   // Reply status bits
   localparam int ST_BAD_OPCODE = 0;
@@ -83,6 +83,7 @@ package tsmux_pkg;
   // Release from the packetizer to the core
   typedef struct packed {
     logic [5:0]  program_number;
+    logic [3:0]  stream;
     logic [3:0]  words;
     logic        start;
     logic [23:0] au_left;

@@ -84,7 +84,7 @@ set slvt_share_limit 0.28
 
 # Floorplan
 set start_utilization 0.56
-set core_margin 1.08
+set core_margin 0.81
 set macro_halo 1.0
 set ring_channel_min 16.5
 set staging_channel 16.5

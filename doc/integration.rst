@@ -28,7 +28,7 @@ pin sides and constraints, so a chip takes one set or the other.
        on datatype 2 of its metal layer.
    * - Abstract
      - ``tsmux.lef``
-     - A ``CLASS BLOCK`` macro of 209.358 x 208.17 um (215.136 x 214.11 um
+     - A ``CLASS BLOCK`` macro of 208.872 x 208.71 um (214.758 x 214.65 um
        for the derivative) with the signal pins,
        the ``VDD`` and ``VSS`` mesh, and a blockage over the whole outline on
        M1 to M9
@@ -175,23 +175,43 @@ taken effect, so write it again after the reset.
 Earlier revisions
 -----------------
 
-Release 1.7 is major revision 4, metal revision 0, of both configurations,
+Release 1.8 is major revision 5, metal revision 0, of both configurations,
 laid out anew from its RTL. The ``IDENTITY`` reply gives the major revision
 in data bits ``[15:8]`` and the metal revision in bits ``[19:16]``. Chips of
-major revision 3 (release 1.6) and 2 (release 1.5) read metal revision 0,
-and those of major revision 1 read metal revision 1 (release 1.4) or 0
-(release 1.3). They differ from major revision 4 in the cases below. No
-software measure against them has been checked, so the table gives only
-what you will see.
+major revision 4 (release 1.7), 3 (release 1.6) and 2 (release 1.5) read
+metal revision 0, and those of major revision 1 read metal revision 1
+(release 1.4) or 0 (release 1.3). They differ from major revision 5 in the
+cases below. No software measure against them has been checked, so the
+table gives only what you will see.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 21 21 21 21
 
    * - Case
+     - Major revision 4
      - Major revision 3
      - Major revision 2
      - Major revision 1
+   * - A stream that a reset leaves late while the rates sum close to the
+       link and other streams are late too
+     - The late stream's packets leave only in free slots, the lowest late
+       stream first. Its next packets wait in the packet writer for a
+       staging buffer, so dues of other streams behind them get null
+       packets with data waiting, and at a high load the stream can stay
+       late for as long as the load lasts.
+     - Not simulated
+     - Not simulated
+     - Not simulated
+   * - A job whose packet ``rst_pkt_n`` loses after the packetizer
+       released it
+     - The job stays counted until ``rst_core_n``, so its stream takes
+       itself as late. It sends the packet staged for its next due in a
+       free slot ahead of that due, which then gets a null packet, and
+       later null packets of the stream count as underruns.
+     - Not simulated
+     - Not simulated
+     - Not simulated
    * - A stream whose due a reset served with a null packet or cleared
        while a job of the stream that it does not owe was on its way
      - The job's packet leaves at the stream's next due, and the stream
@@ -200,12 +220,14 @@ what you will see.
        streams that fall behind them get null packets with data waiting,
        and those streams stay a due late too. Set to rate 0, such a stream
        can lose more packets than the reset table gives.
+     - As major revision 5, besides the first case above
      - Not simulated
      - Not simulated
    * - A stream at a rate above 0 with more jobs than its two staging
        buffers hold, whose dues ``rst_eg_n`` cleared or ``rst_pkt_n``
        served with null packets
-     - As major revision 4, besides the case above
+     - As major revision 5, besides the first case above
+     - As major revision 5, besides the cases above
      - The next job of that stream holds the packetizer, and the other
        streams' dues get null packets, until the stream's next due, which
        is up to 65,536 slots away at a rate of 1. In the 63 slots after
@@ -214,19 +236,22 @@ what you will see.
      - As major revision 2, and in the 63 slots after ``rst_pkt_n`` too
    * - The same with the stream left at rate 0 by ``rst_eg_n``, or set to
        0 while ``rst_pkt_n`` is low
-     - As major revision 4, besides the case above
-     - As major revision 4: the packets are dropped
+     - As major revision 5
+     - As major revision 5, besides the cases above
+     - As major revision 5: the packets are dropped
      - The next job of that stream holds the packetizer, and the other
        streams' dues get null packets, until the stream has a rate again
    * - ``rst_core_n`` while the packetizer holds a job
-     - As major revision 4
-     - As major revision 4
+     - As major revision 5
+     - As major revision 5
+     - As major revision 5
      - The packetizer finishes the job, and the packet can carry bytes of
        the program's next access unit from a ring word boundary on, once
        the sender writes new segments.
    * - A new time base with several PCR programs
-     - As major revision 4
-     - As major revision 4
+     - As major revision 5
+     - As major revision 5
+     - As major revision 5
      - Only the first PCR packet of the block carries the discontinuity
        bit, and an egress reset can lose that packet, so the other
        programs' first PCRs on the new base have the bit clear.

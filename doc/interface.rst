@@ -209,7 +209,10 @@ What a reset of one domain alone does:
        built, and at most N more, the last of them no later than the packet
        of its (N + 3)-th due counted from the first one served during the
        reset. A packet that the reset makes late for its due is kept and
-       leaves in a free slot (`Streams and slots`_). PCRs are left out until
+       leaves at the stream's next due or in an earlier free slot
+       (`Streams and slots`_). Jobs that the packetizer released before
+       the reset and whose packets had not left are no longer counted as
+       jobs of their streams, so they make no stream late. PCRs are left out until
        ``STC_OFFSET`` is written again.
    * - ``rst_eg_n``
      - Clears the egress, including the stream rates, so no stream falls due
@@ -513,16 +516,16 @@ context access.
    * - ``[7]``
      - 0
    * - ``[15:8]``
-     - Major revision of the RTL, 0x04 (0x03 in release 1.6, 0x02 in
-       release 1.5, 0x01 in releases 1.3 to 1.4.1)
+     - Major revision of the RTL, 0x05 (0x04 in release 1.7, 0x03 in
+       release 1.6, 0x02 in release 1.5, 0x01 in releases 1.3 to 1.4.1)
    * - ``[19:16]``
      - Metal revision, 0. A metal-only change of the layout sets it, as the
        specification describes under Metal revision.
    * - ``[63:20]``
      - 0
 
-This page describes major revision 4, metal revision 0. A chip that reads
-major revision 3, 2 or 1 differs in the cases that the integration notes give
+This page describes major revision 5, metal revision 0. A chip that reads
+major revision 4, 3, 2 or 1 differs in the cases that the integration notes give
 under Earlier revisions.
 
 Egress
@@ -553,21 +556,24 @@ fall due in the same slot. A stream's due is served with its oldest staged
 packet if one is ready, and with a null packet otherwise. A null packet
 counts as an underrun when the scheduler had issued a job for that stream
 whose packet has not yet been sent or dropped. A job whose packet a reset of
-clk_pkt loses after the packetizer released it still counts, so later null
-packets of its stream count as underruns until ``rst_core_n``. A reply
+clk_pkt loses after the packetizer released it no longer counts from the
+start of that reset. A reply
 leaves only in a slot in which no due is served. Since the rates sum to at
 most 65,408/65,536, at least one slot in 512 is free.
 
 A packet that is late for its due, because it was not yet staged when the
-due was served, is kept and leaves in a free slot, one in which no due is
-served and no reply leaves. At the decision for a free slot the egress
-looks for a stream that has a packet staged and more jobs counted than dues
-of the last two boundaries, which are the only dues not yet decided when
-no due waits, and sends that stream's oldest staged packet, the lowest
-stream first. So a late stream gets back to its own dues, losing nothing,
-whether or not its programs keep up with its rate, and also when its rate
-is then set to 0. A stream that owes packets, or whose rate has not been
-written since ``rst_eg_n``, sends nothing in free slots.
+due was served, is kept. A stream with more jobs counted than dues fallen
+and not yet served is late, unless it owes packets. The scheduler picks no
+job for a due that falls while its stream is late, and that due is served
+with the stream's oldest staged packet, the late one. A late packet can
+also leave earlier in a free slot, one in which no due is served and no
+reply leaves: at the decision for a free slot the egress sends the oldest
+staged packet of the lowest late stream whose rate has been written since
+``rst_eg_n``. So a late stream gets back to its own dues at its next due,
+losing nothing, however few slots are free, whether or not its programs
+keep up with its rate, and also when its rate is then set to 0. A stream
+that is late never has more than one packet for each open due on its way,
+so its packets do not hold the jobs of other streams.
 
 A packet waits for a full staging buffer while its stream has a due that
 has fallen and not yet been served, a packet on its way out, or a staged
@@ -599,10 +605,10 @@ which its stream was sent.
 Transport packets
 ~~~~~~~~~~~~~~~~~
 
-For each due stream the scheduler picks the most urgent eligible program
-that the stream carries. A program is eligible when it is enabled, its ring
-holds a full payload or the end of an access unit, and its buckets have room
-for the packet (``T-STD buckets`` in the specification). The packet is built
+For each due stream that is not late the scheduler picks the most urgent
+eligible program that the stream carries. A program is eligible when it is
+enabled, its ring holds a full payload or the end of an access unit, and its
+buckets have room for the packet (``T-STD buckets`` in the specification). The packet is built
 as follows.
 
 .. list-table::

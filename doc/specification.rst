@@ -203,7 +203,8 @@ Where the table gives two times, the second is that of the 900 MHz grade.
    * - Configuration (system time offset), clk_core to clk_pkt
      - multicycle 2
      - Launch registers load only in ``pkt_last`` cycles
-   * - Issued streams, stream rates, replies, clk_core to clk_eg
+   * - Issued streams, released jobs, stream rates, replies, clk_core to
+       clk_eg
      - multicycle 4
      - Launch registers load only in ``eg_last`` cycles
    * - Releases, job accept, reset state, clk_pkt to clk_core
@@ -645,6 +646,10 @@ output open. In a base layout every bit is 0.
      - 1.7
      - The base layout of both configurations, major revision 4, laid out
        anew from its RTL
+   * - 0
+     - 1.8
+     - The base layout of both configurations, major revision 5, laid out
+       anew from its RTL
 
 Both configurations are laid out from the RTL by the flow, and a new
 layout takes its revision bits from ``metal_revision`` as synthesized. The
@@ -739,7 +744,10 @@ read can hold the next access unit once ingress writes again.
 
 The packetizer releases a job after its last ring read, so a packet that
 was released but not yet staged is lost in a reset of clk_pkt and shows as a
-continuity counter gap.
+continuity counter gap. The scheduler takes each release, start or
+continuation, in a ``pkt_first`` cycle and reports its stream to the egress
+at the next ``eg_last`` load, beside the issued streams. Releases come at
+most once in two clk_pkt cycles, so one report a clk_eg cycle is enough.
 
 If both staging buffers of the job's stream are full, the packetizer waits
 while a due of the stream is left for the packet. If none is left, it
@@ -769,12 +777,17 @@ next slot carries: the head due if it is at least 3 slots old, with its
 stream's packet if staging reports it ready and a null packet if not, else a
 reply if one is offered, else the oldest staged packet of the lowest stream
 that is late, else nothing. It counts a job for each stream from the
-scheduler's issued streams and one less for each packet sent or dropped. A
-stream is late when staging reports a packet ready, its job count exceeds
-its dues in the last two boundaries, it owes nothing and its rate has been
-written since the egress reset. The waiting flag of a stream to staging is
-the OR of its undecided dues, its decided packet and, once its rate has been
-written, its ready flag.
+scheduler's issued streams and one less for each packet sent or dropped, and
+keeps each stream's open dues, those fallen and not yet served, in a count
+of 5 bits that rises on the carry and falls when the due is taken in cycle
+7. A stream is ahead when its job count exceeds its open dues and it owes
+nothing, so it holds the packet of a due already served. The carries go to
+the scheduler without the streams that are ahead at the boundary, so the
+scheduler picks no job for such a due and the staged late packet serves it.
+A stream is late when it is ahead, staging reports a packet ready and its
+rate has been written since the egress reset. The waiting flag of a stream
+to staging is the OR of its open dues, its decided packet and, once its
+rate has been written, its ready flag.
 
 Read and departure timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -826,9 +839,8 @@ not been decided, in the two waiting stages, in the queue or in cycle 8 of
 the slot in which it is served, or while a packet of it is decided and not
 yet read: from cycle 9 to the end of that slot, and in cycles 0 to 8 of the
 packet's own slot, whose sixth read empties the buffer. The egress finds
-whether one, or two or more, dues of a stream are waiting from the masks of
-the stages and queue entries, because an entry is 0 once its last due is
-served and an egress reset clears every entry.
+whether one, or two or more, dues of a stream are waiting from its open-due
+count, which an egress reset clears.
 
 Each stream has a four-bit count of owed packets, which stops at 15. In
 the first cycle of an egress reset, while the dues are still there, a
@@ -855,8 +867,11 @@ stream that has fallen is served and read, or a free slot sends a staged
 packet of its stream, and never for a due that has not yet fallen, which
 would hold the packetizer, and the jobs of every other stream behind it,
 for up to 65,536 slots at a rate of 1. A packet that is late for its due is
-written as usual and leaves in a free slot, since its job keeps the
-stream's job count above its undecided dues.
+written as usual and leaves at the stream's next due or in an earlier free
+slot, since its job keeps the stream's job count above its open dues. The
+stream gets no new job for that next due, so at most one packet of it is
+written for each open due and the late packet never waits for a buffer in
+front of other streams' jobs.
 
 A stream is ready at the decision when the last beat of its oldest unsent
 packet was written before that edge. Staging clears a buffer's full bit and
@@ -878,6 +893,20 @@ reset keeps it. The counts are held at 0 while
 clk_core is in reset, because the core forgets its jobs then. An underrun
 is counted when a null packet is decided for a stream whose count is above
 0.
+
+Each stream also keeps a signed count of 4 bits of released jobs whose
+packets are not yet sent or dropped. It rises for each release that the
+scheduler reports and falls for each packet sent or dropped. It can be
+below 0, because a packet dropped at beat 0 is dropped before its release is
+reported. In the first cycle of a reset of clk_pkt the job count falls by
+this count, and for the rest of the reset by each release reported, while
+the count is held at 0. No packet is sent or dropped during that reset. The released jobs' packets are lost
+with staging, and the core does not issue them again, so the job count then
+holds only the jobs that the core offers again. A packet sent or dropped
+while the job count is 0, one that a core reset left in staging, changes
+neither count. Assertions check that the open-due count stays within 18,
+the queue's 16 entries and the two waiting stages, and that the released
+count stays within -7 to 6.
 
 A reply decided in cycle 8 leaves in cycle 0 of the next slot, and
 ``reply_taken`` is high in that cycle. If the offer has gone by then, the
@@ -1055,9 +1084,10 @@ global route cut the first-pass overflow from 13,183 to 7,621 tracks. The
 outline at the first synthesis came to 206.4 x 206.6 um of core (42,641
 um2). A netlist that has grown since then is held to the die goal of
 43,600 um2: the floorplan cuts the core to whole rows under it, trying the
-square's width and up to 20 sites less, and keeps the largest core. In
-release 1.7 the 24,119 um2 of cells and SRAMs give a core of 206.712 x
-206.550 um (56.49%).
+square's width and up to 20 sites less, and keeps the largest core. The
+core stands three rows (0.81 um) inside the die on every side. In release
+1.8 the 24,222 um2 of cells and SRAMs give a core of 207.252 x 207.090 um
+(56.43%) and a die of 208.872 x 208.710 um (43,594 um2).
 
 .. list-table:: Pins
    :header-rows: 1
@@ -1251,7 +1281,7 @@ uses and its function.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0909059, major revision 4, from which both
+The RTL is frozen at commit d015c85, major revision 5, from which both
 configurations are laid out. A change to anything under ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in the
 run records. The ``IDENTITY`` command has a code of its own because fields
@@ -1324,9 +1354,9 @@ context and ring SRAMs with every row in use. The clk_pkt and clk_eg units, conf
 flops as at 48. The pick loop keeps its three-cycle frame at any count.
 
 The outline is the 56% rectangle of the 64-program netlist, cut to the die
-goal of 46,100 um2 in the same way as the block's: in release 1.7, 9,868
-um2 of cells and the same 15,601 um2 of SRAMs give a core of 212.598 x
-212.490 um (56.38%) and a die of 214.758 x 214.650 um (46,098 um2). The floorplan is the
+goal of 46,100 um2 in the same way as the block's: in release 1.8, 9,994
+um2 of cells and the same 15,601 um2 of SRAMs give a core of 213.138 x
+213.030 um (56.37%) and a die of 214.758 x 214.650 um (46,098 um2). The floorplan is the
 block's, found by the same queries: the ring row along the north edge, the
 staging and context SRAMs along the south, ingress pins west, egress east
 and clocks south. runs/derivative.rst gives where the units were placed and

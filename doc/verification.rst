@@ -127,13 +127,11 @@ derivative's ``signoff-21``, over the budget, which slows the mutant and
 gate-level checks but fails none. With the cases of release 1.6 they
 took 52 s in the block and 66 s in the derivative (partial bench runs of
 commit 64103cb).
-The times of ``full_load``, ``pcr`` and ``pkt_resets`` include their last
-cases and come from a build of the same kind on a busy machine, where the
-twelve runs took 50 s together; that of ``review_ring``, with its
-slowed-stream cases, comes from a bench check of the block beside the
-derivative's, where they took 43 s. The 120 packetizer
-resets of ``pkt_resets`` take 4 s of that run. The cases of owed packets
-at the end of ``pkt_resets`` and ``review_ring`` add 31 us and 104 us of
+The times of ``full_load`` and ``pcr`` include their last cases and come
+from a build of the same kind on a busy machine, where the twelve runs took
+50 s together. In that build the 120 packetizer resets of ``pkt_resets``
+take 4 s. The cases of owed packets in ``pkt_resets`` and ``review_ring``
+add 31 us and 104 us of
 simulated time. Run one at a time from the sign-off command's build, the
 two runs took 4.6 s and 3.8 s in the block against 3.5 s and 2.5 s
 without those cases, and 5.2 s and 5.6 s in the derivative against 5.5 s
@@ -145,6 +143,20 @@ of simulated time in the block, and 12 us and 17 us in the derivative.
 With them the twelve runs took 33 s in the block and 50 s in the
 derivative, against 44 s and 53 s in the sign-off run's function checks of
 RTL commit 0042923 without them.
+
+The times of ``pkt_resets`` and ``review_ring`` include the cases of dues
+beside late streams and come from the four-state simulator of ``tools/``, not
+from the Verilator build, so they do not compare with the other rows. Each
+run was built as ``make bench-late-dues-case`` builds the bench, at 48
+programs, and run on one simulator thread, one run at a time, on a machine
+with a load average of about 13 on 15 cores. Each wall time is the median of
+four runs (6.5 to 7.3 s and 6.3 to 6.6 s) and includes the simulator's build,
+which takes about 0.3 s. The packetizer case at the end of ``pkt_resets``
+adds 280 us of simulated time, and the egress case at the end of
+``review_ring`` adds 49 us. Without them ``pkt_resets`` took 383 us and 4.4 s
+and ``review_ring`` 597 us and 5.8 s, in two runs each of the same kind.
+Alone, ``late_dues`` simulates 329 us in 3.8 s. The sign-off command's build
+was not timed with these cases.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +268,21 @@ RTL commit 0042923 without them.
        slots after the slow streams fell due. The slow streams had nothing
        due, staged or owed in the reset, and must serve their next two
        dues with program packets, although the reset leaves stream 8 late.
-     - 357 us
-     - 4.6 s
+       Last, programs 0 to 9, enough for its rate, carry stream 12 at
+       40,000, and the other programs, in turn from stream 13, the fifteen
+       other streams at 1,000 (a rate sum of 55,000), with data always
+       waiting. After 700 slots come six ``rst_pkt_n`` of 8 slots, 3 slots
+       and then 3 to 12 slots, which start 1, 10, 2, 20, 0 and 14 slots
+       after a boundary of the streams at 1,000, each followed by 620
+       slots. Every departure from the rates on is judged against the dues
+       (see `Checks`_). A stream with N dues from the fall of ``rst_pkt_n``
+       to one slot after its rise may serve dues with null packets up to
+       the later of its (N + 3)-th due from the fall and 64 slots after the
+       rise. After that it may serve only as many as it served in the slots
+       before the first reset, scaled to 620 slots and rounded up. Each
+       reset is also held to its owed packets.
+     - 663 us
+     - 6.9 s
    * - ``review_ring``
      - Review finding R1: programs 0, 8, 16, 24, 32 and 40 all live in ring
        SRAM 0 and are the only traffic, at 8,192 each, so ingress writes meet
@@ -308,8 +333,28 @@ RTL commit 0042923 without them.
        stays at rate 0 with its staged packets. Streams 0 to 14 then start
        at 4,000, and over 150 slots they must serve every due with a
        program packet and lose no packet, since they owe none.
-     - 352 us
-     - 3.8 s
+       Last, every program on stream p mod 16 with data always waiting.
+       Stream 9 at 45,423 has fewer programs than its rate needs, stream 1
+       at 12,000 has enough, and the fourteen others run at 436 (a rate sum
+       of 63,527, so 3% of slots are free). The rates are written in one
+       packet, so the slow streams fall due together about every 150
+       slots. An ``rst_eg_n`` of 32 cycles falls as the packet of stream
+       0's second slow due starts on the port, about 300 slots after the
+       rates, and the sixteen rates are written again in one packet that
+       starts 13 clk_core cycles after the release. Every departure from the rates to
+       the reset, and from the release to 480 slots after the reply, is
+       judged against the dues (see `Checks`_). After the reset a stream
+       whose programs keep up may serve dues with null packets up to the
+       earlier of its N-th due after the release and 64 slots after the
+       release, where N is its rate times 19 over 65,536, plus one. After
+       that it may serve only as many as it served before the reset, scaled
+       to the length of the window and rounded up. Stream 9 has no such
+       limit. Every stream is held to its owed packets. This case and the
+       last case of ``pkt_resets`` also run alone as ``late_dues``
+       (``make bench-late-dues-case``, at 48 and 64 programs), which is not
+       in the bench lists.
+     - 646 us
+     - 6.4 s
    * - ``full_load``
      - The ingress bandwidth of the specification's port budgets. Programs
        0, 8 and 16 of ring SRAM 0 carry stream 0 alone at 65,408 with access
@@ -542,6 +587,24 @@ These hold in every run.
        resets on, the programs of stream 0 may show continuity gaps,
        because a packet of a stream with no open due left for it is
        dropped.
+   * - Dues and free slots
+     - In the cases of dues beside late streams, at the ends of
+       ``pkt_resets`` and ``review_ring``, the bench logs every departure
+       with its first port edge and sorts it into the slot of a due or a free
+       slot, by the due timing of `Scheduling checks`_. Every due must leave
+       in its own slot as a packet of its own stream, and no free slot may
+       carry a null packet. A program packet in a free slot must belong to a
+       stream that served an earlier due with a null packet and has not yet
+       sent a late packet for it. Up to a stream's first due after its rates
+       are written, a packet left in staging by an earlier case or by an
+       egress reset may also leave in a free slot, and each such packet
+       excuses one later null packet at a due. A stream whose programs keep
+       up with its rate, at 4,088/65,536 for each program, may serve dues
+       with null packets only as its case allows. The bench counts no stream
+       as late after an egress reset, because the reset turns late jobs into
+       owed ones, while the dues that a stream is late for carry over from
+       one packetizer reset to the next. Each case prints, for every stream,
+       its dues, its null packets at dues and its packets in free slots.
 
 The reset outcomes checked are those of the reset table of the interface
 document. After ``rst_core_n`` at most 3 packets of each old program leave,
@@ -699,10 +762,11 @@ number with which staging looks up the owed flag (103 in the block, 101 in
 the derivative), so that stream 13 reads the flag of stream 15. The bench
 missed both, because its owed-packet cases held a stream only to an upper
 bound on its losses, and no stream that owed stood beside a running stream
-that differs from it in bit 1 alone. The last cases of ``pkt_resets`` and
-``review_ring`` now catch them. With the first change stream 13 loses 2
-packets for its 4 dues of the packetizer reset, and with the second it
-sends 8 null packets in the 150 slots after the egress reset. Copies of the
+that differs from it in bit 1 alone. The cases of several dues in one
+packetizer reset and of a leftover beside new streams now catch them. With
+the first change stream 13 loses 2 packets for its 4 dues of the
+packetizer reset, and with the second it sends 8 null packets in the 150
+slots after the egress reset. Copies of the
 RTL with either change fail those runs in both configurations, and the RTL
 of that commit passes them.
 
@@ -755,12 +819,51 @@ reads them. Compared without that mask the miter finds a difference after 84
 cycles. The block's draw holds the same mutant under the same number, and
 there the sign-off command proves it equivalent itself.
 
+Limits of the due cases
+-----------------------
+
+The cases of dues beside late streams are the egress case at the end of
+``review_ring`` and the packetizer case at the end of ``pkt_resets``. Both
+fail on the RTL of release 1.7 at 48 and 64 programs and pass on the
+current RTL. You should read their results with these limits in mind.
+
+- The allowances are the bench's own choices, not the interface
+  document's. After an egress reset a stream's null packets at dues are
+  excused up to the earlier of its N-th due after the release and 64 slots
+  after it. After a packetizer reset they are excused up to the later of
+  its (N + 3)-th due from the fall and 64 slots after the rise. A stream
+  that served dues with null packets before the reset may serve as many
+  again after it, scaled to the length of the window and rounded up.
+- A stream with fewer programs than its rate needs, such as stream 9 of
+  the egress case, has no limit on its null packets at dues. For it the
+  bench judges only whether its dues leave in their own slots and what it
+  sends in free slots.
+- Every null packet at a due counts as a due that the stream is late for,
+  also where the reset lost that packet and it never leaves. After a reset
+  a stream can therefore send that many packets in free slots ahead of
+  their dues before the rule for program packets in free slots fails it.
+- That rule fails neither case on the RTL of release 1.7. At the port, a
+  stream that sends its next packet in a free slot and then serves that
+  due with a null packet looks like a stream that is late, so the
+  packetizer case fails on the null packets at dues instead.
+- The packetizer case depends on the phase at which each reset starts, so
+  each reset is placed 1, 10, 2, 20, 0 and 14 slots after a boundary of the
+  streams at 1,000. Some of these resets come while the packetizer builds
+  the packets of the streams at 1,000, and others while it builds only
+  those of stream 12. On the RTL of release 1.7, three other sets of starts
+  still failed stream 12, from the first, second or fourth reset on, but
+  no stream at 1,000.
+- On the RTL of release 1.7, only stream 0 of the fifteen streams at 1,000
+  fails the packetizer case, at 48 and 64 programs, with packets in free
+  slots and null packets at its dues. The other fourteen serve no due with
+  a null packet beyond their allowances.
+
 What is not checked
 -------------------
 
-- Due timing outside the first phase of ``schedule``. Elsewhere streams are
-  checked by their count of packets over whole periods, and replies by the
-  packets that still fit.
+- Due timing outside the first phase of ``schedule`` and the cases of dues
+  beside late streams. Elsewhere streams are checked by their count of
+  packets over whole periods, and replies by the packets that still fit.
 - Which program of a stream is picked, outside the pick order phase of
   ``schedule``. Other runs check only the bucket bound.
 - Scan shift and the ``shift`` mode, which other scripts cover. In the RTL,

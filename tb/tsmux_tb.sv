@@ -1766,6 +1766,7 @@ module tsmux_tb;
     kept_rates();
     rates_during_egress_reset();
     misaligned_at_core_reset();
+    core_reset_leftovers();
   endtask
 
   // With +sweeps=N the sweep repeats, each time with the draws of the next seed
@@ -3732,6 +3733,145 @@ module tsmux_tb;
     departure_log_on = 1'b0;
   endtask
 
+  //--------------------------------------------------------------------------
+  // Staged packets left by core resets
+
+  // Sixteen streams at one rate fall due at one boundary. The packetizer
+  // builds their packets a little faster than one a slot, and the egress
+  // serves them one a slot from three slots after the boundary, so one to
+  // four streams hold a staged packet at any time. A core reset leaves
+  // those packets, and they leave at their dues while the streams' job
+  // counts are 0. The resets start these many half slots after a boundary,
+  // so that over the eight every stream has one. Streams 0, 1 and 2 need a
+  // reset each, since each is staged only shortly before the stream below
+  // it leaves.
+  localparam int CORE_LEFTOVER_RATE = 3072;
+  localparam int CORE_LEFTOVER_HALVES [8] = '{3, 5, 7, 11, 15, 19, 23, 27};
+
+  // Slots after a boundary by which its dues have all left, half slots
+  // after a boundary to the packetizer reset, and slots judged after it
+  localparam int CORE_LEFTOVER_CLEAR      = 20;
+  localparam int CORE_LEFTOVER_PKT_HALVES = 39;
+  localparam int CORE_LEFTOVER_JUDGE      = 112;
+
+  // First boundary after an edge, from the dues of stream 0
+  function automatic longint due_boundary_after(longint from);
+    longint edges[$];
+    int streams[$];
+    longint boundaries[$];
+    due_edges(from + 100 * SLOT_EDGES, edges, streams, boundaries);
+    foreach (edges[i]) begin
+      if (streams[i] == 0 && boundaries[i] > from) begin
+        return boundaries[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // Each core reset is followed, once the programs are written again, by a
+  // packetizer reset of one slot in a boundary's free slots, when no stream
+  // has a packet staged, being built or released. A staged packet sent with
+  // a job count of 0 must leave the count of released jobs as it is, since
+  // the packetizer reset takes that count off the job count. Every stream's
+  // dues after the reset's losses must then carry program packets, as its
+  // programs keep up.
+  task automatic core_reset_leftovers();
+    int rates[STREAMS];
+    int streams[$];
+    int null_limit[STREAMS];
+    int behind[STREAMS];
+    bit left[STREAMS];
+    bit covered[STREAMS];
+    longint boundary;
+    longint rise_edge;
+    longint fall_edge;
+    real fall_ns;
+    real rise_ns;
+    string what;
+    string text;
+    foreach (rates[s]) begin
+      rates[s] = CORE_LEFTOVER_RATE;
+      streams.push_back(s);
+      covered[s] = 1'b0;
+    end
+    note($sformatf("16 streams at %0d falling due together, %0d core resets that leave staged packets, each followed by a packetizer reset",
+                   CORE_LEFTOVER_RATE, $size(CORE_LEFTOVER_HALVES)));
+
+    // Log from the rates on
+    foreach (due_rate[s]) begin
+      due_rate[s] = rates[s];
+    end
+    departure_log_edge.delete();
+    departure_log_stream.delete();
+    departure_log_null.delete();
+    departure_log_on = 1'b1;
+    aligned_rates(rates);
+    saturated_streams(streams);
+    foreach (null_limit[s]) begin
+      null_limit[s] = (stream_programs(s) * PROGRAM_RATE < rates[s]) ? -1 : 0;
+    end
+    boundary = due_boundary_after(due_boundary_after(core_cycle));
+
+    for (int k = 0; k < $size(CORE_LEFTOVER_HALVES); k++) begin
+      what = $sformatf("core reset leftovers, reset %0d", k + 1);
+
+      // Core reset
+      wait_config_idle();
+      to_edge(boundary + CORE_LEFTOVER_HALVES[k] * SLOT_EDGES / 2);
+      rst_core_n = 1'b0;
+      retire_boards();
+      #(8 * period_ns);
+      rst_core_n = 1'b1;
+      rise_edge = core_cycle;
+
+      // List the program packets that left a slot or more after the reset
+      to_edge(boundary + CORE_LEFTOVER_CLEAR * SLOT_EDGES);
+      foreach (left[s]) begin
+        left[s] = 1'b0;
+      end
+      foreach (departure_log_edge[i]) begin
+        if (departure_log_edge[i] >= rise_edge + SLOT_EDGES && !departure_log_null[i]) begin
+          left[departure_log_stream[i]] = 1'b1;
+        end
+      end
+      text = "";
+      foreach (left[s]) begin
+        if (left[s]) begin
+          text = {text, (text == "") ? "" : ", ", $sformatf("%0d", s)};
+          covered[s] = 1'b1;
+        end
+      end
+      note($sformatf("%s: core reset of 8 cycles %0d.5 slots after a boundary, staged packets of streams %s left a slot or more after it",
+                     what, CORE_LEFTOVER_HALVES[k] / 2, (text == "") ? "none" : text));
+
+      // Programs again, then a packetizer reset once the next boundary's
+      // packets have left
+      saturated_streams(streams);
+      boundary = due_boundary_after(core_cycle);
+      to_edge(boundary + CORE_LEFTOVER_PKT_HALVES * SLOT_EDGES / 2);
+      loss_count_start();
+      pkt_reset_slots(1, 1, fall_ns, rise_ns);
+      rise_edge = core_cycle;
+      fall_edge = rise_edge - SLOT_EDGES;
+      wait_ns(real'(CORE_LEFTOVER_JUDGE) * slot_ns);
+      foreach (behind[s]) begin
+        behind[s] = 0;
+      end
+      lost_job_window(what, fall_edge, rise_edge, core_cycle - SLOT_EDGES, null_limit, behind);
+      clear_gap_allowances();
+      boundary = due_boundary_after(core_cycle);
+    end
+    departure_log_on = 1'b0;
+
+    // Every stream must have sent a staged packet after some core reset
+    foreach (covered[s]) begin
+      if (!covered[s]) begin
+        fail($sformatf("core reset leftovers: stream %0d sent no staged packet a slot or more after any of the %0d core resets",
+                       s, $size(CORE_LEFTOVER_HALVES)));
+      end
+    end
+  endtask
+
   // Ingress bandwidth that the ring reads leave at full egress load
   task automatic ring_bandwidth();
     int sharing;
@@ -5427,7 +5567,7 @@ module tsmux_tb;
     case (test)
       "workload":      watchdog_ns = 250000.0;
       "pcr":           watchdog_ns = 300000.0;
-      "resets":        watchdog_ns = 400000.0;
+      "resets":        watchdog_ns = 600000.0;
       "reset_sweep":   watchdog_ns = 250000.0 * sweeps;
       "pkt_resets":    watchdog_ns = 1400000.0;
       "review_ring":   watchdog_ns = 900000.0;

@@ -119,14 +119,14 @@ table gives what each run adds. The wall times are those of the release run
 ``signoff-6``, each for one run of the sign-off command's Verilator build on
 one core. The twelve runs of ``design.json`` took 29.1 s together, against
 the sign-off command's budget of 40 s. The ``resets`` run has since gained
-the kept rates and the status sweep. Its time is from a later build of the
-same kind on a busier machine, where it took 3.3 s against 1.5 s for the
-run without those cases. With the cases of release 1.5 the twelve runs
-took 44 s in the block's release run ``signoff-20`` and 55 s in the
-derivative's ``signoff-21``, over the budget, which slows the mutant and
-gate-level checks but fails none. With the cases of release 1.6 they
-took 52 s in the block and 66 s in the derivative (partial bench runs of
-commit 64103cb).
+the kept rates and the status sweep, which took it from 1.5 s to 3.3 s in a
+later build of the same kind on a busier machine, and the case of staged
+packets left by core resets, whose time is given below. With the cases of
+release 1.5 the twelve runs took 44 s in the block's release run
+``signoff-20`` and 55 s in the derivative's ``signoff-21``, over the budget,
+which slows the mutant and gate-level checks but fails none. With the
+cases of release 1.6 they took 52 s in the block and 66 s in the
+derivative (partial bench runs of commit 64103cb).
 The times of ``full_load`` and ``pcr`` include their last cases and come
 from a build of the same kind on a busy machine, where the twelve runs took
 50 s together. In that build the 120 packetizer resets of ``pkt_resets``
@@ -155,8 +155,13 @@ which takes about 0.3 s. The packetizer case at the end of ``pkt_resets``
 adds 280 us of simulated time, and the egress case at the end of
 ``review_ring`` adds 49 us. Without them ``pkt_resets`` took 383 us and 4.4 s
 and ``review_ring`` 597 us and 5.8 s, in two runs each of the same kind.
-Alone, ``late_dues`` simulates 329 us in 3.8 s. The sign-off command's build
-was not timed with these cases.
+Alone, ``late_dues`` simulates 329 us in 3.8 s. The time of ``resets``
+includes its last case, the staged packets left by core resets, and was
+taken in the same way from four runs of each kind, at a load average of 11
+to 15. The case adds 114 us of simulated time at 48 programs, so the run
+simulates 292 us in 3.0 to 3.2 s against 177 us in 1.9 to 2.2 s without
+it. At 64 programs it adds 125 us, and the run takes 3.5 to 3.9 s against
+2.1 to 2.2 s. The sign-off command's build was not timed with these cases.
 
 .. list-table::
    :header-rows: 1
@@ -224,12 +229,34 @@ was not timed with these cases.
        0 in the first cycle after it must be accepted and 5,409 on stream 1
        rejected. Three egress resets 0, 16 and 32 cycles after a packet of 8
        ``RATE`` commands, after each of which no stream may send for 20
-       slots. Last, four core resets, each as the reply to 16 ``RATE``
+       slots. Then four core resets, each as the reply to 16 ``RATE``
        commands on idle streams leaves, the packet starting in each quarter
        of a slot in turn, so that some reset comes while rates are still on
        their way to the egress. Every stream must then send at its rate.
-     - 181 us
-     - 3.3 s
+       Last, staged packets left by core resets. Every program runs on
+       stream p mod 16 with units of 1,500 to 5,000 bytes always waiting,
+       and the sixteen streams run at 3,072 from one configuration packet,
+       so they fall due at the same boundary and the egress serves them one
+       a slot from three slots after it. Eight core resets of 8 cycles
+       start 1.5, 2.5, 3.5, 5.5, 7.5, 9.5, 11.5 and 13.5 slots after such a
+       boundary, while the packetizer has built packets of one to four
+       streams that have not yet left. These leave at their dues after the
+       reset, before any program is written again. The run prints the
+       streams whose staged packet left a slot or more after each reset,
+       and fails unless every stream has one after some reset. After each
+       reset every program is written again, and a ``rst_pkt_n`` of one
+       slot falls 19.5 slots after the next boundary, when no stream has a
+       packet staged or being built. Every departure from the fall to 112
+       slots after the rise is judged against the dues (see `Checks`_). A
+       stream may serve dues with null packets up to the later of its third
+       due from the fall and 64 slots after the rise, and none after that.
+       Copies of the RTL whose egress takes such a packet off its stream's
+       count of released jobs, although the job count stays at 0, fail
+       this case on that stream, for each of the 16 streams at 48 and 64
+       programs. The packetizer reset then leaves the stream one job too
+       many, and the stream serves every due with a null packet.
+     - 292 us
+     - 3.1 s
    * - ``reset_sweep``
      - ``rst_core_n``, ``rst_pkt_n`` and ``rst_eg_n`` at their minimum
        lengths, each asserted once in each of the four ``clk_core`` cycles
@@ -588,23 +615,24 @@ These hold in every run.
        because a packet of a stream with no open due left for it is
        dropped.
    * - Dues and free slots
-     - In the cases of dues beside late streams, at the ends of
-       ``pkt_resets`` and ``review_ring``, the bench logs every departure
-       with its first port edge and sorts it into the slot of a due or a free
-       slot, by the due timing of `Scheduling checks`_. Every due must leave
-       in its own slot as a packet of its own stream, and no free slot may
-       carry a null packet. A program packet in a free slot must belong to a
-       stream that served an earlier due with a null packet and has not yet
-       sent a late packet for it. Up to a stream's first due after its rates
-       are written, a packet left in staging by an earlier case or by an
-       egress reset may also leave in a free slot, and each such packet
-       excuses one later null packet at a due. A stream whose programs keep
-       up with its rate, at 4,088/65,536 for each program, may serve dues
-       with null packets only as its case allows. The bench counts no stream
-       as late after an egress reset, because the reset turns late jobs into
-       owed ones, while the dues that a stream is late for carry over from
-       one packetizer reset to the next. Each case prints, for every stream,
-       its dues, its null packets at dues and its packets in free slots.
+     - In the cases of dues beside late streams, at the ends of ``pkt_resets``
+       and ``review_ring``, and in the case of staged packets left by core
+       resets at the end of ``resets``, the bench logs every departure with its
+       first port edge and sorts it into the slot of a due or a free slot, by
+       the due timing of `Scheduling checks`_. Every due must leave in its own
+       slot as a packet of its own stream, and no free slot may carry a null
+       packet. A program packet in a free slot must belong to a stream that
+       served an earlier due with a null packet and has not yet sent a late
+       packet for it. Up to a stream's first due after its rates are written, a
+       packet left in staging by an earlier case or by an egress reset may also
+       leave in a free slot, and each such packet excuses one later null packet
+       at a due. A stream whose programs keep up with its rate, at 4,088/65,536
+       for each program, may serve dues with null packets only as its case
+       allows. The bench counts no stream as late after an egress reset,
+       because the reset turns late jobs into owed ones, while the dues that a
+       stream is late for carry over from one packetizer reset to the next.
+       Each case prints, for every stream, its dues, its null packets at dues
+       and its packets in free slots.
 
 The reset outcomes checked are those of the reset table of the interface
 document. After ``rst_core_n`` at most 3 packets of each old program leave,
@@ -861,9 +889,10 @@ current RTL. You should read their results with these limits in mind.
 What is not checked
 -------------------
 
-- Due timing outside the first phase of ``schedule`` and the cases of dues
-  beside late streams. Elsewhere streams are checked by their count of
-  packets over whole periods, and replies by the packets that still fit.
+- Due timing outside the first phase of ``schedule``, the cases of dues
+  beside late streams and the last case of ``resets``. Elsewhere streams
+  are checked by their count of packets over whole periods, and replies by
+  the packets that still fit.
 - Which program of a stream is picked, outside the pick order phase of
   ``schedule``. Other runs check only the bucket bound.
 - Scan shift and the ``shift`` mode, which other scripts cover. In the RTL,

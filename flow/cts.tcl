@@ -541,6 +541,13 @@ for {set round 0} {$round < 6} {incr round} {
 # a gate, and no earlier than them, and else stays on its leaf, where the
 # ECO's buffer in front of the gate answers for the lead. Taking the first
 # leaf under 90 ps moved job_q[21] 0.9 ps for nothing.
+#
+# A gate with a launcher left on its leaf takes that buffer anyway, which
+# brings its other launchers within reach too, so their moves are undone.
+# Moved, they stood up to 10 ps before every register of clk_core once
+# routed, and with the buffer in front of the ingress output gate the shift
+# tree spread 84.6 ps from the packetizer's job_q[23] to the gate's
+# registers in the block's layout at major revision 5.
 set launch_lead_limit 90.0
 set launch_lead_aim 70.0
 set launch_reach 40.0
@@ -573,6 +580,8 @@ proc feed_clock_pin {pin net} {
 foreach gate_name $crossing_gates {
   set clock_pin [get_pins $gate_name/CLK]
   set own [get_name [lindex [get_property $clock_pin clocks] 0]]
+  set gate_moves {}
+  set gate_left 0
   foreach path [find_timing_paths -through [get_pins $gate_name/ENA] -path_delay max \
       -group_path_count 100 -endpoint_path_count 100] {
     set clock [get_property $path startpoint_clock]
@@ -621,12 +630,25 @@ foreach gate_name $crossing_gates {
       feed_clock_pin $start $leaf_net
       puts [format "Launcher %s stood %.1f ps after %s; no net within reach put it under %.0f ps and no earlier than its clock's first register at %.1f ps, left on its leaf" \
         [get_full_name $start] $lead $gate_name $launch_lead_aim $floor]
+      set gate_left 1
       continue
     }
     lappend moved_launchers [get_full_name $start]
+    lappend gate_moves [list $start $leaf_net]
     puts [format "Launcher %s stood %.1f ps after %s, fed from %s, now %.1f ps after it and %.1f ps after its clock's first register" \
       [get_full_name $start] $lead $gate_name $placed [expr {[get_property $start arrival_max_rise] - [get_property $clock_pin arrival_max_rise]}] \
       [expr {[get_property $start arrival_max_rise] - $floor}]]
+  }
+
+  # Undo the moves of a gate that keeps a late launcher
+  if {$gate_left} {
+    foreach move $gate_moves {
+      lassign $move start leaf_net
+      feed_clock_pin $start $leaf_net
+      set moved_launchers [lsearch -all -inline -not -exact $moved_launchers [get_full_name $start]]
+      puts [format "Launcher %s back on its leaf, %.1f ps after %s, since the gate keeps a late launcher" \
+        [get_full_name $start] [expr {[get_property $start arrival_max_rise] - [get_property $clock_pin arrival_max_rise]}] $gate_name]
+    }
   }
 }
 

@@ -89,15 +89,17 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $early_gates] SRAM and crossing gates stand too far ahead of their clocks"
 
 # Set the hold margins
-# Hold keeps a margin of 8 ps, so that sign-off reads at least 5 ps, the
+# Hold keeps a margin of 10 ps, so that sign-off reads at least 5 ps, the
 # base that a metal-only change needs. Sign-off read the register ends 1 to
 # 2 ps below this stage's final timing: at a margin of 5 ps the
 # derivative's scan input u_pick_tree.group_select_q[36] came out at
-# +5.1 ps here and +3.4 ps in sign-off. The SRAM checks rest on
+# +5.1 ps here and +3.4 ps in sign-off. At 8 ps the block's scan input
+# u_pcr.dividend_q[44]/SI, from u_config.offset_hold_q[50], came out at
+# +8.1 ps here and +4.8 ps in sign-off. The SRAM checks rest on
 # typical-only views, derated by 10%, and sign-off read a ring SRAM data
 # pin up to 10.6 ps below this stage's figure (+3.8 ps against +14.4 ps in
 # the derivative's run fresh-2), so SRAM inputs keep 17 ps.
-set hold_margin 8
+set hold_margin 10
 set sram_hold_margin 17
 set sram_hold_cell HB1xp67_ASAP7_75t_R
 

@@ -275,7 +275,7 @@ that has not yet passed is listed in the project's pending items.
        skew and 78.6 ps at a clock gate enable against 80 ps.
      - high
      - The base keeps at least +5 ps of hold at the fast corner and every
-       clock report figure at most 75 ps. The ECO keeps 8 ps of hold and
+       clock report figure at most 75 ps. The ECO keeps 10 ps of hold and
        repeats its repair on its own routed result, late ring SRAM gates
        are fed a level higher, and every spare group holds hold delay cells
        and a clock buffer.

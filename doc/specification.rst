@@ -1313,7 +1313,7 @@ that stays has its reason:
   with the buffers that even out the gated branches and the stc tree, and
   the buffer that clocks the pick loop's winner registers later.
 - Hold cells, about 830 (530 in release 1.2, whose ECO kept 5 ps of hold
-  where it now keeps 8 ps for a metal-only change). Only ends that miss hold are repaired, once the
+  where it now keeps 10 ps for a metal-only change). Only ends that miss hold are repaired, once the
   global routes exist, and a delay cell (HB1xp67 to HB4xp67) serves where a
   chain of buffers did. Input ports count their minimum delay of 0 from the
   mean clock arrival, against the early and late derates of the two clock

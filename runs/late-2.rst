@@ -111,5 +111,5 @@ Weaknesses and what was not run
   proved. The bench runs reached -3 and +2.
 - The cases' allowances after each reset are the bench's own, reasoned
   from the reset table (doc/verification.rst).
-- The layouts and sign-off of the mend are recorded in runs/fresh-8.rst
-  and the sign-off records.
+- The layouts of the mend are recorded in runs/fresh-8.rst, and their
+  whole sign-off in the sign-off records of release 1.8.

@@ -799,3 +799,23 @@ run that decided something stands beside this table.
      - 0
      - 64,878 cells, 45,175 core
      - ``signoff-25.rst``
+   * - late-2 (block and derivative)
+     - d015c85
+     - simulator runs of the late-stream mend (late streams served at their next due, released jobs uncounted in a clk_pkt reset), its bench cases on the old and new RTL, synthesis and floorplan check: block 56.73% with the old margin (fails), 56.43% and 56.37% with three rows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,920 and 45,405 core
+     - ``late-2.rst``
+   * - fresh-8 (block and derivative)
+     - 9db8625 to 709ed25
+     - both laid out at major revision 5, partial sign-off runs and clock reports; the first block failed the shift skew (84.6 ps), the second read hold +4.8 ps; the final layouts pass both
+     - +97.4 and +62.3
+     - 0
+     - +7.6 and +8.7
+     - 0
+     - 0
+     - 42,920 and 45,405 core
+     - ``fresh-8.rst``

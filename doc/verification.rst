@@ -715,6 +715,14 @@ not defined, and the offset is then written again.
 Surviving mutants
 -----------------
 
+The draw of major revision 5 held a mutant 6 that forces, for stream 1, the
+update of the egress's released count while the job count stops at 0. It
+survived the bench until the case of staged packets left by core resets at
+the end of ``resets``, which now catches it: in the function check of
+commit 67b40e4, 29 of 30 mutants are caught and 15 alone survives. The
+numbers below are those of the earlier draws that ``scripts/mutants.toml``
+keeps.
+
 Two mutants of the sign-off run's draw survive the bench: 15 (bit 8 of the PES
 header padding inverted) and 106 (the PCR mirror advances during a reload).
 ``make mutant-proofs`` takes them, and the mutants 97, 100, 104 and 109 that

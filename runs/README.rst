@@ -819,3 +819,13 @@ run that decided something stands beside this table.
      - 0
      - 42,920 and 45,405 core
      - ``fresh-8.rst``
+   * - signoff-26 (release 1.8, block)
+     - a79c35f
+     - clean checkout, layout from the RTL to GDS, whole sign-off, own checks, records; SIGNOFF PASS
+     - +97.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 57,124 cells, 42,920 core
+     - ``signoff-26.rst``

@@ -829,3 +829,13 @@ run that decided something stands beside this table.
      - 0
      - 57,124 cells, 42,920 core
      - ``signoff-26.rst``
+   * - signoff-27 (release 1.8, derivative)
+     - d956cb3
+     - clean checkout, layout from the RTL to GDS, whole sign-off, own checks, records; SIGNOFF PASS
+     - +62.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 64,792 cells, 45,405 core
+     - ``signoff-27.rst``

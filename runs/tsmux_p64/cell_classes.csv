@@ -1,27 +1,23 @@
 # Cells by class, written by scripts/count_cell_classes.tcl from build/tsmux_p64/final.odb
 class,cells
-"clock tree clk_core",1226
-"clock tree clk_eg",47
-"clock tree clk_pkt",61
+"clock tree clk_core",1273
+"clock tree clk_eg",46
+"clock tree clk_pkt",60
 "clock tree clk_stc",14
-"hold: SRAM context address",2
-"hold: SRAM context data",304
-"hold: SRAM context enable",1
-"hold: SRAM ring address",6
-"hold: SRAM ring data",70
-"hold: SRAM staging data",36
-"hold: clk_core to none",4
-"hold: clk_pkt to clk_core",6
-"hold: clk_pkt to none",1
-"hold: input port to clk_core",201
-"hold: no functional path to clk_pkt",27
-"hold: scan input",182
+"hold: SRAM context data",112
+"hold: SRAM ring data",1
+"hold: SRAM staging data",89
+"hold: clk_pkt to clk_core",9
+"hold: input port to clk_core",174
+"hold: inside clk_core",12
+"hold: no functional path to clk_pkt",45
+"hold: scan input",229
 "port buffer",375
-"scan enable tree",344
+"scan enable tree",346
 "scan stitch",48
-"setup repair",2316
+"setup repair",1341
 "setup repair, register copy",12
-"slew and capacitance repair",1178
+"slew and capacitance repair",1239
 "spare cells",1207
-"synthesized",57210
-"total",64878
+"synthesized",58160
+"total",64792

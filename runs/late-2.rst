@@ -108,7 +108,8 @@ Weaknesses and what was not run
   its picks until ``rst_core_n``. No bench run shows such a job; the counts
   rest on the release report, the drop pulses and the clamp at 0 above.
 - The released count's range of -7 to 6 is held by an assertion, not
-  proved. The bench runs reached -3 and +2.
+  proved. The bench list, late_streams and late_dues reached -2 and +2
+  at 48 and 64 programs.
 - The cases' allowances after each reset are the bench's own, reasoned
   from the reset table (doc/verification.rst).
 - The layouts of the mend are recorded in runs/fresh-8.rst, and their
